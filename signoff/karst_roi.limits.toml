@@ -1,0 +1,103 @@
+# Karst-ROI sign-off limits
+
+kind = "block"
+kit = "sky130hd"
+
+# Planned size ceiling, twice the 38,000-cell estimate
+cells = 76000
+
+[limits]
+ir_drop_pct = 3.0
+
+[timing]
+max_slew_ns = 1.5
+
+# Clock periods by mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 12.475
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 24.95
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 40.0
+
+# Clock uncertainty, hold and setup, every clock in every mode
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.04, 0.37]
+
+# Functional interface budgets
+[[timing.port]]
+name = "trk_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "hit_*"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "ref_*"
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = "roi_*"
+modes = ["func"]
+input_ns = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+
+# Remaining ports, drivers and loads by mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+# SRAM power for the IR-drop analysis, an estimate
+[power]
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
+
+# Sustained throughput and latency from the testbench
+[[goal]]
+figure = "bench_track_interval"
+max = 16.0
+
+[[goal]]
+figure = "bench_hit_interval"
+max = 1.0
+
+[[goal]]
+figure = "bench_roi_latency"
+max = 39.0
