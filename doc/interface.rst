@@ -1,0 +1,584 @@
+=================================
+Karst-ROI interface specification
+=================================
+
+Karst-ROI connects to five neighbours: the track finder, the outer-tracker hit
+stream, the outer-tracker feedback link, the track builder and the AXI4-Lite
+configuration bus. The four data streams are valid/ready interfaces on ``clk``,
+and a transfer takes place at a rising edge where valid and ready are both
+high. The AXI4-Lite slave runs on ``axi_clk``. Every output of the block comes
+from a register.
+
+The block has one parameter, ``CONTEXT_ENTRIES``, which does not change what is
+seen at the ports apart from the throughput limit given in the specification,
+section Sizing.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 55
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI clock, ``clk`` divided by two
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI reset, active low, shared with the bus master
+   * - ``trk_valid``
+     - in
+     - 1
+     - ``clk``
+     - track transfer offered
+   * - ``trk_ready``
+     - out
+     - 1
+     - ``clk``
+     - track transfer accepted
+   * - ``trk_data``
+     - in
+     - 64
+     - ``clk``
+     - track word
+   * - ``trk_event``
+     - in
+     - 4
+     - ``clk``
+     - low four bits of the event number
+   * - ``trk_last``
+     - in
+     - 1
+     - ``clk``
+     - last transfer of the event on the track stream
+   * - ``hit_valid``
+     - in
+     - 1
+     - ``clk``
+     - hit transfer offered
+   * - ``hit_ready``
+     - out
+     - 1
+     - ``clk``
+     - hit transfer accepted
+   * - ``hit_data``
+     - in
+     - 40
+     - ``clk``
+     - hit word
+   * - ``hit_event``
+     - in
+     - 4
+     - ``clk``
+     - low four bits of the event number
+   * - ``hit_last``
+     - in
+     - 1
+     - ``clk``
+     - last transfer of the event on the hit stream
+   * - ``roi_valid``
+     - out
+     - 1
+     - ``clk``
+     - ROI record offered
+   * - ``roi_ready``
+     - in
+     - 1
+     - ``clk``
+     - ROI record taken by the feedback link
+   * - ``roi_data``
+     - out
+     - 48
+     - ``clk``
+     - ROI record
+   * - ``ref_valid``
+     - out
+     - 1
+     - ``clk``
+     - refined track offered
+   * - ``ref_ready``
+     - in
+     - 1
+     - ``clk``
+     - refined track taken by the track builder
+   * - ``ref_data``
+     - out
+     - 96
+     - ``clk``
+     - refined track
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - write address valid
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk``
+     - write address ready
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - write byte address
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - write data valid
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk``
+     - write data ready
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - write byte strobes
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - write response valid
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk``
+     - write response ready
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - write response
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - read address valid
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk``
+     - read address ready
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - read byte address
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - read data valid
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - read data ready
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - read response
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+The AXI4-Lite slave has no protection ports. ``scan_in`` and ``scan_out`` are
+connected when the chains are stitched in the layout. In the RTL ``scan_in`` is
+unused and ``scan_out`` is tied to 0.
+
+Data formats
+============
+
+Bit 0 is the least significant bit of each field.
+
+Track word
+----------
+
+=======  ===========  =====================================================
+Bits     Field        Type
+=======  ===========  =====================================================
+15:0     ``phi0``     unsigned, 65536 is one turn
+29:16    ``curv``     signed, 14 bits
+41:30    ``z0``       signed, 12 bits
+55:42    ``cot``      signed, 14 bits (cot theta)
+63:56    ``quality``  unsigned, 8 bits, 0 marks a marker
+=======  ===========  =====================================================
+
+Hit word
+--------
+
+=======  ===========  =====================================================
+Bits     Field        Type
+=======  ===========  =====================================================
+13:0     ``phi``      unsigned, 16384 is one turn
+25:14    ``z``        signed, 12 bits
+31:26    ``csize``    cluster size, unsigned, 6 bits, 0 marks a marker
+36:32    ``bin``      5 bits
+37       ``bank``     1 bit
+39:38    ``layer``    2 bits
+=======  ===========  =====================================================
+
+The source must send ``{bank, bin}`` equal to ``phi[13:8]``. The engine files a
+hit by its layer, bank and bin fields and matches it by its phi and z. Bits
+31:0 are stored.
+
+ROI record
+----------
+
+=======  ==========  ===========================================================
+Bits     Field       Content
+=======  ==========  ===========================================================
+47:44    ``event``   event number of the track
+43:42    ``layer``   layer L
+41:28    ``phi2``    pass-two centre ``phi2_L``, 14 bits
+27:20    ``w2``      pass-two half-width ``w2_L``, zero-extended to 8 bits
+19:8     ``zc``      z centre ``z_L``, signed, 12 bits
+7:0      ``wz``      z window ``wz_L``
+=======  ==========  ===========================================================
+
+Refined track
+-------------
+
+=======  ============  =========================================================
+Bits     Field         Content
+=======  ============  =========================================================
+95:92    ``event``     event number of the track
+91:88    ``m1``        pass-one match mask, bit L for layer L
+87:80    ``quality``   quality of the input track
+79:66    ``cot``       cot theta of the input track
+65:54    ``z0``        z0 of the input track
+53:40    ``curv``      refined curvature ``curv'``
+39:24    ``phi0``      refined phi0 ``phi0'``
+23:18    ``res3``      pass-two residual of layer 3
+17:12    ``res2``      pass-two residual of layer 2
+11:6     ``res1``      pass-two residual of layer 1
+5:0      ``res0``      pass-two residual of layer 0
+=======  ============  =========================================================
+
+A residual is ``r2_L`` as a 6-bit signed value (-31 to 31) when layer L matched
+in pass two, and ``6'b100000`` when it did not. The field values are
+defined in the specification, section Arithmetic.
+
+Event framing
+=============
+
+Each transfer carries the low four bits of its event number on ``trk_event`` or
+``hit_event``. The two streams frame their events separately:
+
+* ``trk_last`` and ``hit_last`` mark the last transfer of an event on their
+  stream. When the event has tracks (or hits), that transfer is a real one.
+* An event with no tracks is sent as one track marker with ``trk_last`` set,
+  and an event with no hits as one hit marker with ``hit_last`` set.
+* A marker is a track with quality 0 or a hit with cluster size 0. It carries
+  no track or hit and gives no output. Real data never holds these codes, so an
+  all-ones word is real data.
+* A marker without its last bit is legal. Only its event number is used.
+* On the hit stream, a hit or marker of another event ends the current event as
+  if ``hit_last`` had come.
+* Each source numbers its events one after another, modulo 16. A source may skip
+  events only within the limits of the specification, section Event order.
+
+Tracks of an event may arrive before, during or after its hits. The engine
+holds a track until its event's hits have been written, and holds
+``trk_ready`` low while the track stream is six or more events ahead of the
+event being written (specification, section Event order). Within an event the
+hits may come in any order. The first four hits of a bin are kept, and later
+ones are dropped and counted in ``HIT_DROPS`` (specification, section Hit
+filing).
+
+A track is dropped, and counted in ``TRACK_DROPS``, when its event is older than
+every event that the engine holds hits for or is writing. This happens after a
+reset of one side, and it realigns the streams.
+
+Output order
+============
+
+Each real track that is not dropped gives four ROI records and one refined
+track. Markers and dropped tracks give nothing.
+
+* The ROI records of a track are consecutive on ``roi_data``, layer 0 first.
+* Each output stream carries its tracks in the order in which they were
+  accepted.
+* The two output streams are independent, and either may run ahead of the
+  other.
+
+The results of an event whose transfers straddle a core reset use only the
+transfers accepted after the reset.
+
+Resets
+======
+
+Each reset pin passes through a two-stage synchronizer on its own clock. In the
+table, edge n is the nth rising edge of the domain clock after the pin changes.
+
+==========  ====  ===============================================================
+Pin change  Edge  Effect
+==========  ====  ===============================================================
+asserted    1     the first synchronizer stage takes the pin
+asserted    2     the domain reset is asserted just after this edge, and registers
+                  with an asynchronous clear take their reset value
+asserted    3     the other registers take their reset value
+released    2     the domain reset is released just after this edge
+released    4     earliest edge at which a port of the domain can accept a transfer
+==========  ====  ===============================================================
+
+A reset pin must be held asserted for at least two rising edges of its clock,
+with the clock running. Outputs change only just after a rising edge of their
+clock, never between edges. Everything that the domain holds, including
+transfers accepted up to edge 3 after assertion, is lost.
+
+While a domain is in reset, from edge 3 after assertion to edge 3 after
+release, no port accepts a transfer from or into its logic:
+
+=================  =========================================================================
+Reset              Ports held low
+=================  =========================================================================
+``rst_n``          ``trk_ready``, ``hit_ready``, ``roi_valid``, ``ref_valid``,
+                   ``s_axi_arready``
+``axi_rst_n``      ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+                   ``s_axi_arready``, ``s_axi_rvalid``
+=================  =========================================================================
+
+``s_axi_arready`` is low during a core reset because reads reach core status.
+It follows the core reset state as sampled on ``axi_clk``, so it falls and
+rises up to one ``axi_clk`` cycle later than the core ports. Writes are
+accepted while only the core is in reset, so you can configure the engine
+before releasing it.
+
+A reset of one domain alone has these results:
+
+===============  =========================================  =========================
+Reset            Returns to reset state                     Kept
+===============  =========================================  =========================
+``rst_n``        tracks and hits in flight, event halves,   configuration registers,
+                 output buffers, the four counters,         ``SCRATCH``
+                 ``STATUS``
+``axi_rst_n``    configuration registers, ``SCRATCH``,      tracks and hits in flight,
+                 the AXI slave and any transfer in          the four counters
+                 progress, which ends without a response
+===============  =========================================  =========================
+
+After ``axi_rst_n`` alone the engine keeps running and uses the reset values of
+the configuration from the edge at which they return.
+
+While ``test_mode`` is 1 the synchronizers are bypassed, and each pin resets its
+domain directly and asynchronously.
+
+Register map
+============
+
+Addresses are byte offsets. ``s_axi_awaddr[11:2]`` and ``s_axi_araddr[11:2]``
+select the register, and the two low bits are ignored. All registers are 32
+bits wide, and bits outside the listed fields read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 8 16 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B52_4F49
+     - block identifier ("KROI" in ASCII)
+   * - 0x004
+     - ``COUNTER_CLEAR``
+     - WO
+     - 0x0000_0000
+     - [0] writing 1 clears the four counters once, reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x0000_0001
+     - [0] ``idle``, 1 when no track is held, no pass is in progress, no hit
+       is queued and both output buffers are empty
+   * - 0x00C
+     - ``SCRATCH``
+     - RW
+     - 0x0000_0000
+     - [31:0] free for software
+   * - 0x010 + 4L
+     - ``RADIUS_L``
+     - RW
+     - 0x190, 0x2BC, 0x3E8, 0x514 for L = 0 to 3 (400, 700, 1000, 1300)
+     - [11:0] ``R_L``
+   * - 0x020 + 4L
+     - ``PHI_WINDOW_L``
+     - RW
+     - 0x0000_1018
+     - [7:0] ``PB_L`` (24), [15:8] ``PS_L`` (16)
+   * - 0x030 + 4L
+     - ``Z_WINDOW_L``
+     - RW
+     - 0x0000_0040
+     - [7:0] ``WZ_L`` (64)
+   * - 0x040 + 4L
+     - ``REFIT_L``
+     - RW
+     - 0x0000_F810
+     - [7:0] ``A_L`` (16), [15:8] ``B_L`` (-8)
+   * - 0x050
+     - ``MIN_MATCH``
+     - RW
+     - 0x0000_0002
+     - [2:0] ``MIN_MATCH``
+   * - 0x060
+     - ``TRACK_COUNT``
+     - RO
+     - 0x0000_0000
+     - real tracks accepted, dropped ones included
+   * - 0x064
+     - ``HIT_COUNT``
+     - RO
+     - 0x0000_0000
+     - real hits accepted, dropped ones included
+   * - 0x068
+     - ``HIT_DROPS``
+     - RO
+     - 0x0000_0000
+     - hits dropped because their bin was full
+   * - 0x06C
+     - ``TRACK_DROPS``
+     - RO
+     - 0x0000_0000
+     - tracks dropped because their event was old
+
+L is the layer, 0 to 3. The configuration registers and ``SCRATCH`` are reset by
+``axi_rst_n``. The counters are 32 bits wide, wrap around, and are reset by
+``rst_n`` and by ``COUNTER_CLEAR``. Markers are never counted.
+
+Responses
+---------
+
+==================================================  ===============================
+Access                                              Result
+==================================================  ===============================
+read of a register in the map                       its value, OKAY
+read of ``COUNTER_CLEAR``                           0, OKAY
+read of an address outside the map                  0, SLVERR
+write to an RW or WO register                       byte lanes with their strobe
+                                                    set are written, OKAY
+write to an RO register                             ignored, SLVERR
+write to an address outside the map                 ignored, SLVERR
+==================================================  ===============================
+
+OKAY is ``2'b00`` and SLVERR is ``2'b10`` on ``s_axi_bresp`` and
+``s_axi_rresp``.
+
+AXI4-Lite transfers
+===================
+
+The slave takes one write and one read at a time, and the two proceed
+independently.
+
+A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high.
+Either may rise first, and the slave waits for the other. It then raises
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and the write is
+accepted at the end of that cycle. ``s_axi_bvalid`` rises in the next cycle and
+stays high until ``s_axi_bready`` is seen. The new value is in the register by
+the time ``s_axi_bvalid`` rises, and no further write is accepted until the
+response has been taken.
+
+``s_axi_arready`` is high while no read is pending and the core is out of
+reset. The read data is the register's value just before the edge that accepts
+the read. ``s_axi_rvalid`` rises in the next cycle with the data and stays high
+until ``s_axi_rready`` is seen.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A pass-one read and a pass-two read want the same read port
+     - The order is free. Only the timing shows it, because each pass reads only
+       bins of its own track's event and the results leave in acceptance order.
+   * - A hit arrives for a half that is being handed over
+     - A half is handed over only after all hits of its event have been
+       written. A hit of the next event never goes into that half. It waits in
+       its macro's write queue until the writer owns a half, and ``hit_ready``
+       falls when a queue is nearly full.
+   * - A hit arrives for a bin that a pending pass-two read still holds
+     - The hit waits in its macro's write queue, and hits for other bins are
+       written ahead of it. It is dropped at once only when it is the fifth hit
+       of its bin in its event.
+   * - A track arrives before its event's hits are written
+     - The track waits in its context entry. The order of the two streams is
+       free within the advance limit.
+   * - An AXI write changes a configuration register that the core is using
+     - Each pipeline stage uses the value present when it handles the track. A
+       track accepted after ``s_axi_bvalid`` has risen uses only the new value,
+       a track whose outputs have all left before the write is accepted uses
+       only the old one, and a track in flight may mix them. Write the
+       configuration while ``STATUS.idle`` is 1 if every record must use one
+       set.
+   * - A write and a read of one register are accepted at the same edge
+     - The read returns the old value.
+   * - A read of a counter is accepted at the edge where the counter increments
+     - The read returns the count before the increment.
+   * - A write to ``COUNTER_CLEAR`` and a read of a counter are accepted at the
+       same edge
+     - The read returns the count before the clear.
+   * - The counter clear takes effect in the cycle where a counter increments
+     - The order is free. The counter holds 0 or 1 afterwards.
+   * - A configuration write arrives while the core is in reset
+     - It is accepted, and the core uses the new value when it leaves reset.
+   * - ``axi_rst_n`` is asserted during an AXI transfer
+     - The transfer ends without a response, and every configuration register
+       returns to its reset value.

@@ -1,0 +1,705 @@
+=======================
+Karst-ROI specification
+=======================
+
+Karst-ROI is the region-of-interest back-projection engine of the track-trigger
+ASIC. It takes pixel tracks from the track finder, projects each track to four
+outer-tracker layers and looks up the outer-tracker hits that fall in a window
+around each projection. A refit narrows the track, the narrowed window is
+searched again, and the engine sends region-of-interest (ROI) records to the
+outer-tracker feedback link and refined tracks to the track builder. The ASIC
+carries two engines, one for each detector half.
+
+The block is hardened flat as one level, ``karst_roi``, in sky130hd with eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. It runs at 80.16 MHz and
+sustains one track every 16 cycles and one hit every cycle. The ports, data
+formats and registers are defined in the interface specification. What the
+chip must provide at the block boundary is given in the integration notes.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+============  =======================  ==============================================
+Clock         Period                   Source
+============  =======================  ==============================================
+``clk``       12.475 ns (80.16 MHz)    input port, twice the bunch-crossing rate
+``axi_clk``   24.950 ns (40.08 MHz)    input port, ``clk`` divided by two in the
+                                       chip's clock unit
+shift         40 ns (25 MHz)           both clock ports, pulsed by the tester
+============  =======================  ==============================================
+
+The two functional clocks are synchronous. Each rising edge of ``axi_clk``
+follows a rising edge of ``clk`` by the divider's delay, which is derived in
+section `Divided clock phase`_. Both clocks are created on their ports with
+waveforms that start at 0, they are in no clock group, and the paths between
+them are timed like any other path. No path between them has a synchronizer.
+The setup uncertainty is 0.37 ns on both clocks in both modes.
+
+A one-cycle strobe from the ``axi_clk`` domain lasts two ``clk`` cycles. The
+``clk`` domain qualifies each such strobe with a toggle register of the
+``axi_clk`` domain, so the strobe acts once. Status that travels the other way
+(counters, the idle flag and the core reset state) is held in ``clk``
+registers and sampled directly by ``axi_clk`` logic.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, ``rst_n`` for ``clk`` and
+``axi_rst_n`` for ``axi_clk``. ``axi_rst_n`` is the AXI bus reset, which the
+bus master shares. Each pin passes through ``karst_reset_sync``, two
+flip-flops in series with no asynchronous clear, so assertion and release both
+reach the domain on a clock edge. The synchronizer output changes just after
+the second rising edge of the domain clock that follows a change at the pin.
+
+All registers of a domain take their reset from that output. A register with
+an asynchronous clear changes just after the second edge, and its clear path is
+timed for recovery and removal. A register with a synchronous reset changes at
+the third edge. No register changes between clock edges because of a reset,
+so the registers that cross between the clocks (configuration, status counters
+and strobes) present a clean value to the other domain.
+
+While ``test_mode`` is 1 the synchronizers are bypassed and each pin drives its
+domain reset directly.
+
+A reset of one domain alone has these effects:
+
+* ``rst_n`` alone empties the engine. Context entries, occupancy counters, half
+  ownership and tags, write queues, the in-flight table, output buffers and the
+  status counters return to their reset state. The configuration is kept. After
+  release both halves belong to the hit writer, and the event rules of section
+  `Events and halves`_ realign the two streams from whatever events the sources
+  send next.
+* ``axi_rst_n`` alone returns the configuration registers and the AXI slave to
+  their reset values on an ``axi_clk`` edge and ends any AXI transfer in
+  progress. The engine keeps running and uses the reset values from that edge
+  on. The status counters are not affected.
+
+The port behaviour during each reset, with the edge at which it starts and
+ends, is given in the interface specification, section Resets.
+
+Modes
+-----
+
+==============  ===========  =============  ========================================
+Mode            ``scan_en``  ``test_mode``  Timing
+==============  ===========  =============  ========================================
+``func``        0            0              ``clk`` and ``axi_clk`` at their periods
+``scan_shift``  1            1              both clocks at the shift period
+==============  ===========  =============  ========================================
+
+Both mode pins are held by case analysis in sign-off.
+
+Units and pipeline
+==================
+
+Units
+-----
+
+=============================  ==================================================
+Unit                           Function
+=============================  ==================================================
+``karst_track_in``             input register and skid, field unpack, marker
+                               flag, advance limit
+``karst_projector``            phi and z at the four layer radii, phi and z
+                               windows, pass-one bins
+``karst_context_table``        FIFO of ``CONTEXT_ENTRIES`` entries, one for each
+                               track or marker in flight
+``karst_hit_writer``           hit input, occupancy counters, half ownership,
+                               write queues, eight write ports
+``karst_hit_bank``             SRAM wrapper with request and capture registers,
+                               eight instances
+``karst_pass_scheduler``       head rule, half tags, read bursts for both passes,
+                               in-flight table, output credits
+``karst_window_matcher``       nearest hit inside the window over both banks of
+                               one layer, four instances
+``karst_refit``                curvature and phi0 update from the pass-one
+                               residuals
+``karst_window_update``        two-cycle step from the refined track to the
+                               pass-two bins
+``karst_roi_out``              ROI record buffer and output stage at the east pins
+``karst_track_out``            refined-track buffer and output stage
+``karst_axi_regs``             AXI4-Lite slave, configuration registers and status
+                               counters
+``karst_clock_gate``           wrapper of the integrated clock gate
+                               ``sky130_fd_sc_hd__sdlclkp``
+``karst_reset_sync``           wrapper of the reset synchronizer
+``karst_roi``                  top level
+=============================  ==================================================
+
+The fixed-latency units take a new input every cycle and never stall. Their
+latencies are 4 cycles for the projector, 4 for the refit and 2 for the window
+update. A matcher lane gives its result 2 cycles after the last beat of a read
+burst.
+
+Hit storage
+-----------
+
+Macro m = 2 x layer + bank holds one layer and one bank (the top bit of the
+6-bit phi bin) for both events in flight. Its address is ``{half, bin[4:0],
+slot[1:0]}``, so each bin has four slots in each half. Port 0 of a macro only
+writes and port 1 only reads. The stored word is the 32-bit hit.
+
+The occupancy counters (8 macros, 2 halves, 32 bins, values 0 to 4) are
+flip-flops in the hit writer, so the scheduler reads only occupied slots.
+
+``karst_hit_bank`` registers each request next to its macro. The macro gives
+read data after the falling edge of its clock, and the capture register takes
+``dout1`` at the next rising edge with no logic in between. Data requested in
+cycle k is therefore in the capture register in cycle k+3.
+
+The rules of section `Events and halves`_ ensure that port 0 and port 1 of a
+macro never address the same word in one cycle.
+
+Events and halves
+-----------------
+
+The two halves of the macros take turns. The hit writer fills one half with
+event e+1 while the matcher reads the other half for event e. Both halves
+belong to the writer after a core reset.
+
+**Start.** A new event needs a half that the writer owns. Hits of the new event
+may enter the write queues while the half they need is still being read, but a
+hit is written only when the writer owns its half and its bin is not held.
+
+**Handover.** The half that holds event e is handed to the matcher, tagged
+with e, when all of the following are true:
+
+* e is complete, because its ``hit_last`` transfer (a marker included) has
+  been accepted, or because a hit or marker of another event has been accepted,
+  which closes e as if ``hit_last`` had come,
+* all hits of e have left the write queues of the eight macros,
+* no bin of that half is still held by a pass-two read of an older event.
+
+**Head rule.** The context table is a FIFO, so tracks are handled in the order
+they were accepted. Markers take an entry too. The head entry, of event E, is
+handled by the first of these rules that applies:
+
+1. A handed-over half has tag E. A real track issues pass one on it, and a
+   marker is consumed. If the entry carries ``trk_last``, the half is closed.
+2. E is newer than the tag of a handed-over half. That half is closed, and the
+   entry stays at the head.
+3. E is older than every half's event, counting the tags of handed-over halves
+   and the event being written. The entry is dropped. A dropped real track is
+   counted in ``TRACK_DROPS``, and a dropped marker is not counted.
+4. Otherwise the head waits.
+
+Rule 2 closes an event whose last track will not come, because it was lost in
+a core reset or skipped by the source. Rule 3 drops tracks of an event whose
+hits the engine no longer holds, which realigns the streams after a reset of
+one side.
+
+**Release.** A closed half returns to the writer once its last pass-one read
+has issued. Its occupancy counters read zero from then on. Bins that a pending
+pass-two read still holds stay unwritable until that read has issued.
+
+Event order
+-----------
+
+Event numbers are four bits wide, so they are compared modulo 16. Event a is
+compared with event b through ``d = signed4((a - b) mod 16)``:
+
+* a is newer than b when 1 <= d <= 7,
+* a is older than b when -8 <= d <= -1,
+* a and b are the same event when d = 0.
+
+This comparison gives the true order only while the two events are less than
+eight apart. Two bounds keep them so. The hit writer cannot run more than two
+events ahead of the oldest open half, because it needs a released half for each
+new event. The track stream is held by a advance limit. Let W be the event being
+written, or, after a core reset and before the first hit, the event of the first
+track accepted. ``karst_track_in`` holds ``trk_ready`` low while the newest
+accepted track or marker has an event T with ``signed4(T - W) >= 6``.
+
+When both sources number their events one after another, each half is closed
+by its own ``trk_last`` before the head moves on to a later event. The head
+then meets only halves of its own event or of the next two, and tracks at most
+six events ahead of W, so the differences that it forms lie within -8 to 7.
+
+A source that skips events, for example across its own reset, leaves a half
+that rule 2 must close, and that half can be two events behind W. The first
+track after such a skip must therefore be at most five events ahead of W. The
+first hit after a skip must be at most five events ahead of the last hit before
+it.
+
+Write queues
+------------
+
+Each macro has a write queue of 8 entries (``QUEUE_DEPTH``). The slot of a hit
+and the decision to drop it (section `Hit filing`_) are made when the hit
+enters its queue, so at most one hit is dropped in a cycle.
+
+An entry whose bin is free may be written ahead of older entries that wait for
+held bins. The oldest eligible entry is written first, so the hits of one bin
+keep their order. ``hit_ready`` is registered and falls only when a queue is
+nearly full.
+
+Read slots and pass scheduling
+------------------------------
+
+The eight read ports work in parallel, one burst at a time for the whole array.
+Pass one of a track reads the occupied slots of its read set 1 on all eight
+ports, and pass two reads its read set 2 with the occupancy counts taken at
+pass one. A burst lasts from 1 to 8 beats, the largest count of occupied slots
+on any port, and a burst may hold no valid hit.
+
+Each read port offers 16 slots in a track interval. A pass-one window covers at
+most two bins (8 slots), and pass two reads at most the same two bins. Pass two
+of track k takes the slots that pass one of track k+1 leaves free, so one port
+sustains one track every 16 cycles even when every track falls in one bank.
+
+The in-flight table holds up to 4 tracks (``IN_FLIGHT``) between pass one and
+pass two. Pass one stalls while the table is full. The table drives the hold
+bus, which names the bins that each pending pass-two read still needs.
+
+Output credits
+--------------
+
+``roi_ready`` reaches only the output stage at the east pins, a two-entry
+buffer whose head register drives ``roi_valid`` and ``roi_data`` and whose
+valid and pointer registers take ``roi_ready`` through a few gates. A
+registered pulse for each record that leaves returns a credit to the
+scheduler. ``ref_ready`` and the refined-track output work the same way.
+
+The ROI output holds 10 records (an 8-entry buffer and the output stage), and
+the refined-track output holds 6 tracks (4 and 2). Pass two issues only when it
+holds 4 ROI credits and 1 refined-track credit, and never against a raw ready
+input. The ROI records of a track are written at pass-two issue, and its
+refined track follows when pass two ends, so neither output can overflow
+whatever its ready input does.
+
+Latency
+-------
+
+The planned latency from the edge that accepts a track to the edge that
+accepts its first ROI record, without contention, is given below. The
+requirement is at most 39 cycles. The measured figure comes from the
+``latency`` run of the testbench.
+
+===============================================  ======
+Step                                             Cycles
+===============================================  ======
+input register                                   1
+projection, windows and pass-one bins            4
+context entry and head decision                  1
+pass-one reads (8 beats for a full window)       8
+read request to capture register                 3
+nearest-hit compare after the last beat          2
+refit                                            4
+window update                                    2
+pass-two issue and ROI record write              1
+ROI buffer and output stage                      2
+total                                            28
+===============================================  ======
+
+Arithmetic
+==========
+
+This section is the normative definition of the results. The reference model
+implements it literally, and the RTL must match it bit for bit.
+
+Notation
+--------
+
+All values are two's complement integers, and each step is computed at full
+precision before the stated reduction.
+
+* ``x >>> n`` is an arithmetic shift right, the floor of x / 2\ :sup:`n`.
+* ``x >> n`` is a shift right of a non-negative value.
+* ``x mod m`` lies in 0 to m-1.
+* ``sat12`` saturates to [-2048, 2047] and ``sat14`` to [-8192, 8191].
+* ``signed14(x)`` reads a 14-bit value as two's complement (-8192 to 8191).
+
+Configuration
+-------------
+
+Each layer L (0 to 3) has its own set, written over AXI4-Lite (interface
+specification, section Register map).
+
+=============  =====================  ===================
+Symbol         Type                   Register field
+=============  =====================  ===================
+``R_L``        12-bit unsigned        ``RADIUS_L``
+``PB_L``       8-bit unsigned         ``PHI_WINDOW_L`` base
+``PS_L``       8-bit unsigned         ``PHI_WINDOW_L`` scale
+``WZ_L``       8-bit unsigned         ``Z_WINDOW_L``
+``A_L``        8-bit signed           ``REFIT_L`` A
+``B_L``        8-bit signed           ``REFIT_L`` B
+``MIN_MATCH``  3-bit unsigned         ``MIN_MATCH``
+=============  =====================  ===================
+
+Projection
+----------
+
+A track (phi0, curv, z0, cot) is projected to layer L as follows::
+
+    phi_L = ((phi0 * 1024 - curv * R_L) >>> 12) mod 16384      14 bits
+    z_L   = sat12(z0 + ((cot * R_L) >>> 11))
+    acurv = min(|curv|, 8191)
+    w_L   = min(127, PB_L + ((acurv * PS_L) >> 10))            7 bits
+    wz_L  = WZ_L
+
+The pass-one bins are 6-bit values ``{bank, bin}``::
+
+    lo1_L = ((phi_L - w_L) mod 16384) >> 8
+    hi1_L = ((phi_L + w_L) mod 16384) >> 8
+
+Because ``w_L <= 127``, ``hi1_L`` equals ``lo1_L`` or ``(lo1_L + 1) mod 64``.
+Read set 1 is ``[lo1_L]`` when the two are equal, and otherwise ``lo1_L`` at
+position 0 and ``hi1_L`` at position 1. A bin b lies in the macro of layer L
+and bank ``b[5]``, at bin index ``b[4:0]``.
+
+Window match
+------------
+
+A pass of a track on layer L has a centre c, a half-width w, a z centre zc and
+a z window wz. It examines the hits stored for the track's event in the bins of
+its read set (slots 0 to count-1), where hphi and hz are the hit's phi and z::
+
+    dphi   = signed14((hphi - c) mod 16384)
+    dz     = hz - zc                                         13-bit signed
+    inside = |dphi| <= w  and  |dz| <= wz
+
+The best hit is the inside hit with the smallest ``(|dphi|, position, slot)``
+in lexicographic order. The layer is matched when any hit is inside, and the
+residual is the ``dphi`` of the best hit.
+
+Pass one uses ``c = phi_L``, ``w = w_L``, ``zc = z_L`` and ``wz = wz_L``, and
+gives the match bit ``m1_L`` and the residual ``r1_L`` (8-bit signed).
+
+Refit
+-----
+
+::
+
+    n = popcount(m1)
+    if n >= MIN_MATCH:
+        sa    = sum over matched L of A_L * r1_L
+        sb    = sum over matched L of B_L * r1_L
+        phi0' = (phi0 + (sa >>> 4)) mod 65536
+        curv' = sat14(curv + (sb >>> 6))
+    else:
+        phi0' = phi0
+        curv' = curv
+
+Window update and pass two
+--------------------------
+
+::
+
+    phi2_L = ((phi0' * 1024 - curv' * R_L) >>> 12) mod 16384
+    w2_L   = w_L >> 2                                        0 to 31
+    lo2_L  = ((phi2_L - w2_L) mod 16384) >> 8
+    hi2_L  = ((phi2_L + w2_L) mod 16384) >> 8
+
+Read set 2 holds the bins of read set 1, at their pass-one positions, that
+equal ``lo2_L`` or ``hi2_L``. A pass-two window therefore never reaches a bin
+that pass one did not read.
+
+Pass two uses ``c = phi2_L``, ``w = w2_L``, ``zc = z_L`` and ``wz = wz_L`` over
+read set 2, and gives ``m2_L`` and ``r2_L``. Since ``w2_L <= 31``, ``r2_L``
+fits in 6 bits.
+
+Results
+-------
+
+Each real track that is not dropped gives four ROI records
+``{event, L, phi2_L, w2_L, z_L, wz_L}`` for L = 0 to 3 and one refined track
+``{event, m1, quality, cot, z0, curv', phi0', res}``, where ``res_L`` carries
+``r2_L`` when ``m2_L`` is set. The field layout, the code of an unmatched
+residual and the output order are defined in the interface specification,
+sections Data formats and Output order.
+
+Hit filing
+----------
+
+Within one event a hit is filed by its layer, bank and bin fields. The first
+four hits of a bin, in arrival order, take slots 0 to 3, and later hits of that
+bin are dropped and counted in ``HIT_DROPS``. Markers are not filed.
+
+Sizing
+======
+
+The context entry count moves the size most. ``CONTEXT_ENTRIES`` defaults to
+16, and the requirements accept 8 to 32. Below 12 entries the throughput falls
+to one track every 24 cycles, so 12 is the floor in use. At the first synthesis
+you count the cells and set ``CONTEXT_ENTRIES`` within 12 to 32 to come nearest
+38,000 placed cells. The entries serve the function at every value, and the
+``workload`` run must show one track every 16 cycles at the value chosen.
+Synthesis keeps all registers from the first run, so the count does not shift
+when the outline is frozen.
+
+First synthesis
+---------------
+
+This subsection is completed from the run record of the first synthesis in
+``runs/``. It will give the cell count at 16 entries, the value of
+``CONTEXT_ENTRIES`` chosen and the measured cell area that fixes the outline.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of about 1.4:1, wider than tall, at 46%
+utilization, counted as standard cells, taps and macros over the core area.
+The first estimate is 500,000 um\ :sup:`2` of cells. The outline is fixed at
+RTL freeze from the measured cell area.
+
+=======================================  ==========================================
+Quantity                                 Derivation
+=======================================  ==========================================
+macro area                               8 x 479.78 x 397.5 = 1,525,700 um\ :sup:`2`
+cells and macros                         500,000 + 1,525,700 = 2,025,700 um\ :sup:`2`
+core area at 46%                         2,025,700 / 0.46 = 4.40 mm\ :sup:`2`
+core height at 1.4:1                     sqrt(4.40 mm\ :sup:`2` / 1.4) = 1,774 um
+core width                               1.4 x 1,774 = 2,483 um
+height of the macro stack                200 + 397.5 + 575 + 397.5 + 200 = 1,770 um
+width of the macro columns               4 x 479.78 + 3 x 60 = 2,099 um
+core chosen                              2,490 x 1,775 um, 4.42 mm\ :sup:`2`
+utilization at that core                 2,025,700 / 4,419,750 = 45.8%
+width left for the side bands            2,490 - 2,099 = 391 um
+=======================================  ==========================================
+
+The area alone gives 1,774 um of height, and the macro rows with their margins
+and channel need 1,770 um, so the two agree. The 5 um that the rounded core
+adds goes to the margins.
+
+Macro placement
+---------------
+
+The macros stand in two rows of four, one column for each layer, with layer 0 at
+the west. Columns are 60 um apart.
+
+=========  ======  ===========  =============================================
+Row        Bank    Orientation  Faces
+=========  ======  ===========  =============================================
+north      0       MX           read port south to the channel, write port
+                                north to the hit pins
+south      1       R0           read port north to the channel, write port
+                                south
+=========  ======  ===========  =============================================
+
+The south row sits about 200 um above the south edge of the core and the north
+row about 200 um below its north edge, which leaves a central channel of about
+575 um.
+
+Regions
+-------
+
+============================  ==================================================
+Region                        Contents
+============================  ==================================================
+west band (about 200 um)      track input, projector, context table
+central channel               the four matcher lanes, each beside its column,
+                              pass scheduler, refit, window update
+east band (about 190 um)      ROI output and its output stage, next to the
+                              ``roi_`` pins
+north band                    hit input and the north-row write path
+south band                    south-row write path, refined-track output, AXI
+                              register file
+============================  ==================================================
+
+The hits for the south row come down the gaps between the columns.
+
+Read and write pins
+-------------------
+
+Only ``dout1``, ``clk1`` and ``addr1[0]`` lie on the read face of a macro.
+``addr1[3:1]`` and ``csb1`` lie on its east face, and ``addr1[7:4]`` on the far
+face near the east corner. Each read address is therefore registered in the
+channel beside its column and buffered through the 60 um gap east of it, or
+through the east band for layer 3. On the write side ``din0``, ``clk0`` and
+``addr0[0]`` lie on the write face, and ``addr0[7:1]``, ``csb0`` and ``web0``
+on the west face, so the write path also uses the gap west of each column.
+
+The capture registers are placed against each macro's ``dout1`` pins.
+Placement blockages keep cells out of the gaps except for the write path and
+the read-address buffers, and the routing budget of the gaps counts both.
+
+Power grid and IR drop
+======================
+
+Signals route on met1 to met4. The grid uses met4 (vertical) and met5
+(horizontal), with a ring on both layers around the core. Met5 straps cross the
+macros and join their met4 supply rings. The supply pins of the block are the
+ring's met5 segments on all four edges, and these are the feed points of the
+IR-drop analysis.
+
+The limit is 3% static drop on each rail. The analysis adds the 4 mW that the
+requirements give for each SRAM macro (an estimate) to the power that the
+macro's typical Liberty already gives its clock pins, about 3 mW. The drop is
+therefore computed for about 7 mW a macro and errs high, which only makes the
+check stricter. The SRAM share of the reported power is an estimate for the
+same reason. The switching activity comes from the ``workload`` run.
+
+Clock tree and scan
+===================
+
+Each clock has its own tree, built on the placed design. The SRAM clock pins
+hang on the ``clk`` tree. The configuration registers and the context entries
+are clock-gated through ``karst_clock_gate``, whose scan enable input is
+``scan_en``, so the gates are open while shifting.
+
+The flip-flops are replaced by their scan equivalents after the floorplan, and the
+chains are stitched by placement after a first global placement. There are
+eight chains:
+
+=======  ===========  =================  ==================
+Chains   Domain       Inputs             Outputs
+=======  ===========  =================  ==================
+7        ``clk``      ``scan_in[6:0]``   ``scan_out[6:0]``
+1        ``axi_clk``  ``scan_in[7]``     ``scan_out[7]``
+=======  ===========  =================  ==================
+
+The chains of a domain are balanced within 10% of each other, and no chain
+mixes the two domains. No chain ends on the first stage of a reset
+synchronizer, because that stage samples an asynchronous pin.
+
+Margins
+=======
+
+The macros have a typical Liberty view only. Their delays carry a derate of 10%
+instead of the 5% of the standard cells, and figures that involve a macro are
+estimates.
+
+ROI ready
+---------
+
+The feedback link's framer sits across the die and samples late, so the
+``roi_`` interface keeps 8.1 ns of the period outside the block. The path from
+``roi_ready`` to the output-stage registers has 12.475 - 8.1 - 0.37 = 4.0 ns
+inside the block. This is why ``roi_ready`` drives only the output stage at the
+east pins, and the scheduler sees it one cycle later through its credits.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers. The
+internal budget of a port is the period less the external delay and the setup
+uncertainty. The external delays are given in the integration notes, section
+Port budgets.
+
+===============  =========  ========  ===========================
+Interface        Period     External  Internal
+===============  =========  ========  ===========================
+``trk_``         12.475 ns  5.0 ns    12.475 - 5.0 - 0.37 = 7.1 ns
+``hit_``         12.475 ns  5.6 ns    12.475 - 5.6 - 0.37 = 6.5 ns
+``ref_``         12.475 ns  5.6 ns    12.475 - 5.6 - 0.37 = 6.5 ns
+``roi_``         12.475 ns  8.1 ns    12.475 - 8.1 - 0.37 = 4.0 ns
+``s_axi_``       24.95 ns   12.5 ns   24.95 - 12.5 - 0.37 = 12.1 ns
+===============  =========  ========  ===========================
+
+Divided clock phase
+-------------------
+
+The chip's divider is a flip-flop (a ``dfxtp``) clocked by ``clk``, so
+``axi_clk`` reaches its pin one clock-to-output delay after ``clk``, 0.27 ns at
+the fast corner and 0.81 ns at the slow corner. The constraints give
+``axi_clk`` a source latency of 0.27 ns early and 0.81 ns late, and apply the
+whole range at both corners, which is pessimistic.
+
+A path from ``clk`` to ``axi_clk`` needs a minimum delay of 0.81 + 0.04 =
+0.85 ns plus the hold time of its capture register, so hold buffers are
+expected there. A path from ``axi_clk`` to ``clk`` loses up to 0.81 ns of
+setup time and keeps 12.475 - 0.81 - 0.37 = 11.3 ns. Without the latency a
+``clk`` to ``axi_clk`` path left with 0.05 ns of hold slack would fail by
+about 0.22 ns at the fast corner.
+
+Read capture
+------------
+
+The capture register samples ``dout1`` at the rising edge that follows the
+macro's falling clock edge. The path has half a period, 6.24 ns, less the
+macro's clock-to-output. The typical Liberty gives about 0.5 ns for this and the
+simulation model 3 ns. Both are estimates, so the capture register has no logic
+in front of it and is placed against the pins.
+
+Read slots
+----------
+
+Take the handover of a half as cycle 0, and let T tracks of the event fall in
+one bank. Pass one of track k (k = 1 to T) starts at cycle 16(k-1) and takes
+at most 8 slots, so the last pass-one read issues at most 16(T-1) + 7 =
+16T - 9 cycles after the handover. At the sustained rates the writer needs the
+half for event e+2 at 16T, so the half is released 9 cycles early. This holds
+for events of a single track as well.
+
+Held bins
+---------
+
+After the release, the last track's pass two still holds up to two bins of each
+layer until its reads issue. With T = 10 the last pass-one read issues at cycle
+151, pass two is ready at about 161 and, behind the next event's pass one on the
+same port, reads in cycles 168 to 175. Hits of event e+2 start at 160. A held
+bin can take only four useful hits, so each macro has at most 8 useful hits
+waiting for held bins, which its 8-entry queue holds while hits for free bins
+pass them. The hit stream therefore keeps one hit per cycle. Under output back
+pressure more tracks can hold bins, and ``hit_ready`` may fall.
+
+Window update
+-------------
+
+The window update has two cycles. The first forms ``phi0' * 1024 - curv' *
+R_L`` as a carry-save result, with phi0' folded in as one more row, and
+registers it. Because ``4096 * w2_L`` has no bits below bit 12,
+``(X >>> 12) - w2_L`` equals ``(X - 4096 * w2_L) >>> 12``. The window edges
+can therefore be formed from the same tree with ``w2_L`` as a further row, and
+the second cycle holds carry-propagate adds side by side and the bin compare,
+with no two adds in series. Three adds in series were estimated at about
+12.6 ns against 12.1 ns at the slow corner.
+
+Revisions
+=========
+
+Two revisions are delivered. The base revision is signed off with a hold
+uncertainty of 40 ps and a transition limit of 1.5 ns on every net. The ECO
+revision raises the hold uncertainty to 60 ps and tightens the transition limit
+to 1.0 ns. It is made by a script on the routed base database, with macros,
+pins, power grid and clock tree frozen, and must meet these limits:
+
+* at most 3% of instances added or resized,
+* at most 2% of existing cells moved,
+* hold buffers under 8% of the cell area,
+* setup slack non-negative on every path,
+* equivalence with the frozen RTL.
+
+Verification
+============
+
+The testbench checks all outputs against the reference model. Each run is
+selected with ``+test=NAME``.
+
+================  ===========================================================
+Run               Content and pass condition
+================  ===========================================================
+``workload``      sources offer one track every 16 cycles and one hit every
+                  cycle, with one-bank and single-track events. Prints
+                  ``track_interval`` (at most 16.0) and ``hit_interval`` (at
+                  most 1.0), measured from the first to the last accepted
+                  transfer
+``latency``       one track after its event's hits have been handed over, with
+                  ``roi_ready`` high. Prints ``roi_latency``, within the limit
+                  of section `Latency`_
+``core_reset``    ``rst_n`` alone in mid-traffic with the hit stream one event
+                  ahead, and an access in the first cycle after release
+``axi_reset``     ``axi_rst_n`` alone in mid-traffic, and an access in the
+                  first cycle after release
+``overflow``      full bins, back-to-back drops and a full half
+``empty``         events with no tracks, no hits or neither, a last track in
+                  the other bank, and all-ones words as data
+``roi_stall``     ``roi_ready`` random, then toggling every cycle
+``ref_stall``     ``ref_ready`` low for 64 cycles, then released
+``axi``           register access while tracks are in flight, an unmapped
+                  address, a write and a read of one register in one cycle, a
+                  read during a core reset and a counter clear
+``handover``      a bin held by a stalled pass two while the next-but-one
+                  event writes the same bin
+``realign``       ``rst_n`` alone with the track stream ahead, and tracks up to
+                  six events ahead of the event being written
+``held_bins``     hits sorted by macro against held bins. Prints
+                  ``held_hit_interval`` (at most 1.0)
+================  ===========================================================
