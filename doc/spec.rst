@@ -208,7 +208,7 @@ compared with event b through ``d = signed4((a - b) mod 16)``:
 This comparison gives the true order only while the two events are less than
 eight apart. Two bounds keep them so. The hit writer cannot run more than two
 events ahead of the oldest open half, because it needs a released half for each
-new event. The track stream is held by a advance limit. Let W be the event being
+new event. The track stream is held by an advance limit. Let W be the event being
 written, or, after a core reset and before the first hit, the event of the first
 track accepted. ``karst_track_in`` holds ``trk_ready`` low while the newest
 accepted track or marker has an event T with ``signed4(T - W) >= 6``.
