@@ -1,0 +1,605 @@
+// Hit writer
+
+module karst_hit_writer #(
+    parameter int QUEUE_DEPTH = 8,
+    parameter int IN_FLIGHT = 4
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    hit_valid,
+    input  logic [39:0]             hit_data,
+    input  logic [3:0]              hit_event,
+    input  logic                    hit_last,
+    output logic                    hit_ready,
+    input  logic                    release_valid,
+    input  logic                    release_half,
+    input  logic [IN_FLIGHT-1:0]    hold_valid,
+    input  logic [IN_FLIGHT-1:0]    hold_half,
+    input  logic [IN_FLIGHT*24-1:0] hold_lo,
+    input  logic [IN_FLIGHT*24-1:0] hold_hi,
+    input  logic [IN_FLIGHT*4-1:0]  hold_hi_valid,
+    input  logic                    occ_half,
+    input  logic [23:0]             occ_lo,
+    input  logic [23:0]             occ_hi,
+    output logic [7:0]              wr_en,
+    output logic [63:0]             wr_addr,
+    output logic [255:0]            wr_data,
+    output logic                    handover_valid,
+    output logic                    handover_half,
+    output logic [3:0]              handover_tag,
+    output logic [3:0]              writer_event,
+    output logic                    writer_event_valid,
+    output logic [11:0]             occ_lo_count,
+    output logic [11:0]             occ_hi_count,
+    output logic                    inc_hit,
+    output logic                    inc_hit_drop,
+    output logic                    idle
+);
+
+    localparam int MACROS = 8;
+    localparam int BINS = 32;
+    localparam int COUNTERS = 2 * MACROS * BINS;
+
+    typedef enum logic [1:0] {
+        HALF_FREE,
+        HALF_WRITING,
+        HALF_CLOSED,
+        HALF_HANDED
+    } half_state_t;
+
+    // Input register
+    logic        accept;
+    logic        input_valid;
+    logic [39:0] input_hit;
+    logic [3:0]  input_event;
+    logic        input_last;
+    logic        input_valid_next;
+
+    // Entry skid, whose head is the entry decision stage
+    logic        head_valid;
+    logic [39:0] head_hit;
+    logic [3:0]  head_event;
+    logic        head_last;
+    logic        spare_valid;
+    logic [39:0] spare_hit;
+    logic [3:0]  spare_event;
+    logic        spare_last;
+    logic        skid_room;
+    logic        input_move;
+    logic        head_valid_next;
+    logic        spare_valid_next;
+
+    // Entry decision
+    logic [2:0]  head_macro;
+    logic [4:0]  head_bin;
+    logic        head_marker;
+    logic        different_event;
+    logic        start_event;
+    logic        chosen_half;
+    logic        event_ok;
+    logic [8:0]  head_index;
+    logic        forward;
+    logic [2:0]  head_count;
+    logic        push_same_macro;
+    logic        head_queue_write;
+    logic [IN_FLIGHT-1:0] head_holds;
+    logic        head_bypass;
+    logic        head_free_one;
+    logic        head_free_two;
+    logic        queue_room;
+    logic        advance;
+    logic        close_current;
+    logic        start_closed;
+
+    // Entry register, with the slot reserved and the drop decided
+    logic                 entry_valid;
+    logic                 entry_half;
+    logic [2:0]           entry_macro;
+    logic [4:0]           entry_bin;
+    logic [2:0]           entry_count;
+    logic [31:0]          entry_word;
+    logic                 entry_file;
+    logic [8:0]           entry_index;
+    logic [IN_FLIGHT-1:0] entry_holds;
+    logic                 entry_bypass;
+    logic                 entry_push;
+
+    // Occupancy counters, index {half, layer, bank, bin}
+    logic [2:0] occupancy [COUNTERS];
+
+    // Write queues
+    logic [QUEUE_DEPTH-1:0] queue_valid [MACROS];
+    logic [QUEUE_DEPTH-1:0] queue_half [MACROS];
+    logic [QUEUE_DEPTH-1:0] queue_eligible [MACROS];
+    logic [QUEUE_DEPTH-1:0] queue_select [MACROS];
+    logic [MACROS-1:0]      queue_free_one;
+    logic [MACROS-1:0]      queue_free_two;
+    logic [MACROS-1:0]      queue_busy;
+    logic [MACROS-1:0]      queue_waking;
+
+    // Registered hold bus
+    logic [IN_FLIGHT-1:0]    hold_valid_q;
+    logic [IN_FLIGHT-1:0]    hold_half_q;
+    logic [IN_FLIGHT*24-1:0] hold_lo_q;
+    logic [IN_FLIGHT*24-1:0] hold_hi_q;
+    logic [IN_FLIGHT*4-1:0]  hold_hi_valid_q;
+
+    // Half ownership
+    half_state_t half_state [2];
+    logic [3:0]  half_tag [2];
+    logic        current_valid;
+    logic        current_half;
+    logic [3:0]  current_event;
+    logic [3:0]  last_event;
+    logic        event_started;
+    logic [3:0]  oldest_event;
+    logic        first_closed;
+    logic [1:0]  half_free;
+    logic [1:0]  half_closed;
+    logic [1:0]  half_queued;
+    logic [1:0]  half_held;
+    logic [1:0]  handover_ready;
+    logic [1:0]  closed_after_handover;
+
+    // Port handshake
+    assign accept = hit_valid && hit_ready;
+
+    // Input register
+    assign input_valid_next = accept || (input_valid && !skid_room);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= input_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            input_hit <= hit_data;
+            input_event <= hit_event;
+            input_last <= hit_last;
+        end
+    end
+
+    // Skid control
+    assign skid_room = !(head_valid && spare_valid);
+    assign input_move = input_valid && skid_room;
+    assign head_valid_next = input_move || (head_valid && (!advance || spare_valid));
+    assign spare_valid_next = head_valid && !advance && (spare_valid || input_move);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            hit_ready <= 1'b0;
+        end else begin
+            head_valid <= head_valid_next;
+            spare_valid <= spare_valid_next;
+            hit_ready <= !(input_valid_next && head_valid_next && spare_valid_next);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance && spare_valid) begin
+            head_hit <= spare_hit;
+            head_event <= spare_event;
+            head_last <= spare_last;
+        end else if ((advance || !head_valid) && input_move) begin
+            head_hit <= input_hit;
+            head_event <= input_event;
+            head_last <= input_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (head_valid && input_move) begin
+            spare_hit <= input_hit;
+            spare_event <= input_event;
+            spare_last <= input_last;
+        end
+    end
+
+    // Decode the head hit
+    assign head_macro = head_hit[39:37];
+    assign head_bin = head_hit[36:32];
+    assign head_marker = head_hit[31:26] == 6'd0;
+
+    // Pick the half for the head hit
+    assign different_event = current_valid && (head_event != current_event);
+    assign start_event = !current_valid || different_event;
+    assign chosen_half = start_event ? !half_free[0] : current_half;
+    assign event_ok = !start_event || (half_free != 2'b00);
+
+    // Read the counter, forwarding the entry stage's increment
+    assign head_index = {chosen_half, head_macro, head_bin};
+    assign forward = entry_valid && (entry_index == head_index);
+
+    always_comb begin
+        if (forward) begin
+            head_count = entry_count[2] ? 3'd4 : entry_count + 3'd1;
+        end else begin
+            head_count = occupancy[head_index];
+        end
+    end
+
+    // Check queue space for the head hit, counting this cycle's write and push
+    assign push_same_macro = entry_push && (entry_macro == head_macro);
+    assign head_queue_write = queue_busy[head_macro];
+    assign head_free_one = queue_free_one[head_macro];
+    assign head_free_two = queue_free_two[head_macro];
+
+    always_comb begin
+        case ({head_queue_write, push_same_macro})
+            2'b00: queue_room = head_free_one;
+            2'b01: queue_room = head_free_two;
+            2'b10: queue_room = 1'b1;
+            default: queue_room = head_free_one;
+        endcase
+    end
+
+    // Register the hold bus
+    // Every hold compare of the writer uses these flops, and the end of a hold is seen one cycle late. A new hold must name a half that the matcher owns, which puts it on the bus no later than the cycle of release_valid for that half.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid_q <= '0;
+        end else begin
+            hold_valid_q <= hold_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        hold_half_q <= hold_half;
+        hold_lo_q <= hold_lo;
+        hold_hi_q <= hold_hi;
+        hold_hi_valid_q <= hold_hi_valid;
+    end
+
+    // Find the holds that name the head hit
+    always_comb begin
+        int layer;
+        logic [5:0] bin;
+        layer = int'(head_macro[2:1]);
+        bin = {head_macro[0], head_bin};
+        for (int p = 0; p < IN_FLIGHT; p++) begin
+            head_holds[p] = hold_valid_q[p] && (hold_half_q[p] == chosen_half) && ((hold_lo_q[p*24 + layer*6 +: 6] == bin) || (hold_hi_valid_q[p*4 + layer] && (hold_hi_q[p*24 + layer*6 +: 6] == bin)));
+        end
+    end
+
+    // Predict a write past the queue next cycle
+    // The head hit goes straight to its macro when its bin is free and the queue has nothing to write then. Holds on a half that the writer owns can only end, which keeps a free bin free and keeps an idle queue with no hold ending idle.
+    assign head_bypass = (head_holds == '0) && !queue_busy[head_macro] && !queue_waking[head_macro];
+
+    // Space is asked of every hit that cannot pass the queue, dropped ones too, to keep the counter read off this path
+    assign advance = head_valid && event_ok && (head_marker || head_bypass || queue_room);
+
+    // Close and open events
+    assign close_current = head_valid && current_valid && (different_event || (advance && head_last));
+    assign start_closed = advance && start_event && head_last;
+
+    // Entry register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid <= 1'b0;
+        end else begin
+            entry_valid <= advance && !head_marker;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance && !head_marker) begin
+            entry_half <= chosen_half;
+            entry_macro <= head_macro;
+            entry_bin <= head_bin;
+            entry_count <= head_count;
+            entry_word <= head_hit[31:0];
+            entry_holds <= head_holds;
+        end
+    end
+
+    assign entry_file = entry_valid && !entry_count[2];
+    assign entry_index = {entry_half, entry_macro, entry_bin};
+
+    // Write past the queue when the bin is free and the queue is idle, else queue the hit
+    assign entry_bypass = entry_file && (entry_holds == '0) && !queue_busy[entry_macro];
+    assign entry_push = entry_file && !entry_bypass;
+
+    // Hit counters
+    assign inc_hit = entry_valid;
+    assign inc_hit_drop = entry_valid && entry_count[2];
+
+    // Occupancy counters
+    // A released half is cleared in one cycle. A generation bit per half would alias after two releases unless every counter were swept in between, and a run of empty events can outpace any sweep.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < COUNTERS; i++) begin
+                occupancy[i] <= 3'd0;
+            end
+        end else begin
+            for (int i = 0; i < COUNTERS; i++) begin
+                if (release_valid && (release_half == 1'(i / (COUNTERS / 2)))) begin
+                    occupancy[i] <= 3'd0;
+                end else if (entry_file && (entry_index == 9'(i))) begin
+                    occupancy[i] <= entry_count + 3'd1;
+                end
+            end
+        end
+    end
+
+    // Occupancy read for the scheduler
+    always_comb begin
+        for (int layer = 0; layer < 4; layer++) begin
+            occ_lo_count[layer*3 +: 3] = occupancy[{occ_half, 2'(layer), occ_lo[layer*6 +: 6]}];
+            occ_hi_count[layer*3 +: 3] = occupancy[{occ_half, 2'(layer), occ_hi[layer*6 +: 6]}];
+        end
+    end
+
+    // Write queues, one per macro
+    // An entry keeps the hold slots that named its bin when it entered and drops each slot when it ends or moves to the other half. No entry is compared with the hold bins after it enters.
+    for (genvar m = 0; m < MACROS; m++) begin : g_queue
+        logic [QUEUE_DEPTH-1:0] older [QUEUE_DEPTH];
+        logic [IN_FLIGHT-1:0]   holds [QUEUE_DEPTH];
+        logic [4:0]             bin [QUEUE_DEPTH];
+        logic [1:0]             slot [QUEUE_DEPTH];
+        logic [31:0]            word [QUEUE_DEPTH];
+        logic [QUEUE_DEPTH-1:0] free;
+        logic [QUEUE_DEPTH-1:0] lowest_free;
+        logic [QUEUE_DEPTH-1:0] append;
+        logic                   push;
+
+        assign push = entry_push && (entry_macro == 3'(m));
+
+        // Pick the oldest entry with no hold left
+        always_comb begin
+            queue_waking[m] = 1'b0;
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                queue_eligible[m][i] = queue_valid[m][i] && (holds[i] == '0);
+                if (queue_valid[m][i] && (holds[i] != '0) && ((holds[i] & hold_valid_q & ~(hold_half_q ^ {IN_FLIGHT{queue_half[m][i]}})) == '0)) begin
+                    queue_waking[m] = 1'b1;
+                end
+            end
+            queue_busy[m] = queue_eligible[m] != '0;
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                queue_select[m][i] = queue_eligible[m][i] && ((queue_eligible[m] & older[i]) == '0);
+            end
+        end
+
+        // Drive the write port, the queue first
+        always_comb begin
+            wr_en[m] = queue_busy[m] || (entry_bypass && (entry_macro == 3'(m)));
+            wr_addr[m*8 +: 8] = {entry_half, entry_bin, entry_count[1:0]};
+            wr_data[m*32 +: 32] = entry_word;
+            if (queue_busy[m]) begin
+                wr_addr[m*8 +: 8] = 8'd0;
+                wr_data[m*32 +: 32] = 32'd0;
+                for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                    if (queue_select[m][i]) begin
+                        wr_addr[m*8 +: 8] = {queue_half[m][i], bin[i], slot[i]};
+                        wr_data[m*32 +: 32] = word[i];
+                    end
+                end
+            end
+        end
+
+        // Count free entries for the entry decision
+        assign free = ~queue_valid[m];
+        assign queue_free_one[m] = free != '0;
+        assign queue_free_two[m] = (free & (free - 1'b1)) != '0;
+
+        // Append into the lowest free entry
+        // The entry decision leaves one entry free at the start of the cycle in which its hit is pushed, unless it predicted a write past the queue.
+        assign lowest_free = free & (~free + 1'b1);
+        assign append = push ? lowest_free : '0;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_valid[m] <= '0;
+                for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                    holds[i] <= '0;
+                end
+            end else begin
+                queue_valid[m] <= (queue_valid[m] & ~queue_select[m]) | append;
+                for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                    if (append[i]) begin
+                        holds[i] <= entry_holds;
+                    end else begin
+                        holds[i] <= holds[i] & hold_valid_q & ~(hold_half_q ^ {IN_FLIGHT{queue_half[m][i]}});
+                    end
+                end
+            end
+        end
+
+        // Entry fields
+        always_ff @(posedge clk) begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                if (append[i]) begin
+                    queue_half[m][i] <= entry_half;
+                    bin[i] <= entry_bin;
+                    slot[i] <= entry_count[1:0];
+                    word[i] <= entry_word;
+                end
+            end
+        end
+
+        // Mark a new entry younger than every entry that stays
+        always_ff @(posedge clk) begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                for (int j = 0; j < QUEUE_DEPTH; j++) begin
+                    if (append[i]) begin
+                        older[i][j] <= queue_valid[m][j] && !queue_select[m][j] && (i != j);
+                    end else if (append[j]) begin
+                        older[i][j] <= 1'b0;
+                    end
+                end
+            end
+        end
+
+        // Queue checks
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !queue_free_one[m]));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (queue_select[m] & (queue_select[m] - 1'b1)) == '0);
+    end
+
+    // Half status
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            half_free[h] = half_state[h] == HALF_FREE;
+            half_closed[h] = half_state[h] == HALF_CLOSED;
+            half_queued[h] = entry_valid && (entry_half == 1'(h));
+            for (int m = 0; m < MACROS; m++) begin
+                if ((queue_valid[m] & ~(queue_half[m] ^ {QUEUE_DEPTH{1'(h)}})) != '0) begin
+                    half_queued[h] = 1'b1;
+                end
+            end
+            half_held[h] = (hold_valid & ~(hold_half ^ {IN_FLIGHT{1'(h)}})) != '0;
+        end
+    end
+
+    // Hand over closed halves in event order
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            handover_ready[h] = half_closed[h] && !half_queued[h] && !half_held[h] && (!half_closed[1-h] || (first_closed == 1'(h)));
+        end
+        closed_after_handover = half_closed & ~handover_ready;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            handover_valid <= 1'b0;
+            handover_half <= 1'b0;
+            handover_tag <= 4'd0;
+        end else begin
+            handover_valid <= handover_ready != 2'b00;
+            if (handover_ready[1]) begin
+                handover_half <= 1'b1;
+                handover_tag <= half_tag[1];
+            end else if (handover_ready[0]) begin
+                handover_half <= 1'b0;
+                handover_tag <= half_tag[0];
+            end
+        end
+    end
+
+    // Half state machine
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_state[0] <= HALF_FREE;
+            half_state[1] <= HALF_FREE;
+            half_tag[0] <= 4'd0;
+            half_tag[1] <= 4'd0;
+        end else begin
+            for (int h = 0; h < 2; h++) begin
+                if (release_valid && (release_half == 1'(h))) begin
+                    half_state[h] <= HALF_FREE;
+                end
+                if (handover_ready[h]) begin
+                    half_state[h] <= HALF_HANDED;
+                end
+                if (close_current && (current_half == 1'(h))) begin
+                    half_state[h] <= HALF_CLOSED;
+                end
+                if (advance && start_event && (chosen_half == 1'(h))) begin
+                    half_state[h] <= head_last ? HALF_CLOSED : HALF_WRITING;
+                    half_tag[h] <= head_event;
+                end
+            end
+        end
+    end
+
+    // Current event
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_valid <= 1'b0;
+            current_half <= 1'b0;
+            current_event <= 4'd0;
+            last_event <= 4'd0;
+            event_started <= 1'b0;
+        end else begin
+            if (close_current) begin
+                current_valid <= 1'b0;
+            end
+            if (advance && start_event) begin
+                current_valid <= !head_last;
+                current_half <= chosen_half;
+                current_event <= head_event;
+                last_event <= head_event;
+                event_started <= 1'b1;
+            end
+        end
+    end
+
+    // Track the older of two closed halves
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_closed <= 1'b0;
+        end else begin
+            if (close_current && !closed_after_handover[!current_half]) begin
+                first_closed <= current_half;
+            end else if (start_closed && !close_current && !closed_after_handover[!chosen_half]) begin
+                first_closed <= chosen_half;
+            end
+        end
+    end
+
+    // Report the oldest event not yet handed over
+    // The report is registered so that it moves past a handed-over event one cycle after handover_valid, when the scheduler holds that half. Earlier, a track of that event would look older than every half and be dropped.
+    always_comb begin
+        if (half_closed[first_closed]) begin
+            oldest_event = half_tag[first_closed];
+        end else if (half_closed[!first_closed]) begin
+            oldest_event = half_tag[!first_closed];
+        end else begin
+            oldest_event = last_event;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            writer_event <= 4'd0;
+            writer_event_valid <= 1'b0;
+        end else begin
+            writer_event <= oldest_event;
+            writer_event_valid <= event_started;
+        end
+    end
+
+    // Idle status
+    always_comb begin
+        idle = !input_valid && !head_valid && !spare_valid && !entry_valid && (half_closed == 2'b00);
+        for (int m = 0; m < MACROS; m++) begin
+            if (queue_valid[m] != '0) begin
+                idle = 1'b0;
+            end
+        end
+    end
+
+    // Ownership checks
+    for (genvar h = 0; h < 2; h++) begin : g_half_check
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_valid && (release_half == 1'(h))) || (half_state[h] == HALF_HANDED));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid && (entry_half == 1'(h))) || (half_state[h] != HALF_HANDED));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !handover_ready[h] || (!half_held[h] && !half_queued[h]));
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !handover_valid || !half_queued[handover_half]);
+
+    // A new hold names a half that the matcher owns
+    for (genvar p = 0; p < IN_FLIGHT; p++) begin : g_hold_check
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hold_valid[p] && (!hold_valid_q[p] || (hold_half[p] != hold_half_q[p]))) || (half_state[hold_half[p]] == HALF_HANDED));
+    end
+
+    // Write checks against the hold bus
+    for (genvar m = 0; m < MACROS; m++) begin : g_write_check
+        logic [5:0]           written_bin;
+        logic [IN_FLIGHT-1:0] named;
+
+        assign written_bin = {1'(m % 2), wr_addr[m*8 + 2 +: 5]};
+
+        for (genvar p = 0; p < IN_FLIGHT; p++) begin : g_hold
+            assign named[p] = hold_valid[p] && (hold_half[p] == wr_addr[m*8 + 7]) && ((hold_lo[p*24 + (m/2)*6 +: 6] == written_bin) || (hold_hi_valid[p*4 + m/2] && (hold_hi[p*24 + (m/2)*6 +: 6] == written_bin)));
+        end
+
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wr_en[m] || (named == '0));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wr_en[m] || (half_state[wr_addr[m*8 + 7]] != HALF_HANDED));
+    end
+
+endmodule

@@ -1,0 +1,168 @@
+// Track input stage
+
+module karst_track_in (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        trk_valid,
+    input  logic [63:0] trk_data,
+    input  logic [3:0]  trk_event,
+    input  logic        trk_last,
+    output logic        trk_ready,
+    input  logic        out_ready,
+    output logic        out_valid,
+    output logic [63:0] out_data,
+    output logic [3:0]  out_event,
+    output logic        out_last,
+    output logic        out_marker,
+    input  logic [3:0]  writer_event,
+    input  logic        writer_event_valid,
+    output logic        inc_track
+);
+
+    logic        accept;
+    logic        input_valid;
+    logic [63:0] input_data;
+    logic [3:0]  input_event;
+    logic        input_last;
+    logic        input_marker;
+    logic        input_valid_next;
+
+    logic        spare_valid;
+    logic [63:0] spare_data;
+    logic [3:0]  spare_event;
+    logic        spare_last;
+    logic        spare_marker;
+    logic        skid_room;
+    logic        input_move;
+    logic        leave;
+    logic        out_valid_next;
+    logic        spare_valid_next;
+
+    logic        newest_valid;
+    logic [3:0]  newest_event;
+    logic        first_valid;
+    logic [3:0]  first_event;
+    logic        advance_valid;
+    logic [3:0]  advance_event;
+    logic [3:0]  advance_reference;
+    logic [3:0]  advance;
+    logic        advance_stall;
+
+    // Port handshake
+    assign accept = trk_valid && trk_ready;
+
+    // Input register
+    assign input_valid_next = accept || (input_valid && !skid_room);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+            inc_track <= 1'b0;
+        end else begin
+            input_valid <= input_valid_next;
+            inc_track <= accept && (trk_data[63:56] != 8'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            input_data <= trk_data;
+            input_event <= trk_event;
+            input_last <= trk_last;
+            input_marker <= trk_data[63:56] == 8'd0;
+        end
+    end
+
+    // Skid control
+    assign skid_room = !(out_valid && spare_valid);
+    assign input_move = input_valid && skid_room;
+    assign leave = out_valid && out_ready;
+    assign out_valid_next = input_move || (out_valid && (!out_ready || spare_valid));
+    assign spare_valid_next = out_valid && !out_ready && (spare_valid || input_move);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            out_valid <= out_valid_next;
+            spare_valid <= spare_valid_next;
+        end
+    end
+
+    // Head register
+    always_ff @(posedge clk) begin
+        if (leave && spare_valid) begin
+            out_data <= spare_data;
+            out_event <= spare_event;
+            out_last <= spare_last;
+            out_marker <= spare_marker;
+        end else if ((leave || !out_valid) && input_move) begin
+            out_data <= input_data;
+            out_event <= input_event;
+            out_last <= input_last;
+            out_marker <= input_marker;
+        end
+    end
+
+    // Spare register
+    always_ff @(posedge clk) begin
+        if (out_valid && input_move) begin
+            spare_data <= input_data;
+            spare_event <= input_event;
+            spare_last <= input_last;
+            spare_marker <= input_marker;
+        end
+    end
+
+    // Newest accepted event
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            newest_valid <= 1'b0;
+            newest_event <= 4'd0;
+            first_valid <= 1'b0;
+            first_event <= 4'd0;
+        end else begin
+            if (accept) begin
+                newest_valid <= 1'b1;
+                newest_event <= trk_event;
+            end
+            if (accept && !first_valid) begin
+                first_valid <= 1'b1;
+                first_event <= trk_event;
+            end
+        end
+    end
+
+    // Advance limit against the event being written
+    // The transfer of this cycle is included, since trk_ready is registered and would otherwise let one more track past the bound.
+    assign advance_valid = accept || newest_valid;
+    assign advance_event = accept ? trk_event : newest_event;
+
+    always_comb begin
+        if (writer_event_valid) begin
+            advance_reference = writer_event;
+        end else if (first_valid) begin
+            advance_reference = first_event;
+        end else begin
+            advance_reference = trk_event;
+        end
+    end
+
+    assign advance = advance_event - advance_reference;
+    assign advance_stall = advance_valid && ((advance == 4'd6) || (advance == 4'd7));
+
+    // Ready for the next cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trk_ready <= 1'b0;
+        end else begin
+            trk_ready <= !(input_valid_next && out_valid_next && spare_valid_next) && !advance_stall;
+        end
+    end
+
+    // Skid checks
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && input_valid && !skid_room));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(spare_valid && !out_valid));
+
+endmodule
