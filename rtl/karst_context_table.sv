@@ -152,7 +152,16 @@ module karst_context_table #(
     // Head fields
     logic [ENTRY_WIDTH-1:0] head_entry;
 
-    assign head_entry = entry_q[read_index];
+    // Select the head by comparing the index with each entry, so that the netlist
+    // is defined for every index when the entry count is no power of two.
+    always_comb begin
+        head_entry = '0;
+        for (int entry = 0; entry < CONTEXT_ENTRIES; entry++) begin
+            if (read_index == INDEX_BITS'(entry)) begin
+                head_entry = entry_q[entry];
+            end
+        end
+    end
     assign head_track = head_entry[63:0];
     assign head_event = head_entry[67:64];
     assign head_last = head_entry[68];
