@@ -427,8 +427,84 @@ def handover() -> Case:
         hits += [make_hit(rng, 2, 40 * 256 + 7, 0)]
         case.add_event(first_event + 2, newer, hits)
         case.sync()
+
+    # Write queues filled behind the holds of four tracks in flight
+    processed = len(case.model(0, 0, len(case.tracks), len(case.hits)).tracks)
+    rounds = [
+        # Entry 6 of layer 1 waits for the oldest hold, the others for younger ones; entry 5 of layer 0 has phi bit 11 set
+        dict(holders=[4, 8.5, 12, 16], fillers=[40, 44],
+             queued=[(0, 8, FAR)] * 4 + [(0, 12, FAR), (0, 12, NEAR)]
+             + [(1, 8, FAR)] * 4 + [(1, 12, FAR)] * 2 + [(1, 4, FAR), (1, 12, FAR), (1, 4, NEAR)],
+             probes=[4, 12]),
+        # Layer 2: an entry drains from the middle and is filled again behind older entries of one hold
+        dict(holders=[6, 10.5, 14, 18], fillers=[36, 52],
+             queued=[(2, 10, FAR)] * 2 + [(2, 6, FAR), (2, 10, FAR)] + [(2, 11, FAR)] * 4 + [(2, 10, NEAR)],
+             probes=[10, 14]),
+        # Bank 1: five hits for two bins of layer 1, two held hits in layer 2
+        dict(holders=[33, 40, 44, 48], fillers=[2, 30],
+             queued=[(1, 40, FAR)] * 3 + [(1, 40, NEAR), (1, 44, FAR), (1, 44, NEAR)] + [(2, 40, FAR)] * 2
+             + [(3, 48, NEAR)],
+             probes=[40, 44, 48]),
+    ]
+    event = 6
+    for pattern in rounds:
+        processed += queue_round(case, rng, event, **pattern)
+        event += 3
+
+    # Last entry of layer 1 waits for the hold of in-flight slot 3 alone
+    holder = (3 - processed) % 4
+    if holder < 2:
+        holder += 4
+    bins = [None] * 4
+    bins[holder - 2] = 5
+    bins[holder - 1 if holder < 5 else holder - 3] = 20.5
+    bins = [index_bin if index_bin is not None else spare for index_bin, spare
+            in zip(bins, [24, 28, 26, 30])]
+    queue_round(case, rng, event, holders=bins, fillers=[36, 52],
+                queued=[(1, 20, FAR)] * 4 + [(1, 21, FAR)] * 3 + [(1, 5, FAR), (1, 5, NEAR)],
+                probes=[5, 21])
     case.checkpoint((0, 0))
     return case
+
+
+FAR = 1500
+NEAR = 0
+
+
+def straight_track(rng: random.Random, centre: float) -> int:
+    # Bin centre for a whole bin, or a window across the boundary for x.5
+    phi = int(centre) * 256 + (250 if centre % 1 else 128)
+    return random_track(rng, phi0=phi * 4, curv=0, z0=0, cot=0)
+
+
+def queue_round(case: Case, rng: random.Random, event: int, holders, fillers, queued, probes) -> int:
+    # The bench stalls the ROI link, so the two fillers use up the ROI credits and the holders stay in flight
+    tracks = [straight_track(rng, centre) for centre in fillers + holders]
+    used = {(layer, bin6) for layer, bin6, _ in queued}
+    hits = []
+    for layer, bin6 in sorted(used):
+        hits += [make_hit(rng, layer, bin6 * 256 + rng.randrange(256), FAR) for _ in range(4)]
+    free_layers = [layer for layer in range(km.LAYERS) if all(layer != used_layer for used_layer, _ in used)]
+    for word in tracks:
+        for layer in free_layers:
+            hits += hits_near(rng, word, case.config, layer, 1, reach=0.8)
+    case.add_event(event, tracks, hits)
+
+    # End the event in the other half without hit_last
+    word = straight_track(rng, 60)
+    case.add_event(event + 1, [word], hits_near(rng, word, case.config, 3, 2, reach=0.8))
+    case.hits.transfers[-1] = case.hits.transfers[-1]._replace(last=0)
+
+    # Queue hits in order, each near hit 5 above the bin centre
+    hits = []
+    for layer, bin6, z in queued:
+        phi = bin6 * 256 + 133 if z == NEAR else bin6 * 256 + rng.randrange(256)
+        hits.append(make_hit(rng, layer, phi, z + rng.randint(-20, 20)))
+    hits.append(noise_hit(rng, 3, 62))
+    words = [straight_track(rng, centre) for centre in probes]
+    case.add_event(event + 2, words, hits)
+    case.sync()
+    return len(tracks) + 1 + len(words)
 
 
 def realign() -> Case:
@@ -445,11 +521,16 @@ def realign() -> Case:
     case.hits.add(5, hits[5][:6], HIT_GAP, last=False)
     case.sync()
 
-    # Reset with tracks 5 and 6 waiting, then tracks from event 7 and the rest of hit events 5 and 6
+    # Reset with tracks 5 and 6 waiting, then the track of event 7 alone, which must wait for hits
     case.core_reset()
+    case.tracks.add(7, [tracks[7]], 1)
+    case.sync()
+
+    # Rest of hit events 5 and 6, then events 8 to 10
     case.hits.add(5, hits[5][6:], HIT_GAP)
     case.hits.add(6, hits[6], HIT_GAP)
-    for event in range(7, 11):
+    case.hits.add(7, hits[7], HIT_GAP)
+    for event in range(8, 11):
         case.tracks.add(event, [tracks[event]], 1)
         case.hits.add(event, hits[event], HIT_GAP)
     case.sync()
@@ -490,6 +571,34 @@ def held_bins() -> Case:
             for bin6 in others:
                 hits += [noise_hit(rng, layer, bin6) for _ in range(4)]
         case.add_event(event, tracks, hits)
+    case.sync()
+
+    # ROI link stalled: four tracks of event 8 keep two bins of every macro held through event 10
+    holders = [10.5, 20.5, 40.5, 50.5]
+    tracks = [straight_track(rng, centre) for centre in [30, 60] + holders]
+    hits = sum((hits_near(rng, word, case.config, layer, 2) for word in tracks for layer in range(4)), [])
+    case.add_event(8, tracks, sorted(hits, key=lambda word: word >> 37))
+
+    # Long event in the other half while the holders finish pass one
+    tracks = [random_track(rng) for _ in range(3)]
+    hits = event_hits(rng, tracks, case.config, 128, per_layer=2)
+    case.add_event(9, tracks, sorted(hits, key=lambda word: word >> 37))
+
+    # Eight hits for the held bins of each macro, amid hits for free bins
+    tracks = [straight_track(rng, centre) for centre in holders]
+    tracks += [random_track(rng, phi0=int(centre * 1024) + rng.randint(-300, 300), curv=rng.randint(-400, 400),
+                            z0=rng.randint(-60, 60), cot=rng.randint(-60, 60)) for centre in holders]
+    hits = []
+    for macro in range(8):
+        layer, bank = macro >> 1, macro & 1
+        held = int(holders[2 * bank + (layer & 1)])
+        group = [make_hit(rng, layer, bin6 * 256 + rng.randrange(256), rng.randint(-90, 90))
+                 for bin6 in (held, held + 1) for _ in range(4)]
+        spare = [b for b in range(32 * bank, 32 * bank + 32) if b not in (10, 11, 20, 21, 40, 41, 50, 51)]
+        group += [noise_hit(rng, layer, bin6) for bin6 in rng.sample(spare, 12)]
+        rng.shuffle(group)
+        hits += group
+    case.add_event(10, tracks, hits)
     case.sync()
     case.checkpoint((0, 0))
     return case

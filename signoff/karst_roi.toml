@@ -1,0 +1,42 @@
+# Karst-ROI sign-off configuration
+
+include = "signoff/karst_roi.limits.toml"
+design = "design.json"
+
+# The AXI clock is the core clock divided by two in the chip's clock unit
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/syn/karst_roi.v"
+def = "build/pnr/karst_roi_final.def"
+gds = "build/pnr/karst_roi_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/karst_roi_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/karst_roi_scan_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in open"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-stage synchronizer that times assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
