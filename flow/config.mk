@@ -1,0 +1,101 @@
+# Karst-ROI layout settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+LAYOUT_DIR ?= $(BUILD_DIR)/pnr
+
+export DESIGN_NAME = karst_roi
+export PLATFORM = sky130hd
+export NUM_CORES = 8
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/syn/karst_roi.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/karst_roi_func.sdc
+
+# Libraries and corners
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_VIEW_DIR = $(LAYOUT_DIR)/macros
+PDK_ROOT ?= /opt/pdk
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export ADDITIONAL_LEFS = $(MACRO_VIEW_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(MACRO_VIEW_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Floorplan
+# CELL_AREA is the standard-cell area with scan flip-flops and taps, as the
+# tap step reports it. The allowances are shares of it kept free for the clock
+# tree and for repair, of which placement alone takes 4 to 5%.
+CELL_AREA = 742146
+CLOCK_TREE_ALLOWANCE = 0.03
+REPAIR_ALLOWANCE = 0.06
+SRAM_COUNT = 8
+SRAM_WIDTH = 479.78
+SRAM_HEIGHT = 397.5
+TARGET_UTILIZATION = 0.46
+TARGET_ASPECT_RATIO = 1.4
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+
+MACRO_AREA := $(shell awk 'BEGIN { printf "%.1f", $(SRAM_COUNT) * $(SRAM_WIDTH) * $(SRAM_HEIGHT) }')
+CORE_TARGET_AREA := $(shell awk 'BEGIN { printf "%.0f", ($(CELL_AREA) * (1 + $(CLOCK_TREE_ALLOWANCE) + $(REPAIR_ALLOWANCE)) + $(MACRO_AREA)) / $(TARGET_UTILIZATION) }')
+CORE_ROWS := $(shell awk 'BEGIN { h = sqrt($(CORE_TARGET_AREA) / $(TARGET_ASPECT_RATIO)) / $(ROW_HEIGHT); printf "%d", (h == int(h)) ? h : int(h) + 1 }')
+CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_ROWS) * $(ROW_HEIGHT) }')
+CORE_SITES := $(shell awk 'BEGIN { w = $(TARGET_ASPECT_RATIO) * $(CORE_HEIGHT) / $(SITE_WIDTH); printf "%d", (w == int(w)) ? w : int(w) + 1 }')
+CORE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SITES) * $(SITE_WIDTH) }')
+
+# The core ring sits in this margin, whole sites and rows from the die edge.
+DIE_MARGIN_X = 20.24
+DIE_MARGIN_Y = 21.76
+DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) + 2 * $(DIE_MARGIN_X) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_HEIGHT) + 2 * $(DIE_MARGIN_Y) }')
+CORE_RIGHT := $(shell awk 'BEGIN { printf "%.2f", $(DIE_MARGIN_X) + $(CORE_WIDTH) }')
+CORE_TOP := $(shell awk 'BEGIN { printf "%.2f", $(DIE_MARGIN_Y) + $(CORE_HEIGHT) }')
+
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(DIE_MARGIN_X) $(DIE_MARGIN_Y) $(CORE_RIGHT) $(CORE_TOP)
+export PLACE_SITE = unithd
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+# Stitch the chains after the first global placement, so that the scan pins
+# are placed near their ends, and order them again after the final one.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -corner_avoidance 30 -min_distance 3 -min_distance_in_tracks
+export SCAN_CHAIN_FILE = $(LAYOUT_DIR)/scan_chains.txt
+
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The rows outside the keep-outs and gaps are about a third full, so a
+# uniform spread would pull the channel logic away from its macros. A target
+# of 0.55 keeps the logic in bands near its pins and leaves the rest free for
+# the clock tree and repair.
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
+export TNS_END_PERCENT = 100
+
+# Seeds
+export OR_SEED = 1

@@ -1,0 +1,307 @@
+# Scan chain stitching
+
+# This runs after the first global placement and again after the final one,
+# where it orders the chains anew by the final locations. By then port and
+# repair buffers may sit on the old links, so those are traced through them,
+# and buffers left without loads are removed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_counts [dict create clk 7 axi_clk 1]
+set first_port [dict create clk 0 axi_clk 7]
+
+# Trace a clock net back through gates and buffers to its port
+proc clock_source {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {clkp_} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?buf} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Sort the scan flip-flops by clock
+set domains [dict create clk {} axi_clk {}]
+set sources [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__s(e?)df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {df[a-z]*n_} [[$inst getMaster] getName]]} {
+    utl::error FLW 934 "[$inst getName] is a falling-edge scan cell, which these chains do not order for"
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![dict exists $sources $clock_net]} {
+    dict set sources $clock_net [clock_source $clock_net]
+  }
+  set domain [dict get $sources $clock_net]
+  if {![dict exists $domains $domain]} {
+    utl::error FLW 931 "[$inst getName] is clocked from '$domain', not clk or axi_clk"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $domain [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Order one chain's cells as a snake
+# The cells are cut into an even number of columns, up one and down the
+# next, so that every chain starts and ends on the south edge near its ports.
+proc snake_order {cells} {
+  set cells [lsort -real -index 1 $cells]
+  set count [llength $cells]
+  set left [lindex $cells 0 1]
+  set right [lindex $cells end 1]
+  set ys [lsort -real [lmap cell $cells {lindex $cell 2}]]
+  set width [expr {max($right - $left, 1.0)}]
+  set height [expr {max([lindex $ys end] - [lindex $ys 0], 1.0)}]
+  set spacing [expr {sqrt($width * $height / $count)}]
+  set columns [expr {2 * max(1, round($width / (2.0 * $spacing)))}]
+  set column_width [expr {$width / $columns}]
+  set ordered {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set members {}
+    foreach cell $cells {
+      set index [expr {min($columns - 1, int(([lindex $cell 1] - $left) / $column_width))}]
+      if {$index == $column} {
+        lappend members $cell
+      }
+    }
+    if {$column % 2 == 0} {
+      lappend ordered {*}[lsort -real -increasing -index 2 $members]
+    } else {
+      lappend ordered {*}[lsort -real -decreasing -index 2 $members]
+    }
+  }
+  return [lmap cell $ordered {lindex $cell 0}]
+}
+
+# Cut each domain into balanced chains, west to east
+set chains {}
+dict for {domain cells} $domains {
+  set total [llength $cells]
+  set count [dict get $chain_counts $domain]
+  if {$total < $count} {
+    utl::error FLW 932 "$domain has $total scan cells for $count chains"
+  }
+  set cells [lsort -real -index 1 $cells]
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $count}]
+    set order [snake_order [lrange $cells $start [expr {$end - 1}]]]
+    set start $end
+
+    # Move a synchronizer's first stage off the chain's end
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [string match -nocase {*reset_sync*stage1*} [[lindex $order $last] getName]]} {
+      incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+      set keep [lindex $order $last]
+      set order [lreplace $order $last $last]
+      lappend order $keep
+    }
+
+    set port [expr {[dict get $first_port $domain] + $chain}]
+    lappend chains [list $port $domain $order]
+  }
+}
+
+# Remove a tie net that drives nothing, with its tie cell
+proc remove_tie {net} {
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[regexp {__conb_} [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq "" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  foreach pin [$tie getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return
+    }
+  }
+  odb::dbInst_destroy $tie
+}
+
+# Find the net that feeds a chain from its scan input port
+proc chain_head {block port} {
+  set bterm [$block findBTerm "scan_in\[$port\]"]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 933 "port scan_in\[$port\] is missing"
+  }
+  if {[$bterm getNet] eq "NULL"} {
+    $bterm connect [odb::dbNet_create $block "scan_in\[$port\]"]
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![regexp {__(clk)?buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+# Measure the links between consecutive cells of a chain
+proc link_length {cells} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length 0
+  for {set index 1} {$index < [llength $cells]} {incr index} {
+    lassign [[lindex $cells [expr {$index - 1}]] getLocation] x0 y0
+    lassign [[lindex $cells $index] getLocation] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return [expr {$length / double($dbu) / 1000.0}]
+}
+
+# Follow a net through buffers and inverters to the scan cell that it feeds
+proc scan_load {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$depth > 0 && [$iterm isInputSignal] && [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm [expr {[string match *inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+      set found [scan_load [$output getNet] [expr {$depth - 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Trace the chains as they stand
+set scan_cells [expr {[llength [dict get $domains clk]] + [llength [dict get $domains axi_clk]]}]
+set before 0.0
+foreach chain $chains {
+  set cells {}
+  set net [chain_head $block [lindex $chain 0]]
+  while {$net ne "NULL" && [llength $cells] <= $scan_cells} {
+    set next [scan_load $net 4]
+    if {$next eq ""} {
+      break
+    }
+    lappend cells $next
+    set net [[$next findITerm Q] getNet]
+  }
+  set before [expr {$before + [link_length $cells]}]
+}
+
+# Connect each chain
+set left_nets [dict create]
+set after 0.0
+foreach chain $chains {
+  lassign $chain port domain order
+  set previous [chain_head $block $port]
+  foreach inst $order {
+    set scan_data [$inst findITerm SCD]
+    if {[$scan_data getNet] ne "NULL"} {
+      dict set left_nets [[$scan_data getNet] getName] 1
+    }
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  # Move the scan output, or its port buffer, onto the last cell
+  set out_port [$block findBTerm "scan_out\[$port\]"]
+  if {$out_port eq "NULL"} {
+    utl::error FLW 933 "port scan_out\[$port\] is missing"
+  }
+  set old_net [$out_port getNet]
+  set sink $out_port
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+        set sink [[$iterm getInst] findITerm A]
+        set old_net [$sink getNet]
+      }
+    }
+  }
+  if {$old_net ne $previous} {
+    if {$old_net ne "NULL"} {
+      $sink disconnect
+      dict set left_nets [$old_net getName] 1
+      remove_tie $old_net
+    }
+    $sink connect $previous
+  }
+  set length [link_length $order]
+  set after [expr {$after + $length}]
+  puts [format "scan: chain %d on %s, %d cells, %.1f mm of links" $port $domain [llength $order] $length]
+}
+puts [format "scan: %.1f mm of links in all, %.1f mm before" $after $before]
+
+# Remove buffers and inverters that the old chains left without loads
+set removed 0
+foreach name [dict keys $left_nets] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[regexp {__(clk)?(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+}
+puts "scan: $removed buffers and inverters without loads removed"
+
+# Write the chain list
+set chain_file $::env(SCAN_CHAIN_FILE)
+file mkdir [file dirname $chain_file]
+set stream [open $chain_file w]
+puts $stream "# chain scan_in scan_out clock length, then the cells from scan_in to scan_out"
+foreach chain $chains {
+  lassign $chain port domain order
+  puts $stream "chain $port scan_in\[$port\] scan_out\[$port\] $domain [llength $order]"
+  foreach inst $order {
+    puts $stream "  [$inst getName]"
+  }
+}
+close $stream
+puts "scan: [llength $chains] chains written to $chain_file"
