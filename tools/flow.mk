@@ -37,8 +37,13 @@ $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(wildcard $(dir $(PNR_SDC))*.sdc)
 	echo 'source $(abspath $(PNR_SDC))' > $(PNR_RESULTS)/1_2_yosys.sdc
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
-layout-inputs: $(PNR_RESULTS)/1_2_yosys.v
+# The SRAM views are made once, because their dates start the whole flow again.
+MACRO_VIEWS = $(addprefix $(PNR_DIR)/macros/sky130_sram_1kbyte_1rw1r_32x256_8,.lef _TT_1p8V_25C.lib)
+
+$(MACRO_VIEWS) &: flow/macro_views.sh
 	flow/macro_views.sh $(PNR_DIR)/macros
+
+layout-inputs: $(PNR_RESULTS)/1_2_yosys.v $(MACRO_VIEWS)
 
 floorplan: layout-inputs
 	@echo "layout: floorplan"
