@@ -7,10 +7,11 @@ and had only the requirements and the plan. They worked concrete cases through
 it and reported each fault with its failing case. A second review of the plan
 added five cases. Each fix below is part of the specification.
 
-The state gives the resolution, fixed or unchanged, followed by open or passed
+The state gives the resolution, fixed or unchanged, followed by passed or open
 for the test or run that covers the case. Open means that the test or run does
 not exist yet or has not been run. Bench runs are named by their ``+test``
-argument.
+argument, and every bench run named here passed in the sign-off bench check
+and in the four-state simulator. Placed figures come from run 03 in runs/.
 
 Design review
 =============
@@ -34,7 +35,7 @@ Design review
        with a 4.0 ns budget, and the scheduler counts credits from a registered
        copy.
      - ``roi_stall``, placed run (runs/) for the ``roi_ready`` paths
-     - fixed, open
+     - fixed, bench passed, routed timing open
    * - 2
      - An event with no tracks never returned its half, which held
        ``hit_ready`` low for good, and an event whose last track finished early
@@ -44,7 +45,7 @@ Design review
        returns after its last pass-one read, except for bins held by pending
        pass-two reads. Halves carry their event number.
      - ``empty``, RTL assertion that no held bin is written
-     - fixed, open
+     - fixed, passed
    * - 3
      - With every track of an event in one bank the half was released 10
        cycles after the writer needed it, which gave one track per 22.5 cycles
@@ -54,7 +55,7 @@ Design review
        bins and each macro has a write queue, so the last pass-one read issues
        16T - 9 cycles after the handover.
      - ``workload``
-     - fixed, open
+     - fixed, passed
    * - 4
      - After ``rst_n`` alone in mid-traffic with the hit stream one event
        ahead, every later event's tracks were matched with the next event's
@@ -64,7 +65,7 @@ Design review
        half of their event, and a track older than both halves is dropped and
        counted.
      - ``core_reset``
-     - fixed, open
+     - fixed, passed
    * - 5
      - ``axi_rst_n`` falling just before a ``clk`` edge cleared configuration
        registers in mid-cycle, so the projector could take a mix of old and
@@ -73,7 +74,7 @@ Design review
      - Registers that cross between the clocks change on a clock edge of their
        own domain. ``axi_rst_n`` is the bus reset, which the master shares.
      - ``axi_reset``, sign-off timing run (reset paths), not yet run
-     - fixed, open
+     - fixed, bench passed, reset-path timing open
    * - 6
      - With ``ref_ready`` low for 64 cycles and ``roi_ready`` high, pass two
        issued against the ROI buffer alone and refined tracks reached a full
@@ -82,7 +83,7 @@ Design review
      - Pass two issues only with credit in both output buffers, each sized
        for the span from issue to its output.
      - ``ref_stall``
-     - fixed, open
+     - fixed, passed
    * - 7
      - With both clocks created at 0 on their ports, a ``clk`` to ``axi_clk``
        path left with 0.05 ns of hold slack fails by about 0.22 ns at the fast
@@ -101,7 +102,7 @@ Design review
        qualified with the ``axi_clk`` phase, and ``s_axi_arready`` is low while
        the core is in reset.
      - ``overflow``, ``axi``
-     - fixed, open
+     - fixed, passed
    * - 9
      - An all-ones word was both legal data and the marker code, so such a
        track or hit at the end of an event was lost.
@@ -109,7 +110,7 @@ Design review
      - A marker is a track with quality 0 or a hit with cluster size 0, codes
        that real data never holds.
      - ``empty``
-     - fixed, open
+     - fixed, passed
    * - 10
      - The read-address pins lie off the read face, so 56 nets ran about
        450 um through the blocked gaps and an unbuffered driver slewed at about
@@ -119,7 +120,7 @@ Design review
        the gap east of it, and the gap blockages and routing budget allow for
        it.
      - placed run (runs/), routed run for gap overflow not yet run
-     - fixed, open
+     - fixed, placed run passed, routed run open
    * - 11
      - The sizing rule could raise the entry count toward 32 after a small
        first synthesis, or lower it to 12, the throughput limit, after a large
@@ -130,7 +131,7 @@ Design review
        value. 12 is the floor, and the workload must show one track every 16
        cycles at the value chosen.
      - first synthesis run record (runs/), ``workload``
-     - unchanged, open
+     - unchanged, passed
    * - 12
      - Sign-off adds 4 mW to each macro on top of about 3 mW that its Liberty
        gives the clock pins, so the drop is computed for about 7 mW a macro.
@@ -144,10 +145,11 @@ Design review
        second cycle of the window update came to about 12.6 ns against
        12.1 ns at the slow corner.
      - low
-     - phi0 is folded into the carry-save tree as one more row, so the second
-       cycle holds one carry-propagate add and the bin compare.
+     - phi0 is folded into the first cycle's multiply as one more row, and the
+       first cycle also holds the carry-propagate add, so the second cycle
+       holds only the window-edge adds and the bin compare.
      - placed run (runs/), slow-corner timing of the window update
-     - fixed, open
+     - fixed, placed run passed, routed run open
 
 Second review
 =============
@@ -173,7 +175,7 @@ specification.
      - A half is handed over only when every hit of its event has left all
        eight write queues and none of its bins is held by an older event.
      - ``handover``
-     - fixed, open
+     - fixed, passed
    * - 2
      - After ``rst_n`` alone with the track stream ahead, the halves of events
        5 and 6 waited for ``trk_last`` transfers accepted before the reset,
@@ -182,7 +184,7 @@ specification.
      - A head entry of a newer event closes every older handed-over half, and
        a hit of another event closes the event being written.
      - ``realign``
-     - fixed, open
+     - fixed, passed
    * - 3
      - With tracks running ahead of a long event the four-bit event number
        wrapped, so a valid early track was dropped as old, and with 32 entries
@@ -193,7 +195,7 @@ specification.
        specification states the modulo-16 comparison that this makes valid.
        Markers take a context entry.
      - ``realign``
-     - fixed, open
+     - fixed, passed
    * - 4
      - The synchronizer timed only the release, so an asserted reset reached
        synchronously reset registers inside their setup window and port
@@ -203,13 +205,14 @@ specification.
        assertion and release both take effect just after a clock edge.
      - ``core_reset``, ``axi_reset``, sign-off timing run (recovery and
        removal), not yet run
-     - fixed, open
+     - fixed, bench passed, recovery and removal timing open
    * - 5
      - With hits sorted by macro, hits of event e+2 for the bins held by the
        last pass two filled the four-entry queue and stopped ``hit_ready`` for
        about 12 cycles every second event.
      - high
      - Each macro has an 8-entry write queue in which hits for free bins pass
-       hits for held bins, and the fifth hit of a bin is dropped at once.
+       hits for held bins, and the fifth hit of a bin is dropped as it enters
+       the queue stage.
      - ``held_bins``
-     - fixed, open
+     - fixed, passed

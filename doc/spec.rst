@@ -644,13 +644,14 @@ Window update
 -------------
 
 The window update has two cycles. The first forms ``phi0' * 1024 - curv' *
-R_L`` as a carry-save result, with phi0' folded in as one more row, and
-registers it. Because ``4096 * w2_L`` has no bits below bit 12,
-``(X >>> 12) - w2_L`` equals ``(X - 4096 * w2_L) >>> 12``. The window edges
-can therefore be formed from the same tree with ``w2_L`` as a further row, and
-the second cycle holds carry-propagate adds side by side and the bin compare,
-with no two adds in series. Three adds in series were estimated at about
-12.6 ns against 12.1 ns at the slow corner.
+R_L`` for all four layers, with phi0' folded into the multiply as one more row
+and the carry-propagate add at the end of the same cycle, and registers the
+14-bit centre. The second cycle holds only the window-edge adds
+(``phi2 - w2`` and ``phi2 + w2``, side by side), the bin extraction and the
+compare with the pass-one bins. Three adds in series in the second cycle
+were estimated at about 12.6 ns against 12.1 ns at the slow corner. At
+placement (run 03) the first cycle is the worst path of the block, at
++0.09 ns of slack.
 
 Revisions
 =========

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(ss, 1.60 V, 100 C) with 5% OCV and 0.37 ns of setup uncertainty; before the
+clock tree the clocks are ideal. Area is standard-cell area without taps.
+
+====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
+Run   Netlist                                Stage reached    WNS ns    TNS ns  Hold    Overflow  DRC    Area um2
+====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
+01    16 entries, 51,501 cells               synthesis        n/a       n/a     n/a     n/a       n/a    629,250
+01    12 entries, 45,972 cells               synthesis        n/a       n/a     n/a     n/a       n/a    591,984
+02    16 entries, 51,501 cells               placement        +0.42     0       n/a     n/a       n/a    760,253
+03    12 entries, 45,972 cells               placement        +0.09     0       n/a     n/a       n/a    742,146
+====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
+
+Records:
+
+* `Run 01: first synthesis and the context entry count <r01_first_synthesis.rst>`_
+* `Run 02: first placement on the plan's outline <r02_first_placement.rst>`_
+* `Run 03: placement at 12 entries on the derived outline <r03_placement_12_entries.rst>`_
