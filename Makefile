@@ -1,0 +1,66 @@
+# Karst-ROI build
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/karst_roi.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean
+
+all: bench
+
+# Tool-specific targets: synthesis, equivalence, simulation, layout
+include tools/tools.mk
+include tools/synth.mk
+include tools/sim.mk
+include tools/flow.mk
+
+# Run the reference model's own tests
+model-test:
+	python3 -m unittest discover -s tests/model -v
+
+# Check the lock, the design description and every bench run on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
+
+# Measure line and branch coverage of the bench runs
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff_coverage
+
+# Run the mutant draw against the bench
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff_mutants
+
+# Hold the placed design's constraints and taps to the limits
+early: build/pnr/karst_roi_placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/pnr/karst_roi_placed.def --out build/signoff_early
+
+clean:
+	rm -rf build/*
+
+# Hold the placed design and the flow settings to the floorplan and scan targets
+check-layout:
+	python3 flow/check_layout.py
+
+# Show that the project's own checks fail on known-bad inputs
+check-selftest:
+	@echo "selftest: layout check on a bad floorplan must fail"
+	@if python3 flow/check_layout.py --def tests/cases/check_layout_bad.def --chains tests/cases/check_layout_bad_chains.txt; then \
+		echo "selftest: FAIL, the layout check passed a bad floorplan"; exit 1; \
+	else \
+		echo "selftest: pass, the layout check refused the bad floorplan"; \
+	fi
+	@for case in "place_checks_unmatched:warnings in the constraints" "place_checks_unconstrained:unconstrained endpoints"; do \
+		sdc=tests/cases/$${case%%:*}.sdc; expected="$${case#*:}"; log=build/selftest_$${case%%:*}.log; \
+		echo "selftest: placement checks with $$sdc must fail with '$$expected'"; \
+		if $(MAKE) -s place-checks PLACE_CHECK_SDC=$$sdc > $$log 2>&1; then \
+			echo "selftest: FAIL, the placement checks passed $$sdc"; exit 1; \
+		elif ! grep -q "$$expected" $$log; then \
+			echo "selftest: FAIL, the placement checks stopped for another reason, see $$log"; exit 1; \
+		else \
+			echo "selftest: pass, the placement checks refused $$sdc"; \
+		fi; \
+	done
+
+# Run every check that CI runs, in build order
+ci:
+	bash scripts/check_all.sh

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Check suite
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "ci: ---- $name ----"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Run the checks in build order
+step "reference model tests" make -s model-test
+step "lock, design and bench" make -s bench
+step "coverage" make -s coverage
+step "mutants" make -s mutants
+step "synthesis" make -s synth
+step "equivalence of the synthesized netlist" make -s eqcheck
+step "flow through placement" make -s def
+step "floorplan and scan targets" make -s check-layout
+step "own checks fail on bad inputs" make -s check-selftest
+step "early sign-off on the placed design" make -s early
+
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
