@@ -89,7 +89,6 @@ module karst_hit_writer #(
     logic        queue_room;
     logic        advance;
     logic        close_current;
-    logic        start_closed;
 
     // Entry register, with the slot reserved and the drop decided
     logic                 entry_valid;
@@ -276,7 +275,6 @@ module karst_hit_writer #(
 
     // Close and open events
     assign close_current = head_valid && current_valid && (different_event || (advance && head_last));
-    assign start_closed = advance && start_event && head_last;
 
     // Entry register
     always_ff @(posedge clk or negedge rst_n) begin
@@ -458,7 +456,7 @@ module karst_hit_writer #(
     // Hand over closed halves in event order
     always_comb begin
         for (int h = 0; h < 2; h++) begin
-            handover_ready[h] = half_closed[h] && !half_queued[h] && !half_held[h] && (!half_closed[1-h] || (first_closed == 1'(h)));
+            handover_ready[h] = half_closed[h] && (first_closed == 1'(h)) && !half_queued[h] && !half_held[h];
         end
         closed_after_handover = half_closed & ~handover_ready;
     end
@@ -529,14 +527,15 @@ module karst_hit_writer #(
     end
 
     // Track the older of two closed halves
+    // Point at the half that stays closed after this cycle's handover, else at the half that closes now. The pointer must leave a half at its handover, because that half can be released and closed again by a newer event while the other half still waits.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_closed <= 1'b0;
         end else begin
-            if (close_current && !closed_after_handover[!current_half]) begin
-                first_closed <= current_half;
-            end else if (start_closed && !close_current && !closed_after_handover[!chosen_half]) begin
-                first_closed <= chosen_half;
+            if (closed_after_handover == 2'b00) begin
+                first_closed <= close_current ? current_half : chosen_half;
+            end else if (closed_after_handover != 2'b11) begin
+                first_closed <= closed_after_handover[1];
             end
         end
     end
@@ -546,8 +545,6 @@ module karst_hit_writer #(
     always_comb begin
         if (half_closed[first_closed]) begin
             oldest_event = half_tag[first_closed];
-        end else if (half_closed[!first_closed]) begin
-            oldest_event = half_tag[!first_closed];
         end else begin
             oldest_event = last_event;
         end
@@ -581,6 +578,10 @@ module karst_hit_writer #(
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !handover_valid || !half_queued[handover_half]);
+
+    // Closed half order checks
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (half_closed == 2'b00) || half_closed[first_closed]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (half_closed != 2'b11) || (signed'(4'(half_tag[first_closed] - half_tag[!first_closed])) <= 0));
 
     // A new hold names a half that the matcher owns
     for (genvar p = 0; p < IN_FLIGHT; p++) begin : g_hold_check
