@@ -463,6 +463,22 @@ def handover() -> Case:
     queue_round(case, rng, event, holders=bins, fillers=[36, 52],
                 queued=[(1, 20, FAR)] * 4 + [(1, 21, FAR)] * 3 + [(1, 5, FAR), (1, 5, NEAR)],
                 probes=[5, 21])
+    event += 3
+
+    # Both halves closed at once: an event without hits closes while the older half waits for its holds
+    first = [at_bin(index) for index in (40, 44, 48)]
+    case.add_event(event, first, sum((hits_near(rng, word, case.config, layer, 2)
+                                      for word in first for layer in range(km.LAYERS)), []))
+    single = [at_bin(8)]
+    case.add_event(event + 1, single, sum((hits_near(rng, word, case.config, layer, 2)
+                                           for word in single for layer in range(km.LAYERS)), [])
+                   + [noise_hit(rng, 3, 60) for _ in range(60)])
+    case.add_event(event + 2, [at_bin(20), at_bin(24)], [])
+    case.add_event(event + 3, [], [])
+    last = [at_bin(12)]
+    case.add_event(event + 4, last, sum((hits_near(rng, word, case.config, layer, 2)
+                                         for word in last for layer in range(km.LAYERS)), []))
+    case.sync()
     case.checkpoint((0, 0))
     return case
 
