@@ -22,6 +22,13 @@ sdc = ["constraints/karst_roi_scan_shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+lef = "build/pnr/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The SRAM view limits address and mask pins to 0.04 ns of slew, which no cell
+# of the kit meets at the slow corner; the SDC's 1.5 ns limit holds there instead.
+[[timing.macro_pin]]
+name = ["u_bank_*.u_sram/addr0*", "u_bank_*.u_sram/addr1*", "u_bank_*.u_sram/wmask0*"]
+reason = "the SRAM Liberty's 0.04 ns input slew limit on address and mask pins is below what any driving cell gives"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
