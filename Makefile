@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
 include tools/flow.mk
+include tools/gates.mk
 
 # Run the reference model's own tests
 model-test:
