@@ -102,6 +102,18 @@ def make_hit(rng: random.Random, layer: int, phi: int, z: int) -> int:
     return km.Hit(phi=phi % km.PHI_TURN, z=km.saturate(z, 12), csize=rng.randint(1, 63), layer=layer).word()
 
 
+def steered_track(rng: random.Random, config: km.Config, phi0: int, curv: int,
+                  direction: int) -> Tuple[int, List[int]]:
+    # One hit a layer, its residual signed so that B_L times it moves the curvature the given way
+    word = random_track(rng, phi0=phi0, curv=curv, z0=rng.randint(-300, 300), cot=rng.randint(-300, 300))
+    hits = []
+    for layer in range(km.LAYERS):
+        window = km.project(km.Track.from_word(word), config, layer)
+        sign = direction if config.refit_b[layer] > 0 else -direction
+        hits.append(make_hit(rng, layer, window.phi + sign * (window.width - 20), window.z))
+    return word, hits
+
+
 def hits_near(rng: random.Random, word: int, config: km.Config, layer: int, count: int,
               reach: float = 1.2) -> List[int]:
     window = km.project(km.Track.from_word(word), config, layer)
@@ -224,8 +236,20 @@ def core_reset() -> Case:
     for event in range(7, len(sizes)):
         case.hits.add(event, hits[event], HIT_GAP)
         case.tracks.add(event, tracks[event], 6)
+
+    # Curvature at its limits, -8192 at the input and refits saturating both ways
+    limits = [(4000, -8192, -1), (26000, 8150, 1), (48000, -8192, 1)]
+    steered = [steered_track(rng, case.config, phi0, curv, direction) for phi0, curv, direction in limits]
+    case.hits.add(len(sizes), sum((hits for _, hits in steered), []), HIT_GAP)
+    case.tracks.add(len(sizes), [word for word, _ in steered], 6)
     case.sync()
     case.checkpoint(case.segments[-1])
+
+    # Check that the limits are reached
+    results = case.model(*case.segments[-1], len(case.tracks), len(case.hits)).tracks[-len(steered):]
+    refits = [(result.m1, result.track.curv, result.curv_new) for result in results]
+    if refits != [(15, -8192, -8192), (15, 8150, 8191), (15, -8192, refits[2][2])] or refits[2][2] <= -8192:
+        raise RuntimeError(f"core_reset: curvature refits {refits} miss the limits")
     return case
 
 

@@ -47,3 +47,8 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[coverage.exclude]]
+module = "karst_reset_sync"
+text = ["test_mode ? rst_pin_n"]
+reason = "the functional bench holds test_mode at 0, as functional mode requires. The scan bypass is run by the scan-shift simulation of the stitched netlist"

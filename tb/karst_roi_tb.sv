@@ -1118,6 +1118,73 @@ module karst_roi_tb;
     current = value;
   endtask
 
+  // Written byte lanes over the old value, then the register's fields
+  function automatic logic [31:0] merge_lanes(logic [31:0] old, logic [31:0] data, logic [3:0] strobe,
+                                              logic [31:0] fields);
+    logic [31:0] merged;
+    for (int lane = 0; lane < 4; lane++)
+      merged[lane * 8 +: 8] = strobe[lane] ? data[lane * 8 +: 8] : old[lane * 8 +: 8];
+    return merged & fields;
+  endfunction
+
+  // Invert the register through partial strobes, then put its value back
+  task automatic strobe_trial(logic [11:0] address, logic [31:0] value, logic [31:0] fields);
+    logic [3:0] strobes [3];
+    logic [31:0] expected;
+    strobes = '{4'b1110, 4'b1101, 4'b0000};
+    expected = value;
+    foreach (strobes[index]) begin
+      expect_write(address, ~expected, strobes[index], OKAY);
+      expected = merge_lanes(expected, ~expected, strobes[index], fields);
+      expect_read(address, expected, OKAY);
+    end
+    expect_write(address, value, 4'hF, OKAY);
+    expect_read(address, value, OKAY);
+  endtask
+
+  // Hold bready low under a write response while the next write is offered
+  task automatic held_response_trial(logic [31:0] first, logic [31:0] second);
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    int waited;
+    s_axi_bready <= 1'b0;
+    axi_write(ADDR_SCRATCH, first, 4'hF, response);
+    check(response === OKAY, $sformatf("held write to SCRATCH: response %b", response));
+    s_axi_awvalid <= 1'b1;
+    s_axi_awaddr <= ADDR_SCRATCH;
+    s_axi_wvalid <= 1'b1;
+    s_axi_wdata <= second;
+    s_axi_wstrb <= 4'hF;
+    fork
+      axi_read(ADDR_SCRATCH, data, read_response);
+      repeat (6) begin
+        @(posedge axi_clk);
+        check(bvalid_s && bresp_s === OKAY, $sformatf("bvalid %b bresp %b while bready was low", bvalid_s, bresp_s));
+        check(!awready_s && !wready_s, "second write accepted while a response waited");
+      end
+    join
+    check(data === first && read_response === OKAY,
+          $sformatf("SCRATCH %h under the held response, expected %h", data, first));
+
+    // Take the response, then finish the waiting write
+    s_axi_bready <= 1'b1;
+    @(posedge axi_clk);
+    for (waited = 0; !(awready_s && wready_s) && waited < 20; waited++)
+      @(posedge axi_clk);
+    check(waited < 20, "second write not accepted after the held response was taken");
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    for (waited = 0; waited < 20; waited++) begin
+      @(posedge axi_clk);
+      if (bvalid_s)
+        break;
+    end
+    check(bvalid_s && bresp_s === OKAY, $sformatf("second write: bvalid %b bresp %b", bvalid_s, bresp_s));
+    expect_read(ADDR_SCRATCH, second, OKAY);
+    $display("  write response held for 6 axi_clk cycles, second write waited behind it");
+  endtask
+
   task automatic run_axi();
     logic [31:0] values [4];
     logic [31:0] previous [4];
@@ -1194,11 +1261,41 @@ module karst_roi_tb;
     expect_write(ADDR_Z_WINDOW + 12'h4, 32'd64, 4'hF, OKAY);
     expect_write(ADDR_PHI_WINDOW + 12'hC, 32'h0000_1018, 4'hF, OKAY);
 
+    // Partial byte strobes on every writable register
+    $display("cycle %0d: partial strobe writes", cycle);
+    strobe_trial(ADDR_SCRATCH, scratch, 32'hFFFF_FFFF);
+    for (int layer = 0; layer < 4; layer++) begin
+      strobe_trial(ADDR_RADIUS + 12'(4 * layer), configured(ADDR_RADIUS + 12'(4 * layer), 32'(400 + 300 * layer)),
+                   32'h0000_0FFF);
+      strobe_trial(ADDR_PHI_WINDOW + 12'(4 * layer), configured(ADDR_PHI_WINDOW + 12'(4 * layer), 32'h1018),
+                   32'h0000_FFFF);
+      strobe_trial(ADDR_Z_WINDOW + 12'(4 * layer), configured(ADDR_Z_WINDOW + 12'(4 * layer), 32'd64),
+                   32'h0000_00FF);
+      strobe_trial(ADDR_REFIT + 12'(4 * layer), configured(ADDR_REFIT + 12'(4 * layer), 32'hF810),
+                   32'h0000_FFFF);
+    end
+    strobe_trial(ADDR_MIN_MATCH, configured(ADDR_MIN_MATCH, 32'd2), 32'h0000_0007);
+
+    // Words beside MIN_MATCH lie outside the map
+    for (int word = 1; word < 4; word++)
+      expect_read(ADDR_MIN_MATCH + 12'(4 * word), 32'h0, SLVERR);
+    expect_write(ADDR_MIN_MATCH + 12'h8, 32'h0, 4'hF, SLVERR);
+    expect_read(ADDR_MIN_MATCH, configured(ADDR_MIN_MATCH, 32'd2), OKAY);
+
+    held_response_trial(32'h3C3C_0F0F, scratch);
+
     // Counter clear while quiet
     expect_write(ADDR_COUNTER_CLEAR, 32'h0, 4'hF, OKAY);
     wait_cycles(10);
     read_counters(values);
     check(values[0] != 0, "TRACK_COUNT cleared by a write of 0 to COUNTER_CLEAR");
+
+    // Leave byte lane 0 off, so bit 0 is not written and nothing clears
+    expect_write(ADDR_COUNTER_CLEAR, 32'hFFFF_FFFF, 4'b1110, OKAY);
+    wait_cycles(10);
+    expect_counters(0, zero);
+
+    // Clear with bit 0 written
     expect_write(ADDR_COUNTER_CLEAR, 32'h1, 4'hF, OKAY);
     wait_cycles(10);
     read_counters(values);
