@@ -275,7 +275,10 @@ def check_chains(design, chains):
     for chain in chains:
         cells = chain["cells"]
         label = f"chain {chain['port']}"
+        last_master = design["components"].get(cells[-1], ("",))[0]
         check(f"{label} end", not SYNC_FIRST_STAGE.search(cells[-1]), f"ends on {cells[-1]}")
+        check(f"{label} end reset", re.match(r"sky130_fd_sc_hd__sdf[rs]", last_master) is not None,
+              f"ends on a {last_master or 'missing cell'}, which scan_out shows after reset")
         broken = []
         previous = ("PIN", chain["scan_in"], False)
         for cell in cells:

@@ -109,9 +109,17 @@ dict for {domain cells} $domains {
     set order [snake_order [lrange $cells $start [expr {$end - 1}]]]
     set start $end
 
-    # Move a synchronizer's first stage off the chain's end
+    # End the chain on the nearest flip-flop with a reset, so that scan_out is
+    # known after reset in functional mode. A synchronizer's first stage has no
+    # reset, so it never ends a chain.
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match -nocase {*reset_sync*stage1*} [[lindex $order $last] getName]]} {
+    while {$last > 0} {
+      set master [[lindex $order $last] getMaster]
+      set has_reset [expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}]
+      set first_stage [string match -nocase {*reset_sync*stage1*} [[lindex $order $last] getName]]
+      if {$has_reset && !$first_stage} {
+        break
+      }
       incr last -1
     }
     if {$last < [llength $order] - 1} {
