@@ -27,6 +27,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
+# The typical corner serves the hand-off views and the clock reports only.
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
+
 # Floorplan
 # CELL_AREA is the standard-cell area with scan flip-flops and taps, as the
 # tap step reports it. The allowances are shares of it kept free for the clock
@@ -99,3 +102,36 @@ export TNS_END_PERCENT = 100
 
 # Seeds
 export OR_SEED = 1
+
+# Parasitics
+# Estimates use the slow corner's max RC and the fast corner's min RC.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Clock tree
+# The tree uses clkbuf cells alone, whose rise and fall match. A clkbuf_16
+# drives a leaf cluster of 24 sinks within 80 um (about 75 fF) at under
+# 0.15 ns at the slow corner, which leaves room under the slew aim.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 80
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+# The hold margin covers the gap between placement estimates and extracted
+# wires at the fast corner. The setup margin covers the detour of routed nets.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Finishing
+# Metal fill streams to the kit's fill layers (met1 36/28 to met5 59/28)
+# through a copy of the platform's layer map, which the make include names.
+export USE_FILL = 1

@@ -88,3 +88,22 @@ for {set layer 0} {$layer < 3} {incr layer} {
   }
 }
 puts "floorplan: [llength [$block getBlockages]] placement blockages"
+
+# Keep the channel mouths of the east band clear
+# Global routing overflowed on met2 and met3 beside the channel-side corner of
+# the layer 3 macros, where the read-address wires turn round the macro
+# between the central channel and the east band. A soft blockage 40 um wide
+# and 60 um to each side of that corner leaves the wires room there.
+set mouth_width 40.0
+set mouth_reach 60.0
+set east_gap_left [expr {[lindex $column_x 3] + $sram_width}]
+foreach bank {0 1} {
+  if {$bank == 0} {
+    set corner_y [dict get $row_bottom 0]
+  } else {
+    set corner_y [expr {[dict get $row_bottom 1] + $sram_height}]
+  }
+  create_blockage -soft -region [list $east_gap_left [expr {$corner_y - $mouth_reach}] \
+    [expr {$east_gap_left + $mouth_width}] [expr {$corner_y + $mouth_reach}]]
+}
+puts "floorplan: [llength [$block getBlockages]] placement blockages with the east band mouths"
