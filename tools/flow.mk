@@ -5,7 +5,7 @@ PNR_EXE ?= /usr/local/bin/laypnr
 GUI_EXE ?= openroad
 PNR_DIR ?= $(CURDIR)/build/pnr
 PNR_NETLIST ?= $(CURDIR)/build/syn/karst_roi.v
-PNR_SDC ?= $(CURDIR)/constraints/karst_roi_func.sdc
+PNR_SDC ?= $(CURDIR)/constraints/karst_roi_flow.sdc
 PNR_RESULTS = $(PNR_DIR)/results/sky130hd/karst_roi/base
 PNR_THREADS = 8
 PICTURE ?= $(CURDIR)/doc/images/karst_roi_placed.png
@@ -26,7 +26,7 @@ LAYOUT_SCRIPT = $(LAYOUT) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_S
 PLACE_CHECKS = $(call LAYOUT_SCRIPT,flow/check_place.tcl) DB_FILE=$(abspath $(PLACE_CHECK_DB)) \
 	TIMING_SDC=$(abspath $(PLACE_CHECK_SDC))
 
-.PHONY: layout-inputs floorplan place place-checks def picture
+.PHONY: layout-inputs floorplan place place-checks def picture FORCE
 
 # A new netlist or SDC removes the flow's database of the netlist, which the
 # marked targets above would otherwise keep.
@@ -73,3 +73,112 @@ picture: def
 		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl DEF_FILE=$(PNR_DIR)/karst_roi_placed.def IMAGE_FILE=$(PICTURE) \
 		DENSITY_IMAGE=$(PNR_DIR)/karst_roi_placed_density.png CONGESTION_IMAGE=$(PNR_DIR)/karst_roi_placed_congestion.png
 
+# Tree builder options
+# The tree builder spends skew on slack unless -max_skew bounds it. 0.35 ns is
+# under 3% of the clk period, the spread that sign-off allows registers on
+# port paths in a block with macros. The make variables in the options come
+# from the flow settings.
+CTS_ARGS = -sink_clustering_enable -buf_list {$$(CTS_BUF_LIST)} \
+	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
+	-max_skew 0.35
+
+STAGE_DEF = $(call LAYOUT_SCRIPT,flow/write_def.tcl) DB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_DIR)/karst_roi_$(2).def
+
+.PHONY: cts route final gds views clock-report routed-report routed-timing picture-routed
+
+# The placed database is remade only when the flow finds it out of date, and
+# later stages follow its date.
+$(PNR_RESULTS)/3_place.odb: layout-inputs FORCE
+	$(LAYOUT) place
+
+# Write the floorplan and placement DEFs whenever placement is redone
+$(PNR_DIR)/karst_roi_placed.def: $(PNR_RESULTS)/3_place.odb
+	$(call STAGE_DEF,2_floorplan,floorplan)
+	$(call STAGE_DEF,3_place,placed)
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_DIR)/karst_roi_placed.def flow/cts.tcl flow/layer_rc.tcl flow/config.mk
+	@echo "layout: clock trees"
+	$(LAYOUT) run RUN_LOG_NAME_STEM=4_1_cts RUN_SCRIPT=$(CURDIR)/flow/cts.tcl \
+		TIMING_SDC=$(abspath $(PNR_SDC)) CTS_ARGS='$(CTS_ARGS)'
+	test $(PNR_RESULTS)/4_1_cts.odb -nt $<
+	cp $(PNR_RESULTS)/4_1_cts.odb $@
+	$(call STAGE_DEF,4_cts,cts)
+
+cts: $(PNR_RESULTS)/4_cts.odb clock-report
+
+clock-report:
+	$(call LAYOUT_SCRIPT,flow/report_clocks.tcl) DB_FILE=$(PNR_RESULTS)/4_cts.odb \
+		TIMING_SDC=$(abspath $(PNR_SDC)) REPORT_FILE=$(PNR_DIR)/karst_roi_clocks_cts.rpt
+
+# Layer map with the kit's fill layers
+# The platform's map names no fill layers, and the platform settings are read
+# after the design's, so the copy is given on the command line. The copy
+# also leaves the soft placement blockages out of the GDS, which would
+# otherwise land on a layer of their own.
+FILL_LAYER_MAP = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+$(PNR_DIR)/sky130hd_fill.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed -e "s|layer_map('areaid.analog|layer_map($(FILL_LAYER_MAP)'areaid.analog|" \
+		-e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $< > $@.tmp
+	test "$$(grep -c 'met5.FILL : 59/28' $@.tmp)" -eq 1
+	mv $@.tmp $@
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl flow/decap.tcl
+	@echo "layout: routing"
+	$(LAYOUT) route
+	$(call STAGE_DEF,5_1_grt,global_routed)
+	$(call STAGE_DEF,5_route,routed)
+
+route: $(PNR_RESULTS)/5_route.odb
+
+# The final DEF and GDS are what sign-off reads.
+FINAL_DEF = $(PNR_DIR)/karst_roi_final.def
+FINAL_GDS = $(PNR_DIR)/karst_roi_final.gds
+
+$(FINAL_GDS): $(PNR_RESULTS)/5_route.odb $(PNR_DIR)/sky130hd_fill.lyt flow/gds_pins.py tools/flow.mk
+	@echo "layout: final database, fill and GDS"
+	$(LAYOUT) finish KLAYOUT_TECH_FILE=$(PNR_DIR)/sky130hd_fill.lyt
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
+	klayout -zz -rd in_gds=$(PNR_RESULTS)/6_final.gds -rd out_gds=$@ -r flow/gds_pins.py
+
+final gds: $(FINAL_GDS)
+
+# Hand-off views, each corner's timing in a session of its own
+VIEWS_DIR = $(CURDIR)/build/views
+VIEW_CORNERS = slow typ fast
+SPEF_FILES = slow $(VIEWS_DIR)/karst_roi_ss_100C_1v60.spef typ $(VIEWS_DIR)/karst_roi_tt_025C_1v80.spef \
+	fast $(VIEWS_DIR)/karst_roi_ff_n40C_1v95.spef
+
+views: $(FINAL_GDS)
+	@echo "layout: hand-off views"
+	mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' constraints/karst_roi_func.sdc > $(VIEWS_DIR)/karst_roi_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(call LAYOUT_SCRIPT,flow/views.tcl) CORNERS=$$corner DB_FILE=$(PNR_RESULTS)/6_final.odb \
+	    VIEWS_DIR=$(VIEWS_DIR) TIMING_SDC=$(VIEWS_DIR)/karst_roi_views.sdc || exit 1; \
+	done
+	cp $(FINAL_GDS) $(VIEWS_DIR)/karst_roi.gds
+	ls -l $(VIEWS_DIR)
+
+# Clock report on the extracted corners
+routed-report: views
+	$(call LAYOUT_SCRIPT,flow/report_clocks.tcl) DB_FILE=$(PNR_RESULTS)/6_final.odb CORNERS="slow typ fast" \
+		TIMING_SDC=$(abspath $(PNR_SDC)) REPORT_FILE=$(PNR_DIR)/karst_roi_clocks_routed.rpt \
+		SPEF_FILES="$(SPEF_FILES)"
+	$(call LAYOUT_SCRIPT,flow/report_clocks.tcl) DB_FILE=$(PNR_RESULTS)/6_final.odb CORNERS=typ \
+		TIMING_SDC=$(abspath $(PNR_SDC)) REPORT_FILE=$(PNR_DIR)/karst_roi_clocks_routed_typ.rpt \
+		SPEF_FILES="typ $(VIEWS_DIR)/karst_roi_tt_025C_1v80.spef"
+
+# Picture of the routed layout
+picture-routed: $(FINAL_GDS)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT) run OPENROAD_EXE=$(GUI_EXE) RUN_LOG_NAME_STEM=picture_routed \
+		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(CURDIR)/doc/images/karst_roi_routed.png \
+		DENSITY_IMAGE=$(PNR_DIR)/karst_roi_routed_density.png CONGESTION_IMAGE=$(PNR_DIR)/karst_roi_routed_congestion.png
+
+# Routed timing on the extracted corners, with the flow's and the functional constraints
+routed-timing: views
+	for sdc in flow func; do \
+	  $(call LAYOUT_SCRIPT,flow/report_routed.tcl) DB_FILE=$(PNR_RESULTS)/6_final.odb CORNERS="slow typ fast" \
+	    SPEF_FILES="$(SPEF_FILES)" TIMING_SDC=$(CURDIR)/constraints/karst_roi_$$sdc.sdc \
+	    REPORT_FILE=$(PNR_DIR)/karst_roi_routed_timing_$$sdc.rpt || exit 1; \
+	done
