@@ -12,6 +12,8 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 01    12 entries, 45,972 cells               synthesis        n/a       n/a     n/a     n/a       n/a    591,984
 02    16 entries, 51,501 cells               placement        +0.42     0       n/a     n/a       n/a    760,253
 03    12 entries, 45,972 cells               placement        +0.09     0       n/a     n/a       n/a    742,146
+04    12 entries, 46,554 cells               routed, GDS      +0.752    0       +0.106  3 edges   0      773,049
+05    run 04 layout                          sign-off         +0.771    0       +0.101  n/a       0      773,160
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -19,3 +21,5 @@ Records:
 * `Run 01: first synthesis and the context entry count <r01_first_synthesis.rst>`_
 * `Run 02: first placement on the plan's outline <r02_first_placement.rst>`_
 * `Run 03: placement at 12 entries on the derived outline <r03_placement_12_entries.rst>`_
+* `Run 04: clock trees, routing and GDS <r04_first_routed_layout.rst>`_
+* `Run 05: first whole sign-off run <r05_first_signoff.rst>`_

@@ -52,3 +52,8 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 module = "karst_reset_sync"
 text = ["test_mode ? rst_pin_n"]
 reason = "the functional bench holds test_mode at 0, as functional mode requires. The scan bypass is run by the scan-shift simulation of the stitched netlist"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so byte-address bits 1:0 select nothing, as the interface specification states"

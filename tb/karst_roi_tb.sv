@@ -570,12 +570,17 @@ module karst_roi_tb;
     return int'(refined_memory[index + 1][111:104]);
   endfunction
 
+  // Judge outputs only once the first core reset has acted, because a netlist
+  // can start with its output registers at any value
+  logic outputs_armed = 1'b0;
+  always @(posedge rst_n) outputs_armed <= 1'b1;
+
   always @(posedge clk) begin
     logic [47:0] expected_roi;
     logic [95:0] expected_refined;
 
     // Compare ROI records
-    if (roi_valid_s && roi_ready) begin
+    if (outputs_armed && roi_valid_s && roi_ready) begin
       roi_seen++;
       if (latency_pending) begin
         latency_pending = 1'b0;
@@ -603,7 +608,7 @@ module karst_roi_tb;
     end
 
     // Compare refined tracks
-    if (ref_valid_s && ref_ready) begin
+    if (outputs_armed && ref_valid_s && ref_ready) begin
       refined_seen++;
       if (refined_position >= refined_total || entry_segment_refined(refined_position) != segment) begin
         refined_errors++;
