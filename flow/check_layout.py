@@ -171,7 +171,7 @@ def check_macros(design, sizes):
     core_right = max(row[2] for row in design["rows"])
     west_band = north[0][0] - core_left
     east_band = core_right - north[3][0] - width
-    check("centred columns", abs(west_band - east_band) < 1.0,
+    check("west band", abs(west_band - 200) < 1.0 and east_band > west_band,
           f"west band {west_band:.1f} um, east band {east_band:.1f} um")
     channel = north[0][1] - south[0][1] - height
     check("central channel", channel >= 540, f"{channel:.1f} um")
@@ -186,8 +186,10 @@ def check_keepouts(design, sizes, keepout):
     check("macro keep-outs", not close, f"{len(close)} rows within {keepout:.0f} um of a macro")
     soft = [box for is_soft, box in design["blockages"] if is_soft]
     in_gap = [box for box in soft if any(box[0] >= macro[2] - 0.01 and box[2] <= macro[2] + 60.5 for macro in macros)]
-    check("gap blockages", len(soft) >= 6 and len(in_gap) == len(soft),
-          f"{len(soft)} soft blockages, {len(in_gap)} between columns")
+    at_mouth = [box for box in soft if box not in in_gap
+                and any(abs((box[0] + box[2]) / 2 - macro[2]) < 0.01 and box[2] - box[0] <= 80.5 for macro in macros)]
+    check("gap blockages", len(in_gap) >= 6 and len(in_gap) + len(at_mouth) == len(soft),
+          f"{len(soft)} soft blockages, {len(in_gap)} between columns, {len(at_mouth)} at channel mouths")
 
 
 def check_pins(design, settings):

@@ -29,11 +29,14 @@ set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 
 # Columns by layer, layer 0 at the west
-# The columns are centred across the core and start on whole sites, so each
-# gap is 60 um rounded up to a whole number of sites.
+# The columns start 200 um in from the west edge on whole sites, and each gap
+# is 60 um rounded up to a whole number of sites. The west band needs little
+# room, since the track input logic sits in the channel, while every south-edge
+# port routes north through the east band. Centred columns left the west band
+# empty and overflowed the east band beside u_bank_7.
 set core_right [expr {[$core xMax] / double($dbu)}]
 set column_pitch [expr {ceil(($sram_width + 60.0) / $site_width) * $site_width}]
-set west_band [expr {($core_right - $core_left - 3 * $column_pitch - $sram_width) / 2}]
+set west_band 200.0
 set first_column [expr {$core_left + round($west_band / $site_width) * $site_width}]
 set column_x {}
 for {set layer 0} {$layer < 4} {incr layer} {
@@ -89,21 +92,23 @@ for {set layer 0} {$layer < 3} {incr layer} {
 }
 puts "floorplan: [llength [$block getBlockages]] placement blockages"
 
-# Keep the channel mouths of the east band clear
-# Global routing overflowed on met2 and met3 beside the channel-side corner of
-# the layer 3 macros, where the read-address wires turn round the macro
-# between the central channel and the east band. A soft blockage 40 um wide
-# and 60 um to each side of that corner leaves the wires room there.
+# Keep the channel mouths clear
+# Global routing overflowed beside the channel-side corners of the macros east
+# of each column, where the read-address wires leave the gap and turn along
+# the channel. A soft blockage 40 um to each side of the corner and 60 um above
+# and below it leaves the wires room there.
 set mouth_width 40.0
 set mouth_reach 60.0
-set east_gap_left [expr {[lindex $column_x 3] + $sram_width}]
-foreach bank {0 1} {
-  if {$bank == 0} {
-    set corner_y [dict get $row_bottom 0]
-  } else {
-    set corner_y [expr {[dict get $row_bottom 1] + $sram_height}]
+foreach x $column_x {
+  set corner_x [expr {$x + $sram_width}]
+  foreach bank {0 1} {
+    if {$bank == 0} {
+      set corner_y [dict get $row_bottom 0]
+    } else {
+      set corner_y [expr {[dict get $row_bottom 1] + $sram_height}]
+    }
+    create_blockage -soft -region [list [expr {$corner_x - $mouth_width}] [expr {$corner_y - $mouth_reach}] \
+      [expr {$corner_x + $mouth_width}] [expr {$corner_y + $mouth_reach}]]
   }
-  create_blockage -soft -region [list $east_gap_left [expr {$corner_y - $mouth_reach}] \
-    [expr {$east_gap_left + $mouth_width}] [expr {$corner_y + $mouth_reach}]]
 }
-puts "floorplan: [llength [$block getBlockages]] placement blockages with the east band mouths"
+puts "floorplan: [llength [$block getBlockages]] placement blockages with the channel mouths"
