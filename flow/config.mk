@@ -31,12 +31,10 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 export TYP_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 
 # Floorplan
-# CELL_AREA is the standard-cell area with scan flip-flops and taps, as the
-# tap step reports it. The allowances are shares of it kept free for the clock
-# tree and for repair, of which placement alone takes 4 to 5%.
-CELL_AREA = 742146
-CLOCK_TREE_ALLOWANCE = 0.03
-REPAIR_ALLOWANCE = 0.06
+# The outline is fixed at RTL freeze. CELL_AREA is the standard-cell area
+# measured on the routed layout of the frozen RTL, clock tree, repair buffers,
+# diodes and taps included, with fill and decap cells left out.
+CELL_AREA = 832129
 SRAM_COUNT = 8
 SRAM_WIDTH = 479.78
 SRAM_HEIGHT = 397.5
@@ -46,7 +44,7 @@ SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
 
 MACRO_AREA := $(shell awk 'BEGIN { printf "%.1f", $(SRAM_COUNT) * $(SRAM_WIDTH) * $(SRAM_HEIGHT) }')
-CORE_TARGET_AREA := $(shell awk 'BEGIN { printf "%.0f", ($(CELL_AREA) * (1 + $(CLOCK_TREE_ALLOWANCE) + $(REPAIR_ALLOWANCE)) + $(MACRO_AREA)) / $(TARGET_UTILIZATION) }')
+CORE_TARGET_AREA := $(shell awk 'BEGIN { printf "%.0f", ($(CELL_AREA) + $(MACRO_AREA)) / $(TARGET_UTILIZATION) }')
 CORE_ROWS := $(shell awk 'BEGIN { h = sqrt($(CORE_TARGET_AREA) / $(TARGET_ASPECT_RATIO)) / $(ROW_HEIGHT); printf "%d", (h == int(h)) ? h : int(h) + 1 }')
 CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_ROWS) * $(ROW_HEIGHT) }')
 CORE_SITES := $(shell awk 'BEGIN { w = $(TARGET_ASPECT_RATIO) * $(CORE_HEIGHT) / $(SITE_WIDTH); printf "%d", (w == int(w)) ? w : int(w) + 1 }')

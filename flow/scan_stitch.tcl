@@ -94,6 +94,17 @@ proc snake_order {cells} {
   return [lmap cell $ordered {lindex $cell 0}]
 }
 
+# Tell whether a cell may end a chain
+# A chain ends on a flip-flop with a reset, so that scan_out is known after
+# reset in functional mode. A synchronizer's first stage has no reset, so it
+# never ends a chain.
+proc can_end_chain {inst} {
+  set master [$inst getMaster]
+  set has_reset [expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}]
+  set first_stage [string match -nocase {*reset_sync*stage1*} [$inst getName]]
+  return [expr {$has_reset && !$first_stage}]
+}
+
 # Cut each domain into balanced chains, west to east
 set chains {}
 dict for {domain cells} $domains {
@@ -104,32 +115,68 @@ dict for {domain cells} $domains {
   }
   set cells [lsort -real -index 1 $cells]
   set start 0
+  set orders {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set end [expr {($chain + 1) * $total / $count}]
-    set order [snake_order [lrange $cells $start [expr {$end - 1}]]]
+    lappend orders [snake_order [lrange $cells $start [expr {$end - 1}]]]
     set start $end
+  }
 
-    # End the chain on the nearest flip-flop with a reset, so that scan_out is
-    # known after reset in functional mode. A synchronizer's first stage has no
-    # reset, so it never ends a chain.
+  # Move the nearest cell that can end a chain to the end of each chain
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set order [lindex $orders $chain]
     set last [expr {[llength $order] - 1}]
-    while {$last > 0} {
-      set master [[lindex $order $last] getMaster]
-      set has_reset [expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}]
-      set first_stage [string match -nocase {*reset_sync*stage1*} [[lindex $order $last] getName]]
-      if {$has_reset && !$first_stage} {
-        break
-      }
+    while {$last >= 0 && ![can_end_chain [lindex $order $last]]} {
       incr last -1
     }
-    if {$last < [llength $order] - 1} {
+    if {$last >= 0} {
       set keep [lindex $order $last]
       set order [lreplace $order $last $last]
       lappend order $keep
+      lset orders $chain $order
+      continue
     }
 
+    # Swap in a cell from another chain when this one has none
+    # Chains of registers with synchronous resets alone, such as the status
+    # counters, take the nearest cell with a reset from another chain of the
+    # domain and give it their last cell in exchange.
+    lassign [[lindex $order end] getLocation] end_x end_y
+    set best ""
+    for {set other 0} {$other < $count} {incr other} {
+      if {$other == $chain} {
+        continue
+      }
+      set other_order [lindex $orders $other]
+      for {set index 0} {$index < [llength $other_order] - 1} {incr index} {
+        set inst [lindex $other_order $index]
+        if {![can_end_chain $inst]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $other $index]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 935 "no flip-flop with a reset can end chain $chain of $domain"
+    }
+    lassign $best distance other index
+    set other_order [lindex $orders $other]
+    set taken [lindex $other_order $index]
+    lset other_order $index [lindex $order end]
+    lset order end $taken
+    lset orders $other $other_order
+    lset orders $chain $order
+    puts [format "scan: %s chain %d takes its last cell from chain %d, %.1f um away" \
+      $domain $chain $other [expr {$distance / double($dbu)}]]
+  }
+
+  for {set chain 0} {$chain < $count} {incr chain} {
     set port [expr {[dict get $first_port $domain] + $chain}]
-    lappend chains [list $port $domain $order]
+    lappend chains [list $port $domain [lindex $orders $chain]]
   }
 }
 
