@@ -2,9 +2,9 @@
 
 GATES_DIR := build/gates
 GATES_THREADS := 4
-GATES_PLACED_DB ?= $(PNR_RESULTS)/3_place.odb
-GATES_PLACED_NETLIST := $(GATES_DIR)/karst_roi_placed.v
-GATES_NETLIST ?= $(GATES_PLACED_NETLIST)
+GATES_DB ?= $(PNR_RESULTS)/3_place.odb
+GATES_DB_NETLIST := $(GATES_DIR)/karst_roi_$(basename $(notdir $(GATES_DB))).v
+GATES_NETLIST ?= $(GATES_DB_NETLIST)
 GATES_CHAINS ?= build/pnr/scan_chains.txt
 GATES_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 GATES_MODELS := $(GATES_CELLS)/primitives.v $(GATES_CELLS)/sky130_fd_sc_hd.v tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
@@ -21,15 +21,15 @@ GATES_QUIET := grep --line-buffered -v -e ': warning: a port without net type' -
 
 gates: scan-shift netlist-reset
 
-# Write the placed netlist without power pins, when the database is newer
+# Write the database's netlist without power pins, when the database is newer
 # The database is compared by date, not named as a prerequisite, so that its
 # own rule does not start the layout flow from here.
 gates-netlist:
-ifeq ($(GATES_NETLIST),$(GATES_PLACED_NETLIST))
-	@test -f "$(GATES_PLACED_DB)" || { echo "gates: FAIL, database $(GATES_PLACED_DB) is missing"; exit 1; }
+ifeq ($(GATES_NETLIST),$(GATES_DB_NETLIST))
+	@test -f "$(GATES_DB)" || { echo "gates: FAIL, database $(GATES_DB) is missing"; exit 1; }
 	@mkdir -p $(GATES_DIR)
-	@if [ ! "$(GATES_NETLIST)" -nt "$(GATES_PLACED_DB)" ] || [ ! "$(GATES_NETLIST)" -nt scripts/write_netlist.tcl ]; then \
-	  DB_FILE=$(abspath $(GATES_PLACED_DB)) NETLIST_FILE=$(abspath $(GATES_NETLIST)) \
+	@if [ ! "$(GATES_NETLIST)" -nt "$(GATES_DB)" ] || [ ! "$(GATES_NETLIST)" -nt scripts/write_netlist.tcl ]; then \
+	  DB_FILE=$(abspath $(GATES_DB)) NETLIST_FILE=$(abspath $(GATES_NETLIST)) \
 	    laypnr -exit -no_init -threads $(GATES_THREADS) scripts/write_netlist.tcl > $(GATES_DIR)/write_netlist.log 2>&1 \
 	    || { cat $(GATES_DIR)/write_netlist.log; rm -f $(GATES_NETLIST); echo "gates: FAIL, netlist not written"; exit 1; }; \
 	  tail -1 $(GATES_DIR)/write_netlist.log; \

@@ -35,3 +35,30 @@ eqcheck: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	@echo "eqcheck: proving $< against the RTL"
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PDK_ROOT@|$(realpath $(PDK_ROOT))|g' tools/eqcheck.yaml > $(SYNTH_DIR)/eqcheck.yaml
 	cd $$(realpath build) && eqcheck --config syn/eqcheck.yaml
+
+# Prove the placed, scan-stitched netlist against the RTL with scan_en held at 0
+# The scan outputs are left out of both sides, because the RTL ties them low
+# and the chains that drive them are stitched after placement.
+EQ_DIR := build/eq
+EQ_PLACED_DB ?= build/pnr/results/sky130hd/karst_roi/base/3_place.odb
+EQ_LIBS := --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	--lib $(SYNTH_DIR)/$(SRAM_LIB_NAME)
+
+.PHONY: eqcheck-placed
+
+eqcheck-placed: $(SYNTH_DIR)/$(DESIGN_TOP).v
+	@test -f $(EQ_PLACED_DB) || { echo "eqcheck-placed: FAIL, database $(EQ_PLACED_DB) is missing"; exit 1; }
+	@mkdir -p $(EQ_DIR)
+	@echo "eqcheck-placed: writing the reference without scan_out"
+	gatesyn ref --top $(DESIGN_TOP) $(EQ_LIBS) --remove-port scan_out \
+		--findings $(EQ_DIR)/$(DESIGN_TOP)_ref.found -o $(EQ_DIR)/$(DESIGN_TOP)_ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+		|| { cat $(EQ_DIR)/ref.log; exit 1; }
+	@echo "eqcheck-placed: writing the netlist of $(EQ_PLACED_DB) without scan_out"
+	DB_FILE=$(abspath $(EQ_PLACED_DB)) NETLIST_FILE=$(abspath $(EQ_DIR))/$(DESIGN_TOP)_placed.v REMOVE_PORTS='scan_out*' \
+		laypnr -exit -no_init -threads 4 scripts/write_netlist.tcl > $(EQ_DIR)/write_netlist.log 2>&1 \
+		|| { cat $(EQ_DIR)/write_netlist.log; exit 1; }
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PDK_ROOT@|$(realpath $(PDK_ROOT))|g' tools/eqcheck_placed.yaml > $(EQ_DIR)/eqcheck_placed.yaml
+	@echo "eqcheck-placed: proving the placed netlist against the RTL"
+	cd $$(realpath build) && eqcheck --config eq/eqcheck_placed.yaml > eq/eqcheck_placed.out 2>&1; code=$$?; \
+		grep -m1 'Verdict' eq/eqcheck_placed.out; \
+		if [ $$code -ne 0 ]; then echo "eqcheck-placed: FAIL (exit $$code), see build/eq/eqcheck_placed.log"; exit 1; fi
