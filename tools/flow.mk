@@ -84,7 +84,7 @@ CTS_ARGS = -sink_clustering_enable -buf_list {$$(CTS_BUF_LIST)} \
 
 STAGE_DEF = $(call LAYOUT_SCRIPT,flow/write_def.tcl) DB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_DIR)/karst_roi_$(2).def
 
-.PHONY: cts route final gds views clock-report routed-report routed-timing picture-routed
+.PHONY: cts route final gds views clock-report routed-report routed-timing review-report picture-routed
 
 # The placed database is remade only when the flow finds it out of date, and
 # later stages follow its date.
@@ -182,3 +182,9 @@ routed-timing: views
 	    SPEF_FILES="$(SPEF_FILES)" TIMING_SDC=$(CURDIR)/constraints/karst_roi_$$sdc.sdc \
 	    REPORT_FILE=$(PNR_DIR)/karst_roi_routed_timing_$$sdc.rpt || exit 1; \
 	done
+
+# Paths and pins that the design review named, at the slow and fast corners
+review-report: views
+	$(call LAYOUT_SCRIPT,flow/report_review.tcl) DB_FILE=$(PNR_RESULTS)/6_final.odb CORNERS="slow fast" \
+		SPEF_FILES="slow $(VIEWS_DIR)/karst_roi_ss_100C_1v60.spef fast $(VIEWS_DIR)/karst_roi_ff_n40C_1v95.spef" \
+		TIMING_SDC=$(CURDIR)/constraints/karst_roi_func.sdc REPORT_FILE=$(PNR_DIR)/karst_roi_review_paths.rpt
