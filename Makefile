@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/karst_roi.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean
+.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean signoff layout-all
 
 all: bench
 
@@ -65,3 +65,23 @@ check-selftest:
 # Run every check that CI runs, in build order
 ci:
 	bash scripts/check_all.sh
+
+# Build the layout to GDS with its views, reports and picture
+layout-all: synth
+	$(MAKE) def routed-timing routed-report review-report picture-routed
+
+# Rebuild everything to GDS and sign it off
+# The own checks run first on the routed netlist, then the whole sign-off run.
+# A failing own check stops nothing, so that the sign-off verdict is always
+# seen, and the target fails at the end if any step failed.
+FINAL_DB = $(PNR_RESULTS)/6_final.odb
+
+signoff:
+	@failed=""; \
+	$(MAKE) layout-all || exit 1; \
+	$(MAKE) check-layout || failed="$$failed check-layout"; \
+	$(MAKE) eqcheck-placed || failed="$$failed eqcheck-placed"; \
+	$(MAKE) gates GATES_DB=$(FINAL_DB) || failed="$$failed gates"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: own checks passed and sign-off ran, see build/signoff/report.json"

@@ -31,6 +31,8 @@ step "mutants" make -s mutants
 step "synthesis" make -s synth
 step "equivalence of the synthesized netlist" make -s eqcheck
 step "flow through placement" make -s def
+step "equivalence of the placed netlist" make -s eqcheck-placed
+step "scan shift and reset of the placed netlist" make -s gates
 step "floorplan and scan targets" make -s check-layout
 step "own checks fail on bad inputs" make -s check-selftest
 step "early sign-off on the placed design" make -s early
