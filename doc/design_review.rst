@@ -11,7 +11,10 @@ The state gives the resolution, fixed or unchanged, followed by passed or open
 for the test or run that covers the case. Open means that the test or run does
 not exist yet or has not been run. Bench runs are named by their ``+test``
 argument, and every bench run named here passed in the sign-off bench check
-and in the four-state simulator. Placed figures come from run 03 in runs/.
+and in the four-state simulator. Routed figures come from run 06 in runs/,
+the layout on the frozen outline. Its review path report gives the worst
+slack of each path group at the slow corner (setup) and the fast corner
+(hold), from the extracted parasitics.
 
 Design review
 =============
@@ -34,8 +37,9 @@ Design review
      - ``roi_ready`` drives only a two-entry output stage at the east pins,
        with a 4.0 ns budget, and the scheduler counts credits from a registered
        copy.
-     - ``roi_stall``, placed run (runs/) for the ``roi_ready`` paths
-     - fixed, bench passed, routed timing open
+     - ``roi_stall``, run 06 review paths: ``roi_ready`` setup +0.757 ns,
+       hold +0.188 ns
+     - fixed, passed
    * - 2
      - An event with no tracks never returned its half, which held
        ``hit_ready`` low for good, and an event whose last track finished early
@@ -73,8 +77,9 @@ Design review
      - medium
      - Registers that cross between the clocks change on a clock edge of their
        own domain. ``axi_rst_n`` is the bus reset, which the master shares.
-     - ``axi_reset``, sign-off timing run (reset paths), not yet run
-     - fixed, bench passed, reset-path timing open
+     - ``axi_reset``, sign-off slack check of run 06, run 06 review paths:
+       recovery +6.164 ns, removal +0.562 ns
+     - fixed, passed
    * - 6
      - With ``ref_ready`` low for 64 cycles and ``roi_ready`` high, pass two
        issued against the ROI buffer alone and refined tracks reached a full
@@ -91,8 +96,10 @@ Design review
      - medium
      - ``axi_clk`` has a source latency of 0.27 ns early and 0.81 ns late, and
        the integration notes state the phase that the block accepts.
-     - sign-off timing run, not yet run
-     - fixed, open
+     - sign-off slack check of run 06, run 06 review paths: ``clk`` to
+       ``axi_clk`` setup +1.347 ns and hold +0.180 ns, ``axi_clk`` to ``clk``
+       setup +1.037 ns and hold +0.296 ns
+     - fixed, passed
    * - 8
      - A drop counter on ``axi_clk`` missed one of two back-to-back drops, an
        ``axi_clk`` strobe acted twice in ``clk``, and a status read could be
@@ -119,8 +126,9 @@ Design review
      - Each read address is registered beside its column and buffered through
        the gap east of it, and the gap blockages and routing budget allow for
        it.
-     - placed run (runs/), routed run for gap overflow not yet run
-     - fixed, placed run passed, routed run open
+     - run 06: no gcell edge in a gap over its capacity, worst slew at a
+       read-address pin 0.837 ns
+     - fixed, passed
    * - 11
      - The sizing rule could raise the entry count toward 32 after a small
        first synthesis, or lower it to 12, the throughput limit, after a large
@@ -138,8 +146,8 @@ Design review
      - low
      - None. A higher power only makes the IR-drop check stricter, and the
        SRAM share of the reported power is marked as an estimate.
-     - sign-off IR-drop run, not yet run
-     - unchanged, open
+     - sign-off ir check of run 06
+     - unchanged, passed
    * - 13
      - With the final add, the phi0 add and a window-edge add in series, the
        second cycle of the window update came to about 12.6 ns against
@@ -148,8 +156,9 @@ Design review
      - phi0 is folded into the first cycle's multiply as one more row, and the
        first cycle also holds the carry-propagate add, so the second cycle
        holds only the window-edge adds and the bin compare.
-     - placed run (runs/), slow-corner timing of the window update
-     - fixed, placed run passed, routed run open
+     - run 06 review paths: window update setup +1.087 ns at the slow
+       corner
+     - fixed, passed
 
 Second review
 =============
@@ -203,9 +212,9 @@ specification.
      - medium
      - The synchronizer has two flip-flops without an asynchronous clear, so
        assertion and release both take effect just after a clock edge.
-     - ``core_reset``, ``axi_reset``, sign-off timing run (recovery and
-       removal), not yet run
-     - fixed, bench passed, recovery and removal timing open
+     - ``core_reset``, ``axi_reset``, sign-off slack check of run 06 and its
+       review paths (recovery +6.164 ns, removal +0.562 ns)
+     - fixed, passed
    * - 5
      - With hits sorted by macro, hits of event e+2 for the bins held by the
        last pass two filled the four-entry queue and stopped ``hit_ready`` for

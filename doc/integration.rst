@@ -91,8 +91,10 @@ south      ``ref_`` and ``s_axi_`` ports, ``clk``, ``axi_clk``, ``rst_n``,
 =========  =====================================================================
 
 The block routes its signals on met1 to met4 and its power grid on met4 and
-met5, so the chip must not route across it. The LEF view gives the outline and
-the position and layer of each pin.
+met5, so the chip must not route across it. The outline is fixed at RTL
+freeze as 2,721.36 x 1,958.40 um. The LEF view gives the outline and the
+position and layer of each pin. The south-edge pins lie at the east end of
+that edge.
 
 Supply
 ======

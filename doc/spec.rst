@@ -434,9 +434,11 @@ when the outline is frozen.
 First synthesis
 ---------------
 
-This subsection is completed from the run record of the first synthesis in
-``runs/``. It will give the cell count at 16 entries, the value of
-``CONTEXT_ENTRIES`` chosen and the measured cell area that fixes the outline.
+At 16 entries the first synthesis gave 51,501 cells. After the hit writer was
+reworked, 12 entries gave 46,510 cells, 16 gave 47,474 and 32 gave 55,183, so
+no count in the accepted range comes near 38,000 and ``CONTEXT_ENTRIES`` is
+12, the floor (run 01 in ``runs/``). The frozen RTL synthesizes to 46,546
+cells at 12 entries.
 
 Floorplan
 =========
@@ -468,6 +470,35 @@ The area alone gives 1,774 um of height, and the macro rows with their margins
 and channel need 1,770 um, so the two agree. The 5 um that the rounded core
 adds goes to the margins.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f9fac7f``, the last change to ``rtl/``. After
+freeze every RTL change needs a reason from a report, a review or a failing
+test. The outline then follows from the standard-cell area measured on the
+routed layout of the frozen RTL (run 06 in ``runs/``), with the clock tree,
+repair buffers, antenna diodes and taps counted and the fill and decap cells
+left out.
+
+=======================================  ==========================================
+Quantity                                 Value
+=======================================  ==========================================
+standard cells after routing             775,466 um\ :sup:`2`
+taps                                     56,663 um\ :sup:`2`
+cells, taps and macros                   832,129 + 1,525,700 = 2,357,829 um\ :sup:`2`
+core area at 46%                         2,357,829 / 0.46 = 5.126 mm\ :sup:`2`
+core height at 1.4:1                     704 rows of 2.72 um = 1,914.88 um
+core width                               5,828 sites of 0.46 um = 2,680.88 um
+core area                                5.134 mm\ :sup:`2`
+die, with the 20.24 and 21.76 um ring    2,721.36 x 1,958.40 um
+die area                                 5,329,511 um\ :sup:`2` (5.330 mm\ :sup:`2`)
+=======================================  ==========================================
+
+The core is rounded up to whole rows and sites, so its ratio is 1.400:1. The
+core is 16% larger than the plan's estimate, because the cells came to 832,000
+um\ :sup:`2` against the estimate's 500,000. The central channel therefore
+grows to about 720 um and the east band to about 380 um.
+
 Macro placement
 ---------------
 
@@ -484,8 +515,9 @@ south      1       R0           read port north to the channel, write port
 =========  ======  ===========  =============================================
 
 The south row sits about 200 um above the south edge of the core and the north
-row about 200 um below its north edge, which leaves a central channel of about
-575 um.
+row about 200 um below its north edge. The columns start 200 um from the west
+edge of the core, so the wider band is on the east, where the south-edge ports
+route north.
 
 Regions
 -------
@@ -496,14 +528,18 @@ Region                        Contents
 west band (about 200 um)      track input, projector, context table
 central channel               the four matcher lanes, each beside its column,
                               pass scheduler, refit, window update
-east band (about 190 um)      ROI output and its output stage, next to the
+east band (about 380 um)      ROI output and its output stage, next to the
                               ``roi_`` pins
 north band                    hit input and the north-row write path
 south band                    south-row write path, refined-track output, AXI
                               register file
 ============================  ==================================================
 
-The hits for the south row come down the gaps between the columns.
+The hits for the south row come down the gaps between the columns. The
+south-edge ports are placed at the east end of that edge, nearest the logic
+that they serve, and the placer puts the refined-track output and the AXI
+register file in the south of the east band next to them. The north and
+south bands then hold only the write paths.
 
 Read and write pins
 -------------------
@@ -519,6 +555,10 @@ on the west face, so the write path also uses the gap west of each column.
 The capture registers are placed against each macro's ``dout1`` pins.
 Placement blockages keep cells out of the gaps except for the write path and
 the read-address buffers, and the routing budget of the gaps counts both.
+Soft blockages also cover 40 um to each side of the channel-side corner east
+of every column, 60 um into the channel and into the gap, because the
+read-address wires turn there and global routing overflowed at those corners
+without them.
 
 Power grid and IR drop
 ======================
@@ -557,7 +597,11 @@ Chains   Domain       Inputs             Outputs
 
 The chains of a domain are balanced within 10% of each other, and no chain
 mixes the two domains. No chain ends on the first stage of a reset
-synchronizer, because that stage samples an asynchronous pin.
+synchronizer, because that stage samples an asynchronous pin. Every chain
+ends on a flip-flop with an asynchronous reset, so ``scan_out`` is known after
+reset. A chain of registers with synchronous resets alone, such as the
+status counters, takes the nearest such flip-flop from another chain of its
+domain in exchange for its last cell.
 
 Margins
 =======

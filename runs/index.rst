@@ -14,6 +14,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 03    12 entries, 45,972 cells               placement        +0.09     0       n/a     n/a       n/a    742,146
 04    12 entries, 46,554 cells               routed, GDS      +0.752    0       +0.106  3 edges   0      773,049
 05    run 04 layout                          sign-off         +0.771    0       +0.101  n/a       0      773,160
+06    frozen outline, 46,546 cells           sign-off         +0.789    0       +0.090  4 edges   0      772,632
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -23,3 +24,4 @@ Records:
 * `Run 03: placement at 12 entries on the derived outline <r03_placement_12_entries.rst>`_
 * `Run 04: clock trees, routing and GDS <r04_first_routed_layout.rst>`_
 * `Run 05: first whole sign-off run <r05_first_signoff.rst>`_
+* `Run 06: frozen outline and sign-off <r06_frozen_outline_signoff.rst>`_
