@@ -97,6 +97,15 @@ The own checks on this layout passed: the layout check, the equivalence
 proof of the placed netlist (``make eqcheck-placed``), and the scan-shift and
 reset simulations of the routed netlist (``make gates`` on ``6_final.odb``).
 
+``make signoff SIGNOFF_CORES=12`` in a fresh clone of commit ``67a337a``
+rebuilt everything from synthesis to GDS, ran those own checks and the whole
+sign-off run in 36 minutes, and left the committed layout picture unchanged.
+The clone has no lock folder beside it, so ``lock`` had nothing to compare
+there::
+
+    signoff: own checks passed and sign-off ran, see build/signoff/report.json
+    SIGNOFF PASS karst_roi: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 =============================  ===============  ===============
 Figure                         Run 05           Run 06
 =============================  ===============  ===============
