@@ -10,7 +10,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SRAM_LIB_NAME := sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 SRAM_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_LIB_NAME)
 
-.PHONY: synth eqcheck
+.PHONY: synth equiv
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
@@ -31,8 +31,8 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl design.json $(RTL_FILES) $(wildcar
 
 # The checker refuses paths through the build link and inputs in its own folder, so
 # it runs in the link's target with every input one folder below.
-eqcheck: $(SYNTH_DIR)/$(DESIGN_TOP).v
-	@echo "eqcheck: proving $< against the RTL"
+equiv: $(SYNTH_DIR)/$(DESIGN_TOP).v
+	@echo "equiv: proving $< against the RTL"
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PDK_ROOT@|$(realpath $(PDK_ROOT))|g' tools/eqcheck.yaml > $(SYNTH_DIR)/eqcheck.yaml
 	cd $$(realpath build) && eqcheck --config syn/eqcheck.yaml
 
@@ -44,21 +44,21 @@ EQ_PLACED_DB ?= build/pnr/results/sky130hd/karst_roi/base/3_place.odb
 EQ_LIBS := --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	--lib $(SYNTH_DIR)/$(SRAM_LIB_NAME)
 
-.PHONY: eqcheck-placed
+.PHONY: equiv-placed
 
-eqcheck-placed: $(SYNTH_DIR)/$(DESIGN_TOP).v
-	@test -f $(EQ_PLACED_DB) || { echo "eqcheck-placed: FAIL, database $(EQ_PLACED_DB) is missing"; exit 1; }
+equiv-placed: $(SYNTH_DIR)/$(DESIGN_TOP).v
+	@test -f $(EQ_PLACED_DB) || { echo "equiv-placed: FAIL, database $(EQ_PLACED_DB) is missing"; exit 1; }
 	@mkdir -p $(EQ_DIR)
-	@echo "eqcheck-placed: writing the reference without scan_out"
+	@echo "equiv-placed: writing the reference without scan_out"
 	gatesyn ref --top $(DESIGN_TOP) $(EQ_LIBS) --remove-port scan_out \
 		--findings $(EQ_DIR)/$(DESIGN_TOP)_ref.found -o $(EQ_DIR)/$(DESIGN_TOP)_ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { cat $(EQ_DIR)/ref.log; exit 1; }
-	@echo "eqcheck-placed: writing the netlist of $(EQ_PLACED_DB) without scan_out"
+	@echo "equiv-placed: writing the netlist of $(EQ_PLACED_DB) without scan_out"
 	DB_FILE=$(abspath $(EQ_PLACED_DB)) NETLIST_FILE=$(abspath $(EQ_DIR))/$(DESIGN_TOP)_placed.v REMOVE_PORTS='scan_out*' \
 		laypnr -exit -no_init -threads 4 scripts/write_netlist.tcl > $(EQ_DIR)/write_netlist.log 2>&1 \
 		|| { cat $(EQ_DIR)/write_netlist.log; exit 1; }
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PDK_ROOT@|$(realpath $(PDK_ROOT))|g' tools/eqcheck_placed.yaml > $(EQ_DIR)/eqcheck_placed.yaml
-	@echo "eqcheck-placed: proving the placed netlist against the RTL"
+	@echo "equiv-placed: proving the placed netlist against the RTL"
 	cd $$(realpath build) && eqcheck --config eq/eqcheck_placed.yaml > eq/eqcheck_placed.out 2>&1; code=$$?; \
 		grep -m1 'Verdict' eq/eqcheck_placed.out; \
-		if [ $$code -ne 0 ]; then echo "eqcheck-placed: FAIL (exit $$code), see build/eq/eqcheck_placed.log"; exit 1; fi
+		if [ $$code -ne 0 ]; then echo "equiv-placed: FAIL (exit $$code), see build/eq/eqcheck_placed.log"; exit 1; fi
