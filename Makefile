@@ -80,7 +80,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) layout-all || exit 1; \
 	$(MAKE) check-layout || failed="$$failed check-layout"; \
-	$(MAKE) eqcheck-placed || failed="$$failed eqcheck-placed"; \
+	$(MAKE) equiv-placed || failed="$$failed equiv-placed"; \
 	$(MAKE) gates GATES_DB=$(FINAL_DB) || failed="$$failed gates"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

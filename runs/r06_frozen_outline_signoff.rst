@@ -94,7 +94,7 @@ timer with the extracted parasitics::
     SRAM read address and select                 slew     0.837  u_bank_7.u_sram/addr1[6]
 
 The own checks on this layout passed: the layout check, the equivalence
-proof of the placed netlist (``make eqcheck-placed``), and the scan-shift and
+proof of the placed netlist (``make equiv-placed``), and the scan-shift and
 reset simulations of the routed netlist (``make gates`` on ``6_final.odb``).
 
 ``make signoff SIGNOFF_CORES=12`` in a fresh clone of commit ``67a337a``

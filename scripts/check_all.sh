@@ -29,9 +29,9 @@ step "lock, design and bench" make -s bench
 step "coverage" make -s coverage
 step "mutants" make -s mutants
 step "synthesis" make -s synth
-step "equivalence of the synthesized netlist" make -s eqcheck
+step "equivalence of the synthesized netlist" make -s equiv
 step "flow through placement" make -s def
-step "equivalence of the placed netlist" make -s eqcheck-placed
+step "equivalence of the placed netlist" make -s equiv-placed
 step "scan shift and reset of the placed netlist" make -s gates
 step "floorplan and scan targets" make -s check-layout
 step "own checks fail on bad inputs" make -s check-selftest
