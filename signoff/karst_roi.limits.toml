@@ -3,7 +3,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Planned size ceiling, twice the 38,000-cell estimate
+# Size bar, twice the 38,000-cell estimate. Sign-off holds the synthesized
+# cells to 1.5 times this figure.
 cells = 76000
 
 [limits]
@@ -101,3 +102,15 @@ max = 1.0
 [[goal]]
 figure = "bench_roi_latency"
 max = 39.0
+
+# Outline fixed at RTL freeze: the routed cell area with taps at 46% utilization
+# with the macros, at 1.4:1, gives a die of 2,721.36 um by 1,958.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 5330000.0
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.35
+max = 1.45
