@@ -62,3 +62,13 @@ equiv-placed: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	cd $$(realpath build) && eqcheck --config eq/eqcheck_placed.yaml > eq/eqcheck_placed.out 2>&1; code=$$?; \
 		grep -m1 'Verdict' eq/eqcheck_placed.out; \
 		if [ $$code -ne 0 ]; then echo "equiv-placed: FAIL (exit $$code), see build/eq/eqcheck_placed.log"; exit 1; fi
+
+# Count cells by unit, with each unit kept whole
+.PHONY: unit-counts
+
+unit-counts: $(SYNTH_DIR)/$(SRAM_LIB_NAME)
+	@mkdir -p build/syn_units
+	@echo "units: synthesizing with each unit kept, log in build/syn_units/units.log"
+	set -o pipefail; gatesyn tools/unit_counts.tcl $(DESIGN_TOP) $(RTL_FILES) > build/syn_units/units.log 2>&1 \
+		|| { tail -20 build/syn_units/units.log; exit 1; }
+	python3 scripts/unit_table.py build/syn_units/$(DESIGN_TOP)_usage.rpt
