@@ -437,8 +437,51 @@ First synthesis
 At 16 entries the first synthesis gave 51,501 cells. After the hit writer was
 reworked, 12 entries gave 46,510 cells, 16 gave 47,474 and 32 gave 55,183, so
 no count in the accepted range comes near 38,000 and ``CONTEXT_ENTRIES`` is
-12, the floor (run 01 in ``runs/``). The frozen RTL synthesizes to 46,546
-cells at 12 entries.
+12, the floor (run 01 in ``runs/``).
+
+Planned size
+------------
+
+The planned size is the measured one: about 46,500 cells at 12 context
+entries. The frozen RTL synthesizes to 46,546 cells and eight macros, with
+594,842 um\ :sup:`2` of cells. The 38,000-cell figure of the requirements is
+an estimate, so the design is neither padded nor cut to meet it.
+
+The share of each unit comes from a synthesis of the frozen RTL with every
+unit kept whole (``make unit-counts``). Because no logic is shared across the
+unit borders there, its total of 45,815 cells, macros included, is about 1.6%
+below the flat netlist's.
+
+=========================  ======  ======  ======
+Unit                       Copies  Cells   Share
+=========================  ======  ======  ======
+``karst_hit_writer``       1       18,761  40.9%
+``karst_projector``        1       5,925   12.9%
+``karst_context_table``    1       5,189   11.3%
+``karst_pass_scheduler``   1       4,901   10.7%
+``karst_window_update``    1       2,304   5.0%
+``karst_window_matcher``   4       1,923   4.2%
+``karst_refit``            1       1,836   4.0%
+``karst_axi_regs``         1       1,676   3.7%
+``karst_track_out``        1       1,323   2.9%
+``karst_roi_out``          1       964     2.1%
+``karst_hit_bank``         8       632     1.4%
+``karst_track_in``         1       354     0.8%
+top-level glue             1       27      0.1%
+=========================  ======  ======  ======
+
+The hit writer and the context table hold 23,950 cells between them, over half
+of the design. The other units come to 21,865 cells, so the estimate would
+leave the two about 16,100 cells. The hit writer is large because its state
+must be read and written in the same cycle at one hit per cycle. Its 512
+occupancy counters (8 macros, 2 halves, 32 bins, 3 bits each) are 1,536
+flip-flops with the multiplexers that give the scheduler any bin's count in
+one cycle, and each of the eight write queues keeps fixed slots with an age
+matrix so that a macro's write port takes the oldest hit without a search. The
+context table keeps the whole context of each track in flight in flip-flops,
+about 250 bits an entry, from its arrival until its refined track leaves, and
+costs about 430 cells an entry. Its entry count is already at the throughput
+floor.
 
 Floorplan
 =========
