@@ -85,17 +85,20 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -corner_avoidance 30 -min_distance 3 -min_distance_in_tracks
 export SCAN_CHAIN_FILE = $(LAYOUT_DIR)/scan_chains.txt
 
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # The rows outside the keep-outs and gaps are about a third full, so a
 # uniform spread would pull the channel logic away from its macros. A target
-# of 0.55 keeps the logic in bands near its pins and leaves the rest free for
-# the clock tree and repair.
-export PLACE_DENSITY = 0.55
+# of 0.50 keeps the logic in bands near its pins and leaves the rest free for
+# the clock tree and repair. At 0.55 the edge of the occupancy counters in the
+# central channel, where the pixel-track wires cross it on their way east,
+# overflowed global routing by a track on four gcell edges.
+export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
 
 # Seeds

@@ -1,0 +1,4 @@
+# Detailed placement hooks
+
+source [file join [file dirname [info script]] place_padding.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
