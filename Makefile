@@ -62,6 +62,47 @@ check-selftest:
 		fi; \
 	done
 
+# ECO checks: frozen macros and power grid, disturbance and hold-buffer area
+.PHONY: eco-checks eco-selftest
+ECO_BASE_DEF := build/pnr/karst_roi_final.def
+ECO_DEF := build/eco/karst_roi_eco.def
+ECO_CASES := tests/cases/eco
+
+eco-checks:
+	@failed=""; \
+	python3 eco/check_frozen_layout.py $(ECO_BASE_DEF) $(ECO_DEF) || failed="$$failed check_frozen_layout"; \
+	python3 eco/measure_disturbance.py $(ECO_BASE_DEF) $(ECO_DEF) || failed="$$failed measure_disturbance"; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-checks: passed"
+
+# Each case is script|ECO DEF|expected message, where PASS means the script must pass
+eco-selftest:
+	@mkdir -p build/eco_selftest
+	@for case in \
+		"check_frozen_layout|eco_refill|PASS" \
+		"check_frozen_layout|eco_macro_moved|macro u_bank_0.u_sram was" \
+		"check_frozen_layout|eco_stripe_changed|VDD shape only in the base" \
+		"check_frozen_layout|bad_syntax|cannot parse COMPONENTS" \
+		"measure_disturbance|eco_refill|PASS" \
+		"measure_disturbance|eco_resized|added or resized instances are" \
+		"measure_disturbance|eco_moved|moved cells are" \
+		"measure_disturbance|eco_hold_added|hold buffers take" \
+		"measure_disturbance|bad_syntax|cannot parse COMPONENTS" \
+		"measure_disturbance|missing|missing DEF"; do \
+		IFS='|' read -r script eco expected <<< "$$case"; \
+		log=build/eco_selftest/$${script}_$$eco.log; \
+		echo "eco-selftest: $$script on $$eco must give '$$expected'"; \
+		python3 eco/$$script.py $(ECO_CASES)/base.def $(ECO_CASES)/$$eco.def > $$log 2>&1; status=$$?; \
+		if [ "$$expected" = PASS ] && [ $$status -ne 0 ]; then \
+			echo "eco-selftest: FAIL, $$script refused a clean ECO, see $$log"; exit 1; \
+		elif [ "$$expected" != PASS ] && [ $$status -eq 0 ]; then \
+			echo "eco-selftest: FAIL, $$script passed $$eco"; exit 1; \
+		elif ! grep -qF "$$expected" $$log; then \
+			echo "eco-selftest: FAIL, $$script stopped for another reason, see $$log"; exit 1; \
+		fi; \
+	done; \
+	echo "eco-selftest: passed"
+
 # Run every check that CI runs, in build order
 ci:
 	bash scripts/check_all.sh
