@@ -123,7 +123,7 @@ $(PNR_DIR)/sky130hd_fill.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	test "$$(grep -c 'met5.FILL : 59/28' $@.tmp)" -eq 1
 	mv $@.tmp $@
 
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb flow/global_route.tcl flow/antennas.tcl flow/decap.tcl
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb flow/global_route.tcl flow/route_capacity.tcl flow/antennas.tcl flow/decap.tcl
 	@echo "layout: routing"
 	$(LAYOUT) route
 	$(call STAGE_DEF,5_1_grt,global_routed)
@@ -143,22 +143,101 @@ $(FINAL_GDS): $(PNR_RESULTS)/5_route.odb $(PNR_DIR)/sky130hd_fill.lyt flow/gds_p
 
 final gds: $(FINAL_GDS)
 
-# Hand-off views, each corner's timing in a session of its own
-VIEWS_DIR = $(CURDIR)/build/views
-VIEW_CORNERS = slow typ fast
-SPEF_FILES = slow $(VIEWS_DIR)/karst_roi_ss_100C_1v60.spef typ $(VIEWS_DIR)/karst_roi_tt_025C_1v80.spef \
-	fast $(VIEWS_DIR)/karst_roi_ff_n40C_1v95.spef
+# Hand-off views of each revision
+VIEWS_ROOT = $(CURDIR)/build/views
+VIEW_CORNERS = slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
 
-views: $(FINAL_GDS)
-	@echo "layout: hand-off views"
-	mkdir -p $(VIEWS_DIR)
-	sed '/set_driving_cell/d' constraints/karst_roi_func.sdc > $(VIEWS_DIR)/karst_roi_views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  $(call LAYOUT_SCRIPT,flow/views.tcl) CORNERS=$$corner DB_FILE=$(PNR_RESULTS)/6_final.odb \
-	    VIEWS_DIR=$(VIEWS_DIR) TIMING_SDC=$(VIEWS_DIR)/karst_roi_views.sdc || exit 1; \
+VIEWS_DB = $(PNR_RESULTS)/6_final.odb
+VIEWS_GDS = $(FINAL_GDS)
+VIEWS_FUNC_SDC = $(CURDIR)/constraints/karst_roi_func.sdc
+VIEWS_SCAN_SDC = $(CURDIR)/constraints/karst_roi_scan_shift.sdc
+VIEWS_DIR = $(VIEWS_ROOT)/base
+
+ECO_VIEWS_DB = $(CURDIR)/build/eco/karst_roi_eco.odb
+ECO_VIEWS_GDS = $(CURDIR)/build/eco/karst_roi_eco.gds
+ECO_VIEWS_FUNC_SDC = $(CURDIR)/eco/karst_roi_eco_func.sdc
+ECO_VIEWS_SCAN_SDC = $(CURDIR)/eco/karst_roi_eco_scan_shift.sdc
+ECO_VIEWS_DIR = $(VIEWS_ROOT)/eco
+
+# Corner names and the SPEF of each corner in a views folder
+VIEW_CORNER_KEYS = $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))
+VIEW_SPEF_FILES = $(foreach pair,$(VIEW_CORNERS),$(subst :, $(1)/karst_roi_,$(pair)).spef)
+SPEF_FILES = $(call VIEW_SPEF_FILES,$(VIEWS_DIR))
+
+# Fail on a hand-off SDC that is missing or sources another file
+SDC_SELF_CONTAINED = for sdc in $(1); do \
+	  test -s $$sdc || { echo "views: $$sdc is missing or empty"; exit 1; }; \
+	  grep -nE '^[[:space:]]*source[[:space:]]' $$sdc; found=$$?; \
+	  if [ $$found -ne 1 ]; then echo "views: $$sdc sources another file or can't be read"; exit 1; fi; \
+	done; echo "views: $(words $(1)) SDCs, none sources another file"
+
+# Write the views of one revision
+# Arguments: database, GDS, functional SDC, scan-shift SDC, folder.
+# The mode SDCs are written back out once the clocks are propagated, so that
+# the port budgets no longer need the sign-off helper or any other sourced
+# file. Each corner's Liberty then gets a session of its own, because with
+# several corners loaded the fast view takes the slow corner's delays and
+# hides hold misses. It is timed from the written functional SDC without
+# set_driving_cell, which the model would otherwise count into every arc.
+define WRITE_VIEWS
+	@echo "views: $(notdir $(1)) into $(5)"
+	for file in $(1) $(2) $(3) $(4); do test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
+	mkdir -p $(5)
+	rm -f $(5)/karst_roi*
+	for pair in $(VIEW_CORNERS); do \
+	  $(call LAYOUT_SCRIPT,flow/views_parasitics.tcl) RUN_LOG_NAME_STEM=views_$(notdir $(5))_parasitics_$${pair%%:*} \
+	    CORNERS=$${pair%%:*} DB_FILE=$(1) VIEWS_DIR=$(5) || exit 1; \
 	done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/karst_roi.gds
-	ls -l $(VIEWS_DIR)
+	for pair in func:$(3) scan_shift:$(4); do \
+	  $(call LAYOUT_SCRIPT,flow/views_sdc.tcl) RUN_LOG_NAME_STEM=views_$(notdir $(5))_$${pair%%:*} \
+	    CORNERS="$(VIEW_CORNER_KEYS)" DB_FILE=$(1) SPEF_FILES="$(call VIEW_SPEF_FILES,$(5))" \
+	    TIMING_SDC=$${pair#*:} SDC_OUT=$(5)/karst_roi_$${pair%%:*}.sdc || exit 1; \
+	done
+	$(call SDC_SELF_CONTAINED,$(5)/karst_roi_func.sdc $(5)/karst_roi_scan_shift.sdc)
+	sed '/set_driving_cell/d' $(5)/karst_roi_func.sdc > $(PNR_DIR)/karst_roi_views_$(notdir $(5)).sdc
+	for pair in $(VIEW_CORNERS); do \
+	  $(call LAYOUT_SCRIPT,flow/views.tcl) RUN_LOG_NAME_STEM=views_$(notdir $(5))_liberty_$${pair%%:*} \
+	    CORNERS=$${pair%%:*} DB_FILE=$(1) VIEWS_DIR=$(5) \
+	    TIMING_SDC=$(PNR_DIR)/karst_roi_views_$(notdir $(5)).sdc || exit 1; \
+	done
+	cp $(2) $(5)/karst_roi.gds
+	ls -l $(5)
+endef
+
+.PHONY: views-eco check-views-sdc insertion-report
+
+views: $(VIEWS_GDS)
+	$(call WRITE_VIEWS,$(VIEWS_DB),$(VIEWS_GDS),$(VIEWS_FUNC_SDC),$(VIEWS_SCAN_SDC),$(VIEWS_DIR))
+
+views-eco: $(ECO_VIEWS_GDS)
+	$(call WRITE_VIEWS,$(ECO_VIEWS_DB),$(ECO_VIEWS_GDS),$(ECO_VIEWS_FUNC_SDC),$(ECO_VIEWS_SCAN_SDC),$(ECO_VIEWS_DIR))
+
+# Check the hand-off SDCs of both revisions again
+VIEWS_SDC_FILES = $(foreach dir,$(VIEWS_DIR) $(ECO_VIEWS_DIR),$(dir)/karst_roi_func.sdc $(dir)/karst_roi_scan_shift.sdc)
+
+check-views-sdc:
+	$(call SDC_SELF_CONTAINED,$(VIEWS_SDC_FILES))
+
+# Clock insertion delay and skew at the SRAMs and port registers
+# The report fails on a group of sinks that comes out empty, so a pattern
+# that no longer matches the layout stops it.
+INSERTION_DB = $(VIEWS_DB)
+INSERTION_VIEWS = $(VIEWS_DIR)
+INSERTION_SDC = $(VIEWS_FUNC_SDC)
+INSERTION_REPORT = $(PNR_DIR)/karst_roi_insertion.rpt
+SRAM_CLOCK_PINS = u_bank_*.u_sram/clk0 u_bank_*.u_sram/clk1
+PORT_INTERFACES = trk_ hit_ roi_ ref_ s_axi_
+
+insertion-report: views
+	rm -f $(INSERTION_REPORT) $(foreach corner,$(VIEW_CORNER_KEYS),$(PNR_DIR)/karst_roi_insertion_$(corner).rpt)
+	for pair in $(VIEW_CORNERS); do \
+	  $(call LAYOUT_SCRIPT,flow/report_insertion.tcl) RUN_LOG_NAME_STEM=report_insertion_$${pair%%:*} \
+	    CORNERS=$${pair%%:*} DB_FILE=$(INSERTION_DB) SPEF_FILE=$(INSERTION_VIEWS)/karst_roi_$${pair#*:}.spef \
+	    TIMING_SDC=$(INSERTION_SDC) SRAM_CLOCK_PINS="$(SRAM_CLOCK_PINS)" INTERFACES="$(PORT_INTERFACES)" \
+	    REPORT_FILE=$(PNR_DIR)/karst_roi_insertion_$${pair%%:*}.rpt || exit 1; \
+	done
+	cat $(foreach corner,$(VIEW_CORNER_KEYS),$(PNR_DIR)/karst_roi_insertion_$(corner).rpt) > $(INSERTION_REPORT)
+	@echo "insertion: report written to $(INSERTION_REPORT)"
 
 # Clock report on the extracted corners
 routed-report: views
