@@ -552,8 +552,9 @@ Requests that meet
    * - A hit arrives for a half that is being handed over
      - A half is handed over only after all hits of its event have been
        written. A hit of the next event never goes into that half. It waits in
-       its macro's write queue until the writer owns a half, and ``hit_ready``
-       falls when a queue is nearly full.
+       the hit writer's input stage, ahead of the write queues, until the
+       writer owns a half for its event. That stage holds three hits, and
+       ``hit_ready`` falls once it is full.
    * - A hit arrives for a bin that a pending pass-two read still holds
      - The hit waits in its macro's write queue, and hits for other bins are
        written ahead of it. It is dropped at once only when it is the fifth hit
