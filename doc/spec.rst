@@ -778,7 +778,9 @@ Run               Content and pass condition
                   first cycle after release
 ``overflow``      full bins, back-to-back drops and a full half
 ``empty``         events with no tracks, no hits or neither, a last track in
-                  the other bank, and all-ones words as data
+                  the other bank, all-ones words as data, and an event
+                  without tracks behind four full read sets (section
+                  `Release timing`_)
 ``roi_stall``     ``roi_ready`` random, then toggling every cycle
 ``ref_stall``     ``ref_ready`` low for 64 cycles, then released
 ``axi``           register access while tracks are in flight, an unmapped
@@ -786,8 +788,55 @@ Run               Content and pass condition
                   read during a core reset and a counter clear
 ``handover``      a bin held by a stalled pass two while the next-but-one
                   event writes the same bin
-``realign``       ``rst_n`` alone with the track stream ahead, and tracks up to
-                  six events ahead of the event being written
+``realign``       ``rst_n`` alone with the track stream ahead, tracks up to
+                  six events ahead of the event being written, and an event
+                  that the hit source skips behind four full read sets
+                  (section `Release timing`_)
 ``held_bins``     hits sorted by macro against held bins. Prints
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
+
+Release timing
+--------------
+
+Two runs check when a half returns to the hit writer, which the outputs show
+only through timing. Each uses an event of four straight tracks whose windows
+cross a bin boundary in bank 0, with four hits in both bins of every layer.
+Every pass-one burst of these tracks lasts 8 beats, and bursts issue one at a
+time, so their half cannot return within 4 x 8 = 32 cycles of the edge that
+accepts the event's last hit.
+
+* In the ``realign`` run the hit source skips the next event. Its track may be
+  dropped only when its event is older than every half's event, so it waits
+  for the half of the four tracks. ``TRACK_DROPS`` is read over AXI during the
+  32 cycles and must keep its old value in every read accepted within them.
+  The run does this twice, and a one-track event ahead of the second round
+  puts the four tracks into the other half.
+* In the ``empty`` run the next event has no tracks. Its half closes when its
+  marker is consumed and returns at once, because it has no pass-one read to
+  wait for. The event after it needs that half, and its eighth hit must be
+  accepted within the 32 cycles. If that half waited for the reads of the four
+  tracks, the hit could not be accepted in time.
+
+Mutants
+-------
+
+The testbench catches 29 of the 30 mutants that sign-off draws over all modules
+and all 20 of those in control logic. The runs of section `Release timing`_
+catch the two that move a drop earlier or a release later, which change only
+the timing of the outputs.
+
+The mutant that survives changes no output. It forces bit 4 of the partial z
+sum in ``karst_projector`` to 1. The draw reads ``height_scaled`` as
+``(z0 * 2048 + rise_low) + rise_high * 64``, shifted right by 11, and the
+mutant acts on the first sum. It is equivalent for every register value:
+
+* ``rise_high * 64`` has bits 5:0 at zero. Adding it to a value keeps that
+  value's bits 5:0 and carries nothing out of bit 5.
+* Bits 6 and up of the total therefore depend only on ``rise_high`` and on bits
+  6 and up of the partial sum, which the mutant leaves alone.
+* The mutant can change only bit 4 of the total, which the shift by 11
+  discards, so ``height_scaled`` and every output keep their values.
+
+The draw's own proof of this mutant does not finish within its time limit, so
+the draw still reports it as a survivor.

@@ -358,6 +358,24 @@ def empty() -> Case:
     spread_event(case, rng, 15, 2, **gaps)
     spread_event(case, rng, 0, 1, **gaps)
     case.sync()
+
+    # Pad the in-flight table, so the four tracks of event 2 take entries 2, 3, 0 and 1
+    processed = len(case.model(0, 0, len(case.tracks), len(case.hits)).tracks)
+    spread_event(case, rng, 1, (2 - processed) % 4 or 4, **gaps)
+    case.sync()
+
+    # Event without tracks behind four full read sets, then an event that needs its half
+    slow, slow_hits = full_read_sets(rng, case.config)
+    later = [random_track(rng)]
+    case.tracks.add(2, slow, 1)
+    case.tracks.add(3, [], 1)
+    case.tracks.add(4, later, 1)
+    case.hits.add(2, slow_hits, HIT_GAP)
+    case.sync()
+    case.hits.add(3, event_hits(rng, [random_track(rng)], case.config, 4), HIT_GAP)
+    case.sync()
+    case.hits.add(4, event_hits(rng, later, case.config, 24), HIT_GAP)
+    case.sync()
     case.checkpoint((0, 0))
     return case
 
@@ -517,6 +535,16 @@ def straight_track(rng: random.Random, centre: float) -> int:
     return random_track(rng, phi0=phi * 4, curv=0, z0=0, cot=0)
 
 
+def full_read_sets(rng: random.Random, config: km.Config) -> Tuple[List[int], List[int]]:
+    # Four straight tracks across bin boundaries of bank 0, each reading two full bins of every layer
+    tracks = [straight_track(rng, centre) for centre in (3.5, 9.5, 15.5, 21.5)]
+    bins = [bin6 for word in tracks for layer in range(km.LAYERS)
+            for _, bin6 in km.project(km.Track.from_word(word), config, layer).read_set]
+    if len(bins) != 2 * km.LAYERS * len(tracks) or max(bins) > 31 or len(set(bins)) != len(bins) // km.LAYERS:
+        raise RuntimeError(f"full read sets: bins {bins} are not two distinct bank-0 bins a track")
+    return tracks, sum((full_window_hits(rng, word, config, 2) for word in tracks), [])
+
+
 def queue_round(case: Case, rng: random.Random, event: int, holders, fillers, queued, probes) -> int:
     # The bench stalls the ROI link, so the two fillers use up the ROI credits and the holders stay in flight
     tracks = [straight_track(rng, centre) for centre in fillers + holders]
@@ -587,6 +615,23 @@ def realign() -> Case:
         case.tracks.add(event, words, 1)
         case.hits.add(event, event_hits(rng, words or [random_track(rng)], case.config, 10), 2)
     case.sync()
+
+    # Hit stream skips an event whose track waits behind four full read sets. In the second
+    # round a one-track event goes first, so the four tracks take the other half.
+    for event, lead in ((21, False), (24, True)):
+        if lead:
+            word = random_track(rng)
+            case.add_event(event, [word], event_hits(rng, [word], case.config, 12), track_gap=1)
+            event += 1
+        slow, slow_hits = full_read_sets(rng, case.config)
+        later = [random_track(rng)]
+        case.tracks.add(event, slow, 1)
+        case.tracks.add(event + 1, [random_track(rng)], 1)
+        case.tracks.add(event + 2, later, 1)
+        case.hits.add(event, slow_hits, HIT_GAP)
+        case.sync()
+        case.hits.add(event + 2, event_hits(rng, later, case.config, 12), HIT_GAP)
+        case.sync()
     case.checkpoint(case.segments[-1])
     return case
 

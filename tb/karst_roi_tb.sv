@@ -19,6 +19,10 @@ module karst_roi_tb;
   localparam int CORE_SETTLE = 4;
   localparam int AXI_SETTLE = 4;
 
+  // Four tracks that each read two full bins of one macro take 4 x 8 pass-one beats, one burst
+  // at a time, so their half cannot return sooner after the last hit of their event
+  localparam int FULL_SETS_BEATS = 32;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -30,6 +34,7 @@ module karst_roi_tb;
   localparam logic [11:0] ADDR_MIN_MATCH = 12'h050;
   localparam logic [11:0] ADDR_TRACK_COUNT = 12'h060;
   localparam logic [11:0] ADDR_HIT_COUNT = 12'h064;
+  localparam logic [11:0] ADDR_TRACK_DROPS = 12'h06C;
   localparam logic [31:0] ID_VALUE = 32'h4B52_4F49;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -737,6 +742,7 @@ module karst_roi_tb;
   longint write_accept_edge = -1;
   longint write_accept_cycle = -1;
   longint read_accept_edge = -1;
+  longint read_accept_cycle = -1;
 
   task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                            output logic [1:0] response);
@@ -805,6 +811,7 @@ module karst_roi_tb;
       if (s_axi_arvalid && arready_s) begin
         address_done = 1'b1;
         read_accept_edge = axi_cycle;
+        read_accept_cycle = cycle;
         s_axi_arvalid <= 1'b0;
       end
       if (rvalid_s) begin
@@ -867,6 +874,31 @@ module karst_roi_tb;
   task automatic expect_idle();
     wait_cycles(60);
     expect_read(ADDR_STATUS, 32'h1, OKAY);
+  endtask
+
+  // Read TRACK_DROPS from the last hit of an event with four full read sets until its half may
+  // have returned. A drop that waits for that half must not show in any of these reads.
+  task automatic expect_drops_held(longint last_hit, logic [31:0] baseline);
+    logic [31:0] data;
+    logic [1:0] response;
+    int reads;
+    int late_reads;
+    reads = 0;
+    late_reads = 0;
+    while (cycle <= last_hit + FULL_SETS_BEATS) begin
+      read_accept_cycle = -1;
+      axi_read(ADDR_TRACK_DROPS, data, response);
+      if (read_accept_cycle <= last_hit + FULL_SETS_BEATS) begin
+        reads++;
+        if (read_accept_cycle > last_hit + FULL_SETS_BEATS / 2)
+          late_reads++;
+        check(response === OKAY && data === baseline,
+              $sformatf("TRACK_DROPS %0d read %0d cycles after the last hit of the held half, expected %0d",
+                        data, read_accept_cycle - last_hit, baseline));
+      end
+    end
+    check(late_reads > 0, "no TRACK_DROPS read in the second half of the pass-one reads");
+    $display("cycle %0d: TRACK_DROPS read %0d times while the half was held", cycle, reads);
   endtask
 
   // Start and end of a run
@@ -1055,8 +1087,27 @@ module karst_roi_tb;
   endtask
 
   task automatic run_empty();
+    longint last_hit;
+    longint eighth_hit;
     release_to(0);
     wait_outputs(0);
+    run_phase(1);
+
+    // An event without tracks follows four full read sets. Its half returns when its marker closes
+    // it, without waiting for their pass-one reads, and the hits of the next event go into it.
+    release_to(2);
+    wait_sources(2);
+    last_hit = hit_edges[sync_hit(2) - 1];
+    release_to(4);
+    wait_sources(4);
+    check(sync_hit(4) - sync_hit(3) >= 8, "the event after the one without tracks has fewer than eight hits");
+    eighth_hit = hit_edges[sync_hit(3) + 7];
+    $display("cycle %0d: eighth hit after the event without tracks taken %0d cycles after the full read sets",
+             cycle, eighth_hit - last_hit);
+    check(eighth_hit <= last_hit + FULL_SETS_BEATS,
+          $sformatf("eighth hit taken %0d cycles after the full read sets, as if the half without tracks waited for their reads",
+                    eighth_hit - last_hit));
+    wait_outputs(4);
     finish_run(0, zero);
   endtask
 
@@ -1391,6 +1442,22 @@ module karst_roi_tb;
     finish_run(0, zero);
   endtask
 
+  // Sources to the end of the full read sets, then on to the hits of the event after the skipped one
+  task automatic skipped_event_round(int index);
+    logic [31:0] drops;
+    logic [1:0] response;
+    longint last_hit;
+    axi_read(ADDR_TRACK_DROPS, drops, response);
+    check(response === OKAY, $sformatf("TRACK_DROPS read: response %b", response));
+    release_to(index);
+    wait_sources(index);
+    last_hit = hit_edges[sync_hit(index) - 1];
+    release_to(index + 1);
+    expect_drops_held(last_hit, drops);
+    wait_sources(index + 1);
+    wait_outputs(index + 1);
+  endtask
+
   task automatic run_realign();
     // Tracks of events 5 and 6 wait in contexts while hits of event 5 arrive
     run_phase(0);
@@ -1413,6 +1480,10 @@ module karst_roi_tb;
     wait_outputs(4);
     check(advance_stall_edges > 0, "the track stream was never held by the advance limit");
     $display("  track stream held %0d cycles at seven events ahead", advance_stall_edges);
+
+    // Hits skip an event, whose track may be dropped only once the half of the event before returns
+    skipped_event_round(5);
+    skipped_event_round(7);
     finish_run(0, zero);
   endtask
 
