@@ -15,6 +15,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 04    12 entries, 46,554 cells               routed, GDS      +0.752    0       +0.106  3 edges   0      773,049
 05    run 04 layout                          sign-off         +0.771    0       +0.101  n/a       0      773,160
 06    frozen outline, 46,546 cells           sign-off         +0.789    0       +0.090  4 edges   0      772,632
+07    frozen outline, 46,546 cells           sign-off         +0.917    0       +0.099  0 edges   0      780,028
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -25,3 +26,4 @@ Records:
 * `Run 04: clock trees, routing and GDS <r04_first_routed_layout.rst>`_
 * `Run 05: first whole sign-off run <r05_first_signoff.rst>`_
 * `Run 06: frozen outline and sign-off <r06_frozen_outline_signoff.rst>`_
+* `Run 07: global-route overflow cleared on the frozen outline <r07_closure.rst>`_

@@ -3,16 +3,17 @@ karst_roi,bench_held_hit_interval,1
 karst_roi,bench_hit_interval,1
 karst_roi,bench_roi_latency,32
 karst_roi,bench_track_interval,15.994
-karst_roi,cell_area_um2,772632
+karst_roi,cell_area_um2,780028
 karst_roi,core_area_um2,5.13356e+06
+karst_roi,core_aspect_ratio,1.40003
 karst_roi,die_area_um2,5.32951e+06
-karst_roi,excepted_endpoints,5192
+karst_roi,excepted_endpoints,5190
 karst_roi,exceptions,10
-karst_roi,hold_slack_ns,0.089571
+karst_roi,hold_slack_ns,0.099381
 karst_roi,max_delays_ns,38.7125
 karst_roi,period_ns,12.475
-karst_roi,power_mw,132.589
-karst_roi,setup_slack_ns,0.78876
+karst_roi,power_mw,132.775
+karst_roi,setup_slack_ns,0.916976
 karst_roi,synth_cells,46546
-karst_roi,timed_endpoints,77035
-karst_roi,wire_length_um,4.03539e+06
+karst_roi,timed_endpoints,77034
+karst_roi,wire_length_um,4.22649e+06
