@@ -4,9 +4,9 @@ Karst-ROI integration notes
 
 The ASIC carries two Karst-ROI engines, one for each detector half. Each copy
 is the hard block ``karst_roi``, hardened flat in sky130hd with eight SRAM
-macros, and delivered as GDS, LEF, Liberty, netlist, SPEF and SDC views. The
-base and the ECO revision share the macros, pins, power grid and clock tree, so
-you can exchange one for the other at the pins.
+macros, and delivered as GDS, LEF, Liberty, netlist, SPEF and SDC views
+(section Views). The base and the ECO revision share the macros, pins, power
+grid and clock tree, so you can exchange one for the other at the pins.
 
 Clocks
 ======
@@ -27,6 +27,72 @@ need clock edges.
 
 In the ``scan_shift`` mode the tester pulses both clock ports at 25 MHz
 (40 ns), keeping the same phase of ``axi_clk`` behind ``clk``.
+
+Clock insertion delay
+=====================
+
+The chip's clock tree must allow for the delay from each clock pin of the
+block to its sinks. The tables give the arrival of the rising edge at the SRAM
+clock pins (``clk0`` and ``clk1`` of every ``u_bank_*.u_sram``), at the port
+registers of each interface and at all registers of the clock. The port
+registers of an interface are those whose D input is reached from its input
+ports and those that drive its output ports. Each arrival is counted from the
+block's clock pin, so the source latency of ``axi_clk`` is not in it. It is
+taken midway between the early and the late arrival, so it holds no on-chip
+variation derate. The skew is the largest arrival less the smallest. The
+external delays in section Port budgets count from the mean of all registers
+of the clock.
+
+The figures are from the base layout of run 07 in the ``func`` mode, with the
+parasitics extracted at each corner. ``make insertion-report`` measures them
+again from the base revision's views and writes the same tables to
+``build/pnr/karst_roi_insertion.rpt``. The report fails if a group of sinks is
+empty or an arrival can't be read.
+
+Slow corner (ss_100C_1v60), in ns:
+
+===========  ==========================  ======  =======  =======  =======  =======
+Clock        Sinks                         Pins      Min     Mean      Max     Skew
+===========  ==========================  ======  =======  =======  =======  =======
+``clk``      SRAM clock pins                 16    4.339    4.403    4.441    0.101
+``clk``      ``trk_`` port registers         85    4.395    4.461    4.511    0.116
+``clk``      ``hit_`` port registers         47    4.391    4.415    4.439    0.048
+``clk``      ``roi_`` port registers         51    4.417    4.529    4.576    0.159
+``clk``      ``ref_`` port registers         99    4.404    4.470    4.487    0.083
+``clk``      all registers                14336    4.349    4.448    4.576    0.227
+``axi_clk``  ``s_axi_`` port registers      284    3.782    3.864    3.903    0.121
+``axi_clk``  all registers                  287    3.782    3.864    3.903    0.121
+===========  ==========================  ======  =======  =======  =======  =======
+
+Typical corner (tt_025C_1v80), in ns:
+
+===========  ==========================  ======  =======  =======  =======  =======
+Clock        Sinks                         Pins      Min     Mean      Max     Skew
+===========  ==========================  ======  =======  =======  =======  =======
+``clk``      SRAM clock pins                 16    2.382    2.411    2.437    0.055
+``clk``      ``trk_`` port registers         85    2.392    2.432    2.457    0.065
+``clk``      ``hit_`` port registers         47    2.412    2.427    2.445    0.032
+``clk``      ``roi_`` port registers         51    2.408    2.469    2.489    0.080
+``clk``      ``ref_`` port registers         99    2.400    2.442    2.452    0.052
+``clk``      all registers                14336    2.358    2.431    2.489    0.131
+``axi_clk``  ``s_axi_`` port registers      284    2.039    2.078    2.100    0.060
+``axi_clk``  all registers                  287    2.039    2.078    2.100    0.060
+===========  ==========================  ======  =======  =======  =======  =======
+
+Fast corner (ff_n40C_1v95), in ns:
+
+===========  ==========================  ======  =======  =======  =======  =======
+Clock        Sinks                         Pins      Min     Mean      Max     Skew
+===========  ==========================  ======  =======  =======  =======  =======
+``clk``      SRAM clock pins                 16    1.578    1.601    1.623    0.044
+``clk``      ``trk_`` port registers         85    1.590    1.615    1.629    0.039
+``clk``      ``hit_`` port registers         47    1.605    1.617    1.631    0.026
+``clk``      ``roi_`` port registers         51    1.600    1.636    1.646    0.046
+``clk``      ``ref_`` port registers         99    1.595    1.623    1.630    0.035
+``clk``      all registers                14336    1.558    1.615    1.650    0.093
+``axi_clk``  ``s_axi_`` port registers      284    1.349    1.372    1.390    0.042
+``axi_clk``  all registers                  287    1.349    1.372    1.390    0.042
+===========  ==========================  ======  =======  =======  =======  =======
 
 Resets
 ======
@@ -80,34 +146,88 @@ needs the boundary to be timed again.
 Pins
 ====
 
-=========  =====================================================================
-Edge       Ports
-=========  =====================================================================
-west       ``trk_valid``, ``trk_ready``, ``trk_data``, ``trk_event``, ``trk_last``
-north      ``hit_valid``, ``hit_ready``, ``hit_data``, ``hit_event``, ``hit_last``
-east       ``roi_valid``, ``roi_ready``, ``roi_data``
-south      ``ref_`` and ``s_axi_`` ports, ``clk``, ``axi_clk``, ``rst_n``,
-           ``axi_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=========  =====================================================================
+Each interface has its pins on one edge. The table gives the span of the pin
+shapes along their edge, measured from the lower left corner of the outline,
+in the base layout of run 07. The ECO revision keeps the pins where they are.
+
+============================================  =====  =====  ====================
+Ports                                         Edge   Layer  Span (um)
+============================================  =====  =====  ====================
+``trk_`` (71 pins)                            west   met3   y 954.91 to 1350.97
+``hit_`` inputs (46 pins)                     north  met2   x 160.24 to 1239.54
+``hit_ready``                                 north  met2   x 585.28 to 585.42
+``roi_`` (50 pins)                            east   met3   y 575.47 to 771.61
+``ref_`` (98 pins)                            south  met2   x 2409.64 to 2684.40
+``s_axi_`` (102 of 106 pins)                  south  met2   x 2344.78 to 2689.92
+``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``  south  met2   x 30.52 to 34.80
+``clk``                                       south  met2   x 1543.00 to 1543.14
+``axi_clk``                                   south  met2   x 2430.34 to 2430.48
+``rst_n``                                     south  met2   x 2604.22 to 2604.36
+``axi_rst_n``                                 south  met2   x 2626.30 to 2626.44
+``test_mode``                                 south  met2   x 2671.84 to 2671.98
+``scan_en``                                   south  met2   x 1668.58 to 1668.72
+``scan_in[7:0]``                              south  met2   x 254.08 to 2437.38
+``scan_out[7:0]``                             south  met2   x 1603.72 to 1667.34
+============================================  =====  =====  ====================
+
+The pin shapes are 0.14 x 0.485 um on met2 and 0.3 x 0.8 um on met3, at the
+edge of the outline. The low two bits of each AXI address are not read,
+because the registers are 32-bit words, so their pins lie apart at the west
+end of the south edge.
 
 The block routes its signals on met1 to met4 and its power grid on met4 and
 met5, so the chip must not route across it. The outline is fixed at RTL
 freeze as 2,721.36 x 1,958.40 um. The LEF view gives the outline and the
-position and layer of each pin. The south-edge pins lie at the east end of
-that edge.
+position and layer of each pin.
 
 Supply
 ======
 
-The block has one power net and one ground net. Its supply pins are the met5
-segments of its core ring on all four edges. Connect the chip grid to the
-segments on all four edges, because they are the feed points of the block's IR-drop
-analysis.
+The block has one power net, ``VDD``, and one ground net, ``VSS``. Its supply
+pins are the met5 segments of its core ring on all four edges, 144 shapes for
+each net. Connect the chip grid to the segments on all four edges, because
+they are the feed points of the block's IR-drop analysis.
 
-The block meets a static drop of 3% on each rail, measured from those pins. The
-chip's own drop up to the pins adds to it, so the chip must share its IR-drop
-limit between its grid and the block's. The block's figure assumes 4 mW for
-each SRAM macro on top of the macro's Liberty power, and errs high.
+The specification allows 3% of static drop on each rail. The chip's drop up
+to the block's pins adds to the block's own drop from its pins to its cells,
+so the chip grid gets what the block leaves of the 3%. The sign-off run of
+run 07 measured the block's drop at the typical corner (1.80 V) with the power
+of the workload (section Power):
+
+====  ================  ======================
+Rail  Block's drop      Left for the chip grid
+====  ================  ======================
+VDD   0.233% (4.19 mV)  2.767% (49.81 mV)
+VSS   0.225% (4.05 mV)  2.775% (49.95 mV)
+====  ================  ======================
+
+The block's figure counts 7.1 mW for each SRAM macro, an estimate that errs
+high.
+
+Power
+=====
+
+The block draws 132.8 mW, about 74 mA at 1.80 V, on the testbench's
+``workload`` run. In that run the sources offer one track every 16 cycles and
+one hit every cycle for 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at
+40.08 MHz. The figures are from the sign-off run of run 07, at the typical
+corner in the ``func`` mode, with the switching activity of the routed
+netlist and the extracted parasitics. Glitches are not counted.
+
+===================  ==========
+Part                 Power (mW)
+===================  ==========
+Clock network        22.7
+Registers            45.3
+Combinational logic  8.0
+SRAM macros          56.7
+Total                132.8
+===================  ==========
+
+Leakage is 0.08 mW of the total. The SRAM figure is an estimate. Each of the
+eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that the
+specification, section Power grid and IR drop, adds for each macro, 7.1 mW in
+all.
 
 Scan
 ====
@@ -131,3 +251,37 @@ The block is flat, with one level and no hardened partition inside it. Flat
 timing across a hierarchy therefore does not apply within the block. At the
 chip level you can time the block from its Liberty view, or flat from its
 netlist and SPEF.
+
+Views
+=====
+
+Each revision has its views in a folder of its own. ``make views`` writes
+``build/views/base`` from the routed base layout, and ``make views-eco`` writes
+``build/views/eco`` from the ECO revision. Both folders hold the same file
+names, so you can exchange one revision for the other by changing the folder.
+
+===============================  =========================================  ==========================
+File                             Content                                    Corner or mode
+===============================  =========================================  ==========================
+``karst_roi.gds``                layout with metal fill                     all
+``karst_roi.lef``                abstract with outline, pins and blockages  all
+``karst_roi.v``                  netlist without fill, tap and decap cells  all
+``karst_roi_ss_100C_1v60.lib``   timing model                               slow (ss, 1.60 V, 100 C)
+``karst_roi_tt_025C_1v80.lib``   timing model                               typical (tt, 1.80 V, 25 C)
+``karst_roi_ff_n40C_1v95.lib``   timing model                               fast (ff, 1.95 V, -40 C)
+``karst_roi_ss_100C_1v60.spef``  parasitics from the kit's max rules        slow
+``karst_roi_tt_025C_1v80.spef``  parasitics from the kit's nominal rules    typical
+``karst_roi_ff_n40C_1v95.spef``  parasitics from the kit's min rules        fast
+``karst_roi_func.sdc``           constraints                                ``func``
+``karst_roi_scan_shift.sdc``     constraints                                ``scan_shift``
+===============================  =========================================  ==========================
+
+Each SDC holds the constraints of its mode as its revision was signed off,
+written out once the clock trees were built. It sources no other file. Its
+port budgets count from one register clock pin (``-reference_pin``), the one
+that stays nearest the mean clock arrival at all three corners.
+
+Each Liberty view is written with only its own corner loaded, from
+``karst_roi_func.sdc`` without the port drivers and with no source latency on
+``axi_clk``. Add the chip's own drivers and divider latency when you time the
+block from these views.
