@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/sim.mk
 include tools/flow.mk
+include tools/eco.mk
 include tools/gates.mk
 
 # Run the reference model's own tests
@@ -61,11 +62,28 @@ check-selftest:
 			echo "selftest: pass, the placement checks refused $$sdc"; \
 		fi; \
 	done
+	@echo "selftest: the hand-off SDC check on a mode SDC that sources a helper must fail"
+	@if $(MAKE) -s check-views-sdc VIEWS_SDC_FILES=constraints/karst_roi_func.sdc > build/selftest_views_sdc.log 2>&1; then \
+		echo "selftest: FAIL, the hand-off SDC check passed constraints/karst_roi_func.sdc"; exit 1; \
+	elif ! grep -q "sources another file" build/selftest_views_sdc.log; then \
+		echo "selftest: FAIL, the hand-off SDC check stopped for another reason, see build/selftest_views_sdc.log"; exit 1; \
+	else \
+		echo "selftest: pass, the hand-off SDC check refused it"; \
+	fi
+	@echo "selftest: the timing summary of a report without slack items must fail"
+	@if python3 scripts/timing_summary.py build/selftest_timing_summary.rst base=tests/cases/timing_summary_bad.json > build/selftest_timing_summary.log 2>&1; then \
+		echo "selftest: FAIL, the timing summary passed tests/cases/timing_summary_bad.json"; exit 1; \
+	elif ! grep -q "has no items of the slack check" build/selftest_timing_summary.log; then \
+		echo "selftest: FAIL, the timing summary stopped for another reason, see build/selftest_timing_summary.log"; exit 1; \
+	else \
+		echo "selftest: pass, the timing summary refused it"; \
+	fi
 
 # ECO checks: frozen macros and power grid, disturbance and hold-buffer area
 .PHONY: eco-checks eco-selftest
 ECO_BASE_DEF := build/pnr/karst_roi_final.def
 ECO_DEF := build/eco/karst_roi_eco.def
+ECO_DB := build/eco/karst_roi_eco.odb
 ECO_CASES := tests/cases/eco
 
 eco-checks:
@@ -109,13 +127,22 @@ ci:
 
 # Build the layout to GDS with its views, reports and picture
 layout-all: synth
-	$(MAKE) def routed-timing routed-report review-report picture-routed
+	$(MAKE) def routed-timing routed-report review-report insertion-report picture-routed
 
-# Rebuild everything to GDS and sign it off
-# The own checks run first on the routed netlist, then the whole sign-off run.
-# A failing own check stops nothing, so that the sign-off verdict is always
-# seen, and the target fails at the end if any step failed.
+# Build the ECO revision on the routed base layout, with its views
+eco-all:
+	$(MAKE) eco
+	$(MAKE) views-eco
+	$(MAKE) check-views-sdc
+
+# Rebuild both revisions to GDS and sign them off
+# The base revision is built and checked first, then the ECO revision on its
+# routed database, then each sign-off configuration runs in full. A failing
+# own check stops nothing, so that both verdicts are always seen, and the
+# target fails at the end if any step failed. SIGNOFF_ARGS can add --record.
 FINAL_DB = $(PNR_RESULTS)/6_final.odb
+ECO_SIGNOFF_CONFIG := signoff/karst_roi_eco.toml
+SIGNOFF_ARGS ?=
 
 signoff:
 	@failed=""; \
@@ -123,6 +150,12 @@ signoff:
 	$(MAKE) check-layout || failed="$$failed check-layout"; \
 	$(MAKE) equiv-placed || failed="$$failed equiv-placed"; \
 	$(MAKE) gates GATES_DB=$(FINAL_DB) || failed="$$failed gates"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff || failed="$$failed signoff"; \
+	$(MAKE) eco-all || exit 1; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) gates GATES_DB=$(ECO_DB) || failed="$$failed gates-eco"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff || failed="$$failed signoff"; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_eco || failed="$$failed signoff-eco"; \
+	python3 scripts/timing_summary.py build/timing_summary.rst base=build/signoff/report.json eco=build/signoff_eco/report.json \
+		|| failed="$$failed timing-summary"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: own checks passed and sign-off ran, see build/signoff/report.json"
+	echo "signoff: own checks passed and both sign-off runs ran, see build/signoff and build/signoff_eco"

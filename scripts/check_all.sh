@@ -35,6 +35,7 @@ step "equivalence of the placed netlist" make -s equiv-placed
 step "scan shift and reset of the placed netlist" make -s gates
 step "floorplan and scan targets" make -s check-layout
 step "own checks fail on bad inputs" make -s check-selftest
+step "ECO checks fail on bad inputs" make -s eco-selftest
 step "early sign-off on the placed design" make -s early
 
 for name in "${failures[@]}"; do
