@@ -70,6 +70,14 @@ check-selftest:
 	else \
 		echo "selftest: pass, the hand-off SDC check refused it"; \
 	fi
+	@echo "selftest: the Liberty comparison of a file without timing arcs must fail"
+	@if python3 scripts/compare_liberty.py tests/cases/timing_summary_bad.json tests/cases/timing_summary_bad.json > build/selftest_compare_liberty.log 2>&1; then \
+		echo "selftest: FAIL, the Liberty comparison passed a file without arcs"; exit 1; \
+	elif ! grep -q "no timing arcs found" build/selftest_compare_liberty.log; then \
+		echo "selftest: FAIL, the Liberty comparison stopped for another reason, see build/selftest_compare_liberty.log"; exit 1; \
+	else \
+		echo "selftest: pass, the Liberty comparison refused it"; \
+	fi
 	@echo "selftest: the timing summary of a report without slack items must fail"
 	@if python3 scripts/timing_summary.py build/selftest_timing_summary.rst base=tests/cases/timing_summary_bad.json > build/selftest_timing_summary.log 2>&1; then \
 		echo "selftest: FAIL, the timing summary passed tests/cases/timing_summary_bad.json"; exit 1; \

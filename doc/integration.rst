@@ -285,3 +285,46 @@ Each Liberty view is written with only its own corner loaded, from
 ``karst_roi_func.sdc`` without the port drivers and with no source latency on
 ``axi_clk``. Add the chip's own drivers and divider latency when you time the
 block from these views.
+
+Revisions
+=========
+
+The ECO revision is the base revision's routed layout with a hold and
+transition repair on top. It keeps the ports, pins, pin order, outline,
+macros, power grid and clock tree of the base, so its LEF abstract differs
+from the base's only in the antenna figures of the pins whose nets were
+rerouted, and the insertion delays of section Clock insertion delay hold for
+both. It is signed off with a hold uncertainty of 60 ps, against 40 ps in the
+base, and a transition limit of 1.0 ns, against 1.5 ns. Its netlist is
+equivalent to the base's and to the frozen RTL.
+
+The ECO resized or buffered the input buffers of some ports, so the boundary
+timing of those ports moves. The table gives the largest change from the
+base to the ECO view, in ns, of the first entry of each Liberty table (the
+smallest input slew and load), as ``scripts/compare_liberty.py`` prints it for
+the views of run 08. A positive hold change means that the input must be held
+longer after the clock edge at the block's pin.
+
+==========  ===================  ===================  ==================
+Ports       Setup, slow / fast   Hold, slow / fast    Clock to output,
+                                                      slow / fast
+==========  ===================  ===================  ==================
+``trk_``    +0.325 / +0.096      -0.294 / -0.087      no change
+``hit_``    -0.464 / -0.147      +0.432 / +0.136      no change
+``s_axi_``  -0.753 / -0.170      +0.681 / +0.148      -1.016 / -0.349
+``scan_``   -0.441 / -0.111      +0.399 / +0.101      no change
+``roi_``    no change            no change            +0.009 / no change
+``ref_``    no change            no change            -0.022 / -0.006
+==========  ===================  ===================  ==================
+
+Each figure is the largest change of either sign over the interface's pins,
+and changes under 5 ps are given as no change. Both revisions meet the port
+budgets of section Port budgets with an external minimum delay of 0 ns, so
+a chip level that keeps those budgets can take either revision.
+
+To replace the base by the ECO revision, take every view from
+``build/views/eco`` in place of ``build/views/base``: GDS, LEF, netlist,
+Liberty, SPEF and SDC. Keep the views of one revision together, because the
+netlist and SPEF of one don't match the other's layout. Time the chip's
+paths to the block again with the ECO's Liberty views, or flat with its
+netlist and SPEF, at 60 ps of hold uncertainty.
