@@ -127,7 +127,9 @@ Design review
        the gap east of it, and the gap blockages and routing budget allow for
        it.
      - run 06: no gcell edge in a gap over its capacity, worst slew at a
-       read-address pin 0.837 ns
+       read-address pin 0.837 ns. Run 08: the ECO revision's sign-off
+       electrical check at 1.0 ns passed, worst read-address slew 0.855 ns
+       (``u_bank_2.u_sram/addr1[2]``)
      - fixed, passed
    * - 11
      - The sizing rule could raise the entry count toward 32 after a small
