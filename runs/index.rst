@@ -16,6 +16,8 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 05    run 04 layout                          sign-off         +0.771    0       +0.101  n/a       0      773,160
 06    frozen outline, 46,546 cells           sign-off         +0.789    0       +0.090  4 edges   0      772,632
 07    frozen outline, 46,546 cells           sign-off         +0.917    0       +0.099  0 edges   0      780,028
+08    ECO on run 07, 60 ps, 1.0 ns           ECO sign-off     +0.917    0       +0.073  n/a       0      780,348
+09    clean checkout, both revisions         sign-off, both   +0.917    0       +0.099  0 edges   0      780,028
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -27,3 +29,5 @@ Records:
 * `Run 05: first whole sign-off run <r05_first_signoff.rst>`_
 * `Run 06: frozen outline and sign-off <r06_frozen_outline_signoff.rst>`_
 * `Run 07: global-route overflow cleared on the frozen outline <r07_closure.rst>`_
+* `Run 08: hold and transition ECO on the run 07 base <r08_eco.rst>`_
+* `Run 09: release 1.0, both revisions from a clean checkout <r09_release.rst>`_
