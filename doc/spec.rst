@@ -755,6 +755,34 @@ pins, power grid and clock tree frozen, and must meet these limits:
 * setup slack non-negative on every path,
 * equivalence with the frozen RTL.
 
+ECO stage
+---------
+
+The ECO is the stage ``eco/eco.tcl``, which ``make eco`` runs on the routed
+base database. It times the base with extracted parasitics at the slow and
+fast corners against the ECO constraints, lists what misses, and then, with
+every clock net, macro and pin fixed, repairs slew and capacitance, setup
+back to the base's worst slack, and hold. Only new and resized cells are
+legalized, within 20 um, the base's fill and decap cells return where they
+stood, and only the nets whose pins changed or moved are rerouted.
+
+The router's extraction differs from sign-off's, so the stage repairs to
+margins measured on the base of run 06. Over the endpoints that sign-off gave
+under 0.2 ns of hold slack at the fast corner, the router read hold at most
+26 ps more optimistic, so hold is repaired to at least 30 ps and to no less
+than the base's own worst hold slack. On the SRAM address pins the router read
+slew up to 17% lower than sign-off, so slew is repaired to 20% under the
+limit, 0.8 ns. Setup may fall no lower than the base's worst slack and never
+under the layout flow's 50 ps margin.
+
+The disturbance limits count standard cells and macros as instances. Fill,
+decap and tap cells are left out, because the stage removes and refills them
+around every change. Hold buffers are the instances that hold repair inserts
+(named ``hold`` followed by a number). Sign-off's frozen check judges ports,
+pins, pin order, outline, clock tree and logic against the routed base DEF,
+and ``make eco-checks`` compares the macros and the power grid and measures
+the disturbance.
+
 Verification
 ============
 
