@@ -53,4 +53,12 @@ Release
 The run records, README, timing summary and ``runs/signoff.csv`` were then
 committed as release 1.0, and the clone was brought to that commit, which
 changes no input of the build. ``signoff run --release`` then ran on each
-configuration in the clone.
+configuration in the clone, on commit ``06d6024``, and both passed with the
+record check comparing every figure with ``runs/signoff.csv``::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS karst_roi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS karst_roi_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The two release runs took 30 and 33 minutes on fourteen cores.
