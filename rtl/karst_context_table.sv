@@ -172,11 +172,24 @@ module karst_context_table #(
     assign head_lo1 = head_entry[225:202];
     assign head_hi1 = head_entry[249:226];
 
+`ifndef SYNTHESIS
+    // Arm the checks at the first reset
+    // Checks wait until rst_n has been asserted once. From a random start the synchronized
+    // reset can come up released over registers that hold no reset value yet, and in
+    // four-state simulation it is unknown for its first two clock edges. The flag is read
+    // as sampled, because the edge that applies a reset still samples the state before it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Invariants
-    // Checks wait for a known reset, because the synchronized reset is
-    // unknown for its first two clock edges in four-state simulation.
-    a_projection_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) projection_valid == write_valid);
-    a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved_count <= COUNT_BITS'(CONTEXT_ENTRIES));
-    a_stored_within_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stored_count <= reserved_count);
+    a_projection_in_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) projection_valid == write_valid);
+    a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) reserved_count <= COUNT_BITS'(CONTEXT_ENTRIES));
+    a_stored_within_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) stored_count <= reserved_count);
+`endif
 
 endmodule

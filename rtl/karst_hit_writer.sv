@@ -432,10 +432,6 @@ module karst_hit_writer #(
                 end
             end
         end
-
-        // Queue checks
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !queue_free_one[m]));
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (queue_select[m] & (queue_select[m] - 1'b1)) == '0);
     end
 
     // Half status
@@ -570,22 +566,42 @@ module karst_hit_writer #(
         end
     end
 
-    // Ownership checks
-    for (genvar h = 0; h < 2; h++) begin : g_half_check
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(release_valid && (release_half == 1'(h))) || (half_state[h] == HALF_HANDED));
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid && (entry_half == 1'(h))) || (half_state[h] != HALF_HANDED));
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !handover_ready[h] || (!half_held[h] && !half_queued[h]));
+`ifndef SYNTHESIS
+    // Arm the checks at the first reset
+    // Checks wait until rst_n has been asserted once. From a random start the synchronized
+    // reset can come up released over registers that hold no reset value yet, and in
+    // four-state simulation it is unknown for its first two clock edges. The flag is read
+    // as sampled, because the edge that applies a reset still samples the state before it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !handover_valid || !half_queued[handover_half]);
+    // Queue checks
+    for (genvar m = 0; m < MACROS; m++) begin : g_queue_check
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(g_queue[m].push && !queue_free_one[m]));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (queue_select[m] & (queue_select[m] - 1'b1)) == '0);
+    end
+
+    // Ownership checks
+    for (genvar h = 0; h < 2; h++) begin : g_half_check
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(release_valid && (release_half == 1'(h))) || (half_state[h] == HALF_HANDED));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(entry_valid && (entry_half == 1'(h))) || (half_state[h] != HALF_HANDED));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !handover_ready[h] || (!half_held[h] && !half_queued[h]));
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !handover_valid || !half_queued[handover_half]);
 
     // Closed half order checks
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (half_closed == 2'b00) || half_closed[first_closed]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (half_closed != 2'b11) || (signed'(4'(half_tag[first_closed] - half_tag[!first_closed])) <= 0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (half_closed == 2'b00) || half_closed[first_closed]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (half_closed != 2'b11) || (signed'(4'(half_tag[first_closed] - half_tag[!first_closed])) <= 0));
 
     // A new hold names a half that the matcher owns
     for (genvar p = 0; p < IN_FLIGHT; p++) begin : g_hold_check
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hold_valid[p] && (!hold_valid_q[p] || (hold_half[p] != hold_half_q[p]))) || (half_state[hold_half[p]] == HALF_HANDED));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(hold_valid[p] && (!hold_valid_q[p] || (hold_half[p] != hold_half_q[p]))) || (half_state[hold_half[p]] == HALF_HANDED));
     end
 
     // Write checks against the hold bus
@@ -599,8 +615,9 @@ module karst_hit_writer #(
             assign named[p] = hold_valid[p] && (hold_half[p] == wr_addr[m*8 + 7]) && ((hold_lo[p*24 + (m/2)*6 +: 6] == written_bin) || (hold_hi_valid[p*4 + m/2] && (hold_hi[p*24 + (m/2)*6 +: 6] == written_bin)));
         end
 
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wr_en[m] || (named == '0));
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wr_en[m] || (half_state[wr_addr[m*8 + 7]] != HALF_HANDED));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !wr_en[m] || (named == '0));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !wr_en[m] || (half_state[wr_addr[m*8 + 7]] != HALF_HANDED));
     end
+`endif
 
 endmodule

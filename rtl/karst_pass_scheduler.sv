@@ -771,21 +771,34 @@ module karst_pass_scheduler #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Arm the checks at the first reset
+    // Checks wait until rst_n has been asserted once. From a random start the synchronized
+    // reset can come up released over registers that hold no reset value yet, and in
+    // four-state simulation it is unknown for its first two clock edges. The flag is read
+    // as sampled, because the edge that applies a reset still samples the state before it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Invariants
-    // Checks wait for a known reset, because the synchronized reset is
-    // unknown for its first two clock edges in four-state simulation.
-    a_one_half_per_event: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(&head_match));
-    a_handover_of_writer_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) handover_valid |-> !half_owned[handover_half]);
-    a_pass_one_on_handed_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (burst_active && !burst_pass_two && (|rd_en)) |-> half_owned[burst_half]);
-    a_released_read_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (burst_active && (|rd_en) && !half_owned[burst_half]) |-> (burst_pass_two && slot_hold[burst_slot]));
-    a_roi_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) roi_credit <= ROI_CREDIT_BITS'(ROI_CAPACITY));
-    a_ref_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ref_credit <= REF_CREDIT_BITS'(REF_CAPACITY));
-    a_roi_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (roi_credit_return && !choose_pass_two) |-> (roi_credit < ROI_CREDIT_BITS'(ROI_CAPACITY)));
-    a_ref_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (ref_credit_return && !choose_pass_two) |-> (ref_credit < REF_CREDIT_BITS'(REF_CAPACITY)));
-    a_lane_results_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_valid == {4{result_tag_valid}});
-    a_refit_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) refit_out_valid == refit_store);
-    a_update_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) update_out_valid == update_store);
-    a_retire_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_two_result |-> (result_tag_slot == retire_slot));
-    a_pass_two_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) choose_pass_two |-> (pass_two_pointer != pass_one_pointer));
+    a_one_half_per_event: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(&head_match));
+    a_handover_of_writer_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) handover_valid |-> !half_owned[handover_half]);
+    a_pass_one_on_handed_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (burst_active && !burst_pass_two && (|rd_en)) |-> half_owned[burst_half]);
+    a_released_read_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (burst_active && (|rd_en) && !half_owned[burst_half]) |-> (burst_pass_two && slot_hold[burst_slot]));
+    a_roi_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) roi_credit <= ROI_CREDIT_BITS'(ROI_CAPACITY));
+    a_ref_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) ref_credit <= REF_CREDIT_BITS'(REF_CAPACITY));
+    a_roi_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (roi_credit_return && !choose_pass_two) |-> (roi_credit < ROI_CREDIT_BITS'(ROI_CAPACITY)));
+    a_ref_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (ref_credit_return && !choose_pass_two) |-> (ref_credit < REF_CREDIT_BITS'(REF_CAPACITY)));
+    a_lane_results_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) result_valid == {4{result_tag_valid}});
+    a_refit_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) refit_out_valid == refit_store);
+    a_update_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) update_out_valid == update_store);
+    a_retire_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) pass_two_result |-> (result_tag_slot == retire_slot));
+    a_pass_two_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) choose_pass_two |-> (pass_two_pointer != pass_one_pointer));
+`endif
 
 endmodule

@@ -115,8 +115,23 @@ module karst_roi_out #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Arm the checks at the first reset
+    // Checks wait until rst_n has been asserted once. From a random start the synchronized
+    // reset can come up released over registers that hold no reset value yet, and in
+    // four-state simulation it is unknown for its first two clock edges. The flag is read
+    // as sampled, because the edge that applies a reset still samples the state before it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Overflow checks
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fifo_push && fifo_full && !fifo_pop));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(spare_valid && !roi_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(fifo_push && fifo_full && !fifo_pop));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(spare_valid && !roi_valid));
+`endif
 
 endmodule
