@@ -94,6 +94,96 @@ Clock        Sinks                         Pins      Min     Mean      Max     S
 ``axi_clk``  all registers                  287    1.349    1.372    1.390    0.042
 ===========  ==========================  ======  =======  =======  =======  =======
 
+What sets the delay
+-------------------
+
+The ``clk`` tree is deep rather than long. Measured on the routed layout of
+run 09, which is line for line that of run 07, it holds 3,112 cells, 12 of
+them the design's clock gates, on 17 levels and 328 mm of routed wire. Every
+sink is reached through 13 to 17 of these cells (2,523 sinks through 13, 5,091
+through 14, 3,675 through 15, 2,597 through 16 and 466 through 17). These cells
+and their wire, with the clock pins that they drive, make up the clock
+network's 22.7 mW in section Power.
+
+The ``clk`` pin lies on the south edge at x = 1,543 um. Its only load is the
+tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which is placed about
+22 um above the pin and acts as its input buffer. The root buffer and two more
+``clkbuf_16`` drive 485, 526 and 398 um of wire in series up to the middle of
+the die, where the last of these nets is the first to branch, near (1,645,
+1,010) um. The route from the pin to this first branch point holds 1,456 um of
+wire and three cells. The edge reaches it 1.038 ns after the pin at the slow
+corner, 0.570 ns at the typical and 0.381 ns at the fast corner, which is about
+23% of the insertion delay at every corner.
+
+From the first branch point, 9 to 13 branch levels spread the edge over the
+outline, and a leaf buffer drives each cluster of clock pins. On the traced
+paths, 2 to 9 of the levels drive less than 50 um of wire each. Most of these
+buffers stand near the first branch point, and the path with the most of them
+ends near the middle of the die, so they delay the near sinks to match the far
+ones. On the path to the latest register at the
+slow corner they take 0.886 ns, and on the path to a ``trk_`` port register
+near the middle they take 1.941 ns.
+
+The delay is nearly all cell delay. The latest register at the slow corner is
+``u_roi_out.roi_data[8]``, a ``roi_`` port register near the east edge, and
+the wire takes 0.119 ns of its 4.576 ns (2.6%). At the typical and fast
+corners the wire takes 3.1% and 3.5% of the latest register's delay. A level
+costs about 0.2 ns at the slow corner for a ``clkbuf_4`` or ``clkbuf_8`` on a
+short net, and up to 0.42 ns for a ``clkbuf_16`` on 700 um. The wire acts mainly
+through its capacitance, which is counted in the delay of the cell that drives
+it. The 0.056 ns from the pin to the root buffer is almost all the ``buf_4``
+that the block's constraints put on each input (section Port budgets). Your
+own driver takes its place.
+
+The table splits the path to the latest register at the slow corner. Each row
+counts the wire of the nets that its cells drive.
+
+===================  =====  =========  ==========  ==========  =====
+Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
+===================  =====  =========  ==========  ==========  =====
+Pin to root buffer       0         46       0.000       0.056   1.2%
+Root buffer              1        485       0.294       0.006   6.6%
+Trunk                    2        925       0.669       0.013  14.9%
+Branch levels           10      2,648       3.105       0.042  68.8%
+Leaf                     1         95       0.389       0.001   8.5%
+Total                   14      4,199       4.457       0.119   100%
+===================  =====  =========  ==========  ==========  =====
+
+``make clock-levels-report`` measures these figures again at each corner, from
+the base revision's views. It traces the SRAM clock pin and the ``trk_`` and
+``roi_`` port registers nearest their group's mean, and the earliest and the
+latest register. It writes their stages and the tree's cells by level to
+``build/pnr/karst_roi_clock_levels.rpt``. The report fails if a group of sinks
+is empty, a path leaves the tree, or the tree reaches a pin that is neither a
+tree cell nor a clock pin. Its arrivals are taken midway between the early and
+the late arrival, as in the tables above.
+
+Balancing the chip's clock tree
+-------------------------------
+
+The registers of each engine receive the ``clk`` edge a mean 4.448 ns after
+the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
+balance this delay for both engines against its other sinks. Either give
+those sinks about the same insertion delay, or drive each engine's ``clk`` pin
+that much earlier than them. Aim at the mean of all registers, because the
+external delays in section Port budgets count from it, and reach the two
+engines' pins at the same time.
+
+Balance at each corner. The mean falls to 2.431 ns at the typical and
+1.615 ns at the fast corner, so the slow and fast corners differ by 2.833 ns.
+The block's delay is about 97% cell delay in ``sky130_fd_sc_hd`` clock
+buffers, so a balancing delay made of the same clock buffers follows it across
+the corners, while one made of long wire or other cells does not. The
+registers of one engine arrive within 0.227, 0.131 and 0.093 ns of each other
+at the slow, typical and fast corner. What your tree leaves unbalanced at a
+corner, and the skew between the two engines' ``clk`` pins, add to this spread
+on every path between an engine and your registers.
+
+The divider that makes ``axi_clk`` must be clocked from the same point of your
+tree as the engine's ``clk`` pin, or from one balanced to it, because the block
+accepts ``axi_clk`` only 0.27 to 0.81 ns behind the ``clk`` edge at its own pin
+(section Clocks).
+
 Resets
 ======
 
