@@ -583,3 +583,30 @@ Requests that meet
    * - ``axi_rst_n`` is asserted during an AXI transfer
      - The transfer ends without a response, and every configuration register
        returns to its reset value.
+
+A half returns to the hit writer only after the last pass-one read of its event
+has issued. Bursts issue one at a time for the whole array, and a pass-one burst
+reads one stored hit per cycle on each layer's port, so a window across two
+full bins (eight hits on a layer) takes 8 beats. Take an event of four tracks
+whose windows each cross a bin boundary in one bank, with four hits in both
+bins of every layer. Every pass-one burst of that event lasts 8 beats, so its
+half cannot return within 4 x 8 = 32 cycles of the edge that accepts the
+event's last hit.
+
+An event without tracks has no pass-one read. Its half returns as soon as it has
+been handed over and the event's marker has reached the head of the context
+table, and it does not wait for the reads of older events. The tracks ahead of
+the marker leave the head when they take in-flight entries, before their bursts
+end.
+
+You can see this on the hit stream. Let the event without tracks follow the
+four-track event above, with the engine idle before the four-track event, every
+track and marker of the two events accepted before the last hit of the
+four-track event, and ``roi_ready`` and ``ref_ready`` high. Let the event after
+the one without tracks have eight or more hits, and let the hits after the
+four-track event be offered one in every cycle, the first no later than the
+third edge after the one that accepts the last hit of the four-track event. The
+eighth hit of the later event is then accepted within 32 cycles of the edge that
+accepts the last hit of the four-track event. The input stage holds three hits,
+so that hit needs a half that the writer owns, and only the half of the event
+without tracks can have returned by then.

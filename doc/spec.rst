@@ -829,10 +829,9 @@ Release timing
 
 Two runs check when a half returns to the hit writer, which the outputs show
 only through timing. Each uses an event of four straight tracks whose windows
-cross a bin boundary in bank 0, with four hits in both bins of every layer.
-Every pass-one burst of these tracks lasts 8 beats, and bursts issue one at a
-time, so their half cannot return within 4 x 8 = 32 cycles of the edge that
-accepts the event's last hit.
+cross a bin boundary in bank 0, with four hits in both bins of every layer. The
+interface specification, section Requests that meet, shows that their half
+cannot return within 32 cycles of the edge that accepts the event's last hit.
 
 * In the ``realign`` run the hit source skips the next event. Its track may be
   dropped only when its event is older than every half's event, so it waits
@@ -840,11 +839,10 @@ accepts the event's last hit.
   32 cycles and must keep its old value in every read accepted within them.
   The run does this twice, and a one-track event ahead of the second round
   puts the four tracks into the other half.
-* In the ``empty`` run the next event has no tracks. Its half closes when its
-  marker is consumed and returns at once, because it has no pass-one read to
-  wait for. The event after it needs that half, and its eighth hit must be
-  accepted within the 32 cycles. If that half waited for the reads of the four
-  tracks, the hit could not be accepted in time.
+* In the ``empty`` run the next event has no tracks, and the event after it
+  needs the half of the event without tracks. The run checks that the eighth hit
+  of the later event is accepted within the 32 cycles, under the conditions that
+  the same section states.
 
 Mutants
 -------
