@@ -204,7 +204,7 @@ define WRITE_VIEWS
 	ls -l $(5)
 endef
 
-.PHONY: views-eco check-views-sdc insertion-report
+.PHONY: views-eco check-views-sdc insertion-report clock-levels-report
 
 views: $(VIEWS_GDS)
 	$(call WRITE_VIEWS,$(VIEWS_DB),$(VIEWS_GDS),$(VIEWS_FUNC_SDC),$(VIEWS_SCAN_SDC),$(VIEWS_DIR))
@@ -238,6 +238,23 @@ insertion-report: views
 	done
 	cat $(foreach corner,$(VIEW_CORNER_KEYS),$(PNR_DIR)/karst_roi_insertion_$(corner).rpt) > $(INSERTION_REPORT)
 	@echo "insertion: report written to $(INSERTION_REPORT)"
+
+# Clock tree levels and the clock paths to sample sinks at each corner
+# The report fails on a group of sinks that comes out empty or a path that
+# leaves the tree, so a pattern that no longer matches the layout stops it.
+CLOCK_LEVELS_REPORT = $(PNR_DIR)/karst_roi_clock_levels.rpt
+CLOCK_LEVELS_INTERFACES = trk_ roi_
+
+clock-levels-report: views
+	rm -f $(CLOCK_LEVELS_REPORT) $(foreach corner,$(VIEW_CORNER_KEYS),$(PNR_DIR)/karst_roi_clock_levels_$(corner).rpt)
+	for pair in $(VIEW_CORNERS); do \
+	  $(call LAYOUT_SCRIPT,flow/report_clock_levels.tcl) RUN_LOG_NAME_STEM=report_clock_levels_$${pair%%:*} \
+	    CORNERS=$${pair%%:*} DB_FILE=$(INSERTION_DB) SPEF_FILE=$(INSERTION_VIEWS)/karst_roi_$${pair#*:}.spef \
+	    TIMING_SDC=$(INSERTION_SDC) SRAM_CLOCK_PINS="$(SRAM_CLOCK_PINS)" INTERFACES="$(CLOCK_LEVELS_INTERFACES)" \
+	    REPORT_FILE=$(PNR_DIR)/karst_roi_clock_levels_$${pair%%:*}.rpt || exit 1; \
+	done
+	cat $(foreach corner,$(VIEW_CORNER_KEYS),$(PNR_DIR)/karst_roi_clock_levels_$(corner).rpt) > $(CLOCK_LEVELS_REPORT)
+	@echo "clock levels: report written to $(CLOCK_LEVELS_REPORT)"
 
 # Clock report on the extracted corners
 routed-report: views
