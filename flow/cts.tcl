@@ -22,6 +22,14 @@ report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Keep the spare flip-flops now that the tree holds them
+set spare_flops [get_cells -quiet spare_*_flop]
+if {![llength $spare_flops]} {
+  utl::error FLW 962 "no spare flip-flop found"
+}
+set_dont_touch $spare_flops
+puts "clock tree: [llength $spare_flops] spare flip-flops kept"
+
 # Legalize the tree cells
 detailed_placement
 
