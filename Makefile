@@ -51,6 +51,15 @@ check-selftest:
 	else \
 		echo "selftest: pass, the layout check refused the bad floorplan"; \
 	fi
+	@echo "selftest: layout check on a far port register and broken spares must fail on each"
+	@python3 flow/check_layout.py --def tests/cases/check_layout_ports_spares.def \
+		--chains tests/cases/check_layout_bad_chains.txt > build/selftest_ports_spares.log 2>&1; \
+	for expected in "FAIL trk_ port registers" "FAIL spare clusters" "FAIL spare outputs open" "FAIL spare reach"; do \
+		if ! grep -q "$$expected" build/selftest_ports_spares.log; then \
+			echo "selftest: FAIL, no '$$expected' in build/selftest_ports_spares.log"; exit 1; \
+		fi; \
+	done; \
+	echo "selftest: pass, the layout check refused the far port register and the broken spares"
 	@for case in "place_checks_unmatched:warnings in the constraints" "place_checks_unconstrained:unconstrained endpoints"; do \
 		sdc=tests/cases/$${case%%:*}.sdc; expected="$${case#*:}"; log=build/selftest_$${case%%:*}.log; \
 		echo "selftest: placement checks with $$sdc must fail with '$$expected'"; \
@@ -113,6 +122,7 @@ eco-selftest:
 		"measure_disturbance|eco_resized|added or resized instances are" \
 		"measure_disturbance|eco_moved|moved cells are" \
 		"measure_disturbance|eco_hold_added|hold buffers take" \
+		"measure_disturbance|eco_spare_moved|spare cells changed" \
 		"measure_disturbance|bad_syntax|cannot parse COMPONENTS" \
 		"measure_disturbance|missing|missing DEF"; do \
 		IFS='|' read -r script eco expected <<< "$$case"; \

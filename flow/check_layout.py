@@ -21,6 +21,12 @@ PIN_EDGES = [
     ("scan_", "south"),
 ]
 SOUTH_PINS = {"clk", "axi_clk", "rst_n", "axi_rst_n", "test_mode"}
+INTERFACES = ["trk_", "hit_", "roi_", "ref_", "s_axi_"]
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK", "COUT", "SUM", "dout0", "dout1"}
+SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__(s?e?df|edf|dlx|dlrt|dlrb|s?dlclkp)")
+SPARE = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
+SPARE_KINDS = {"inv", "nand2", "nor2", "aoi21", "oai21", "xor2", "mux2", "buf", "flop"}
+FILLER = re.compile(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|diode)|sky130_ef_sc_hd__decap")
 CHAIN_COUNTS = {"clk": 7, "axi_clk": 1}
 SYNC_FIRST_STAGE = re.compile(r"reset_sync.*stage1", re.IGNORECASE)
 
@@ -241,7 +247,7 @@ def scan_source(design, net_of_pin, drivers, net):
             return ("PIN", ports[0], inverted)
         driver = drivers.get(net)
         master = design["components"][driver[0]][0] if driver else ""
-        if driver is None or not re.search(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)", master):
+        if driver is None or not re.search(r"__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)", master):
             return (*driver, inverted) if driver else None
         inverted ^= driver[1] == "Y"
         net = net_of_pin.get((driver[0], "A"))
@@ -269,7 +275,7 @@ def check_chains(design, chains):
         check(f"{clock} chain balance", spread <= 0.10, f"lengths {min(lengths)} to {max(lengths)}, {100 * spread:.1f}%")
 
     scan_cells = {name for name, (master, *_) in design["components"].items()
-                  if re.match(r"sky130_fd_sc_hd__s(e?)df", master)}
+                  if re.match(r"sky130_fd_sc_hd__s(e?)df", master) and not SPARE.match(name)}
     listed = [cell for chain in chains for cell in chain["cells"]]
     check("chain cover", sorted(listed) == sorted(scan_cells),
           f"{len(listed)} cells in chains, {len(scan_cells)} scan flip-flops placed")
@@ -294,6 +300,139 @@ def check_chains(design, chains):
         check(f"{label} clock", roots == {chain["clock"]}, f"clocked from {sorted(map(str, roots))}")
 
 
+def cell_center(design, sizes, name):
+    master, x, y, _ = design["components"][name]
+    width, height = sizes.get(master, (0.0, 0.0))
+    return x + width / 2, y + height / 2
+
+
+def check_port_registers(design, sizes, bound):
+    pins_of = defaultdict(list)
+    port_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_net[pin] = net
+            else:
+                pins_of[inst].append((pin, net))
+    print(f"check_layout: {'interface':10} {'ports':>6} {'registers':>10} {'median um':>10} {'worst um':>9}  worst port")
+    unread = []
+    for prefix in INTERFACES:
+        distances, registers, worst = [], set(), (0.0, None)
+        for port, (place, _) in sorted(design["pins"].items()):
+            if not port.startswith(prefix) or port not in port_net:
+                continue
+            if all(inst == "PIN" for inst, _ in design["nets"][port_net[port]]):
+                unread.append(port)
+                continue
+            inputs = not any(pin in OUTPUT_PINS for inst, pin in design["nets"][port_net[port]] if inst != "PIN")
+            found, seen, nets = set(), set(), [port_net[port]]
+            while nets:
+                net = nets.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for inst, pin in design["nets"].get(net, []):
+                    if inst == "PIN" or (pin in OUTPUT_PINS) == inputs:
+                        continue
+                    master = design["components"][inst][0]
+                    if master == SRAM:
+                        continue
+                    if SEQUENTIAL.match(master):
+                        found.add(inst)
+                        continue
+                    nets += [other for name, other in pins_of[inst] if (name in OUTPUT_PINS) == inputs]
+            if not found:
+                check(f"{port} registers", False, "no register found behind the port")
+                continue
+            farthest = max(abs(cell_center(design, sizes, inst)[0] - place[0])
+                           + abs(cell_center(design, sizes, inst)[1] - place[1]) for inst in found)
+            distances.append(farthest)
+            registers |= found
+            if farthest > worst[0]:
+                worst = (farthest, port)
+        if not distances:
+            check(f"{prefix} port registers", False, "no port of the interface found")
+            continue
+        median = sorted(distances)[len(distances) // 2]
+        print(f"check_layout: {prefix:10} {len(distances):6} {len(registers):10} {median:10.0f} {worst[0]:9.0f}  {worst[1]}")
+        check(f"{prefix} port registers", worst[0] <= bound,
+              f"farthest {worst[0]:.0f} um from its pin ({worst[1]}), bound {bound:.0f} um")
+    print(f"check_layout: {len(unread)} ports reach no cell {unread}")
+
+
+def check_spares(design, sizes, bound):
+    clusters = defaultdict(dict)
+    for name, (master, x, y, _) in design["components"].items():
+        match = SPARE.match(name)
+        if match and x is not None:
+            clusters[(match.group(1), match.group(2))][match.group(3)] = name
+    incomplete = [key for key, members in clusters.items() if not SPARE_KINDS <= set(members)]
+    check("spare clusters", clusters and not incomplete,
+          f"{len(clusters)} clusters, {len(incomplete)} without every kind {sorted(incomplete)[:3]}")
+    if not clusters:
+        return
+    spare_area = sum(sizes[design["components"][name][0]][0] * sizes[design["components"][name][0]][1]
+                     for members in clusters.values() for name in members.values())
+    cell_area = sum(sizes[master][0] * sizes[master][1] for name, (master, *_) in design["components"].items()
+                    if master != SRAM and not FILLER.match(master))
+    print(f"check_layout: spares take {spare_area:.0f} um2, {100 * spare_area / cell_area:.2f}% of the standard-cell area")
+
+    # Open outputs and tied inputs
+    drivers, loads = {}, defaultdict(list)
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin in OUTPUT_PINS:
+                drivers[net] = (inst, pin)
+            loads[inst].append((pin, net))
+    wired, untied = [], []
+    for members in clusters.values():
+        tie = members.get("tie")
+        for kind, name in members.items():
+            for pin, net in loads[name]:
+                if pin in OUTPUT_PINS and kind != "tie":
+                    wired.append(f"{name}/{pin}")
+                elif pin not in OUTPUT_PINS and pin != "CLK" and drivers.get(net, (None,))[0] != tie:
+                    untied.append(f"{name}/{pin}")
+    check("spare outputs open", not wired, f"{len(wired)} spare outputs wired {wired[:3]}")
+    check("spare inputs tied", not untied, f"{len(untied)} spare inputs not on their tie cell {untied[:3]}")
+
+    # Flip-flops on the ungated clk tree
+    net_of_pin = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
+    gated = []
+    for members in clusters.values():
+        net = net_of_pin.get((members.get("flop"), "CLK"))
+        for _ in range(32):
+            driver = drivers.get(net)
+            if driver is None or not re.search(r"__(clk)?(buf|inv)", design["components"][driver[0]][0]):
+                break
+            net = net_of_pin.get((driver[0], "A"))
+        if ("PIN", "clk") not in design["nets"].get(net, []):
+            gated.append(members.get("flop"))
+    check("spare flip-flop clocks", not gated, f"{len(gated)} not on the ungated clk tree {gated[:3]}")
+
+    # Distance from every cell to the nearest spare of each kind
+    bucket = bound
+    grids = {kind: defaultdict(list) for kind in SPARE_KINDS}
+    for members in clusters.values():
+        for kind in SPARE_KINDS & set(members):
+            x, y = cell_center(design, sizes, members[kind])
+            grids[kind][(int(x // bucket), int(y // bucket))].append((x, y))
+    worst = (0.0, None, None)
+    for name, (master, x, y, _) in design["components"].items():
+        if x is None or master == SRAM or FILLER.match(master) or SPARE.match(name):
+            continue
+        cx, cy = cell_center(design, sizes, name)
+        key = (int(cx // bucket), int(cy // bucket))
+        for kind, grid in grids.items():
+            nearest = min((((sx - cx) ** 2 + (sy - cy) ** 2) ** 0.5 for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                           for sx, sy in grid[(key[0] + dx, key[1] + dy)]), default=float("inf"))
+            if nearest > worst[0]:
+                worst = (nearest, name, kind)
+    check("spare reach", worst[0] <= bound,
+          f"farthest cell {worst[1]} is {worst[0]:.0f} um from a spare {worst[2]}, bound {bound:.0f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default="build/pnr/karst_roi_placed.def")
@@ -305,6 +444,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=46.0)
     parser.add_argument("--tolerance", type=float, default=5.0)
     parser.add_argument("--keepout", type=float, default=10.0)
+    parser.add_argument("--port-reach", type=float, default=300.0)
+    parser.add_argument("--spare-reach", type=float, default=150.0)
     args = parser.parse_args()
 
     try:
@@ -322,6 +463,8 @@ def main():
         check_keepouts(design, sizes, args.keepout)
         check_pins(design, settings)
         check_chains(design, chains)
+        check_port_registers(design, sizes, args.port_reach)
+        check_spares(design, sizes, args.spare_reach)
     except (OSError, AttributeError, KeyError, IndexError, ValueError) as error:
         print(f"check_layout: FAIL cannot read the inputs: {type(error).__name__}: {error}")
         return 2
