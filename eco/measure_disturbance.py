@@ -17,6 +17,10 @@ HOLD_AREA_LIMIT_PCT = 8.0
 # as a plain cell.
 HOLD_BUFFER_PATTERNS = ["hold*", "eco_hold*"]
 
+# Spare cells for metal-only fixes must come through the ECO unchanged, and
+# are left out of every count and area, like the design's cell count.
+SPARE_PATTERN = "spare_*"
+
 # Fill, decap and tap masters carry no logic, and the ECO removes and refills
 # them around every change, so they are left out of every count and area.
 # Macros count as instances, but not as cells, since they never move.
@@ -24,19 +28,22 @@ PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
 
 
 def classify(components, masters, path):
-    instances, cells = {}, {}
+    instances, cells, spares = {}, {}, {}
     for name, place in components.items():
         master = masters.get(place[0])
         if master is None:
             raise InputError(f"{path}: master {place[0]} of {name} is in no LEF")
         if master["class"] in PHYSICAL_CLASSES or master["class"].startswith("ENDCAP"):
             continue
+        if fnmatch.fnmatchcase(name, SPARE_PATTERN):
+            spares[name] = place
+            continue
         instances[name] = place
         if master["class"].startswith("CORE"):
             cells[name] = place
     if not cells:
         raise InputError(f"{path}: no standard cell among the components")
-    return instances, cells
+    return instances, cells, spares
 
 
 def is_hold_buffer(name, patterns):
@@ -61,6 +68,8 @@ def main():
     print("measure_disturbance: leaving out fill, decap and tap cells, which the ECO refills around every change",
           flush=True)
     print(f"measure_disturbance: hold buffers are instances named {' or '.join(args.hold_pattern)}", flush=True)
+    print(f"measure_disturbance: spare cells ({SPARE_PATTERN}) are left out of the counts and must stay unchanged",
+          flush=True)
     try:
         for path in (args.base, args.eco):
             if not os.path.isfile(path):
@@ -70,8 +79,8 @@ def main():
         eco = read_def(args.eco, {"COMPONENTS"}, "ECO")
         if (base["design"], base["units"]) != (eco["design"], eco["units"]):
             raise InputError("the two DEFs differ in DESIGN or UNITS")
-        base_instances, base_cells = classify(base["sections"]["COMPONENTS"], masters, args.base)
-        eco_instances, eco_cells = classify(eco["sections"]["COMPONENTS"], masters, args.eco)
+        base_instances, base_cells, base_spares = classify(base["sections"]["COMPONENTS"], masters, args.base)
+        eco_instances, eco_cells, eco_spares = classify(eco["sections"]["COMPONENTS"], masters, args.eco)
     except InputError as error:
         print(f"measure_disturbance: ERROR {error}")
         return 2
@@ -119,6 +128,13 @@ def main():
     print(f"hold buffers: base {base_hold_count:,} ({percent(base_hold_area, base_area):.3f}% of "
           f"{base_area:,.0f} um2), ECO {eco_hold_count:,} ({percent(eco_hold_area, eco_area):.3f}% of "
           f"{eco_area:,.0f} um2)")
+
+    changed_spares = [name for name, place in base_spares.items() if eco_spares.get(name) != place]
+    added_spares = [name for name in eco_spares if name not in base_spares]
+    print(f"spare cells: base {len(base_spares):,}, ECO {len(eco_spares):,}, "
+          f"{len(changed_spares):,} changed, moved or removed, {len(added_spares):,} added")
+    if changed_spares or added_spares:
+        failed.append(f"spare cells changed {(changed_spares + added_spares)[:3]}")
 
     for text in failed:
         print(f"measure_disturbance: FAIL, {text}")

@@ -11,7 +11,7 @@ TRACKS Y 1700 DO 200 STEP 3400 LAYER met5 ;
 VIAS 1 ;
     - via5_6_1600_3200_2_1_1600_1600 + VIARULE M4M5_PR + CUTSIZE 800 800  + LAYERS met4 via4 met5  + CUTSPACING 800 800  + ENCLOSURE 400 190 310 400  + ROWCOL 2 1  ;
 END VIAS
-COMPONENTS 15 ;
+COMPONENTS 16 ;
     - DECAP_0_1 sky130_fd_sc_hd__decap_3 + SOURCE DIST + PLACED ( 20700 21760 ) N ;
     - DECAP_0_4 sky130_fd_sc_hd__fill_2 + SOURCE DIST + PLACED ( 22080 21760 ) N ;
     - DECAP_1_1 sky130_fd_sc_hd__decap_3 + SOURCE DIST + PLACED ( 20700 24480 ) FS ;
@@ -27,6 +27,7 @@ COMPONENTS 15 ;
     - u_roi_out.data_q\[0\]$_DFF_P_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 32660 21760 ) N ;
     - u_roi_out.data_q\[1\]$_DFF_P_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 42320 21760 ) N ;
     - u_roi_out.valid_q$_DFF_P_ sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 23000 21760 ) N ;
+    - spare_00_00_inv sky130_fd_sc_hd__inv_2 + PLACED ( 60260 21760 ) N ;
 END COMPONENTS
 PINS 3 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
