@@ -266,10 +266,16 @@ routed-report: views
 		SPEF_FILES="typ $(VIEWS_DIR)/karst_roi_tt_025C_1v80.spef"
 
 # Picture of the routed layout
+# OpenROAD draws the density and wiring maps. KLayout draws the picture for
+# the documents, since OpenROAD's viewer marks no instances without its
+# window, where save_image writes nothing (GUI-0078).
 picture-routed: $(FINAL_GDS)
 	QT_QPA_PLATFORM=offscreen $(LAYOUT) run OPENROAD_EXE=$(GUI_EXE) RUN_LOG_NAME_STEM=picture_routed \
-		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(CURDIR)/doc/images/karst_roi_routed.png \
+		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(PNR_DIR)/karst_roi_routed_cells.png \
 		DENSITY_IMAGE=$(PNR_DIR)/karst_roi_routed_density.png CONGESTION_IMAGE=$(PNR_DIR)/karst_roi_routed_congestion.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(FINAL_DEF) \
+		-rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(PNR_DIR)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
+		-rd image_file=$(CURDIR)/doc/images/karst_roi_routed.png -r flow/picture_routed.py
 
 # Routed timing on the extracted corners, with the flow's and the functional constraints
 routed-timing: views
