@@ -166,6 +166,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) layout-all || exit 1; \
 	$(MAKE) check-layout || failed="$$failed check-layout"; \
+	$(MAKE) sim-random-init || failed="$$failed sim-random-init"; \
 	$(MAKE) equiv-placed || failed="$$failed equiv-placed"; \
 	$(MAKE) gates GATES_DB=$(FINAL_DB) || failed="$$failed gates"; \
 	$(MAKE) eco-all || exit 1; \

@@ -6,6 +6,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
+file delete $::env(IMAGE_FILE)
 
 # Leave out the grid wiring, which covers the cells
 foreach net [[ord::get_db_block] getNets] {

@@ -32,14 +32,19 @@ proc worst_slack {report label corner side args} {
   puts $report [format "%-44s %-6s %-5s %+8.3f" $label $corner $check $slack]
 }
 
-# Time the paths that the review named
+# Time the paths that the review named, and the track bus that crosses the die
 set capture_registers [get_cells u_bank_*.rd_data*]
 set window_registers [get_cells u_window_update.*]
+set track_out_registers [get_cells u_track_in.out_*]
+if {![llength $track_out_registers]} {
+  error "review: no output register of the track input found"
+}
 foreach corner $::env(CORNERS) {
   foreach side {max min} {
     worst_slack $report "roi_ready to the output stage and credits" $corner $side -from [get_ports roi_ready]
     worst_slack $report "SRAM read data to capture registers" $corner $side -to $capture_registers
     worst_slack $report "window update registers" $corner $side -to $window_registers
+    worst_slack $report "track bus from the west band" $corner $side -from $track_out_registers
     worst_slack $report "clk to axi_clk" $corner $side -from [get_clocks clk] -to [get_clocks axi_clk]
     worst_slack $report "axi_clk to clk" $corner $side -from [get_clocks axi_clk] -to [get_clocks clk]
     worst_slack $report "reset recovery and removal" $corner $side -to [get_pins -hierarchical */RESET_B]

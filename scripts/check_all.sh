@@ -26,6 +26,7 @@ step() {
 # Run the checks in build order
 step "reference model tests" make -s model-test
 step "lock, design and bench" make -s bench
+step "bench from a random register start" make -s sim-random-init
 step "coverage" make -s coverage
 step "mutants" make -s mutants
 step "synthesis" make -s synth
