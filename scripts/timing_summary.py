@@ -73,7 +73,7 @@ for mode in MODES:
             setup = slack(slacks, ["setup", "output_setup"], mode, corner, path)
             hold = slack(slacks, ["hold", "output_hold"], mode, corner, path)
             worst, limit = slew(electrical, mode, corner, path)
-            row += [f"{setup:+.3f}", f"{hold:+.3f}", f"{worst:.3f} / {limit:g}"]
+            row += [f"{setup:+.3f}", f"{hold:+.3f}", f"{worst:.3f} / {limit:.1f}"]
         rows.append(row)
 
 # Write the table
