@@ -380,15 +380,16 @@ extract_corners $report_dir karst_roi_eco
 # Repair what the rerouted wires broke
 # A rerouted net can detour around a full gap between the macro columns, so
 # that a wire estimated at 400 um comes out at 2 mm and slews past the
-# limit. Up to two more rounds repair slew and capacitance on the extracted
-# wires, take hold back to its floor, and place and route what they changed.
+# limit. While a pin is within the slew margin of its limit, up to two more
+# rounds repair slew and capacitance on the extracted wires, take hold back
+# to its floor, and place and route what they changed.
 for {set round 2} {$round <= 3} {incr round} {
-  set slew_pins [rule_pins max_slew slow 0.0]
+  set slew_pins [rule_pins max_slew slow [expr {$slew_margin / 100.0}]]
   set capacitance_pins [rule_pins max_capacitance slow 0.0]
   if {![llength $slew_pins] && ![llength $capacitance_pins]} {
     break
   }
-  note "\nRound $round: [llength $slew_pins] pins over the slew limit and [llength $capacitance_pins] over the capacitance limit on the extracted wires"
+  note "\nRound $round: [llength $slew_pins] pins within $slew_margin% of the slew limit or over it and [llength $capacitance_pins] over the capacitance limit on the extracted wires"
   foreach entry [lrange $slew_pins 0 19] {
     note [format "  %-60s %.3f of %.3f" {*}$entry]
   }
