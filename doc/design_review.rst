@@ -227,3 +227,67 @@ specification.
        the queue stage.
      - ``held_bins``
      - fixed, passed
+
+Release 1.1 review
+==================
+
+The spare cells, the port-register regions and the changes to the ECO stage
+were reviewed in the same way before release 1.1 was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - 1
+     - A pin that reaches registers over the whole length of its region, such
+       as ``s_axi_wvalid`` or ``trk_valid``, is 347 to 361 um from the
+       farthest of them if it stands at one end of its stretch, over the
+       300 um bound. The plan also gave the regions as 290 um long where they
+       follow the placed pins.
+     - medium
+     - Plan unchanged. The region runs along the placed pins, which the pin
+       placer puts next to their registers, and the bound is measured on
+       every placed layout, so a pin that lands at a far end fails the layout
+       check before routing. The specification now says that the region
+       follows the placed pins.
+     - layout check on the placed layout of run 10: worst 268 um
+       (``trk_valid``) and 242 um (``s_axi_wdata[0]``)
+     - unchanged, passed
+   * - 2
+     - The extra ECO rounds started only for pins over the 1.0 ns limit, while
+       the router reads slew up to 17% under sign-off, so a pin that the
+       router reads at 0.90 ns could reach about 1.05 ns at sign-off.
+     - medium
+     - The rounds now start for any pin within the 20% slew margin (0.8 ns)
+       or over the capacitance limit.
+     - ECO of run 10: 24 pins at round 2, none after it; sign-off slew of the
+       ECO in run 11
+     - fixed, passed
+   * - 3
+     - Spare scan flip-flops placed before the chains are stitched would be
+       taken into the chains, and a chain check would count them as
+       unstitched scan cells.
+     - low
+     - Plan unchanged. The spares are placed at detailed placement, after
+       the final stitching, and the layout check leaves ``spare_*`` out of
+       the chain cover and checks that every spare input, ``SCE`` and
+       ``SCD`` included, is on its cluster's tie cell.
+     - layout check of run 10: 1,300 spare cells, every input tied
+     - unchanged, passed
+   * - 4
+     - The 26 ps offset bounds only how optimistic the router is. If the
+       router reads the base's worst hold endpoint pessimistically, a floor
+       taken from the router's reading can leave sign-off's ECO hold under the
+       base's.
+     - low
+     - Plan unchanged, and the result is checked. Sign-off's worst hold slack
+       of the ECO is compared with the base's at 60 ps in each release run.
+     - run 10: ECO +0.070 ns against the base's +0.074 - 0.020 = +0.054 ns;
+       run 11
+     - unchanged, passed

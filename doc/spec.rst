@@ -445,7 +445,9 @@ Planned size
 The planned size is the measured one: about 46,500 cells at 12 context
 entries. The frozen RTL synthesizes to 46,546 cells and eight macros, with
 594,842 um\ :sup:`2` of cells. The 38,000-cell figure of the requirements is
-an estimate, so the design is neither padded nor cut to meet it.
+an estimate, so the design is neither padded nor cut to meet it. The spare
+cells of section `Spare cells`_ are added in the layout, after synthesis, and
+are not part of these counts.
 
 The share of each unit comes from a synthesis of the frozen RTL with every
 unit kept whole (``make unit-counts``). Because no logic is shared across the
@@ -568,21 +570,65 @@ Regions
 ============================  ==================================================
 Region                        Contents
 ============================  ==================================================
-west band (about 200 um)      track input, projector, context table
-central channel               the four matcher lanes, each beside its column,
-                              pass scheduler, refit, window update
-east band (about 380 um)      ROI output and its output stage, next to the
-                              ``roi_`` pins
-north band                    hit input and the north-row write path
-south band                    south-row write path, refined-track output, AXI
-                              register file
+west band (about 200 um)      track input, held in a region at the ``trk_`` pins
+central channel               hit writer in the west half, projector, context
+                              table, pass scheduler, window update and the four
+                              matcher lanes in the east half
+east band (about 380 um)      ROI output stage in a region at the ``roi_`` pins,
+                              refined-track output in the south of the band
+north band                    hit input registers at the ``hit_`` pins and the
+                              north-row write path
+south band                    south-row write path, AXI register file at the
+                              ``s_axi_`` pins and the refit, both below the
+                              layer 3 column
 ============================  ==================================================
 
 The hits for the south row come down the gaps between the columns. The
-south-edge ports are placed at the east end of that edge, nearest the logic
-that they serve, and the placer puts the refined-track output and the AXI
-register file in the south of the east band next to them. The north and
-south bands then hold only the write paths.
+placer keeps the track pipeline in the east half of the channel, next to the
+scheduler and the matcher lanes that read the macros, so the track bus leaves
+the west band from the track input's output registers and crosses the
+channel to the projector's first stage, a register-to-register path. Run 10
+gives its slack.
+
+Port registers
+--------------
+
+Every interface keeps its first and last registers within 300 um of their
+pins, counted as the Manhattan distance from the pin to the middle of the
+register and taken as the largest over the registers behind each pin. A
+port path then spends almost nothing of its budget on wire, and the long
+wires of an interface lie between its registers, where a whole cycle is
+available.
+
+Each interface's pins keep to a stretch of its edge, and a region holds the
+registers behind them along that stretch. The register sets are found by
+tracing from each input through the logic to the registers that it reaches,
+and back from each output to the registers that drive it (clock gates count,
+SRAMs do not). The region runs along the placed pins, 20 um past each end,
+and is deep enough to hold its registers at 40% of its area. The pins are
+placed first, next to the registers that the first global placement puts
+near their stretch, so a pin that reaches registers over the whole region
+stands near its middle. The track input unit
+goes into its region whole.
+
+============  ======  ===========================  =====================  ==========
+Interface     Edge    Pin stretch (um)             Region (um)            Registers
+============  ======  ===========================  =====================  ==========
+``trk_``      west    y 856.9 to 1106.9            106.6 x 191.3          227
+``hit_``      north   x 1145.3 to 1395.3           133.9 x 31.6           47
+``roi_``      east    y 856.9 to 1106.9            32.7 x 140.2           51
+``ref_``      south   x 2385.7 to 2635.7           212.6 x 42.0           99
+``s_axi_``    south   x 1955.3 to 2205.3           288.6 x 70.2           302
+============  ======  ===========================  =====================  ==========
+
+The pixel tracks and the ROI records meet the edges at the level of the
+channel, the hits above the middle of the SRAM row, the AXI port below the
+layer 3 column and the refined tracks below the east band. The clk pin stands
+in the middle of the south edge. ``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]`` are not read, since every register is a 32-bit word, so
+they have no register behind them. The layout check
+(``flow/check_layout.py``) measures the distances on the placed layout and
+fails beyond the bound. Section Floorplan of run 10 gives the measured table.
 
 Read and write pins
 -------------------
@@ -645,6 +691,75 @@ ends on a flip-flop with an asynchronous reset, so ``scan_out`` is known after
 reset. A chain of registers with synchronous resets alone, such as the
 status counters, takes the nearest such flip-flop from another chain of its
 domain in exchange for its last cell.
+
+Spare cells
+===========
+
+The base layout carries spare cells, so that a functional fix after tapeout
+freeze can be made in the metal layers alone. Each cluster holds the cells
+that a small fix of this design needs:
+
+=====================  ===================================================
+Cell                   Fix that uses it
+=====================  ===================================================
+``inv_2``              an inverted condition or enable
+``nand2_2``            a changed or added qualifying term
+``nor2_2``             the same with active-low signals
+``a21oi_2``            a gated enable, such as a valid held off by a flag
+``o21ai_2``            a condition that one of two terms can set
+``xor2_2``             a changed compare bit or a flipped polarity
+``mux2_2``             a changed data select in a path
+``buf_2``              a repeater for a rerouted long net
+``sdfrtp_1``           an added register, with or without a reset
+``conb_1``             the tie cell of the cluster
+=====================  ===================================================
+
+The gates are at drive 2, which drives a few hundred micrometres of new
+wire within the slew limit. The flip-flop is the scan flip-flop with an
+asynchronous reset that most registers of the design use, so it can stand in
+for any register kind.
+
+The clusters stand on a grid of 14 by 10 points over the core, about 191 um
+by 191 um apart, so that every point of the core lies within 136 um of a grid
+point. A point that falls on a macro or its keep-out, or on a port-register
+region, moves to the nearest free place beside it, and a point with no cell
+of the design within 150 um gets no cluster. Each cluster is placed in two
+rows of about 23 um, which fit the gaps between the macro columns. Every cell
+of the design must have a spare of each kind within 150 um (straight-line
+distance between cell middles), which the layout check measures.
+
+Every input of a spare is tied to its cluster's tie cell, low except the
+flip-flop's reset, which is tied high so that the flip-flop runs, and every
+output is left open. The gates and tie cells are set dont_touch when they are
+placed, so that no repair sizes or removes them. The flip-flop's clock pin is
+on the ``clk`` port net before the tree is built, so the tree builder takes it
+as a sink of the ungated ``clk`` tree. It is set dont_touch only once the
+tree stands, because the tree builder stops on a sink that it cannot touch.
+
+The spare flip-flops join no scan chain. Their ``SCE`` and ``SCD`` inputs are
+tied low, so the chains, their lengths and the shift test are those of the
+design alone. A fix that uses a spare flip-flop can stitch it into the
+nearest chain of its domain in metal, by taking ``SCD`` from a chain
+register's ``Q``, ``SCE`` from ``scan_en`` and giving its ``Q`` to the next
+register's ``SCD``.
+
+================================  ==============================  ===========
+Quantity                          Value                           Share
+================================  ==============================  ===========
+clusters                          130 of 140 grid points
+spare cells                       1,300
+spare area                        13,175 um\ :sup:`2`             1.68% of the
+                                                                  cells
+utilization with the spares       46.37%
+utilization without the spares    46.12%
+================================  ==============================  ===========
+
+The share is of the routed standard-cell area without taps, fill and decap
+(784,462 um\ :sup:`2`), and utilization counts cells, taps and macros over
+the core area, both from the routed layout of run 10. The spares are added
+after synthesis, so they count neither toward the synthesized size of
+section `Sizing`_ nor toward the design's cells. The hold and transition ECO
+keeps every spare in place and unchanged (section `ECO stage`_).
 
 Margins
 =======
@@ -761,27 +876,42 @@ ECO stage
 The ECO is the stage ``eco/eco.tcl``, which ``make eco`` runs on the routed
 base database. It times the base with extracted parasitics at the slow and
 fast corners against the ECO constraints, lists what misses, and then, with
-every clock net, macro and pin fixed, repairs slew and capacitance, setup
-back to the base's worst slack, and hold. Only new and resized cells are
-legalized, within 20 um, the base's fill and decap cells return where they
-stood, and only the nets whose pins changed or moved are rerouted.
+every clock net, macro, pin and spare cell fixed, repairs slew and
+capacitance, setup back to the base's worst slack, and hold. Only new and
+resized cells are legalized, within 20 um, the base's fill and decap cells
+return where they stood, and only the nets whose pins changed or moved are
+rerouted.
+
+A rerouted net can detour around a full gap between the macro columns, so
+that a wire estimated at 400 um is routed at 2 mm and slews past the limit.
+The stage therefore times its result on extracted wires, and while a pin is
+within the 20% slew margin of its limit or over the capacitance limit it
+runs up to two more rounds, each of
+which repairs slew and capacitance on the extracted wires, takes hold back to
+its floor, and legalizes and reroutes what it changed.
 
 The router's extraction differs from sign-off's, so the stage repairs to
 margins measured on the base of run 06. Over the endpoints that sign-off gave
 under 0.2 ns of hold slack at the fast corner, the router read hold at most
-26 ps more optimistic, so hold is repaired to at least 30 ps and to no less
-than the base's own worst hold slack. On the SRAM address pins the router read
-slew up to 17% lower than sign-off, so slew is repaired to 20% under the
-limit, 0.8 ns. Setup may fall no lower than the base's worst slack and never
-under the layout flow's 50 ps margin.
+26 ps more optimistic. Hold is therefore repaired to at least 30 ps and to no
+less than the base's own worst hold slack plus those 26 ps, so that sign-off's
+worst hold slack of the ECO is not below the base's at 60 ps. In release 1.0,
+where the floor was the base's worst slack alone, sign-off read the ECO's
+worst hold slack 6 ps under the base's, on a path that the router had read
+11 ps more optimistic. On the SRAM address pins the router read slew up to
+17% lower than sign-off, so slew is repaired to 20% under the limit, 0.8 ns.
+Setup may fall no lower than the base's worst slack and never under the
+layout flow's 50 ps margin.
 
 The disturbance limits count standard cells and macros as instances. Fill,
 decap and tap cells are left out, because the stage removes and refills them
-around every change. Hold buffers are the instances that hold repair inserts
-(named ``hold`` followed by a number). Sign-off's frozen check judges ports,
-pins, pin order, outline, clock tree and logic against the routed base DEF,
-and ``make eco-checks`` compares the macros and the power grid and measures
-the disturbance.
+around every change, and so are the spare cells, which must stand unchanged
+in master and place. A cell that repair shifts to make room for a larger
+neighbour counts as moved. Hold buffers are the instances that hold repair
+inserts (named ``hold`` followed by a number). Sign-off's frozen check judges
+ports, pins, pin order, outline, clock tree and logic against the routed base
+DEF, and ``make eco-checks`` compares the macros and the power grid, measures
+the disturbance and checks the spares.
 
 Verification
 ============
