@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Slack is at the slow corner
 (ss, 1.60 V, 100 C) with 5% OCV and 0.37 ns of setup uncertainty; before the
-clock tree the clocks are ideal. Area is standard-cell area without taps.
+clock tree the clocks are ideal. Area is standard-cell area without taps, with
+the spare cells from run 10 on.
 
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 Run   Netlist                                Stage reached    WNS ns    TNS ns  Hold    Overflow  DRC    Area um2
@@ -18,6 +19,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 07    frozen outline, 46,546 cells           sign-off         +0.917    0       +0.099  0 edges   0      780,028
 08    ECO on run 07, 60 ps, 1.0 ns           ECO sign-off     +0.917    0       +0.073  n/a       0      780,348
 09    clean checkout, both revisions         sign-off, both   +0.917    0       +0.099  0 edges   0      780,028
+10    port regions and spares, both          checks, no DRC   +0.503    0       +0.074  27 edges  0      797,640
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -31,3 +33,4 @@ Records:
 * `Run 07: global-route overflow cleared on the frozen outline <r07_closure.rst>`_
 * `Run 08: hold and transition ECO on the run 07 base <r08_eco.rst>`_
 * `Run 09: release 1.0, both revisions from a clean checkout <r09_release.rst>`_
+* `Run 10: port registers at their pins, spare cells and the ECO on the new base <r10_release_1_1_layout.rst>`_
