@@ -41,9 +41,10 @@ block's clock pin, so the source latency of ``axi_clk`` is not in it. It is
 taken midway between the early and the late arrival, so it holds no on-chip
 variation derate. The skew is the largest arrival less the smallest. The
 external delays in section Port budgets count from the mean of all registers
-of the clock.
+of the clock. The registers of ``clk`` include the 130 spare flip-flops
+(section Port registers and spare cells), which are sinks of the ungated tree.
 
-The figures are from the base layout of run 07 in the ``func`` mode, with the
+The figures are from the base layout of run 11 in the ``func`` mode, with the
 parasitics extracted at each corner. ``make insertion-report`` measures them
 again from the base revision's views and writes the same tables to
 ``build/pnr/karst_roi_insertion.rpt``. The report fails if a group of sinks is
@@ -54,14 +55,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    4.339    4.403    4.441    0.101
-``clk``      ``trk_`` port registers         85    4.395    4.461    4.511    0.116
-``clk``      ``hit_`` port registers         47    4.391    4.415    4.439    0.048
-``clk``      ``roi_`` port registers         51    4.417    4.529    4.576    0.159
-``clk``      ``ref_`` port registers         99    4.404    4.470    4.487    0.083
-``clk``      all registers                14336    4.349    4.448    4.576    0.227
-``axi_clk``  ``s_axi_`` port registers      284    3.782    3.864    3.903    0.121
-``axi_clk``  all registers                  287    3.782    3.864    3.903    0.121
+``clk``      SRAM clock pins                 16    4.618    4.665    4.766    0.148
+``clk``      ``trk_`` port registers         85    4.625    4.701    4.743    0.118
+``clk``      ``hit_`` port registers         47    4.661    4.679    4.689    0.029
+``clk``      ``roi_`` port registers         51    4.594    4.617    4.627    0.034
+``clk``      ``ref_`` port registers         99    4.582    4.641    4.691    0.109
+``clk``      all registers                14466    4.539    4.670    4.865    0.327
+``axi_clk``  ``s_axi_`` port registers      284    3.993    4.082    4.135    0.141
+``axi_clk``  all registers                  287    3.993    4.082    4.135    0.141
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -69,14 +70,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.382    2.411    2.437    0.055
-``clk``      ``trk_`` port registers         85    2.392    2.432    2.457    0.065
-``clk``      ``hit_`` port registers         47    2.412    2.427    2.445    0.032
-``clk``      ``roi_`` port registers         51    2.408    2.469    2.489    0.080
-``clk``      ``ref_`` port registers         99    2.400    2.442    2.452    0.052
-``clk``      all registers                14336    2.358    2.431    2.489    0.131
-``axi_clk``  ``s_axi_`` port registers      284    2.039    2.078    2.100    0.060
-``axi_clk``  all registers                  287    2.039    2.078    2.100    0.060
+``clk``      SRAM clock pins                 16    2.510    2.549    2.618    0.108
+``clk``      ``trk_`` port registers         85    2.532    2.573    2.598    0.066
+``clk``      ``hit_`` port registers         47    2.540    2.546    2.548    0.008
+``clk``      ``roi_`` port registers         51    2.530    2.544    2.551    0.021
+``clk``      ``ref_`` port registers         99    2.489    2.527    2.557    0.068
+``clk``      all registers                14466    2.459    2.555    2.657    0.198
+``axi_clk``  ``s_axi_`` port registers      284    2.144    2.180    2.210    0.066
+``axi_clk``  all registers                  287    2.144    2.180    2.210    0.066
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -84,56 +85,59 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    1.578    1.601    1.623    0.044
-``clk``      ``trk_`` port registers         85    1.590    1.615    1.629    0.039
-``clk``      ``hit_`` port registers         47    1.605    1.617    1.631    0.026
-``clk``      ``roi_`` port registers         51    1.600    1.636    1.646    0.046
-``clk``      ``ref_`` port registers         99    1.595    1.623    1.630    0.035
-``clk``      all registers                14336    1.558    1.615    1.650    0.093
-``axi_clk``  ``s_axi_`` port registers      284    1.349    1.372    1.390    0.042
-``axi_clk``  all registers                  287    1.349    1.372    1.390    0.042
+``clk``      SRAM clock pins                 16    1.655    1.689    1.737    0.082
+``clk``      ``trk_`` port registers         85    1.686    1.713    1.730    0.044
+``clk``      ``hit_`` port registers         47    1.685    1.688    1.690    0.005
+``clk``      ``roi_`` port registers         51    1.688    1.698    1.702    0.015
+``clk``      ``ref_`` port registers         99    1.648    1.672    1.690    0.042
+``clk``      all registers                14466    1.620    1.697    1.761    0.141
+``axi_clk``  ``s_axi_`` port registers      284    1.405    1.430    1.455    0.050
+``axi_clk``  all registers                  287    1.405    1.430    1.455    0.050
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
 
 The ``clk`` tree is deep rather than long. Measured on the routed layout of
-run 09, which is line for line that of run 07, it holds 3,112 cells, 12 of
-them the design's clock gates, on 17 levels and 328 mm of routed wire. Every
-sink is reached through 13 to 17 of these cells (2,523 sinks through 13, 5,091
-through 14, 3,675 through 15, 2,597 through 16 and 466 through 17). These cells
-and their wire, with the clock pins that they drive, make up the clock
-network's 22.7 mW in section Power.
+run 11, it holds 2,745 cells, 12 of them the design's clock gates, on 15
+levels and 333 mm of routed wire. Every sink is reached through 14 or 15 of
+these cells (4,859 sinks through 14 and 9,623 through 15). These cells and
+their wire, with the clock pins that they drive, make up the clock network's
+24.0 mW in section Power.
 
-The ``clk`` pin lies on the south edge at x = 1,543 um. Its only load is the
-tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which is placed about
-22 um above the pin and acts as its input buffer. The root buffer and two more
-``clkbuf_16`` drive 485, 526 and 398 um of wire in series up to the middle of
-the die, where the last of these nets is the first to branch, near (1,645,
-1,010) um. The route from the pin to this first branch point holds 1,456 um of
-wire and three cells. The edge reaches it 1.038 ns after the pin at the slow
-corner, 0.570 ns at the typical and 0.381 ns at the fast corner, which is about
-23% of the insertion delay at every corner.
+The ``clk`` pin lies in the middle of the south edge, at x = 1,365 um. Its
+only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which
+is placed about 23 um above the pin and acts as its input buffer. The root
+buffer drives 705 um of wire north to a second ``clkbuf_16`` near (1,284,
+635) um, a third of the way up the die, and the 18 um net of that cell is the
+first to branch. The route from the pin to this first branch point holds
+749 um of wire and two cells. The edge reaches it 0.659 ns after the pin at
+the slow corner, 0.364 ns at the typical and 0.243 ns at the fast corner,
+which is about 14% of the insertion delay at every corner.
 
-From the first branch point, 9 to 13 branch levels spread the edge over the
+From the first branch point, 11 or 12 branch levels spread the edge over the
 outline, and a leaf buffer drives each cluster of clock pins. On the traced
-paths, 2 to 9 of the levels drive less than 50 um of wire each. Most of these
-buffers stand near the first branch point, and the path with the most of them
-ends near the middle of the die, so they delay the near sinks to match the far
-ones. On the path to the latest register at the
-slow corner they take 0.886 ns, and on the path to a ``trk_`` port register
-near the middle they take 1.941 ns.
+paths, 2 to 4 of the levels drive less than 50 um of wire each. One of them is
+the cell at the first branch point, and the others stand singly or in pairs
+along the branches. The path with the most of them leads to the earliest
+register at the slow corner (``u_scheduler.ref_in_data[31]``), which is placed
+near the south edge about 1,230 um east of the pin and has the least wire of
+the traced paths, so these levels delay the near sinks toward the far ones.
+On that path they take 1.025 ns at the slow corner. On the path to the latest
+register they take 0.931 ns, of which 0.431 ns is the clock gate
+(``sdlclkp_1``) of its context entry.
 
 The delay is nearly all cell delay. The latest register at the slow corner is
-``u_roi_out.roi_data[8]``, a ``roi_`` port register near the east edge, and
-the wire takes 0.119 ns of its 4.576 ns (2.6%). At the typical and fast
-corners the wire takes 3.1% and 3.5% of the latest register's delay. A level
-costs about 0.2 ns at the slow corner for a ``clkbuf_4`` or ``clkbuf_8`` on a
-short net, and up to 0.42 ns for a ``clkbuf_16`` on 700 um. The wire acts mainly
-through its capacitance, which is counted in the delay of the cell that drives
-it. The 0.056 ns from the pin to the root buffer is almost all the ``buf_4``
-that the block's constraints put on each input (section Port budgets). Your
-own driver takes its place.
+``u_context_table.g_entry[8].entry_data[39]``, a context-table register behind
+its entry's clock gate near (1,687, 661) um, and the wire takes 0.105 ns of its
+4.865 ns (2.2%). At the typical and fast corners the wire takes 3.0% and 3.4%
+of the latest register's delay. A level costs about 0.21 to 0.28 ns at the
+slow corner for a ``clkbuf_4`` or ``clkbuf_8`` on a net under 50 um, and up to
+0.44 ns for the ``clkbuf_16`` that drives 656 um behind a clock gate. The wire
+acts mainly through its capacitance, which is counted in the delay of the cell
+that drives it. The 0.046 ns from the pin to the root buffer is almost all the
+``buf_4`` that the block's constraints put on each input (section Port
+budgets). Your own driver takes its place.
 
 The table splits the path to the latest register at the slow corner. Each row
 counts the wire of the nets that its cells drive.
@@ -141,12 +145,12 @@ counts the wire of the nets that its cells drive.
 ===================  =====  =========  ==========  ==========  =====
 Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
 ===================  =====  =========  ==========  ==========  =====
-Pin to root buffer       0         46       0.000       0.056   1.2%
-Root buffer              1        485       0.294       0.006   6.6%
-Trunk                    2        925       0.669       0.013  14.9%
-Branch levels           10      2,648       3.105       0.042  68.8%
-Leaf                     1         95       0.389       0.001   8.5%
-Total                   14      4,199       4.457       0.119   100%
+Pin to root buffer       0         26       0.000       0.046   0.9%
+Root buffer              1        705       0.324       0.012   6.9%
+Trunk                    1         18       0.277       0.001   5.7%
+Branch levels           11      3,516       3.826       0.046  79.6%
+Leaf                     1         55       0.333       0.001   6.9%
+Total                   14      4,320       4.760       0.105   100%
 ===================  =====  =========  ==========  ==========  =====
 
 ``make clock-levels-report`` measures these figures again at each corner, from
@@ -161,7 +165,7 @@ the late arrival, as in the tables above.
 Balancing the chip's clock tree
 -------------------------------
 
-The registers of each engine receive the ``clk`` edge a mean 4.448 ns after
+The registers of each engine receive the ``clk`` edge a mean 4.670 ns after
 the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
 balance this delay for both engines against its other sinks. Either give
 those sinks about the same insertion delay, or drive each engine's ``clk`` pin
@@ -169,12 +173,12 @@ that much earlier than them. Aim at the mean of all registers, because the
 external delays in section Port budgets count from it, and reach the two
 engines' pins at the same time.
 
-Balance at each corner. The mean falls to 2.431 ns at the typical and
-1.615 ns at the fast corner, so the slow and fast corners differ by 2.833 ns.
+Balance at each corner. The mean falls to 2.555 ns at the typical and
+1.697 ns at the fast corner, so the slow and fast corners differ by 2.973 ns.
 The block's delay is about 97% cell delay in ``sky130_fd_sc_hd`` clock
 buffers, so a balancing delay made of the same clock buffers follows it across
 the corners, while one made of long wire or other cells does not. The
-registers of one engine arrive within 0.227, 0.131 and 0.093 ns of each other
+registers of one engine arrive within 0.327, 0.198 and 0.141 ns of each other
 at the slow, typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
@@ -238,37 +242,47 @@ Pins
 
 Each interface has its pins on one edge. The table gives the span of the pin
 shapes along their edge, measured from the lower left corner of the outline,
-in the base layout of run 07. The ECO revision keeps the pins where they are.
+in the base layout of run 11. The ECO revision keeps the pins where they are.
 
 ============================================  =====  =====  ====================
 Ports                                         Edge   Layer  Span (um)
 ============================================  =====  =====  ====================
-``trk_`` (71 pins)                            west   met3   y 954.91 to 1350.97
-``hit_`` inputs (46 pins)                     north  met2   x 160.24 to 1239.54
-``hit_ready``                                 north  met2   x 585.28 to 585.42
-``roi_`` (50 pins)                            east   met3   y 575.47 to 771.61
-``ref_`` (98 pins)                            south  met2   x 2409.64 to 2684.40
-``s_axi_`` (102 of 106 pins)                  south  met2   x 2344.78 to 2689.92
-``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``  south  met2   x 30.52 to 34.80
-``clk``                                       south  met2   x 1543.00 to 1543.14
-``axi_clk``                                   south  met2   x 2430.34 to 2430.48
-``rst_n``                                     south  met2   x 2604.22 to 2604.36
-``axi_rst_n``                                 south  met2   x 2626.30 to 2626.44
-``test_mode``                                 south  met2   x 2671.84 to 2671.98
-``scan_en``                                   south  met2   x 1668.58 to 1668.72
-``scan_in[7:0]``                              south  met2   x 254.08 to 2437.38
+``trk_`` (71 pins)                            west   met3   y 954.91 to 1106.17
+``hit_`` inputs (46 pins)                     north  met2   x 1145.56 to 1239.54
+``hit_ready``                                 north  met2   x 1203.52 to 1203.66
+``roi_`` (50 pins)                            east   met3   y 856.99 to 957.25
+``ref_`` (98 pins)                            south  met2   x 2462.08 to 2634.72
+``s_axi_`` (102 of 106 pins)                  south  met2   x 2038.42 to 2204.16
+``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``  south  met2   x 1955.62 to 1959.90
+``clk``                                       south  met2   x 1364.98 to 1365.12
+``axi_clk``                                   south  met2   x 2499.34 to 2499.48
+``rst_n``                                     south  met2   x 2688.40 to 2688.54
+``axi_rst_n``                                 south  met2   x 2689.78 to 2689.92
+``test_mode``                                 south  met2   x 2687.02 to 2687.16
+``scan_en``                                   south  met2   x 978.58 to 978.72
+``scan_in[7:0]``                              south  met2   x 254.08 to 2502.24
 ``scan_out[7:0]``                             south  met2   x 1603.72 to 1667.34
 ============================================  =====  =====  ====================
 
 The pin shapes are 0.14 x 0.485 um on met2 and 0.3 x 0.8 um on met3, at the
 edge of the outline. The low two bits of each AXI address are not read,
-because the registers are 32-bit words, so their pins lie apart at the west
-end of the south edge.
+because the registers are 32-bit words. Their pins therefore stand apart at
+the west end of the AXI stretch, about 78 um west of the next ``s_axi_`` pin.
 
 The block routes its signals on met1 to met4 and its power grid on met4 and
 met5, so the chip must not route across it. The outline is fixed at RTL
 freeze as 2,721.36 x 1,958.40 um. The LEF view gives the outline and the
 position and layer of each pin.
+
+Port registers and spare cells
+==============================
+
+Each interface's pins keep to a stretch of their edge, and a region along that
+stretch holds the interface's port registers within 300 um of their pins (the
+specification, section Port registers, gives the bound). The layout also
+carries spare cells for metal-only fixes (the specification, section Spare
+cells). They are inside the block, so a chip-level fix can use them only
+through the block owner.
 
 Supply
 ======
@@ -281,43 +295,43 @@ they are the feed points of the block's IR-drop analysis.
 The specification allows 3% of static drop on each rail. The chip's drop up
 to the block's pins adds to the block's own drop from its pins to its cells,
 so the chip grid gets what the block leaves of the 3%. The sign-off run of
-run 07 measured the block's drop at the typical corner (1.80 V) with the power
+run 11 measured the block's drop at the typical corner (1.80 V) with the power
 of the workload (section Power):
 
 ====  ================  ======================
 Rail  Block's drop      Left for the chip grid
 ====  ================  ======================
-VDD   0.233% (4.19 mV)  2.767% (49.81 mV)
-VSS   0.225% (4.05 mV)  2.775% (49.95 mV)
+VDD   0.219% (3.95 mV)  2.781% (50.05 mV)
+VSS   0.206% (3.70 mV)  2.794% (50.30 mV)
 ====  ================  ======================
 
-The block's figure counts 7.1 mW for each SRAM macro, an estimate that errs
-high.
+The block's drop is an estimate that errs high, because it counts 7.1 mW for
+each SRAM macro (section Power).
 
 Power
 =====
 
-The block draws 132.8 mW, about 74 mA at 1.80 V, on the testbench's
-``workload`` run. In that run the sources offer one track every 16 cycles and
-one hit every cycle for 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at
-40.08 MHz. The figures are from the sign-off run of run 07, at the typical
-corner in the ``func`` mode, with the switching activity of the routed
-netlist and the extracted parasitics. Glitches are not counted.
+The block draws an estimated 135.2 mW, about 75 mA at 1.80 V, on the
+testbench's ``workload`` run. In that run the sources offer one track every 16
+cycles and one hit every cycle for 41.5 us, with ``clk`` at 80.16 MHz and
+``axi_clk`` at 40.08 MHz. The figures are from the sign-off run of run 11, at
+the typical corner in the ``func`` mode, with the switching activity of the
+routed netlist and the extracted parasitics. Glitches are not counted.
 
 ===================  ==========
 Part                 Power (mW)
 ===================  ==========
-Clock network        22.7
-Registers            45.3
-Combinational logic  8.0
+Clock network        24.0
+Registers            45.8
+Combinational logic  8.7
 SRAM macros          56.7
-Total                132.8
+Total                135.2
 ===================  ==========
 
-Leakage is 0.08 mW of the total. The SRAM figure is an estimate. Each of the
-eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that the
-specification, section Power grid and IR drop, adds for each macro, 7.1 mW in
-all.
+Leakage is 0.08 mW of the total. The SRAM figure, and with it the total, is
+an estimate. Each of the eight macros counts 3.1 mW from its typical Liberty
+view and the 4 mW that the specification, section Power grid and IR drop,
+adds for each macro, 7.1 mW in all.
 
 Scan
 ====
@@ -380,37 +394,55 @@ Revisions
 =========
 
 The ECO revision is the base revision's routed layout with a hold and
-transition repair on top. It keeps the ports, pins, pin order, outline,
-macros, power grid and clock tree of the base, so its LEF abstract differs
+transition repair on top. It keeps the ports, pins, pin order, outline, macros,
+power grid, clock tree and spare cells of the base, so its LEF abstract differs
 from the base's only in the antenna figures of the pins whose nets were
 rerouted, and the insertion delays of section Clock insertion delay hold for
 both. It is signed off with a hold uncertainty of 60 ps, against 40 ps in the
 base, and a transition limit of 1.0 ns, against 1.5 ns. Its netlist is
 equivalent to the base's and to the frozen RTL.
 
-The ECO resized or buffered the input buffers of some ports, so the boundary
-timing of those ports moves. The table gives the largest change from the
-base to the ECO view, in ns, of the first entry of each Liberty table (the
-smallest input slew and load), as ``scripts/compare_liberty.py`` prints it for
-the views of run 08. A positive hold change means that the input must be held
-longer after the clock edge at the block's pin.
+The ECO resized some of the ports' input and output buffers and added or
+resized cells on the paths behind others, so the boundary timing of those
+ports moves. The tables give the change from the base to the ECO view, in ns,
+of the first entry of each Liberty table (the smallest input slew and load),
+as ``scripts/compare_liberty.py`` prints it for the views of run 11. A
+positive hold change means that the input must be held longer after the clock
+edge at the block's pin.
 
-==========  ===================  ===================  ==================
-Ports       Setup, slow / fast   Hold, slow / fast    Clock to output,
-                                                      slow / fast
-==========  ===================  ===================  ==================
-``trk_``    +0.325 / +0.096      -0.294 / -0.087      no change
-``hit_``    -0.464 / -0.147      +0.432 / +0.136      no change
-``s_axi_``  -0.753 / -0.170      +0.681 / +0.148      -1.016 / -0.349
-``scan_``   -0.441 / -0.111      +0.399 / +0.101      no change
-``roi_``    no change            no change            +0.009 / no change
-``ref_``    no change            no change            -0.022 / -0.006
-==========  ===================  ===================  ==================
+Slow corner (ss_100C_1v60), in ns:
 
-Each figure is the largest change of either sign over the interface's pins,
-and changes under 5 ps are given as no change. Both revisions meet the port
-budgets of section Port budgets with an external minimum delay of 0 ns, so
-a chip level that keeps those budgets can take either revision.
+==========  ==================  ==================  ==================
+Ports       Setup               Hold                Clock to output
+==========  ==================  ==================  ==================
+``trk_``    -0.275 to +0.240    -0.217              no change
+``hit_``    no change           no change           no change
+``s_axi_``  -1.074 to +0.520    -0.471 to +0.479    -1.099 to +0.020
+``scan_``   -0.024              +0.026              -0.206 to +0.023
+``roi_``    no change           no change           no change
+``ref_``    no change           no change           +0.011
+==========  ==================  ==================  ==================
+
+Fast corner (ff_n40C_1v95), in ns:
+
+==========  ==================  ==================  ==================
+Ports       Setup               Hold                Clock to output
+==========  ==================  ==================  ==================
+``trk_``    -0.043 to +0.071    -0.065              no change
+``hit_``    no change           no change           no change
+``s_axi_``  -0.392 to +0.190    -0.172 to +0.118    -0.391 to +0.006
+``scan_``   -0.007              +0.008              -0.056 to +0.007
+``roi_``    no change           no change           no change
+``ref_``    no change           no change           no change
+==========  ==================  ==================  ==================
+
+Each figure is the range of the change over the interface's pins, from the
+largest decrease to the largest increase, and a single figure is given where
+the change in the other direction stays under 5 ps. Changes under 5 ps in
+both directions are given as no change, and the resets and ``test_mode``
+change by less than 5 ps at both corners. Both revisions meet the port
+budgets of section Port budgets with an external minimum delay of 0 ns, so a
+chip level that keeps those budgets can take either revision.
 
 To replace the base by the ECO revision, take every view from
 ``build/views/eco`` in place of ``build/views/base``: GDS, LEF, netlist,
