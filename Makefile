@@ -145,7 +145,7 @@ ci:
 
 # Build the layout to GDS with its views, reports and picture
 layout-all: synth
-	$(MAKE) def routed-timing routed-report review-report insertion-report picture-routed
+	$(MAKE) def routed-timing routed-report review-report insertion-report clock-levels-report picture-routed
 
 # Build the ECO revision on the routed base layout, with its views
 eco-all:

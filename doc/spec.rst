@@ -518,7 +518,9 @@ adds goes to the margins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f9fac7f``, the last change to ``rtl/``. After
+The RTL is frozen at commit ``f9fac7f``, the last change to ``rtl/`` that
+synthesis sees. The later change gates the assertions on their domain's
+reset, in code that synthesis skips, and leaves the netlist as it was. After
 freeze every RTL change needs a reason from a report, a review or a failing
 test. The outline then follows from the standard-cell area measured on the
 routed layout of the frozen RTL (run 06 in ``runs/``), with the clock tree,
