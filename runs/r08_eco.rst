@@ -61,17 +61,17 @@ out, because the ECO refills around every change. Sign-off's frozen check
 found no change to ports, pins, pin order, outline, clock tree or logic, and
 counted 68 cells added, 122 resized, 14 moved and 497 nets rerouted.
 
-=========================================  ===========  ===========
-Figure (sign-off)                          Base         ECO
-=========================================  ===========  ===========
-Hold uncertainty                           40 ps        60 ps
-Setup slack, slow corner                   +0.917 ns    +0.917 ns
-Hold slack, fast corner                    +0.099 ns    +0.073 ns
-Hold slack, slow corner                    +0.497 ns    +0.477 ns
-Worst slew, slow corner (limit)            0.858 (1.5)  0.858 (1.0)
-Cell area without taps                     780,028 um2  780,348 um2
-Routed wire length                         4,226,493 um 4,227,166 um
-=========================================  ===========  ===========
+=========================================  ============  ============
+Figure (sign-off)                          Base          ECO
+=========================================  ============  ============
+Hold uncertainty                           40 ps         60 ps
+Setup slack, slow corner                   +0.917 ns     +0.917 ns
+Hold slack, fast corner                    +0.099 ns     +0.073 ns
+Hold slack, slow corner                    +0.497 ns     +0.477 ns
+Worst slew, slow corner (limit)            0.858 (1.5)   0.858 (1.0)
+Cell area without taps                     780,028 um2   780,348 um2
+Routed wire length                         4,226,493 um  4,227,166 um
+=========================================  ============  ============
 
 The path groups of the known risk, from the stage's timing of the final
 databases (router extraction, ``func`` mode, ns):
