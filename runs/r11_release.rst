@@ -70,6 +70,15 @@ The base's worst hold slack at 60 ps would be +0.054 ns, so the ECO keeps
 Release runs
 ------------
 
-``signoff run --release`` runs on each configuration on the release commit,
-which differs from commit ``248ae18`` in documents, recorded figures and the
-clock-level report target, and its result is added here.
+``signoff run --release`` ran on each configuration on the release commit
+``1d173f8``, in the same build folder. That commit differs from ``248ae18``
+in documents, recorded figures and the clock-level report target. Both
+passed, with every recorded figure matched::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS karst_roi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS karst_roi_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+They took 29 and 31 minutes at 13 cores.
