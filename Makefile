@@ -4,6 +4,11 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/karst_roi.toml
 SIGNOFF_CORES ?= 8
 
+# Metal-only ECO revision, from the frozen RTL and the STATUS patch
+MECO_DESIGN := eco/karst_roi_meco.json
+MECO_RTL_DIR := build/meco/rtl
+MECO_RTL_STAMP := $(MECO_RTL_DIR)/patched.sha256
+
 .PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean signoff layout-all
 
 all: bench
@@ -138,6 +143,49 @@ eco-selftest:
 		fi; \
 	done; \
 	echo "eco-selftest: passed"
+
+# Metal-only ECO revision RTL
+# The copy of rtl/ in build/meco/rtl gets the STATUS patch. Its inputs are
+# compared by checksum, so a touched file redoes nothing and a changed one
+# redoes the copy. A patch that needs fuzz or an offset is refused, because rtl/
+# is then not the RTL that the patch was written against.
+.PHONY: meco-rtl FORCE
+MECO_PATCH := eco/karst_axi_regs.patch
+MECO_RTL_SOURCES := $(sort $(wildcard rtl/*))
+MECO_RTL_SUMS := $(MECO_RTL_DIR)/sources.sha256
+
+FORCE:
+
+meco-rtl: $(MECO_RTL_STAMP)
+
+$(MECO_RTL_SUMS): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(MECO_RTL_SOURCES) $(MECO_PATCH) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@if [ -f $(MECO_RTL_STAMP) ] && ! sha256sum --quiet --status -c $(MECO_RTL_STAMP); then \
+		echo "meco-rtl: the patched copy was changed by hand, redoing it"; rm -f $(MECO_RTL_STAMP); \
+	fi
+
+$(MECO_RTL_STAMP): $(MECO_RTL_SUMS)
+	@echo "meco-rtl: copying rtl/ to $(MECO_RTL_DIR)"
+	@rm -f $@
+	@find $(MECO_RTL_DIR) -mindepth 1 -not -name $(notdir $(MECO_RTL_SUMS)) -delete
+	@cp -p $(MECO_RTL_SOURCES) $(MECO_RTL_DIR)/
+	@if grep -E '^(---|\+\+\+) ' $(MECO_PATCH) | grep -vqE '^(---|\+\+\+) [ab]/rtl/[A-Za-z0-9_]+\.sv([[:space:]]|$$)'; then \
+		echo "meco-rtl: FAIL, $(MECO_PATCH) names a file outside rtl/"; exit 1; \
+	fi
+	@echo "meco-rtl: applying $(MECO_PATCH)"
+	@log=$(MECO_RTL_DIR)/patch.log; \
+	patch -d $(MECO_RTL_DIR)/.. -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+		-i $(abspath $(MECO_PATCH)) > $$log 2>&1; code=$$?; \
+	cat $$log; \
+	if [ $$code -ne 0 ]; then \
+		echo "meco-rtl: FAIL, $(MECO_PATCH) does not apply to rtl/ (exit $$code)"; rm -f $(MECO_RTL_DIR)/*.sv; exit 1; \
+	elif grep -qiE 'offset|fuzz' $$log; then \
+		echo "meco-rtl: FAIL, $(MECO_PATCH) applies only with an offset or fuzz"; rm -f $(MECO_RTL_DIR)/*.sv; exit 1; \
+	fi
+	@sha256sum $(MECO_RTL_DIR)/*.sv > $@
+	@echo "meco-rtl: patched RTL in $(MECO_RTL_DIR)"
 
 # Run every check that CI runs, in build order
 ci:
