@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
 SYNTH_DIR := build/syn
+MECO_SYNTH_DIR := build/syn_meco
 DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_LIB_NAME := sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -17,7 +18,7 @@ synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 # The SRAM view limits its address and mask pins to 0.04 ns of slew, which no cell
 # meets at the slow corner. Synthesis reads a copy without that limit, and the
 # constraints' 1.5 ns limit holds on those pins instead.
-$(SYNTH_DIR)/$(SRAM_LIB_NAME): $(SRAM_LIB)
+$(SYNTH_DIR)/$(SRAM_LIB_NAME) $(MECO_SYNTH_DIR)/$(SRAM_LIB_NAME): $(SRAM_LIB)
 	@mkdir -p $(@D)
 	@echo "synth: copying the SRAM view without its pin slew limit"
 	@grep -q 'max_transition *: *0\.04 *;' $< || { echo "synth: no 0.04 ns limit found in $<"; exit 1; }
@@ -27,14 +28,33 @@ $(SYNTH_DIR)/$(SRAM_LIB_NAME): $(SRAM_LIB)
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_DIR)/$(SRAM_LIB_NAME)
 	@echo "synth: building $@, log in $(SYNTH_DIR)/synth.log"
-	set -o pipefail; gatesyn tools/synth.tcl $(DESIGN_TOP) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	set -o pipefail; SYNTH_DIR=$(SYNTH_DIR) gatesyn tools/synth.tcl $(DESIGN_TOP) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # The checker refuses paths through the build link and inputs in its own folder, so
 # it runs in the link's target with every input one folder below.
 equiv: $(SYNTH_DIR)/$(DESIGN_TOP).v
 	@echo "equiv: proving $< against the RTL"
-	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PDK_ROOT@|$(realpath $(PDK_ROOT))|g' tools/eqcheck.yaml > $(SYNTH_DIR)/eqcheck.yaml
-	cd $$(realpath build) && eqcheck --config syn/eqcheck.yaml
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PDK_ROOT@|$(realpath $(PDK_ROOT))|g' -e 's|@DIR@|$(notdir $(SYNTH_DIR))|g' \
+		tools/eqcheck.yaml > $(SYNTH_DIR)/eqcheck.yaml
+	cd $$(realpath build) && eqcheck --config $(notdir $(SYNTH_DIR))/eqcheck.yaml
+
+# Synthesize the metal-only revision's patched RTL and prove it
+# Script, constraints and proof job are the base's, run in a folder of its own.
+MECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MECO_DESIGN)"))["files"]))')
+
+.PHONY: synth-meco equiv-meco
+
+synth-meco: $(MECO_SYNTH_DIR)/$(DESIGN_TOP).v
+
+$(MECO_SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(MECO_DESIGN) $(MECO_RTL_STAMP) $(wildcard constraints/*.sdc) $(MECO_SYNTH_DIR)/$(SRAM_LIB_NAME)
+	@echo "synth-meco: building $@ from the patched RTL, log in $(MECO_SYNTH_DIR)/synth.log"
+	set -o pipefail; SYNTH_DIR=$(MECO_SYNTH_DIR) gatesyn tools/synth.tcl $(DESIGN_TOP) $(MECO_RTL_FILES) 2>&1 | tee $(MECO_SYNTH_DIR)/synth.log
+
+equiv-meco: $(MECO_SYNTH_DIR)/$(DESIGN_TOP).v
+	@echo "equiv-meco: proving $< against the patched RTL"
+	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@PDK_ROOT@|$(realpath $(PDK_ROOT))|g' -e 's|@DIR@|$(notdir $(MECO_SYNTH_DIR))|g' \
+		tools/eqcheck.yaml > $(MECO_SYNTH_DIR)/eqcheck.yaml
+	cd $$(realpath build) && eqcheck --config $(notdir $(MECO_SYNTH_DIR))/eqcheck.yaml
 
 # Prove the placed, scan-stitched netlist against the RTL with scan_en held at 0
 # The scan outputs are left out of both sides, because the RTL ties them low

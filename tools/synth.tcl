@@ -3,6 +3,9 @@
 set design_top [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
 set out_dir build/syn
+if {[info exists ::env(SYNTH_DIR)]} {
+    set out_dir $::env(SYNTH_DIR)
+}
 puts "synth: $design_top from [llength $rtl_files] files"
 
 # Read the slow corner, SRAM last
