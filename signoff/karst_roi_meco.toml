@@ -1,0 +1,62 @@
+# Karst-ROI metal-only ECO revision sign-off configuration
+
+include = "signoff/karst_roi_meco.limits.toml"
+design = "eco/karst_roi_meco.json"
+
+# The AXI clock is the core clock divided by two in the chip's clock unit
+related_clocks = [["clk", "axi_clk"]]
+
+# The revision changes the function, so the patched RTL is synthesized again
+# and that netlist is the reference. Sign-off reads the DEF because it can't
+# read the router's own database.
+[files]
+synth = "build/syn_meco/karst_roi.v"
+def = "build/meco/karst_roi_meco.def"
+gds = "build/meco/karst_roi_meco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/karst_roi_eco_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["eco/karst_roi_eco_scan_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+lef = "build/pnr/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The SRAM view limits address and mask pins to 0.04 ns of slew, which no cell
+# of the kit meets at the slow corner; the SDC's 1.0 ns limit holds there instead.
+[[timing.macro_pin]]
+name = ["u_bank_*.u_sram/addr0*", "u_bank_*.u_sram/addr1*", "u_bank_*.u_sram/wmask0*"]
+reason = "the SRAM Liberty's 0.04 ns input slew limit on address and mask pins is below what any driving cell gives"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in open"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-stage synchronizer that times assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[coverage.exclude]]
+module = "karst_reset_sync"
+text = ["test_mode ? rst_pin_n"]
+reason = "the functional bench holds test_mode at 0, as functional mode requires. The scan bypass is run by the scan-shift simulation of the stitched netlist"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so byte-address bits 1:0 select nothing, as the interface specification states"
