@@ -163,17 +163,16 @@ $(MECO_RTL_SUMS): FORCE
 	@sha256sum $(MECO_RTL_SOURCES) $(MECO_PATCH) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 	@if [ -f $(MECO_RTL_STAMP) ] && ! sha256sum --quiet --status -c $(MECO_RTL_STAMP); then \
-		echo "meco-rtl: the patched copy was changed by hand, redoing it"; rm -f $(MECO_RTL_STAMP); \
+		echo "meco-rtl: the patched copy was changed by hand, redoing it"; touch $@; \
 	fi
 
 $(MECO_RTL_STAMP): $(MECO_RTL_SUMS)
-	@echo "meco-rtl: copying rtl/ to $(MECO_RTL_DIR)"
-	@rm -f $@
 	@find $(MECO_RTL_DIR) -mindepth 1 -not -name $(notdir $(MECO_RTL_SUMS)) -delete
-	@cp -p $(MECO_RTL_SOURCES) $(MECO_RTL_DIR)/
 	@if grep -E '^(---|\+\+\+) ' $(MECO_PATCH) | grep -vqE '^(---|\+\+\+) [ab]/rtl/[A-Za-z0-9_]+\.sv([[:space:]]|$$)'; then \
 		echo "meco-rtl: FAIL, $(MECO_PATCH) names a file outside rtl/"; exit 1; \
 	fi
+	@echo "meco-rtl: copying rtl/ to $(MECO_RTL_DIR)"
+	@cp -p $(MECO_RTL_SOURCES) $(MECO_RTL_DIR)/
 	@echo "meco-rtl: applying $(MECO_PATCH)"
 	@log=$(MECO_RTL_DIR)/patch.log; \
 	patch -d $(MECO_RTL_DIR)/.. -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
