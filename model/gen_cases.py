@@ -716,7 +716,7 @@ def expected(case: Case):
         refined += [(segment, word) for word in whole.refined]
     if len(sync_counts) != len(case.syncs):
         raise RuntimeError(f"{case.name}: a sync point lies across a reset")
-    counters = [case.model(*bounds).counters.words() for bounds in case.checkpoints]
+    counters = [case.model(*bounds).counters for bounds in case.checkpoints]
     return roi, refined, sync_counts, counters
 
 
@@ -744,23 +744,38 @@ def write_case(case: Case, folder: str):
                   for (track, hit), (roi_count, ref_count) in zip(case.syncs, sync_counts)])
     write_memory(os.path.join(folder, "roi.hex"), 16, [segment << 56 | word for segment, word in roi])
     write_memory(os.path.join(folder, "ref.hex"), 28, [segment << 104 | word for segment, word in refined])
+    words = [checkpoint.words() for checkpoint in counters]
     write_memory(os.path.join(folder, "counters.hex"), 32,
-                 [words[0] << 96 | words[1] << 64 | words[2] << 32 | words[3] for words in counters])
-    return len(roi), len(refined), counters
+                 [word[0] << 96 | word[1] << 64 | word[2] << 32 | word[3] for word in words])
+
+    # STATUS of each revision, base in the low word
+    statuses = []
+    for checkpoint in counters:
+        value = 0
+        for index, revision in enumerate(km.REVISIONS):
+            value |= km.status_value(checkpoint, revision) << (32 * index)
+        statuses.append(value)
+    write_memory(os.path.join(folder, "status.hex"), 8 * len(km.REVISIONS), statuses)
+    return len(roi), len(refined), words
 
 
-def show(case: Case):
-    roi, refined, _, _ = expected(case)
+def show(case: Case, revision: str):
+    roi, refined, _, counters = expected(case)
     for index, (segment, word) in enumerate(roi):
         print(f"{case.name} segment {segment} ROI {index:4d} {word:012x}  {km.format_roi(word)}")
     for index, (segment, word) in enumerate(refined):
         print(f"{case.name} segment {segment} refined {index:4d} {word:024x}  {km.format_refined(word)}")
+    for index, checkpoint in enumerate(counters):
+        print(f"{case.name} checkpoint {index} counters {checkpoint.words()} "
+              f"STATUS {km.status_value(checkpoint, revision):08x} ({revision})")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--show", action="store_true", help="print the expected outputs instead of writing files")
+    parser.add_argument("--revision", default="base", choices=km.REVISIONS,
+                        help="revision whose STATUS --show prints (the files hold every revision's)")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     arguments = parser.parse_args()
     for make in RUNS:
@@ -768,7 +783,7 @@ def main():
             continue
         case = make()
         if arguments.show:
-            show(case)
+            show(case, arguments.revision)
             continue
         roi, refined, counters = write_case(case, os.path.join(arguments.out, case.name))
         print(f"{case.name:11s} tracks {len(case.tracks):5d}  hits {len(case.hits):5d}  "

@@ -10,6 +10,10 @@ LAYERS = 4
 COUNTER_MASK = 0xFFFF_FFFF
 NO_MATCH_RESIDUAL = 0x20
 
+# Revisions, and those that have STATUS[1] hit_drop_seen
+REVISIONS = ("base", "eco", "meco")
+DROP_FLAG_REVISIONS = ("meco",)
+
 
 class Transfer(NamedTuple):
     event: int
@@ -354,6 +358,19 @@ class Counters:
     def words(self) -> List[int]:
         return [self.track_count & COUNTER_MASK, self.hit_count & COUNTER_MASK,
                 self.hit_drops & COUNTER_MASK, self.track_drops & COUNTER_MASK]
+
+    # The count is kept unwrapped, so the flag stays set when HIT_DROPS wraps to 0
+    @property
+    def hit_drop_seen(self) -> bool:
+        return self.hit_drops > 0
+
+
+def status_value(counters: Counters, revision: str = "base", idle: bool = True) -> int:
+    """STATUS as read after the counted transfers, in the given revision."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}, expected one of {', '.join(REVISIONS)}")
+    flag = counters.hit_drop_seen and revision in DROP_FLAG_REVISIONS
+    return int(flag) << 1 | int(idle)
 
 
 @dataclass

@@ -148,6 +148,30 @@ class FullBin(unittest.TestCase):
         self.assertEqual(result.counters.hit_drops, 0)
 
 
+class DropFlag(unittest.TestCase):
+    def full_bin(self, extra):
+        hits = [hit_word(1, 5000 + index, 0) for index in range(4 + extra)]
+        return single_event([track_word(20000, 0, 0, 0)], hits)
+
+    def test_status_by_revision(self):
+        dropped = km.run(*self.full_bin(2)).counters
+        kept = km.run(*self.full_bin(0)).counters
+        self.assertEqual(dropped.hit_drops, 2)
+        self.assertEqual([km.status_value(dropped, revision) for revision in km.REVISIONS], [1, 1, 3])
+        self.assertEqual([km.status_value(kept, revision) for revision in km.REVISIONS], [1, 1, 1])
+        self.assertEqual(km.status_value(dropped, "meco", idle=False), 2)
+
+    def test_flag_stays_set_when_the_counter_wraps(self):
+        counters = km.Counters(hit_drops=1 << 32)
+        self.assertEqual(counters.words()[2], 0)
+        self.assertTrue(counters.hit_drop_seen)
+        self.assertEqual(km.status_value(counters, "meco"), 3)
+
+    def test_unknown_revision(self):
+        with self.assertRaises(ValueError):
+            km.status_value(km.Counters(), "metal")
+
+
 class Alignment(unittest.TestCase):
     def stream(self, events, last_bits=True):
         tracks, hits = [], []
