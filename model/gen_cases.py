@@ -17,6 +17,9 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 TRACK_GAP = 16
 HIT_GAP = 1
 
+# Dropped hits offered against a counter clear in the axi run, one at each offset
+CLEAR_TRIALS = 7
+
 # Second configuration, every field away from its reset value
 CONFIG_B = km.Config(radius=(450, 800, 1100, 1500), phi_base=(30, 28, 26, 20),
                      phi_scale=(20, 12, 24, 18), z_window=(80, 70, 96, 50),
@@ -431,9 +434,19 @@ def axi() -> Case:
     case.sync()
     case.checkpoint(start)
 
+    # Fill one bin, then offer one dropped hit for each counter clear trial
+    trial_rng = random.Random(1013)
+    case.hits.add(8, [noise_hit(trial_rng, 2, 37) for _ in range(4)], HIT_GAP, last=False)
+    case.sync()
+    for trial in range(CLEAR_TRIALS):
+        case.hits.add(8, [noise_hit(trial_rng, 2, 37)], HIT_GAP, last=trial == CLEAR_TRIALS - 1)
+        case.sync()
+    case.tracks.add(8, [], TRACK_GAP)
+    case.sync()
+
     # Traffic after a core reset taken while idle
     case.core_reset()
-    spread_event(case, rng, 8, 3)
+    spread_event(case, rng, 9, 3)
     case.sync()
     case.checkpoint(case.segments[-1])
     return case

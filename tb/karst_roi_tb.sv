@@ -23,6 +23,9 @@ module karst_roi_tb;
   // at a time, so their half cannot return sooner after the last hit of their event
   localparam int FULL_SETS_BEATS = 32;
 
+  // An idle engine counts a hit at the third clk edge after its transfer
+  localparam int COUNT_EDGES = 3;
+
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -34,6 +37,7 @@ module karst_roi_tb;
   localparam logic [11:0] ADDR_MIN_MATCH = 12'h050;
   localparam logic [11:0] ADDR_TRACK_COUNT = 12'h060;
   localparam logic [11:0] ADDR_HIT_COUNT = 12'h064;
+  localparam logic [11:0] ADDR_HIT_DROPS = 12'h068;
   localparam logic [11:0] ADDR_TRACK_DROPS = 12'h06C;
   localparam logic [31:0] ID_VALUE = 32'h4B52_4F49;
   localparam logic [1:0] OKAY = 2'b00;
@@ -149,6 +153,7 @@ module karst_roi_tb;
   logic [63:0] sync_memory [0:MAX_SYNCS];
   logic [127:0] counter_memory [0:MAX_CHECKPOINTS];
   logic [47:0] config_memory [0:MAX_WRITES];
+  logic [95:0] status_memory [0:MAX_CHECKPOINTS];
   int track_total;
   int hit_total;
   int roi_total;
@@ -156,6 +161,12 @@ module karst_roi_tb;
   int sync_total;
   int checkpoint_total;
   int write_total;
+  int status_total;
+
+  // Revision, base, eco or meco (metal-only, with STATUS[1])
+  string revision = "base";
+  int revision_index = 0;
+  bit drop_flag = 1'b0;
 
   // Run state
 
@@ -218,9 +229,10 @@ module karst_roi_tb;
     string folder;
     string path;
     int handle;
-    string names [7];
+    string names [8];
     folder = {"tests/cases/", test_name, "/"};
-    names = '{"tracks.hex", "hits.hex", "roi.hex", "ref.hex", "sync.hex", "counters.hex", "config.hex"};
+    names = '{"tracks.hex", "hits.hex", "roi.hex", "ref.hex", "sync.hex", "counters.hex", "config.hex",
+              "status.hex"};
     foreach (names[index]) begin
       path = {folder, names[index]};
       handle = $fopen(path, "r");
@@ -237,6 +249,7 @@ module karst_roi_tb;
     $readmemh({folder, "sync.hex"}, sync_memory);
     $readmemh({folder, "counters.hex"}, counter_memory);
     $readmemh({folder, "config.hex"}, config_memory);
+    $readmemh({folder, "status.hex"}, status_memory);
     track_total = int'(track_memory[0]);
     hit_total = int'(hit_memory[0]);
     roi_total = int'(roi_memory[0]);
@@ -244,6 +257,7 @@ module karst_roi_tb;
     sync_total = int'(sync_memory[0]);
     checkpoint_total = int'(counter_memory[0]);
     write_total = int'(config_memory[0]);
+    status_total = int'(status_memory[0]);
     load_memory_check("tracks.hex", track_total, MAX_TRACKS);
     load_memory_check("hits.hex", hit_total, MAX_HITS);
     load_memory_check("roi.hex", roi_total, MAX_ROI);
@@ -253,6 +267,10 @@ module karst_roi_tb;
     load_memory_check("config.hex", write_total, MAX_WRITES);
     if (sync_total == 0 || checkpoint_total == 0) begin
       fail({"case ", test_name, " has no sync point or no counter checkpoint"});
+      finish_run_now();
+    end
+    if (status_total != checkpoint_total) begin
+      fail($sformatf("status.hex holds %0d entries for %0d counter checkpoints", status_total, checkpoint_total));
       finish_run_now();
     end
     $display("case %s: %0d tracks, %0d hits, %0d ROI records, %0d refined tracks, %0d sync points",
@@ -289,9 +307,15 @@ module karst_roi_tb;
   realtime clk_rise_time = -1.0;
   realtime axi_edge_time = -1.0;
 
+  // A netlist whose flip-flops have a unit delay moves its outputs up to this long after an edge,
+  // two delays where a synchronized reset clears a register
+  real output_delay_ns = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.475;
+    if (!$value$plusargs("output_delay_ns=%f", output_delay_ns))
+      output_delay_ns = 0.0;
     period_ps = longint'(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     low_ps = period_ps - high_ps;
@@ -336,6 +360,15 @@ module karst_roi_tb;
   logic [31:0] rdata_s = '0;
   logic [1:0] rresp_s = '0;
 
+  // The drives of the AXI master, sampled alike for the drop flag monitor
+  logic awvalid_s = 1'b0;
+  logic [11:0] awaddr_s = '0;
+  logic wvalid_s = 1'b0;
+  logic [31:0] wdata_s = '0;
+  logic [3:0] wstrb_s = '0;
+  logic arvalid_s = 1'b0;
+  logic [11:0] araddr_s = '0;
+
   always @(negedge clk) begin
     trk_ready_s <= trk_ready;
     hit_ready_s <= hit_ready;
@@ -362,6 +395,13 @@ module karst_roi_tb;
     rvalid_s <= s_axi_rvalid;
     rdata_s <= s_axi_rdata;
     rresp_s <= s_axi_rresp;
+    awvalid_s <= s_axi_awvalid;
+    awaddr_s <= s_axi_awaddr;
+    wvalid_s <= s_axi_wvalid;
+    wdata_s <= s_axi_wdata;
+    wstrb_s <= s_axi_wstrb;
+    arvalid_s <= s_axi_arvalid;
+    araddr_s <= s_axi_araddr;
     if (started && !axi_in_reset
         && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
       fail("unknown value on an AXI ready or valid output");
@@ -369,13 +409,19 @@ module karst_roi_tb;
 
   // Outputs change only at clock edges
 
+  function automatic bit off_edge(realtime edge_time);
+    realtime offset;
+    offset = $realtime - edge_time;
+    return offset < 0.0 || offset > output_delay_ns + 0.0005;
+  endfunction
+
   always @(trk_ready or hit_ready or roi_valid or ref_valid)
-    if (started && $realtime != clk_rise_time)
+    if (started && off_edge(clk_rise_time))
       fail($sformatf("trk_ready %b hit_ready %b roi_valid %b ref_valid %b changed between clk edges",
                      trk_ready, hit_ready, roi_valid, ref_valid));
 
   always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid)
-    if (started && $realtime != axi_edge_time)
+    if (started && off_edge(axi_edge_time))
       fail("an AXI ready or valid output changed between axi_clk edges");
 
   // Reset monitors
@@ -398,6 +444,69 @@ module karst_roi_tb;
       fail("AXI ready or valid output high in AXI reset");
     if (!rst_n && core_reset_pin_axi_edges >= AXI_SETTLE && arready_s)
       fail("s_axi_arready high while the core is in reset");
+  end
+
+  // Drop flag monitor
+
+  // A read belongs to the stretch between counter clears and core resets in which it was accepted,
+  // and is judged only if its data returns in that stretch. A read accepted while rst_n is low is
+  // not judged, because the reset may or may not have reached the registers by then. The monitor
+  // takes the master's drives as sampled mid-cycle, because the tasks that drive them change them
+  // at the same edge.
+  int flag_stretch = 0;
+  bit drops_read = 1'b0;
+  bit flag_read = 1'b0;
+  bit read_open = 1'b0;
+  bit read_judged = 1'b0;
+  int read_stretch = 0;
+  logic [11:0] read_address = '0;
+
+  function automatic void judge_read(logic [11:0] address, logic [31:0] data, logic [1:0] response);
+    if (response !== OKAY)
+      return;
+    if (address[11:2] == ADDR_HIT_DROPS[11:2] && data != 32'd0)
+      drops_read = 1'b1;
+    if (address[11:2] != ADDR_STATUS[11:2])
+      return;
+    if (!drop_flag) begin
+      check(data[31:1] === 31'd0, $sformatf("STATUS %h, bit 1 must read 0 in revision %s", data, revision));
+      return;
+    end
+    check(data[31:2] === 30'd0, $sformatf("STATUS %h, bits 31:2 must read 0", data));
+    a_drops_flagged: assert (data[1] === 1'b1 || !drops_read)
+      else fail($sformatf("STATUS %h after a HIT_DROPS read above 0, with no clear or core reset between", data));
+    a_flag_held: assert (data[1] === 1'b1 || !flag_read)
+      else fail($sformatf("STATUS %h after a read with hit_drop_seen set, with no clear or core reset between", data));
+    if (data[1] === 1'b1)
+      flag_read = 1'b1;
+  endfunction
+
+  always @(posedge axi_clk) begin
+    bit clear_write;
+    if (!axi_rst_n) begin
+      read_open = 1'b0;
+    end else if (started) begin
+      if (read_open && rvalid_s && s_axi_rready) begin
+        read_open = 1'b0;
+        if (read_judged && read_stretch == flag_stretch)
+          judge_read(read_address, rdata_s, rresp_s);
+      end
+      if (arvalid_s && arready_s) begin
+        read_open = 1'b1;
+        read_judged = rst_n;
+        read_stretch = flag_stretch;
+        read_address = araddr_s;
+      end
+
+      // Start a new stretch after the edge that accepts a clear, and during a core reset
+      clear_write = awvalid_s && awready_s && wvalid_s && wready_s && wstrb_s[0] && wdata_s[0]
+                    && awaddr_s[11:2] == ADDR_COUNTER_CLEAR[11:2];
+      if (clear_write || !rst_n) begin
+        flag_stretch++;
+        drops_read = 1'b0;
+        flag_read = 1'b0;
+      end
+    end
   end
 
   // Track source
@@ -871,9 +980,62 @@ module karst_roi_tb;
              values[0], values[1], values[2], values[3]);
   endtask
 
-  task automatic expect_idle();
+  function automatic logic [31:0] checkpoint_status(int checkpoint);
+    return status_memory[checkpoint + 1][32 * revision_index +: 32];
+  endfunction
+
+  task automatic expect_idle(int checkpoint);
     wait_cycles(60);
-    expect_read(ADDR_STATUS, 32'h1, OKAY);
+    expect_read(ADDR_STATUS, checkpoint_status(checkpoint), OKAY);
+  endtask
+
+  task automatic expect_drop_flag(logic expected, string when);
+    logic [31:0] status;
+    logic [1:0] response;
+    axi_read(ADDR_STATUS, status, response);
+    check(response === OKAY && status[1] === expected,
+          $sformatf("STATUS %h %s, hit_drop_seen expected %b", status, when, expected));
+  endtask
+
+  // Read HIT_DROPS and then STATUS, which must show the counted drops
+  task automatic expect_drops_flagged(string when);
+    logic [31:0] drops;
+    logic [31:0] status;
+    logic [1:0] response;
+    axi_read(ADDR_HIT_DROPS, drops, response);
+    check(response === OKAY && drops != 32'd0, $sformatf("HIT_DROPS %0d %s, the case must have dropped a hit by then", drops, when));
+    axi_read(ADDR_STATUS, status, response);
+    check(response === OKAY && status[1] === 1'b1,
+          $sformatf("STATUS %h %s, hit_drop_seen expected 1", status, when));
+    $display("cycle %0d: HIT_DROPS %0d, STATUS %h %s", cycle, drops, status, when);
+  endtask
+
+  // Poll HIT_DROPS and STATUS while hits stream, up to the given hit
+  task automatic watch_drop_flag(int last_hit);
+    logic [31:0] drops;
+    logic [31:0] status;
+    logic [1:0] response;
+    int polls;
+    int set_polls;
+    longint first_set;
+    polls = 0;
+    set_polls = 0;
+    first_set = -1;
+    while (hit_next < last_hit) begin
+      axi_read(ADDR_HIT_DROPS, drops, response);
+      axi_read(ADDR_STATUS, status, response);
+      polls++;
+      if (status[1] === 1'b1) begin
+        set_polls++;
+        if (first_set < 0) begin
+          first_set = read_accept_cycle;
+          $display("cycle %0d: hit_drop_seen first read 1 with %0d hits taken and HIT_DROPS %0d before it",
+                   first_set, hit_next, drops);
+        end
+      end
+    end
+    check(set_polls >= 2, $sformatf("hit_drop_seen read 1 in %0d of %0d polls while hits streamed", set_polls, polls));
+    $display("cycle %0d: %0d polls while hits streamed, hit_drop_seen 1 in %0d", cycle, polls, set_polls);
   endtask
 
   // Read TRACK_DROPS from the last hit of an event with four full read sets until its half may
@@ -960,7 +1122,7 @@ module karst_roi_tb;
     check(refined_position == refined_total,
           $sformatf("scoreboard at refined track %0d of %0d", refined_position, refined_total));
     expect_counters(checkpoint, base);
-    expect_idle();
+    expect_idle(checkpoint);
     $display("ROI records %0d, refined tracks %0d, %0d ROI and %0d refined mismatches",
              roi_seen, refined_seen, roi_errors, refined_errors);
     finish_run_now();
@@ -1005,6 +1167,7 @@ module karst_roi_tb;
 
   task automatic run_core_reset();
     logic [31:0] radius;
+    logic [31:0] status;
     logic [1:0] response;
     bit roi_pending;
     bit refined_pending;
@@ -1015,6 +1178,8 @@ module karst_roi_tb;
     refined_mode = READY_LOW;
     release_to(1);
     wait_sources(1);
+    if (drop_flag)
+      expect_drops_flagged("before rst_n");
     for (int waited = 0; waited < 150 && !(roi_valid_s && ref_valid_s); waited++)
       @(posedge clk);
     @(negedge clk);
@@ -1033,7 +1198,13 @@ module karst_roi_tb;
     wait_cycles(20);
     core_reset_end();
 
-    // Read configuration in the first axi_clk cycle after the reset
+    // Read STATUS in the first axi_clk cycle after the reset in the metal-only revision, else RADIUS_0
+    if (drop_flag) begin
+      axi_read(ADDR_STATUS, status, response);
+      check(response === OKAY && status[31:1] === 31'd0,
+            $sformatf("STATUS %h in the first cycle after core reset, hit_drop_seen expected 0", status));
+      $display("cycle %0d: STATUS %h after core reset", cycle, status);
+    end
     axi_read(ADDR_RADIUS, radius, response);
     check(radius === configured(ADDR_RADIUS, 32'd400) && response === OKAY,
           $sformatf("RADIUS_0 after core reset %0d, expected the configured %0d", radius,
@@ -1043,8 +1214,12 @@ module karst_roi_tb;
   endtask
 
   task automatic run_axi_reset();
+    logic [31:0] status;
+    logic [1:0] response;
     int start;
     run_phase(0);
+    if (drop_flag)
+      expect_drops_flagged("before axi_rst_n");
 
     // Reset the AXI domain while hits stream and no track is in flight
     start = hit_next;
@@ -1062,7 +1237,14 @@ module karst_roi_tb;
     axi_in_reset = 1'b0;
     $display("cycle %0d: axi_rst_n released", cycle);
 
-    // Read the reset values, the first in the first axi_clk cycle after the reset
+    // Read STATUS in the first axi_clk cycle after the reset in the metal-only revision, then the
+    // reset values, else the reset values from the first cycle
+    if (drop_flag) begin
+      axi_read(ADDR_STATUS, status, response);
+      check(response === OKAY && status[31:2] === 30'd0 && status[1] === 1'b1,
+            $sformatf("STATUS %h in the first cycle after AXI reset, hit_drop_seen expected kept at 1", status));
+      $display("cycle %0d: STATUS %h after AXI reset", cycle, status);
+    end
     expect_read(ADDR_RADIUS, 32'd400, OKAY);
     expect_read(ADDR_RADIUS + 12'h4, 32'd700, OKAY);
     expect_read(ADDR_RADIUS + 12'h8, 32'd1000, OKAY);
@@ -1081,7 +1263,11 @@ module karst_roi_tb;
   endtask
 
   task automatic run_overflow();
+    if (drop_flag)
+      expect_drop_flag(1'b0, "before the first hit");
     release_to(0);
+    if (drop_flag)
+      watch_drop_flag(sync_hit(0));
     wait_outputs(0);
     finish_run(0, zero);
   endtask
@@ -1241,6 +1427,59 @@ module karst_roi_tb;
     $display("  write response held for 6 axi_clk cycles, second write waited behind it");
   endtask
 
+  // Offer one dropped hit at an offset from a COUNTER_CLEAR write, and judge the result by the
+  // edge at which the drop is counted against the edge at which the clear acts
+  task automatic clear_drop_trial(int index, int offset, output int distance, inout int earlier,
+                                  inout int meeting, inout int later);
+    logic [31:0] status;
+    logic [31:0] values [4];
+    logic [1:0] response;
+    bit good;
+
+    // Start from an idle engine, in which the hit is counted at a known edge
+    axi_read(ADDR_STATUS, status, response);
+    check(response === OKAY && status[0] === 1'b1,
+          $sformatf("STATUS %h before clear trial %0d, engine expected idle", status, index));
+
+    // Start the write two axi_clk cycles in, so that the smaller offsets put the drop ahead of the clear
+    @(posedge axi_clk);
+    fork
+      begin
+        repeat (2) @(posedge axi_clk);
+        expect_write(ADDR_COUNTER_CLEAR, 32'h1, 4'hF, OKAY);
+      end
+      begin
+        repeat (offset) @(posedge clk);
+        release_to(index);
+      end
+    join
+    wait_sources(index);
+    wait_cycles(10);
+
+    // Both edges as cycle numbers. The clear acts at the first clk edge after the accepting axi_clk edge.
+    distance = int'(hit_edges[sync_hit(index) - 1] + 1 + COUNT_EDGES - (write_accept_cycle + 1));
+    read_counters(values);
+    axi_read(ADDR_STATUS, status, response);
+    if (distance < 0) begin
+      earlier++;
+      good = values[1] == 0 && values[2] == 0 && status[1] === 1'b0;
+    end else if (distance == 0) begin
+      meeting++;
+      if (drop_flag)
+        good = values[1] == 0 && values[2] == 0 && status[1] === 1'b0;
+      else
+        good = values[1] <= 1 && values[2] <= 1 && status[1] === 1'b0;
+    end else begin
+      later++;
+      good = values[1] == 1 && values[2] == 1 && status[1] === drop_flag;
+    end
+    check(good && values[0] == 0 && values[3] == 0 && response === OKAY,
+          $sformatf("clear trial %0d, drop counted %0d cycles after the clear: HIT_COUNT %0d HIT_DROPS %0d STATUS %h",
+                    index, distance, values[1], values[2], status));
+    $display("  clear trial %0d, offset %0d: drop counted %0d cycles after the clear, HIT_COUNT %0d HIT_DROPS %0d STATUS %h",
+             index, offset, distance, values[1], values[2], status);
+  endtask
+
   task automatic run_axi();
     logic [31:0] values [4];
     logic [31:0] previous [4];
@@ -1252,6 +1491,13 @@ module karst_roi_tb;
     longint clear_cycle;
     int lower;
     int upper;
+    int trials;
+    int earlier;
+    int meeting;
+    int later;
+    int distance;
+    int offset;
+    int meeting_offset;
 
     // Registers while tracks are in flight
     release_to(0);
@@ -1271,7 +1517,8 @@ module karst_roi_tb;
     expect_read(ADDR_SCRATCH, 32'h12BB_56DD, OKAY);
     expect_read(ADDR_COUNTER_CLEAR, 32'h0, OKAY);
     axi_read(ADDR_STATUS, data, response);
-    check(response === OKAY && data[31:1] == 0, $sformatf("STATUS %h response %b", data, response));
+    check(response === OKAY && data[31:2] == 0 && (drop_flag || !data[1]),
+          $sformatf("STATUS %h response %b", data, response));
 
     // Counters while traffic runs, bounded by the transfers seen at the ports
     for (int trial = 0; trial < 3; trial++) begin
@@ -1301,7 +1548,7 @@ module karst_roi_tb;
     wait_sources(0);
     wait_outputs(0);
     expect_counters(0, zero);
-    expect_idle();
+    expect_idle(0);
 
     // Unused bits read as zero
     expect_write(ADDR_MIN_MATCH, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -1345,11 +1592,15 @@ module karst_roi_tb;
     wait_cycles(10);
     read_counters(values);
     check(values[0] != 0, "TRACK_COUNT cleared by a write of 0 to COUNTER_CLEAR");
+    if (drop_flag)
+      expect_drop_flag(1'b1, "after a write of 0 to COUNTER_CLEAR");
 
     // Leave byte lane 0 off, so bit 0 is not written and nothing clears
     expect_write(ADDR_COUNTER_CLEAR, 32'hFFFF_FFFF, 4'b1110, OKAY);
     wait_cycles(10);
     expect_counters(0, zero);
+    if (drop_flag)
+      expect_drop_flag(1'b1, "after a COUNTER_CLEAR write without byte lane 0");
 
     // Clear with bit 0 written
     expect_write(ADDR_COUNTER_CLEAR, 32'h1, 4'hF, OKAY);
@@ -1357,8 +1608,12 @@ module karst_roi_tb;
     read_counters(values);
     check(values[0] == 0 && values[1] == 0 && values[2] == 0 && values[3] == 0,
           $sformatf("counters after a quiet clear: %0d %0d %0d %0d", values[0], values[1], values[2], values[3]));
+    if (drop_flag)
+      expect_drop_flag(1'b0, "after a quiet counter clear");
     run_phase(1);
     expect_counters(1, zero);
+    if (drop_flag)
+      expect_drop_flag(checkpoint_status(1)[1], "after the traffic that follows the clear");
 
     // Counter clear while hits stream at one per cycle
     hits_before = hit_next;
@@ -1387,6 +1642,8 @@ module karst_roi_tb;
           $sformatf("HIT_COUNT %0d after a clear during hits, expected %0d to %0d", values[1], lower, upper));
     $display("  HIT_COUNT %0d after the clear at cycle %0d (bounds %0d to %0d)", values[1], clear_cycle,
              lower, upper);
+    if (drop_flag)
+      expect_drop_flag(1'b0, "after a clear during hits");
     run_phase(3);
     wait_cycles(100);
     read_counters(previous);
@@ -1394,6 +1651,31 @@ module karst_roi_tb;
                                                               previous[0], previous[1]));
     run_phase(4);
     expect_counters(2, previous);
+
+    // A dropped hit against a counter clear, from a drop after the clear to one before it. Sync
+    // point 5 fills the bin, each later one offers one hit, and the last two bring the event's
+    // track marker and the traffic after the core reset.
+    run_phase(5);
+    wait_cycles(20);
+    trials = sync_total - 8;
+    check(trials >= 6, $sformatf("%0d clear trials in the case, the run aims at six distances", trials));
+    earlier = 0;
+    meeting = 0;
+    later = 0;
+
+    // The first trial finds the offset at which the two edges meet, because the delay from the
+    // offset to the transfer depends on how the simulator orders the processes at an edge. The
+    // others aim at distances from 2 cycles after the clear down to before it.
+    clear_drop_trial(6, 4, distance, earlier, meeting, later);
+    meeting_offset = 4 - distance;
+    for (int trial = 1; trial < trials; trial++) begin
+      offset = meeting_offset + 3 - trial;
+      clear_drop_trial(6 + trial, offset < 0 ? 0 : offset, distance, earlier, meeting, later);
+    end
+    check(earlier > 0 && meeting > 0 && later > 0,
+          $sformatf("clear trials: %0d drops before the clear, %0d at it and %0d after it; each needs one",
+                    earlier, meeting, later));
+    run_phase(sync_total - 2);
 
     // Read during a core reset
     core_reset_begin();
@@ -1413,7 +1695,7 @@ module karst_roi_tb;
     check(data === 32'h0 && response === OKAY,
           $sformatf("TRACK_COUNT after core reset %h response %b", data, response));
     expect_read(ADDR_SCRATCH, 32'h5A5A_0001, OKAY);
-    run_phase(5);
+    run_phase(sync_total - 1);
     finish_run(3, zero);
   endtask
 
@@ -1525,8 +1807,21 @@ module karst_roi_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    if ($value$plusargs("revision=%s", revision)) begin
+      case (revision)
+        "base": revision_index = 0;
+        "eco": revision_index = 1;
+        "meco": revision_index = 2;
+        default: begin
+          $display("unknown revision %s, expected base, eco or meco", revision);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    end
+    drop_flag = revision == "meco";
     #1;
-    $display("run %s, clk period %.3f ns", test_name, period_ns);
+    $display("run %s, revision %s, clk period %.3f ns", test_name, revision, period_ns);
     start_run();
     case (test_name)
       "workload": run_workload();
