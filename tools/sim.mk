@@ -5,9 +5,15 @@ SIM_PERIOD_NS := 12.475
 SIM_THREADS := 4
 SIM_DIR := build/sim
 VERILATOR_DIR := $(SIM_DIR)/verilator
-SIM_SOURCES := $(shell sed -n '/^[a-z].*\.sv$$/p' tb/files.f)
 
-.PHONY: cases model-check sim sim-verilator sim-random-init
+# Revision under test and the RTL folder that the file list names in place of rtl/
+SIM_REVISION ?= base
+SIM_RTL_DIR ?= rtl
+SIM_FILES := $(SIM_DIR)/files.f
+SIM_SOURCES := $(patsubst rtl/%,$(SIM_RTL_DIR)/%,$(shell sed -n '/^[a-z].*\.sv$$/p' tb/files.f))
+SIM_PLUSARGS = +test=$$run +revision=$(SIM_REVISION) +period_ns=$(SIM_PERIOD_NS)
+
+.PHONY: cases model-check sim sim-verilator sim-random-init sim-meco sim-verilator-meco sim-netlist FORCE
 
 # Regenerate the bench cases from the reference model
 cases:
@@ -17,14 +23,22 @@ cases:
 model-check:
 	python3 -m unittest discover -s tests/model -v
 
+FORCE:
+
+# Write the file list, with the RTL folder of this revision
+# It is compared with the last one and replaced only when it differs, so that
+# the Verilator build below reruns only for another folder.
+$(SIM_FILES): FORCE
+	@mkdir -p $(@D)
+	@sed 's|^rtl/|$(SIM_RTL_DIR)/|' tb/files.f > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 # Every run in poppy, four-state
-sim:
-	@mkdir -p $(SIM_DIR)
+sim: $(SIM_FILES)
 	@failed=""; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/poppy_$$run.log; \
-	  poppy sim -f tb/files.f --top karst_roi_tb --threads $(SIM_THREADS) \
-	    +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  poppy sim -f $(SIM_FILES) --top karst_roi_tb --threads $(SIM_THREADS) $(SIM_PLUSARGS) > $$log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  echo "$$run: $${verdict:-no verdict} (exit $$code), $$log"; \
@@ -34,16 +48,16 @@ sim:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Every run in Verilator, as the sign-off bench check builds it
-$(VERILATOR_DIR)/karst_roi_tb: tb/files.f $(SIM_SOURCES)
+$(VERILATOR_DIR)/karst_roi_tb: $(SIM_FILES) $(SIM_SOURCES)
 	@mkdir -p $(VERILATOR_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module karst_roi_tb -f tb/files.f --Mdir $(VERILATOR_DIR) -o karst_roi_tb
+	  --top-module karst_roi_tb -f $(SIM_FILES) --Mdir $(VERILATOR_DIR) -o karst_roi_tb
 
 sim-verilator: $(VERILATOR_DIR)/karst_roi_tb
 	@failed=""; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/verilator_$$run.log; \
-	  $(VERILATOR_DIR)/karst_roi_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(VERILATOR_DIR)/karst_roi_tb $(SIM_PLUSARGS) > $$log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  echo "$$run: $${verdict:-no verdict} (exit $$code), $$log"; \
@@ -63,14 +77,13 @@ SIM_RANDOM_SEED := 3
 SIM_RANDOM_MODULE := karst_roi
 SIM_RANDOM_RUNS ?= $(SIM_RUNS)
 
-sim-random-init:
-	@mkdir -p $(SIM_DIR)
+sim-random-init: $(SIM_FILES)
 	@failed=""; \
 	for run in $(SIM_RANDOM_RUNS); do \
 	  log=$(SIM_DIR)/poppy_random_$$run.log; \
-	  poppy sim -f tb/files.f --top karst_roi_tb --threads $(SIM_THREADS) --seed $(SIM_RANDOM_SEED) \
+	  poppy sim -f $(SIM_FILES) --top karst_roi_tb --threads $(SIM_THREADS) --seed $(SIM_RANDOM_SEED) \
 	    --two-state=random:$(SIM_RANDOM_SEED) --two-state-module $(SIM_RANDOM_MODULE) \
-	    +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    $(SIM_PLUSARGS) > $$log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  errors=$$(grep -c -E '^(ERROR|FATAL):' $$log); \
@@ -79,5 +92,39 @@ sim-random-init:
 	  if [ $$code -ne 0 ] || [ $$errors -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
 	    failed="$$failed $$run"; \
 	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Every run on the metal-only revision's patched RTL
+SIM_MECO_DIR := build/sim_meco
+
+sim-meco: meco-rtl
+	$(MAKE) --no-print-directory sim SIM_REVISION=meco SIM_RTL_DIR=$(MECO_RTL_DIR) SIM_DIR=$(SIM_MECO_DIR)
+
+sim-verilator-meco: meco-rtl
+	$(MAKE) --no-print-directory sim-verilator SIM_REVISION=meco SIM_RTL_DIR=$(MECO_RTL_DIR) SIM_DIR=$(SIM_MECO_DIR)
+
+# Bench runs on a routed netlist with the kit's cell models, as the netlist simulation takes them
+# Their flip-flops have a 1 ns unit delay, so outputs move up to 2 ns after an edge. The ECO
+# revision's netlist has no STATUS[1], so there these runs pass with the default revision and
+# fail at STATUS reads with SIM_REVISION=meco.
+SIM_NETLIST ?= build/eco/karst_roi_eco.v
+SIM_NETLIST_RUNS ?= overflow core_reset axi_reset axi
+SIM_NETLIST_DIR ?= build/sim_netlist
+
+sim-netlist:
+	@test -f "$(SIM_NETLIST)" || { echo "sim-netlist: FAIL, netlist $(SIM_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(SIM_NETLIST_DIR)
+	@failed=""; \
+	for run in $(SIM_NETLIST_RUNS); do \
+	  log=$(SIM_NETLIST_DIR)/poppy_$(SIM_REVISION)_$$run.log; \
+	  start=$$SECONDS; \
+	  poppy sim $(GATES_OPTIONS) $(GATES_MODELS) $(SIM_NETLIST) tb/karst_roi_tb.sv --top karst_roi_tb \
+	    $(SIM_PLUSARGS) +output_delay_ns=2 > $$log 2>&1; \
+	  code=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$run, revision $(SIM_REVISION): $${verdict:-no verdict} (exit $$code) in $$((SECONDS - start)) s, $$log"; \
+	  grep -m 6 -E '^ERROR' $$log; \
+	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then failed="$$failed $$run"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
