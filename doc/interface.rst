@@ -401,14 +401,20 @@ Reset            Returns to reset state                     Kept
 ===============  =========================================  =========================
 ``rst_n``        tracks and hits in flight, event halves,   configuration registers,
                  output buffers, the four counters,         ``SCRATCH``
-                 ``STATUS``
+                 ``STATUS``, including ``hit_drop_seen``
 ``axi_rst_n``    configuration registers, ``SCRATCH``,      tracks and hits in flight,
-                 the AXI slave and any transfer in          the four counters
-                 progress, which ends without a response
+                 the AXI slave and any transfer in          the four counters,
+                 progress, which ends without a response    ``hit_drop_seen``
 ===============  =========================================  =========================
 
 After ``axi_rst_n`` alone the engine keeps running and uses the reset values of
 the configuration from the edge at which they return.
+
+In the metal-only revision, a read of ``STATUS`` offered in the first cycle
+after ``rst_n`` is released returns ``hit_drop_seen`` as 0, because no hit can
+be counted before that read is accepted. A read of ``STATUS`` offered in the
+first cycle after ``axi_rst_n`` is released returns ``hit_drop_seen`` as it was
+before the reset, or 1 if a drop has been counted since.
 
 While ``test_mode`` is 1 the synchronizers are bypassed, and each pin resets its
 domain directly and asynchronously.
@@ -438,13 +444,17 @@ bits wide, and bits outside the listed fields read 0 and ignore writes.
      - ``COUNTER_CLEAR``
      - WO
      - 0x0000_0000
-     - [0] writing 1 clears the four counters once, reads 0
+     - [0] writing 1 clears the four counters and ``hit_drop_seen`` once,
+       reads 0
    * - 0x008
      - ``STATUS``
      - RO
      - 0x0000_0001
      - [0] ``idle``, 1 when no track is held, no pass is in progress, no hit
        is queued and both output buffers are empty
+
+       [1] ``hit_drop_seen``, 1 once a hit has been dropped since the last
+       ``rst_n`` or counter clear (metal-only revision, else 0)
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -499,6 +509,29 @@ bits wide, and bits outside the listed fields read 0 and ignore writes.
 L is the layer, 0 to 3. The configuration registers and ``SCRATCH`` are reset by
 ``axi_rst_n``. The counters are 32 bits wide, wrap around, and are reset by
 ``rst_n`` and by ``COUNTER_CLEAR``. Markers are never counted.
+
+Counter timing
+--------------
+
+A write of 1 to ``COUNTER_CLEAR`` clears the counters at the first rising edge
+of ``clk`` after the ``axi_clk`` edge that accepts the write. A hit is counted
+in ``HIT_COUNT``, and in ``HIT_DROPS`` when it is dropped, at the third rising
+edge of ``clk`` after the edge that transfers it, if ``STATUS.idle`` is 1 before
+the transfer and the engine has already taken a hit of the same event. Under
+load a hit can be counted later. A clear meets an increment when both fall on
+the same edge.
+
+Drop flag
+---------
+
+``STATUS[1]`` ``hit_drop_seen`` exists only in the metal-only revision, from
+release 1.2. The base and ECO revisions read 0 there.
+
+The bit is a ``clk`` register. It is set at the edge at which a drop is counted
+in ``HIT_DROPS``, and it is cleared by ``rst_n`` and by a counter clear at the
+same edges as the counters. ``axi_rst_n`` leaves it unchanged. ``HIT_DROPS`` is
+therefore never above 0 while ``hit_drop_seen`` reads 0. After 2\ :sup:`32`
+drops the counter wraps around to 0 and the bit stays 1.
 
 Responses
 ---------
@@ -571,13 +604,18 @@ Requests that meet
        set.
    * - A write and a read of one register are accepted at the same edge
      - The read returns the old value.
-   * - A read of a counter is accepted at the edge where the counter increments
-     - The read returns the count before the increment.
-   * - A write to ``COUNTER_CLEAR`` and a read of a counter are accepted at the
-       same edge
-     - The read returns the count before the clear.
-   * - The counter clear takes effect in the cycle where a counter increments
-     - The order is free. The counter holds 0 or 1 afterwards.
+   * - A read of a counter or of ``STATUS`` is accepted at the edge where the
+       counter increments
+     - The read returns the count, and ``hit_drop_seen``, from before the
+       increment.
+   * - A write to ``COUNTER_CLEAR`` and a read of a counter or of ``STATUS`` are
+       accepted at the same edge
+     - The read returns the count, and ``hit_drop_seen``, from before the clear.
+   * - The counter clear takes effect at the edge where a counter increments
+     - In the base and ECO revisions the order is free, and the counter holds
+       0 or 1 afterwards. In the metal-only revision the clear wins. The
+       counter holds 0, and when the increment is a drop, ``hit_drop_seen``
+       holds 0 as well.
    * - A configuration write arrives while the core is in reset
      - It is accepted, and the core uses the new value when it leaves reset.
    * - ``axi_rst_n`` is asserted during an AXI transfer
