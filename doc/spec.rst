@@ -919,7 +919,10 @@ Verification
 ============
 
 The testbench checks all outputs against the reference model. Each run is
-selected with ``+test=NAME``.
+selected with ``+test=NAME``, and ``+revision=NAME`` selects what the runs
+expect of ``STATUS[1]`` (``base``, ``eco`` or ``meco`` for the metal-only
+revision, ``base`` when it is not given). The reference model takes the same
+setting, and each case holds the expected ``STATUS`` of every revision.
 
 ================  ===========================================================
 Run               Content and pass condition
@@ -945,7 +948,9 @@ Run               Content and pass condition
 ``ref_stall``     ``ref_ready`` low for 64 cycles, then released
 ``axi``           register access while tracks are in flight, an unmapped
                   address, a write and a read of one register in one cycle, a
-                  read during a core reset and a counter clear
+                  read during a core reset, a counter clear, and dropped
+                  hits against a counter clear (section `Metal-only
+                  revision`_)
 ``handover``      a bin held by a stalled pass two while the next-but-one
                   event writes the same bin
 ``realign``       ``rst_n`` alone with the track stream ahead, tracks up to
@@ -955,6 +960,92 @@ Run               Content and pass condition
 ``held_bins``     hits sorted by macro against held bins. Prints
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
+
+Metal-only revision
+-------------------
+
+The metal-only revision runs the same twelve runs on its patched RTL, each with
+``+revision=meco`` added. Its checks of ``hit_drop_seen`` are placed in those
+runs rather than in runs of their own, because sign-off runs the bench on RTL
+and on the netlists, and judges a release, only with the runs of the design
+description. That list holds twelve runs at most, and a further bench would
+count only toward coverage and mutants. All twelve runs take about 0.5 s in the
+sign-off simulator.
+
+=================  ==========================================================
+Run                Checks added in the metal-only revision
+=================  ==========================================================
+every run          the final ``STATUS`` read expects the model's
+                   ``hit_drop_seen``, and the monitor below judges every
+                   ``STATUS`` read
+``overflow``       ``STATUS[1]`` reads 0 before the first hit. ``HIT_DROPS``
+                   and ``STATUS`` are then read in turn while hits stream, and
+                   the bit must read 1 in at least two of those reads
+``core_reset``     ``HIT_DROPS`` above 0 and the bit at 1 just before
+                   ``rst_n`` in mid-traffic, and the bit at 0 in a ``STATUS``
+                   read offered in the first cycle after release
+``axi_reset``      ``HIT_DROPS`` above 0 and the bit at 1 before
+                   ``axi_rst_n``, and the bit still at 1 in a ``STATUS`` read
+                   offered in the first cycle after release
+``axi``            the bit kept by a write of 0 to ``COUNTER_CLEAR`` and by a
+                   write without byte lane 0, set again by later drops, and
+                   cleared by a quiet clear and by a clear during hits
+=================  ==========================================================
+
+The monitor watches the AXI ports alone. Each read belongs to the stretch
+between counter clears and core resets in which it was accepted, and is judged
+only if its data returns in the same stretch. Reads accepted while ``rst_n`` is
+low are not judged. In the base and ECO revisions every ``STATUS`` read must
+have bit 1 at 0. In the metal-only revision a ``STATUS`` read with the bit at 0
+fails once a ``HIT_DROPS`` read above 0, or a ``STATUS`` read with the bit at
+1, has been accepted in its stretch.
+
+The ``axi`` run also fills one bin and offers seven hits for it one at a time,
+each dropped, each against a write of 1 to ``COUNTER_CLEAR``. It runs in every
+revision. The edge at which the drop is counted and the edge at which the
+clear acts follow from the port transfers by the interface specification,
+section Counter timing, and the run takes their distance in cycles. The first
+trial finds the offset at which the two edges meet, because the delay from an
+offset to the transfer depends on how the simulator orders the processes at an
+edge. The other six aim at distances of 2 down to -3. The run needs at least
+one drop before the clear, one at it and one after it, and expects these
+values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Drop counted
+     - ``HIT_COUNT``
+     - ``HIT_DROPS``
+     - ``hit_drop_seen``
+   * - before the clear
+     - 0
+     - 0
+     - 0
+   * - at the clear, base and ECO revisions
+     - 0 or 1
+     - 0 or 1
+     - 0
+   * - at the clear, metal-only revision
+     - 0
+     - 0
+     - 0
+   * - after the clear
+     - 1
+     - 1
+     - 1 (0 in the base and ECO revisions)
+
+The hits go in the order of falling distance, so in the metal-only revision
+the bit is 1 before the trial at distance 0. Note that reads on ``axi_clk``
+cannot place the clear to one ``clk`` edge, so that trial rests on the two edges
+that the interface specification states. A design that cleared one edge later
+and let the drop win would pass it.
+
+``make sim-netlist`` runs the ``overflow``, ``core_reset``, ``axi_reset`` and
+``axi`` runs on a routed netlist with the kit's cell models. On the ECO
+revision's netlist, which has no ``STATUS[1]``, they pass with
+``SIM_REVISION=base`` and fail at ``STATUS`` reads with ``SIM_REVISION=meco``.
 
 Release timing
 --------------
