@@ -32,18 +32,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=overflow",
-      "+test=empty",
-      "+test=roi_stall",
-      "+test=ref_stall",
-      "+test=axi",
-      "+test=handover",
-      "+test=realign",
-      "+test=held_bins"
+      "+test=workload +revision=meco",
+      "+test=latency +revision=meco",
+      "+test=core_reset +revision=meco",
+      "+test=axi_reset +revision=meco",
+      "+test=overflow +revision=meco",
+      "+test=empty +revision=meco",
+      "+test=roi_stall +revision=meco",
+      "+test=ref_stall +revision=meco",
+      "+test=axi +revision=meco",
+      "+test=handover +revision=meco",
+      "+test=realign +revision=meco",
+      "+test=held_bins +revision=meco"
     ]
   },
   "spec": "doc/spec.rst",
