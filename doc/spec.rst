@@ -915,6 +915,92 @@ ports, pins, pin order, outline, clock tree and logic against the routed base
 DEF, and ``make eco-checks`` compares the macros and the power grid, measures
 the disturbance and checks the spares.
 
+Metal-only stage
+----------------
+
+The metal-only revision adds ``STATUS[1]`` ``hit_drop_seen`` (interface
+specification, section Drop flag) to the routed ECO revision in the metal
+layers alone. The RTL of the base and ECO revisions stays frozen in ``rtl/``,
+and the change is the patch ``eco/karst_axi_regs.patch``, which ``make``
+applies to a copy in ``build/meco/rtl``. That patched RTL is synthesized
+again, and its netlist is the reference of the revision's equivalence check.
+
+``make meco`` runs the stage on the ECO revision's final layout. The mapping
+script ``eco/meco_map.py`` reads the ECO revision's DEF, finds the register
+file's registers by name and every net that the patch taps by its logic
+function, simulated over random patterns from the registers and ports, and
+writes the mapping. The stage ``eco/meco.tcl`` connects the spares, and
+``eco/meco_splice.py`` puts the new wires into the ECO revision's layout.
+
+The flag uses three cells of the spare cluster nearest the drop counter, and
+the read term uses five cells of the cluster nearest the fire mux of
+``s_axi_rdata[1]``:
+
+============================  ===================================================
+Spare                         Function
+============================  ===================================================
+flag cluster ``sdfrtp_1``     ``hit_drop_seen``, on the ungated ``clk`` tree
+                              already, reset input left tied high
+flag cluster ``a21oi_2``      not (drop strobe or flag), from the hit writer's
+                              ``entry_valid`` and ``entry_count[2]``
+flag cluster ``nor2_2``       next state, 0 while the counters clear (``rst_n``
+                              or a counter clear)
+read cluster ``nor2_2``       read group 0 with address bit 2 low
+read cluster ``inv_2``        its inverse
+read cluster ``nand2_2``      not (address bit 3 and flag)
+read cluster ``a21oi_2``      the ``STATUS[1]`` term (both ``A`` inputs on the
+                              group net)
+read cluster ``mux2_2``       the term where it is 1, else the old read data of
+                              bit 1
+============================  ===================================================
+
+The read data of bit 1 is 0 at ``STATUS``, so the mux output equals the new
+read data at every address. It replaces the old read data ahead of the fire
+mux, whose output goes through the hold buffer of ``s_axi_rdata[1]``. The
+``clk`` to ``axi_clk`` path from the flag therefore keeps that buffer's delay,
+because at the fast corner this is the harder hold direction. The flag's
+reset is synchronous, from the same clear term as the counters, so a drop in
+the cycle of a counter clear leaves the flag at 0, as it leaves
+``HIT_DROPS``.
+
+The flag joins the ``clk`` scan chain between the two neighbours where it adds
+the least wire. Its ``SCD`` takes the first neighbour's output, its ``SCE``
+the second neighbour's ``scan_en`` net, and the second neighbour's ``SCD``
+takes the flag's output. That chain grows by one cell (section `Clock tree
+and scan`_).
+
+No cell is added, removed, moved or resized, fill and decap included. The
+used spares are freed for the edit and set dont_touch again, and no command
+that can size or insert a cell runs. Each touched net is one of three kinds:
+
+* A new net has no wire yet.
+* A net that only gains a pin keeps its wires and gets a branch.
+* A net that loses a pin (a tie net, the old read data, the scan net of the
+  hop) is unwired and routed again, and must have no wire on ``met4`` and
+  above.
+
+The router would move or rip up neighbouring wires and clock trunks to make
+room. The stage therefore routes in a scratch copy of the design, in which
+every other net is special and its wires within 40 um of the touched nets'
+cells stand as obstructions, the cells and wires farther away are left out,
+and the area beyond is fenced on every layer. The new and rerouted nets are
+held to ``met1`` to ``met3``. The router cures antennas with metal alone,
+because the spares have no diode and a diode would be a new cell, and the
+stage fails on any routing or antenna violation and on any change of the cell
+count. The splice then takes the touched nets' wiring from the scratch copy
+into the layout written before routing. It fails unless every other net, the
+cells, pins, blockages and power wires equal the ECO revision's, and unless
+the touched nets have on ``met4`` and above exactly the wires that they had.
+It removes the metal fill shapes within 3 um of the new wires, the fill
+rules' distance from other shapes, and keeps the rest. The final database is
+read back from the spliced DEF, its antennas are checked over the whole
+layout, and the new paths are timed at both corners in both modes.
+
+So the base layers, ``met4``, ``via3``, ``met5`` and ``via4`` are unchanged,
+and the masks of ``met1`` to ``met3`` and the contacts and vias below
+``via3`` change. Timing is judged at the ECO revision's limits, and a miss on
+a new path may be fixed only by rewiring or with a spare buffer.
+
 Verification
 ============
 

@@ -324,7 +324,11 @@ def main():
     # Pick the scan hop
     # The flag joins the clk chain between two neighbours where it adds the
     # least wire. The hop's scan net loses a pin and is routed again, so it
-    # must keep off the held layers.
+    # must keep off the held layers. The second neighbour must hang on the
+    # flag's own clock leaf, so that the new hop from the flag has no clock
+    # skew to stand against, and the first hop keeps any hold buffer of the
+    # old one, because the flag's SCD takes the old hop's scan net.
+    flag_clock = netlist.net_of(clusters[flop_cluster]["flop"], "CLK")
     hops = []
     for chain in read_chains(arguments.chains):
         if chain["clock"] != "clk":
@@ -334,15 +338,16 @@ def main():
                 raise MappingError(f"chain {chain['index']} cell {first} or {second} is not in the layout")
             scan_net = netlist.net_of(second, "SCD")
             enable_net = netlist.net_of(second, "SCE")
-            if netlist.nets[scan_net]["layers"] & HELD_LAYERS:
+            if netlist.nets[scan_net]["layers"] & HELD_LAYERS or netlist.net_of(second, "CLK") != flag_clock:
                 continue
             added = (distance(netlist.place(first), flag_point) + distance(flag_point, netlist.place(second))
                      - distance(netlist.place(first), netlist.place(second)))
             hops.append((added, chain["index"], position, first, second, scan_net, enable_net))
     if not hops:
-        raise MappingError("no clk chain hop keeps off the held layers")
+        raise MappingError(f"no clk chain hop on {flag_clock} keeps off the held layers")
     added, chain_index, position, first, second, scan_net, enable_net = min(hops)
-    note(f"scan hop: chain {chain_index} between {first} and {second} (cells {position} and {position + 1}), {added:.0f} um more wire")
+    note(f"scan hop: chain {chain_index} between {first} and {second} (cells {position} and {position + 1}), "
+         f"{added:.0f} um more wire, second neighbour on {flag_clock}")
 
     # Write the mapping
     spares = {kind: clusters[flop_cluster][kind] for kind in ("flop", "aoi21", "nor2")}
