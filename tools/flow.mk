@@ -159,6 +159,10 @@ ECO_VIEWS_FUNC_SDC = $(CURDIR)/eco/karst_roi_eco_func.sdc
 ECO_VIEWS_SCAN_SDC = $(CURDIR)/eco/karst_roi_eco_scan_shift.sdc
 ECO_VIEWS_DIR = $(VIEWS_ROOT)/eco
 
+MECO_VIEWS_DB = $(CURDIR)/build/meco/karst_roi_meco.odb
+MECO_VIEWS_GDS = $(CURDIR)/build/meco/karst_roi_meco.gds
+MECO_VIEWS_DIR = $(VIEWS_ROOT)/meco
+
 # Corner names and the SPEF of each corner in a views folder
 VIEW_CORNER_KEYS = $(foreach pair,$(VIEW_CORNERS),$(firstword $(subst :, ,$(pair))))
 VIEW_SPEF_FILES = $(foreach pair,$(VIEW_CORNERS),$(subst :, $(1)/karst_roi_,$(pair)).spef)
@@ -204,7 +208,7 @@ define WRITE_VIEWS
 	ls -l $(5)
 endef
 
-.PHONY: views-eco check-views-sdc insertion-report clock-levels-report
+.PHONY: views-eco views-meco check-views-sdc insertion-report clock-levels-report
 
 views: $(VIEWS_GDS)
 	$(call WRITE_VIEWS,$(VIEWS_DB),$(VIEWS_GDS),$(VIEWS_FUNC_SDC),$(VIEWS_SCAN_SDC),$(VIEWS_DIR))
@@ -212,8 +216,13 @@ views: $(VIEWS_GDS)
 views-eco: $(ECO_VIEWS_GDS)
 	$(call WRITE_VIEWS,$(ECO_VIEWS_DB),$(ECO_VIEWS_GDS),$(ECO_VIEWS_FUNC_SDC),$(ECO_VIEWS_SCAN_SDC),$(ECO_VIEWS_DIR))
 
-# Check the hand-off SDCs of both revisions again
-VIEWS_SDC_FILES = $(foreach dir,$(VIEWS_DIR) $(ECO_VIEWS_DIR),$(dir)/karst_roi_func.sdc $(dir)/karst_roi_scan_shift.sdc)
+# The metal-only revision keeps the ECO revision's constraints
+views-meco:
+	$(call WRITE_VIEWS,$(MECO_VIEWS_DB),$(MECO_VIEWS_GDS),$(ECO_VIEWS_FUNC_SDC),$(ECO_VIEWS_SCAN_SDC),$(MECO_VIEWS_DIR))
+
+# Check the hand-off SDCs of the revisions again
+VIEWS_SDC_DIRS ?= $(VIEWS_DIR) $(ECO_VIEWS_DIR)
+VIEWS_SDC_FILES = $(foreach dir,$(VIEWS_SDC_DIRS),$(dir)/karst_roi_func.sdc $(dir)/karst_roi_scan_shift.sdc)
 
 check-views-sdc:
 	$(call SDC_SELF_CONTAINED,$(VIEWS_SDC_FILES))
