@@ -291,3 +291,165 @@ were reviewed in the same way before release 1.1 was signed off.
      - run 10: ECO +0.070 ns against the base's +0.074 - 0.020 = +0.054 ns;
        run 11
      - unchanged, passed
+
+Release 1.2 review
+==================
+
+The plan of the metal-only revision was reviewed before its stage was written,
+by a reviewer who had no part in it and read the requirements, the whole plan,
+the interface specification, the spare-cell and scan sections of the
+specification and the register file's RTL. That review gave cases 14 to 18.
+Once the stage plan stood (specification, section Metal-only stage), a second
+reviewer read only the requirements, the interface change and the stage plan,
+and gave cases 19 to 26. Figures are from run 12 in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - 14
+     - The flag's flip-flop drives the set logic, the ``STATUS`` term about
+       190 um away and the next scan register. A slew repair would upsize it
+       to ``sdfrtp_2``, which changes the base layers, and an ``except``
+       entry for the used spares would let ``base_layers`` pass.
+     - high
+     - Nothing is listed under ``except``, because a reconnected spare keeps
+       its master and place. No command that sizes or inserts a cell runs on
+       the patch, the stage fails if the cell count changes, and the used
+       spares are set dont_touch again once connected.
+     - sign-off frozen check of the metal-only revision: ``base_layers`` and
+       ``placement`` with 0 changes, 0 cells added, removed, resized or moved
+     - fixed, passed
+   * - 15
+     - A 100 um ``met2`` piece that reaches only a spare's small gate breaks
+       the antenna ratio, and the ECO stage's diode insertion adds a cell,
+       which fails ``base_layers``.
+     - high
+     - The router cures antennas with metal alone and runs without timing,
+       so it places no repeater, and no diode is inserted. The stage checks
+       antennas on the touched nets and on the whole final layout, and fails
+       on any violation. A spare buffer is the remaining fix.
+     - the stage's antenna checks: 0 violations; sign-off antenna check
+     - fixed, passed
+   * - 16
+     - The router can move neighbouring wires and clock trunks, and the ECO
+       stage refills metal on ``met1`` to ``met5``. A moved ``met4`` clock
+       segment or new ``met5`` fill passes every key the plan named.
+     - medium
+     - ``[frozen]`` ``layers`` holds ``met4``, ``via3``, ``met5`` and
+       ``via4``. The stage routes with every other net as an obstruction,
+       keeps the fill and thins it only beside new wires on ``met1`` to
+       ``met3``.
+     - sign-off frozen check: 0 changes on each held layer
+     - fixed, passed
+   * - 17
+     - The interface specification let a clear that meets an increment leave
+       the counter at 0 or 1, so a bench written from it accepts
+       ``HIT_DROPS`` = 1 with ``STATUS[1]`` = 0.
+     - medium
+     - In the metal-only revision the clear wins for the counter and the
+       flag. The patched RTL asserts that the counter is 0 while the flag is
+       0, and the bench's read monitor checks the same from the ports.
+     - ``axi`` run, clear trials at the meeting distance (0, 0, 0); the
+       monitor fails on a copy in which the drop wins
+     - fixed, passed
+   * - 18
+     - The plan's units section had the hit writer count the drops, and the
+       choice of spares near the register file depends on where the counter
+       is.
+     - low
+     - Unchanged here. This specification's units section already places the
+       status counters in ``karst_axi_regs``, and the mapping finds the drop
+       counter's register by name.
+     - none needed
+     - unchanged
+   * - 19
+     - If the flag's clear takes only the counter-clear strobe, a ``STATUS``
+       read in the first cycle after ``rst_n`` returns 1. In test mode, where
+       each pin resets its domain directly, a flag with its reset pin tied
+       high would not clear while the clock stands still.
+     - high
+     - Plan unchanged. The flag takes the counters' own clear term (core
+       reset or counter clear), which the mapping finds by its logic
+       function, so it resets exactly as the counters do. The interface
+       specification now says that the counters and the flag clear at
+       ``clk`` edges while ``rst_n`` is low in test mode too.
+     - ``core_reset`` run on the patched RTL and on the routed netlist;
+       sign-off equivalence with the patched RTL
+     - unchanged, passed
+   * - 20
+     - If a register stood between the drop strobe and the counter's
+       increment, a clear one cycle before the increment would leave
+       ``HIT_DROPS`` at 1 and the flag at 0.
+     - medium
+     - Plan unchanged. The counter adds the strobe of the same cycle, and
+       the flag takes the strobe's two terms, so both change at the same
+       edge. The frozen counter already lets the clear win.
+     - sign-off equivalence and RTL checks; ``axi`` run clear trials
+     - unchanged, passed
+   * - 21
+     - If the routing window were the area within 40 um of each cell, a net
+       between the two clusters would cross a fence. A tapped net whose wires
+       leave the window could also lose them unnoticed.
+     - high
+     - The window is one box around every cell of every touched net, with
+       40 um added, and the touched nets keep all their wires in the scratch
+       copy. The stage plan now says so. A tapped net's changes on ``met1``
+       to ``met3`` are judged by the routing and LVS checks, and the record
+       counts the wire pieces that each tapped net kept.
+     - sign-off routing and LVS checks of the metal-only revision
+     - fixed, passed
+   * - 22
+     - A long ``met3`` run to a small gate can need a jump to ``met4`` to
+       meet the antenna rule, which the plan forbids.
+     - medium
+     - Plan unchanged, and the stage fails on any antenna violation, with a
+       spare buffer as the fix. The longest new net is 117 um.
+     - the stage's antenna checks and sign-off antenna check: 0 violations
+     - unchanged, passed
+   * - 23
+     - If the chosen hop held a hold buffer, or the second neighbour sat
+       behind a clock gate, the new hop from the flag could miss hold in
+       shift at the fast corner with 60 ps of uncertainty.
+     - medium
+     - The flag's ``SCD`` takes the old hop's scan net, so a hold buffer of
+       the hop stays on the first part. The mapping now takes only a hop
+       whose second neighbour is on the flag's own clock leaf.
+     - scan-shift hold from the flag at the fast corner +0.200 ns; scan-shift
+       simulation of the metal-only netlist
+     - fixed, passed
+   * - 24
+     - The stage checks only antennas and timing. DRC with the thinned fill,
+       LVS of the spliced layout, slew from the weak ``sdfrtp_1``, and
+       equivalence with scan held off are left out.
+     - high
+     - Plan unchanged. The metal-only revision has its own sign-off
+       configuration with the ECO revision's limits, which runs every check
+       of the other revisions, and the scan-shift and reset simulations run
+       on its netlist.
+     - whole sign-off run of the metal-only revision
+     - unchanged, passed
+   * - 25
+     - Buffered copies of a net have the same logic function, so a mapping by
+       function alone could put the new mux on either side of a buffer.
+     - low
+     - Plan unchanged. The read data is found by structure, through the read
+       register's hold buffers to the fire mux, and the other taps take the
+       nearest net of their function. Any copy carries the same function, and
+       equivalence decides.
+     - sign-off equivalence and RTL checks
+     - unchanged, passed
+   * - 26
+     - The requirements name two revisions and no ``STATUS[1]``.
+     - medium
+     - Unchanged. The third revision leaves both earlier revisions and their
+       sign-off as they are, and chip integration takes it in place of the
+       ECO revision only once it is signed off.
+     - ``make signoff`` builds and signs off all three revisions
+     - unchanged, passed

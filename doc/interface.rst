@@ -417,7 +417,9 @@ first cycle after ``axi_rst_n`` is released returns ``hit_drop_seen`` as it was
 before the reset, or 1 if a drop has been counted since.
 
 While ``test_mode`` is 1 the synchronizers are bypassed, and each pin resets its
-domain directly and asynchronously.
+domain directly. Registers with an asynchronous reset clear at once. The four
+counters and ``hit_drop_seen`` reset synchronously, so they clear at each
+rising edge of ``clk`` while ``rst_n`` is low.
 
 Register map
 ============

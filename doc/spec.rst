@@ -980,10 +980,11 @@ that can size or insert a cell runs. Each touched net is one of three kinds:
   above.
 
 The router would move or rip up neighbouring wires and clock trunks to make
-room. The stage therefore routes in a scratch copy of the design, in which
-every other net is special and its wires within 40 um of the touched nets'
-cells stand as obstructions, the cells and wires farther away are left out,
-and the area beyond is fenced on every layer. The new and rerouted nets are
+room. The stage therefore routes in a scratch copy of the design. The patch
+window is one box around every cell of every touched net, widened by 40 um.
+In the copy every other net is special, its wires in the window stand as
+obstructions, the cells and wires outside are left out, and the area beyond
+the window is fenced on every layer. The touched nets keep all their wires. The new and rerouted nets are
 held to ``met1`` to ``met3``. The router cures antennas with metal alone,
 because the spares have no diode and a diode would be a new cell, and the
 stage fails on any routing or antenna violation and on any change of the cell
