@@ -9,6 +9,7 @@ def_file = def_file  # noqa: F821, given with -rd
 lef_files = lef_files.split()  # noqa: F821
 map_file = map_file  # noqa: F821
 touched_file = touched_file  # noqa: F821
+start_def = start_def  # noqa: F821
 image_file = image_file  # noqa: F821
 
 # Read the layout over the LEFs
@@ -49,21 +50,35 @@ for name in mapping["spares"].values():
     spare_boxes.append(box)
 print(f"picture: {len(spare_boxes)} used spares marked")
 
-# Mark the wires of the touched nets
+# Return the routed pieces of a net in a DEF's text, one string each
+def pieces(nets_text, name):
+    found = re.search(rf"^\s*- {re.escape(name)} .*?;", nets_text, re.M | re.S)
+    if not found or "+ ROUTED" not in found.group(0):
+        return set()
+    wiring = re.sub(r"RECT \( [-\d ]+ \)", " ", found.group(0).split("+ ROUTED", 1)[1])
+    return {" ".join(piece.replace(";", " ").split()) for piece in re.split(r"\bNEW\b", wiring) if piece.strip()}
+
+
+# Mark the wire pieces that the patch added
+# A tapped net keeps most of its wires, so only its pieces that the start
+# lacks are marked.
 wire_layer = layout.layer(pya.LayerInfo(202, 0, "NEW_WIRES"))
 widths = {"met1": 0.14, "met2": 0.14, "met3": 0.3, "met4": 0.3}
 touched = [line.split()[0] for line in open(touched_file) if line.strip()]
 nets_text = text[text.index("\nNETS "):]
+start_text = open(start_def).read()
+start_nets = start_text[start_text.index("\nNETS "):]
 window = pya.DBox()
+added = 0
 for name in touched:
-    found = re.search(rf"^\s*- {re.escape(name)} .*?;", nets_text, re.M | re.S)
-    if not found or "+ ROUTED" not in found.group(0):
+    final_pieces = pieces(nets_text, name)
+    if not final_pieces:
         raise RuntimeError(f"touched net {name} has no wires in {def_file}")
-    wiring = re.sub(r"RECT \( [-\d ]+ \)", " ", found.group(0).split("+ ROUTED", 1)[1])
-    for statement in re.split(r"\bNEW\b", wiring):
+    for statement in sorted(final_pieces - pieces(start_nets, name)):
         words = statement.split()
         if not words or words[0] not in widths:
             continue
+        added += 1
         points = []
         for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", statement):
             last = points[-1] if points else (None, None)
@@ -73,7 +88,7 @@ for name in touched:
             box = pya.DBox(min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
             top.shapes(wire_layer).insert(box)
             window += box
-print(f"picture: wires of {len(touched)} touched nets marked")
+print(f"picture: {added} new wire pieces of {len(touched)} touched nets marked")
 
 # Show met2 and met3 dimmed and the markers on top
 colors = {"met2": 0xd8a8a8, "met3": 0xa8d0a8}
