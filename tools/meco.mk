@@ -66,4 +66,5 @@ meco-picture:
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(MECO_DIR)/karst_roi_meco.def \
 		-rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(PNR_DIR)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
 		-rd map_file=$(MECO_DIR)/karst_roi_meco_map.json -rd touched_file=$(MECO_DIR)/karst_roi_meco_touched.txt \
+		-rd start_def=$(MECO_START_DEF) \
 		-rd image_file=$(MECO_PICTURE) -r eco/meco_picture.py
