@@ -5,8 +5,8 @@ Karst-ROI integration notes
 The ASIC carries two Karst-ROI engines, one for each detector half. Each copy
 is the hard block ``karst_roi``, hardened flat in sky130hd with eight SRAM
 macros, and delivered as GDS, LEF, Liberty, netlist, SPEF and SDC views
-(section Views). The base and the ECO revision share the macros, pins, power
-grid and clock tree, so you can exchange one for the other at the pins.
+(section Views). The base, ECO and metal-only revisions share the macros, pins,
+power grid and clock tree, so you can exchange one for another at the pins.
 
 Clocks
 ======
@@ -242,7 +242,8 @@ Pins
 
 Each interface has its pins on one edge. The table gives the span of the pin
 shapes along their edge, measured from the lower left corner of the outline,
-in the base layout of run 11. The ECO revision keeps the pins where they are.
+in the base layout of run 11. The ECO and metal-only revisions keep the pins
+where they are.
 
 ============================================  =====  =====  ====================
 Ports                                         Edge   Layer  Span (um)
@@ -346,7 +347,22 @@ Mode            ``scan_en``  ``test_mode``  Use
 The block has eight chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``axi_clk``. The clock gates
 are open while ``scan_en`` is 1. The chain order is set by placement and comes
-with the layout.
+with the layout, as ``build/pnr/scan_chains.txt`` for the base and ECO
+revisions and ``build/meco/scan_chains.txt`` for the metal-only revision.
+
+=======  ===========  ===================  =========================
+Chain    Clock        Base and ECO cells   Metal-only revision cells
+=======  ===========  ===================  =========================
+0 to 3   ``clk``      2,048 each           2,048 each
+4        ``clk``      2,048                2,049
+5, 6     ``clk``      2,048 each           2,048 each
+7        ``axi_clk``  287                  287
+=======  ===========  ===================  =========================
+
+In the metal-only revision the ``hit_drop_seen`` register is cell 1,894 of
+chain 4, between ``u_axi_regs.track_drops_q[9]`` and
+``u_axi_regs.hit_count_q[14]``, so a pattern for that chain needs one more
+shift.
 
 Hierarchy
 =========
@@ -360,9 +376,11 @@ Views
 =====
 
 Each revision has its views in a folder of its own. ``make views`` writes
-``build/views/base`` from the routed base layout, and ``make views-eco`` writes
-``build/views/eco`` from the ECO revision. Both folders hold the same file
-names, so you can exchange one revision for the other by changing the folder.
+``build/views/base`` from the routed base layout, ``make views-eco`` writes
+``build/views/eco`` from the ECO revision, and ``make views-meco`` writes
+``build/views/meco`` from the metal-only revision. The folders hold the same
+file names, so you can exchange one revision for another by changing the
+folder.
 
 ===============================  =========================================  ==========================
 File                             Content                                    Corner or mode
@@ -450,3 +468,45 @@ Liberty, SPEF and SDC. Keep the views of one revision together, because the
 netlist and SPEF of one don't match the other's layout. Time the chip's
 paths to the block again with the ECO's Liberty views, or flat with its
 netlist and SPEF, at 60 ps of hold uncertainty.
+
+Metal-only revision
+-------------------
+
+The metal-only revision of release 1.2 is the ECO revision with one register
+bit added in the metal layers: ``STATUS[1]`` ``hit_drop_seen`` (interface
+specification, section Drop flag). It is built on spare cells of the routed
+ECO revision, and chip integration takes it in place of the ECO revision, as
+a set of views from ``build/views/meco``.
+
+The base layers are those of the ECO revision: no cell is added, removed,
+moved or resized, and fill and decap cells stand as they were. The masks of
+``met4``, ``via3``, ``met5`` and ``via4`` are unchanged, fill included, and
+the masks of ``li1``, ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and
+``met3`` change. The LEF abstract keeps the outline, pins and blockages. The
+revision is signed off with the ECO revision's limits, 60 ps of hold
+uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
+the patched RTL.
+
+The flag is read through the ``STATUS`` read path, so the new logic taps
+``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
+The boundary timing of those inputs moves, and so does that of ``scan_in[4]``,
+whose chain gained a cell. The table gives the change from the ECO to the
+metal-only view of the first entry of each Liberty table, from
+``scripts/compare_liberty.py`` on the views of run 12:
+
+==========================  ==================  ==================  ==================  ==================
+Pins                        Setup, slow         Setup, fast         Hold, slow          Hold, fast
+==========================  ==================  ==================  ==================  ==================
+``s_axi_araddr[2]``         +0.128 to +0.202    +0.037 to +0.060    -0.077 to +0.361    -0.050 to -0.027
+``s_axi_araddr[3]``         +0.096 to +0.148    +0.028 to +0.043    +0.256 to +0.336    -0.003 to +0.044
+``s_axi_araddr[11:8]``      +0.008 to +0.187    up to +0.046        no change           no change
+``s_axi_araddr[5]``         +0.009              no change           -0.183 to -0.003    -0.028 to -0.001
+``scan_in[4]``              +0.025 to +0.041    +0.014 to +0.036    -0.037 to -0.023    -0.033 to -0.013
+==========================  ==================  ==================  ==================  ==================
+
+The figures are in ns. No change means under 5 ps. Every other pin changes
+by at most 0.011 ns at the slow corner and under 5 ps at the fast corner.
+
+Time the chip's paths to the block again with the metal-only views, or flat
+with its netlist and SPEF. The chain length changes as section Scan gives.
+
