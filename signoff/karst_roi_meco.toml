@@ -60,3 +60,88 @@ reason = "the functional bench holds test_mode at 0, as functional mode requires
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so byte-address bits 1:0 select nothing, as the interface specification states"
+
+# Faults of the STATUS patch
+# Each one mutates a term of the patched lines, inverted, stuck or dropped, in
+# the way the mutant draw would, and the bench must fail on it. The draw over
+# all modules seldom lands on these few lines.
+
+[[fault]]
+patch = "tests/faults/meco_clear_dropped.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_clear_inverted.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_clear_stuck.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_clear_value.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_condition_inverted.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_reset_inverted.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_reset_lost.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_set_inverted.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_set_stuck_high.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_set_stuck_low.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_set_value.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_set_wins.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_status_constant.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_status_inverted.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_status_stuck_high.patch"
+build = "make -s meco-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/meco_status_stuck_low.patch"
+build = "make -s meco-rtl"
+fails = "bench"
