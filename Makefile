@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 # Metal-only ECO revision, from the frozen RTL and the STATUS patch
 MECO_DESIGN := eco/karst_roi_meco.json
+MECO_SIGNOFF_CONFIG := signoff/karst_roi_meco.toml
 MECO_RTL_DIR := build/meco/rtl
 MECO_RTL_STAMP := $(MECO_RTL_DIR)/patched.sha256
 
@@ -19,6 +20,7 @@ include tools/synth.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/eco.mk
+include tools/meco.mk
 include tools/gates.mk
 
 # Run the reference model's own tests
@@ -185,6 +187,21 @@ $(MECO_RTL_STAMP): $(MECO_RTL_SUMS)
 	fi
 	@sha256sum $(MECO_RTL_DIR)/*.sv > $@
 	@echo "meco-rtl: patched RTL in $(MECO_RTL_DIR)"
+
+# Sign-off checks of the metal-only revision that need no layout
+MECO_SIGNOFF_OUT ?= build/signoff_meco
+
+.PHONY: bench-meco mutants-meco faults-meco
+
+bench-meco: meco-rtl
+	signoff run $(MECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(MECO_SIGNOFF_OUT)_bench
+
+mutants-meco: meco-rtl
+	signoff run $(MECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(MECO_SIGNOFF_OUT)_mutants
+
+# Each fault patches the STATUS patch, so that the patched RTL is built again in the copy
+faults-meco: meco-rtl
+	signoff run $(MECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only faults --out $(MECO_SIGNOFF_OUT)_faults
 
 # Run every check that CI runs, in build order
 ci:

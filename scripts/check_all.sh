@@ -29,6 +29,10 @@ step "lock, design and bench" make -s bench
 step "bench from a random register start" make -s sim-random-init
 step "coverage" make -s coverage
 step "mutants" make -s mutants
+step "lock, design and bench of the metal-only revision" make -s bench-meco
+step "mutants of the metal-only revision" make -s mutants-meco
+step "faults of the STATUS patch" make -s faults-meco
+step "synthesis and equivalence of the patched RTL" make -s equiv-meco
 step "synthesis" make -s synth
 step "equivalence of the synthesized netlist" make -s equiv
 step "flow through placement" make -s def
