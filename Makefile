@@ -10,7 +10,7 @@ MECO_SIGNOFF_CONFIG := signoff/karst_roi_meco.toml
 MECO_RTL_DIR := build/meco/rtl
 MECO_RTL_STAMP := $(MECO_RTL_DIR)/patched.sha256
 
-.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean signoff layout-all
+.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean signoff layout-all meco-all meco-checks meco-selftest
 
 all: bench
 
@@ -146,6 +146,31 @@ eco-selftest:
 	done; \
 	echo "eco-selftest: passed"
 
+# Each case is unrouted DEF|routed DEF|expected message for the patch splice
+MECO_CASES = tests/cases/meco
+
+meco-selftest:
+	@mkdir -p build/meco_selftest
+	@for case in \
+		"unrouted|routed|PASS" \
+		"unrouted|routed_met4_lost|lost 2 old wire pieces on met4" \
+		"unrouted_kept_changed|routed|untouched nets differ from the start"; do \
+		IFS='|' read -r unrouted routed expected <<< "$$case"; \
+		log=build/meco_selftest/$${unrouted}_$$routed.log; \
+		echo "meco-selftest: splice of $$routed into $$unrouted must give '$$expected'"; \
+		python3 eco/meco_splice.py --start $(MECO_CASES)/start.def --unrouted $(MECO_CASES)/$$unrouted.def \
+			--routed $(MECO_CASES)/$$routed.def --touched $(MECO_CASES)/touched.txt \
+			--out build/meco_selftest/spliced.def --report build/meco_selftest/changes.rpt > $$log 2>&1; status=$$?; \
+		if [ "$$expected" = PASS ] && [ $$status -ne 0 ]; then \
+			echo "meco-selftest: FAIL, the splice refused a clean patch, see $$log"; exit 1; \
+		elif [ "$$expected" != PASS ] && [ $$status -eq 0 ]; then \
+			echo "meco-selftest: FAIL, the splice passed $$routed into $$unrouted"; exit 1; \
+		elif ! grep -qF "$$expected" $$log; then \
+			echo "meco-selftest: FAIL, the splice stopped for another reason, see $$log"; exit 1; \
+		fi; \
+	done; \
+	echo "meco-selftest: passed"
+
 # Metal-only ECO revision RTL
 # The copy of rtl/ in build/meco/rtl gets the STATUS patch. Its inputs are
 # compared by checksum, so a touched file redoes nothing and a changed one
@@ -217,10 +242,31 @@ eco-all:
 	$(MAKE) views-eco
 	$(MAKE) check-views-sdc
 
-# Rebuild both revisions to GDS and sign them off
+# Build the metal-only revision on the routed ECO revision, with its views
+# Synthesis of the patched RTL gives the reference of its equivalence check.
+meco-all:
+	$(MAKE) synth-meco
+	$(MAKE) meco
+	$(MAKE) views-meco
+	$(MAKE) check-views-sdc VIEWS_SDC_DIRS="$(VIEWS_DIR) $(ECO_VIEWS_DIR) $(MECO_VIEWS_DIR)"
+
+# Scan shift through the longer chain, reset, and the bench runs with
+# STATUS[1] checks on the metal-only netlist
+meco-checks:
+	@failed=""; \
+	$(MAKE) scan-shift GATES_NETLIST=$(MECO_DIR)/karst_roi_meco.v GATES_CHAINS=$(MECO_DIR)/scan_chains.txt \
+		GATES_DIR=$(MECO_DIR)/gates || failed="$$failed scan-shift"; \
+	$(MAKE) netlist-reset GATES_NETLIST=$(MECO_DIR)/karst_roi_meco.v GATES_DIR=$(MECO_DIR)/gates || failed="$$failed netlist-reset"; \
+	$(MAKE) sim-netlist SIM_REVISION=meco SIM_NETLIST=$(MECO_DIR)/karst_roi_meco.v SIM_NETLIST_DIR=$(MECO_DIR)/sim \
+		|| failed="$$failed sim-netlist"; \
+	if [ -n "$$failed" ]; then echo "meco-checks: failed:$$failed"; exit 1; fi; \
+	echo "meco-checks: passed"
+
+# Rebuild the three revisions to GDS and sign them off
 # The base revision is built and checked first, then the ECO revision on its
-# routed database, then each sign-off configuration runs in full. A failing
-# own check stops nothing, so that both verdicts are always seen, and the
+# routed database and the metal-only revision on the ECO's, then each
+# sign-off configuration runs in full. A failing
+# own check stops nothing, so that every verdict is always seen, and the
 # target fails at the end if any step failed. SIGNOFF_ARGS can add --record.
 FINAL_DB = $(PNR_RESULTS)/6_final.odb
 ECO_SIGNOFF_CONFIG := signoff/karst_roi_eco.toml
@@ -236,9 +282,12 @@ signoff:
 	$(MAKE) eco-all || exit 1; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) gates GATES_DB=$(ECO_DB) || failed="$$failed gates-eco"; \
+	$(MAKE) meco-all || exit 1; \
+	$(MAKE) meco-checks || failed="$$failed meco-checks"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff || failed="$$failed signoff"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_eco || failed="$$failed signoff-eco"; \
+	signoff run $(MECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_meco || failed="$$failed signoff-meco"; \
 	python3 scripts/timing_summary.py build/timing_summary.rst base=build/signoff/report.json eco=build/signoff_eco/report.json \
-		|| failed="$$failed timing-summary"; \
+		meco=build/signoff_meco/report.json || failed="$$failed timing-summary"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: own checks passed and both sign-off runs ran, see build/signoff and build/signoff_eco"
+	echo "signoff: own checks passed and the three sign-off runs ran, see build/signoff, build/signoff_eco and build/signoff_meco"

@@ -241,6 +241,7 @@ def main():
         report.write(f"Other nets, cells, pins, blockages and power wires: equal to the start\n")
     for layer in FILL_LAYERS:
         note(f"{removed[layer]} {layer} fill shapes removed beside the new wires")
+    note(f"PASS, {len(routed_nets)} touched nets spliced")
 
 
 if __name__ == "__main__":

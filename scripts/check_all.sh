@@ -41,6 +41,7 @@ step "scan shift and reset of the placed netlist" make -s gates
 step "floorplan and scan targets" make -s check-layout
 step "own checks fail on bad inputs" make -s check-selftest
 step "ECO checks fail on bad inputs" make -s eco-selftest
+step "patch splice fails on bad inputs" make -s meco-selftest
 step "early sign-off on the placed design" make -s early
 
 for name in "${failures[@]}"; do

@@ -14,6 +14,17 @@ synth = "build/syn_meco/karst_roi.v"
 def = "build/meco/karst_roi_meco.def"
 gds = "build/meco/karst_roi_meco.gds"
 
+# Frozen parts of the routed ECO revision
+# The change is made in metal on spare cells, so every cell keeps its master
+# and place and nothing is listed as an exception. The stage routes on met1
+# to met3, so met4 and above stay as they were, fill included. The macros and
+# the power grid are held by base_layers and the met4 and met5 layers, and
+# the stage checks that every power wire equals the ECO revision's.
+[frozen]
+start = "build/eco/karst_roi_eco.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["met4", "via3", "met5", "via4"]
+
 [[mode]]
 name = "func"
 sdc = ["eco/karst_roi_eco_func.sdc"]
