@@ -10,7 +10,7 @@ MECO_SIGNOFF_CONFIG := signoff/karst_roi_meco.toml
 MECO_RTL_DIR := build/meco/rtl
 MECO_RTL_STAMP := $(MECO_RTL_DIR)/patched.sha256
 
-.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean signoff layout-all meco-all meco-checks meco-selftest
+.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean signoff layout-all meco-all meco-checks meco-selftest meco-masks
 
 all: bench
 
@@ -250,8 +250,14 @@ meco-all:
 	$(MAKE) views-meco
 	$(MAKE) check-views-sdc VIEWS_SDC_DIRS="$(VIEWS_DIR) $(ECO_VIEWS_DIR) $(MECO_VIEWS_DIR)"
 
-# Scan shift through the longer chain, reset, and the bench runs with
-# STATUS[1] checks on the metal-only netlist
+# List the GDS layers that differ from the ECO revision's
+meco-masks:
+	klayout -b -rd first_gds=$(ECO_DIR)/karst_roi_eco.gds -rd second_gds=$(MECO_DIR)/karst_roi_meco.gds \
+		-rd report_file=$(MECO_DIR)/karst_roi_meco_masks.rpt -r eco/mask_diff.py
+	@awk 'NR <= 2 || $$2 > 0' $(MECO_DIR)/karst_roi_meco_masks.rpt
+
+# Scan shift through the longer chain, reset, the bench runs with STATUS[1]
+# checks on the metal-only netlist, and the list of changed masks
 meco-checks:
 	@failed=""; \
 	$(MAKE) scan-shift GATES_NETLIST=$(MECO_DIR)/karst_roi_meco.v GATES_CHAINS=$(MECO_DIR)/scan_chains.txt \
@@ -259,6 +265,7 @@ meco-checks:
 	$(MAKE) netlist-reset GATES_NETLIST=$(MECO_DIR)/karst_roi_meco.v GATES_DIR=$(MECO_DIR)/gates || failed="$$failed netlist-reset"; \
 	$(MAKE) sim-netlist SIM_REVISION=meco SIM_NETLIST=$(MECO_DIR)/karst_roi_meco.v SIM_NETLIST_DIR=$(MECO_DIR)/sim \
 		|| failed="$$failed sim-netlist"; \
+	$(MAKE) meco-masks || failed="$$failed meco-masks"; \
 	if [ -n "$$failed" ]; then echo "meco-checks: failed:$$failed"; exit 1; fi; \
 	echo "meco-checks: passed"
 

@@ -479,10 +479,11 @@ ECO revision, and chip integration takes it in place of the ECO revision, as
 a set of views from ``build/views/meco``.
 
 The base layers are those of the ECO revision: no cell is added, removed,
-moved or resized, and fill and decap cells stand as they were. The masks of
-``met4``, ``via3``, ``met5`` and ``via4`` are unchanged, fill included, and
-the masks of ``li1``, ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and
-``met3`` change. The LEF abstract keeps the outline, pins and blockages. The
+moved or resized, and fill and decap cells stand as they were. Six masks
+change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
+metal fill of ``met2`` and ``met3``. Every other layer of the GDS, ``li1``,
+``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
+(``make meco-masks``, run 12). The LEF abstract keeps the outline, pins and blockages. The
 revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
 the patched RTL.
