@@ -686,7 +686,10 @@ Chains   Domain       Inputs             Outputs
 1        ``axi_clk``  ``scan_in[7]``     ``scan_out[7]``
 =======  ===========  =================  ==================
 
-The chains of a domain are balanced within 10% of each other, and no chain
+Chains 0 to 6 hold 2,048 cells each and chain 7 holds 287. In the metal-only
+revision chain 4 holds 2,049, because ``hit_drop_seen`` joins it (section
+`Metal-only stage`_), so the ``clk`` chains still differ by one cell. The
+chains of a domain are balanced within 10% of each other, and no chain
 mixes the two domains. No chain ends on the first stage of a reset
 synchronizer, because that stage samples an asynchronous pin. Every chain
 ends on a flip-flop with an asynchronous reset, so ``scan_out`` is known after
@@ -740,7 +743,7 @@ tree stands, because the tree builder stops on a sink that it cannot touch.
 
 The spare flip-flops join no scan chain. Their ``SCE`` and ``SCD`` inputs are
 tied low, so the chains, their lengths and the shift test are those of the
-design alone. A fix that uses a spare flip-flop can stitch it into the
+design alone, until a fix uses one, as the metal-only revision does. A fix that uses a spare flip-flop can stitch it into the
 nearest chain of its domain in metal, by taking ``SCD`` from a chain
 register's ``Q``, ``SCE`` from ``scan_en`` and giving its ``Q`` to the next
 register's ``SCD``.

@@ -68,7 +68,9 @@ The flag joined chain 4 between ``u_axi_regs.track_drops_q[9]`` and
 ``u_axi_regs.hit_count_q[14]`` (cell 1,894), which adds 3 um of wire. Both the
 flag and ``hit_count_q[14]`` hang on ``clknet_leaf_325_clk``.
 
-The stage touched 19 nets: 8 new, 7 branched (``net2270``, ``net2232``,
+Ten cells had pins reconnected: the eight spares, the fire mux ``_034168_``
+of ``s_axi_rdata[1]`` (pin ``A1``) and ``u_axi_regs.hit_count_q[14]`` (pin
+``SCD``). The stage touched 19 nets: 8 new, 7 branched (``net2270``, ``net2232``,
 ``net170``, ``net500``, ``net501``, ``_000642_`` and the ``scan_en`` net
 ``net7371``) and 4 rerouted because they lost a pin (the two clusters' tie
 nets, the old read data ``_000722_`` and the hop's scan net). The branched
