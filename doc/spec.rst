@@ -929,10 +929,13 @@ applies to a copy in ``build/meco/rtl``. That patched RTL is synthesized
 again, and its netlist is the reference of the revision's equivalence check.
 
 ``make meco`` runs the stage on the ECO revision's final layout. The mapping
-script ``eco/meco_map.py`` reads the ECO revision's DEF, finds the register
-file's registers by name and every net that the patch taps by its logic
-function, simulated over random patterns from the registers and ports, and
-writes the mapping. The stage ``eco/meco.tcl`` connects the spares, and
+script ``eco/meco_map.py`` reads the ECO revision's DEF and finds the register
+file's registers by name. It finds the old read data of ``s_axi_rdata[1]`` by
+tracing back from that register through its hold buffers to the fire mux,
+and every other net that the patch taps by its logic function, simulated over
+random patterns from the registers and ports, taking the nearest of the nets
+that carry it. It also picks the clusters and the scan hop, and writes the
+mapping and the new chain list. The stage ``eco/meco.tcl`` connects the spares, and
 ``eco/meco_splice.py`` puts the new wires into the ECO revision's layout.
 
 The flag uses three cells of the spare cluster nearest the drop counter, and
