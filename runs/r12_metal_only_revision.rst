@@ -132,6 +132,9 @@ The frozen check found 0 changes in ``base_layers``, ``placement``,
 ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and the
 ``met4``, ``via3``, ``met5`` and ``via4`` layers, with 0 cells added,
 removed, resized or moved. ``runs/signoff.csv`` holds the recorded figures.
+No ``[frozen]`` key can hold the power grid's ``met1`` rails apart from the
+rest of ``met1``, which the patch changes, so the splice checks every power
+wire against the ECO revision's instead.
 
 ==================================  =================  =================
 Figure                              ECO (run 11)       Metal-only
