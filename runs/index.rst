@@ -22,6 +22,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 10    port regions and spares, both          checks, no DRC   +0.503    0       +0.074  27 edges  0      797,640
 11    clean checkout, release 1.1            sign-off, both   +0.503    0       +0.074  27 edges  0      797,637
 12    metal-only on the run 11 ECO           sign-off         +0.505    0       +0.070  n/a       0      798,929
+13    clean checkout, release 1.2            sign-off, three  +0.503    0       +0.074  27 edges  0      797,637
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -38,3 +39,4 @@ Records:
 * `Run 10: port registers at their pins, spare cells and the ECO on the new base <r10_release_1_1_layout.rst>`_
 * `Run 11: release 1.1, both revisions from a clean checkout <r11_release.rst>`_
 * `Run 12: the metal-only revision on the spare cells <r12_metal_only_revision.rst>`_
+* `Run 13: release 1.2, three revisions from a clean checkout <r13_release.rst>`_
