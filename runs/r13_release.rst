@@ -81,8 +81,9 @@ Open
 ----
 
 The frozen check of the metal-only revision again counts 20 nets rerouted.
-The DEFs that the check wrote of the two layouts differ in exactly the 19
-net entries that the splice reports. Their components and special nets are
-equal, and their fill differs by the 159 shapes that the splice removed.
-Their other sections were not compared, and what the twentieth net in the
-count is remains untraced.
+The DEFs that the check wrote of the two layouts differ in their nets and
+fill sections alone. The nets differ in exactly the 19 entries that the
+splice reports, and the fill by the 159 shapes that the splice removed.
+Every other section, components, pins, blockages and special nets included,
+is equal. What the twentieth net in the count is remains untraced, and the
+count is a reported figure with no limit on it, so nothing fails.
