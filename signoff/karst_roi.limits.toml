@@ -114,3 +114,9 @@ figure = "core_aspect_ratio"
 value = "core_width_um / core_height_um"
 min = 1.35
 max = 1.45
+
+# Power on the workload run, recovered in release 1.3 from 135.2 mW by clock
+# gating the registers that load on few cycles
+[[goal]]
+figure = "power_mw"
+max = 115.0
