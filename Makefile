@@ -22,6 +22,7 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/meco.mk
 include tools/gates.mk
+include tools/power.mk
 
 # Run the reference model's own tests
 model-test:

@@ -23,6 +23,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 11    clean checkout, release 1.1            sign-off, both   +0.503    0       +0.074  27 edges  0      797,637
 12    metal-only on the run 11 ECO           sign-off         +0.505    0       +0.070  n/a       0      798,929
 13    clean checkout, release 1.2            sign-off, three  +0.503    0       +0.074  27 edges  0      797,637
+14    run 13 base, workload power            power report     n/a       n/a     n/a     n/a       n/a    797,637
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -40,3 +41,4 @@ Records:
 * `Run 11: release 1.1, both revisions from a clean checkout <r11_release.rst>`_
 * `Run 12: the metal-only revision on the spare cells <r12_metal_only_revision.rst>`_
 * `Run 13: release 1.2, three revisions from a clean checkout <r13_release.rst>`_
+* `Run 14: workload power of the release 1.2 base <r14_power_measure.rst>`_
