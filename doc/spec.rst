@@ -671,9 +671,112 @@ Clock tree and scan
 ===================
 
 Each clock has its own tree, built on the placed design. The SRAM clock pins
-hang on the ``clk`` tree. The configuration registers and the context entries
-are clock-gated through ``karst_clock_gate``, whose scan enable input is
-``scan_en``, so the gates are open while shifting.
+hang on the ``clk`` tree. Every register group that holds its value between loads is
+clock-gated through a ``karst_clock_gate`` of its own, whose scan enable input
+is ``scan_en``, so the gates are open while shifting.
+
+Clock gates
+-----------
+
+A gate's enable is the OR of every condition that changes its group: the load
+(a pipeline stage's valid, a queue entry's write select, an output register's
+load), every clear or initialization (the return of a half clears its
+occupancy counters) and any synchronous reset. A register with an
+asynchronous clear needs no reset term. Where a group was loaded under a
+condition before it had a gate, that condition's next value stays in an
+assertion, which requires the enable in every cycle in which the value
+differs from the register's.
+
+The gate's latch is open while its clock is low, so the enable must be set
+up to the rising edge at the gate's clock pin. That edge comes earlier than
+at the group's registers, by the gate's delay and the leaf buffers below it,
+so the enable has one period less that difference, the 0.37 ns setup
+uncertainty and the latch setup, about 10.5 ns at the slow corner. A late
+enable is computed a cycle earlier and registered, as the queue pushes of the
+hit writer are.
+
+These groups are not gated:
+
+* groups of fewer than about 16 registers, such as valid bits, pointers,
+  credits, half state and the slot pass-one results (``slot_m1``),
+* the input, head and entry registers of the hit writer (138 registers),
+  which load on 87.8% of the ``workload`` cycles,
+* the status counters of ``karst_axi_regs``, which count on most cycles and
+  keep the register file as the metal-only revision patches it.
+
+The table gives every gate with the registers that it drives and its load
+share: the share of its clock's cycles (``axi_clk`` for ``u_axi_regs``,
+``clk`` for the others) in which the enable is 1 on the ``workload`` run,
+from the release of ``rst_n`` to the end of the run, measured on the RTL in
+run 15. A ``*`` stands for a generate index or a unit number, and a range
+covers the row's gates. The gate activity check (``make
+check-gate-activity``) measures every gate again on the same run and fails
+where a gate's share lies more than 1.0 percentage point outside its row, or
+where a gate and a row don't match. A gate held open reads 100%, which no
+row allows.
+
+====================================================================  =====  =========  ========================================  ==============
+Gate                                                                  Gates  Registers  Enable                                    Load share
+====================================================================  =====  =========  ========================================  ==============
+``u_track_in.u_input_gate``                                           1      70         a track accepted at ``trk_``              5.48
+``u_track_in.u_head_gate``                                            1      70         the output register takes the input or    5.48
+                                                                                        the spare
+``u_track_in.u_spare_gate``                                           1      70         the output register is full and a track   0.00
+                                                                                        moves in
+``u_projector.u_stage_1_gate``                                        1      337        a track enters the projector              5.48
+``u_projector.u_stage_2_gate``                                        1      148        stage 1 valid                             5.48
+``u_projector.u_stage_3_gate``                                        1      132        stage 2 valid                             5.48
+``u_projector.u_stage_4_gate``                                        1      180        stage 3 valid                             5.48
+``u_context_table.g_entry[*].u_entry_gate``                           12     250        entry written                             0.45 to 0.48
+``u_hit_writer.g_occupancy_half[*].g_occupancy[*].u_counter_gate``    16     96         a hit filed to this macro and half, or    4.91 to 6.78
+                                                                                        the half returned to the writer
+``u_hit_writer.g_queue[*].g_entry[*].u_field_gate``                   64     40         the entry is written                      0.00
+``u_hit_writer.g_queue[*].u_order_gate``                              8      64         a push to the queue                       0.00
+``u_hit_writer.g_queue[*].u_holds_gate``                              8      32         a push, or a hold slot that ends or       0.00
+                                                                                        moves half
+``u_hit_writer.g_hold_register[*].u_hold_gate``                       4      53         a hold starts on the slot                 1.36 to 1.39
+``u_hit_writer.u_spare_gate``                                         1      45         the head stalls while a hit moves in      0.00
+``u_bank_*.u_write_gate``                                             8      40         a write request                           10.06 to 10.96
+``u_bank_*.u_capture_gate``                                           8      32         read data returns from the macro          16.45 to 18.86
+``u_scheduler.u_head_gate``                                           1      250        a context entry is popped                 5.48
+``u_scheduler.g_slot[*].u_allocation_gate``                           4      163        pass one allocates the slot               1.36 to 1.39
+``u_scheduler.g_slot[*].u_track_gate``                                4      30         allocation, or a refit result for the     2.71 to 2.77
+                                                                                        slot
+``u_scheduler.g_slot[*].u_window_gate``                               4      140        allocation, or a window update for the    2.71 to 2.77
+                                                                                        slot
+``u_scheduler.g_stage[*].u_stage_gate``                               3      32         a burst beat (stage 0) or the stage       42.74
+                                                                                        before valid
+``u_scheduler.u_lane_gate``                                           1      132        the first beat of a burst                 10.96
+``u_scheduler.u_record_gate``                                         1      48         an ROI record is formed                   21.93
+``u_scheduler.u_refined_gate``                                        1      96         pass two ends                             5.48
+``u_lane_*.g_candidate[*].u_candidate_gate``                          8      18         a valid hit of the bank on a beat         16.45 to 18.86
+``u_lane_*.u_best_gate``                                              4      19         a beat reaches the compare                42.74
+``u_refit.u_stage_1_gate``                                            1      159        a pass-one result enters                  5.48
+``u_refit.u_stage_2_gate``                                            1      57         stage 1 valid                             5.48
+``u_refit.u_stage_3_gate``                                            1      62         stage 2 valid                             5.48
+``u_refit.u_stage_4_gate``                                            1      30         stage 3 valid                             5.48
+``u_window_update.u_stage_1_gate``                                    1      124        a refit result enters                     5.48
+``u_window_update.u_stage_2_gate``                                    1      84         stage 1 valid                             5.48
+``u_roi_out.g_entry[*].u_entry_gate``                                 8      48         a record is pushed to the entry           0.00
+``u_roi_out.u_head_gate``                                             1      48         the head takes the spare or a refill,     21.93
+                                                                                        chosen by ``roi_ready``
+``u_roi_out.u_spare_gate``                                            1      48         a refill while the head is full           18.73
+``u_track_out.g_entry[*].u_entry_gate``                               4      96         a track is pushed to the entry            0.00
+``u_track_out.u_head_gate``                                           1      96         the head takes the spare or a refill,     5.48
+                                                                                        chosen by ``ref_ready``
+``u_track_out.u_spare_gate``                                          1      96         a refill while the head is full           0.00
+``u_axi_regs.u_scratch_gate``                                         1      32         ``SCRATCH`` written or reset              0.12
+``u_axi_regs.u_min_match_gate``                                       1      3          ``MIN_MATCH`` written or reset            0.12
+``u_axi_regs.g_layer[*].u_radius_gate``                               4      12         ``RADIUS`` word written or reset          0.12
+``u_axi_regs.g_layer[*].u_phi_window_gate``                           4      16         ``PHI_WINDOW`` word written or reset      0.12
+``u_axi_regs.g_layer[*].u_z_window_gate``                             4      8          ``Z_WINDOW`` word written or reset        0.12
+``u_axi_regs.g_layer[*].u_refit_gate``                                4      16         ``REFIT`` word written or reset           0.12
+====================================================================  =====  =========  ========================================  ==============
+
+There are 207 gates over 13,693 registers. The queue entries, the output
+buffers and the spare registers stay shut in the ``workload`` run, because no
+hit waits for a held bin and neither output stalls there, and they open in
+the ``held_bins``, ``roi_stall`` and ``ref_stall`` runs.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. There are

@@ -3,6 +3,7 @@
 module karst_hit_bank (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        wr_en,
     input  logic [7:0]  wr_addr,
     input  logic [31:0] wr_data,
@@ -17,6 +18,10 @@ module karst_hit_bank (
     logic        read_select_n;
     logic [7:0]  read_address;
     logic [31:0] read_word;
+    logic        write_enable;
+    logic        write_clock;
+    logic        capture_enable;
+    logic        capture_clock;
 
     // Register the chip selects active low
     // The macro pins then take the flops' outputs directly, and reset deselects both ports.
@@ -31,12 +36,26 @@ module karst_hit_bank (
     end
 
     // Write request register
-    always_ff @(posedge clk) begin
-        if (wr_en) begin
-            write_address <= wr_addr;
-            write_word <= wr_data;
-        end
+    assign write_enable = wr_en;
+
+    karst_clock_gate u_write_gate (
+        .clk     (clk),
+        .enable  (write_enable),
+        .scan_en (scan_en),
+        .gclk    (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+        write_address <= wr_addr;
+        write_word <= wr_data;
     end
+
+    // Check the gate against the old next value
+    logic [39:0] write_old_next;
+
+    assign write_old_next = wr_en ? {wr_addr, wr_data} : {write_address, write_word};
+
+    a_write_enable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_old_next !== {write_address, write_word}) |-> write_enable);
 
     // Read request register
     always_ff @(posedge clk) begin
@@ -62,8 +81,26 @@ module karst_hit_bank (
         .dout1  (read_word)
     );
 
+    // Open the capture gate in the cycle in which the macro returns a read
+    // The macro takes the request one cycle after the chip select is registered and
+    // returns the word before the next edge, so the capture follows the select by one cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_enable <= 1'b0;
+        end else begin
+            capture_enable <= !read_select_n;
+        end
+    end
+
+    karst_clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (capture_enable),
+        .scan_en (scan_en),
+        .gclk    (capture_clock)
+    );
+
     // Capture read data straight from the macro
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clock) begin
         rd_data <= read_word;
     end
 

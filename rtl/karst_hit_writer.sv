@@ -6,6 +6,7 @@ module karst_hit_writer #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
     input  logic                    hit_valid,
     input  logic [39:0]             hit_data,
     input  logic [3:0]              hit_event,
@@ -38,7 +39,6 @@ module karst_hit_writer #(
 
     localparam int MACROS = 8;
     localparam int BINS = 32;
-    localparam int COUNTERS = 2 * MACROS * BINS;
 
     typedef enum logic [1:0] {
         HALF_FREE,
@@ -103,8 +103,8 @@ module karst_hit_writer #(
     logic                 entry_bypass;
     logic                 entry_push;
 
-    // Occupancy counters, index {half, layer, bank, bin}
-    logic [2:0] occupancy [COUNTERS];
+    // Occupancy counters, by half, macro and bin
+    logic [2:0] occupancy [2][MACROS][BINS];
 
     // Write queues
     logic [QUEUE_DEPTH-1:0] queue_valid [MACROS];
@@ -192,13 +192,31 @@ module karst_hit_writer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (head_valid && input_move) begin
-            spare_hit <= input_hit;
-            spare_event <= input_event;
-            spare_last <= input_last;
-        end
+    // Load the spare only when the head stalls, because otherwise nothing reads it
+    logic spare_enable;
+    logic spare_clock;
+
+    assign spare_enable = head_valid && input_move && !advance;
+
+    karst_clock_gate u_spare_gate (
+        .clk     (clk),
+        .enable  (spare_enable),
+        .scan_en (scan_en),
+        .gclk    (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+        spare_hit <= input_hit;
+        spare_event <= input_event;
+        spare_last <= input_last;
     end
+
+    // Check the spare against its old load wherever the spare is read later
+    logic [44:0] spare_old_next;
+
+    assign spare_old_next = (head_valid && input_move) ? {input_hit, input_event, input_last} : {spare_hit, spare_event, spare_last};
+
+    a_spare_enable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (spare_valid_next && (spare_old_next !== {spare_hit, spare_event, spare_last})) |-> spare_enable);
 
     // Decode the head hit
     assign head_macro = head_hit[39:37];
@@ -219,7 +237,7 @@ module karst_hit_writer #(
         if (forward) begin
             head_count = entry_count[2] ? 3'd4 : entry_count + 3'd1;
         end else begin
-            head_count = occupancy[head_index];
+            head_count = occupancy[chosen_half][head_macro][head_bin];
         end
     end
 
@@ -248,11 +266,38 @@ module karst_hit_writer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        hold_half_q <= hold_half;
-        hold_lo_q <= hold_lo;
-        hold_hi_q <= hold_hi;
-        hold_hi_valid_q <= hold_hi_valid;
+    // Load a hold's fields when it starts
+    // The fields of a slot are read only while its registered valid is 1, and the
+    // scheduler changes them only while the slot holds nothing.
+    for (genvar p = 0; p < IN_FLIGHT; p++) begin : g_hold_register
+        logic hold_enable;
+        logic hold_clock;
+
+        assign hold_enable = hold_valid[p] && !hold_valid_q[p];
+
+        karst_clock_gate u_hold_gate (
+            .clk     (clk),
+            .enable  (hold_enable),
+            .scan_en (scan_en),
+            .gclk    (hold_clock)
+        );
+
+        logic        half;
+        logic [23:0] lo;
+        logic [23:0] hi;
+        logic [3:0]  hi_valid;
+
+        always_ff @(posedge hold_clock) begin
+            half <= hold_half[p];
+            lo <= hold_lo[p*24 +: 24];
+            hi <= hold_hi[p*24 +: 24];
+            hi_valid <= hold_hi_valid[p*4 +: 4];
+        end
+
+        assign hold_half_q[p] = half;
+        assign hold_lo_q[p*24 +: 24] = lo;
+        assign hold_hi_q[p*24 +: 24] = hi;
+        assign hold_hi_valid_q[p*4 +: 4] = hi_valid;
     end
 
     // Find the holds that name the head hit
@@ -309,27 +354,68 @@ module karst_hit_writer #(
 
     // Occupancy counters
     // A released half is cleared in one cycle. A generation bit per half would alias after two releases unless every counter were swept in between, and a run of empty events can outpace any sweep.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < COUNTERS; i++) begin
-                occupancy[i] <= 3'd0;
-            end
-        end else begin
-            for (int i = 0; i < COUNTERS; i++) begin
-                if (release_valid && (release_half == 1'(i / (COUNTERS / 2)))) begin
-                    occupancy[i] <= 3'd0;
-                end else if (entry_file && (entry_index == 9'(i))) begin
-                    occupancy[i] <= entry_count + 3'd1;
+    for (genvar h = 0; h < 2; h++) begin : g_occupancy_half
+        for (genvar m = 0; m < MACROS; m++) begin : g_occupancy
+            logic counter_enable;
+            logic counter_clock;
+
+            assign counter_enable = (entry_file && (entry_half == 1'(h)) && (entry_macro == 3'(m))) || (release_valid && (release_half == 1'(h)));
+
+            karst_clock_gate u_counter_gate (
+                .clk     (clk),
+                .enable  (counter_enable),
+                .scan_en (scan_en),
+                .gclk    (counter_clock)
+            );
+
+            logic [2:0] count [BINS];
+
+            always_ff @(posedge counter_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (int b = 0; b < BINS; b++) begin
+                        count[b] <= 3'd0;
+                    end
+                end else if (release_valid && (release_half == 1'(h))) begin
+                    for (int b = 0; b < BINS; b++) begin
+                        count[b] <= 3'd0;
+                    end
+                end else begin
+                    for (int b = 0; b < BINS; b++) begin
+                        if (entry_bin == 5'(b)) begin
+                            count[b] <= entry_count + 3'd1;
+                        end
+                    end
                 end
             end
+
+            assign occupancy[h][m] = count;
+
+            // Check the gate against the old next values
+            logic [BINS*3-1:0] counter_now;
+            logic [BINS*3-1:0] counter_old_next;
+
+            always_comb begin
+                for (int b = 0; b < BINS; b++) begin
+                    counter_now[b*3 +: 3] = occupancy[h][m][b];
+                    if (release_valid && (release_half == 1'(h))) begin
+                        counter_old_next[b*3 +: 3] = 3'd0;
+                    end else if (entry_file && (entry_index == {1'(h), 3'(m), 5'(b)})) begin
+                        counter_old_next[b*3 +: 3] = entry_count + 3'd1;
+                    end else begin
+                        counter_old_next[b*3 +: 3] = occupancy[h][m][b];
+                    end
+                end
+            end
+
+            a_counter_enable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (counter_old_next !== counter_now) |-> counter_enable);
         end
     end
 
     // Occupancy read for the scheduler
     always_comb begin
         for (int layer = 0; layer < 4; layer++) begin
-            occ_lo_count[layer*3 +: 3] = occupancy[{occ_half, 2'(layer), occ_lo[layer*6 +: 6]}];
-            occ_hi_count[layer*3 +: 3] = occupancy[{occ_half, 2'(layer), occ_hi[layer*6 +: 6]}];
+            occ_lo_count[layer*3 +: 3] = occupancy[occ_half][{2'(layer), occ_lo[layer*6 + 5]}][occ_lo[layer*6 +: 5]];
+            occ_hi_count[layer*3 +: 3] = occupancy[occ_half][{2'(layer), occ_hi[layer*6 + 5]}][occ_hi[layer*6 +: 5]];
         end
     end
 
@@ -346,7 +432,8 @@ module karst_hit_writer #(
         logic [QUEUE_DEPTH-1:0] append;
         logic                   push;
 
-        assign push = entry_push && (entry_macro == 3'(m));
+        // Decide the push from this macro's own queue, not the shared bypass decode, so that the entry gates open early
+        assign push = entry_file && (entry_macro == 3'(m)) && ((entry_holds != '0) || queue_busy[m]);
 
         // Pick the oldest entry with no hold left
         always_comb begin
@@ -365,7 +452,7 @@ module karst_hit_writer #(
 
         // Drive the write port, the queue first
         always_comb begin
-            wr_en[m] = queue_busy[m] || (entry_bypass && (entry_macro == 3'(m)));
+            wr_en[m] = queue_busy[m] || (entry_file && (entry_holds == '0) && (entry_macro == 3'(m)));
             wr_addr[m*8 +: 8] = {entry_half, entry_bin, entry_count[1:0]};
             wr_data[m*32 +: 32] = entry_word;
             if (queue_busy[m]) begin
@@ -393,35 +480,103 @@ module karst_hit_writer #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_valid[m] <= '0;
+            end else begin
+                queue_valid[m] <= (queue_valid[m] & ~queue_select[m]) | append;
+            end
+        end
+
+        // Drop the hold slots that end or move to the other half
+        logic [IN_FLIGHT-1:0]   holds_left [QUEUE_DEPTH];
+        logic [QUEUE_DEPTH-1:0] holds_ending;
+        logic                   holds_enable;
+        logic                   holds_clock;
+
+        always_comb begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                holds_left[i] = holds[i] & hold_valid_q & ~(hold_half_q ^ {IN_FLIGHT{queue_half[m][i]}});
+                holds_ending[i] = holds_left[i] != holds[i];
+            end
+        end
+
+        assign holds_enable = push || (holds_ending != '0);
+
+        karst_clock_gate u_holds_gate (
+            .clk     (clk),
+            .enable  (holds_enable),
+            .scan_en (scan_en),
+            .gclk    (holds_clock)
+        );
+
+        always_ff @(posedge holds_clock or negedge rst_n) begin
+            if (!rst_n) begin
                 for (int i = 0; i < QUEUE_DEPTH; i++) begin
                     holds[i] <= '0;
                 end
             end else begin
-                queue_valid[m] <= (queue_valid[m] & ~queue_select[m]) | append;
                 for (int i = 0; i < QUEUE_DEPTH; i++) begin
                     if (append[i]) begin
                         holds[i] <= entry_holds;
                     end else begin
-                        holds[i] <= holds[i] & hold_valid_q & ~(hold_half_q ^ {IN_FLIGHT{queue_half[m][i]}});
+                        holds[i] <= holds_left[i];
                     end
                 end
             end
         end
 
-        // Entry fields
-        always_ff @(posedge clk) begin
-            for (int i = 0; i < QUEUE_DEPTH; i++) begin
-                if (append[i]) begin
-                    queue_half[m][i] <= entry_half;
-                    bin[i] <= entry_bin;
-                    slot[i] <= entry_count[1:0];
-                    word[i] <= entry_word;
-                end
+        // Entry fields, one gate per entry
+        for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+            logic field_enable;
+            logic field_clock;
+
+            assign field_enable = append[i];
+
+            karst_clock_gate u_field_gate (
+                .clk     (clk),
+                .enable  (field_enable),
+                .scan_en (scan_en),
+                .gclk    (field_clock)
+            );
+
+            logic        field_half;
+            logic [4:0]  field_bin;
+            logic [1:0]  field_slot;
+            logic [31:0] field_word;
+
+            always_ff @(posedge field_clock) begin
+                field_half <= entry_half;
+                field_bin <= entry_bin;
+                field_slot <= entry_count[1:0];
+                field_word <= entry_word;
             end
+
+            assign queue_half[m][i] = field_half;
+            assign bin[i] = field_bin;
+            assign slot[i] = field_slot;
+            assign word[i] = field_word;
+
+            // Check the gate against the old next value
+            logic [39:0] field_old_next;
+
+            assign field_old_next = append[i] ? {entry_half, entry_bin, entry_count[1:0], entry_word} : {queue_half[m][i], bin[i], slot[i], word[i]};
+
+            a_field_enable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (field_old_next !== {queue_half[m][i], bin[i], slot[i], word[i]}) |-> field_enable);
         end
 
         // Mark a new entry younger than every entry that stays
-        always_ff @(posedge clk) begin
+        // Every push changes the order, because it also clears the new entry's column in the other rows.
+        logic order_enable;
+        logic order_clock;
+
+        assign order_enable = push;
+
+        karst_clock_gate u_order_gate (
+            .clk     (clk),
+            .enable  (order_enable),
+            .scan_en (scan_en),
+            .gclk    (order_clock)
+        );
+
+        always_ff @(posedge order_clock) begin
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
                 for (int j = 0; j < QUEUE_DEPTH; j++) begin
                     if (append[i]) begin
@@ -432,6 +587,32 @@ module karst_hit_writer #(
                 end
             end
         end
+
+        // Check the order and hold gates against the old next values
+        logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0] order_now;
+        logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0] order_old_next;
+        logic [QUEUE_DEPTH*IN_FLIGHT-1:0]   holds_now;
+        logic [QUEUE_DEPTH*IN_FLIGHT-1:0]   holds_old_next;
+
+        always_comb begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                for (int j = 0; j < QUEUE_DEPTH; j++) begin
+                    order_now[i*QUEUE_DEPTH + j] = older[i][j];
+                    if (append[i]) begin
+                        order_old_next[i*QUEUE_DEPTH + j] = queue_valid[m][j] && !queue_select[m][j] && (i != j);
+                    end else if (append[j]) begin
+                        order_old_next[i*QUEUE_DEPTH + j] = 1'b0;
+                    end else begin
+                        order_old_next[i*QUEUE_DEPTH + j] = older[i][j];
+                    end
+                end
+                holds_now[i*IN_FLIGHT +: IN_FLIGHT] = holds[i];
+                holds_old_next[i*IN_FLIGHT +: IN_FLIGHT] = append[i] ? entry_holds : holds[i] & hold_valid_q & ~(hold_half_q ^ {IN_FLIGHT{queue_half[m][i]}});
+            end
+        end
+
+        a_order_enable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (order_old_next !== order_now) |-> order_enable);
+        a_holds_enable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (holds_old_next !== holds_now) |-> holds_enable);
     end
 
     // Half status
@@ -599,9 +780,10 @@ module karst_hit_writer #(
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (half_closed == 2'b00) || half_closed[first_closed]);
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (half_closed != 2'b11) || (signed'(4'(half_tag[first_closed] - half_tag[!first_closed])) <= 0));
 
-    // A new hold names a half that the matcher owns
+    // A new hold names a half that the matcher owns, and a hold's fields stay as they are while it is valid
     for (genvar p = 0; p < IN_FLIGHT; p++) begin : g_hold_check
         assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(hold_valid[p] && (!hold_valid_q[p] || (hold_half[p] != hold_half_q[p]))) || (half_state[hold_half[p]] == HALF_HANDED));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(hold_valid[p] && hold_valid_q[p]) || ({hold_half[p], hold_lo[p*24 +: 24], hold_hi[p*24 +: 24], hold_hi_valid[p*4 +: 4]} == {hold_half_q[p], hold_lo_q[p*24 +: 24], hold_hi_q[p*24 +: 24], hold_hi_valid_q[p*4 +: 4]}));
     end
 
     // Write checks against the hold bus

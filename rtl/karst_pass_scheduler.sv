@@ -7,6 +7,7 @@ module karst_pass_scheduler #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
 
     // Context table head
     input  logic                    context_valid,
@@ -160,19 +161,39 @@ module karst_pass_scheduler #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (context_pop) begin
-            head_track <= context_track;
-            head_event <= context_event;
-            head_last <= context_last;
-            head_marker <= context_marker;
-            head_phi <= context_phi;
-            head_zc <= context_zc;
-            head_w <= context_w;
-            head_lo1 <= context_lo1;
-            head_hi1 <= context_hi1;
-        end
+    // Gate the head fields on a pop
+    logic head_enable;
+    logic head_clock;
+
+    assign head_enable = context_pop;
+
+    karst_clock_gate u_head_gate (
+        .clk     (clk),
+        .enable  (head_enable),
+        .scan_en (scan_en),
+        .gclk    (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+        head_track <= context_track;
+        head_event <= context_event;
+        head_last <= context_last;
+        head_marker <= context_marker;
+        head_phi <= context_phi;
+        head_zc <= context_zc;
+        head_w <= context_w;
+        head_lo1 <= context_lo1;
+        head_hi1 <= context_hi1;
     end
+
+    // Check the gate against the former load
+    logic [249:0] head_fields;
+    logic [249:0] head_former_next;
+
+    assign head_fields = {head_track, head_event, head_last, head_marker, head_phi, head_zc, head_w, head_lo1, head_hi1};
+    assign head_former_next = context_pop ? {context_track, context_event, context_last, context_marker, context_phi, context_zc, context_w, context_lo1, context_hi1} : head_fields;
+
+    a_head_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (head_former_next !== head_fields) |-> head_enable);
 
     // Event halves
     logic [1:0] half_owned;
@@ -317,46 +338,115 @@ module karst_pass_scheduler #(
     assign update_slot = update_tag_slot[1];
     assign update_plan = burst_plan(slot_lo1[update_slot], slot_hi1[update_slot], update_read_lo, update_read_hi & slot_hi_valid[update_slot], slot_lo_count[update_slot], slot_hi_count[update_slot]);
 
+    // Widen the pass-two half widths
+    logic [27:0] update_width;
+
+    for (genvar layer = 0; layer < 4; layer++) begin : g_update_width
+        assign update_width[layer*7 +: 7] = {2'b00, update_w2[layer*5 +: 5]};
+    end
+
     // Store slot fields
-    always_ff @(posedge clk) begin
-        if (head_issue) begin
-            slot_event[allocate_slot] <= head_event;
-            slot_phi0[allocate_slot] <= head_track[15:0];
-            slot_curv[allocate_slot] <= head_track[29:16];
-            slot_z0[allocate_slot] <= head_track[41:30];
-            slot_cot[allocate_slot] <= head_track[55:42];
-            slot_quality[allocate_slot] <= head_track[63:56];
-            slot_centre[allocate_slot] <= head_phi;
-            slot_zc[allocate_slot] <= head_zc;
-            slot_width[allocate_slot] <= head_w;
-            slot_lo1[allocate_slot] <= head_lo1;
-            slot_hi1[allocate_slot] <= head_hi1;
-            slot_hi_valid[allocate_slot] <= head_hi_valid;
-            slot_half[allocate_slot] <= occupancy_half;
-            slot_lo_count[allocate_slot] <= occ_lo_count;
-            slot_hi_count[allocate_slot] <= occ_hi_count;
-            slot_lo_beats[allocate_slot] <= head_plan[23:0];
-            slot_total_beats[allocate_slot] <= head_plan[55:24];
+    // Each slot has one gate for the fields set at allocation alone, one for the
+    // track that the refit replaces and one for the window that the update
+    // replaces, so that no field needs a multiplexer to hold its value.
+    logic [IN_FLIGHT-1:0] slot_allocate;
+    logic [IN_FLIGHT-1:0] slot_refit;
+    logic [IN_FLIGHT-1:0] slot_update;
+    logic [162:0]         allocation_data;
+    logic [29:0]          head_track_data;
+    logic [29:0]          refit_track_data;
+    logic [139:0]         head_window_data;
+    logic [139:0]         update_window_data;
+
+    assign allocation_data = {head_event, head_track[41:30], head_track[55:42], head_track[63:56], head_zc, head_lo1, head_hi1, head_hi_valid, occupancy_half, occ_lo_count, occ_hi_count};
+    assign head_track_data = {head_track[15:0], head_track[29:16]};
+    assign refit_track_data = {refit_phi0_new, refit_curv_new};
+    assign head_window_data = {head_phi, head_w, head_plan[23:0], head_plan[55:24]};
+    assign update_window_data = {update_phi2, update_width, update_plan[23:0], update_plan[55:24]};
+
+    for (genvar slot = 0; slot < IN_FLIGHT; slot++) begin : g_slot
+        assign slot_allocate[slot] = head_issue & (allocate_slot == SLOT_BITS'(slot));
+        assign slot_refit[slot] = refit_store & (refit_slot == SLOT_BITS'(slot));
+        assign slot_update[slot] = update_store & (update_slot == SLOT_BITS'(slot));
+
+        // Gate the fields set at allocation
+        logic         allocation_enable;
+        logic         allocation_clock;
+        logic [162:0] allocation_fields;
+
+        assign allocation_enable = slot_allocate[slot];
+
+        karst_clock_gate u_allocation_gate (
+            .clk     (clk),
+            .enable  (allocation_enable),
+            .scan_en (scan_en),
+            .gclk    (allocation_clock)
+        );
+
+        always_ff @(posedge allocation_clock) begin
+            allocation_fields <= allocation_data;
         end
 
+        assign {slot_event[slot], slot_z0[slot], slot_cot[slot], slot_quality[slot], slot_zc[slot], slot_lo1[slot], slot_hi1[slot], slot_hi_valid[slot], slot_half[slot], slot_lo_count[slot], slot_hi_count[slot]} = allocation_fields;
+
+        // Gate the track, replaced by the refit result
+        logic        track_enable;
+        logic        track_clock;
+        logic [29:0] track_fields;
+
+        assign track_enable = slot_allocate[slot] | slot_refit[slot];
+
+        karst_clock_gate u_track_gate (
+            .clk     (clk),
+            .enable  (track_enable),
+            .scan_en (scan_en),
+            .gclk    (track_clock)
+        );
+
+        always_ff @(posedge track_clock) begin
+            track_fields <= slot_refit[slot] ? refit_track_data : head_track_data;
+        end
+
+        assign {slot_phi0[slot], slot_curv[slot]} = track_fields;
+
+        // Gate the window, replaced by the pass-two window
+        logic         window_enable;
+        logic         window_clock;
+        logic [139:0] window_fields;
+
+        assign window_enable = slot_allocate[slot] | slot_update[slot];
+
+        karst_clock_gate u_window_gate (
+            .clk     (clk),
+            .enable  (window_enable),
+            .scan_en (scan_en),
+            .gclk    (window_clock)
+        );
+
+        always_ff @(posedge window_clock) begin
+            window_fields <= slot_update[slot] ? update_window_data : head_window_data;
+        end
+
+        assign {slot_centre[slot], slot_width[slot], slot_lo_beats[slot], slot_total_beats[slot]} = window_fields;
+
+        // Check the gates against the former loads
+        logic [162:0] allocation_former_next;
+        logic [29:0]  track_former_next;
+        logic [139:0] window_former_next;
+
+        assign allocation_former_next = (head_issue && allocate_slot == SLOT_BITS'(slot)) ? allocation_data : allocation_fields;
+        assign track_former_next = (refit_store && refit_slot == SLOT_BITS'(slot)) ? refit_track_data : (head_issue && allocate_slot == SLOT_BITS'(slot)) ? head_track_data : track_fields;
+        assign window_former_next = (update_store && update_slot == SLOT_BITS'(slot)) ? update_window_data : (head_issue && allocate_slot == SLOT_BITS'(slot)) ? head_window_data : window_fields;
+
+        a_allocation_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (allocation_former_next !== allocation_fields) |-> allocation_enable);
+        a_track_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (track_former_next !== track_fields) |-> track_enable);
+        a_window_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (window_former_next !== window_fields) |-> window_enable);
+    end
+
+    // Record pass-one matches
+    always_ff @(posedge clk) begin
         if (pass_one_result) begin
             slot_m1[result_tag_slot] <= result_matched;
-        end
-
-        // Replace the track with the refit result
-        if (refit_store) begin
-            slot_phi0[refit_slot] <= refit_phi0_new;
-            slot_curv[refit_slot] <= refit_curv_new;
-        end
-
-        // Replace the pass-one window with the pass-two window
-        if (update_store) begin
-            slot_centre[update_slot] <= update_phi2;
-            for (int layer = 0; layer < 4; layer++) begin
-                slot_width[update_slot][layer*7 +: 7] <= {2'b00, update_w2[layer*5 +: 5]};
-            end
-            slot_lo_beats[update_slot] <= update_plan[23:0];
-            slot_total_beats[update_slot] <= update_plan[55:24];
         end
     end
 
@@ -583,7 +673,6 @@ module karst_pass_scheduler #(
             stage_pass_two <= 3'b000;
             for (int stage = 0; stage < 3; stage++) begin
                 stage_slot[stage] <= '0;
-                stage_hit_valid[stage] <= 8'h00;
             end
         end else begin
             stage_valid <= {stage_valid[1:0], burst_active};
@@ -591,21 +680,61 @@ module karst_pass_scheduler #(
             stage_last <= {stage_last[1:0], burst_active & burst_final};
             stage_pass_two <= {stage_pass_two[1:0], burst_pass_two};
             stage_slot[0] <= burst_slot;
-            stage_hit_valid[0] <= rd_en;
             for (int stage = 1; stage < 3; stage++) begin
                 stage_slot[stage] <= stage_slot[stage-1];
-                stage_hit_valid[stage] <= stage_hit_valid[stage-1];
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        stage_hit_pos[0] <= ~beat_lo;
-        stage_hit_slot[0] <= beat_slot;
-        for (int stage = 1; stage < 3; stage++) begin
-            stage_hit_pos[stage] <= stage_hit_pos[stage-1];
-            stage_hit_slot[stage] <= stage_hit_slot[stage-1];
+    // Move hit tags with their beat
+    logic [2:0]  stage_load;
+    logic [7:0]  stage_hit_valid_next [3];
+    logic [7:0]  stage_hit_pos_next   [3];
+    logic [15:0] stage_hit_slot_next  [3];
+
+    assign stage_load = {stage_valid[1:0], burst_active};
+    assign stage_hit_valid_next[0] = rd_en;
+    assign stage_hit_pos_next[0] = ~beat_lo;
+    assign stage_hit_slot_next[0] = beat_slot;
+
+    for (genvar stage = 1; stage < 3; stage++) begin : g_stage_input
+        assign stage_hit_valid_next[stage] = stage_hit_valid[stage-1];
+        assign stage_hit_pos_next[stage] = stage_hit_pos[stage-1];
+        assign stage_hit_slot_next[stage] = stage_hit_slot[stage-1];
+    end
+
+    for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+        logic        stage_enable;
+        logic        stage_clock;
+        logic [7:0]  hit_valid;
+        logic [7:0]  hit_pos;
+        logic [15:0] hit_slot;
+
+        assign stage_enable = stage_load[stage];
+
+        karst_clock_gate u_stage_gate (
+            .clk     (clk),
+            .enable  (stage_enable),
+            .scan_en (scan_en),
+            .gclk    (stage_clock)
+        );
+
+        always_ff @(posedge stage_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                hit_valid <= 8'h00;
+            end else begin
+                hit_valid <= stage_hit_valid_next[stage];
+            end
         end
+
+        always_ff @(posedge stage_clock) begin
+            hit_pos <= stage_hit_pos_next[stage];
+            hit_slot <= stage_hit_slot_next[stage];
+        end
+
+        assign stage_hit_valid[stage] = hit_valid;
+        assign stage_hit_pos[stage] = hit_pos;
+        assign stage_hit_slot[stage] = hit_slot;
     end
 
     assign beat_valid = stage_valid[2];
@@ -616,11 +745,27 @@ module karst_pass_scheduler #(
     assign lane_hit_slot = stage_hit_slot[2];
 
     // Register lane windows in step with the read data
-    always_ff @(posedge clk) begin
+    // They load at the first beat alone, because a burst reads one slot and
+    // that slot's window does not change until the burst has passed.
+    logic lane_enable;
+    logic lane_clock;
+
+    assign lane_enable = stage_first[1];
+
+    karst_clock_gate u_lane_gate (
+        .clk     (clk),
+        .enable  (lane_enable),
+        .scan_en (scan_en),
+        .gclk    (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
         lane_centre <= slot_centre[stage_slot[1]];
         lane_half_width <= slot_width[stage_slot[1]];
         lane_zc <= slot_zc[stage_slot[1]];
     end
+
+    a_lane_window_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (stage_valid[1] && !stage_first[1]) |-> (lane_centre == slot_centre[stage_slot[1]] && lane_half_width == slot_width[stage_slot[1]] && lane_zc == slot_zc[stage_slot[1]]));
 
     assign lane_wz = z_window;
 
@@ -727,7 +872,20 @@ module karst_pass_scheduler #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the record while the serializer runs
+    logic record_enable;
+    logic record_clock;
+
+    assign record_enable = roi_active;
+
+    karst_clock_gate u_record_gate (
+        .clk     (clk),
+        .enable  (record_enable),
+        .scan_en (scan_en),
+        .gclk    (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
         roi_in_data <= {slot_event[roi_slot], roi_layer, roi_centre[roi_layer*14 +: 14], 1'b0, roi_width[roi_layer*7 +: 7], roi_zc[roi_layer*12 +: 12], z_window[roi_layer*8 +: 8]};
     end
 
@@ -746,7 +904,20 @@ module karst_pass_scheduler #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the refined track on a pass-two result
+    logic refined_enable;
+    logic refined_clock;
+
+    assign refined_enable = pass_two_result;
+
+    karst_clock_gate u_refined_gate (
+        .clk     (clk),
+        .enable  (refined_enable),
+        .scan_en (scan_en),
+        .gclk    (refined_clock)
+    );
+
+    always_ff @(posedge refined_clock) begin
         ref_in_data <= {slot_event[result_tag_slot], slot_m1[result_tag_slot], slot_quality[result_tag_slot], slot_cot[result_tag_slot], slot_z0[result_tag_slot], slot_curv[result_tag_slot], slot_phi0[result_tag_slot], pass_two_residuals};
     end
 

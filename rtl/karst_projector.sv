@@ -3,6 +3,7 @@
 module karst_projector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] phi0,
   input  logic [13:0] curv,
@@ -76,7 +77,19 @@ module karst_projector (
   logic [3:0][19:0] rise_low_1_q;
   logic [3:0][19:0] rise_high_1_q;
 
-  always_ff @(posedge clk) begin
+  logic stage_1_enable;
+  logic stage_1_clock;
+
+  assign stage_1_enable = in_valid;
+
+  karst_clock_gate u_stage_1_gate (
+    .clk     (clk),
+    .enable  (stage_1_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_1_clock)
+  );
+
+  always_ff @(posedge stage_1_clock) begin
     phi0_1_q <= phi0;
     z0_1_q <= z0;
     curv_clamped_1_q <= curv_clamped;
@@ -121,7 +134,19 @@ module karst_projector (
   logic [3:0][11:0] zc_2_q;
   logic [3:0][10:0] spread_2_q;
 
-  always_ff @(posedge clk) begin
+  logic stage_2_enable;
+  logic stage_2_clock;
+
+  assign stage_2_enable = valid_1_q;
+
+  karst_clock_gate u_stage_2_gate (
+    .clk     (clk),
+    .enable  (stage_2_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_2_clock)
+  );
+
+  always_ff @(posedge stage_2_clock) begin
     phi_2_q <= phase;
     zc_2_q <= height;
     spread_2_q <= spread;
@@ -142,7 +167,19 @@ module karst_projector (
   logic [3:0][11:0] zc_3_q;
   logic [3:0][6:0]  w_3_q;
 
-  always_ff @(posedge clk) begin
+  logic stage_3_enable;
+  logic stage_3_clock;
+
+  assign stage_3_enable = valid_2_q;
+
+  karst_clock_gate u_stage_3_gate (
+    .clk     (clk),
+    .enable  (stage_3_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_3_clock)
+  );
+
+  always_ff @(posedge stage_3_clock) begin
     phi_3_q <= phi_2_q;
     zc_3_q <= zc_2_q;
     w_3_q <= window;
@@ -158,7 +195,19 @@ module karst_projector (
   end
 
   // Stage 4, the output registers
-  always_ff @(posedge clk) begin
+  logic stage_4_enable;
+  logic stage_4_clock;
+
+  assign stage_4_enable = valid_3_q;
+
+  karst_clock_gate u_stage_4_gate (
+    .clk     (clk),
+    .enable  (stage_4_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_4_clock)
+  );
+
+  always_ff @(posedge stage_4_clock) begin
     phi <= phi_3_q;
     zc <= zc_3_q;
     w <= w_3_q;

@@ -3,6 +3,7 @@
 module karst_refit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [3:0]  m1,
   input  logic [31:0] r1,
@@ -69,7 +70,19 @@ module karst_refit (
   logic [3:0][15:0] phase_term_1_q;
   logic [3:0][15:0] bend_term_1_q;
 
-  always_ff @(posedge clk) begin
+  logic stage_1_enable;
+  logic stage_1_clock;
+
+  assign stage_1_enable = in_valid;
+
+  karst_clock_gate u_stage_1_gate (
+    .clk     (clk),
+    .enable  (stage_1_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_1_clock)
+  );
+
+  always_ff @(posedge stage_1_clock) begin
     apply_1_q <= apply;
     phi0_1_q <= phi0;
     curv_1_q <= curv;
@@ -93,7 +106,19 @@ module karst_refit (
   logic [13:0] phase_total_2_q;
   logic [11:0] bend_total_2_q;
 
-  always_ff @(posedge clk) begin
+  logic stage_2_enable;
+  logic stage_2_clock;
+
+  assign stage_2_enable = valid_1_q;
+
+  karst_clock_gate u_stage_2_gate (
+    .clk     (clk),
+    .enable  (stage_2_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_2_clock)
+  );
+
+  always_ff @(posedge stage_2_clock) begin
     apply_2_q <= apply_1_q;
     phi0_2_q <= phi0_1_q;
     curv_2_q <= curv_1_q;
@@ -115,7 +140,19 @@ module karst_refit (
   logic [15:0] phi0_sum_3_q;
   logic [14:0] curv_sum_3_q;
 
-  always_ff @(posedge clk) begin
+  logic stage_3_enable;
+  logic stage_3_clock;
+
+  assign stage_3_enable = valid_2_q;
+
+  karst_clock_gate u_stage_3_gate (
+    .clk     (clk),
+    .enable  (stage_3_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_3_clock)
+  );
+
+  always_ff @(posedge stage_3_clock) begin
     apply_3_q <= apply_2_q;
     phi0_3_q <= phi0_2_q;
     curv_3_q <= curv_2_q;
@@ -135,7 +172,19 @@ module karst_refit (
   end
 
   // Stage 4, keeping the old track below the match threshold
-  always_ff @(posedge clk) begin
+  logic stage_4_enable;
+  logic stage_4_clock;
+
+  assign stage_4_enable = valid_3_q;
+
+  karst_clock_gate u_stage_4_gate (
+    .clk     (clk),
+    .enable  (stage_4_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_4_clock)
+  );
+
+  always_ff @(posedge stage_4_clock) begin
     phi0_new <= apply_3_q ? phi0_sum_3_q : phi0_3_q;
     curv_new <= apply_3_q ? curv_clamped : curv_3_q;
   end

@@ -154,6 +154,7 @@ module karst_roi #(
     karst_track_in u_track_in (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .trk_valid          (trk_valid),
         .trk_data           (trk_data),
         .trk_event          (trk_event),
@@ -181,6 +182,7 @@ module karst_roi #(
     karst_projector u_projector (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .in_valid  (track_valid & track_ready),
         .phi0      (track_data[15:0]),
         .curv      (track_data[29:16]),
@@ -270,6 +272,7 @@ module karst_roi #(
     ) u_hit_writer (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .hit_valid          (hit_valid),
         .hit_data           (hit_data),
         .hit_event          (hit_event),
@@ -308,6 +311,7 @@ module karst_roi #(
     karst_hit_bank u_bank_0 (
         .clk     (clk),
         .rst_n   (core_rst_n),
+        .scan_en (scan_en),
         .wr_en   (wr_en[0]),
         .wr_addr (wr_addr[7:0]),
         .wr_data (wr_data[31:0]),
@@ -319,6 +323,7 @@ module karst_roi #(
     karst_hit_bank u_bank_1 (
         .clk     (clk),
         .rst_n   (core_rst_n),
+        .scan_en (scan_en),
         .wr_en   (wr_en[1]),
         .wr_addr (wr_addr[15:8]),
         .wr_data (wr_data[63:32]),
@@ -330,6 +335,7 @@ module karst_roi #(
     karst_hit_bank u_bank_2 (
         .clk     (clk),
         .rst_n   (core_rst_n),
+        .scan_en (scan_en),
         .wr_en   (wr_en[2]),
         .wr_addr (wr_addr[23:16]),
         .wr_data (wr_data[95:64]),
@@ -341,6 +347,7 @@ module karst_roi #(
     karst_hit_bank u_bank_3 (
         .clk     (clk),
         .rst_n   (core_rst_n),
+        .scan_en (scan_en),
         .wr_en   (wr_en[3]),
         .wr_addr (wr_addr[31:24]),
         .wr_data (wr_data[127:96]),
@@ -352,6 +359,7 @@ module karst_roi #(
     karst_hit_bank u_bank_4 (
         .clk     (clk),
         .rst_n   (core_rst_n),
+        .scan_en (scan_en),
         .wr_en   (wr_en[4]),
         .wr_addr (wr_addr[39:32]),
         .wr_data (wr_data[159:128]),
@@ -363,6 +371,7 @@ module karst_roi #(
     karst_hit_bank u_bank_5 (
         .clk     (clk),
         .rst_n   (core_rst_n),
+        .scan_en (scan_en),
         .wr_en   (wr_en[5]),
         .wr_addr (wr_addr[47:40]),
         .wr_data (wr_data[191:160]),
@@ -374,6 +383,7 @@ module karst_roi #(
     karst_hit_bank u_bank_6 (
         .clk     (clk),
         .rst_n   (core_rst_n),
+        .scan_en (scan_en),
         .wr_en   (wr_en[6]),
         .wr_addr (wr_addr[55:48]),
         .wr_data (wr_data[223:192]),
@@ -385,6 +395,7 @@ module karst_roi #(
     karst_hit_bank u_bank_7 (
         .clk     (clk),
         .rst_n   (core_rst_n),
+        .scan_en (scan_en),
         .wr_en   (wr_en[7]),
         .wr_addr (wr_addr[63:56]),
         .wr_data (wr_data[255:224]),
@@ -440,6 +451,7 @@ module karst_roi #(
     ) u_scheduler (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .context_valid      (context_valid),
         .context_track      (context_track),
         .context_event      (context_event),
@@ -521,6 +533,7 @@ module karst_roi #(
     karst_window_matcher u_lane_0 (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .beat_valid   (beat_valid),
         .beat_first   (beat_first),
         .beat_last    (beat_last),
@@ -544,6 +557,7 @@ module karst_roi #(
     karst_window_matcher u_lane_1 (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .beat_valid   (beat_valid),
         .beat_first   (beat_first),
         .beat_last    (beat_last),
@@ -567,6 +581,7 @@ module karst_roi #(
     karst_window_matcher u_lane_2 (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .beat_valid   (beat_valid),
         .beat_first   (beat_first),
         .beat_last    (beat_last),
@@ -590,6 +605,7 @@ module karst_roi #(
     karst_window_matcher u_lane_3 (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .beat_valid   (beat_valid),
         .beat_first   (beat_first),
         .beat_last    (beat_last),
@@ -614,6 +630,7 @@ module karst_roi #(
     karst_refit u_refit (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .in_valid  (refit_in_valid),
         .m1        (refit_m1),
         .r1        (refit_r1),
@@ -630,6 +647,7 @@ module karst_roi #(
     karst_window_update u_window_update (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .in_valid  (update_in_valid),
         .phi0      (update_phi0),
         .curv      (update_curv),
@@ -650,6 +668,7 @@ module karst_roi #(
     ) u_roi_out (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .in_valid      (roi_in_valid),
         .in_data       (roi_in_data),
         .roi_ready     (roi_ready),
@@ -663,6 +682,7 @@ module karst_roi #(
     ) u_track_out (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .in_valid      (ref_in_valid),
         .in_data       (ref_in_data),
         .ref_ready     (ref_ready),

@@ -3,6 +3,7 @@
 module karst_track_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        trk_valid,
     input  logic [63:0] trk_data,
     input  logic [3:0]  trk_event,
@@ -64,13 +65,23 @@ module karst_track_in (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            input_data <= trk_data;
-            input_event <= trk_event;
-            input_last <= trk_last;
-            input_marker <= trk_data[63:56] == 8'd0;
-        end
+    logic input_enable;
+    logic input_clock;
+
+    assign input_enable = accept;
+
+    karst_clock_gate u_input_gate (
+        .clk     (clk),
+        .enable  (input_enable),
+        .scan_en (scan_en),
+        .gclk    (input_clock)
+    );
+
+    always_ff @(posedge input_clock) begin
+        input_data <= trk_data;
+        input_event <= trk_event;
+        input_last <= trk_last;
+        input_marker <= trk_data[63:56] == 8'd0;
     end
 
     // Skid control
@@ -91,13 +102,25 @@ module karst_track_in (
     end
 
     // Head register
-    always_ff @(posedge clk) begin
+    logic head_enable;
+    logic head_clock;
+
+    assign head_enable = (leave && spare_valid) || ((leave || !out_valid) && input_move);
+
+    karst_clock_gate u_head_gate (
+        .clk     (clk),
+        .enable  (head_enable),
+        .scan_en (scan_en),
+        .gclk    (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
         if (leave && spare_valid) begin
             out_data <= spare_data;
             out_event <= spare_event;
             out_last <= spare_last;
             out_marker <= spare_marker;
-        end else if ((leave || !out_valid) && input_move) begin
+        end else begin
             out_data <= input_data;
             out_event <= input_event;
             out_last <= input_last;
@@ -106,13 +129,23 @@ module karst_track_in (
     end
 
     // Spare register
-    always_ff @(posedge clk) begin
-        if (out_valid && input_move) begin
-            spare_data <= input_data;
-            spare_event <= input_event;
-            spare_last <= input_last;
-            spare_marker <= input_marker;
-        end
+    logic spare_enable;
+    logic spare_clock;
+
+    assign spare_enable = out_valid && input_move;
+
+    karst_clock_gate u_spare_gate (
+        .clk     (clk),
+        .enable  (spare_enable),
+        .scan_en (scan_en),
+        .gclk    (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+        spare_data <= input_data;
+        spare_event <= input_event;
+        spare_last <= input_last;
+        spare_marker <= input_marker;
     end
 
     // Newest accepted event
@@ -160,6 +193,27 @@ module karst_track_in (
             trk_ready <= !(input_valid_next && out_valid_next && spare_valid_next) && !advance_stall;
         end
     end
+
+    // Check the gates against the loads
+    // Each load next value is the register's load written with a hold and no gate. Its gate
+    // must be open in every cycle in which that value differs from the register.
+    logic [69:0] input_word;
+    logic [69:0] head_word;
+    logic [69:0] spare_word;
+    logic [69:0] input_load_next;
+    logic [69:0] head_load_next;
+    logic [69:0] spare_load_next;
+
+    assign input_word = {input_marker, input_last, input_event, input_data};
+    assign head_word = {out_marker, out_last, out_event, out_data};
+    assign spare_word = {spare_marker, spare_last, spare_event, spare_data};
+    assign input_load_next = accept ? {trk_data[63:56] == 8'd0, trk_last, trk_event, trk_data} : input_word;
+    assign head_load_next = (leave && spare_valid) ? spare_word : ((leave || !out_valid) && input_move) ? input_word : head_word;
+    assign spare_load_next = (out_valid && input_move) ? input_word : spare_word;
+
+    a_input_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (input_load_next != input_word) |-> input_enable);
+    a_head_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (head_load_next != head_word) |-> head_enable);
+    a_spare_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (spare_load_next != spare_word) |-> spare_enable);
 
 `ifndef SYNTHESIS
     // Arm the checks at the first reset

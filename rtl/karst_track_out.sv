@@ -5,6 +5,7 @@ module karst_track_out #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [95:0] in_data,
     input  logic        ref_ready,
@@ -39,9 +40,6 @@ module karst_track_out #(
     logic                    stage_room;
     logic                    stage_load;
     logic [95:0]             load_data;
-    logic [95:0]             fill_data;
-    logic [95:0]             data_if_ready;
-    logic [95:0]             data_if_stall;
     logic                    leave;
 
     // Refill decision from registered state only
@@ -56,11 +54,33 @@ module karst_track_out #(
     // Output handshake
     assign leave = ref_valid && ref_ready;
 
-    // FIFO storage
-    always_ff @(posedge clk) begin
-        if (fifo_push) begin
-            fifo_data[write_pointer] <= in_data;
+    // FIFO storage, one gate for each entry
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+        logic        entry_enable;
+        logic        entry_clock;
+        logic [95:0] entry_data;
+
+        assign entry_enable = fifo_push && (write_pointer == POINTER_BITS'(entry));
+
+        karst_clock_gate u_entry_gate (
+            .clk     (clk),
+            .enable  (entry_enable),
+            .scan_en (scan_en),
+            .gclk    (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_data <= in_data;
         end
+
+        assign fifo_data[entry] = entry_data;
+
+        // Check the gate against the write
+        logic [95:0] entry_load_next;
+
+        assign entry_load_next = (fifo_push && (write_pointer == POINTER_BITS'(entry))) ? in_data : entry_data;
+
+        a_entry_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (entry_load_next != entry_data) |-> entry_enable);
     end
 
     // FIFO pointers
@@ -84,12 +104,6 @@ module karst_track_out #(
         end
     end
 
-    // Prepare the next head for both values of ref_ready
-    // The port's ready input then passes one mux level only.
-    assign fill_data = stage_load ? load_data : ref_data;
-    assign data_if_ready = (ref_valid && spare_valid) ? spare_data : fill_data;
-    assign data_if_stall = ref_valid ? ref_data : fill_data;
-
     // Output stage valids
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -104,16 +118,59 @@ module karst_track_out #(
     end
 
     // Head register on the port
-    always_ff @(posedge clk) begin
-        ref_data <= ref_ready ? data_if_ready : data_if_stall;
+    // Both enables are prepared from registered state, so ref_ready passes one mux on its way
+    // to the gate and reaches no data pin. A loaded head takes the waiting spare, or else
+    // the refill.
+    logic head_enable_if_ready;
+    logic head_enable_if_stall;
+    logic head_enable;
+    logic head_clock;
+
+    assign head_enable_if_ready = (ref_valid && spare_valid) || stage_load;
+    assign head_enable_if_stall = !ref_valid && stage_load;
+    assign head_enable = ref_ready ? head_enable_if_ready : head_enable_if_stall;
+
+    karst_clock_gate u_head_gate (
+        .clk     (clk),
+        .enable  (head_enable),
+        .scan_en (scan_en),
+        .gclk    (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+        ref_data <= (ref_valid && spare_valid) ? spare_data : load_data;
     end
 
     // Spare register behind the head
-    always_ff @(posedge clk) begin
-        if (ref_valid && stage_load) begin
-            spare_data <= load_data;
-        end
+    logic spare_enable;
+    logic spare_clock;
+
+    assign spare_enable = ref_valid && stage_load;
+
+    karst_clock_gate u_spare_gate (
+        .clk     (clk),
+        .enable  (spare_enable),
+        .scan_en (scan_en),
+        .gclk    (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+        spare_data <= load_data;
     end
+
+    // Check the gates against the loads
+    // Each load next value is the register's load written with a hold and no gate. Its gate
+    // must be open in every cycle in which that value differs from the register.
+    logic [95:0] fill_data;
+    logic [95:0] head_load_next;
+    logic [95:0] spare_load_next;
+
+    assign fill_data = stage_load ? load_data : ref_data;
+    assign head_load_next = ref_ready ? ((ref_valid && spare_valid) ? spare_data : fill_data) : (ref_valid ? ref_data : fill_data);
+    assign spare_load_next = (ref_valid && stage_load) ? load_data : spare_data;
+
+    a_head_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (head_load_next != ref_data) |-> head_enable);
+    a_spare_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (spare_load_next != spare_data) |-> spare_enable);
 
 `ifndef SYNTHESIS
     // Arm the checks at the first reset

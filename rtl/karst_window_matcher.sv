@@ -3,6 +3,7 @@
 module karst_window_matcher (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        beat_valid,
   input  logic        beat_first,
   input  logic        beat_last,
@@ -65,8 +66,8 @@ module karst_window_matcher (
   logic            beat_first_q;
   logic            beat_last_q;
   logic [1:0]      in_window_q;
-  logic [1:0][9:0] key_q;
-  logic [1:0][7:0] offset_q;
+  logic [9:0]      key_q [2];
+  logic [7:0]      offset_q [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,9 +83,30 @@ module karst_window_matcher (
     end
   end
 
-  always_ff @(posedge clk) begin
-    key_q <= key;
-    offset_q <= offset;
+  // Capture a bank's candidate only with a hit to compare, since the merge reads it
+  // only when the hit lies in the window.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_candidate
+    logic       candidate_enable;
+    logic       candidate_clock;
+    logic [9:0] candidate_key;
+    logic [7:0] candidate_offset;
+
+    assign candidate_enable = beat_valid && hit_valid[bank];
+
+    karst_clock_gate u_candidate_gate (
+      .clk     (clk),
+      .enable  (candidate_enable),
+      .scan_en (scan_en),
+      .gclk    (candidate_clock)
+    );
+
+    always_ff @(posedge candidate_clock) begin
+      candidate_key <= key[bank];
+      candidate_offset <= offset[bank];
+    end
+
+    assign key_q[bank] = candidate_key;
+    assign offset_q[bank] = candidate_offset;
   end
 
   // Keep the smaller key of the two banks. The key {|dphi|, position, slot} is unique per stored
@@ -114,27 +136,52 @@ module karst_window_matcher (
   assign next_offset = keep_best ? best_offset_q : beat_found ? beat_offset : 8'd0;
 
   // Stage 2: running best and result pulse
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic best_enable;
+  logic best_clock;
+
+  assign best_enable = beat_valid_q;
+
+  karst_clock_gate u_best_gate (
+    .clk     (clk),
+    .enable  (best_enable),
+    .scan_en (scan_en),
+    .gclk    (best_clock)
+  );
+
+  always_ff @(posedge best_clock or negedge rst_n) begin
     if (!rst_n) begin
       best_valid_q <= 1'b0;
       best_offset_q <= 8'd0;
-      result_valid <= 1'b0;
     end else begin
-      if (beat_valid_q) begin
-        best_valid_q <= next_valid;
-        best_offset_q <= next_offset;
-      end
-      result_valid <= beat_valid_q && beat_last_q;
+      best_valid_q <= next_valid;
+      best_offset_q <= next_offset;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid_q) begin
-      best_key_q <= next_key;
+  always_ff @(posedge best_clock) begin
+    best_key_q <= next_key;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= beat_valid_q && beat_last_q;
     end
   end
 
   assign matched = best_valid_q;
   assign residual = best_offset_q;
+
+  // Check the gate against the load
+  // The load next value is the running best's load written with a hold and no gate. The
+  // gate must be open in every cycle in which that value differs from the register.
+  logic [18:0] best_word;
+  logic [18:0] best_load_next;
+
+  assign best_word = {best_valid_q, best_key_q, best_offset_q};
+  assign best_load_next = beat_valid_q ? {next_valid, next_key, next_offset} : best_word;
+
+  a_best_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (best_load_next != best_word) |-> best_enable);
 
 endmodule

@@ -3,6 +3,7 @@
 module karst_window_update (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] phi0,
   input  logic [13:0] curv,
@@ -55,7 +56,19 @@ module karst_window_update (
   logic [23:0]      lo1_1_q;
   logic [23:0]      hi1_1_q;
 
-  always_ff @(posedge clk) begin
+  logic stage_1_enable;
+  logic stage_1_clock;
+
+  assign stage_1_enable = in_valid;
+
+  karst_clock_gate u_stage_1_gate (
+    .clk     (clk),
+    .enable  (stage_1_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_1_clock)
+  );
+
+  always_ff @(posedge stage_1_clock) begin
     phase_1_q <= phase;
     narrow_1_q <= narrow;
     lo1_1_q <= lo1;
@@ -81,7 +94,19 @@ module karst_window_update (
   end
 
   // Stage 2, the output registers
-  always_ff @(posedge clk) begin
+  logic stage_2_enable;
+  logic stage_2_clock;
+
+  assign stage_2_enable = valid_1_q;
+
+  karst_clock_gate u_stage_2_gate (
+    .clk     (clk),
+    .enable  (stage_2_enable),
+    .scan_en (scan_en),
+    .gclk    (stage_2_clock)
+  );
+
+  always_ff @(posedge stage_2_clock) begin
     phi2 <= phase_1_q;
     w2 <= narrow_1_q;
     read_lo <= keep_lo;
