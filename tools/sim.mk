@@ -13,7 +13,7 @@ SIM_FILES := $(SIM_DIR)/files.f
 SIM_SOURCES := $(patsubst rtl/%,$(SIM_RTL_DIR)/%,$(shell sed -n '/^[a-z].*\.sv$$/p' tb/files.f))
 SIM_PLUSARGS = +test=$$run +revision=$(SIM_REVISION) +period_ns=$(SIM_PERIOD_NS)
 
-.PHONY: cases model-check sim sim-verilator sim-random-init sim-meco sim-verilator-meco sim-netlist FORCE
+.PHONY: cases model-check sim sim-verilator sim-queue sim-random-init sim-meco sim-verilator-meco sim-netlist FORCE
 
 # Regenerate the bench cases from the reference model
 cases:
@@ -67,6 +67,21 @@ sim-verilator: $(VERILATOR_DIR)/karst_roi_tb
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The write-queue bench in poppy, four-state, on its own case
+# Its file list is the design bench's with the other top, so that each top is built alone.
+SIM_QUEUE_FILES := $(SIM_DIR)/files_queue.f
+SIM_QUEUE_LOG := $(SIM_DIR)/poppy_queue_fill.log
+
+sim-queue: $(SIM_FILES)
+	@sed 's|^tb/karst_roi_tb\.sv$$|tb/karst_roi_queue_tb.sv|' $(SIM_FILES) > $(SIM_QUEUE_FILES)
+	@poppy sim -f $(SIM_QUEUE_FILES) --top karst_roi_queue_tb --threads $(SIM_THREADS) \
+	  +test=queue_fill +period_ns=$(SIM_PERIOD_NS) > $(SIM_QUEUE_LOG) 2>&1; \
+	code=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_QUEUE_LOG) | tail -1); \
+	echo "queue_fill: $${verdict:-no verdict} (exit $$code), $(SIM_QUEUE_LOG)"; \
+	grep -m 8 '^ERROR' $(SIM_QUEUE_LOG); \
+	if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $(SIM_QUEUE_LOG); then exit 1; fi
 
 # Bench runs from a random start of the engine's registers and memories
 # Seed 3 starts the core synchronizer with its first stage high and its output low, so the
