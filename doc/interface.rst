@@ -13,6 +13,13 @@ The block has one parameter, ``CONTEXT_ENTRIES``, which does not change what is
 seen at the ports apart from the throughput limit given in the specification,
 section Sizing.
 
+From release 1.3 the registers that hold their value between loads are
+clock-gated inside the block (specification, section Clock gates). Nothing
+that this document specifies changes with that: every port keeps its values,
+its cycle timing and its order of transfers, and every run of the testbench
+passes unchanged on the gated RTL and its netlists. Registers that were
+loaded with values that no port shows now keep their old values instead.
+
 Ports
 =====
 

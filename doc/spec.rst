@@ -160,9 +160,10 @@ The two halves of the macros take turns. The hit writer fills one half with
 event e+1 while the matcher reads the other half for event e. Both halves
 belong to the writer after a core reset.
 
-**Start.** A new event needs a half that the writer owns. Hits of the new event
-may enter the write queues while the half they need is still being read, but a
-hit is written only when the writer owns its half and its bin is not held.
+**Start.** A new event needs a half that the writer owns. The first hit of a
+new event waits at the head of the hit writer's input until a half is free,
+and only then enters its write queue, where it takes its slot from that
+half's counts. A hit is written only when its bin is not held.
 
 **Handover.** The half that holds event e is handed to the matcher, tagged
 with e, when all of the following are true:
@@ -252,14 +253,20 @@ sustains one track every 16 cycles even when every track falls in one bank.
 
 The in-flight table holds up to 4 tracks (``IN_FLIGHT``) between pass one and
 pass two. Pass one stalls while the table is full. The table drives the hold
-bus, which names the bins that each pending pass-two read still needs.
+bus, which names the bins that each pending pass-two read still needs. A
+slot's hold fields change only while the slot holds nothing, which the hit
+writer relies on, because it loads its copy of a hold only when the hold
+starts.
 
 Output credits
 --------------
 
 ``roi_ready`` reaches only the output stage at the east pins, a two-entry
 buffer whose head register drives ``roi_valid`` and ``roi_data`` and whose
-valid and pointer registers take ``roi_ready`` through a few gates. A
+valid and pointer registers take ``roi_ready`` through a few gates. The head
+register is clock-gated, and ``roi_ready`` selects between two enables that
+are prepared from registered state, so it passes one multiplexer to the gate
+and reaches no data pin. A
 registered pulse for each record that leaves returns a credit to the
 scheduler. ``ref_ready`` and the refined-track output work the same way.
 
@@ -518,11 +525,13 @@ adds goes to the margins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f9fac7f``, the last change to ``rtl/`` that
-synthesis sees. The later change gates the assertions on their domain's
-reset, in code that synthesis skips, and leaves the netlist as it was. After
-freeze every RTL change needs a reason from a report, a review or a failing
-test. The outline then follows from the standard-cell area measured on the
+The RTL is frozen at commit ``0337723``, the clock gating of release 1.3.
+Its reason is the workload power report of run 14, which found 9,022
+registers clocked on every cycle that load on few of them, and the 115 mW
+power target. Releases 1.0 to 1.2 were frozen at commit ``f9fac7f``, and a
+later change there gated the assertions on their domain's reset, in code that
+synthesis skips, without changing the netlist. After freeze every RTL change
+needs a reason from a report, a review or a failing test. The outline then follows from the standard-cell area measured on the
 routed layout of the frozen RTL (run 06 in ``runs/``), with the clock tree,
 repair buffers, antenna diodes and taps counted and the fill and decap cells
 left out.
@@ -701,8 +710,10 @@ These groups are not gated:
   credits, half state and the slot pass-one results (``slot_m1``),
 * the input, head and entry registers of the hit writer (138 registers),
   which load on 87.8% of the ``workload`` cycles,
-* the status counters of ``karst_axi_regs``, which count on most cycles and
-  keep the register file as the metal-only revision patches it.
+* the status counters of ``karst_axi_regs``, because the metal-only
+  revision's patch is written against that module as it stands. The size
+  rule above covers the gates added in release 1.3, and the configuration
+  gates of that module are older.
 
 The table gives every gate with the registers that it drives and its load
 share: the share of its clock's cycles (``axi_clk`` for ``u_axi_regs``,
@@ -732,8 +743,8 @@ Gate                                                                  Gates  Reg
                                                                                         the half returned to the writer
 ``u_hit_writer.g_queue[*].g_entry[*].u_field_gate``                   64     40         the entry is written                      0.00
 ``u_hit_writer.g_queue[*].u_order_gate``                              8      64         a push to the queue                       0.00
-``u_hit_writer.g_queue[*].u_holds_gate``                              8      32         a push, or a hold slot that ends or       0.00
-                                                                                        moves half
+``u_hit_writer.g_queue[*].u_holds_gate``                              8      32         a push, or a hold that a waiting entry    0.00
+                                                                                        names ends or moves half
 ``u_hit_writer.g_hold_register[*].u_hold_gate``                       4      53         a hold starts on the slot                 1.36 to 1.39
 ``u_hit_writer.u_spare_gate``                                         1      45         the head stalls while a hit moves in      0.00
 ``u_bank_*.u_write_gate``                                             8      40         a write request                           10.06 to 10.96
@@ -774,9 +785,12 @@ Gate                                                                  Gates  Reg
 ====================================================================  =====  =========  ========================================  ==============
 
 There are 207 gates over 13,693 registers. The queue entries, the output
-buffers and the spare registers stay shut in the ``workload`` run, because no
-hit waits for a held bin and neither output stalls there, and they open in
-the ``held_bins``, ``roi_stall`` and ``ref_stall`` runs.
+buffers and the spare registers of the track input, the hit writer and the
+refined-track output stay shut in the ``workload`` run, because no hit waits
+for a held bin and neither output stalls there, and they open in the
+``held_bins``, ``roi_stall`` and ``ref_stall`` runs. The ROI spare opens on
+18.73% of the cycles, because its enable leaves out ``roi_ready`` and it
+loads behind a full head even while the head is leaving.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. There are
@@ -884,6 +898,14 @@ The feedback link's framer sits across the die and samples late, so the
 ``roi_ready`` to the output-stage registers has 12.475 - 8.1 - 0.37 = 4.0 ns
 inside the block. This is why ``roi_ready`` drives only the output stage at the
 east pins, and the scheduler sees it one cycle later through its credits.
+
+The head register of the output stage is clock-gated, and ``roi_ready``
+selects its enable. The gate's clock pin sees the edge earlier than the
+registers, by the gate's delay and the leaf buffers below it, and its latch
+needs a setup time, so this path has less than 4.0 ns: about 2.4 ns if the
+gate's edge leads by 1.6 ns. It is timed like any other path, as a clock
+gating check of the gate, and the review path report gives its slack in the
+group ``roi_ready to the output stage and credits``.
 
 Port budgets
 ------------
@@ -1157,6 +1179,15 @@ Run               Content and pass condition
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
 
+A second testbench, ``tb/karst_roi_queue_tb.sv``, runs the ``queue_fill``
+case, which fills every entry of every write queue three times behind held
+bins while the ROI link is stalled, with odd and even bins in each entry. The
+twelve runs leave most queue entries unused, so mutants in them would
+survive. It drives no core reset and no AXI access, and it checks every ROI
+record and refined track and the counters at the end. Sign-off runs it with
+the coverage and mutant checks, and ``make sim-queue`` runs it in the
+four-state simulator.
+
 Metal-only revision
 -------------------
 
@@ -1266,10 +1297,16 @@ cannot return within 32 cycles of the edge that accepts the event's last hit.
 Mutants
 -------
 
-The testbench catches 29 of the 30 mutants that sign-off draws over all modules
-and all 20 of those in control logic. The runs of section `Release timing`_
-catch the two that move a drop earlier or a release later, which change only
-the timing of the outputs.
+The two testbenches catch 29 of the 30 mutants that sign-off draws over all
+modules and all 20 of those in control logic. The design's testbench alone
+catches 27 of the 30, which is the figure at a release, because the second
+testbench does not count there. The two that only the second one catches stop
+the clock of one write-queue entry or hold a bin bit of another at 0. The
+runs of section `Release timing`_ catch the two that move a drop earlier or a
+release later, which change only the timing of the outputs. A mutant that
+holds a clock gate open loads its group on every cycle, which no port shows;
+the draw replaces such a mutant when its proof finishes, and the gate
+activity check of section `Clock gates`_ covers each gate instead.
 
 The mutant that survives changes no output. It forces bit 4 of the partial z
 sum in ``karst_projector`` to 1. The draw reads ``height_scaled`` as

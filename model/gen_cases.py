@@ -702,8 +702,97 @@ def held_bins() -> Case:
     return case
 
 
+# Held bin pairs by bank, each set closed under the 5-bit complement (10 and 21, 11 and 20)
+QUEUE_PAIRS = ((10, 20), (38, 56))
+SLOT_PHI = (30, 90, 150, 210)
+
+
+def complement_bin(bin6: int) -> int:
+    return bin6 & 32 | 31 - (bin6 & 31)
+
+
+def queue_orders(rng: random.Random) -> List[List[int]]:
+    # Entry order of each macro's eight held hits, even and odd bins in turn, each parity in one bin
+    orders = []
+    for macro in range(8):
+        pair = QUEUE_PAIRS[macro & 1]
+        even = rng.choice(pair)
+        odd = rng.choice(pair) + 1
+        orders.append([odd, even] * 4 if macro >> 1 & 1 else [even, odd] * 4)
+    return orders
+
+
+def queue_fill_round(case: Case, rng: random.Random, event: int, orders: List[List[int]]) -> List[int]:
+    # Two fillers take the ROI credits while the bench stalls the ROI link, so the four holders stay in flight
+    holders = [straight_track(rng, low + 0.5) for pair in QUEUE_PAIRS for low in pair]
+    tracks = [straight_track(rng, centre) for centre in (2, 62)] + holders
+
+    # Fill the held bins with hits outside every z window, which later stand in any slot left unwritten
+    held = [low + offset for pair in QUEUE_PAIRS for low in pair for offset in (0, 1)]
+    hits = [make_hit(rng, layer, bin6 * 256 + rng.randrange(256), FAR)
+            for layer in range(km.LAYERS) for bin6 in held for _ in range(4)]
+    rng.shuffle(hits)
+    case.add_event(event, tracks, hits)
+
+    # Next event in the other half
+    word = straight_track(rng, 60)
+    case.add_event(event + 1, [word], hits_near(rng, word, case.config, 3, 2, reach=0.8))
+
+    # Queue entry i of every macro before entry i + 1, with a hit for a free bin after each group
+    hits = []
+    queued = []
+    positions = [set(), set()]
+    slots = [dict() for _ in range(8)]
+    for entry in range(8):
+        for macro in rng.sample(range(8), 8):
+            bin6 = orders[macro][entry]
+            slot = slots[macro].get(bin6, 0)
+            slots[macro][bin6] = slot + 1
+            positions[macro & 1].add((bin6, slot))
+            queued.append(len(case.hits) + len(hits))
+            hits.append(make_hit(rng, macro >> 1, bin6 * 256 + SLOT_PHI[slot], rng.randint(-40, 40)))
+        bank = rng.randrange(2)
+        free = [bin6 for bin6 in range(32 * bank, 32 * bank + 32) if bin6 not in held]
+        hits.append(noise_hit(rng, rng.randrange(4), rng.choice(free)))
+
+    # Put one probe on each filled slot position, near enough to match only that slot in every layer
+    probes = []
+    for bank in range(2):
+        for bin6, slot in sorted(positions[bank]):
+            phi = bin6 * 256 + SLOT_PHI[slot] + rng.randint(-4, 4)
+            probes.append(random_track(rng, phi0=phi * 4, curv=0, z0=0, cot=0))
+    case.add_event(event + 2, probes, hits)
+    case.sync()
+    return queued
+
+
+def queue_fill() -> Case:
+    rng = random.Random(1014)
+    case = Case("queue_fill")
+    orders = queue_orders(rng)
+    queued = queue_fill_round(case, rng, 0, orders)
+
+    # Second round in the other half, behind an empty event, with the complement of each entry's first bin
+    case.add_event(3, [], [])
+    queued += queue_fill_round(case, rng, 4, [[complement_bin(bin6) for bin6 in order] for order in orders])
+
+    # Queue runs of four hits a bin, so that entries 2 and 3 take slots 2 and 3 as well
+    runs = [[bin6] * 4 + [complement_bin(bin6)] * 4 for bin6 in (rng.choice(order) for order in orders)]
+    queued += queue_fill_round(case, rng, 7, runs)
+    case.checkpoint((0, 0))
+
+    # Check that losing any queued hit changes an output
+    whole = case.model(0, 0, len(case.tracks), len(case.hits))
+    for index in queued:
+        hits = case.hits.transfers[:index] + case.hits.transfers[index + 1:]
+        lost = km.run(case.tracks.transfers, hits, case.config)
+        if (lost.roi, lost.refined) == (whole.roi, whole.refined):
+            raise RuntimeError(f"queue_fill: hit {index} changes no output when it is lost")
+    return case
+
+
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
-        axi, handover, realign, held_bins]
+        axi, handover, realign, held_bins, queue_fill]
 
 
 # Expected outputs

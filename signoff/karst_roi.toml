@@ -57,3 +57,12 @@ reason = "the functional bench holds test_mode at 0, as functional mode requires
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so byte-address bits 1:0 select nothing, as the interface specification states"
+
+# The twelve runs of the design's bench leave most write-queue entries unused,
+# so mutants in those entries survive. This bench fills every entry of every
+# queue behind held bins while the ROI link is stalled.
+[[extra_bench]]
+top = "karst_roi_queue_tb"
+files = ["tb/karst_roi_queue_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=queue_fill"]
