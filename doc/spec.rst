@@ -690,8 +690,11 @@ Clock gates
 A gate's enable is the OR of every condition that changes its group: the load
 (a pipeline stage's valid, a queue entry's write select, an output register's
 load), every clear or initialization (the return of a half clears its
-occupancy counters) and any synchronous reset. A register with an
-asynchronous clear needs no reset term. Where a group was loaded under a
+occupancy counters) and any synchronous reset. A group whose registers have an
+asynchronous clear also opens while the core reset is asserted. The clear
+needs no clock in silicon, but a synchronized reset that starts asserted has
+no falling edge in a simulation from a random start, and the open gate lets
+the clear act on the next clock edge. Where a group was loaded under a
 condition before it had a gate, that condition's next value stays in an
 assertion, which requires the enable in every cycle in which the value
 differs from the register's.
@@ -739,12 +742,12 @@ Gate                                                                  Gates  Reg
 ``u_projector.u_stage_3_gate``                                        1      132        stage 2 valid                             5.48
 ``u_projector.u_stage_4_gate``                                        1      180        stage 3 valid                             5.48
 ``u_context_table.g_entry[*].u_entry_gate``                           12     250        entry written                             0.45 to 0.48
-``u_hit_writer.g_occupancy_half[*].g_occupancy[*].u_counter_gate``    16     96         a hit filed to this macro and half, or    4.91 to 6.78
-                                                                                        the half returned to the writer
+``u_hit_writer.g_occupancy_half[*].g_occupancy[*].u_counter_gate``    16     96         a hit filed to this macro and half, the   4.91 to 6.78
+                                                                                        half returned to the writer, or reset
 ``u_hit_writer.g_queue[*].g_entry[*].u_field_gate``                   64     40         the entry is written                      0.00
 ``u_hit_writer.g_queue[*].u_order_gate``                              8      64         a push to the queue                       0.00
-``u_hit_writer.g_queue[*].u_holds_gate``                              8      32         a push, or a hold that a waiting entry    0.00
-                                                                                        names ends or moves half
+``u_hit_writer.g_queue[*].u_holds_gate``                              8      32         a push, a hold that a waiting entry       0.00
+                                                                                        names ends or moves half, or reset
 ``u_hit_writer.g_hold_register[*].u_hold_gate``                       4      53         a hold starts on the slot                 1.36 to 1.39
 ``u_hit_writer.u_spare_gate``                                         1      45         the head stalls while a hit moves in      0.00
 ``u_bank_*.u_write_gate``                                             8      40         a write request                           10.06 to 10.96
@@ -755,13 +758,13 @@ Gate                                                                  Gates  Reg
                                                                                         slot
 ``u_scheduler.g_slot[*].u_window_gate``                               4      140        allocation, or a window update for the    2.71 to 2.77
                                                                                         slot
-``u_scheduler.g_stage[*].u_stage_gate``                               3      32         a burst beat (stage 0) or the stage       42.74
-                                                                                        before valid
+``u_scheduler.g_stage[*].u_stage_gate``                               3      32         a burst beat (stage 0), the stage before  42.74
+                                                                                        valid, or reset
 ``u_scheduler.u_lane_gate``                                           1      132        the first beat of a burst                 10.96
 ``u_scheduler.u_record_gate``                                         1      48         an ROI record is formed                   21.93
 ``u_scheduler.u_refined_gate``                                        1      96         pass two ends                             5.48
 ``u_lane_*.g_candidate[*].u_candidate_gate``                          8      18         a valid hit of the bank on a beat         16.45 to 18.86
-``u_lane_*.u_best_gate``                                              4      19         a beat reaches the compare                42.74
+``u_lane_*.u_best_gate``                                              4      19         a beat reaches the compare, or reset      42.74
 ``u_refit.u_stage_1_gate``                                            1      159        a pass-one result enters                  5.48
 ``u_refit.u_stage_2_gate``                                            1      57         stage 1 valid                             5.48
 ``u_refit.u_stage_3_gate``                                            1      62         stage 2 valid                             5.48

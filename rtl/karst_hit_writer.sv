@@ -359,7 +359,9 @@ module karst_hit_writer #(
             logic counter_enable;
             logic counter_clock;
 
-            assign counter_enable = (entry_file && (entry_half == 1'(h)) && (entry_macro == 3'(m))) || (release_valid && (release_half == 1'(h)));
+            // Open the gate in reset too, so that the clear also acts on a clock edge
+            // A synchronized reset that starts low has no falling edge in simulation.
+            assign counter_enable = (entry_file && (entry_half == 1'(h)) && (entry_macro == 3'(m))) || (release_valid && (release_half == 1'(h))) || !rst_n;
 
             karst_clock_gate u_counter_gate (
                 .clk     (clk),
@@ -498,7 +500,7 @@ module karst_hit_writer #(
             end
         end
 
-        assign holds_enable = push || (holds_ending != '0);
+        assign holds_enable = push || (holds_ending != '0) || !rst_n;
 
         karst_clock_gate u_holds_gate (
             .clk     (clk),

@@ -710,7 +710,7 @@ module karst_pass_scheduler #(
         logic [7:0]  hit_pos;
         logic [15:0] hit_slot;
 
-        assign stage_enable = stage_load[stage];
+        assign stage_enable = stage_load[stage] || !rst_n;
 
         karst_clock_gate u_stage_gate (
             .clk     (clk),
@@ -765,7 +765,6 @@ module karst_pass_scheduler #(
         lane_zc <= slot_zc[stage_slot[1]];
     end
 
-    a_lane_window_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (stage_valid[1] && !stage_first[1]) |-> (lane_centre == slot_centre[stage_slot[1]] && lane_half_width == slot_width[stage_slot[1]] && lane_zc == slot_zc[stage_slot[1]]));
 
     assign lane_wz = z_window;
 
@@ -957,6 +956,7 @@ module karst_pass_scheduler #(
     end
 
     // Invariants
+    a_lane_window_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (stage_valid[1] && !stage_first[1]) |-> (lane_centre == slot_centre[stage_slot[1]] && lane_half_width == slot_width[stage_slot[1]] && lane_zc == slot_zc[stage_slot[1]]));
     a_one_half_per_event: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(&head_match));
     a_handover_of_writer_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) handover_valid |-> !half_owned[handover_half]);
     a_pass_one_on_handed_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (burst_active && !burst_pass_two && (|rd_en)) |-> half_owned[burst_half]);

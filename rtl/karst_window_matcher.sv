@@ -139,7 +139,7 @@ module karst_window_matcher (
   logic best_enable;
   logic best_clock;
 
-  assign best_enable = beat_valid_q;
+  assign best_enable = beat_valid_q || !rst_n;
 
   karst_clock_gate u_best_gate (
     .clk     (clk),
