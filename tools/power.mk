@@ -87,12 +87,14 @@ check-gate-activity: power-rtl-dump
 	python3 scripts/check_gate_activity.py --dump $(POWER_RTL_DUMP) --table $(GATE_TABLE) --tolerance $(GATE_TOLERANCE)
 
 # Each case is table|dump|expected message, where PASS means the check must pass
-# The held-open dump comes from a copy of the RTL in which the z window gate of
-# layer 2 is open on every edge, a gate whose registers keep their value
-# because the workload writes no register.
+# The bad tables are copies of the specification's, with the scratch gate's row
+# taken out, renamed or cut. The held-open dump comes from a copy of the RTL in
+# which the z window gate of layer 2 is open on every edge, a gate whose
+# registers keep their value because the workload writes no register.
 GATE_SELFTEST_DIR := $(POWER_DIR)/gate_selftest
 GATE_HELD_RTL := $(GATE_SELFTEST_DIR)/rtl
 GATE_HELD_DUMP := $(GATE_SELFTEST_DIR)/held_open.vcd
+GATE_SCRATCH_ROW := ^``u_axi_regs.u_scratch_gate``
 
 gate-activity-selftest: power-rtl-dump
 	@mkdir -p $(GATE_HELD_RTL)
@@ -101,19 +103,24 @@ gate-activity-selftest: power-rtl-dump
 	  $(GATE_HELD_RTL)/karst_axi_regs.sv
 	@test "$$(grep -c 'layer == 2)' $(GATE_HELD_RTL)/karst_axi_regs.sv)" -eq 1 \
 	  || { echo "gate-activity-selftest: FAIL, the z window gate was not held open in the copy"; exit 1; }
+	@test "$$(grep -c '$(GATE_SCRATCH_ROW)' $(GATE_TABLE))" -eq 1 \
+	  || { echo "gate-activity-selftest: FAIL, $(GATE_TABLE) has no single scratch gate row"; exit 1; }
+	@sed '/$(GATE_SCRATCH_ROW)/d' $(GATE_TABLE) > $(GATE_SELFTEST_DIR)/uncovered.rst
+	@sed 's/$(GATE_SCRATCH_ROW)/``u_axi_regs.u_status_gate`` /' $(GATE_TABLE) > $(GATE_SELFTEST_DIR)/unmatched.rst
+	@sed 's/\($(GATE_SCRATCH_ROW)\)  *[0-9]*/\1  x/' $(GATE_TABLE) > $(GATE_SELFTEST_DIR)/unparsed.rst
 	@$(MAKE) --no-print-directory power-rtl-dump POWER_RTL_DIR=$(GATE_HELD_RTL) POWER_DIR=$(GATE_SELFTEST_DIR) \
 	  POWER_RTL_DUMP=$(GATE_HELD_DUMP)
 	@for case in \
-		"clock_gates_r12|$(POWER_RTL_DUMP)|PASS" \
-		"clock_gates_r12|$(GATE_HELD_DUMP)|gate u_axi_regs.g_layer[2].u_z_window_gate is open 100.00%" \
-		"clock_gates_r12_uncovered|$(POWER_RTL_DUMP)|gate u_axi_regs.u_scratch_gate is covered by no row" \
-		"clock_gates_r12_unmatched|$(POWER_RTL_DUMP)|(u_axi_regs.u_status_gate) matches no gate" \
-		"clock_gates_r12_unparsed|$(POWER_RTL_DUMP)|unparsed table line 15" \
-		"clock_gates_r12|$(GATE_SELFTEST_DIR)/missing.vcd|cannot read the dump"; do \
+		"$(GATE_TABLE)|$(POWER_RTL_DUMP)|PASS" \
+		"$(GATE_TABLE)|$(GATE_HELD_DUMP)|gate u_axi_regs.g_layer[2].u_z_window_gate is open 100.00%" \
+		"$(GATE_SELFTEST_DIR)/uncovered.rst|$(POWER_RTL_DUMP)|gate u_axi_regs.u_scratch_gate is covered by no row" \
+		"$(GATE_SELFTEST_DIR)/unmatched.rst|$(POWER_RTL_DUMP)|(u_axi_regs.u_status_gate) matches no gate" \
+		"$(GATE_SELFTEST_DIR)/unparsed.rst|$(POWER_RTL_DUMP)|unparsed table line" \
+		"$(GATE_TABLE)|$(GATE_SELFTEST_DIR)/missing.vcd|cannot read the dump"; do \
 		IFS='|' read -r table dump expected <<< "$$case"; \
-		log=$(GATE_SELFTEST_DIR)/$${table}_$$(basename $$dump .vcd).log; \
+		log=$(GATE_SELFTEST_DIR)/$$(basename $$table .rst)_$$(basename $$dump .vcd).log; \
 		echo "gate-activity-selftest: $$table on $$(basename $$dump) must give '$$expected'"; \
-		python3 scripts/check_gate_activity.py --dump $$dump --table tests/cases/$$table.rst \
+		python3 scripts/check_gate_activity.py --dump $$dump --table $$table \
 		  --tolerance $(GATE_TOLERANCE) > $$log 2>&1; status=$$?; \
 		if [ "$$expected" = PASS ] && [ $$status -ne 0 ]; then \
 			echo "gate-activity-selftest: FAIL, the check refused a good table, see $$log"; exit 1; \
