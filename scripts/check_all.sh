@@ -27,6 +27,9 @@ step() {
 step "reference model tests" make -s model-test
 step "lock, design and bench" make -s bench
 step "bench from a random register start" make -s sim-random-init
+step "write-queue bench in the four-state simulator" make -s sim-queue
+step "clock gate activity against the specification" make -s check-gate-activity
+step "gate activity check fails on a gate held open" make -s gate-activity-selftest
 step "coverage" make -s coverage
 step "mutants" make -s mutants
 step "lock, design and bench of the metal-only revision" make -s bench-meco
