@@ -272,7 +272,7 @@ routed-report: views
 		SPEF_FILES="$(SPEF_FILES)"
 	$(call LAYOUT_SCRIPT,flow/report_clocks.tcl) DB_FILE=$(PNR_RESULTS)/6_final.odb CORNERS=typ \
 		TIMING_SDC=$(abspath $(PNR_SDC)) REPORT_FILE=$(PNR_DIR)/karst_roi_clocks_routed_typ.rpt \
-		SPEF_FILES="typ $(VIEWS_DIR)/karst_roi_tt_025C_1v80.spef"
+		SPEF_FILES="typ $(VIEWS_DIR)/karst_roi_tt_025C_1v80.spef" CLOCK_NET_MAX_SLEW=
 
 # Picture of the routed layout
 # OpenROAD draws the density and wiring maps. KLayout draws the picture for
