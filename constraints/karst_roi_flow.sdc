@@ -11,6 +11,12 @@ source [file join [file dirname [file normalize [info script]]] karst_roi_func.s
 # holds both pins in each of its own modes.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Build the data nets to the ECO revision's transition limit
+# The ECO repairs the routed base on a frozen tree and may change only 3% of
+# the cells, so the base is built to 1.0 ns here, under the 1.5 ns that it is
+# signed off at.
+set_max_transition 1.0 [current_design]
+
 # test_mode is set before a test starts and never changes while the clocks
 # run, so a change on it is not timed for setup. Its hold paths stay timed.
 set_false_path -setup -from [get_ports test_mode]

@@ -98,6 +98,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Keep repeaters out of the port register regions
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_region_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
 
@@ -109,13 +111,33 @@ export OR_SEED = 1
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Clock tree
-# The tree uses clkbuf cells alone, whose rise and fall match. A clkbuf_16
-# drives a leaf cluster of 24 sinks within 80 um (about 75 fF) at under
-# 0.15 ns at the slow corner, which leaves room under the slew aim.
+# The tree uses clkbuf cells alone, whose rise and fall match. A leaf drives
+# at most 24 register clock pins of 1.7 fF. With 250 um2 of core for each
+# register, 24 registers fill a disc of about 90 um, so a cluster may span
+# 110 um: some 350 um of wire and 125 fF in all, which a clkbuf_16 drives in
+# 0.21 ns at the slow corner, under the 0.25 ns aim. At 80 um the leaves held
+# 7 registers on average and the tree needed a level more.
+# Above the leaves the tree builder branches by two to four, so the levels
+# follow from the loads N of the ungated tree: the pin and trunk buffers,
+# about log2(N) branch levels and the leaf. Release 1.2 has 14,482 sinks in
+# about 1,600 leaves, so 2 + 11 + 1 = 14 levels. With 13,400 of the clk
+# registers behind 189 gates, N is about 110 leaves and 189 gates, so
+# 2 + 9 levels reach a gate, which adds its own level and the one to three
+# that its group needs, 13 to 16 levels before balancing.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 80
+export CTS_CLUSTER_DIAMETER = 110
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The ECO revision may not touch the tree, so every clock net of the base
+# is held to the ECO revision's 1.0 ns transition limit at the slow corner.
+export CLOCK_NET_MAX_SLEW = 1.0
+
+# Slew repair
+# Nets that detour round the macro gaps read up to a third more slew on the
+# extracted wires than on the router's estimates, so repair aims 30% under
+# the layout's 1.0 ns limit. The ECO then finds little to repair there.
+export SLEW_MARGIN = 30
 
 # Timing repair
 # The hold margin covers the gap between placement estimates and extracted

@@ -1,8 +1,8 @@
 # Port buffers
 
-# Timing-driven placement can drop the buffer that buffer_ports put on an
-# input, which leaves the port on logic and fails the sign-off rule that every
-# port meets a buffer. Put a buffer back on each such input and keep it.
+# Timing-driven placement and repair can drop the buffer that buffer_ports put
+# on a port, which leaves the port on logic and fails the sign-off rule that
+# every port meets a buffer. Put a buffer back on each such port and keep it.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -23,14 +23,18 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
 
-  # Outputs keep their buffers through placement, so a miss there is an error
-  if {[$bterm getIoType] ne "INPUT"} {
-    utl::error FLW 940 "output port $name is driven by $logic, not a buffer"
+  # Buffer an output port alone, so that the logic on its net keeps its driver
+  # Slew repair can take the output buffer off a scan_out port whose chain
+  # register also feeds logic.
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_ports $name] \
+      -buffer_name port_buffer -net_name port_net]
   }
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [$net getName]] \
-    -buffer_name port_buffer -net_name port_net]
   set_dont_touch $buffer
   puts "ports: buffer [get_full_name $buffer] put back on $name, which fed $logic"
   incr restored
 }
-puts "ports: $restored input buffers put back"
+puts "ports: $restored port buffers put back"

@@ -112,6 +112,7 @@ set level_rows {}
 set sink_total 0
 set cell_total 0
 set wire_total 0.0
+set open_loads 0
 while {[llength $nets] > 0} {
   set next_nets {}
   set next_cells [dict create]
@@ -126,17 +127,25 @@ while {[llength $nets] > 0} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[regexp $tree_cell_pattern $master]} {
-        dict incr next_cells [short_name $master]
         set outputs [lmap output [$inst getITerms] {
           if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
           $output getNet
         }]
+
+        # Count the antenna repair's load cells, whose output is open, as loads, like its diodes
+        if {[llength $outputs] == 0} {
+          incr open_loads
+          continue
+        }
+        dict incr next_cells [short_name $master]
         if {[llength $outputs] != 1} {
           error "clock levels: the tree cell [$inst getName] drives [llength $outputs] nets"
         }
         lappend next_nets {*}$outputs
       } elseif {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
         incr sinks
+      } elseif {[string match *__diode_* $master]} {
+        incr open_loads
       } else {
         error "clock levels: [$inst getName]/[[$iterm getMTerm] getName] ($master) on the clk tree is neither a tree cell nor a clock pin"
       }
@@ -156,7 +165,7 @@ while {[llength $nets] > 0} {
 if {$sink_total != [llength $clock_pins]} {
   error "clock levels: the walk reached $sink_total sinks, but clk clocks [llength $clock_pins] pins"
 }
-puts "clock levels: $cell_total tree cells on [expr {$level - 1}] levels reach $sink_total sinks"
+puts "clock levels: $cell_total tree cells on [expr {$level - 1}] levels reach $sink_total sinks, with $open_loads antenna diodes and load cells"
 
 # Find the arrival at every clk register, macros aside
 set register_arrivals {}
