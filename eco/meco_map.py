@@ -251,7 +251,7 @@ def main():
     hold_buffers = []
     while True:
         instance, pin = netlist.driver[net]
-        if not re.match(r"sky130_fd_sc_hd__(clkdlybuf|dlygate|dlymetal|buf)", netlist.master(instance)):
+        if not re.match(r"sky130_fd_sc_hd__(clkdlybuf|dlygate|dlymetal|clkbuf|buf)", netlist.master(instance)):
             break
         hold_buffers.append(instance)
         net = netlist.net_of(instance, "A")

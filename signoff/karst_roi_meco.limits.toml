@@ -118,3 +118,8 @@ figure = "core_aspect_ratio"
 value = "core_width_um / core_height_um"
 min = 1.35
 max = 1.45
+
+# Power on the workload run, the base revision's goal of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 115.0
