@@ -44,7 +44,7 @@ external delays in section Port budgets count from the mean of all registers
 of the clock. The registers of ``clk`` include the 130 spare flip-flops
 (section Port registers and spare cells), which are sinks of the ungated tree.
 
-The figures are from the base layout of run 11 in the ``func`` mode, with the
+The figures are from the base layout of run 15 in the ``func`` mode, with the
 parasitics extracted at each corner. ``make insertion-report`` measures them
 again from the base revision's views and writes the same tables to
 ``build/pnr/karst_roi_insertion.rpt``. The report fails if a group of sinks is
@@ -55,14 +55,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    4.618    4.665    4.766    0.148
-``clk``      ``trk_`` port registers         85    4.625    4.701    4.743    0.118
-``clk``      ``hit_`` port registers         47    4.661    4.679    4.689    0.029
-``clk``      ``roi_`` port registers         51    4.594    4.617    4.627    0.034
-``clk``      ``ref_`` port registers         99    4.582    4.641    4.691    0.109
-``clk``      all registers                14466    4.539    4.670    4.865    0.327
-``axi_clk``  ``s_axi_`` port registers      284    3.993    4.082    4.135    0.141
-``axi_clk``  all registers                  287    3.993    4.082    4.135    0.141
+``clk``      SRAM clock pins                 16    4.799    4.935    5.069    0.270
+``clk``      ``trk_`` port registers         85    4.929    5.037    5.072    0.144
+``clk``      ``hit_`` port registers         47    4.900    4.923    4.947    0.047
+``clk``      ``roi_`` port registers         51    4.951    5.020    5.025    0.074
+``clk``      ``ref_`` port registers         99    5.039    5.047    5.103    0.064
+``clk``      all registers                14487    4.744    5.047    5.306    0.562
+``axi_clk``  ``s_axi_`` port registers      284    4.381    4.439    4.515    0.134
+``axi_clk``  all registers                  287    4.381    4.439    4.515    0.134
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -70,14 +70,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.510    2.549    2.618    0.108
-``clk``      ``trk_`` port registers         85    2.532    2.573    2.598    0.066
-``clk``      ``hit_`` port registers         47    2.540    2.546    2.548    0.008
-``clk``      ``roi_`` port registers         51    2.530    2.544    2.551    0.021
-``clk``      ``ref_`` port registers         99    2.489    2.527    2.557    0.068
-``clk``      all registers                14466    2.459    2.555    2.657    0.198
-``axi_clk``  ``s_axi_`` port registers      284    2.144    2.180    2.210    0.066
-``axi_clk``  all registers                  287    2.144    2.180    2.210    0.066
+``clk``      SRAM clock pins                 16    2.620    2.692    2.747    0.128
+``clk``      ``trk_`` port registers         85    2.705    2.746    2.762    0.056
+``clk``      ``hit_`` port registers         47    2.681    2.697    2.711    0.029
+``clk``      ``roi_`` port registers         51    2.713    2.731    2.733    0.019
+``clk``      ``ref_`` port registers         99    2.721    2.727    2.781    0.060
+``clk``      all registers                14487    2.590    2.743    2.883    0.293
+``axi_clk``  ``s_axi_`` port registers      284    2.341    2.374    2.409    0.068
+``axi_clk``  all registers                  287    2.341    2.374    2.409    0.068
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -85,18 +85,28 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    1.655    1.689    1.737    0.082
-``clk``      ``trk_`` port registers         85    1.686    1.713    1.730    0.044
-``clk``      ``hit_`` port registers         47    1.685    1.688    1.690    0.005
-``clk``      ``roi_`` port registers         51    1.688    1.698    1.702    0.015
-``clk``      ``ref_`` port registers         99    1.648    1.672    1.690    0.042
-``clk``      all registers                14466    1.620    1.697    1.761    0.141
-``axi_clk``  ``s_axi_`` port registers      284    1.405    1.430    1.455    0.050
-``axi_clk``  all registers                  287    1.405    1.430    1.455    0.050
+``clk``      SRAM clock pins                 16    1.732    1.777    1.812    0.080
+``clk``      ``trk_`` port registers         85    1.791    1.812    1.821    0.030
+``clk``      ``hit_`` port registers         47    1.778    1.790    1.800    0.021
+``clk``      ``roi_`` port registers         51    1.797    1.807    1.808    0.011
+``clk``      ``ref_`` port registers         99    1.794    1.798    1.833    0.039
+``clk``      all registers                14487    1.713    1.809    1.893    0.180
+``axi_clk``  ``s_axi_`` port registers      284    1.533    1.559    1.579    0.046
+``axi_clk``  all registers                  287    1.533    1.559    1.579    0.046
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
+
+From release 1.3 the registers that hold their value between loads sit
+behind 207 clock gates, and the tree is built from the gates down. On the
+routed layout of run 15 it holds 4,647 cells, 207 of them clock gates, on 17
+levels and 601 mm of routed wire, and reaches 14,503 sinks. The root path is
+the one described below, with the trunk buffer at (1,271, 635) um, and the
+edge reaches the first branch 0.878 ns after the pin at the slow corner. A
+gate's branch adds its own delay, which the tree balances against the
+ungated port registers and the SRAM clock pins (tables above). The rest of
+this section describes the release 1.2 tree of run 11.
 
 The ``clk`` tree is deep rather than long. Measured on the routed layout of
 run 11, it holds 2,745 cells, 12 of them the design's clock gates, on 15
@@ -312,27 +322,35 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated 135.2 mW, about 75 mA at 1.80 V, on the
-testbench's ``workload`` run. In that run the sources offer one track every 16
-cycles and one hit every cycle for 41.5 us, with ``clk`` at 80.16 MHz and
-``axi_clk`` at 40.08 MHz. The figures are from the sign-off run of run 11, at
-the typical corner in the ``func`` mode, with the switching activity of the
-routed netlist and the extracted parasitics. Glitches are not counted.
+The block draws an estimated POWER_SIGNOFF mW on the testbench's ``workload``
+run, in which the sources offer one track every 16 cycles and one hit every
+cycle for 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz.
+The figure is sign-off's, from run 15, at the typical corner in the ``func``
+mode, with the switching activity of the routed netlist and the extracted
+parasitics. Glitches are not counted. Release 1.2 drew 135.2 mW, and the
+clock gating of release 1.3 takes most of the registers' clock power and the
+leaf levels of the tree below the gates. The project's own power report
+(``make power-report``) splits the run 15 layout as follows:
 
-===================  ==========
-Part                 Power (mW)
-===================  ==========
-Clock network        24.0
-Registers            45.8
-Combinational logic  8.7
-SRAM macros          56.7
-Total                135.2
-===================  ==========
+===================================  ==============  ==============
+Part                                 Release 1.2 mW  Release 1.3 mW
+===================================  ==============  ==============
+Clock tree                           24.66           11.17
+Register clock pins                  42.98           5.50
+Register data                        2.84            1.55
+Combinational logic                  8.95            8.14
+SRAM macros (Liberty)                24.69           24.69
+SRAM allowance (8 x 4 mW)            32.00           32.00
+Total                                136.12          83.04
+===================================  ==============  ==============
 
-Leakage is 0.08 mW of the total. The SRAM figure, and with it the total, is
-an estimate. Each of the eight macros counts 3.1 mW from its typical Liberty
-view and the 4 mW that the specification, section Power grid and IR drop,
-adds for each macro, 7.1 mW in all.
+The release 1.2 column is run 14. The project's report reads about 0.7% more
+than sign-off on the same layout. Leakage is 0.08 mW of the total. The SRAM
+figure, and with it the total, is an estimate. Each of the eight macros
+counts 3.1 mW from its typical Liberty view and the 4 mW that the
+specification, section Power grid and IR drop, adds for each macro, 7.1 mW in
+all. The ECO and metal-only revisions draw within a few tenths of a milliwatt
+of the base (run 15).
 
 Scan
 ====

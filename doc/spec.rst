@@ -450,8 +450,10 @@ Planned size
 ------------
 
 The planned size is the measured one: about 46,500 cells at 12 context
-entries. The frozen RTL synthesizes to 46,546 cells and eight macros, with
-594,842 um\ :sup:`2` of cells. The 38,000-cell figure of the requirements is
+entries. The release 1.2 RTL synthesizes to 46,546 cells and eight macros, with
+594,842 um\ :sup:`2` of cells, and the clock-gated RTL of release 1.3 to
+45,585 cells with 531,579 um\ :sup:`2`, because plain flip-flops replace the
+enable flip-flops behind the 207 gates. The 38,000-cell figure of the requirements is
 an estimate, so the design is neither padded nor cut to meet it. The spare
 cells of section `Spare cells`_ are added in the layout, after synthesis, and
 are not part of these counts.
@@ -795,6 +797,28 @@ for a held bin and neither output stalls there, and they open in the
 18.73% of the cycles, because its enable leaves out ``roi_ready`` and it
 loads behind a full head even while the head is leaving.
 
+Clock tree plan
+---------------
+
+The tree is built from the gates down. Before the tree step each gate is
+moved to the centre of the registers that it drives and legalized, the tree
+builder then puts leaf buffers under each gate that serve its group alone,
+and the root path from the south ``clk`` pin to the first branch keeps the
+two buffers and the place that it had in release 1.2. A leaf drives at most
+24 register clock pins of 1.7 fF. With about 250 um\ :sup:`2` of core for
+each register, 24 registers fill a disc of about 90 um, so a leaf cluster may
+span 110 um, which is some 350 um of wire and 125 fF, driven by a
+``clkbuf_16`` in 0.21 ns at the slow corner, under the 0.25 ns aim. Above the
+leaves the tree branches by two to four. About 110 leaves of ungated
+registers and 189 new gates form the ungated tree, so about 9 branch levels
+reach a gate after the pin and trunk buffers, and the gate with the one to
+three levels of its group follows. Run 15 built 17 levels with 4,647 cells.
+
+Every clock net, gated ones included, must stay at or under 1.0 ns of
+transition at the slow corner in the base, because the ECO revision may not
+touch the tree and is held to 1.0 ns. The flow's clock report fails above
+that limit. In run 15 the worst clock net reads 0.310 ns.
+
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. There are
 eight chains:
@@ -806,9 +830,10 @@ Chains   Domain       Inputs             Outputs
 1        ``axi_clk``  ``scan_in[7]``     ``scan_out[7]``
 =======  ===========  =================  ==================
 
-Chains 0 to 6 hold 2,048 cells each and chain 7 holds 287. In the metal-only
-revision chain 4 holds 2,049, because ``hit_drop_seen`` joins it (section
-`Metal-only stage`_), so the ``clk`` chains still differ by one cell. The
+Chains 0 to 5 hold 2,050 cells each, chain 6 holds 2,051 and chain 7 holds
+287 (run 15). In the metal-only revision chain 4 holds 2,051, because
+``hit_drop_seen`` joins it (section `Metal-only stage`_), so the ``clk``
+chains still differ by one cell. The
 chains of a domain are balanced within 10% of each other, and no chain
 mixes the two domains. No chain ends on the first stage of a reset
 synchronizer, because that stage samples an asynchronous pin. Every chain

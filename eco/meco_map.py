@@ -293,9 +293,14 @@ def main():
             clusters.setdefault(found.group(1), {})[found.group(2)] = name
     counter_place = netlist.place(counter_register)
     mux_place = netlist.place(fire_mux)
-    flop_cluster = min(clusters, key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), counter_place))
-    read_cluster = min((cluster for cluster in clusters if cluster != flop_cluster),
-                       key=lambda cluster: distance(netlist.place(clusters[cluster]["mux2"]), mux_place))
+    # Put the flag beside the read cluster, whatever the counters' place
+    # The flag's drive-1 output feeds the STATUS term and the next scan
+    # register, while the drop strobe and the clear come from strong drivers
+    # that can carry a long wire.
+    read_cluster = min(clusters, key=lambda cluster: distance(netlist.place(clusters[cluster]["mux2"]), mux_place))
+    read_point = netlist.place(clusters[read_cluster]["mux2"])
+    flop_cluster = min((cluster for cluster in clusters if cluster != read_cluster),
+                       key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), read_point))
     for cluster in (flop_cluster, read_cluster):
         for kind, spare in clusters[cluster].items():
             if kind == "tie":
