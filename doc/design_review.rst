@@ -453,3 +453,139 @@ and gave cases 19 to 26. Figures are from run 12 in runs/.
        ECO revision only once it is signed off.
      - ``make signoff`` builds and signs off all three revisions
      - unchanged, passed
+
+Release 1.3 review
+==================
+
+The plan of release 1.3, power recovery by clock gating, was reviewed before
+the RTL changed, by a reviewer who read the requirements and the plan. That
+review gave cases 27 to 30. Once the gates and the specification's section
+Clock gates stood, a second reviewer read only the requirements, the plan,
+the specification and the interface specification, and gave cases 31 to 38.
+Figures are from runs 14 and 15 in runs/. Open means that the test or run
+has not been made or has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - 27
+     - An occupancy group's gate opened by its write select alone stays shut
+       when its half returns, so a bin that held 3 hits of event 0 keeps its
+       count, event 2's second hit there is dropped and its tracks read event
+       0's hits. A ``HIT_DROPS`` gate opened by the drop strobe would miss
+       ``COUNTER_CLEAR`` and ``rst_n`` in the same way.
+     - high
+     - Every enable is the OR of every condition that changes its group,
+       clears and synchronous resets included. ``karst_axi_regs`` is
+       unchanged and its status counters stay ungated. A group that had a load
+       condition keeps the old next value in an assertion on the enable.
+     - ``handover``, ``held_bins``, ``overflow``, ``axi`` and ``core_reset``
+       on the gated RTL with the assertions in. An occupancy enable without
+       the return term failed ``a_counter_enable`` and three runs
+     - fixed, passed
+   * - 28
+     - A gate held open loads its group on every cycle, as before the change,
+       so the mutant passes every run and shows only in the total power.
+     - high
+     - Such a mutant is equal at the ports. The gate activity check compares
+       each gate's open share on the ``workload`` run with the
+       specification's table, within 1.0 percentage point.
+     - ``make check-gate-activity`` (207 of 207 gates); its self-test fails on
+       a copy of the RTL with one gate held open
+     - fixed, passed
+   * - 29
+     - A gated clock net built in the base at 1.2 ns passes the base's 1.5 ns
+       limit, and the ECO, with the tree frozen, can't bring it to 1.0 ns.
+     - medium
+     - Every clock net, gated ones included, is built to 1.0 ns in the base,
+       and the flow's clock report fails above that.
+     - clock report of run 15 (worst clock net 0.310 ns); ECO sign-off of run 15
+     - fixed, passed
+   * - 30
+     - The enable's budget was taken as half a period, which would leave the
+       hit writer's enables ungated, and the margin to the power target was
+       under 5 mW.
+     - medium
+     - The budget is a period less the gate's clock lead, the setup
+       uncertainty and the latch setup, from timing analysis. The queue push
+       is decided a cycle early, so every planned group is gated.
+     - clock gating checks in the routed timing of run 15 (sign-off slack);
+       power 136.12 mW in run 14 against 83.04 mW in run 15
+     - fixed, passed
+   * - 31
+     - The specification gave the tree no transition target, levels or
+       fan-outs, so a gated leaf net read at 0.9 ns by the router could read
+       over 1.0 ns in sign-off.
+     - high
+     - The specification's section Clock gates and the flow's settings give
+       the tree plan, and the clock report fails above 1.0 ns. The ECO
+       sign-off reads every net at 1.0 ns.
+     - clock report of run 15; ECO sign-off
+     - fixed, passed
+   * - 32
+     - The ROI head gate takes ``roi_ready``, which leaves about 2.4 ns before
+       the gate's edge, not the 4.0 ns that section ROI ready gave.
+     - medium
+     - The gate stays, because ``roi_ready`` passes one multiplexer to it. The
+       specification states the shorter budget, and the path is timed as a
+       clock gating check.
+     - review path report of run 15, group ``roi_ready to the output stage
+       and credits``: setup +0.729 ns (slow), hold +0.304 ns (fast)
+     - fixed, passed
+   * - 33
+     - The start rule let hits of a new event enter the write queues before
+       their half was free, so a hit could take a slot from the old event's
+       count.
+     - medium
+     - The text was wrong, not the design. The head of the hit writer's input
+       waits until a half is free, and the rule now says so.
+     - ``handover`` and ``realign``
+     - fixed, passed
+   * - 34
+     - The RTL freeze, the size and the mutant figures still named release
+       1.2.
+     - medium
+     - The freeze moves to commit ``0337723`` with run 14 as its reason, and
+       the figures are measured again.
+     - specification, sections RTL freeze and Mutants; run 15
+     - fixed, passed
+   * - 35
+     - The ECO's hold and slew margins were measured on the release 1.0 base,
+       whose tree and placement differ.
+     - medium
+     - The margins stay. The ECO sign-off compares its hold slack with the
+       base's at 60 ps and reads every net at 1.0 ns, in each release run.
+     - ECO sign-off of run 15: hold +0.060 ns at 60 ps, every net at or
+       under 1.0 ns
+     - unchanged, passed
+   * - 36
+     - The queue order and holds gates open whenever a hold ends, on about
+       5.5% of the cycles, against the 0.00% in the table.
+     - low
+     - The holds enable takes only holds that a waiting entry names, and the
+       table now says so.
+     - ``make check-gate-activity``
+     - fixed, passed
+   * - 37
+     - The text said that the spare registers stay shut in the ``workload``
+       run, but the ROI spare opens on 18.73% of the cycles.
+     - low
+     - Text corrected. The ROI spare's enable leaves out ``roi_ready``.
+     - ``make check-gate-activity``
+     - fixed, passed
+   * - 38
+     - The reasons given for leaving the status counters ungated did not
+       hold, since ``TRACK_COUNT`` counts on 5.5% of the cycles and the size
+       rule is broken by the older configuration gates.
+     - low
+     - Text corrected. The counters stay ungated because the metal-only patch
+       is written against that module as it stands.
+     - metal-only revision's bench runs and sign-off
+     - fixed, open (the metal-only revision of release 1.3 is not built)

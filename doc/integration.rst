@@ -322,7 +322,7 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated POWER_SIGNOFF mW on the testbench's ``workload``
+The block draws an estimated 82.8 mW on the testbench's ``workload``
 run, in which the sources offer one track every 16 cycles and one hit every
 cycle for 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz.
 The figure is sign-off's, from run 15, at the typical corner in the ``func``
@@ -349,8 +349,8 @@ than sign-off on the same layout. Leakage is 0.08 mW of the total. The SRAM
 figure, and with it the total, is an estimate. Each of the eight macros
 counts 3.1 mW from its typical Liberty view and the 4 mW that the
 specification, section Power grid and IR drop, adds for each macro, 7.1 mW in
-all. The ECO and metal-only revisions draw within a few tenths of a milliwatt
-of the base (run 15).
+all. The ECO revision draws 82.76 mW (run 15). The metal-only revision of
+release 1.3 is not built yet.
 
 Scan
 ====

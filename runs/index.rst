@@ -24,6 +24,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 12    metal-only on the run 11 ECO           sign-off         +0.505    0       +0.070  n/a       0      798,929
 13    clean checkout, release 1.2            sign-off, three  +0.503    0       +0.074  27 edges  0      797,637
 14    run 13 base, workload power            power report     n/a       n/a     n/a     n/a       n/a    797,637
+15    clock-gated RTL, 45,585 cells          routed, ECO      +0.575    0       +0.071  53 edges  0      791,040
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -42,3 +43,4 @@ Records:
 * `Run 12: the metal-only revision on the spare cells <r12_metal_only_revision.rst>`_
 * `Run 13: release 1.2, three revisions from a clean checkout <r13_release.rst>`_
 * `Run 14: workload power of the release 1.2 base <r14_power_measure.rst>`_
+* `Run 15: the clock-gated base, its ECO revision and the metal-only stage <r15_clock_gated_layout.rst>`_
