@@ -43,6 +43,14 @@ set_design_rules -same_polarity
 read_slang -top $design_top {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/karst_roi_func.sdc
 
+# Build each reset synchronizer alone
+# Flat, the test bypass of the core reset was merged into the reset term of
+# the clock gates' enables, with a consensus term that reads the reset pin
+# whatever test_mode holds, so the pin reached 31 gate enables in functional
+# mode. Kept whole, the bypass stays one multiplexer, and its output is the
+# only reset that the rest of the logic reads.
+set_dont_touch {u_core_reset_sync u_axi_reset_sync}
+
 # Build the netlist, counting the constraints' 5% derate in the layout estimate
 set_layout_estimate -figures {derate 0.05}
 file delete -force $out_dir/stages
