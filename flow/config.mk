@@ -98,8 +98,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-# Keep repeaters out of the port register regions
-export PRE_RESIZE_TCL = $(FLOW_DIR)/port_region_buffers.tcl
+# Keep repeaters out of the port register regions, and pull the port
+# registers that lie far from one of their pins back toward them
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
 
