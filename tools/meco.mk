@@ -20,7 +20,13 @@ MECO_TIMING = $(MECO_LAYOUT) run RUN_LOG_NAME_STEM=meco_timing_$(1) RUN_SCRIPT=$
 	DB_FILE=$(abspath $(MECO_DB)) MODE=$(1) TIMING_SDC=$(CURDIR)/eco/karst_roi_eco_$(1).sdc \
 	MECO_DIR=$(abspath $(MECO_DIR))
 
-.PHONY: meco meco-picture
+.PHONY: meco meco-picture meco-timing
+
+# Time the new paths of a built metal-only revision again
+meco-timing:
+	@for mode in func scan_shift; do \
+	  $(call MECO_TIMING,$$mode) || exit 1; \
+	done
 
 meco: $(ECO_FILL_LAYER_MAP)
 	@for file in $(MECO_START_DB) $(MECO_START_DEF) $(MECO_CHAINS); do \
