@@ -43,9 +43,16 @@ proc worst_slew {corner nets} {
 
 # Name the new paths by the nets they cross
 set flag_nets {u_axi_regs.hit_drop_seen_q}
-set next_nets {meco_hit_drop meco_hit_drop_seen_next_n meco_hit_drop_seen_next}
-set read_nets {meco_status_flag_n meco_status_flag meco_read_data_1}
+set next_nets {meco_hit_drop_seen_hold_n meco_hit_drop_seen_next}
+set read_nets {meco_status_group meco_status_group_n meco_status_word_flag_n meco_status_flag meco_read_data_1}
 set new_nets [concat $flag_nets $next_nets $read_nets]
+
+# Stop on a new net that the patch did not make
+foreach name $new_nets {
+  if {[llength [get_nets -quiet $name]] != 1} {
+    error "meco timing: no net $name in the patched layout"
+  }
+}
 
 # Gather the figures of each corner
 set figures {}
