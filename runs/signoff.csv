@@ -3,38 +3,38 @@ karst_roi,bench_held_hit_interval,1
 karst_roi,bench_hit_interval,1
 karst_roi,bench_roi_latency,32
 karst_roi,bench_track_interval,15.994
-karst_roi,cell_area_um2,791040
+karst_roi,cell_area_um2,792050
 karst_roi,core_area_um2,5.13356e+06
 karst_roi,core_aspect_ratio,1.40003
 karst_roi,die_area_um2,5.32951e+06
-karst_roi,excepted_endpoints,9946
+karst_roi,excepted_endpoints,5282
 karst_roi,exceptions,10
-karst_roi,hold_slack_ns,0.065663
+karst_roi,hold_slack_ns,0.07487
 karst_roi,max_delays_ns,38.7125
 karst_roi,period_ns,12.475
-karst_roi,power_mw,82.7733
-karst_roi,setup_slack_ns,0.620547
-karst_roi,synth_cells,45577
+karst_roi,power_mw,83.1929
+karst_roi,setup_slack_ns,0.6728
+karst_roi,synth_cells,45952
 karst_roi,timed_endpoints,65996
-karst_roi,wire_length_um,4.67288e+06
+karst_roi,wire_length_um,4.69489e+06
 karst_roi_eco,bench_held_hit_interval,1
 karst_roi_eco,bench_hit_interval,1
 karst_roi_eco,bench_roi_latency,32
 karst_roi_eco,bench_track_interval,15.994
-karst_roi_eco,cell_area_um2,791378
+karst_roi_eco,cell_area_um2,792103
 karst_roi_eco,core_area_um2,5.13356e+06
 karst_roi_eco,core_aspect_ratio,1.40003
 karst_roi_eco,die_area_um2,5.32951e+06
-karst_roi_eco,excepted_endpoints,9946
+karst_roi_eco,excepted_endpoints,5282
 karst_roi_eco,exceptions,10
-karst_roi_eco,hold_slack_ns,0.060485
+karst_roi_eco,hold_slack_ns,0.061488
 karst_roi_eco,max_delays_ns,38.7125
 karst_roi_eco,period_ns,12.475
-karst_roi_eco,power_mw,82.7627
-karst_roi_eco,setup_slack_ns,0.621139
-karst_roi_eco,synth_cells,45577
+karst_roi_eco,power_mw,83.1918
+karst_roi_eco,setup_slack_ns,0.673117
+karst_roi_eco,synth_cells,45952
 karst_roi_eco,timed_endpoints,65996
-karst_roi_eco,wire_length_um,4.65897e+06
+karst_roi_eco,wire_length_um,4.6937e+06
 karst_roi_meco,bench_held_hit_interval,1
 karst_roi_meco,bench_hit_interval,1
 karst_roi_meco,bench_roi_latency,32
