@@ -44,7 +44,7 @@ external delays in section Port budgets count from the mean of all registers
 of the clock. The registers of ``clk`` include the 130 spare flip-flops
 (section Port registers and spare cells), which are sinks of the ungated tree.
 
-The figures are from the base layout of run 15 in the ``func`` mode, with the
+The figures are from the base layout of run 16 in the ``func`` mode, with the
 parasitics extracted at each corner. ``make insertion-report`` measures them
 again from the base revision's views and writes the same tables to
 ``build/pnr/karst_roi_insertion.rpt``. The report fails if a group of sinks is
@@ -55,14 +55,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    4.799    4.935    5.069    0.270
-``clk``      ``trk_`` port registers         85    4.929    5.037    5.072    0.144
-``clk``      ``hit_`` port registers         47    4.900    4.923    4.947    0.047
-``clk``      ``roi_`` port registers         51    4.951    5.020    5.025    0.074
-``clk``      ``ref_`` port registers         99    5.039    5.047    5.103    0.064
-``clk``      all registers                14487    4.744    5.047    5.306    0.562
-``axi_clk``  ``s_axi_`` port registers      284    4.381    4.439    4.515    0.134
-``axi_clk``  all registers                  287    4.381    4.439    4.515    0.134
+``clk``      SRAM clock pins                 16    4.667    4.843    5.018    0.350
+``clk``      ``trk_`` port registers         85    4.774    4.925    4.949    0.175
+``clk``      ``hit_`` port registers         47    4.807    4.828    4.843    0.035
+``clk``      ``roi_`` port registers         51    4.795    4.801    4.833    0.039
+``clk``      ``ref_`` port registers         99    4.963    4.970    5.005    0.042
+``clk``      all registers                14484    4.643    4.938    5.156    0.513
+``axi_clk``  ``s_axi_`` port registers      284    4.336    4.410    4.498    0.162
+``axi_clk``  all registers                  287    4.282    4.409    4.498    0.216
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -70,14 +70,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.620    2.692    2.747    0.128
-``clk``      ``trk_`` port registers         85    2.705    2.746    2.762    0.056
-``clk``      ``hit_`` port registers         47    2.681    2.697    2.711    0.029
-``clk``      ``roi_`` port registers         51    2.713    2.731    2.733    0.019
-``clk``      ``ref_`` port registers         99    2.721    2.727    2.781    0.060
-``clk``      all registers                14487    2.590    2.743    2.883    0.293
-``axi_clk``  ``s_axi_`` port registers      284    2.341    2.374    2.409    0.068
-``axi_clk``  all registers                  287    2.341    2.374    2.409    0.068
+``clk``      SRAM clock pins                 16    2.564    2.649    2.744    0.180
+``clk``      ``trk_`` port registers         85    2.619    2.680    2.694    0.075
+``clk``      ``hit_`` port registers         47    2.640    2.649    2.654    0.014
+``clk``      ``roi_`` port registers         51    2.618    2.622    2.634    0.015
+``clk``      ``ref_`` port registers         99    2.690    2.694    2.726    0.036
+``clk``      all registers                14484    2.535    2.686    2.819    0.284
+``axi_clk``  ``s_axi_`` port registers      284    2.312    2.354    2.400    0.089
+``axi_clk``  all registers                  287    2.304    2.353    2.400    0.096
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -85,14 +85,14 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    1.732    1.777    1.812    0.080
-``clk``      ``trk_`` port registers         85    1.791    1.812    1.821    0.030
-``clk``      ``hit_`` port registers         47    1.778    1.790    1.800    0.021
-``clk``      ``roi_`` port registers         51    1.797    1.807    1.808    0.011
-``clk``      ``ref_`` port registers         99    1.794    1.798    1.833    0.039
-``clk``      all registers                14487    1.713    1.809    1.893    0.180
-``axi_clk``  ``s_axi_`` port registers      284    1.533    1.559    1.579    0.046
-``axi_clk``  all registers                  287    1.533    1.559    1.579    0.046
+``clk``      SRAM clock pins                 16    1.698    1.750    1.805    0.107
+``clk``      ``trk_`` port registers         85    1.736    1.769    1.782    0.046
+``clk``      ``hit_`` port registers         47    1.753    1.758    1.761    0.009
+``clk``      ``roi_`` port registers         51    1.731    1.734    1.741    0.009
+``clk``      ``ref_`` port registers         99    1.768    1.771    1.793    0.026
+``clk``      all registers                14484    1.673    1.771    1.854    0.181
+``axi_clk``  ``s_axi_`` port registers      284    1.514    1.541    1.570    0.056
+``axi_clk``  all registers                  287    1.512    1.540    1.570    0.059
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
@@ -100,10 +100,10 @@ What sets the delay
 
 From release 1.3 the registers that hold their value between loads sit
 behind 207 clock gates, and the tree is built from the gates down. On the
-routed layout of run 15 it holds 4,647 cells, 207 of them clock gates, on 17
-levels and 601 mm of routed wire, and reaches 14,503 sinks. The root path is
+routed layout of run 16 it holds 4,656 cells, 207 of them clock gates, on 17
+levels and 621 mm of routed wire, and reaches 14,500 sinks. The root path is
 the one described below, with the trunk buffer at (1,271, 635) um, and the
-edge reaches the first branch 0.878 ns after the pin at the slow corner. A
+edge reaches the first branch 0.766 ns after the pin at the slow corner. A
 gate's branch adds its own delay, which the tree balances against the
 ungated port registers and the SRAM clock pins (tables above). The rest of
 this section describes the release 1.2 tree of run 11.
@@ -322,35 +322,34 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated 82.8 mW on the testbench's ``workload``
+The block draws an estimated 83.2 mW on the testbench's ``workload``
 run, in which the sources offer one track every 16 cycles and one hit every
 cycle for 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz.
-The figure is sign-off's, from run 15, at the typical corner in the ``func``
+The figure is sign-off's, from run 16, at the typical corner in the ``func``
 mode, with the switching activity of the routed netlist and the extracted
 parasitics. Glitches are not counted. Release 1.2 drew 135.2 mW, and the
 clock gating of release 1.3 takes most of the registers' clock power and the
 leaf levels of the tree below the gates. The project's own power report
-(``make power-report``) splits the run 15 layout as follows:
+(``make power-report``) splits the run 16 layout as follows:
 
 ===================================  ==============  ==============
 Part                                 Release 1.2 mW  Release 1.3 mW
 ===================================  ==============  ==============
-Clock tree                           24.66           11.17
-Register clock pins                  42.98           5.50
+Clock tree                           24.66           11.67
+Register clock pins                  42.98           5.49
 Register data                        2.84            1.55
-Combinational logic                  8.95            8.14
+Combinational logic                  8.95            8.08
 SRAM macros (Liberty)                24.69           24.69
 SRAM allowance (8 x 4 mW)            32.00           32.00
-Total                                136.12          83.04
+Total                                136.12          83.48
 ===================================  ==============  ==============
 
-The release 1.2 column is run 14. The project's report reads about 0.7% more
+The release 1.2 column is run 14. The project's report reads about 0.3% more
 than sign-off on the same layout. Leakage is 0.08 mW of the total. The SRAM
 figure, and with it the total, is an estimate. Each of the eight macros
 counts 3.1 mW from its typical Liberty view and the 4 mW that the
 specification, section Power grid and IR drop, adds for each macro, 7.1 mW in
-all. The ECO revision draws 82.76 mW (run 15). The metal-only revision of
-release 1.3 is not built yet.
+all. The ECO and metal-only revisions draw 83.19 mW as well (run 16).
 
 Scan
 ====
@@ -371,16 +370,16 @@ revisions and ``build/meco/scan_chains.txt`` for the metal-only revision.
 =======  ===========  ===================  =========================
 Chain    Clock        Base and ECO cells   Metal-only revision cells
 =======  ===========  ===================  =========================
-0 to 3   ``clk``      2,048 each           2,048 each
-4        ``clk``      2,048                2,049
-5, 6     ``clk``      2,048 each           2,048 each
+0 to 4   ``clk``      2,050 each           2,050 each
+5        ``clk``      2,050                2,051
+6        ``clk``      2,051                2,051
 7        ``axi_clk``  287                  287
 =======  ===========  ===================  =========================
 
-In the metal-only revision the ``hit_drop_seen`` register is cell 1,894 of
-chain 4, between ``u_axi_regs.track_drops_q[9]`` and
-``u_axi_regs.hit_count_q[14]``, so a pattern for that chain needs one more
-shift.
+In the metal-only revision the ``hit_drop_seen`` register is cell 355 of
+chain 5, between ``u_axi_regs.track_count_q[1]`` and
+``u_axi_regs.track_count_q[2]``, so a pattern for that chain needs one more
+shift. The figures are from run 16.
 
 Hierarchy
 =========
@@ -490,7 +489,7 @@ netlist and SPEF, at 60 ps of hold uncertainty.
 Metal-only revision
 -------------------
 
-The metal-only revision of release 1.2 is the ECO revision with one register
+The metal-only revision is the ECO revision with one register
 bit added in the metal layers: ``STATUS[1]`` ``hit_drop_seen`` (interface
 specification, section Drop flag). It is built on spare cells of the routed
 ECO revision, and chip integration takes it in place of the ECO revision, as
@@ -501,30 +500,34 @@ moved or resized, and fill and decap cells stand as they were. Six masks
 change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
 metal fill of ``met2`` and ``met3``. Every other layer of the GDS, ``li1``,
 ``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
-(``make meco-masks``, run 12). The LEF abstract keeps the outline, pins and blockages. The
+(``make meco-masks``, run 16). The LEF abstract keeps the outline, pins and blockages. The
 revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
 the patched RTL.
 
 The flag is read through the ``STATUS`` read path, so the new logic taps
 ``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
-The boundary timing of those inputs moves, and so does that of ``scan_in[4]``,
-whose chain gained a cell. The table gives the change from the ECO to the
-metal-only view of the first entry of each Liberty table, from
-``scripts/compare_liberty.py`` on the views of run 12:
+The boundary timing of those inputs moves, and so does that of ``scan_in[5]``,
+whose chain gained a cell. The table gives, pin by pin, the largest change
+from the ECO to the metal-only view of the first entry of each Liberty table,
+on the views of run 16, read as ``scripts/compare_liberty.py`` reads them:
 
-==========================  ==================  ==================  ==================  ==================
-Pins                        Setup, slow         Setup, fast         Hold, slow          Hold, fast
-==========================  ==================  ==================  ==================  ==================
-``s_axi_araddr[2]``         +0.128 to +0.202    +0.037 to +0.060    -0.077 to +0.361    -0.050 to -0.027
-``s_axi_araddr[3]``         +0.096 to +0.148    +0.028 to +0.043    +0.256 to +0.336    -0.003 to +0.044
-``s_axi_araddr[11:8]``      +0.008 to +0.187    up to +0.046        no change           no change
-``s_axi_araddr[5]``         +0.009              no change           -0.183 to -0.003    -0.028 to -0.001
-``scan_in[4]``              +0.025 to +0.041    +0.014 to +0.036    -0.037 to -0.023    -0.033 to -0.013
-==========================  ==================  ==================  ==================  ==================
+==========================  ===========  ============  ================  ================
+Pins                        Setup, slow  Setup, fast   Hold, slow        Hold, fast
+==========================  ===========  ============  ================  ================
+``s_axi_araddr[2]``         +0.820       +0.214        -0.297 to +0.106  -0.118 to +0.022
+``s_axi_araddr[3]``         +0.911       +0.215        -0.215 to +0.246  -0.107 to +0.075
+``s_axi_araddr[5]``         +0.502       +0.017        -0.009            no change
+``s_axi_araddr[4]``         +0.172       +0.017        no change         no change
+``s_axi_araddr[11:6]``      +0.424       up to +0.097  no change         no change
+``scan_in[5]``              -0.005       no change     +0.005            no change
+==========================  ===========  ============  ================  ================
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
-by at most 0.011 ns at the slow corner and under 5 ps at the fast corner.
+by at most 0.018 ns at the slow corner and under 5 ps at the fast corner.
+The setup times of ``s_axi_araddr[3:2]`` grow by up to 0.91 ns at the slow
+corner, against 0.20 ns in release 1.2, and stay inside the port budgets
+that sign-off checks.
 
 Time the chip's paths to the block again with the metal-only views, or flat
 with its netlist and SPEF. The chain length changes as section Scan gives.

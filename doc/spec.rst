@@ -812,12 +812,12 @@ span 110 um, which is some 350 um of wire and 125 fF, driven by a
 leaves the tree branches by two to four. About 110 leaves of ungated
 registers and 189 new gates form the ungated tree, so about 9 branch levels
 reach a gate after the pin and trunk buffers, and the gate with the one to
-three levels of its group follows. Run 15 built 17 levels with 4,647 cells.
+three levels of its group follows. Run 16 built 17 levels with 4,656 cells.
 
 Every clock net, gated ones included, must stay at or under 1.0 ns of
 transition at the slow corner in the base, because the ECO revision may not
 touch the tree and is held to 1.0 ns. The flow's clock report fails above
-that limit. In run 15 the worst clock net reads 0.310 ns.
+that limit. In run 16 the worst clock net reads 0.287 ns.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. There are
@@ -831,9 +831,9 @@ Chains   Domain       Inputs             Outputs
 =======  ===========  =================  ==================
 
 Chains 0 to 5 hold 2,050 cells each, chain 6 holds 2,051 and chain 7 holds
-287 (run 15). In the metal-only revision chain 4 holds 2,051, because
+287 (run 16). In the metal-only revision chain 5 holds 2,051 as well, because
 ``hit_drop_seen`` joins it (section `Metal-only stage`_), so the ``clk``
-chains still differ by one cell. The
+chains still differ by one cell at most. The
 chains of a domain are balanced within 10% of each other, and no chain
 mixes the two domains. No chain ends on the first stage of a reset
 synchronizer, because that stage samples an asynchronous pin. Every chain
@@ -1151,6 +1151,9 @@ count. The splice then takes the touched nets' wiring from the scratch copy
 into the layout written before routing. It fails unless every other net, the
 cells, pins, blockages and power wires equal the ECO revision's, and unless
 the touched nets have on ``met4`` and above exactly the wires that they had.
+Note that the router can still drop a branched net's ``met4`` pieces while it
+adds the branch, as it did on the layout of run 15, and the splice then stops
+the stage.
 It removes the metal fill shapes within 3 um of the new wires, the fill
 rules' distance from other shapes, and keeps the rest. The final database is
 read back from the spliced DEF, its antennas are checked over the whole

@@ -39,17 +39,17 @@ karst_roi_meco,bench_held_hit_interval,1
 karst_roi_meco,bench_hit_interval,1
 karst_roi_meco,bench_roi_latency,32
 karst_roi_meco,bench_track_interval,15.994
-karst_roi_meco,cell_area_um2,798929
+karst_roi_meco,cell_area_um2,792103
 karst_roi_meco,core_area_um2,5.13356e+06
 karst_roi_meco,core_aspect_ratio,1.40003
 karst_roi_meco,die_area_um2,5.32951e+06
-karst_roi_meco,excepted_endpoints,5192
+karst_roi_meco,excepted_endpoints,5284
 karst_roi_meco,exceptions,10
-karst_roi_meco,hold_slack_ns,0.070058
+karst_roi_meco,hold_slack_ns,0.061488
 karst_roi_meco,max_delays_ns,38.7125
 karst_roi_meco,period_ns,12.475
-karst_roi_meco,power_mw,135.176
-karst_roi_meco,setup_slack_ns,0.504679
-karst_roi_meco,synth_cells,46025
-karst_roi_meco,timed_endpoints,77038
-karst_roi_meco,wire_length_um,4.55483e+06
+karst_roi_meco,power_mw,83.1919
+karst_roi_meco,setup_slack_ns,0.670004
+karst_roi_meco,synth_cells,45817
+karst_roi_meco,timed_endpoints,66000
+karst_roi_meco,wire_length_um,4.69444e+06

@@ -2,8 +2,7 @@ Timing summary of the revisions
 ===============================
 
 Worst setup and hold slack, in ns, and the worst slew against its limit,
-from the sign-off reports of run 11 for the base and ECO revisions and of
-run 12 for the metal-only revision. Each slack is the worst of the register
+from the sign-off reports of run 16 for the three revisions of release 1.3. Each slack is the worst of the register
 and port paths of its mode and corner. The base revision has 40 ps of hold
 uncertainty and a 1.5 ns transition limit, the ECO and metal-only revisions
 60 ps and 1.0 ns. The table is written by ``scripts/timing_summary.py`` from
@@ -14,10 +13,10 @@ uncertainty and a 1.5 ns transition limit, the ECO and metal-only revisions
 ==============  ============  ==========  =========  ===========  =========  ========  ===========  ==========  =========  ===========
 Mode            Corner        Setup base  Hold base  Slew base    Setup eco  Hold eco  Slew eco     Setup meco  Hold meco  Slew meco  
 ==============  ============  ==========  =========  ===========  =========  ========  ===========  ==========  =========  ===========
-``func``        ss_100C_1v60  +0.503      +0.369     0.904 / 1.5  +0.505     +0.379    0.858 / 1.0  +0.505      +0.382     0.858 / 1.0
-``func``        tt_025C_1v80  +2.244      +0.142     0.576 / 1.5  +2.245     +0.162    0.533 / 1.0  +2.245      +0.162     0.533 / 1.0
-``func``        ff_n40C_1v95  +2.937      +0.074     0.394 / 1.5  +2.938     +0.070    0.371 / 1.0  +2.938      +0.070     0.371 / 1.0
-``scan_shift``  ss_100C_1v60  +9.284      +0.369     0.904 / 1.5  +9.274     +0.379    0.858 / 1.0  +9.274      +0.382     0.858 / 1.0
-``scan_shift``  tt_025C_1v80  +14.210     +0.142     0.576 / 1.5  +14.204    +0.162    0.533 / 1.0  +14.204     +0.162     0.533 / 1.0
-``scan_shift``  ff_n40C_1v95  +16.064     +0.074     0.394 / 1.5  +16.063    +0.070    0.371 / 1.0  +16.063     +0.070     0.371 / 1.0
+``func``        ss_100C_1v60  +0.673      +0.281     1.007 / 1.5  +0.673     +0.328    0.555 / 1.0  +0.670      +0.328     0.555 / 1.0
+``func``        tt_025C_1v80  +2.334      +0.156     0.663 / 1.5  +2.334     +0.149    0.366 / 1.0  +2.334      +0.149     0.366 / 1.0
+``func``        ff_n40C_1v95  +2.911      +0.075     0.464 / 1.5  +2.911     +0.061    0.255 / 1.0  +2.911      +0.061     0.255 / 1.0
+``scan_shift``  ss_100C_1v60  +11.003     +0.281     1.007 / 1.5  +11.003    +0.328    0.555 / 1.0  +10.691     +0.328     0.555 / 1.0
+``scan_shift``  tt_025C_1v80  +14.906     +0.156     0.663 / 1.5  +14.906    +0.149    0.366 / 1.0  +14.906     +0.149     0.366 / 1.0
+``scan_shift``  ff_n40C_1v95  +16.480     +0.075     0.464 / 1.5  +16.480    +0.061    0.255 / 1.0  +16.480     +0.061     0.255 / 1.0
 ==============  ============  ==========  =========  ===========  =========  ========  ===========  ==========  =========  ===========
