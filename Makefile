@@ -79,6 +79,22 @@ check-selftest:
 			echo "selftest: pass, the placement checks refused $$sdc"; \
 		fi; \
 	done
+	@for case in "off_span:outside its span:s/-pin_name hit_ready -layer met2 -location {[0-9.]*/-pin_name hit_ready -layer met2 -location {1500.00/" \
+		"missing:has no place:/-pin_name trk_valid /d"; do \
+		name=$${case%%:*}; rest=$${case#*:}; expected=$${rest%%:*}; edit=$${rest#*:}; \
+		file=$(CURDIR)/build/selftest_pins_$$name.tcl; log=build/selftest_pins_$$name.log; \
+		sed -e "$$edit" flow/pin_placement.tcl > $$file; \
+		if cmp -s $$file flow/pin_placement.tcl; then echo "selftest: FAIL, the $$name pin list equals the real one"; exit 1; fi; \
+		echo "selftest: pin placement with a pin list $$name must fail with '$$expected'"; \
+		if $(call LAYOUT_SCRIPT,flow/pins_check.tcl) DB_FILE=$(PNR_RESULTS)/3_1_place_gp_skip_io.odb \
+			PIN_PLACEMENT_FILE=$$file > $$log 2>&1; then \
+			echo "selftest: FAIL, the pin check passed $$file"; exit 1; \
+		elif ! grep -q "$$expected" $$log; then \
+			echo "selftest: FAIL, the pin check stopped for another reason, see $$log"; exit 1; \
+		else \
+			echo "selftest: pass, the pin check refused $$file"; \
+		fi; \
+	done
 	@echo "selftest: the hand-off SDC check on a mode SDC that sources a helper must fail"
 	@if $(MAKE) -s check-views-sdc VIEWS_SDC_FILES=constraints/karst_roi_func.sdc > build/selftest_views_sdc.log 2>&1; then \
 		echo "selftest: FAIL, the hand-off SDC check passed constraints/karst_roi_func.sdc"; exit 1; \

@@ -93,6 +93,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Constrain each interface to its span
+set pin_bounds [dict create]
 dict for {pattern names} $span_pins {
   lassign [dict get $span_middles $pattern] edge middle
   set width [expr {[llength $names] > 1 ? $span : 10.0}]
@@ -100,6 +101,9 @@ dict for {pattern names} $span_pins {
   set high [format %.1f [expr {$middle + $width / 2.0}]]
   puts "pins: [llength $names] $pattern on the $edge edge from $low to $high um"
   set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+  foreach name $names {
+    dict set pin_bounds $name [list $edge $low $high]
+  }
 }
 
 # Constrain the other pins to their edges
@@ -109,4 +113,60 @@ dict for {edge names} $edge_pins {
   }
   puts "pins: [llength $names] more on the $edge edge"
   set_io_pin_constraint -pin_names $names -region $edge:*
+  foreach name $names {
+    dict set pin_bounds $name [list $edge -1e9 1e9]
+  }
 }
+
+# Pins of release 1.2
+# Chip integration routes to the pins of release 1.2, so each pin stands
+# where that release placed it. pin_placement.tcl places them all, written by
+# scripts/pin_placement.py from that layout, and place_pins then finds none
+# left to move. The edges and spans above still bound them: a port without a
+# place, or a pin off its edge or outside its span, stops the flow.
+# PIN_PLACEMENT_FILE names another list, for the check's self-test.
+if {[info exists ::env(PIN_PLACEMENT_FILE)]} {
+  set pin_file $::env(PIN_PLACEMENT_FILE)
+} else {
+  set pin_file [file join [file dirname [info script]] pin_placement.tcl]
+}
+source $pin_file
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set placed 0
+dict for {name bound} $pin_bounds {
+  lassign $bound edge low high
+  set bterm [$block findBTerm $name]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+    }
+  }
+  if {![llength $boxes]} {
+    utl::error FLW 913 "port $name has no place in [file tail $pin_file]"
+  }
+  foreach box $boxes {
+    set sides [dict create \
+      left [expr {[$box xMin] == [lindex $die_box 0]}] \
+      bottom [expr {[$box yMin] == [lindex $die_box 1]}] \
+      right [expr {[$box xMax] == [lindex $die_box 2]}] \
+      top [expr {[$box yMax] == [lindex $die_box 3]}]]
+    if {![dict get $sides $edge]} {
+      utl::error FLW 914 "pin $name is not on the $edge edge"
+    }
+    if {$edge in {left right}} {
+      set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    } else {
+      set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+    if {$along < $low || $along > $high} {
+      utl::error FLW 915 "pin $name at [format %.2f $along] um is outside its span from $low to $high um"
+    }
+  }
+  incr placed
+}
+puts "pins: $placed pins placed as in release 1.2, each on its edge and in its span"
