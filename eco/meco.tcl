@@ -209,9 +209,15 @@ set x_min 1e12
 set y_min 1e12
 set x_max -1e12
 set y_max -1e12
+# The window holds every cell of the touched nets and every wire that a
+# branched net keeps, since a kept wire that crossed the fence would no longer
+# be sound and the router would route its net anew, off the held layers.
 foreach net [dict values $touched] {
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
+  set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+  if {[$net getWire] ne "NULL"} {
+    lappend boxes [[$net getWire] getBBox]
+  }
+  foreach box $boxes {
     set x_min [expr {min($x_min, [$box xMin])}]
     set y_min [expr {min($y_min, [$box yMin])}]
     set x_max [expr {max($x_max, [$box xMax])}]
