@@ -125,9 +125,23 @@ wire_pin [dict get $meco_spares read_aoi21] A1 $group_n_net
 wire_pin [dict get $meco_spares read_aoi21] A2 $group_n_net
 wire_pin [dict get $meco_spares read_aoi21] B1 $word_flag_n_net
 wire_pin [dict get $meco_spares read_aoi21] Y $status_net
+# The term passes the delay buffers on its way to the read multiplexer, so
+# that it reaches the read data register no sooner than hold allows.
+set delayed_net $status_net
+set number 1
+while {[dict exists $meco_spares delay_$number]} {
+  set next_net [new_net meco_status_delay_$number]
+  wire_pin [dict get $meco_spares delay_$number] A $delayed_net
+  wire_pin [dict get $meco_spares delay_$number] X $next_net
+  set delayed_net $next_net
+  incr number
+}
+if {$number == 1} {
+  error "meco: the mapping gives no delay buffer for the STATUS term"
+}
 wire_pin [dict get $meco_spares read_mux2] A0 [find_net [dict get $meco_nets read_data]]
-wire_pin [dict get $meco_spares read_mux2] A1 $status_net
-wire_pin [dict get $meco_spares read_mux2] S $status_net
+wire_pin [dict get $meco_spares read_mux2] A1 $delayed_net
+wire_pin [dict get $meco_spares read_mux2] S $delayed_net
 wire_pin [dict get $meco_spares read_mux2] X $read_net
 wire_pin $meco_fire_mux $meco_fire_mux_pin $read_net
 

@@ -2,6 +2,7 @@
 """Metal-only patch mapping"""
 
 import argparse
+import itertools
 import json
 import math
 import os
@@ -13,6 +14,7 @@ PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 LIBERTY = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
 SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
 HELD_LAYERS = {"met4", "met5", "via3", "via4"}
+DELAY_BUFFERS = 4
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
@@ -301,6 +303,35 @@ def main():
     read_point = netlist.place(clusters[read_cluster]["mux2"])
     flop_cluster = min((cluster for cluster in clusters if cluster != read_cluster),
                        key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), read_point))
+    # Pick the hold delay of the STATUS term
+    # The term reaches the fire mux behind the read path's hold buffers, so
+    # the address bits and the flag reach the read data register sooner than
+    # the old read data did: on the layout of run 17 the STATUS read missed
+    # hold at the fast corner by 0.161 ns. The term therefore passes the
+    # buffers of the read and flag clusters and of the two clusters nearest
+    # the read cluster, about 0.3 ns at the fast corner, ahead of the read
+    # multiplexer. The STATUS read has over 2 ns of setup slack to give.
+    delay_clusters = [read_cluster, flop_cluster] + sorted(
+        (cluster for cluster in clusters if cluster not in (read_cluster, flop_cluster) and "buf" in clusters[cluster]),
+        key=lambda cluster: distance(netlist.place(clusters[cluster]["buf"]), read_point))[:DELAY_BUFFERS - 2]
+    if len(delay_clusters) != DELAY_BUFFERS:
+        raise MappingError(f"only {len(delay_clusters)} spare buffers for the STATUS delay")
+    # Chain the buffers in the order whose longest hop is shortest, from the
+    # read cluster's term and back to its mux, since a drive-2 buffer reached
+    # 0.98 ns of slew at the slow corner over a hop of 380 um.
+    def hops(order):
+        points = [netlist.place(clusters[cluster]["buf"]) for cluster in order] + [read_point]
+        lengths = [distance(first, second) for first, second in zip(points, points[1:])]
+        return max(lengths), sum(lengths)
+    delay_clusters = [read_cluster] + list(min(itertools.permutations(delay_clusters[1:]),
+                                               key=lambda rest: hops([read_cluster] + list(rest))))
+    note(f"STATUS delay hops: longest {hops(delay_clusters)[0]:.0f} um, {hops(delay_clusters)[1]:.0f} um in all")
+    for cluster in delay_clusters[2:]:
+        spare = clusters[cluster]["buf"]
+        for pin in netlist.liberty.get(netlist.master(spare), ({}, set()))[0]:
+            if netlist.net_of(spare, pin):
+                raise MappingError(f"spare {spare} drives {netlist.net_of(spare, pin)}")
+    note("STATUS delay: " + ", ".join(clusters[cluster]["buf"] for cluster in delay_clusters))
     for cluster in (flop_cluster, read_cluster):
         for kind, spare in clusters[cluster].items():
             if kind == "tie":
@@ -357,11 +388,16 @@ def main():
     # Write the mapping
     spares = {kind: clusters[flop_cluster][kind] for kind in ("flop", "aoi21", "nor2")}
     spares.update({f"read_{kind}": clusters[read_cluster][kind] for kind in ("nor2", "inv", "nand2", "aoi21", "mux2")})
+    spares.update({f"delay_{number}": clusters[cluster]["buf"] for number, cluster in enumerate(delay_clusters, 1)})
+    ties = {"flag": clusters[flop_cluster]["tie"], "read": clusters[read_cluster]["tie"]}
+    ties.update({f"delay_{number}": clusters[cluster]["tie"] for number, cluster in enumerate(delay_clusters, 1)
+                 if cluster not in (flop_cluster, read_cluster)})
     mapping = {
         "flag_cluster": flop_cluster,
         "read_cluster": read_cluster,
+        "delay_clusters": delay_clusters,
         "spares": spares,
-        "ties": {"flag": clusters[flop_cluster]["tie"], "read": clusters[read_cluster]["tie"]},
+        "ties": ties,
         "nets": {
             "entry_valid": valid_net,
             "entry_count": count_net,

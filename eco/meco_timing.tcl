@@ -44,7 +44,8 @@ proc worst_slew {corner nets} {
 # Name the new paths by the nets they cross
 set flag_nets {u_axi_regs.hit_drop_seen_q}
 set next_nets {meco_hit_drop_seen_hold_n meco_hit_drop_seen_next}
-set read_nets {meco_status_group meco_status_group_n meco_status_word_flag_n meco_status_flag meco_read_data_1}
+set read_nets {meco_status_group meco_status_group_n meco_status_word_flag_n meco_status_flag
+  meco_status_delay_1 meco_status_delay_2 meco_status_delay_3 meco_status_delay_4 meco_read_data_1}
 set new_nets [concat $flag_nets $next_nets $read_nets]
 
 # Stop on a new net that the patch did not make
@@ -99,3 +100,26 @@ foreach corner {slow fast} {
   }
 }
 close $channel
+
+# Stop on a miss
+# The revision is signed off at the ECO revision's limits, so a negative
+# slack, a failing hold endpoint or a pin over a limit at either corner stops
+# the stage here, with the paths written above, rather than at sign-off.
+set misses {}
+foreach {figure corner value} $figures {
+  if {$value eq "none" || [string match "worst slew*" $figure]} {
+    continue
+  }
+  if {[string match "hold endpoints*" $figure] || [string match "pins over*" $figure]} {
+    set missed [expr {$value > 0}]
+  } else {
+    set missed [expr {$value < 0}]
+  }
+  if {$missed} {
+    lappend misses "$figure at the $corner corner: $value"
+  }
+}
+if {[llength $misses]} {
+  error "meco timing: FAIL in the $mode mode, [join $misses {; }], paths in [file tail $out_dir]/karst_roi_meco_${mode}_paths.rpt"
+}
+puts "meco timing: $mode mode passed"
