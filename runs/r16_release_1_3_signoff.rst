@@ -167,7 +167,8 @@ included.
 Not run or open
 ---------------
 
-* The release run from a clean checkout, which is run 17.
+* The release run from a clean checkout. Run 17 found the pins moved from
+  release 1.2's places first, and the release run is run 18.
 * The metal-only stage does not hold a branched net's ``met4`` pieces in the
   router (section Metal-only revision).
 * The 21 global-route edges over their reserved capacity.
