@@ -462,7 +462,8 @@ the RTL changed, by a reviewer who read the requirements and the plan. That
 review gave cases 27 to 30. Once the gates and the specification's section
 Clock gates stood, a second reviewer read only the requirements, the plan,
 the specification and the interface specification, and gave cases 31 to 38.
-Figures are from runs 14 and 15 in runs/. Open means that the test or run
+Figures are from runs 14 to 17 in runs/, run 17 being the layout with the
+pins of release 1.2. Open means that the test or run
 has not been made or has not passed yet.
 
 .. list-table::
@@ -506,7 +507,7 @@ has not been made or has not passed yet.
      - medium
      - Every clock net, gated ones included, is built to 1.0 ns in the base,
        and the flow's clock report fails above that.
-     - clock report of run 16 (worst clock net 0.287 ns); ECO sign-off of run 16
+     - clock report of run 17 (worst clock net 0.359 ns); ECO sign-off of run 17
      - fixed, passed
    * - 30
      - The enable's budget was taken as half a period, which would leave the
@@ -516,8 +517,8 @@ has not been made or has not passed yet.
      - The budget is a period less the gate's clock lead, the setup
        uncertainty and the latch setup, from timing analysis. The queue push
        is decided a cycle early, so every planned group is gated.
-     - clock gating checks in the routed timing of run 16 (sign-off slack);
-       power 136.12 mW in run 14 against 83.48 mW in run 16
+     - clock gating checks in the routed timing of run 17 (sign-off slack);
+       power 136.12 mW in run 14 against 82.89 mW in run 17
      - fixed, passed
    * - 31
      - The specification gave the tree no transition target, levels or
@@ -527,7 +528,7 @@ has not been made or has not passed yet.
      - The specification's section Clock gates and the flow's settings give
        the tree plan, and the clock report fails above 1.0 ns. The ECO
        sign-off reads every net at 1.0 ns.
-     - clock report of run 16; ECO sign-off of run 16
+     - clock report of run 17; ECO sign-off of run 17
      - fixed, passed
    * - 32
      - The ROI head gate takes ``roi_ready``, which leaves about 2.4 ns before
@@ -536,8 +537,8 @@ has not been made or has not passed yet.
      - The gate stays, because ``roi_ready`` passes one multiplexer to it. The
        specification states the shorter budget, and the path is timed as a
        clock gating check.
-     - review path report of run 16, group ``roi_ready to the output stage
-       and credits``: setup +0.790 ns (slow), hold +0.277 ns (fast)
+     - review path report of run 17, group ``roi_ready to the output stage
+       and credits``: setup +1.031 ns (slow), hold +0.161 ns (fast)
      - fixed, passed
    * - 33
      - The start rule let hits of a new event enter the write queues before
@@ -562,7 +563,7 @@ has not been made or has not passed yet.
      - medium
      - The margins stay. The ECO sign-off compares its hold slack with the
        base's at 60 ps and reads every net at 1.0 ns, in each release run.
-     - ECO sign-off of run 16: hold +0.061 ns at 60 ps, every net at or
+     - ECO sign-off of run 17: hold +0.056 ns at 60 ps, every net at or
        under 1.0 ns
      - unchanged, passed
    * - 36
@@ -587,5 +588,5 @@ has not been made or has not passed yet.
      - low
      - Text corrected. The counters stay ungated because the metal-only patch
        is written against that module as it stands.
-     - metal-only revision's bench runs and sign-off of run 16
+     - metal-only revision's bench runs and sign-off of run 17
      - fixed, passed

@@ -41,10 +41,10 @@ block's clock pin, so the source latency of ``axi_clk`` is not in it. It is
 taken midway between the early and the late arrival, so it holds no on-chip
 variation derate. The skew is the largest arrival less the smallest. The
 external delays in section Port budgets count from the mean of all registers
-of the clock. The registers of ``clk`` include the 130 spare flip-flops
+of the clock. The registers of ``clk`` include the 134 spare flip-flops
 (section Port registers and spare cells), which are sinks of the ungated tree.
 
-The figures are from the base layout of run 16 in the ``func`` mode, with the
+The figures are from the base layout of run 17 in the ``func`` mode, with the
 parasitics extracted at each corner. ``make insertion-report`` measures them
 again from the base revision's views and writes the same tables to
 ``build/pnr/karst_roi_insertion.rpt``. The report fails if a group of sinks is
@@ -55,14 +55,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    4.667    4.843    5.018    0.350
-``clk``      ``trk_`` port registers         85    4.774    4.925    4.949    0.175
-``clk``      ``hit_`` port registers         47    4.807    4.828    4.843    0.035
-``clk``      ``roi_`` port registers         51    4.795    4.801    4.833    0.039
-``clk``      ``ref_`` port registers         99    4.963    4.970    5.005    0.042
-``clk``      all registers                14484    4.643    4.938    5.156    0.513
-``axi_clk``  ``s_axi_`` port registers      284    4.336    4.410    4.498    0.162
-``axi_clk``  all registers                  287    4.282    4.409    4.498    0.216
+``clk``      SRAM clock pins                 16    4.630    4.831    4.972    0.342
+``clk``      ``trk_`` port registers         85    4.846    4.886    4.914    0.068
+``clk``      ``hit_`` port registers         47    4.900    4.910    4.916    0.017
+``clk``      ``roi_`` port registers         51    4.696    4.866    4.881    0.185
+``clk``      ``ref_`` port registers         99    4.787    4.794    4.873    0.086
+``clk``      all registers                14485    4.563    4.903    5.146    0.583
+``axi_clk``  ``s_axi_`` port registers      284    4.219    4.289    4.353    0.134
+``axi_clk``  all registers                  287    4.219    4.289    4.353    0.134
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -70,14 +70,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.564    2.649    2.744    0.180
-``clk``      ``trk_`` port registers         85    2.619    2.680    2.694    0.075
-``clk``      ``hit_`` port registers         47    2.640    2.649    2.654    0.014
-``clk``      ``roi_`` port registers         51    2.618    2.622    2.634    0.015
-``clk``      ``ref_`` port registers         99    2.690    2.694    2.726    0.036
-``clk``      all registers                14484    2.535    2.686    2.819    0.284
-``axi_clk``  ``s_axi_`` port registers      284    2.312    2.354    2.400    0.089
-``axi_clk``  all registers                  287    2.304    2.353    2.400    0.096
+``clk``      SRAM clock pins                 16    2.530    2.627    2.719    0.189
+``clk``      ``trk_`` port registers         85    2.645    2.663    2.676    0.031
+``clk``      ``hit_`` port registers         47    2.675    2.681    2.684    0.010
+``clk``      ``roi_`` port registers         51    2.549    2.629    2.638    0.088
+``clk``      ``ref_`` port registers         99    2.586    2.591    2.642    0.056
+``clk``      all registers                14485    2.493    2.657    2.772    0.280
+``axi_clk``  ``s_axi_`` port registers      284    2.243    2.291    2.316    0.073
+``axi_clk``  all registers                  287    2.243    2.291    2.316    0.073
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -85,69 +85,61 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    1.698    1.750    1.805    0.107
-``clk``      ``trk_`` port registers         85    1.736    1.769    1.782    0.046
-``clk``      ``hit_`` port registers         47    1.753    1.758    1.761    0.009
-``clk``      ``roi_`` port registers         51    1.731    1.734    1.741    0.009
-``clk``      ``ref_`` port registers         99    1.768    1.771    1.793    0.026
-``clk``      all registers                14484    1.673    1.771    1.854    0.181
-``axi_clk``  ``s_axi_`` port registers      284    1.514    1.541    1.570    0.056
-``axi_clk``  all registers                  287    1.512    1.540    1.570    0.059
+``clk``      SRAM clock pins                 16    1.674    1.731    1.801    0.127
+``clk``      ``trk_`` port registers         85    1.750    1.764    1.772    0.022
+``clk``      ``hit_`` port registers         47    1.766    1.770    1.773    0.007
+``clk``      ``roi_`` port registers         51    1.679    1.730    1.736    0.057
+``clk``      ``ref_`` port registers         99    1.704    1.708    1.740    0.036
+``clk``      all registers                14485    1.654    1.749    1.821    0.167
+``axi_clk``  ``s_axi_`` port registers      284    1.467    1.503    1.521    0.054
+``axi_clk``  all registers                  287    1.467    1.503    1.521    0.054
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
 
-From release 1.3 the registers that hold their value between loads sit
-behind 207 clock gates, and the tree is built from the gates down. On the
-routed layout of run 16 it holds 4,656 cells, 207 of them clock gates, on 17
-levels and 621 mm of routed wire, and reaches 14,500 sinks. The root path is
-the one described below, with the trunk buffer at (1,271, 635) um, and the
-edge reaches the first branch 0.766 ns after the pin at the slow corner. A
-gate's branch adds its own delay, which the tree balances against the
-ungated port registers and the SRAM clock pins (tables above). The rest of
-this section describes the release 1.2 tree of run 11.
-
-The ``clk`` tree is deep rather than long. Measured on the routed layout of
-run 11, it holds 2,745 cells, 12 of them the design's clock gates, on 15
-levels and 333 mm of routed wire. Every sink is reached through 14 or 15 of
-these cells (4,859 sinks through 14 and 9,623 through 15). These cells and
-their wire, with the clock pins that they drive, make up the clock network's
-24.0 mW in section Power.
+The ``clk`` tree is deep rather than long. Measured on the routed base layout
+of run 17 (``make clock-levels-report``), it holds 4,617 cells on 16 levels
+below the pin and 610 mm of routed wire, and reaches 14,501 sinks on levels
+13 to 16. 207 of its cells are the design's clock gates (``sdlclkp_1``,
+``sdlclkp_2`` and ``sdlclkp_4``) on levels 9 to 14. The cells below a gate
+form the gate's own branch, which the tree builder built from the gate down
+(specification, section Clock gates). These cells and their wire, with the
+clock pins that they drive, make up the clock network's power in section
+Power.
 
 The ``clk`` pin lies in the middle of the south edge, at x = 1,365 um. Its
 only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which
 is placed about 23 um above the pin and acts as its input buffer. The root
-buffer drives 705 um of wire north to a second ``clkbuf_16`` near (1,284,
-635) um, a third of the way up the die, and the 18 um net of that cell is the
-first to branch. The route from the pin to this first branch point holds
-749 um of wire and two cells. The edge reaches it 0.659 ns after the pin at
-the slow corner, 0.364 ns at the typical and 0.243 ns at the fast corner,
-which is about 14% of the insertion delay at every corner.
+buffer drives 720 um of wire north to a second ``clkbuf_16`` near (1,271,
+635) um, a third of the way up the die, and the 564 um net of that cell is
+the first to branch. The route from the pin to the loads of this net holds
+1,311 um of wire and two cells. The edge reaches them 0.790 ns after the pin
+at the slow corner, 0.440 ns at the typical and 0.296 ns at the fast corner,
+which is 16 to 17% of the mean insertion delay at every corner.
 
-From the first branch point, 11 or 12 branch levels spread the edge over the
-outline, and a leaf buffer drives each cluster of clock pins. On the traced
-paths, 2 to 4 of the levels drive less than 50 um of wire each. One of them is
-the cell at the first branch point, and the others stand singly or in pairs
-along the branches. The path with the most of them leads to the earliest
-register at the slow corner (``u_scheduler.ref_in_data[31]``), which is placed
-near the south edge about 1,230 um east of the pin and has the least wire of
-the traced paths, so these levels delay the near sinks toward the far ones.
-On that path they take 1.025 ns at the slow corner. On the path to the latest
-register they take 0.931 ns, of which 0.431 ns is the clock gate
-(``sdlclkp_1``) of its context entry.
+From the first branch point, 10 to 12 branch levels spread the edge over the
+outline and through the clock gates, and a leaf buffer drives each cluster of
+clock pins. On the traced paths at the slow corner, up to 3 of the levels
+drive less than 50 um of wire each. The earliest register at the slow corner
+is a spare flip-flop (``spare_02_01_flop``) near the south edge at (517,
+169) um, which has a leaf of its own. The latest is
+``u_hit_writer.g_occupancy_half[1].g_occupancy[5].count[25][1]``, an
+occupancy counter register. Its gate (``u_counter_gate`` of that counter, a
+``sdlclkp_2``) stands at level 11 near (729, 1,065) um, and the four levels of
+the gate's branch below it carry the edge to the register's leaf buffer near
+(728, 934) um. The slowest stage on the traced paths is a ``clkbuf_4`` of
+that branch, which drives 220 um and three loads in 0.488 ns.
 
-The delay is nearly all cell delay. The latest register at the slow corner is
-``u_context_table.g_entry[8].entry_data[39]``, a context-table register behind
-its entry's clock gate near (1,687, 661) um, and the wire takes 0.105 ns of its
-4.865 ns (2.2%). At the typical and fast corners the wire takes 3.0% and 3.4%
-of the latest register's delay. A level costs about 0.21 to 0.28 ns at the
-slow corner for a ``clkbuf_4`` or ``clkbuf_8`` on a net under 50 um, and up to
-0.44 ns for the ``clkbuf_16`` that drives 656 um behind a clock gate. The wire
-acts mainly through its capacitance, which is counted in the delay of the cell
-that drives it. The 0.046 ns from the pin to the root buffer is almost all the
-``buf_4`` that the block's constraints put on each input (section Port
-budgets). Your own driver takes its place.
+The delay is nearly all cell delay. The wire takes 0.105 ns of the latest
+register's 5.146 ns (2.0%) at the slow corner, and 2.6% and 3.0% of the
+latest register's delay at the typical and fast corners. A level costs about
+0.21 to 0.30 ns at the slow corner for a clock buffer or clock gate on a net
+under 50 um, and up to 0.39 ns for a ``clkbuf_16`` that drives about 600 um.
+The wire acts mainly through its capacitance, which is counted in the delay
+of the cell that drives it. The 0.047 ns from the pin to the root buffer is
+almost all the ``buf_4`` that the block's constraints put on each input
+(section Port budgets). Your own driver takes its place.
 
 The table splits the path to the latest register at the slow corner. Each row
 counts the wire of the nets that its cells drive.
@@ -155,12 +147,12 @@ counts the wire of the nets that its cells drive.
 ===================  =====  =========  ==========  ==========  =====
 Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
 ===================  =====  =========  ==========  ==========  =====
-Pin to root buffer       0         26       0.000       0.046   0.9%
-Root buffer              1        705       0.324       0.012   6.9%
-Trunk                    1         18       0.277       0.001   5.7%
-Branch levels           11      3,516       3.826       0.046  79.6%
-Leaf                     1         55       0.333       0.001   6.9%
-Total                   14      4,320       4.760       0.105   100%
+Pin to root buffer       0         27       0.000       0.047   0.9%
+Root buffer              1        720       0.333       0.013   6.7%
+Trunk                    1        564       0.390       0.007   7.7%
+Branch levels           12      2,465       3.919       0.037  76.9%
+Leaf                     1        104       0.399       0.001   7.8%
+Total                   15      3,880       5.041       0.105   100%
 ===================  =====  =========  ==========  ==========  =====
 
 ``make clock-levels-report`` measures these figures again at each corner, from
@@ -175,7 +167,7 @@ the late arrival, as in the tables above.
 Balancing the chip's clock tree
 -------------------------------
 
-The registers of each engine receive the ``clk`` edge a mean 4.670 ns after
+The registers of each engine receive the ``clk`` edge a mean 4.903 ns after
 the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
 balance this delay for both engines against its other sinks. Either give
 those sinks about the same insertion delay, or drive each engine's ``clk`` pin
@@ -183,12 +175,12 @@ that much earlier than them. Aim at the mean of all registers, because the
 external delays in section Port budgets count from it, and reach the two
 engines' pins at the same time.
 
-Balance at each corner. The mean falls to 2.555 ns at the typical and
-1.697 ns at the fast corner, so the slow and fast corners differ by 2.973 ns.
+Balance at each corner. The mean falls to 2.657 ns at the typical and
+1.749 ns at the fast corner, so the slow and fast corners differ by 3.154 ns.
 The block's delay is about 97% cell delay in ``sky130_fd_sc_hd`` clock
-buffers, so a balancing delay made of the same clock buffers follows it across
+buffers and clock gates, so a balancing delay made of the same clock buffers follows it across
 the corners, while one made of long wire or other cells does not. The
-registers of one engine arrive within 0.327, 0.198 and 0.141 ns of each other
+registers of one engine arrive within 0.583, 0.280 and 0.167 ns of each other
 at the slow, typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
@@ -251,9 +243,12 @@ Pins
 ====
 
 Each interface has its pins on one edge. The table gives the span of the pin
-shapes along their edge, measured from the lower left corner of the outline,
-in the base layout of run 11. The ECO and metal-only revisions keep the pins
-where they are.
+shapes along their edge, measured from the lower left corner of the outline.
+Every pin stands where release 1.2 placed it (run 11): the flow places each
+one from a list taken from that layout (``flow/pin_placement.tcl``), and
+stops if a pin is missing from the list or lies off its edge or span. The
+base layout of run 17 has all 394 signal pins at those places, and the ECO
+and metal-only revisions keep them.
 
 ============================================  =====  =====  ====================
 Ports                                         Edge   Layer  Span (um)
@@ -305,15 +300,15 @@ they are the feed points of the block's IR-drop analysis.
 
 The specification allows 3% of static drop on each rail. The chip's drop up
 to the block's pins adds to the block's own drop from its pins to its cells,
-so the chip grid gets what the block leaves of the 3%. The sign-off run of
-run 11 measured the block's drop at the typical corner (1.80 V) with the power
+so the chip grid gets what the block leaves of the 3%. The base sign-off of
+run 17 measured the block's drop at the typical corner (1.80 V) with the power
 of the workload (section Power):
 
 ====  ================  ======================
 Rail  Block's drop      Left for the chip grid
 ====  ================  ======================
-VDD   0.219% (3.95 mV)  2.781% (50.05 mV)
-VSS   0.206% (3.70 mV)  2.794% (50.30 mV)
+VDD   0.198% (3.57 mV)  2.802% (50.43 mV)
+VSS   0.179% (3.22 mV)  2.821% (50.78 mV)
 ====  ================  ======================
 
 The block's drop is an estimate that errs high, because it counts 7.1 mW for
@@ -322,34 +317,36 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated 83.2 mW on the testbench's ``workload``
+The block draws an estimated 82.6 mW on the testbench's ``workload``
 run, in which the sources offer one track every 16 cycles and one hit every
 cycle for 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz.
-The figure is sign-off's, from run 16, at the typical corner in the ``func``
+The figure is sign-off's, from run 17, at the typical corner in the ``func``
 mode, with the switching activity of the routed netlist and the extracted
 parasitics. Glitches are not counted. Release 1.2 drew 135.2 mW, and the
 clock gating of release 1.3 takes most of the registers' clock power and the
 leaf levels of the tree below the gates. The project's own power report
-(``make power-report``) splits the run 16 layout as follows:
+(``make power-report``) splits the run 17 layout as follows:
 
 ===================================  ==============  ==============
 Part                                 Release 1.2 mW  Release 1.3 mW
 ===================================  ==============  ==============
-Clock tree                           24.66           11.67
+Clock tree                           24.66           10.99
 Register clock pins                  42.98           5.49
-Register data                        2.84            1.55
-Combinational logic                  8.95            8.08
+Register data                        2.84            1.58
+Combinational logic                  8.95            8.09
 SRAM macros (Liberty)                24.69           24.69
 SRAM allowance (8 x 4 mW)            32.00           32.00
-Total                                136.12          83.48
+Total                                136.12          82.89
 ===================================  ==============  ==============
 
-The release 1.2 column is run 14. The project's report reads about 0.3% more
-than sign-off on the same layout. Leakage is 0.08 mW of the total. The SRAM
-figure, and with it the total, is an estimate. Each of the eight macros
-counts 3.1 mW from its typical Liberty view and the 4 mW that the
-specification, section Power grid and IR drop, adds for each macro, 7.1 mW in
-all. The ECO and metal-only revisions draw 83.19 mW as well (run 16).
+The release 1.2 column is run 14. The clock tree row of release 1.3 sums the
+report's rows by level, each rounded, so the parts add to 82.84 mW. The
+project's report reads about 0.3% more than sign-off on the same layout.
+Leakage is 0.08 mW of the total. The SRAM figure, and with it the total, is
+an estimate. Each of the eight macros counts 3.1 mW from its typical Liberty
+view and the 4 mW that the specification, section Power grid and IR drop,
+adds for each macro, 7.1 mW in all. The ECO revision draws 82.60 mW as well,
+and so does the metal-only revision (run 17).
 
 Scan
 ====
@@ -376,10 +373,10 @@ Chain    Clock        Base and ECO cells   Metal-only revision cells
 7        ``axi_clk``  287                  287
 =======  ===========  ===================  =========================
 
-In the metal-only revision the ``hit_drop_seen`` register is cell 355 of
-chain 5, between ``u_axi_regs.track_count_q[1]`` and
-``u_axi_regs.track_count_q[2]``, so a pattern for that chain needs one more
-shift. The figures are from run 16.
+In the metal-only revision the ``hit_drop_seen`` register is cell 1,177 of
+chain 5, between ``u_axi_regs.hit_count_q[8]`` and
+``u_axi_regs.track_count_q[13]``, so a pattern for that chain needs one more
+shift. The figures are from run 17.
 
 Hierarchy
 =========
@@ -437,25 +434,25 @@ both. It is signed off with a hold uncertainty of 60 ps, against 40 ps in the
 base, and a transition limit of 1.0 ns, against 1.5 ns. Its netlist is
 equivalent to the base's and to the frozen RTL.
 
-The ECO resized some of the ports' input and output buffers and added or
-resized cells on the paths behind others, so the boundary timing of those
-ports moves. The tables give the change from the base to the ECO view, in ns,
-of the first entry of each Liberty table (the smallest input slew and load),
-as ``scripts/compare_liberty.py`` prints it for the views of run 11. A
-positive hold change means that the input must be held longer after the clock
-edge at the block's pin.
+The ECO added or resized cells on the paths behind some ports, so the
+boundary timing of those ports moves. The tables give the change from the
+base to the ECO view, in ns, of the first entry of each Liberty table (the
+smallest input slew and load), as ``scripts/compare_liberty.py`` prints it
+for the views of run 17. A positive hold change means that the input must be
+held longer after the clock edge at the block's pin.
 
 Slow corner (ss_100C_1v60), in ns:
 
 ==========  ==================  ==================  ==================
 Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
-``trk_``    -0.275 to +0.240    -0.217              no change
+``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  -1.074 to +0.520    -0.471 to +0.479    -1.099 to +0.020
-``scan_``   -0.024              +0.026              -0.206 to +0.023
+``s_axi_``  -0.008 to +0.006    -0.005 to +0.007    +0.011
+``scan_``   -0.371              +0.338              +0.011
 ``roi_``    no change           no change           no change
-``ref_``    no change           no change           +0.011
+``ref_``    no change           no change           -0.169 to +0.022
+``rst_n``   +0.238              no change           n/a
 ==========  ==================  ==================  ==================
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -463,18 +460,21 @@ Fast corner (ff_n40C_1v95), in ns:
 ==========  ==================  ==================  ==================
 Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
-``trk_``    -0.043 to +0.071    -0.065              no change
+``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  -0.392 to +0.190    -0.172 to +0.118    -0.391 to +0.006
-``scan_``   -0.007              +0.008              -0.056 to +0.007
+``s_axi_``  no change           no change           no change
+``scan_``   -0.112              +0.103              no change
 ``roi_``    no change           no change           no change
-``ref_``    no change           no change           no change
+``ref_``    no change           no change           -0.055 to +0.008
+``rst_n``   +0.072              no change           n/a
 ==========  ==================  ==================  ==================
 
 Each figure is the range of the change over the interface's pins, from the
 largest decrease to the largest increase, and a single figure is given where
 the change in the other direction stays under 5 ps. Changes under 5 ps in
-both directions are given as no change, and the resets and ``test_mode``
+both directions are given as no change. The ``scan_`` changes are those of
+``scan_in[6]`` and ``scan_out[6]`` (``scan_in[4]`` moves by under 0.03 ns),
+the ``rst_n`` row is its setup arc, and ``axi_rst_n`` and ``test_mode``
 change by less than 5 ps at both corners. Both revisions meet the port
 budgets of section Port budgets with an external minimum delay of 0 ns, so a
 chip level that keeps those budgets can take either revision.
@@ -498,36 +498,39 @@ a set of views from ``build/views/meco``.
 The base layers are those of the ECO revision: no cell is added, removed,
 moved or resized, and fill and decap cells stand as they were. Six masks
 change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
-metal fill of ``met2`` and ``met3``. Every other layer of the GDS, ``li1``,
+metal fill of ``met1`` and ``met2``. Every other layer of the GDS, ``li1``,
 ``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
-(``make meco-masks``, run 16). The LEF abstract keeps the outline, pins and blockages. The
+(``make meco-masks``, run 17). The LEF abstract keeps the outline, pins and
+blockages. The
 revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
 the patched RTL.
 
 The flag is read through the ``STATUS`` read path, so the new logic taps
 ``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
-The boundary timing of those inputs moves, and so does that of ``scan_in[5]``,
-whose chain gained a cell. The table gives, pin by pin, the largest change
-from the ECO to the metal-only view of the first entry of each Liberty table,
-on the views of run 16, read as ``scripts/compare_liberty.py`` reads them:
+The boundary timing of those inputs moves. The table gives, pin by pin, the
+largest change from the ECO to the metal-only view of the first entry of each
+Liberty table, on the views of run 17, read as ``scripts/compare_liberty.py``
+reads them:
 
-==========================  ===========  ============  ================  ================
-Pins                        Setup, slow  Setup, fast   Hold, slow        Hold, fast
-==========================  ===========  ============  ================  ================
-``s_axi_araddr[2]``         +0.820       +0.214        -0.297 to +0.106  -0.118 to +0.022
-``s_axi_araddr[3]``         +0.911       +0.215        -0.215 to +0.246  -0.107 to +0.075
-``s_axi_araddr[5]``         +0.502       +0.017        -0.009            no change
-``s_axi_araddr[4]``         +0.172       +0.017        no change         no change
-``s_axi_araddr[11:6]``      +0.424       up to +0.097  no change         no change
-``scan_in[5]``              -0.005       no change     +0.005            no change
-==========================  ===========  ============  ================  ================
+==========================  =================  =================  ================  ================
+Pins                        Setup, slow        Setup, fast        Hold, slow        Hold, fast
+==========================  =================  =================  ================  ================
+``s_axi_araddr[2]``         +0.695             no change          no change         no change
+``s_axi_araddr[3]``         +0.638             +0.053             -0.177            -0.054
+``s_axi_araddr[5:4]``       +0.761             +0.204             -0.165 (bit 5)    -0.020 (bit 5)
+``s_axi_araddr[9:6]``       +1.081 to +1.254   +0.243 to +0.286   no change         no change
+``s_axi_araddr[11:10]``     no change          no change          no change         no change
+``scan_in[5]``              no change          no change          no change         no change
+==========================  =================  =================  ================  ================
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
-by at most 0.018 ns at the slow corner and under 5 ps at the fast corner.
-The setup times of ``s_axi_araddr[3:2]`` grow by up to 0.91 ns at the slow
-corner, against 0.20 ns in release 1.2, and stay inside the port budgets
-that sign-off checks.
+by at most 0.011 ns at the slow corner and under 5 ps at the fast corner.
+The term passes four spare buffers that keep it from reaching the read data
+register before hold allows (specification, section Metal-only stage), so
+the setup times of ``s_axi_araddr[9:2]`` grow, by up to 1.25 ns at the slow
+corner, and stay inside the port budgets that sign-off checks. The chain of
+``scan_in[5]`` gained a cell, and its boundary timing is unchanged.
 
 Time the chip's paths to the block again with the metal-only views, or flat
 with its netlist and SPEF. The chain length changes as section Scan gives.

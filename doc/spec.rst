@@ -618,21 +618,29 @@ registers behind them along that stretch. The register sets are found by
 tracing from each input through the logic to the registers that it reaches,
 and back from each output to the registers that drive it (clock gates count,
 SRAMs do not). The region runs along the placed pins, 20 um past each end,
-and is deep enough to hold its registers at 40% of its area. The pins are
-placed first, next to the registers that the first global placement puts
-near their stretch, so a pin that reaches registers over the whole region
-stands near its middle. The track input unit
+and is deep enough to hold its registers at 40% of its area. The pins were
+placed for release 1.2 next to the registers that the first global placement
+put near their stretch, so a pin that reaches registers over the whole region
+stands near its middle. From release 1.3 the pins stay where release 1.2
+placed them, so that the chip's routes to the block stay: the flow places
+each pin from a list taken from that layout (``flow/pin_placement.tcl``,
+written by ``scripts/pin_placement.py``) and stops if a pin is missing from
+the list or lies off its edge or outside its stretch. The track input unit
 goes into its region whole.
 
 ============  ======  ===========================  =====================  ==========
 Interface     Edge    Pin stretch (um)             Region (um)            Registers
 ============  ======  ===========================  =====================  ==========
-``trk_``      west    y 856.9 to 1106.9            106.6 x 191.3          227
+``trk_``      west    y 856.9 to 1106.9            80.7 x 191.3           230
 ``hit_``      north   x 1145.3 to 1395.3           133.9 x 31.6           47
-``roi_``      east    y 856.9 to 1106.9            32.7 x 140.2           51
-``ref_``      south   x 2385.7 to 2635.7           212.6 x 42.0           99
-``s_axi_``    south   x 1955.3 to 2205.3           288.6 x 70.2           302
+``roi_``      east    y 856.9 to 1106.9            24.5 x 140.2           52
+``ref_``      south   x 2385.7 to 2635.7           212.6 x 30.9           100
+``s_axi_``    south   x 1955.3 to 2205.3           288.6 x 69.6           302
 ============  ======  ===========================  =====================  ==========
+
+The regions are those of the base layout of run 17. Their length along the
+edge is that of release 1.2, since the pins are, and their depth follows the
+area of the registers that release 1.3 puts behind the pins.
 
 The pixel tracks and the ROI records meet the edges at the level of the
 channel, the hits above the middle of the SRAM row, the AXI port below the
@@ -812,12 +820,12 @@ span 110 um, which is some 350 um of wire and 125 fF, driven by a
 leaves the tree branches by two to four. About 110 leaves of ungated
 registers and 189 new gates form the ungated tree, so about 9 branch levels
 reach a gate after the pin and trunk buffers, and the gate with the one to
-three levels of its group follows. Run 16 built 17 levels with 4,656 cells.
+three levels of its group follows. Run 17 built 16 levels with 4,617 cells.
 
 Every clock net, gated ones included, must stay at or under 1.0 ns of
 transition at the slow corner in the base, because the ECO revision may not
 touch the tree and is held to 1.0 ns. The flow's clock report fails above
-that limit. In run 16 the worst clock net reads 0.287 ns.
+that limit. In run 17 the worst clock net reads 0.359 ns.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. There are
@@ -831,7 +839,7 @@ Chains   Domain       Inputs             Outputs
 =======  ===========  =================  ==================
 
 Chains 0 to 5 hold 2,050 cells each, chain 6 holds 2,051 and chain 7 holds
-287 (run 16). In the metal-only revision chain 5 holds 2,051 as well, because
+287 (run 17). In the metal-only revision chain 5 holds 2,051 as well, because
 ``hit_drop_seen`` joins it (section `Metal-only stage`_), so the ``clk``
 chains still differ by one cell at most. The
 chains of a domain are balanced within 10% of each other, and no chain
@@ -873,7 +881,10 @@ The clusters stand on a grid of 14 by 10 points over the core, about 191 um
 by 191 um apart, so that every point of the core lies within 136 um of a grid
 point. A point that falls on a macro or its keep-out, or on a port-register
 region, moves to the nearest free place beside it, and a point with no cell
-of the design within 150 um gets no cluster. Each cluster is placed in two
+of the design within 150 um gets no cluster. That test is made on a legal
+placement, because legalisation moves repair buffers that stand over a macro
+far enough to leave a point that was judged before it without a cell in
+reach. Each cluster is placed in two
 rows of about 23 um, which fit the gaps between the macro columns. Every cell
 of the design must have a spare of each kind within 150 um (straight-line
 distance between cell middles), which the layout check measures.
@@ -906,7 +917,9 @@ utilization without the spares    46.12%
 
 The share is of the routed standard-cell area without taps, fill and decap
 (784,462 um\ :sup:`2`), and utilization counts cells, taps and macros over
-the core area, both from the routed layout of run 10. The spares are added
+the core area, both from the routed layout of run 10. The base layout of
+run 17 holds 134 clusters of 140 grid points, 1,340 spare cells of
+13,581 um\ :sup:`2`. The spares are added
 after synthesis, so they count neither toward the synthesized size of
 section `Sizing`_ nor toward the design's cells. The hold and transition ECO
 keeps every spare in place and unchanged (section `ECO stage`_).
@@ -1091,9 +1104,9 @@ that carry it. It also picks the clusters and the scan hop, and writes the
 mapping and the new chain list. The stage ``eco/meco.tcl`` connects the spares, and
 ``eco/meco_splice.py`` puts the new wires into the ECO revision's layout.
 
-The flag uses three cells of the spare cluster nearest the drop counter, and
-the read term uses five cells of the cluster nearest the fire mux of
-``s_axi_rdata[1]``:
+The flag uses three cells of the spare cluster nearest the read cluster, the
+read term uses five cells of the cluster nearest the fire mux of
+``s_axi_rdata[1]``, and four spare buffers delay the term:
 
 ============================  ===================================================
 Spare                         Function
@@ -1111,13 +1124,23 @@ read cluster ``a21oi_2``      the ``STATUS[1]`` term (both ``A`` inputs on the
                               group net)
 read cluster ``mux2_2``       the term where it is 1, else the old read data of
                               bit 1
+four ``buf_2``                the term, delayed for hold: the buffers of the
+                              read and flag clusters and of the two clusters
+                              nearest the read cluster, chained ahead of the
+                              mux in the order whose longest hop is shortest
 ============================  ===================================================
 
 The read data of bit 1 is 0 at ``STATUS``, so the mux output equals the new
 read data at every address. It replaces the old read data ahead of the fire
-mux, whose output goes through the hold buffer of ``s_axi_rdata[1]``. The
-``clk`` to ``axi_clk`` path from the flag therefore keeps that buffer's delay,
-because at the fast corner this is the harder hold direction. The flag's
+mux. The old read data reaches the fire mux through the read path's own hold
+buffers, but the term does not, and where the fire mux drives
+``s_axi_rdata[1]`` directly the address bits and the flag would reach the
+register too soon: on the first layout of run 17 the ``STATUS`` read missed
+hold at the fast corner by 0.161 ns, and the path from the flag by 0.056 ns.
+The four buffers put that delay back, and the read has over 2 ns of setup
+slack to pay for it. The stage times the new paths in both modes at both
+corners and stops on any negative slack, failing hold endpoint or pin over a
+limit. The flag's
 reset is synchronous, from the same clear term as the counters, so a drop in
 the cycle of a counter clear leaves the flag at 0, as it leaves
 ``HIT_DROPS``.
@@ -1140,7 +1163,8 @@ that can size or insert a cell runs. Each touched net is one of three kinds:
 
 The router would move or rip up neighbouring wires and clock trunks to make
 room. The stage therefore routes in a scratch copy of the design. The patch
-window is one box around every cell of every touched net, widened by 40 um.
+window is one box around every cell of every touched net and every wire that
+a touched net keeps, widened by 40 um.
 In the copy every other net is special, its wires in the window stand as
 obstructions, the cells and wires outside are left out, and the area beyond
 the window is fenced on every layer. The touched nets keep all their wires. The new and rerouted nets are
@@ -1151,9 +1175,12 @@ count. The splice then takes the touched nets' wiring from the scratch copy
 into the layout written before routing. It fails unless every other net, the
 cells, pins, blockages and power wires equal the ECO revision's, and unless
 the touched nets have on ``met4`` and above exactly the wires that they had.
-Note that the router can still drop a branched net's ``met4`` pieces while it
-adds the branch, as it did on the layout of run 15, and the splice then stops
-the stage.
+A kept wire that crossed the fence would no longer be sound, and the router
+would route its net anew below ``met4``. That is how the first layout of run
+17 lost all 63 ``met4`` pieces of ``entry_count``, whose wire ran 81 um past a
+window drawn round the cells alone, and why the window now holds the kept
+wires. The router may still move a sound wire to make way, so the splice
+keeps its check.
 It removes the metal fill shapes within 3 um of the new wires, the fill
 rules' distance from other shapes, and keeps the rest. The final database is
 read back from the spliced DEF, its antennas are checked over the whole
