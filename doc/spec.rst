@@ -1380,3 +1380,13 @@ mutant acts on the first sum. It is equivalent for every register value:
 
 The draw's own proof of this mutant does not finish within its time limit, so
 the draw still reports it as a survivor.
+
+Open: runs 17 and 18 drew a mutant that no testbench catches and that is not
+explained here. Mutant 32 inverts bit 0 of the constant address of one write
+port of the age matrix ``older`` of write queue 0 in ``karst_hit_writer``, so
+one row of the matrix is written into its neighbour's place. It survived
+both testbenches in the base and ECO draws of run 17 and the design's
+testbench in the ECO draw of run 18. Whether it changes any output was not
+worked out, and no test that catches it was written in this release, so it
+stays a listed miss. The draw still passes its bar (90% at a release, 85%
+needed).

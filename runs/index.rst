@@ -27,6 +27,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 15    clock-gated RTL, 45,585 cells          routed, ECO      +0.575    0       +0.071  53 edges  0      791,040
 16    reset bypass kept, 45,960 cells        sign-off, three  +0.673    0       +0.075  21 edges  0      792,050
 17    pins of release 1.2, 45,960 cells      sign-off, three  +0.821    0       +0.070  18 edges  0      789,151
+18    clean checkout, release 1.3            sign-off, three  +0.821    0       +0.070  18 edges  0      789,151
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -48,3 +49,4 @@ Records:
 * `Run 15: the clock-gated base, its ECO revision and the metal-only stage <r15_clock_gated_layout.rst>`_
 * `Run 16: reset bypass kept whole, port registers pulled in, three revisions signed off <r16_release_1_3_signoff.rst>`_
 * `Run 17: the pins of release 1.2, spares judged on the legal placement, the metal-only hold delay <r17_release_1_2_pins.rst>`_
+* `Run 18: release 1.3, three revisions from a clean checkout <r18_release.rst>`_

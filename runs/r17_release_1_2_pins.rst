@@ -235,3 +235,6 @@ Not run or open
 * The release run from a clean checkout, which is run 18.
 * The 18 global-route edges over their reserved capacity.
 * The ``rtl`` check's 477 compare points on random cycles.
+* Mutant 32 (an address bit of one write port of write queue 0's age
+  matrix) survived both testbenches in the base and ECO draws; no test
+  catches it yet.
