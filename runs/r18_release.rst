@@ -80,6 +80,18 @@ The recorded slack, power, area and wire-length figures came out as
 The timing summary that the run wrote (``build/timing_summary.rst``) has the
 same rows as ``runs/timing_summary.rst``.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``1596d99`` (the record of this run on
+top of the release commit) with an empty HOME passed 22 of its 22 steps in
+12 minutes. A first such run failed one step: sign-off's mutant check
+stopped before its draw with ``the bench did not start: prlimit: failed to
+execute .../bench0/test=core_reset.sh: Text file busy``, a file that the
+check writes and starts itself. ``make mutants`` in the same clone then
+passed, and so did the whole second run. The failure is listed here as a
+launch race of the check, seen once.
+
 Release 1.2
 -----------
 
@@ -97,5 +109,6 @@ Open
   survived the ECO draw (the draw caught 27 of 30 on each revision by the
   design's own bench, as the release bar reads it, and 20 of 20 control
   mutants). No test catches it yet (specification, section Mutants).
+* The mutant check's launch race seen once in CI (section CI).
 * The frozen check's count of 26 nets rerouted against the stage's 25,
   traced as far as the check's own DEFs go (run 17).
