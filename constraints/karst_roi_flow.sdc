@@ -1,7 +1,10 @@
 # Karst-ROI layout constraints
 
-# Take the functional constraints as they are
-source [file join [file dirname [file normalize [info script]]] karst_roi_func.sdc]
+# Take the constraints of the fast grade
+# The fast grade is tighter than the functional one on every clock and every
+# port budget, so a layout repaired to it meets both. Sign-off times each of
+# the two on its own.
+source [file join [file dirname [file normalize [info script]]] karst_roi_func_fast.sdc]
 
 # Free the test controls
 # The layout is built and repaired in one mode, so scan_en and test_mode are

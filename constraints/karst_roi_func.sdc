@@ -1,11 +1,22 @@
 # Karst-ROI functional mode
 
+# Speed grade
+# The fast grade's constraints set speed_grade and its own period and budgets,
+# and then source this file. Every other line is common to both grades.
+if {![info exists speed_grade] || $speed_grade ne "fast"} {
+    set clk_period 12.475
+    set axi_clk_period 24.95
+    set trk_budget 5.0
+    set hit_budget 5.6
+    set ref_budget 5.6
+    set roi_budget 8.1
+    set axi_budget 12.5
+}
+
 # Core clock
-set clk_period 12.475
 create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2}]] [get_ports clk]
 
 # AXI clock
-set axi_clk_period 24.95
 create_clock -name axi_clk -period $axi_clk_period -waveform [list 0 [expr {$axi_clk_period / 2}]] [get_ports axi_clk]
 
 # The chip's clock unit makes axi_clk by dividing clk by two, so axi_clk reaches its
@@ -52,35 +63,35 @@ set clk_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # Pixel tracks
-set_input_delay {*}$clk_outside -max 5.0 [get_ports {trk_valid trk_data[*] trk_event[*] trk_last}]
+set_input_delay {*}$clk_outside -max $trk_budget [get_ports {trk_valid trk_data[*] trk_event[*] trk_last}]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports {trk_valid trk_data[*] trk_event[*] trk_last}]
-set_output_delay {*}$clk_outside -max 5.0 [get_ports trk_ready]
+set_output_delay {*}$clk_outside -max $trk_budget [get_ports trk_ready]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports trk_ready]
 
 # Outer-tracker hits
-set_input_delay {*}$clk_outside -max 5.6 [get_ports {hit_valid hit_data[*] hit_event[*] hit_last}]
+set_input_delay {*}$clk_outside -max $hit_budget [get_ports {hit_valid hit_data[*] hit_event[*] hit_last}]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports {hit_valid hit_data[*] hit_event[*] hit_last}]
-set_output_delay {*}$clk_outside -max 5.6 [get_ports hit_ready]
+set_output_delay {*}$clk_outside -max $hit_budget [get_ports hit_ready]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports hit_ready]
 
 # ROI feedback link
-set_input_delay {*}$clk_outside -max 8.1 [get_ports roi_ready]
+set_input_delay {*}$clk_outside -max $roi_budget [get_ports roi_ready]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports roi_ready]
-set_output_delay {*}$clk_outside -max 8.1 [get_ports {roi_valid roi_data[*]}]
+set_output_delay {*}$clk_outside -max $roi_budget [get_ports {roi_valid roi_data[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {roi_valid roi_data[*]}]
 
 # Refined tracks
-set_input_delay {*}$clk_outside -max 5.6 [get_ports ref_ready]
+set_input_delay {*}$clk_outside -max $ref_budget [get_ports ref_ready]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports ref_ready]
-set_output_delay {*}$clk_outside -max 5.6 [get_ports {ref_valid ref_data[*]}]
+set_output_delay {*}$clk_outside -max $ref_budget [get_ports {ref_valid ref_data[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {ref_valid ref_data[*]}]
 
 # AXI4-Lite slave
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay {*}$axi_outside -max 12.5 $axi_inputs
+set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
-set_output_delay {*}$axi_outside -max 12.5 $axi_outputs
+set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # Scan ports

@@ -6,6 +6,16 @@ design = "design.json"
 # The AXI clock is the core clock divided by two in the chip's clock unit
 related_clocks = [["clk", "axi_clk"]]
 
+# Power mode
+# Power, its goal and the IR drop are judged in the main mode at 80.16 MHz.
+# The fast grade's drop is measured by running the power and IR checks alone
+# with power_mode set to func_fast, in an output folder of their own.
+[vars]
+power_mode = "func"
+
+[power]
+mode = "$power_mode"
+
 [files]
 synth = "build/syn/karst_roi.v"
 def = "build/pnr/karst_roi_final.def"
@@ -14,6 +24,10 @@ gds = "build/pnr/karst_roi_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/karst_roi_func.sdc"]
+
+[[mode]]
+name = "func_fast"
+sdc = ["constraints/karst_roi_func_fast.sdc"]
 
 [[mode]]
 name = "scan_shift"
@@ -39,7 +53,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer that times assertion and release"
 
 [[crossing]]

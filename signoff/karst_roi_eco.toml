@@ -9,6 +9,16 @@ related_clocks = [["clk", "axi_clk"]]
 # The ECO changes no function, so the base synthesized netlist stays the
 # reference. Sign-off reads the ECO's DEF because it can't read the router's
 # own database (build/eco/karst_roi_eco.odb).
+# Power mode
+# Power, its goal and the IR drop are judged in the main mode at 80.16 MHz.
+# The fast grade's drop is measured by running the power and IR checks alone
+# with power_mode set to func_fast, in an output folder of their own.
+[vars]
+power_mode = "func"
+
+[power]
+mode = "$power_mode"
+
 [files]
 synth = "build/syn/karst_roi.v"
 def = "build/eco/karst_roi_eco.def"
@@ -17,6 +27,10 @@ gds = "build/eco/karst_roi_eco.gds"
 [[mode]]
 name = "func"
 sdc = ["eco/karst_roi_eco_func.sdc"]
+
+[[mode]]
+name = "func_fast"
+sdc = ["eco/karst_roi_eco_func_fast.sdc"]
 
 [[mode]]
 name = "scan_shift"
@@ -50,7 +64,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer that times assertion and release"
 
 [[crossing]]

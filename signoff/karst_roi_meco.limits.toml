@@ -28,6 +28,18 @@ name = "axi_clk"
 modes = ["func"]
 period_ns = 24.95
 
+# Faster speed grade, release 1.4: the core clock 15% above the functional
+# clock, and the AXI clock still the core clock divided by two
+[[timing.clock]]
+name = "clk"
+modes = ["func_fast"]
+period_ns = 10.848
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func_fast"]
+period_ns = 21.696
+
 [[timing.clock]]
 name = "*"
 modes = ["scan_shift"]
@@ -69,10 +81,51 @@ modes = ["func"]
 input_ns = [0.0, 8.1]
 output_ns = [0.0, 8.1]
 
+# Speed-grade interface budgets: the interfaces to neighbouring blocks keep
+# their share of the period (5.0, 5.6, 5.6 of 12.475 ns; 12.5 of 24.95 ns), and
+# the ROI feedback link keeps its 8.1 ns, because its framer sits across the die
+[[timing.port]]
+name = "trk_*"
+modes = ["func_fast"]
+input_pct = [0.0, 40.1]
+output_pct = [0.0, 40.1]
+
+[[timing.port]]
+name = "hit_*"
+modes = ["func_fast"]
+input_pct = [0.0, 44.9]
+output_pct = [0.0, 44.9]
+
+[[timing.port]]
+name = "ref_*"
+modes = ["func_fast"]
+input_pct = [0.0, 44.9]
+output_pct = [0.0, 44.9]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func_fast"]
+input_pct = [0.0, 50.1]
+output_pct = [0.0, 50.1]
+
+[[timing.port]]
+name = "roi_*"
+modes = ["func_fast"]
+input_ns = [0.0, 8.1]
+output_ns = [0.0, 8.1]
+
 # Remaining ports, drivers and loads by mode
 [[timing.port]]
 name = "*"
 modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = "*"
+modes = ["func_fast"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sky130_fd_sc_hd__buf_4"

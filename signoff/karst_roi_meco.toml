@@ -9,6 +9,16 @@ related_clocks = [["clk", "axi_clk"]]
 # The revision changes the function, so the patched RTL is synthesized again
 # and that netlist is the reference. Sign-off reads the DEF because it can't
 # read the router's own database.
+# Power mode
+# Power, its goal and the IR drop are judged in the main mode at 80.16 MHz.
+# The fast grade's drop is measured by running the power and IR checks alone
+# with power_mode set to func_fast, in an output folder of their own.
+[vars]
+power_mode = "func"
+
+[power]
+mode = "$power_mode"
+
 [files]
 synth = "build/syn_meco/karst_roi.v"
 def = "build/meco/karst_roi_meco.def"
@@ -28,6 +38,10 @@ layers = ["met4", "via3", "met5", "via4"]
 [[mode]]
 name = "func"
 sdc = ["eco/karst_roi_eco_func.sdc"]
+
+[[mode]]
+name = "func_fast"
+sdc = ["eco/karst_roi_eco_func_fast.sdc"]
 
 [[mode]]
 name = "scan_shift"
@@ -53,7 +67,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func", "func_fast"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer that times assertion and release"
 
 [[crossing]]
