@@ -142,8 +142,11 @@ export SLEW_MARGIN = 30
 
 # Timing repair
 # The hold margin covers the gap between placement estimates and extracted
-# wires at the fast corner. The setup margin covers the detour of routed nets.
-export SETUP_SLACK_MARGIN = 0.05
+# wires at the fast corner. The setup margin is kept for the ECO revision: in
+# release 1.3 its hold buffers on the SRAM capture registers and scan hops and
+# its transition repair took 0.20 ns off the worst setup path, and the ECO may
+# not leave any path below 0 ns in the fast grade.
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global routing
