@@ -74,17 +74,19 @@ picture: def
 		DENSITY_IMAGE=$(PNR_DIR)/karst_roi_placed_density.png CONGESTION_IMAGE=$(PNR_DIR)/karst_roi_placed_congestion.png
 
 # Tree builder options
-# The tree builder spends skew on slack unless -max_skew bounds it. 0.35 ns is
-# under 3% of the clk period, the spread that sign-off allows registers on
-# port paths in a block with macros. The make variables in the options come
-# from the flow settings.
+# The tree builder spends skew on slack unless -max_skew bounds it. The
+# bound holds the skew over all clk registers, which release 1.3 let grow to
+# 0.58 ns at the slow corner: in the fast grade the launch-late, capture-early
+# pairs of that tree cost up to 0.45 ns of setup. The make variables in the
+# options come from the flow settings.
+CTS_MAX_SKEW ?= 0.25
 CTS_ARGS = -sink_clustering_enable -buf_list {$$(CTS_BUF_LIST)} \
 	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
-	-max_skew 0.35
+	-max_skew $(CTS_MAX_SKEW)
 
 STAGE_DEF = $(call LAYOUT_SCRIPT,flow/write_def.tcl) DB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_DIR)/karst_roi_$(2).def
 
-.PHONY: cts route final gds views clock-report routed-report routed-timing review-report picture-routed
+.PHONY: cts route final gds views clock-report routed-report routed-timing review-report grade-report picture-routed
 
 # The placed database is remade only when the flow finds it out of date, and
 # later stages follow its date.
@@ -151,12 +153,14 @@ VIEWS_DB = $(PNR_RESULTS)/6_final.odb
 VIEWS_GDS = $(FINAL_GDS)
 VIEWS_FUNC_SDC = $(CURDIR)/constraints/karst_roi_func.sdc
 VIEWS_SCAN_SDC = $(CURDIR)/constraints/karst_roi_scan_shift.sdc
+VIEWS_FAST_SDC = $(CURDIR)/constraints/karst_roi_func_fast.sdc
 VIEWS_DIR = $(VIEWS_ROOT)/base
 
 ECO_VIEWS_DB = $(CURDIR)/build/eco/karst_roi_eco.odb
 ECO_VIEWS_GDS = $(CURDIR)/build/eco/karst_roi_eco.gds
 ECO_VIEWS_FUNC_SDC = $(CURDIR)/eco/karst_roi_eco_func.sdc
 ECO_VIEWS_SCAN_SDC = $(CURDIR)/eco/karst_roi_eco_scan_shift.sdc
+ECO_VIEWS_FAST_SDC = $(CURDIR)/eco/karst_roi_eco_func_fast.sdc
 ECO_VIEWS_DIR = $(VIEWS_ROOT)/eco
 
 MECO_VIEWS_DB = $(CURDIR)/build/meco/karst_roi_meco.odb
@@ -176,7 +180,8 @@ SDC_SELF_CONTAINED = for sdc in $(1); do \
 	done; echo "views: $(words $(1)) SDCs, none sources another file"
 
 # Write the views of one revision
-# Arguments: database, GDS, functional SDC, scan-shift SDC, folder.
+# Arguments: database, GDS, functional SDC, scan-shift SDC, folder, SDC of
+# the fast grade.
 # The mode SDCs are written back out once the clocks are propagated, so that
 # the port budgets no longer need the sign-off helper or any other sourced
 # file. Each corner's Liberty then gets a session of its own, because with
@@ -185,19 +190,19 @@ SDC_SELF_CONTAINED = for sdc in $(1); do \
 # set_driving_cell, which the model would otherwise count into every arc.
 define WRITE_VIEWS
 	@echo "views: $(notdir $(1)) into $(5)"
-	for file in $(1) $(2) $(3) $(4); do test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
+	for file in $(1) $(2) $(3) $(4) $(6); do test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
 	mkdir -p $(5)
 	rm -f $(5)/karst_roi*
 	for pair in $(VIEW_CORNERS); do \
 	  $(call LAYOUT_SCRIPT,flow/views_parasitics.tcl) RUN_LOG_NAME_STEM=views_$(notdir $(5))_parasitics_$${pair%%:*} \
 	    CORNERS=$${pair%%:*} DB_FILE=$(1) VIEWS_DIR=$(5) || exit 1; \
 	done
-	for pair in func:$(3) scan_shift:$(4); do \
+	for pair in func:$(3) func_fast:$(6) scan_shift:$(4); do \
 	  $(call LAYOUT_SCRIPT,flow/views_sdc.tcl) RUN_LOG_NAME_STEM=views_$(notdir $(5))_$${pair%%:*} \
 	    CORNERS="$(VIEW_CORNER_KEYS)" DB_FILE=$(1) SPEF_FILES="$(call VIEW_SPEF_FILES,$(5))" \
 	    TIMING_SDC=$${pair#*:} SDC_OUT=$(5)/karst_roi_$${pair%%:*}.sdc || exit 1; \
 	done
-	$(call SDC_SELF_CONTAINED,$(5)/karst_roi_func.sdc $(5)/karst_roi_scan_shift.sdc)
+	$(call SDC_SELF_CONTAINED,$(5)/karst_roi_func.sdc $(5)/karst_roi_func_fast.sdc $(5)/karst_roi_scan_shift.sdc)
 	sed '/set_driving_cell/d' $(5)/karst_roi_func.sdc > $(PNR_DIR)/karst_roi_views_$(notdir $(5)).sdc
 	for pair in $(VIEW_CORNERS); do \
 	  $(call LAYOUT_SCRIPT,flow/views.tcl) RUN_LOG_NAME_STEM=views_$(notdir $(5))_liberty_$${pair%%:*} \
@@ -211,18 +216,18 @@ endef
 .PHONY: views-eco views-meco check-views-sdc insertion-report clock-levels-report
 
 views: $(VIEWS_GDS)
-	$(call WRITE_VIEWS,$(VIEWS_DB),$(VIEWS_GDS),$(VIEWS_FUNC_SDC),$(VIEWS_SCAN_SDC),$(VIEWS_DIR))
+	$(call WRITE_VIEWS,$(VIEWS_DB),$(VIEWS_GDS),$(VIEWS_FUNC_SDC),$(VIEWS_SCAN_SDC),$(VIEWS_DIR),$(VIEWS_FAST_SDC))
 
 views-eco: $(ECO_VIEWS_GDS)
-	$(call WRITE_VIEWS,$(ECO_VIEWS_DB),$(ECO_VIEWS_GDS),$(ECO_VIEWS_FUNC_SDC),$(ECO_VIEWS_SCAN_SDC),$(ECO_VIEWS_DIR))
+	$(call WRITE_VIEWS,$(ECO_VIEWS_DB),$(ECO_VIEWS_GDS),$(ECO_VIEWS_FUNC_SDC),$(ECO_VIEWS_SCAN_SDC),$(ECO_VIEWS_DIR),$(ECO_VIEWS_FAST_SDC))
 
 # The metal-only revision keeps the ECO revision's constraints
 views-meco:
-	$(call WRITE_VIEWS,$(MECO_VIEWS_DB),$(MECO_VIEWS_GDS),$(ECO_VIEWS_FUNC_SDC),$(ECO_VIEWS_SCAN_SDC),$(MECO_VIEWS_DIR))
+	$(call WRITE_VIEWS,$(MECO_VIEWS_DB),$(MECO_VIEWS_GDS),$(ECO_VIEWS_FUNC_SDC),$(ECO_VIEWS_SCAN_SDC),$(MECO_VIEWS_DIR),$(ECO_VIEWS_FAST_SDC))
 
 # Check the hand-off SDCs of the revisions again
 VIEWS_SDC_DIRS ?= $(VIEWS_DIR) $(ECO_VIEWS_DIR)
-VIEWS_SDC_FILES = $(foreach dir,$(VIEWS_SDC_DIRS),$(dir)/karst_roi_func.sdc $(dir)/karst_roi_scan_shift.sdc)
+VIEWS_SDC_FILES = $(foreach dir,$(VIEWS_SDC_DIRS),$(dir)/karst_roi_func.sdc $(dir)/karst_roi_func_fast.sdc $(dir)/karst_roi_scan_shift.sdc)
 
 check-views-sdc:
 	$(call SDC_SELF_CONTAINED,$(VIEWS_SDC_FILES))
@@ -286,9 +291,9 @@ picture-routed: $(FINAL_GDS)
 		-rd lef_files="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(PNR_DIR)/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
 		-rd image_file=$(CURDIR)/doc/images/karst_roi_routed.png -r flow/picture_routed.py
 
-# Routed timing on the extracted corners, with the flow's and the functional constraints
+# Routed timing on the extracted corners, with the flow's constraints and those of both grades
 routed-timing: views
-	for sdc in flow func; do \
+	for sdc in flow func func_fast; do \
 	  $(call LAYOUT_SCRIPT,flow/report_routed.tcl) DB_FILE=$(PNR_RESULTS)/6_final.odb CORNERS="slow typ fast" \
 	    SPEF_FILES="$(SPEF_FILES)" TIMING_SDC=$(CURDIR)/constraints/karst_roi_$$sdc.sdc \
 	    REPORT_FILE=$(PNR_DIR)/karst_roi_routed_timing_$$sdc.rpt || exit 1; \
@@ -299,3 +304,25 @@ review-report: views
 	$(call LAYOUT_SCRIPT,flow/report_review.tcl) DB_FILE=$(PNR_RESULTS)/6_final.odb CORNERS="slow fast" \
 		SPEF_FILES="slow $(VIEWS_DIR)/karst_roi_ss_100C_1v60.spef fast $(VIEWS_DIR)/karst_roi_ff_n40C_1v95.spef" \
 		TIMING_SDC=$(CURDIR)/constraints/karst_roi_func.sdc REPORT_FILE=$(PNR_DIR)/karst_roi_review_paths.rpt
+	$(call LAYOUT_SCRIPT,flow/report_review.tcl) DB_FILE=$(PNR_RESULTS)/6_final.odb CORNERS="slow fast" \
+		SPEF_FILES="slow $(VIEWS_DIR)/karst_roi_ss_100C_1v60.spef fast $(VIEWS_DIR)/karst_roi_ff_n40C_1v95.spef" \
+		TIMING_SDC=$(CURDIR)/constraints/karst_roi_func_fast.sdc REPORT_FILE=$(PNR_DIR)/karst_roi_review_paths_fast.rpt
+
+# Setup paths of a grade by start and end unit, one corner a session
+# GRADE_DB and GRADE_SPEF_DIR may name another layout, with its extracted
+# corners named as the views name them.
+GRADE_DB ?= $(PNR_RESULTS)/6_final.odb
+GRADE_SPEF_DIR ?= $(VIEWS_DIR)
+GRADE_SPEF_PREFIX ?= karst_roi_
+GRADE_DIR ?= $(PNR_DIR)/grade
+GRADE_SDC ?= func_fast
+
+grade-report:
+	mkdir -p $(GRADE_DIR)
+	for pair in $(VIEW_CORNERS); do \
+	  $(call LAYOUT_SCRIPT,flow/report_grade.tcl) RUN_LOG_NAME_STEM=report_grade_$(GRADE_SDC)_$${pair%%:*} \
+	    CORNER=$${pair%%:*} DB_FILE=$(abspath $(GRADE_DB)) SPEF_FILE=$(abspath $(GRADE_SPEF_DIR))/$(GRADE_SPEF_PREFIX)$${pair#*:}.spef \
+	    TIMING_SDC=$(CURDIR)/constraints/karst_roi_$(GRADE_SDC).sdc SLACK_WINDOW=0.5 PATH_COUNT=10 \
+	    REPORT_FILE=$(abspath $(GRADE_DIR))/$(GRADE_SDC)_$${pair%%:*}.rpt \
+	    PATHS_FILE=$(abspath $(GRADE_DIR))/$(GRADE_SDC)_$${pair%%:*}_paths.rpt || exit 1; \
+	done

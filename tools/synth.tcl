@@ -39,9 +39,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the RTL and the functional constraints
+# Read the RTL and the constraints of the fast grade
 read_slang -top $design_top {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/karst_roi_func.sdc
+read_sdc -read_dir /opt/signoff constraints/karst_roi_func_fast.sdc
 
 # Build each reset synchronizer alone
 # Flat, the test bypass of the core reset was merged into the reset term of
