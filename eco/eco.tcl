@@ -101,7 +101,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 note "\nBase against the ECO targets, router timing, ns and pin counts"
 note $timing_head
 set base_rows [timing_rows base]
-set base_setup [expr {min([worst_slack slow max], [worst_slack fast max])}]
 set base_hold [expr {min([worst_slack slow min], [worst_slack fast min])}]
 foreach row $base_rows {
   note $row
@@ -201,9 +200,11 @@ repair_design -slew_margin $slew_margin
 
 # Win back the setup that slew repair took
 # Slew repair buffers without regard to timing, so setup repair then takes
-# every path back to the base's worst setup slack. Only paths that the ECO
-# made worse lie under it, and the logic and pins stay as they are.
-set setup_floor [expr {max($setup_margin, $base_setup)}]
+# every path back to the setup margin, the least that sign-off may see. The
+# base keeps setup margin in the fast grade for the hold and slew fixes of
+# this stage, which may spend it down to that floor but no further. The
+# logic and pins stay as they are.
+set setup_floor $setup_margin
 note [format "\nSetup repaired to %.3f ns" $setup_floor]
 repair_timing -setup -setup_margin $setup_floor -skip_cell_moves -skip_pin_swap -skip_remap \
   -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
