@@ -24,7 +24,7 @@ MECO_TIMING = $(MECO_LAYOUT) run RUN_LOG_NAME_STEM=meco_timing_$(1) RUN_SCRIPT=$
 
 # Time the new paths of a built metal-only revision again
 meco-timing:
-	@for mode in func scan_shift; do \
+	@for mode in func func_fast scan_shift; do \
 	  $(call MECO_TIMING,$$mode) || exit 1; \
 	done
 
@@ -55,7 +55,7 @@ meco: $(ECO_FILL_LAYER_MAP)
 	cp $(MECO_RESULTS)/6_final.def $(MECO_DIR)/karst_roi_meco.def
 	klayout -zz -rd in_gds=$(MECO_RESULTS)/6_final.gds -rd out_gds=$(MECO_DIR)/karst_roi_meco.gds -r flow/gds_pins.py
 	@echo "meco: timing of the new paths in each mode"
-	@for mode in func scan_shift; do \
+	@for mode in func func_fast scan_shift; do \
 	  $(call MECO_TIMING,$$mode) || exit 1; \
 	done
 	@missing=0; for file in $(MECO_OUTPUTS); do \
