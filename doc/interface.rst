@@ -20,6 +20,12 @@ its cycle timing and its order of transfers, and every run of the testbench
 passes unchanged on the gated RTL and its netlists. Registers that were
 loaded with values that no port shows now keep their old values instead.
 
+From release 1.4 ``roi_ready`` reaches only the ROI output register, and the
+rest of the engine sees a transfer one cycle later (specification, section
+Output credits). The ROI ports see exactly the same cycles as in release 1.3:
+each record is offered at the same edge, under the rules of section Output
+order.
+
 Ports
 =====
 
@@ -357,6 +363,15 @@ track. Markers and dropped tracks give nothing.
   accepted.
 * The two output streams are independent, and either may run ahead of the
   other.
+
+On both output streams a record or track is offered as soon as the engine has
+it, without waiting for ready. Once valid is high, it stays high and the data
+stays unchanged until the edge at which the transfer takes place. A new record
+or track can be offered from that edge on, so with ready held high the stream
+makes one transfer in every cycle for as long as the engine has output. The
+data output changes only at an edge at which a new record or track is loaded.
+Apart from what a core reset discards (section Resets), no record or track is
+lost or sent twice, whatever the ready input does.
 
 The results of an event whose transfers straddle a core reset use only the
 transfers accepted after the reset.

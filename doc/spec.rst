@@ -119,7 +119,8 @@ Unit                           Function
                                residuals
 ``karst_window_update``        two-cycle step from the refined track to the
                                pass-two bins
-``karst_roi_out``              ROI record buffer and output stage at the east pins
+``karst_roi_out``              ROI record buffer and output register at the east
+                               pins
 ``karst_track_out``            refined-track buffer and output stage
 ``karst_axi_regs``             AXI4-Lite slave, configuration registers and status
                                counters
@@ -261,21 +262,49 @@ starts.
 Output credits
 --------------
 
-``roi_ready`` reaches only the output stage at the east pins, a two-entry
-buffer whose head register drives ``roi_valid`` and ``roi_data`` and whose
-valid and pointer registers take ``roi_ready`` through a few gates. The head
-register is clock-gated, and ``roi_ready`` selects between two enables that
-are prepared from registered state, so it passes one multiplexer to the gate
-and reaches no data pin. A
-registered pulse for each record that leaves returns a credit to the
-scheduler. ``ref_ready`` and the refined-track output work the same way.
+``roi_ready`` reaches only the output register at the east pins, which drives
+``roi_valid`` and ``roi_data``, and the transfer register beside it. The output
+register is not clock-gated. Its next value is prepared from registered state
+for both values of ``roi_ready``: the record after the present one, or the
+present one held. ``roi_ready`` selects between the two, so it passes one
+multiplexer to each D pin. The transfer register is set for one cycle after
+each edge at which a record leaves. The rest of the output sees a transfer only
+through that register, one cycle later: the read pointer, the fill count, the
+choice of the next record and the credit returned to the scheduler.
 
-The ROI output holds 10 records (an 8-entry buffer and the output stage), and
-the refined-track output holds 6 tracks (4 and 2). Pass two issues only when it
-holds 4 ROI credits and 1 refined-track credit, and never against a raw ready
-input. The ROI records of a track are written at pass-two issue, and its
-refined track follows when pass two ends, so neither output can overflow
-whatever its ready input does.
+The ROI buffer has 10 entries. A record is written to an entry when the
+scheduler sends it and keeps the entry until the transfer register frees it,
+in the cycle after the record leaves. The output register holds a copy of the
+oldest record that has not left. The record after it is read from the next
+entry, of the two that can follow the oldest one as the transfer register
+shows, or is taken from the scheduler's record register when no record waits
+in the buffer. A record is therefore ready at every edge, and while
+``roi_ready`` stays high one record leaves in every cycle for as long as the
+engine has records.
+
+The transfer register returns the credit at the same edge at which it frees
+the entry. A record in the buffer has therefore never had its credit returned,
+so the buffer holds at most 10 records, one for each credit. The
+refined-track output holds 6 tracks (a 4-entry buffer and a two-entry output
+stage). Pass two issues only when it holds 4 ROI credits and 1 refined-track
+credit, and never against a raw ready input. The ROI records of a track are
+written at pass-two issue, and its refined track follows when pass two ends,
+so neither output can overflow whatever its ready input does.
+
+In release 1.3 the output stage held the oldest record itself, in a
+clock-gated head register with a spare behind it, and freed its place at the
+edge at which the record left. Now the entry stays taken for one more cycle
+and the output register holds a copy, so the ROI output has one more record
+register than before (10 entries and the output register, against 8 entries,
+the spare and the head). The ports see the same cycles as before. Each record
+is offered at the same edge and each credit reaches the scheduler at the same
+edge, so the latency and the throughput do not change.
+
+The refined-track output keeps its two-entry output stage. Its head register
+is clock-gated, ``ref_ready`` selects between two gate enables that are
+prepared from registered state, and a registered pulse for each track that
+leaves returns a credit. ``ref_ready`` has 10.848 - 4.87 - 0.37 = 5.6 ns inside
+the block at the fast clock, so that stage needs no change.
 
 Latency
 -------
@@ -587,7 +616,7 @@ west band (about 200 um)      track input, held in a region at the ``trk_`` pins
 central channel               hit writer in the west half, projector, context
                               table, pass scheduler, window update and the four
                               matcher lanes in the east half
-east band (about 380 um)      ROI output stage in a region at the ``roi_`` pins,
+east band (about 380 um)      ROI output register in a region at the ``roi_`` pins,
                               refined-track output in the south of the band
 north band                    hit input registers at the ``hit_`` pins and the
                               north-row write path
@@ -723,6 +752,8 @@ These groups are not gated:
   credits, half state and the slot pass-one results (``slot_m1``),
 * the input, head and entry registers of the hit writer (138 registers),
   which load on 87.8% of the ``workload`` cycles,
+* the data of the ROI output register (48 registers), because an enable from
+  ``roi_ready`` would miss its budget in ``func_fast`` (section `ROI ready`_),
 * the status counters of ``karst_axi_regs``, because the metal-only
   revision's patch is written against that module as it stands. The size
   rule above covers the gates added in release 1.3, and the configuration
@@ -732,12 +763,12 @@ The table gives every gate with the registers that it drives and its load
 share: the share of its clock's cycles (``axi_clk`` for ``u_axi_regs``,
 ``clk`` for the others) in which the enable is 1 on the ``workload`` run,
 from the release of ``rst_n`` to the end of the run, measured on the RTL in
-run 15. A ``*`` stands for a generate index or a unit number, and a range
-covers the row's gates. The gate activity check (``make
-check-gate-activity``) measures every gate again on the same run and fails
-where a gate's share lies more than 1.0 percentage point outside its row, or
-where a gate and a row don't match. A gate held open reads 100%, which no
-row allows.
+run 15, and for the ROI buffer on the RTL of release 1.4. A ``*`` stands for
+a generate index or a unit number, and a range covers the row's gates. The
+gate activity check (``make check-gate-activity``) measures every gate again
+on the same run and fails where a gate's share lies more than 1.0 percentage
+point outside its row, or where a gate and a row don't match. A gate held
+open reads 100%, which no row allows.
 
 ====================================================================  =====  =========  ========================================  ==============
 Gate                                                                  Gates  Registers  Enable                                    Load share
@@ -781,10 +812,7 @@ Gate                                                                  Gates  Reg
 ``u_refit.u_stage_4_gate``                                            1      30         stage 3 valid                             5.48
 ``u_window_update.u_stage_1_gate``                                    1      124        a refit result enters                     5.48
 ``u_window_update.u_stage_2_gate``                                    1      84         stage 1 valid                             5.48
-``u_roi_out.g_entry[*].u_entry_gate``                                 8      48         a record is pushed to the entry           0.00
-``u_roi_out.u_head_gate``                                             1      48         the head takes the spare or a refill,     21.93
-                                                                                        chosen by ``roi_ready``
-``u_roi_out.u_spare_gate``                                            1      48         a refill while the head is full           18.73
+``u_roi_out.g_entry[*].u_entry_gate``                                 10     48         a record is pushed to the entry           2.17 to 2.20
 ``u_track_out.g_entry[*].u_entry_gate``                               4      96         a track is pushed to the entry            0.00
 ``u_track_out.u_head_gate``                                           1      96         the head takes the spare or a refill,     5.48
                                                                                         chosen by ``ref_ready``
@@ -797,13 +825,13 @@ Gate                                                                  Gates  Reg
 ``u_axi_regs.g_layer[*].u_refit_gate``                                4      16         ``REFIT`` word written or reset           0.12
 ====================================================================  =====  =========  ========================================  ==============
 
-There are 207 gates over 13,693 registers. The queue entries, the output
-buffers and the spare registers of the track input, the hit writer and the
-refined-track output stay shut in the ``workload`` run, because no hit waits
-for a held bin and neither output stalls there, and they open in the
-``held_bins``, ``roi_stall`` and ``ref_stall`` runs. The ROI spare opens on
-18.73% of the cycles, because its enable leaves out ``roi_ready`` and it
-loads behind a full head even while the head is leaving.
+There are 207 gates over 13,693 registers. The queue entries, the
+refined-track buffer and the spare registers of the track input, the hit
+writer and the refined-track output stay shut in the ``workload`` run, because
+no hit waits for a held bin and neither output stalls there, and they open in
+the ``held_bins``, ``roi_stall`` and ``ref_stall`` runs. Every ROI record is
+written to an entry of the ROI buffer (section `Output credits`_), so each of
+the 10 entries opens on a tenth of the record share of 21.93%.
 
 Clock tree plan
 ---------------
@@ -935,18 +963,24 @@ ROI ready
 ---------
 
 The feedback link's framer sits across the die and samples late, so the
-``roi_`` interface keeps 8.1 ns of the period outside the block. The path from
-``roi_ready`` to the output-stage registers has 12.475 - 8.1 - 0.37 = 4.0 ns
-inside the block. This is why ``roi_ready`` drives only the output stage at the
-east pins, and the scheduler sees it one cycle later through its credits.
+``roi_`` interface keeps 8.1 ns of the period outside the block in both
+functional modes. The path from ``roi_ready`` to the output register has
+12.475 - 8.1 - 0.37 = 4.0 ns inside the block in ``func`` and
+10.848 - 8.1 - 0.37 = 2.38 ns in ``func_fast``. This is why ``roi_ready``
+drives only the output register at the east pins and the transfer register,
+through one gate to each D pin, and the buffer and the scheduler see it one
+cycle later (section `Output credits`_).
 
-The head register of the output stage is clock-gated, and ``roi_ready``
-selects its enable. The gate's clock pin sees the edge earlier than the
-registers, by the gate's delay and the leaf buffers below it, and its latch
-needs a setup time, so this path has less than 4.0 ns: about 2.4 ns if the
-gate's edge leads by 1.6 ns. It is timed like any other path, as a clock
-gating check of the gate, and the review path report gives its slack in the
-group ``roi_ready to the output stage and credits``.
+The output register is not clock-gated. A gate's clock pin sees the edge
+earlier than the registers, by the gate's delay and the leaf buffers below it,
+so an enable from ``roi_ready`` would have less time than a D pin. Timed in
+``func_fast``, the routed layout of release 1.3, whose head register was
+gated, failed by 0.585 ns on the path from ``roi_ready`` into ``roi_valid``
+and by 0.056 ns at the head gate's enable. The path from the output register
+to the ``roi_valid`` and ``roi_data`` pins has the same 2.38 ns, so
+``roi_valid`` drives only its pin, and the logic inside reads a copy of it.
+The review path report gives the slack of the ``roi_ready``
+paths in the group ``roi_ready to the output stage and credits``.
 
 Port budgets
 ------------

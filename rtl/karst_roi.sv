@@ -62,7 +62,7 @@ module karst_roi #(
 
     localparam int IN_FLIGHT = 4;
     localparam int QUEUE_DEPTH = 8;
-    localparam int ROI_DEPTH = 8;
+    localparam int ROI_DEPTH = 10;
     localparam int REF_DEPTH = 4;
 
     // Tie off scan outputs until layout stitches the chains
@@ -446,7 +446,7 @@ module karst_roi #(
 
     karst_pass_scheduler #(
         .IN_FLIGHT    (IN_FLIGHT),
-        .ROI_CAPACITY (ROI_DEPTH + 2),
+        .ROI_CAPACITY (ROI_DEPTH),
         .REF_CAPACITY (REF_DEPTH + 2)
     ) u_scheduler (
         .clk                (clk),
@@ -690,5 +690,27 @@ module karst_roi #(
         .ref_data      (ref_data),
         .credit_return (ref_credit_return)
     );
+
+`ifndef SYNTHESIS
+    // Arm the checks at the first reset
+    // Checks wait until the core reset has been asserted once, as in the units.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    // Check the ROI credits against the records held
+    // A record that the scheduler has paid a credit for is still in its serializer, on
+    // its record register or in the output buffer. The buffer frees it at the same edge
+    // at which the credit returns.
+    int roi_records_due;
+
+    assign roi_records_due = u_scheduler.roi_active ? 4 - int'(u_scheduler.roi_layer) : 0;
+
+    a_roi_credits_held: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !$sampled(reset_seen)) int'(u_scheduler.roi_credit) + roi_records_due + int'(roi_in_valid) + int'(u_roi_out.fifo_count) == ROI_DEPTH);
+`endif
 
 endmodule

@@ -1,7 +1,7 @@
 // ROI record output buffer
 
 module karst_roi_out #(
-    parameter int DEPTH = 8
+    parameter int DEPTH = 10
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -26,33 +26,40 @@ module karst_roi_out #(
     localparam int POINTER_BITS = bits_for(DEPTH);
     localparam int COUNT_BITS = bits_for(DEPTH + 1);
 
+    function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
+        return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+    endfunction
+
     logic [47:0]             fifo_data [DEPTH];
     logic [POINTER_BITS-1:0] read_pointer;
     logic [POINTER_BITS-1:0] write_pointer;
     logic [COUNT_BITS-1:0]   fifo_count;
-    logic                    fifo_empty;
     logic                    fifo_full;
     logic                    fifo_push;
     logic                    fifo_pop;
 
-    logic                    spare_valid;
-    logic [47:0]             spare_data;
-    logic                    stage_room;
-    logic                    stage_load;
-    logic [47:0]             load_data;
-    logic                    leave;
+    logic                    head_valid_q;
+    logic                    leave_q;
+    logic                    record_behind;
+    logic [POINTER_BITS-1:0] behind_pointer;
+    logic [47:0]             behind_data;
+    logic [47:0]             fill_data;
 
-    // Refill decision from registered state only
-    assign fifo_empty = fifo_count == '0;
+    // Keep the prepared loads as nets
+    // Without them synthesis folds roi_ready into the choice of the next record, and
+    // roi_ready then passes several gates on its way to each D pin.
+    (* keep *) logic         follow_valid;
+    (* keep *) logic [47:0]  follow_data;
+    (* keep *) logic         stay_valid;
+    (* keep *) logic [47:0]  stay_data;
+
+    // Keep every record until the registered transfer frees it
+    // A record holds its entry from its push until the cycle after it leaves, the edge
+    // at which its credit returns, so the buffer needs one entry for each credit. The
+    // output register holds a copy of the oldest record that has not left.
     assign fifo_full = fifo_count == COUNT_BITS'(DEPTH);
-    assign stage_room = !(roi_valid && spare_valid);
-    assign stage_load = stage_room && (!fifo_empty || in_valid);
-    assign fifo_pop = stage_room && !fifo_empty;
-    assign fifo_push = in_valid && !(fifo_empty && stage_room);
-    assign load_data = fifo_empty ? in_data : fifo_data[read_pointer];
-
-    // Output handshake
-    assign leave = roi_valid && roi_ready;
+    assign fifo_push = in_valid;
+    assign fifo_pop = leave_q;
 
     // FIFO storage, one gate for each entry
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -91,10 +98,10 @@ module karst_roi_out #(
             fifo_count <= '0;
         end else begin
             if (fifo_push) begin
-                write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+                write_pointer <= step(write_pointer);
             end
             if (fifo_pop) begin
-                read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+                read_pointer <= step(read_pointer);
             end
             if (fifo_push && !fifo_pop) begin
                 fifo_count <= fifo_count + 1'b1;
@@ -104,73 +111,66 @@ module karst_roi_out #(
         end
     end
 
-    // Output stage valids
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            roi_valid <= 1'b0;
-            spare_valid <= 1'b0;
-            credit_return <= 1'b0;
-        end else begin
-            roi_valid <= roi_ready ? ((roi_valid && spare_valid) || stage_load) : (roi_valid || stage_load);
-            spare_valid <= roi_ready ? 1'b0 : (roi_valid && (spare_valid || stage_load));
-            credit_return <= leave;
+    // Choose the record after the head
+    // While leave_q is set the oldest entry has already left, so the head is the entry
+    // after it, and a record waits behind the head when the buffer holds two more.
+    assign record_behind = fifo_count >= (leave_q ? COUNT_BITS'(3) : COUNT_BITS'(2));
+    assign behind_pointer = leave_q ? step(step(read_pointer)) : step(read_pointer);
+
+    always_comb begin
+        behind_data = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            if (behind_pointer == POINTER_BITS'(entry)) begin
+                behind_data = fifo_data[entry];
+            end
         end
     end
 
-    // Head register on the port
-    // Both enables are prepared from registered state, so roi_ready passes one mux on its way
-    // to the gate and reaches no data pin. A loaded head takes the waiting spare, or else
-    // the refill.
-    logic head_enable_if_ready;
-    logic head_enable_if_stall;
-    logic head_enable;
-    logic head_clock;
+    // Prepare the loads for both values of roi_ready
+    // Without a record to load, the register keeps its data, so roi_data changes only
+    // when a record is loaded, even while roi_valid is low.
+    assign fill_data = in_valid ? in_data : roi_data;
+    assign follow_valid = record_behind || in_valid;
+    assign follow_data = record_behind ? behind_data : fill_data;
+    assign stay_valid = head_valid_q || in_valid;
+    assign stay_data = head_valid_q ? roi_data : fill_data;
 
-    assign head_enable_if_ready = (roi_valid && spare_valid) || stage_load;
-    assign head_enable_if_stall = !roi_valid && stage_load;
-    assign head_enable = roi_ready ? head_enable_if_ready : head_enable_if_stall;
-
-    karst_clock_gate u_head_gate (
-        .clk     (clk),
-        .enable  (head_enable),
-        .scan_en (scan_en),
-        .gclk    (head_clock)
-    );
-
-    always_ff @(posedge head_clock) begin
-        roi_data <= (roi_valid && spare_valid) ? spare_data : load_data;
+    // Output register on the port
+    // roi_ready only selects between the two prepared loads, so it passes one multiplexer
+    // on its way to each D pin. The register stays ungated, because a gate enable from
+    // roi_ready would miss the 2.38 ns that the port leaves at the fast clock.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            roi_valid <= 1'b0;
+        end else begin
+            roi_valid <= roi_ready ? follow_valid : stay_valid;
+        end
     end
 
-    // Spare register behind the head
-    logic spare_enable;
-    logic spare_clock;
-
-    assign spare_enable = roi_valid && stage_load;
-
-    karst_clock_gate u_spare_gate (
-        .clk     (clk),
-        .enable  (spare_enable),
-        .scan_en (scan_en),
-        .gclk    (spare_clock)
-    );
-
-    always_ff @(posedge spare_clock) begin
-        spare_data <= load_data;
+    always_ff @(posedge clk) begin
+        roi_data <= roi_ready ? follow_data : stay_data;
     end
 
-    // Check the gates against the loads
-    // Each load next value is the register's load written with a hold and no gate. Its gate
-    // must be open in every cycle in which that value differs from the register.
-    logic [47:0] fill_data;
-    logic [47:0] head_load_next;
-    logic [47:0] spare_load_next;
+    // Copy the valid for the logic inside
+    // roi_valid drives its pin alone, because the output path has the same 2.38 ns.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid_q <= 1'b0;
+        end else begin
+            head_valid_q <= roi_ready ? follow_valid : stay_valid;
+        end
+    end
 
-    assign fill_data = stage_load ? load_data : roi_data;
-    assign head_load_next = roi_ready ? ((roi_valid && spare_valid) ? spare_data : fill_data) : (roi_valid ? roi_data : fill_data);
-    assign spare_load_next = (roi_valid && stage_load) ? load_data : spare_data;
+    // Register the transfer
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            leave_q <= 1'b0;
+        end else begin
+            leave_q <= head_valid_q && roi_ready;
+        end
+    end
 
-    a_head_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (head_load_next != roi_data) |-> head_enable);
-    a_spare_gate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (spare_load_next != spare_data) |-> spare_enable);
+    assign credit_return = leave_q;
 
 `ifndef SYNTHESIS
     // Arm the checks at the first reset
@@ -187,8 +187,18 @@ module karst_roi_out #(
     end
 
     // Overflow checks
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(fifo_push && fifo_full && !fifo_pop));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(spare_valid && !roi_valid));
+    a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(fifo_push && fifo_full && !fifo_pop));
+    a_pop_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(fifo_pop && (fifo_count == '0)));
+
+    // Head checks
+    logic [POINTER_BITS-1:0] head_pointer;
+
+    assign head_pointer = leave_q ? step(read_pointer) : read_pointer;
+
+    a_head_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) head_valid_q == roi_valid);
+    a_head_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) fifo_count >= COUNT_BITS'(leave_q) + COUNT_BITS'(head_valid_q));
+    a_head_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !head_valid_q |-> (fifo_count == COUNT_BITS'(leave_q)));
+    a_head_data: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) head_valid_q |-> (roi_data == fifo_data[head_pointer]));
 `endif
 
 endmodule
