@@ -1275,8 +1275,13 @@ A second testbench, ``tb/karst_roi_queue_tb.sv``, runs the ``queue_fill``
 case, which fills every entry of every write queue three times behind held
 bins while the ROI link is stalled, with odd and even bins in each entry. The
 twelve runs leave most queue entries unused, so mutants in them would
-survive. It drives no core reset and no AXI access, and it checks every ROI
-record and refined track and the counters at the end. Sign-off runs it with
+survive. In each round, once the hits have stopped, it lets exactly two ROI
+records leave the stalled link, so that the next track's four records fill the
+ROI buffer to all 10, which no run of the twelve reaches (the ``roi_stall``
+run holds at most 9). It checks the count from the ports, as four ROI records
+for each refined track that has left less the ROI records taken. It drives no
+core reset and no AXI access, and it checks every ROI record and refined
+track and the counters at the end. Sign-off runs it with
 the coverage and mutant checks, and ``make sim-queue`` runs it in the
 four-state simulator.
 

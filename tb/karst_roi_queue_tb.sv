@@ -420,6 +420,36 @@ module karst_roi_queue_tb;
     wait (1'b0);
   endtask
 
+  // Fill the ROI buffer
+  // With the link stalled, pass two stops at 8 held records, two credits short of the
+  // next track. Two records are let out, and the next track's four then fill the buffer
+  // to all 10. Each refined track that has left stands for four ROI records written.
+  localparam int ROI_BUFFER = 10;
+
+  function automatic int roi_held(int roi_start, int refined_start);
+    return 4 * (refined_taken - refined_start) - (roi_taken - roi_start);
+  endfunction
+
+  task automatic fill_roi_buffer(int roi_start, int refined_start);
+    int taken;
+    if (roi_held(roi_start, refined_start) != ROI_BUFFER - 2) begin
+      fail($sformatf("%0d ROI records held at the stalled link, expected %0d", roi_held(roi_start, refined_start),
+                     ROI_BUFFER - 2));
+      return;
+    end
+    taken = roi_taken;
+    roi_stalled = 1'b0;
+    while (roi_taken < taken + 1)
+      @(negedge clk);
+    roi_stalled = 1'b1;
+    repeat (100)
+      @(negedge clk);
+    $display("cycle %0d: %0d ROI records taken, %0d held", cycle, roi_taken - taken, roi_held(roi_start, refined_start));
+    if (roi_taken != taken + 2 || roi_held(roi_start, refined_start) != ROI_BUFFER)
+      fail($sformatf("%0d ROI records taken and %0d held, expected 2 and %0d", roi_taken - taken,
+                     roi_held(roi_start, refined_start), ROI_BUFFER));
+  endtask
+
   // Watchdog
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge clk);
@@ -452,16 +482,22 @@ module karst_roi_queue_tb;
     for (int index = 1; index <= write_total; index++)
       axi_write(config_memory[index][43:32], config_memory[index][31:0]);
 
-    // Stall the ROI link in each round until the hit stream goes quiet, then drain to the sync point
+    // Stall the ROI link in each round until the hit stream goes quiet, fill the ROI buffer,
+    // then drain to the sync point
     for (int index = 0; index < sync_total; index++) begin
+      int roi_start;
+      int refined_start;
       @(negedge clk);
       roi_stalled = 1'b1;
+      roi_start = roi_taken;
+      refined_start = refined_taken;
       release_sources(index);
       wait_hits_quiet();
-      $display("cycle %0d: no hit for %0d cycles, %0d of %0d hits taken, roi_ready released", cycle,
-               QUIET_CYCLES, hit_next, hit_stop);
       if (!roi_valid_seen)
         fail("no ROI record waits at the stalled link");
+      fill_roi_buffer(roi_start, refined_start);
+      $display("cycle %0d: no hit for %0d cycles, %0d of %0d hits taken, roi_ready released", cycle,
+               QUIET_CYCLES, hit_next, hit_stop);
       roi_stalled = 1'b0;
       wait_sync_point(index);
     end
