@@ -1237,14 +1237,29 @@ Run               Content and pass condition
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
 
-A second testbench, ``tb/karst_roi_queue_tb.sv``, runs the ``queue_fill``
-case, which fills every entry of every write queue three times behind held
-bins while the ROI link is stalled, with odd and even bins in each entry. The
-twelve runs leave most queue entries unused, so mutants in them would
-survive. It drives no core reset and no AXI access, and it checks every ROI
-record and refined track and the counters at the end. Sign-off runs it with
-the coverage and mutant checks, and ``make sim-queue`` runs it in the
-four-state simulator.
+A second testbench, ``tb/karst_roi_queue_tb.sv``, runs two cases of its own
+with the ROI link stalled until the hit stream stops. The twelve runs leave
+most queue entries unused, so mutants in them would survive.
+
+================  ===========================================================
+Run               Content
+================  ===========================================================
+``queue_fill``    fills every entry of every write queue three times behind
+                  held bins, with odd and even bins in each entry
+``queue_age``     with ``+roi_pace=6``, fills every queue behind bins of four
+                  tracks whose pass twos end one after another, then refills
+                  entry 0 while entry 4 waits and entry 4 while entry 0 waits,
+                  so that both wake in one cycle and entry 0 must be written
+                  first
+================  ===========================================================
+
+After each stall the link takes a record on one cycle in ``roi_pace`` (1 when
+it is not given). At 6 the holds of ``queue_age`` end at least 24 cycles
+apart, which leaves every queue time to refill its entry before the next hold
+ends. The testbench drives no core reset and no AXI access, and it checks
+every ROI record and refined track and the counters at the end. Sign-off runs
+both cases with the coverage and mutant checks, and ``make sim-queue`` runs
+them in the four-state simulator.
 
 Metal-only revision
 -------------------
@@ -1355,19 +1370,21 @@ cannot return within 32 cycles of the edge that accepts the event's last hit.
 Mutants
 -------
 
-The two testbenches catch 29 of the 30 mutants that sign-off draws over all
-modules and all 20 of those in control logic. The design's testbench alone
-catches 27 of the 30, which is the figure at a release, because the second
-testbench does not count there. The two that only the second one catches stop
-the clock of one write-queue entry or hold a bin bit of another at 0. The
-runs of section `Release timing`_ catch the two that move a drop earlier or a
-release later, which change only the timing of the outputs. A mutant that
-holds a clock gate open loads its group on every cycle, which no port shows;
-the draw replaces such a mutant when its proof finishes, and the gate
-activity check of section `Clock gates`_ covers each gate instead.
+The two testbenches catch all 30 mutants that sign-off draws over all modules
+when the draw proves mutant 6 equivalent (below), and all 20 of those in
+control logic. The design's testbench alone catches 27 of the 30, which is the
+figure at a release, because the second testbench does not count there. The
+three that only the second one catches stop the clock of one write-queue entry,
+hold a bin bit of another at 0, or write one bit of an age matrix into the
+wrong row (mutant 32, below). The runs of section `Release timing`_ catch the
+two that move a drop earlier or a release later, which change only the timing
+of the outputs. A mutant that holds a clock gate open loads its group on every
+cycle, which no port shows. The draw replaces such a mutant when its proof
+finishes, and the gate activity check of section `Clock gates`_ covers each
+gate instead.
 
-The mutant that survives changes no output. It forces bit 4 of the partial z
-sum in ``karst_projector`` to 1. The draw reads ``height_scaled`` as
+Mutant 6 changes no output. It forces bit 4 of the partial z sum in
+``karst_projector`` to 1. The draw reads ``height_scaled`` as
 ``(z0 * 2048 + rise_low) + rise_high * 64``, shifted right by 11, and the
 mutant acts on the first sum. It is equivalent for every register value:
 
@@ -1378,15 +1395,22 @@ mutant acts on the first sum. It is equivalent for every register value:
 * The mutant can change only bit 4 of the total, which the shift by 11
   discards, so ``height_scaled`` and every output keep their values.
 
-The draw's own proof of this mutant does not finish within its time limit, so
-the draw still reports it as a survivor.
+The draw's own proof of mutant 6 ends close to its time limit. When it
+finishes, mutant 6 is counted as equivalent and mutant 32 is drawn in its
+place. When it does not, mutant 6 stays a survivor and mutant 32 is not drawn,
+so the two testbenches catch 29 of 30. Two runs of the mutant check alone on
+the same sources gave one outcome each.
 
-Open: runs 17 and 18 drew a mutant that no testbench catches and that is not
-explained here. Mutant 32 inverts bit 0 of the constant address of one write
-port of the age matrix ``older`` of write queue 0 in ``karst_hit_writer``, so
-one row of the matrix is written into its neighbour's place. It survived
-both testbenches in the base and ECO draws of run 17 and the design's
-testbench in the ECO draw of run 18. Whether it changes any output was not
-worked out, and no test that catches it was written in this release, so it
-stays a listed miss. The draw still passes its bar (90% at a release, 85%
-needed).
+Mutant 32 inverts bit 0 of the row address of one write to the age matrix
+``older`` of write queue 0 in ``karst_hit_writer``. That write clears entry 0's
+mark of entry 4 as older when a hit enters entry 4. The mutant clears the mark
+in row 1 instead, which the design clears anyway, so entry 0 keeps the mark
+that it took when it was filled while entry 4 waited. Nothing shows until entry
+4 is refilled while entry 0 still waits. Each entry then marks the other as
+older, and once both are eligible in the same cycle, neither is selected. The
+queue stops with its write port enabled at address 0, its half is never handed
+over and the track stream stops. The ``queue_age`` run of the second testbench
+drives that order in every queue. With mutant 32 on, it stops at its watchdog
+(``watchdog: 23 of 27 tracks and 211 of 211 hits taken``), and without a mutant
+it passes. The mutant check run that drew mutant 32 judged it caught by that
+run (``test=queue_age,roi_pace=6``).

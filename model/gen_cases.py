@@ -791,8 +791,77 @@ def queue_fill() -> Case:
     return case
 
 
+# Holders in pass-two order, and the bins of bank 0 and bank 1 that each one holds
+AGE_HOLDERS = (31.5, 63.5, 15.5, 47.5)
+AGE_FIRST = (31, 32)
+AGE_SECOND = (0, 63)
+AGE_LAST = ((15, 16), (47, 48))
+
+
+def queue_age() -> Case:
+    rng = random.Random(1015)
+    case = Case("queue_age")
+
+    # Two fillers take the ROI credits, then four holders whose holds end one after another
+    holders = [straight_track(rng, centre) for centre in AGE_HOLDERS]
+    held = [set(AGE_FIRST), set(AGE_SECOND), set(AGE_LAST[0]), set(AGE_LAST[1])]
+    for word, centre, bins in zip(holders, AGE_HOLDERS, held):
+        for layer in range(km.LAYERS):
+            if {bin6 for _, bin6 in km.project(km.Track.from_word(word), case.config, layer).read_set} != bins:
+                raise RuntimeError(f"queue_age: holder {centre} does not read bins {sorted(bins)} in layer {layer}")
+    tracks = [straight_track(rng, centre) for centre in (2, 62)] + holders
+    hits = [make_hit(rng, layer, bin6 * 256 + rng.randrange(256), FAR)
+            for layer in range(km.LAYERS) for bins in held for bin6 in sorted(bins) for _ in range(4)]
+    rng.shuffle(hits)
+    case.add_event(0, tracks, hits)
+
+    # Next event in the other half
+    word = straight_track(rng, 60)
+    case.add_event(1, [word], hits_near(rng, word, case.config, 3, 2, reach=0.8))
+
+    # Fill every queue, then refill entry 0 while entry 4 waits and entry 4 while entry 0 waits
+    # Entry 0 takes a hit of the first holder, entries 1 to 3 of the last and entries 4 to 7 of
+    # the second. Each hit after the queue is full waits at the head for a free entry, so entry
+    # 0 is refilled when the first hold ends and entry 4 when the second ends. The last hold
+    # then frees both at once, and entry 0 must be written before entry 4.
+    rounds = [AGE_FIRST] + [tuple(pair[0] for pair in AGE_LAST)] * 3 + [AGE_SECOND] * 4
+    rounds += [tuple(pair[1] for pair in AGE_LAST)] * 2
+    hits = []
+    queued = []
+    slots = [dict() for _ in range(8)]
+    positions = [set(), set()]
+    for bins in rounds:
+        for macro in range(8):
+            bin6 = bins[macro & 1]
+            slot = slots[macro].get(bin6, 0)
+            slots[macro][bin6] = slot + 1
+            positions[macro & 1].add((bin6, slot))
+            queued.append(len(case.hits) + len(hits))
+            hits.append(make_hit(rng, macro >> 1, bin6 * 256 + SLOT_PHI[slot], rng.randint(-40, 40)))
+    hits.append(noise_hit(rng, 3, 40))
+
+    # Put one probe on each filled slot position
+    probes = []
+    for bank in range(2):
+        for bin6, slot in sorted(positions[bank]):
+            phi = bin6 * 256 + SLOT_PHI[slot] + rng.randint(-4, 4)
+            probes.append(random_track(rng, phi0=phi * 4, curv=0, z0=0, cot=0))
+    case.add_event(2, probes, hits)
+    case.sync()
+    case.checkpoint((0, 0))
+
+    # Check that losing any queued hit changes an output
+    whole = case.model(0, 0, len(case.tracks), len(case.hits))
+    for index in queued:
+        hits = case.hits.transfers[:index] + case.hits.transfers[index + 1:]
+        lost = km.run(case.tracks.transfers, hits, case.config)
+        if (lost.roi, lost.refined) == (whole.roi, whole.refined):
+            raise RuntimeError(f"queue_age: hit {index} changes no output when it is lost")
+    return case
+
+
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
-        axi, handover, realign, held_bins, queue_fill]
+        axi, handover, realign, held_bins, queue_fill, queue_age]
 
 
 # Expected outputs

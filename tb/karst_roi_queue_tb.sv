@@ -290,7 +290,10 @@ module karst_roi_queue_tb;
   end
 
   // Output sinks
+  // Outside a stall the ROI link takes a record on one cycle in roi_pace. A slower link
+  // spaces the pass twos that wait for its credits, and so the ends of their holds.
   bit roi_stalled = 1'b0;
+  int roi_pace = 1;
   int roi_taken = 0;
   int refined_taken = 0;
   int roi_errors = 0;
@@ -341,7 +344,7 @@ module karst_roi_queue_tb;
     roi_waiting_data = roi_data_seen;
     refined_waiting = armed && ref_valid_seen && !ref_ready;
     refined_waiting_data = ref_data_seen;
-    roi_ready <= !roi_stalled;
+    roi_ready <= !roi_stalled && cycle % roi_pace == 0;
     ref_ready <= 1'b1;
   end
 
@@ -432,6 +435,9 @@ module karst_roi_queue_tb;
     logic [31:0] value;
     logic [127:0] counters;
 
+    void'($value$plusargs("roi_pace=%d", roi_pace));
+    if (roi_pace < 1)
+      fail($sformatf("+roi_pace=%0d, it must be at least 1", roi_pace));
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test= given");
     else
@@ -458,8 +464,8 @@ module karst_roi_queue_tb;
       roi_stalled = 1'b1;
       release_sources(index);
       wait_hits_quiet();
-      $display("cycle %0d: no hit for %0d cycles, %0d of %0d hits taken, roi_ready released", cycle,
-               QUIET_CYCLES, hit_next, hit_stop);
+      $display("cycle %0d: no hit for %0d cycles, %0d of %0d hits taken, roi_ready released on one cycle in %0d",
+               cycle, QUIET_CYCLES, hit_next, hit_stop, roi_pace);
       if (!roi_valid_seen)
         fail("no ROI record waits at the stalled link");
       roi_stalled = 1'b0;
