@@ -68,20 +68,28 @@ sim-verilator: $(VERILATOR_DIR)/karst_roi_tb
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# The write-queue bench in poppy, four-state, on its own case
+# The write-queue bench in poppy, four-state, on its own cases
 # Its file list is the design bench's with the other top, so that each top is built alone.
+# The queue_age run paces the ROI link after its stall, as the sign-off configuration does.
 SIM_QUEUE_FILES := $(SIM_DIR)/files_queue.f
-SIM_QUEUE_LOG := $(SIM_DIR)/poppy_queue_fill.log
+SIM_QUEUE_RUNS ?= queue_fill queue_age
 
 sim-queue: $(SIM_FILES)
 	@sed 's|^tb/karst_roi_tb\.sv$$|tb/karst_roi_queue_tb.sv|' $(SIM_FILES) > $(SIM_QUEUE_FILES)
-	@poppy sim -f $(SIM_QUEUE_FILES) --top karst_roi_queue_tb --threads $(SIM_THREADS) \
-	  +test=queue_fill +period_ns=$(SIM_PERIOD_NS) > $(SIM_QUEUE_LOG) 2>&1; \
-	code=$$?; \
-	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_QUEUE_LOG) | tail -1); \
-	echo "queue_fill: $${verdict:-no verdict} (exit $$code), $(SIM_QUEUE_LOG)"; \
-	grep -m 8 '^ERROR' $(SIM_QUEUE_LOG); \
-	if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $(SIM_QUEUE_LOG); then exit 1; fi
+	@failed=""; \
+	for run in $(SIM_QUEUE_RUNS); do \
+	  log=$(SIM_DIR)/poppy_$$run.log; \
+	  pace=1; \
+	  if [ $$run = queue_age ]; then pace=6; fi; \
+	  poppy sim -f $(SIM_QUEUE_FILES) --top karst_roi_queue_tb --threads $(SIM_THREADS) \
+	    +test=$$run +roi_pace=$$pace +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict} (exit $$code), $$log"; \
+	  grep -m 8 '^ERROR' $$log; \
+	  if [ $$code -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Bench runs from a random start of the engine's registers and memories
 # Seed 3 starts the core synchronizer with its first stage high and its output low, so the
