@@ -713,9 +713,18 @@ The gate's latch is open while its clock is low, so the enable must be set
 up to the rising edge at the gate's clock pin. That edge comes earlier than
 at the group's registers, by the gate's delay and the leaf buffers below it,
 so the enable has one period less that difference, the 0.37 ns setup
-uncertainty and the latch setup, about 10.5 ns at the slow corner. A late
-enable is computed a cycle earlier and registered, as the queue pushes of the
-hit writer are.
+uncertainty and the latch setup, about 10.5 ns at the slow corner. In
+``func_fast`` the period is 10.848 ns, and in the layout of release 1.3 the
+spare gate of the hit writer saw the edge 2.25 ns before the register that
+launched its enable, which leaves the enable about 7.9 ns. A late enable is
+computed a cycle earlier and registered, as the queue pushes of the hit writer
+are. Where the enable follows a decision of its own cycle, the deep terms of
+that decision are registered instead. The spare gate of the hit writer
+follows the entry decision, which reads the holds that name the head hit and
+the status of each write queue (an entry to write, an entry whose holds have
+ended, one or two free entries) from registers loaded with their values for
+the next cycle. Assertions hold each of them equal, in every cycle, to the
+value taken from the head hit, the hold registers and the queue's entries.
 
 These groups are not gated:
 

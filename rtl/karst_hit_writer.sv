@@ -77,11 +77,15 @@ module karst_hit_writer #(
     logic        start_event;
     logic        chosen_half;
     logic        event_ok;
-    logic [8:0]  head_index;
-    logic        forward;
+    logic [1:0]  forward;
+    logic [2:0]  half_count [2];
     logic [2:0]  head_count;
     logic        push_same_macro;
     logic        head_queue_write;
+    logic [39:0]          head_hit_next;
+    logic [IN_FLIGHT-1:0] named_next;
+    logic [IN_FLIGHT-1:0] head_named;
+    logic [1:0]           head_clear;
     logic [IN_FLIGHT-1:0] head_holds;
     logic        head_bypass;
     logic        head_free_one;
@@ -122,6 +126,11 @@ module karst_hit_writer #(
     logic [IN_FLIGHT*24-1:0] hold_lo_q;
     logic [IN_FLIGHT*24-1:0] hold_hi_q;
     logic [IN_FLIGHT*4-1:0]  hold_hi_valid_q;
+    logic [IN_FLIGHT-1:0]    hold_half_next;
+    logic [IN_FLIGHT*24-1:0] hold_lo_next;
+    logic [IN_FLIGHT*24-1:0] hold_hi_next;
+    logic [IN_FLIGHT*4-1:0]  hold_hi_valid_next;
+    logic [IN_FLIGHT-1:0]    hold_on_half_next [2];
 
     // Half ownership
     half_state_t half_state [2];
@@ -229,17 +238,20 @@ module karst_hit_writer #(
     assign chosen_half = start_event ? !half_free[0] : current_half;
     assign event_ok = !start_event || (half_free != 2'b00);
 
-    // Read the counter, forwarding the entry stage's increment
-    assign head_index = {chosen_half, head_macro, head_bin};
-    assign forward = entry_valid && (entry_index == head_index);
-
+    // Read the counter of each half, forwarding the entry stage's increment
+    // The chosen half selects last, because it waits on the event compare.
     always_comb begin
-        if (forward) begin
-            head_count = entry_count[2] ? 3'd4 : entry_count + 3'd1;
-        end else begin
-            head_count = occupancy[chosen_half][head_macro][head_bin];
+        for (int h = 0; h < 2; h++) begin
+            forward[h] = entry_valid && (entry_half == 1'(h)) && (entry_macro == head_macro) && (entry_bin == head_bin);
+            if (forward[h]) begin
+                half_count[h] = entry_count[2] ? 3'd4 : entry_count + 3'd1;
+            end else begin
+                half_count[h] = occupancy[h][head_macro][head_bin];
+            end
         end
     end
+
+    assign head_count = half_count[chosen_half];
 
     // Check queue space for the head hit, counting this cycle's write and push
     assign push_same_macro = entry_push && (entry_macro == head_macro);
@@ -295,25 +307,62 @@ module karst_hit_writer #(
         end
 
         assign hold_half_q[p] = half;
+        assign hold_half_next[p] = hold_enable ? hold_half[p] : half;
+        assign hold_lo_next[p*24 +: 24] = hold_enable ? hold_lo[p*24 +: 24] : lo;
+        assign hold_hi_next[p*24 +: 24] = hold_enable ? hold_hi[p*24 +: 24] : hi;
+        assign hold_hi_valid_next[p*4 +: 4] = hold_enable ? hold_hi_valid[p*4 +: 4] : hi_valid;
         assign hold_lo_q[p*24 +: 24] = lo;
         assign hold_hi_q[p*24 +: 24] = hi;
         assign hold_hi_valid_q[p*4 +: 4] = hi_valid;
     end
 
-    // Find the holds that name the head hit
+    // Find the holds on each half in the next cycle
     always_comb begin
-        int layer;
-        logic [5:0] bin;
-        layer = int'(head_macro[2:1]);
-        bin = {head_macro[0], head_bin};
-        for (int p = 0; p < IN_FLIGHT; p++) begin
-            head_holds[p] = hold_valid_q[p] && (hold_half_q[p] == chosen_half) && ((hold_lo_q[p*24 + layer*6 +: 6] == bin) || (hold_hi_valid_q[p*4 + layer] && (hold_hi_q[p*24 + layer*6 +: 6] == bin)));
+        for (int h = 0; h < 2; h++) begin
+            hold_on_half_next[h] = hold_valid & ~(hold_half_next ^ {IN_FLIGHT{1'(h)}});
         end
     end
 
+    // Find the holds that name the head hit in the next cycle
+    // The compare is too deep for the spare's clock gate behind it, so it is made on the
+    // hit that the head register takes and on the next hold registers, and registered.
+    always_comb begin
+        if (advance && spare_valid) begin
+            head_hit_next = spare_hit;
+        end else if ((advance || !head_valid) && input_move) begin
+            head_hit_next = input_hit;
+        end else begin
+            head_hit_next = head_hit;
+        end
+    end
+
+    always_comb begin
+        int layer;
+        logic [5:0] bin;
+        layer = int'(head_hit_next[39:38]);
+        bin = head_hit_next[37:32];
+        for (int p = 0; p < IN_FLIGHT; p++) begin
+            named_next[p] = hold_valid[p] && ((hold_lo_next[p*24 + layer*6 +: 6] == bin) || (hold_hi_valid_next[p*4 + layer] && (hold_hi_next[p*24 + layer*6 +: 6] == bin)));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        head_named <= named_next;
+    end
+
+    // Split the head's holds by half
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            head_clear[h] = (head_named & ~(hold_half_q ^ {IN_FLIGHT{1'(h)}})) == '0;
+        end
+    end
+
+    assign head_holds = head_named & ~(hold_half_q ^ {IN_FLIGHT{chosen_half}});
+
     // Predict a write past the queue next cycle
     // The head hit goes straight to its macro when its bin is free and the queue has nothing to write then. Holds on a half that the writer owns can only end, which keeps a free bin free and keeps an idle queue with no hold ending idle.
-    assign head_bypass = (head_holds == '0) && !queue_busy[head_macro] && !queue_waking[head_macro];
+    // The chosen half picks the hold result last, because it waits on the event compare.
+    assign head_bypass = head_clear[chosen_half] && !queue_busy[head_macro] && !queue_waking[head_macro];
 
     // Space is asked of every hit that cannot pass the queue, dropped ones too, to keep the counter read off this path
     assign advance = head_valid && event_ok && (head_marker || head_bypass || queue_room);
@@ -432,6 +481,7 @@ module karst_hit_writer #(
         logic [QUEUE_DEPTH-1:0] free;
         logic [QUEUE_DEPTH-1:0] lowest_free;
         logic [QUEUE_DEPTH-1:0] append;
+        logic [QUEUE_DEPTH-1:0] valid_next;
         logic                   push;
 
         // Decide the push from this macro's own queue, not the shared bypass decode, so that the entry gates open early
@@ -439,14 +489,9 @@ module karst_hit_writer #(
 
         // Pick the oldest entry with no hold left
         always_comb begin
-            queue_waking[m] = 1'b0;
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
                 queue_eligible[m][i] = queue_valid[m][i] && (holds[i] == '0);
-                if (queue_valid[m][i] && (holds[i] != '0) && ((holds[i] & hold_valid_q & ~(hold_half_q ^ {IN_FLIGHT{queue_half[m][i]}})) == '0)) begin
-                    queue_waking[m] = 1'b1;
-                end
             end
-            queue_busy[m] = queue_eligible[m] != '0;
             for (int i = 0; i < QUEUE_DEPTH; i++) begin
                 queue_select[m][i] = queue_eligible[m][i] && ((queue_eligible[m] & older[i]) == '0);
             end
@@ -469,21 +514,18 @@ module karst_hit_writer #(
             end
         end
 
-        // Count free entries for the entry decision
-        assign free = ~queue_valid[m];
-        assign queue_free_one[m] = free != '0;
-        assign queue_free_two[m] = (free & (free - 1'b1)) != '0;
-
         // Append into the lowest free entry
         // The entry decision leaves one entry free at the start of the cycle in which its hit is pushed, unless it predicted a write past the queue.
+        assign free = ~queue_valid[m];
         assign lowest_free = free & (~free + 1'b1);
         assign append = push ? lowest_free : '0;
+        assign valid_next = (queue_valid[m] & ~queue_select[m]) | append;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 queue_valid[m] <= '0;
             end else begin
-                queue_valid[m] <= (queue_valid[m] & ~queue_select[m]) | append;
+                queue_valid[m] <= valid_next;
             end
         end
 
@@ -524,6 +566,54 @@ module karst_hit_writer #(
                 end
             end
         end
+
+        // Look ahead to the queue status that the entry decision reads
+        // The status feeds the spare's clock gate through the entry decision, and the gate
+        // has too little time for the hold compares and free counts behind it, so each
+        // flag is registered from the entries' next values.
+        logic [IN_FLIGHT-1:0]   holds_next [QUEUE_DEPTH];
+        logic [QUEUE_DEPTH-1:0] free_next;
+        logic                   busy_next;
+        logic                   waking_next;
+        logic                   busy_q;
+        logic                   waking_q;
+        logic                   free_one_q;
+        logic                   free_two_q;
+
+        assign free_next = ~valid_next;
+
+        always_comb begin
+            busy_next = 1'b0;
+            waking_next = 1'b0;
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                holds_next[i] = append[i] ? entry_holds : holds_left[i];
+                if (valid_next[i] && (holds_next[i] == '0)) begin
+                    busy_next = 1'b1;
+                end
+                if (valid_next[i] && (holds_next[i] != '0) && ((holds_next[i] & hold_on_half_next[append[i] ? entry_half : queue_half[m][i]]) == '0)) begin
+                    waking_next = 1'b1;
+                end
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                busy_q <= 1'b0;
+                waking_q <= 1'b0;
+                free_one_q <= 1'b1;
+                free_two_q <= 1'b1;
+            end else begin
+                busy_q <= busy_next;
+                waking_q <= waking_next;
+                free_one_q <= free_next != '0;
+                free_two_q <= (free_next & (free_next - 1'b1)) != '0;
+            end
+        end
+
+        assign queue_busy[m] = busy_q;
+        assign queue_waking[m] = waking_q;
+        assign queue_free_one[m] = free_one_q;
+        assign queue_free_two[m] = free_two_q;
 
         // Entry fields, one gate per entry
         for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
@@ -765,8 +855,25 @@ module karst_hit_writer #(
 
     // Queue checks
     for (genvar m = 0; m < MACROS; m++) begin : g_queue_check
+        logic waking_now;
+
+        always_comb begin
+            waking_now = 1'b0;
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                if (queue_valid[m][i] && (g_queue[m].holds[i] != '0) && ((g_queue[m].holds[i] & hold_valid_q & ~(hold_half_q ^ {IN_FLIGHT{queue_half[m][i]}})) == '0)) begin
+                    waking_now = 1'b1;
+                end
+            end
+        end
+
         assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(g_queue[m].push && !queue_free_one[m]));
         assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (queue_select[m] & (queue_select[m] - 1'b1)) == '0);
+
+        // The registered status matches the entries
+        a_queue_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) queue_busy[m] == (queue_eligible[m] != '0));
+        a_queue_waking: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) queue_waking[m] == waking_now);
+        a_queue_free_one: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) queue_free_one[m] == (~queue_valid[m] != '0));
+        a_queue_free_two: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) queue_free_two[m] == ((~queue_valid[m] & (~queue_valid[m] - 1'b1)) != '0));
     end
 
     // Ownership checks
@@ -777,6 +884,21 @@ module karst_hit_writer #(
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !handover_valid || !half_queued[handover_half]);
+
+    // The registered hold compare matches the hold registers
+    logic [IN_FLIGHT-1:0] named_now;
+
+    always_comb begin
+        int layer;
+        logic [5:0] bin;
+        layer = int'(head_macro[2:1]);
+        bin = {head_macro[0], head_bin};
+        for (int p = 0; p < IN_FLIGHT; p++) begin
+            named_now[p] = hold_valid_q[p] && ((hold_lo_q[p*24 + layer*6 +: 6] == bin) || (hold_hi_valid_q[p*4 + layer] && (hold_hi_q[p*24 + layer*6 +: 6] == bin)));
+        end
+    end
+
+    a_head_named: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) head_valid |-> (head_named == named_now));
 
     // Closed half order checks
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (half_closed == 2'b00) || half_closed[first_closed]);
