@@ -775,7 +775,7 @@ Gate                                                                  Gates  Reg
 ``u_scheduler.g_slot[*].u_allocation_gate``                           4      163        pass one allocates the slot               1.36 to 1.39
 ``u_scheduler.g_slot[*].u_track_gate``                                4      30         allocation, or a refit result for the     2.71 to 2.77
                                                                                         slot
-``u_scheduler.g_slot[*].u_window_gate``                               4      140        allocation, or a window update for the    2.71 to 2.77
+``u_scheduler.g_slot[*].u_window_gate``                               4      132        allocation, or a window update for the    2.71 to 2.77
                                                                                         slot
 ``u_scheduler.g_stage[*].u_stage_gate``                               3      32         a burst beat (stage 0), the stage before  42.74
                                                                                         valid, or reset
@@ -806,7 +806,7 @@ Gate                                                                  Gates  Reg
 ``u_axi_regs.g_layer[*].u_refit_gate``                                4      16         ``REFIT`` word written or reset           0.12
 ====================================================================  =====  =========  ========================================  ==============
 
-There are 207 gates over 13,693 registers. The queue entries, the output
+There are 207 gates over 13,661 registers. The queue entries, the output
 buffers and the spare registers of the track input, the hit writer and the
 refined-track output stay shut in the ``workload`` run, because no hit waits
 for a held bin and neither output stalls there, and they open in the

@@ -113,7 +113,7 @@ module karst_pass_scheduler #(
     endfunction
 
     // Count beats per macro, lo slots before hi slots
-    function automatic logic [55:0] burst_plan(
+    function automatic logic [47:0] burst_plan(
         input logic [23:0] lo_bins,
         input logic [23:0] hi_bins,
         input logic [3:0]  lo_read,
@@ -122,7 +122,7 @@ module karst_pass_scheduler #(
         input logic [11:0] hi_count
     );
         logic [23:0] lo_beats;
-        logic [31:0] total_beats;
+        logic [23:0] hi_beats;
         logic [2:0]  lo_number;
         logic [2:0]  hi_number;
         for (int layer = 0; layer < 4; layer++) begin
@@ -130,10 +130,10 @@ module karst_pass_scheduler #(
                 lo_number = (lo_read[layer] && lo_bins[layer*6+5] == 1'(bank)) ? lo_count[layer*3 +: 3] : 3'd0;
                 hi_number = (hi_read[layer] && hi_bins[layer*6+5] == 1'(bank)) ? hi_count[layer*3 +: 3] : 3'd0;
                 lo_beats[(layer*2+bank)*3 +: 3] = lo_number;
-                total_beats[(layer*2+bank)*4 +: 4] = {1'b0, lo_number} + {1'b0, hi_number};
+                hi_beats[(layer*2+bank)*3 +: 3] = hi_number;
             end
         end
-        return {total_beats, lo_beats};
+        return {hi_beats, lo_beats};
     endfunction
 
     // Head register
@@ -297,6 +297,7 @@ module karst_pass_scheduler #(
     logic [11:0] slot_lo_count    [IN_FLIGHT];
     logic [11:0] slot_hi_count    [IN_FLIGHT];
     logic [23:0] slot_lo_beats    [IN_FLIGHT];
+    logic [23:0] slot_hi_beats    [IN_FLIGHT];
     logic [31:0] slot_total_beats [IN_FLIGHT];
     logic [3:0]  slot_m1          [IN_FLIGHT];
 
@@ -306,7 +307,7 @@ module karst_pass_scheduler #(
 
     // Pass-one plan of the head
     logic [3:0]  head_hi_valid;
-    logic [55:0] head_plan;
+    logic [47:0] head_plan;
 
     for (genvar layer = 0; layer < 4; layer++) begin : g_head_hi
         assign head_hi_valid[layer] = head_hi1[layer*6 +: 6] != head_lo1[layer*6 +: 6];
@@ -328,7 +329,7 @@ module karst_pass_scheduler #(
     logic [SLOT_BITS-1:0] update_slot;
     logic                 refit_store;
     logic                 update_store;
-    logic [55:0]          update_plan;
+    logic [47:0]          update_plan;
 
     assign pass_one_result = result_tag_valid & !result_tag_pass_two;
     assign pass_two_result = result_tag_valid & result_tag_pass_two;
@@ -355,14 +356,14 @@ module karst_pass_scheduler #(
     logic [162:0]         allocation_data;
     logic [29:0]          head_track_data;
     logic [29:0]          refit_track_data;
-    logic [139:0]         head_window_data;
-    logic [139:0]         update_window_data;
+    logic [131:0]         head_window_data;
+    logic [131:0]         update_window_data;
 
     assign allocation_data = {head_event, head_track[41:30], head_track[55:42], head_track[63:56], head_zc, head_lo1, head_hi1, head_hi_valid, occupancy_half, occ_lo_count, occ_hi_count};
     assign head_track_data = {head_track[15:0], head_track[29:16]};
     assign refit_track_data = {refit_phi0_new, refit_curv_new};
-    assign head_window_data = {head_phi, head_w, head_plan[23:0], head_plan[55:24]};
-    assign update_window_data = {update_phi2, update_width, update_plan[23:0], update_plan[55:24]};
+    assign head_window_data = {head_phi, head_w, head_plan[23:0], head_plan[47:24]};
+    assign update_window_data = {update_phi2, update_width, update_plan[23:0], update_plan[47:24]};
 
     for (genvar slot = 0; slot < IN_FLIGHT; slot++) begin : g_slot
         assign slot_allocate[slot] = head_issue & (allocate_slot == SLOT_BITS'(slot));
@@ -412,7 +413,7 @@ module karst_pass_scheduler #(
         // Gate the window, replaced by the pass-two window
         logic         window_enable;
         logic         window_clock;
-        logic [139:0] window_fields;
+        logic [131:0] window_fields;
 
         assign window_enable = slot_allocate[slot] | slot_update[slot];
 
@@ -427,12 +428,19 @@ module karst_pass_scheduler #(
             window_fields <= slot_update[slot] ? update_window_data : head_window_data;
         end
 
-        assign {slot_centre[slot], slot_width[slot], slot_lo_beats[slot], slot_total_beats[slot]} = window_fields;
+        assign {slot_centre[slot], slot_width[slot], slot_lo_beats[slot], slot_hi_beats[slot]} = window_fields;
+
+        // Add up the stored beats of each macro
+        // The sum is taken here rather than before the slot write, where it would follow
+        // the occupancy read.
+        for (genvar macro = 0; macro < 8; macro++) begin : g_total
+            assign slot_total_beats[slot][macro*4 +: 4] = {1'b0, slot_lo_beats[slot][macro*3 +: 3]} + {1'b0, slot_hi_beats[slot][macro*3 +: 3]};
+        end
 
         // Check the gates against the former loads
         logic [162:0] allocation_former_next;
         logic [29:0]  track_former_next;
-        logic [139:0] window_former_next;
+        logic [131:0] window_former_next;
 
         assign allocation_former_next = (head_issue && allocate_slot == SLOT_BITS'(slot)) ? allocation_data : allocation_fields;
         assign track_former_next = (refit_store && refit_slot == SLOT_BITS'(slot)) ? refit_track_data : (head_issue && allocate_slot == SLOT_BITS'(slot)) ? head_track_data : track_fields;
