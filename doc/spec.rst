@@ -742,9 +742,18 @@ The gate's latch is open while its clock is low, so the enable must be set
 up to the rising edge at the gate's clock pin. That edge comes earlier than
 at the group's registers, by the gate's delay and the leaf buffers below it,
 so the enable has one period less that difference, the 0.37 ns setup
-uncertainty and the latch setup, about 10.5 ns at the slow corner. A late
-enable is computed a cycle earlier and registered, as the queue pushes of the
-hit writer are.
+uncertainty and the latch setup, about 10.5 ns at the slow corner. In
+``func_fast`` the period is 10.848 ns, and in the layout of release 1.3 the
+spare gate of the hit writer saw the edge 2.25 ns before the register that
+launched its enable, which leaves the enable about 7.9 ns. A late enable is
+computed a cycle earlier and registered, as the queue pushes of the hit writer
+are. Where the enable follows a decision of its own cycle, the deep terms of
+that decision are registered instead. The spare gate of the hit writer
+follows the entry decision, which reads the holds that name the head hit and
+the status of each write queue (an entry to write, an entry whose holds have
+ended, one or two free entries) from registers loaded with their values for
+the next cycle. Assertions hold each of them equal, in every cycle, to the
+value taken from the head hit, the hold registers and the queue's entries.
 
 These groups are not gated:
 
@@ -797,7 +806,7 @@ Gate                                                                  Gates  Reg
 ``u_scheduler.g_slot[*].u_allocation_gate``                           4      163        pass one allocates the slot               1.36 to 1.39
 ``u_scheduler.g_slot[*].u_track_gate``                                4      30         allocation, or a refit result for the     2.71 to 2.77
                                                                                         slot
-``u_scheduler.g_slot[*].u_window_gate``                               4      140        allocation, or a window update for the    2.71 to 2.77
+``u_scheduler.g_slot[*].u_window_gate``                               4      132        allocation, or a window update for the    2.71 to 2.77
                                                                                         slot
 ``u_scheduler.g_stage[*].u_stage_gate``                               3      32         a burst beat (stage 0), the stage before  42.74
                                                                                         valid, or reset
@@ -825,7 +834,7 @@ Gate                                                                  Gates  Reg
 ``u_axi_regs.g_layer[*].u_refit_gate``                                4      16         ``REFIT`` word written or reset           0.12
 ====================================================================  =====  =========  ========================================  ==============
 
-There are 207 gates over 13,693 registers. The queue entries, the
+There are 207 gates over 13,661 registers. The queue entries, the
 refined-track buffer and the spare registers of the track input, the hit
 writer and the refined-track output stay shut in the ``workload`` run, because
 no hit waits for a held bin and neither output stalls there, and they open in
