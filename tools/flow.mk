@@ -323,6 +323,6 @@ grade-report:
 	  $(call LAYOUT_SCRIPT,flow/report_grade.tcl) RUN_LOG_NAME_STEM=report_grade_$(GRADE_SDC)_$${pair%%:*} \
 	    CORNER=$${pair%%:*} DB_FILE=$(abspath $(GRADE_DB)) SPEF_FILE=$(abspath $(GRADE_SPEF_DIR))/$(GRADE_SPEF_PREFIX)$${pair#*:}.spef \
 	    TIMING_SDC=$(CURDIR)/constraints/karst_roi_$(GRADE_SDC).sdc SLACK_WINDOW=0.5 PATH_COUNT=10 \
-	    REPORT_FILE=$(abspath $(GRADE_DIR))/$(GRADE_SDC)_$${pair%%:*}.rpt \
-	    PATHS_FILE=$(abspath $(GRADE_DIR))/$(GRADE_SDC)_$${pair%%:*}_paths.rpt || exit 1; \
+	    REPORT_FILE=$(abspath $(GRADE_DIR))/$(GRADE_SDC).$${pair%%:*}.rpt \
+	    PATHS_FILE=$(abspath $(GRADE_DIR))/$(GRADE_SDC).$${pair%%:*}.paths.rpt || exit 1; \
 	done
