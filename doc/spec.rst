@@ -773,7 +773,7 @@ Gate                                                                  Gates  Reg
 ``u_scheduler.u_lane_gate``                                           1      132        the first beat of a burst                 10.96
 ``u_scheduler.u_record_gate``                                         1      48         an ROI record is formed                   21.93
 ``u_scheduler.u_refined_gate``                                        1      96         pass two ends                             5.48
-``u_lane_*.g_candidate[*].u_candidate_gate``                          8      18         a valid hit of the bank on a beat         16.45 to 18.86
+``u_lane_*.g_candidate[*].u_candidate_gate``                          8      28         a valid hit of the bank on a beat         16.45 to 18.86
 ``u_lane_*.u_best_gate``                                              4      19         a beat reaches the compare, or reset      42.74
 ``u_refit.u_stage_1_gate``                                            1      159        a pass-one result enters                  5.48
 ``u_refit.u_stage_2_gate``                                            1      57         stage 1 valid                             5.48
@@ -1025,6 +1025,31 @@ compare with the pass-one bins. Three adds in series in the second cycle
 were estimated at about 12.6 ns against 12.1 ns at the slow corner. At
 placement (run 03) the first cycle is the worst path of the block, at
 +0.09 ns of slack.
+
+Window compare
+--------------
+
+Timed with the fast grade's clock of 10.848 ns, the release 1.3 layout failed
+on the window compare of the matcher lanes by up to 0.73 ns. From the lane's
+window registers and from the capture registers, a 14-bit or 13-bit subtract,
+its negation and a compare with the half-width ran in series into
+``in_window_q``.
+
+A hit inside the window lies within 127 of the centre in phi and within 255 in
+z, so the lane now subtracts only the low 7 bits of phi and the low 8 bits of
+z, in both directions. The bits above must equal the centre's, or the
+centre's less one for a hit below it, after the low borrow. The hit's high
+bits are compared with the centre's high bits, and with those plus and less
+one, beside the subtracts, and the borrow picks the compare that applies. The
+first cycle registers the distances and a flag for each that says whether the
+high bits fit. The compares with the half-width and with ``WZ_L`` move to the
+merge cycle, beside the key compares, and both widths are registered with the
+beat.
+
+The merge compares the running best with the keys of both banks at once and
+then picks the result of the chosen bank, so its longest path holds one
+compare where it held two. The lane still gives its result 2 cycles after the
+last beat.
 
 Revisions
 =========
