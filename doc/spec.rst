@@ -775,9 +775,9 @@ Gate                                                                  Gates  Reg
 ``u_scheduler.u_refined_gate``                                        1      96         pass two ends                             5.48
 ``u_lane_*.g_candidate[*].u_candidate_gate``                          8      28         a valid hit of the bank on a beat         16.45 to 18.86
 ``u_lane_*.u_best_gate``                                              4      19         a beat reaches the compare, or reset      42.74
-``u_refit.u_stage_1_gate``                                            1      159        a pass-one result enters                  5.48
-``u_refit.u_stage_2_gate``                                            1      57         stage 1 valid                             5.48
-``u_refit.u_stage_3_gate``                                            1      62         stage 2 valid                             5.48
+``u_refit.u_stage_1_gate``                                            1      63         a pass-one result enters                  5.48
+``u_refit.u_stage_2_gate``                                            1      128        stage 1 valid                             5.48
+``u_refit.u_stage_3_gate``                                            1      51         stage 2 valid                             5.48
 ``u_refit.u_stage_4_gate``                                            1      30         stage 3 valid                             5.48
 ``u_window_update.u_stage_1_gate``                                    1      124        a refit result enters                     5.48
 ``u_window_update.u_stage_2_gate``                                    1      84         stage 1 valid                             5.48
@@ -1050,6 +1050,36 @@ The merge compares the running best with the keys of both banks at once and
 then picks the result of the chosen bank, so its longest path holds one
 compare where it held two. The lane still gives its result 2 cycles after the
 last beat.
+
+Refit stages
+------------
+
+In the same timing the refit failed by up to 0.72 ns from the lanes'
+``best_offset_q``, which reached the multipliers through 1.4 ns of buffers
+ahead of the partial products, the compressor levels and a carry-propagate
+add, and by 0.63 ns on the add of phi0 and the phase sum. The refit keeps its
+4 cycles with new contents.
+
+=====  ======================================================================
+Cycle  Contents
+=====  ======================================================================
+1      the residuals that the refit applies, the others cleared, and phi0 and
+       the curvature, registered beside the products
+2      the Baugh-Wooley partial products of the eight products and a
+       carry-save tree that adds them to phi0 x 16 and curvature x 64, down
+       to four rows
+3      two more carry-save levels to two rows, and the add of the low 10 bits
+       with its carry
+4      the add of the high bits, and the curvature's saturation
+=====  ======================================================================
+
+Because ``sa >>> 4`` and ``sb >>> 6`` are floors, phi0 x 16 and curvature x 64
+enter the tree as rows, and the bits below 4 and 6 only carry into the result.
+Each product's two rows exceed it by 32768, and the four together by
+2\ :sup:`17`, which is taken off phi0 and the curvature in cycle 1. Below
+``MIN_MATCH`` every residual is cleared, the sums are zero, and the track
+passes unchanged without a select at the output. The registers of cycles 2 and
+3 hold only the bits that can be 1.
 
 Revisions
 =========
