@@ -258,6 +258,21 @@ slot's hold fields change only while the slot holds nothing, which the hit
 writer relies on, because it loads its copy of a hold only when the hold
 starts.
 
+Pass two of a track can issue 12 cycles after the last beat of its pass one:
+3 cycles to the capture register, 2 in the matcher lanes, 4 in the refit, 2 in
+the window update and 1 in which the entry shows ready. For a full window the
+first pass-one beat and the pass-two issue are therefore 19 cycles apart.
+
+Take one track every 16 cycles, each with a full window in one bank, and let
+track k take its entry at cycle 0. Its pass-one reads issue in cycles 2 to 9,
+and its pass two is ready at cycle 21, while pass one of track k+1 reads in
+cycles 18 to 25. Pass two of track k then reads in cycles 26 to 33, its
+results return at cycle 38, and the entry is free again. The 4 entries cover 4
+x 16 = 64 cycles, so 26 cycles are left for output back pressure before pass
+one stalls. The hold bus names the entry's bins from cycle 0 until its
+pass-two reads end at cycle 33. In the ``workload`` run all 4 entries are in
+use at times, and no entry is held longer than 56 cycles.
+
 Output credits
 --------------
 
@@ -280,25 +295,27 @@ whatever its ready input does.
 Latency
 -------
 
-The planned latency from the edge that accepts a track to the edge that
-accepts its first ROI record, without contention, is given below. The
-requirement is at most 39 cycles. The measured figure comes from the
-``latency`` run of the testbench.
+The latency from the edge that accepts a track to the edge that accepts its
+first ROI record, without contention and with a full pass-one window, is given
+below. The total is the figure that the ``latency`` run of the testbench
+measures. The requirement is at most 39 cycles.
 
 ===============================================  ======
 Step                                             Cycles
 ===============================================  ======
-input register                                   1
+input and output registers of the track input    2
 projection, windows and pass-one bins            4
-context entry and head decision                  1
+context entry and head decision                  2
+burst choice                                     1
 pass-one reads (8 beats for a full window)       8
 read request to capture register                 3
 nearest-hit compare after the last beat          2
 refit                                            4
 window update                                    2
-pass-two issue and ROI record write              1
-ROI buffer and output stage                      2
-total                                            28
+pass-two issue                                   1
+ROI record serializer and record register        2
+ROI output stage                                 1
+total                                            32
 ===============================================  ======
 
 Arithmetic
@@ -1006,7 +1023,7 @@ Held bins
 
 After the release, the last track's pass two still holds up to two bins of each
 layer until its reads issue. With T = 10 the last pass-one read issues at cycle
-151, pass two is ready at about 161 and, behind the next event's pass one on the
+151, pass two can issue at 163 and, behind the next event's pass one on the
 same port, reads in cycles 168 to 175. Hits of event e+2 start at 160. A held
 bin can take only four useful hits, so each macro has at most 8 useful hits
 waiting for held bins, which its 8-entry queue holds while hits for free bins
