@@ -259,6 +259,21 @@ slot's hold fields change only while the slot holds nothing, which the hit
 writer relies on, because it loads its copy of a hold only when the hold
 starts.
 
+Pass two of a track can issue 12 cycles after the last beat of its pass one:
+3 cycles to the capture register, 2 in the matcher lanes, 4 in the refit, 2 in
+the window update and 1 in which the entry shows ready. For a full window the
+first pass-one beat and the pass-two issue are therefore 19 cycles apart.
+
+Take one track every 16 cycles, each with a full window in one bank, and let
+track k take its entry at cycle 0. Its pass-one reads issue in cycles 2 to 9,
+and its pass two is ready at cycle 21, while pass one of track k+1 reads in
+cycles 18 to 25. Pass two of track k then reads in cycles 26 to 33, its
+results return at cycle 38, and the entry is free again. The 4 entries cover 4
+x 16 = 64 cycles, so 26 cycles are left for output back pressure before pass
+one stalls. The hold bus names the entry's bins from cycle 0 until its
+pass-two reads end at cycle 33. In the ``workload`` run all 4 entries are in
+use at times, and no entry is held longer than 56 cycles.
+
 Output credits
 --------------
 
@@ -309,25 +324,27 @@ the block at the fast clock, so that stage needs no change.
 Latency
 -------
 
-The planned latency from the edge that accepts a track to the edge that
-accepts its first ROI record, without contention, is given below. The
-requirement is at most 39 cycles. The measured figure comes from the
-``latency`` run of the testbench.
+The latency from the edge that accepts a track to the edge that accepts its
+first ROI record, without contention and with a full pass-one window, is given
+below. The total is the figure that the ``latency`` run of the testbench
+measures. The requirement is at most 39 cycles.
 
 ===============================================  ======
 Step                                             Cycles
 ===============================================  ======
-input register                                   1
+input and output registers of the track input    2
 projection, windows and pass-one bins            4
-context entry and head decision                  1
+context entry and head decision                  2
+burst choice                                     1
 pass-one reads (8 beats for a full window)       8
 read request to capture register                 3
 nearest-hit compare after the last beat          2
 refit                                            4
 window update                                    2
-pass-two issue and ROI record write              1
-ROI buffer and output stage                      2
-total                                            28
+pass-two issue                                   1
+ROI record serializer and record register        2
+ROI output stage                                 1
+total                                            32
 ===============================================  ======
 
 Arithmetic
@@ -813,11 +830,11 @@ Gate                                                                  Gates  Reg
 ``u_scheduler.u_lane_gate``                                           1      132        the first beat of a burst                 10.96
 ``u_scheduler.u_record_gate``                                         1      48         an ROI record is formed                   21.93
 ``u_scheduler.u_refined_gate``                                        1      96         pass two ends                             5.48
-``u_lane_*.g_candidate[*].u_candidate_gate``                          8      18         a valid hit of the bank on a beat         16.45 to 18.86
+``u_lane_*.g_candidate[*].u_candidate_gate``                          8      28         a valid hit of the bank on a beat         16.45 to 18.86
 ``u_lane_*.u_best_gate``                                              4      19         a beat reaches the compare, or reset      42.74
-``u_refit.u_stage_1_gate``                                            1      159        a pass-one result enters                  5.48
-``u_refit.u_stage_2_gate``                                            1      57         stage 1 valid                             5.48
-``u_refit.u_stage_3_gate``                                            1      62         stage 2 valid                             5.48
+``u_refit.u_stage_1_gate``                                            1      63         a pass-one result enters                  5.48
+``u_refit.u_stage_2_gate``                                            1      128        stage 1 valid                             5.48
+``u_refit.u_stage_3_gate``                                            1      51         stage 2 valid                             5.48
 ``u_refit.u_stage_4_gate``                                            1      30         stage 3 valid                             5.48
 ``u_window_update.u_stage_1_gate``                                    1      124        a refit result enters                     5.48
 ``u_window_update.u_stage_2_gate``                                    1      84         stage 1 valid                             5.48
@@ -1049,7 +1066,7 @@ Held bins
 
 After the release, the last track's pass two still holds up to two bins of each
 layer until its reads issue. With T = 10 the last pass-one read issues at cycle
-151, pass two is ready at about 161 and, behind the next event's pass one on the
+151, pass two can issue at 163 and, behind the next event's pass one on the
 same port, reads in cycles 168 to 175. Hits of event e+2 start at 160. A held
 bin can take only four useful hits, so each macro has at most 8 useful hits
 waiting for held bins, which its 8-entry queue holds while hits for free bins
@@ -1068,6 +1085,61 @@ compare with the pass-one bins. Three adds in series in the second cycle
 were estimated at about 12.6 ns against 12.1 ns at the slow corner. At
 placement (run 03) the first cycle is the worst path of the block, at
 +0.09 ns of slack.
+
+Window compare
+--------------
+
+Timed with the fast grade's clock of 10.848 ns, the release 1.3 layout failed
+on the window compare of the matcher lanes by up to 0.73 ns. From the lane's
+window registers and from the capture registers, a 14-bit or 13-bit subtract,
+its negation and a compare with the half-width ran in series into
+``in_window_q``.
+
+A hit inside the window lies within 127 of the centre in phi and within 255 in
+z, so the lane now subtracts only the low 7 bits of phi and the low 8 bits of
+z, in both directions. The bits above must equal the centre's, or the
+centre's less one for a hit below it, after the low borrow. The hit's high
+bits are compared with the centre's high bits, and with those plus and less
+one, beside the subtracts, and the borrow picks the compare that applies. The
+first cycle registers the distances and a flag for each that says whether the
+high bits fit. The compares with the half-width and with ``WZ_L`` move to the
+merge cycle, beside the key compares, and both widths are registered with the
+beat.
+
+The merge compares the running best with the keys of both banks at once and
+then picks the result of the chosen bank, so its longest path holds one
+compare where it held two. The lane still gives its result 2 cycles after the
+last beat.
+
+Refit stages
+------------
+
+In the same timing the refit failed by up to 0.72 ns from the lanes'
+``best_offset_q``, which reached the multipliers through 1.4 ns of buffers
+ahead of the partial products, the compressor levels and a carry-propagate
+add, and by 0.63 ns on the add of phi0 and the phase sum. The refit keeps its
+4 cycles with new contents.
+
+=====  ======================================================================
+Cycle  Contents
+=====  ======================================================================
+1      the residuals that the refit applies, the others cleared, and phi0 and
+       the curvature, registered beside the products
+2      the Baugh-Wooley partial products of the eight products and a
+       carry-save tree that adds them to phi0 x 16 and curvature x 64, down
+       to four rows
+3      two more carry-save levels to two rows, and the add of the low 10 bits
+       with its carry
+4      the add of the high bits, and the curvature's saturation
+=====  ======================================================================
+
+Because ``sa >>> 4`` and ``sb >>> 6`` are floors, phi0 x 16 and curvature x 64
+enter the tree as rows, and the bits below 4 and 6 only carry into the result.
+Each product's two rows exceed it by 32768, and the four together by
+2\ :sup:`17`, which is taken off phi0 and the curvature in cycle 1. Below
+``MIN_MATCH`` every residual is cleared, the sums are zero, and the track
+passes unchanged without a select at the output. The registers of cycles 2 and
+3 hold only the bits that can be 1.
 
 Revisions
 =========
