@@ -605,11 +605,12 @@ Requests that meet
      - The track waits in its context entry. The order of the two streams is
        free within the advance limit.
    * - An AXI write changes a configuration register that the core is using
-     - Each pipeline stage uses the value present when it handles the track. A
-       track accepted after ``s_axi_bvalid`` has risen uses only the new value,
-       a track whose outputs have all left before the write is accepted uses
-       only the old one, and a track in flight may mix them. Write the
-       configuration while ``STATUS.idle`` is 1 if every record must use one
+     - Each pipeline stage uses the value present when it handles the track, and
+       the projector and the window update the value of one ``clk`` cycle
+       earlier. A track accepted after ``s_axi_bvalid`` has risen uses only the
+       new value, a track whose outputs have all left before the write is
+       accepted uses only the old one, and a track in flight may mix them. Write
+       the configuration while ``STATUS.idle`` is 1 if every record must use one
        set.
    * - A write and a read of one register are accepted at the same edge
      - The read returns the old value.

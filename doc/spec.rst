@@ -134,6 +134,31 @@ latencies are 4 cycles for the projector, 4 for the refit and 2 for the window
 update. A matcher lane gives its result 2 cycles after the last beat of a read
 burst.
 
+Configuration copies
+--------------------
+
+The configuration registers of ``karst_axi_regs`` run on ``axi_clk`` in the
+south band, so their outputs reach the core late by the divider's delay and
+over a long wire. The projector and the window update therefore each keep a
+``clk`` copy of the fields that feed their arithmetic, next to the logic that
+reads it, one ``clk`` cycle behind the register:
+
+=======================  ==================================  =========
+Unit                     Fields                              Registers
+=======================  ==================================  =========
+``karst_projector``      ``RADIUS_L`` as radix-4 digits,     140
+                         ``PHI_WINDOW_L`` base and scale
+``karst_window_update``  ``RADIUS_L`` as radix-4 digits      76
+=======================  ==================================  =========
+
+Each copy has a clock gate that opens while a field differs from its copy or
+while the core reset is asserted. Ungated, the copies would load the same value
+on almost every cycle, and their 216 clock pins would draw about 0.9 mW at
+80.16 MHz (about 4.2 uW each for the pin and its share of the leaf buffers, by
+the workload power of run 14), against almost nothing behind the gates. The refit and the matcher lanes read
+``REFIT_L``, ``MIN_MATCH`` and ``Z_WINDOW_L`` from the registers directly,
+because none of those paths fails in the fast grade.
+
 Hit storage
 -----------
 
@@ -747,10 +772,12 @@ Gate                                                                  Gates  Reg
                                                                                         the spare
 ``u_track_in.u_spare_gate``                                           1      70         the output register is full and a track   0.00
                                                                                         moves in
-``u_projector.u_stage_1_gate``                                        1      337        a track enters the projector              5.48
-``u_projector.u_stage_2_gate``                                        1      148        stage 1 valid                             5.48
+``u_projector.u_stage_1_gate``                                        1      56         a track enters the projector              5.48
+``u_projector.u_stage_2_gate``                                        1      340        stage 1 valid                             5.48
 ``u_projector.u_stage_3_gate``                                        1      132        stage 2 valid                             5.48
 ``u_projector.u_stage_4_gate``                                        1      180        stage 3 valid                             5.48
+``u_projector.u_configuration_gate``                                  1      140        a radius, base or scale differs from its  0.06
+                                                                                        copy, or reset
 ``u_context_table.g_entry[*].u_entry_gate``                           12     250        entry written                             0.45 to 0.48
 ``u_hit_writer.g_occupancy_half[*].g_occupancy[*].u_counter_gate``    16     96         a hit filed to this macro and half, the   4.91 to 6.78
                                                                                         half returned to the writer, or reset
@@ -779,8 +806,9 @@ Gate                                                                  Gates  Reg
 ``u_refit.u_stage_2_gate``                                            1      57         stage 1 valid                             5.48
 ``u_refit.u_stage_3_gate``                                            1      62         stage 2 valid                             5.48
 ``u_refit.u_stage_4_gate``                                            1      30         stage 3 valid                             5.48
-``u_window_update.u_stage_1_gate``                                    1      124        a refit result enters                     5.48
+``u_window_update.u_stage_1_gate``                                    1      184        a refit result enters                     5.48
 ``u_window_update.u_stage_2_gate``                                    1      84         stage 1 valid                             5.48
+``u_window_update.u_configuration_gate``                              1      76         a radius differs from its copy, or reset  0.06
 ``u_roi_out.g_entry[*].u_entry_gate``                                 8      48         a record is pushed to the entry           0.00
 ``u_roi_out.u_head_gate``                                             1      48         the head takes the spare or a refill,     21.93
                                                                                         chosen by ``roi_ready``
@@ -797,13 +825,15 @@ Gate                                                                  Gates  Reg
 ``u_axi_regs.g_layer[*].u_refit_gate``                                4      16         ``REFIT`` word written or reset           0.12
 ====================================================================  =====  =========  ========================================  ==============
 
-There are 207 gates over 13,693 registers. The queue entries, the output
+There are 209 gates over 13,880 registers. The queue entries, the output
 buffers and the spare registers of the track input, the hit writer and the
 refined-track output stay shut in the ``workload`` run, because no hit waits
 for a held bin and neither output stalls there, and they open in the
 ``held_bins``, ``roi_stall`` and ``ref_stall`` runs. The ROI spare opens on
 18.73% of the cycles, because its enable leaves out ``roi_ready`` and it
 loads behind a full head even while the head is leaving.
+The configuration copies open only in the two edges in which the synchronized
+``rst_n`` is still asserted, because the ``workload`` run writes no register.
 
 Clock tree plan
 ---------------
@@ -1013,18 +1043,37 @@ waiting for held bins, which its 8-entry queue holds while hits for free bins
 pass them. The hit stream therefore keeps one hit per cycle. Under output back
 pressure more tracks can hold bins, and ``hit_ready`` may fall.
 
+Projector
+---------
+
+The projector has four stages. The first registers the track fields as they
+arrive from the west band, so the track bus ends in registers with no logic
+before them. The second forms ``phi0 * 1024 - curv * R_L`` and ``z0 * 2048 +
+cot * R_L`` as trees of nine rows (seven radix-4 digit rows, the offset row and
+the phi0 or z0 row) in four levels of 3:2 compressors. It forms ``acurv *
+PS_L + PB_L * 1024`` the same way from eight rows of the inverted curvature
+bits, one for each scale bit, and a row of the base with the scale for the +1
+of a negative curvature. It registers the bits that the results keep in
+carry-save form, with the carry out of the bits below them. The third stage
+adds each pair, saturates z and clamps the window, and the fourth forms the
+pass-one bins.
+
 Window update
 -------------
 
 The window update has two cycles. The first forms ``phi0' * 1024 - curv' *
-R_L`` for all four layers, with phi0' folded into the multiply as one more row
-and the carry-propagate add at the end of the same cycle, and registers the
-14-bit centre. The second cycle holds only the window-edge adds
-(``phi2 - w2`` and ``phi2 + w2``, side by side), the bin extraction and the
-compare with the pass-one bins. Three adds in series in the second cycle
-were estimated at about 12.6 ns against 12.1 ns at the slow corner. At
-placement (run 03) the first cycle is the worst path of the block, at
-+0.09 ns of slack.
+R_L`` for all four layers with the projector's tree, and registers bits 25:12
+in carry-save form with the carry out of bits 11:0. The second cycle adds the
+pair and that carry and compares the pass-one bins with the centre's bin.
+Because ``w2_L`` is below 256, each window edge lies in the centre's bin or in
+a neighbour, chosen by the low 8 bits of the centre against ``w2_L``. The
+pass-one bins and their neighbours are formed at the start of the cycle, so the
+compare waits only for the add.
+
+In release 1.3 the first cycle ended with the whole carry-propagate add and was
+the worst path of the fast grade (-0.807 ns), with the second cycle at
++0.805 ns. The second cycle now holds a 14-bit add with a carry input in place
+of the 14-bit window-edge add, and one select ahead of the compare.
 
 Revisions
 =========
