@@ -305,25 +305,26 @@ whatever its ready input does.
 Latency
 -------
 
-The planned latency from the edge that accepts a track to the edge that
-accepts its first ROI record, without contention, is given below. The
-requirement is at most 39 cycles. The measured figure comes from the
-``latency`` run of the testbench.
+The latency from the edge that accepts a track to the edge that accepts its
+first ROI record, without contention, is given below step by step, as the
+``latency`` run measures it for a full window. The requirement is at most 39
+cycles.
 
 ===============================================  ======
 Step                                             Cycles
 ===============================================  ======
 input register                                   1
 projection, windows and pass-one bins            4
-context entry and head decision                  1
+context entry                                    1
+head decision and burst start                    3
 pass-one reads (8 beats for a full window)       8
-read request to capture register                 3
+last beat to the capture register                2
 nearest-hit compare after the last beat          2
 refit                                            4
 window update                                    2
-pass-two issue and ROI record write              1
+pass-two issue and ROI record write              3
 ROI buffer and output stage                      2
-total                                            28
+total                                            32
 ===============================================  ======
 
 Arithmetic
