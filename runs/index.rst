@@ -28,6 +28,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 16    reset bypass kept, 45,960 cells        sign-off, three  +0.673    0       +0.075  21 edges  0      792,050
 17    pins of release 1.2, 45,960 cells      sign-off, three  +0.821    0       +0.070  18 edges  0      789,151
 18    clean checkout, release 1.3            sign-off, three  +0.821    0       +0.070  18 edges  0      789,151
+19    run 18 layout in ``func_fast``         timing           -0.807    -96.5   n/a     n/a       n/a    789,151
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -50,3 +51,4 @@ Records:
 * `Run 16: reset bypass kept whole, port registers pulled in, three revisions signed off <r16_release_1_3_signoff.rst>`_
 * `Run 17: the pins of release 1.2, spares judged on the legal placement, the metal-only hold delay <r17_release_1_2_pins.rst>`_
 * `Run 18: release 1.3, three revisions from a clean checkout <r18_release.rst>`_
+* `Run 19: release 1.3 timed in the fast grade <r19_fast_grade_measure.rst>`_
