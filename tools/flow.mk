@@ -74,15 +74,18 @@ picture: def
 		DENSITY_IMAGE=$(PNR_DIR)/karst_roi_placed_density.png CONGESTION_IMAGE=$(PNR_DIR)/karst_roi_placed_congestion.png
 
 # Tree builder options
-# The tree builder spends skew on slack unless -max_skew bounds it. The
-# bound holds the skew over all clk registers, which release 1.3 let grow to
-# 0.58 ns at the slow corner: in the fast grade the launch-late, capture-early
-# pairs of that tree cost up to 0.45 ns of setup. The make variables in the
-# options come from the flow settings.
-CTS_MAX_SKEW ?= 0.25
+# The tree builder spends skew on slack unless -max_skew bounds it. 0.35 ns is
+# under 3% of the clk period, the spread that sign-off allows registers on
+# port paths in a block with macros. A bound of 0.25 ns on the release 1.3
+# netlist built a tree of 21 levels with 0.8 ns more insertion delay and more
+# skew over all registers (0.65 against 0.58 ns at the slow corner), because
+# the builder balanced the gated branches with further levels. The make
+# variables in the options come from the flow settings.
+CTS_MAX_SKEW ?= 0.35
+CTS_TIMING ?=
 CTS_ARGS = -sink_clustering_enable -buf_list {$$(CTS_BUF_LIST)} \
 	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
-	-max_skew $(CTS_MAX_SKEW)
+	-max_skew $(CTS_MAX_SKEW) $(CTS_TIMING)
 
 STAGE_DEF = $(call LAYOUT_SCRIPT,flow/write_def.tcl) DB_FILE=$(PNR_RESULTS)/$(1).odb DEF_FILE=$(PNR_DIR)/karst_roi_$(2).def
 
