@@ -102,7 +102,7 @@ proc named_group {report label args} {
 }
 
 # Collect the register groups that the plan names
-set window_first [get_cells {u_window_update.phase_1_q* u_window_update.narrow_1_q* u_window_update.lo1_1_q* u_window_update.hi1_1_q*}]
+set window_first [get_cells -filter "is_sequential" u_window_update.*_1_q*]
 set window_second [get_cells {u_window_update.phi2* u_window_update.w2* u_window_update.read_lo* u_window_update.read_hi*}]
 set capture_registers [get_cells u_bank_*.rd_data*]
 set refit_registers [get_cells -filter "is_sequential" u_refit.*]
@@ -131,7 +131,7 @@ named_group $report "clock-gate enables" -to $gate_enables
 named_group $report "roi_ready to the output stage and credits" -from [get_ports roi_ready]
 named_group $report "ROI output skid" -to [get_cells -filter "is_sequential" u_roi_out.*]
 named_group $report "pass scheduler" -to [get_cells -filter "is_sequential" u_scheduler.*]
-named_group $report "ROI head gate" -to [get_pins u_roi_out.u_head_gate*/GATE]
+named_group $report "ROI buffer gate enables" -to [get_pins u_roi_out.*gate*/GATE]
 named_group $report "clk to axi_clk" -from [get_clocks clk] -to [get_clocks axi_clk]
 named_group $report "axi_clk to clk" -from [get_clocks axi_clk] -to [get_clocks clk]
 puts $report ""
