@@ -10,7 +10,7 @@ MECO_SIGNOFF_CONFIG := signoff/karst_roi_meco.toml
 MECO_RTL_DIR := build/meco/rtl
 MECO_RTL_STAMP := $(MECO_RTL_DIR)/patched.sha256
 
-.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean signoff layout-all meco-all meco-checks meco-selftest meco-masks
+.PHONY: all model-test bench coverage mutants early check-layout check-selftest ci clean signoff layout-all meco-all meco-checks meco-selftest meco-masks ir-fast
 
 all: bench
 
@@ -252,12 +252,24 @@ ci:
 # Build the layout to GDS with its views, reports and picture
 layout-all: synth
 	$(MAKE) def routed-timing routed-report review-report insertion-report clock-levels-report picture-routed
+	$(MAKE) grade-report
+	$(MAKE) grade-report GRADE_SDC=func
 
-# Build the ECO revision on the routed base layout, with its views
+# Build the ECO revision on the routed base layout, with its views and its
+# setup paths by unit in both grades
 eco-all:
 	$(MAKE) eco
 	$(MAKE) views-eco
 	$(MAKE) check-views-sdc
+	$(MAKE) grade-report GRADE_DB=$(ECO_VIEWS_DB) GRADE_SPEF_DIR=$(ECO_VIEWS_DIR) GRADE_DIR=build/eco/grade
+	$(MAKE) grade-report GRADE_DB=$(ECO_VIEWS_DB) GRADE_SPEF_DIR=$(ECO_VIEWS_DIR) GRADE_DIR=build/eco/grade GRADE_SDC=func
+
+# Power and static IR drop of the base at the fast grade's clock
+# Sign-off judges power and IR drop in func. This runs its two checks alone
+# with the workload at 92.18 MHz, in an output folder of their own.
+ir-fast:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only power,ir -D power_mode=func_fast \
+		-D power_workload='test=workload +period_ns=10.848' --out build/signoff_ir_fast
 
 # Build the metal-only revision on the routed ECO revision, with its views
 # Synthesis of the patched RTL gives the reference of its equivalence check.
@@ -309,6 +321,7 @@ signoff:
 	$(MAKE) meco-all || exit 1; \
 	$(MAKE) meco-checks || failed="$$failed meco-checks"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff || failed="$$failed signoff"; \
+	$(MAKE) ir-fast || failed="$$failed ir-fast"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_eco || failed="$$failed signoff-eco"; \
 	signoff run $(MECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_meco || failed="$$failed signoff-meco"; \
 	python3 scripts/timing_summary.py build/timing_summary.rst base=build/signoff/report.json eco=build/signoff_eco/report.json \

@@ -12,12 +12,15 @@ related_clocks = [["clk", "axi_clk"]]
 # Power mode
 # Power, its goal and the IR drop are judged in the main mode at 80.16 MHz.
 # The fast grade's drop is measured by running the power and IR checks alone
-# with power_mode set to func_fast, in an output folder of their own.
+# with power_mode set to func_fast and the workload at its period, in an
+# output folder of their own.
 [vars]
 power_mode = "func"
+power_workload = "test=workload"
 
 [power]
 mode = "$power_mode"
+workload = "$power_workload"
 
 [files]
 synth = "build/syn/karst_roi.v"
