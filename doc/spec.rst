@@ -22,21 +22,28 @@ Clocks, resets and modes
 Clocks
 ------
 
-============  =======================  ==============================================
-Clock         Period                   Source
-============  =======================  ==============================================
-``clk``       12.475 ns (80.16 MHz)    input port, twice the bunch-crossing rate
-``axi_clk``   24.950 ns (40.08 MHz)    input port, ``clk`` divided by two in the
-                                       chip's clock unit
-shift         40 ns (25 MHz)           both clock ports, pulsed by the tester
-============  =======================  ==============================================
+============  =======================  =======================  ==================================
+Clock         Period                   Fast grade               Source
+============  =======================  =======================  ==================================
+``clk``       12.475 ns (80.16 MHz)    10.848 ns (92.18 MHz)    input port, twice the
+                                                                bunch-crossing rate
+``axi_clk``   24.950 ns (40.08 MHz)    21.696 ns (46.09 MHz)    input port, ``clk`` divided by two
+                                                                in the chip's clock unit
+shift         40 ns (25 MHz)           40 ns (25 MHz)           both clock ports, pulsed by the
+                                                                tester
+============  =======================  =======================  ==================================
+
+The fast grade is the same block run 15% faster, signed off in a mode of its
+own beside the functional one (section `Modes`_).
 
 The two functional clocks are synchronous. Each rising edge of ``axi_clk``
 follows a rising edge of ``clk`` by the divider's delay, which is derived in
 section `Divided clock phase`_. Both clocks are created on their ports with
 waveforms that start at 0, they are in no clock group, and the paths between
 them are timed like any other path. No path between them has a synchronizer.
-The setup uncertainty is 0.37 ns on both clocks in both modes.
+The setup uncertainty is 0.37 ns on both clocks in every mode, and the hold
+uncertainty is 40 ps in the base revision and 60 ps in the ECO and metal-only
+revisions, in both grades.
 
 A one-cycle strobe from the ``axi_clk`` domain lasts two ``clk`` cycles. The
 ``clk`` domain qualifies each such strobe with a toggle register of the
@@ -87,10 +94,16 @@ Modes
 Mode            ``scan_en``  ``test_mode``  Timing
 ==============  ===========  =============  ========================================
 ``func``        0            0              ``clk`` and ``axi_clk`` at their periods
+``func_fast``   0            0              both clocks at the fast grade's periods
 ``scan_shift``  1            1              both clocks at the shift period
 ==============  ===========  =============  ========================================
 
-Both mode pins are held by case analysis in sign-off.
+Both mode pins are held by case analysis in sign-off. ``func`` is the main
+mode: power, its goal and the IR drop are judged in it. The constraints of
+``func_fast`` (``constraints/karst_roi_func_fast.sdc``) set the period and the
+port budgets and then read the functional constraints, so the two modes differ
+in nothing else. Placement, repair and the clock tree are driven by
+``func_fast``, which is tighter than ``func`` on every clock and port budget.
 
 Units and pipeline
 ==================
@@ -1056,6 +1069,22 @@ Interface        Period     External  Internal
 ``s_axi_``       24.95 ns   12.5 ns   24.95 - 12.5 - 0.37 = 12.1 ns
 ===============  =========  ========  ===========================
 
+In the fast grade the pixel-track, hit and refined-track interfaces keep their
+share of the period, because the neighbouring blocks move to the faster clock
+too, and the AXI port keeps its share of the ``axi_clk`` period. Each budget is
+the share rounded up to the picosecond. The ROI feedback link keeps its 8.1 ns,
+because its flight time across the die does not shrink with the clock.
+
+===============  =========  ==============================  =============================
+Interface        Period     External                        Internal
+===============  =========  ==============================  =============================
+``trk_``         10.848 ns  40.1% = 4.351 ns                10.848 - 4.351 - 0.37 = 6.1 ns
+``hit_``         10.848 ns  44.9% = 4.871 ns                10.848 - 4.871 - 0.37 = 5.6 ns
+``ref_``         10.848 ns  44.9% = 4.871 ns                10.848 - 4.871 - 0.37 = 5.6 ns
+``roi_``         10.848 ns  8.1 ns                          10.848 - 8.1 - 0.37 = 2.38 ns
+``s_axi_``       21.696 ns  50.1% = 10.870 ns               21.696 - 10.870 - 0.37 = 10.5 ns
+===============  =========  ==============================  =============================
+
 Divided clock phase
 -------------------
 
@@ -1068,7 +1097,9 @@ whole range at both corners, which is pessimistic.
 A path from ``clk`` to ``axi_clk`` needs a minimum delay of 0.81 + 0.04 =
 0.85 ns plus the hold time of its capture register, so hold buffers are
 expected there. A path from ``axi_clk`` to ``clk`` loses up to 0.81 ns of
-setup time and keeps 12.475 - 0.81 - 0.37 = 11.3 ns. Without the latency a
+setup time and keeps 12.475 - 0.81 - 0.37 = 11.3 ns, and 10.848 - 0.81 - 0.37
+= 9.67 ns in the fast grade, because the divider's delay does not scale with
+the period. Without the latency a
 ``clk`` to ``axi_clk`` path left with 0.05 ns of hold slack would fail by
 about 0.22 ns at the fast corner.
 
