@@ -1401,9 +1401,12 @@ Run               Content and pass condition
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
 
-A second testbench, ``tb/karst_roi_queue_tb.sv``, runs two cases of its own
+A second testbench, ``tb/karst_roi_queue_tb.sv``, runs three cases of its own
 with the ROI link stalled until the hit stream stops. The twelve runs leave
-most queue entries unused, so mutants in them would survive.
+most queue entries unused, so mutants in them would survive. They also place no
+hit, inside the phi window, exactly 256 below a z centre, which the window
+compare must exclude (section `Window compare`_), and only the ``overflow`` run
+places one 128 below a phi centre.
 
 ================  ===========================================================
 Run               Content
@@ -1415,7 +1418,28 @@ Run               Content
                   entry 0 while entry 4 waits and entry 4 while entry 0 waits,
                   so that both wake in one cycle and entry 0 must be written
                   first
+``window_edge``   48 tracks in 5 events whose hits lie on the edges of the
+                  window compare in every layer and both banks, with a
+                  configuration of its own
 ================  ===========================================================
+
+The ``window_edge`` configuration gives half-widths of 0 to 127 and z windows
+of 96, 160 and 255, and its radii are multiples of 128, so that a track's
+centres share their low 7 phi bits in every layer. Each track reads bins that
+no other track of its event reads. In each layer a track has one group of hits:
+either one hit inside the window with hits outside it that are nearer in phi,
+or hits outside only. The hits lie at these distances from the centre:
+
+* exactly w and wz, and one more, on both sides,
+* 127 and 128 in phi and 255 and 256 in z, on both sides,
+* the largest power of two that is not above w or wz, on both sides.
+
+The centres include low phi bits of 0 and 127, low z bits of 0 and 255,
+windows across phi 0 from both ends, and z centres of -2048 and 2047 with a hit
+at the other end of the z range. The generator checks that every layer has
+each of these in both banks, and that each hit changes a ROI record or a
+refined track when its compare alone gives the other answer. A matcher that
+takes the hit 256 below the z centre passes the twelve runs and fails this one.
 
 In each round, once the hits have stopped, the testbench lets exactly two ROI
 records leave the stalled link, so that the next track's four records fill the
@@ -1425,9 +1449,11 @@ for each refined track that has left less the ROI records taken. The link then
 takes a record on one cycle in ``roi_pace`` (1 when it is not given). At 6 the
 holds of ``queue_age`` end at least 24 cycles apart, which leaves every queue
 time to refill its entry before the next hold ends. The testbench drives no
-core reset and no AXI access, and it checks every ROI record and refined track
-and the counters at the end. Sign-off runs both cases with the coverage and
-mutant checks, and ``make sim-queue`` runs them in the four-state simulator.
+core reset and no AXI access other than the case's configuration, which it
+writes before the first transfer, and it checks every ROI record and refined
+track and the counters at the end. Sign-off runs all three cases with the
+coverage and mutant checks, and ``make sim-queue`` runs them in the four-state
+simulator.
 
 Metal-only revision
 -------------------

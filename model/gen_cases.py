@@ -860,8 +860,193 @@ def queue_age() -> Case:
     return case
 
 
+# Window edges
+# The radii are multiples of 128, so a track of curvature 0, 4096, -4096 or -8192 has its
+# centre at the same low 7 phi bits in every layer. Curvature 0 gives half-widths of 40, 0,
+# 93 and 126, curvature 4096 gives 104, 96, 125 and 127, and -8192 gives 127 in every layer.
+EDGE_CONFIG = km.Config(radius=(384, 768, 1152, 1536), phi_base=(40, 0, 93, 126),
+                        phi_scale=(16, 24, 8, 16), z_window=(255, 96, 255, 160),
+                        refit_a=(16, 16, 16, 16), refit_b=(-8, -8, -8, -8), min_match=1)
+EDGE_CURVATURES = (0, 4096, -4096, -8192)
+EDGE_OFFSETS = (0, 1, 126, 127, 128, 129, 254, 255, 64, 200)
+EDGE_Z_CENTRES = (0, -1, 255, 256, -256, -257, 1152, -1000, 1791, -1792, 2047, -2048, 511, -512)
+
+# Main hit of a group as a fraction of (w, wz), at the largest power of two inside the
+# window on one side, or a group of outside hits only
+EDGE_GROUPS = ((-1, 0), (1, 0), (-0.5, -1), (0.5, 1), (-1, -1), (1, 1), (-1, 1), (1, -1),
+               ("power", -1), ("power", 1), "phi", "z")
+
+EDGE_POINTS = ("low edge", "high edge", "below low edge", "above high edge", "power of two below",
+               "power of two above")
+EDGE_LABELS = ([f"phi {name}" for name in EDGE_POINTS + ("128 below", "128 above", "127 below", "127 above")]
+               + [f"z {name}" for name in EDGE_POINTS + ("256 below", "256 above", "255 below", "255 above")]
+               + ["phi centre 0", "phi centre 127", "z centre 0", "z centre 255", "phi across 0",
+                  "z at the other end"])
+
+
+def edge_offsets(group, width: int, z_width: int, z_centre: int) -> List[Tuple[int, int]]:
+    """Offsets (dphi, dz) of the hits of one group, its main hit first."""
+    outside_z = [-(z_width + 1), z_width + 1, -256, 256] + ([-255, 255] if z_width < 255 else [])
+    if abs(z_centre) >= 2047:
+        outside_z.insert(0, -4095 if z_centre > 0 else 4095)
+    if group == "phi":
+        offsets = [(-(width + 1), 0), (width + 1, 0), (-128, 0), (128, 0), (-127, 0), (127, 0)]
+        return [(dphi, dz) for dphi, dz in dict.fromkeys(offsets) if abs(dphi) > width]
+    if group == "z":
+        spread = [0, width, -width, width // 2, -(width // 2), 1]
+        return [(spread[index % len(spread)], dz) for index, dz in enumerate(outside_z)]
+
+    # Decoys lie outside in z and nearer in phi, so a decoy taken by mistake becomes the best
+    # hit. A main hit above the centre takes them from the other end of the list.
+    if group[0] == "power":
+        main = (group[1] * (1 << width.bit_length() >> 1), group[1] * (1 << z_width.bit_length() >> 1))
+    else:
+        main = (int(group[0] * width), int(group[1] * z_width))
+    nearer = [dphi for dphi in (0, 1, -1, 2, -2) if abs(dphi) < abs(main[0])]
+    return [main] + list(zip(nearer, outside_z[::-1] if main[0] > 0 else outside_z))
+
+
+def edge_labels(window: km.LayerWindow, dphi: int, dz: int, phi: int) -> List[str]:
+    width, z_width = window.width, window.z_width
+    power, z_power = 1 << width.bit_length() >> 1, 1 << z_width.bit_length() >> 1
+    phi_points = (-width, width, -(width + 1), width + 1, -power or None, power or None)
+    z_points = (-z_width, z_width, -(z_width + 1), z_width + 1, -z_power or None, z_power or None)
+    labels = [f"phi {name}" for point, name in zip(phi_points, EDGE_POINTS) if dphi == point]
+    labels += [f"z {name}" for point, name in zip(z_points, EDGE_POINTS) if dz == point]
+    if abs(dphi) in (127, 128):
+        labels.append(f"phi {abs(dphi)} {'below' if dphi < 0 else 'above'}")
+    if abs(dz) in (255, 256):
+        labels.append(f"z {abs(dz)} {'below' if dz < 0 else 'above'}")
+    if window.phi % 128 in (0, 127):
+        labels.append(f"phi centre {window.phi % 128}")
+    if window.z % 256 in (0, 255):
+        labels.append(f"z centre {window.z % 256}")
+    if window.phi + dphi != phi:
+        labels.append("phi across 0")
+    if abs(dz) > 2047:
+        labels.append("z at the other end")
+    return labels
+
+
+def flipped_model(case: Case, start: Tuple[int, int], end: Tuple[int, int], word: int,
+                  window: km.LayerWindow) -> km.ModelResult:
+    """Outputs with the compare of one stored hit against one pass-one window inverted."""
+    match = km.window_match
+
+    def wrong(candidates, centre, half_width, z_centre, z_width):
+        if (centre, half_width, z_centre) != (window.phi, window.width, window.z):
+            return match(candidates, centre, half_width, z_centre, z_width)
+        best = None
+        for position, slot, stored in candidates:
+            dphi = km.signed((stored & 0x3FFF) - centre, 14)
+            dz = km.signed(stored >> 14, 12) - z_centre
+            inside = abs(dphi) <= half_width and abs(dz) <= z_width
+            if inside != (stored == word) and (best is None or (abs(dphi), position, slot) < best[0]):
+                best = ((abs(dphi), position, slot), dphi)
+        return km.Match(False, 0) if best is None else km.Match(True, best[1])
+
+    km.window_match = wrong
+    try:
+        return case.model(*start, *end)
+    finally:
+        km.window_match = match
+
+
+def window_edge() -> Case:
+    rng = random.Random(1016)
+    case = Case("window_edge", config=EDGE_CONFIG)
+
+    # Windows across phi 0 in each layer, from bin 0 down and from bin 63 up, with the next
+    # layer's z centre at an end of its range. They go first, since their bins are fixed.
+    shapes = []
+    for layer in range(km.LAYERS):
+        for side, offset, z_centre in ((0, 5, -2048), (63, 250, 2047)):
+            groups = [EDGE_GROUPS[(layer + index + side) % len(EDGE_GROUPS)] for index in range(km.LAYERS)]
+            groups[layer] = (-1 if side == 0 else 1, 0) if (layer + side) % 2 == 0 else "phi"
+            groups[(layer + 1) % km.LAYERS] = "z"
+            curv = EDGE_CURVATURES[1 + (layer + side) % 3]
+            shapes.append((curv, offset, z_centre, groups, 0, (layer, side)))
+
+    # Every curvature at every centre offset, the groups turning over the layers
+    for curve_index, curv in enumerate(EDGE_CURVATURES):
+        for offset_index, offset in enumerate(EDGE_OFFSETS):
+            z_centre = EDGE_Z_CENTRES[(offset_index + 3 * curve_index) % len(EDGE_Z_CENTRES)]
+            groups = [EDGE_GROUPS[(offset_index + layer + 3 * curve_index) % len(EDGE_GROUPS)]
+                      for layer in range(km.LAYERS)]
+            shapes.append((curv, offset, z_centre, groups, curve_index % 2, None))
+
+    # Place each track in the first event where no other track reads its bins
+    events = []
+    for curv, offset, z_centre, groups, bank, crossing in shapes:
+        first = bank * 32 + rng.randrange(32)
+        for step in range(64):
+            centre = (first + step) * 256 + offset
+            if crossing:
+                # Shift the centre so that the given layer's lies in the given bin
+                layer, side = crossing
+                centre = side * 256 + offset + curv * case.config.radius[layer] // 4096
+            word = random_track(rng, phi0=centre % km.PHI_TURN * 4, curv=curv, z0=z_centre, cot=0)
+            windows = [km.project(km.Track.from_word(word), case.config, layer) for layer in range(km.LAYERS)]
+            bins = {(layer, bin6) for layer, window in enumerate(windows) for _, bin6 in window.read_set}
+            if crossing and windows[crossing[0]].low <= windows[crossing[0]].high:
+                raise RuntimeError(f"window_edge: layer {crossing[0]} window of {centre} does not cross phi 0")
+            free = [event for event in events if not bins & event[0]]
+            if free or crossing:
+                break
+        if not free:
+            events.append((set(), []))
+            free = events[-1:]
+        free[0][0].update(bins)
+        free[0][1].append((word, windows, groups))
+
+    # Fill each layer's group, leaving out hits off the read set, past a full bin or off the z range
+    edges = []
+    bounds = []
+    coverage = {}
+    for event, (_, placed) in enumerate(events):
+        start = (len(case.tracks), len(case.hits))
+        hits = []
+        for word, windows, groups in placed:
+            for layer, (window, group) in enumerate(zip(windows, groups)):
+                read = {bin6 for _, bin6 in window.read_set}
+                fill = {}
+                for dphi, dz in edge_offsets(group, window.width, window.z_width, window.z):
+                    phi = (window.phi + dphi) % km.PHI_TURN
+                    z = window.z + dz
+                    if phi >> 8 not in read or fill.get(phi >> 8, 0) == km.SLOTS or not -2048 <= z <= 2047:
+                        continue
+                    fill[phi >> 8] = fill.get(phi >> 8, 0) + 1
+                    hits.append(make_hit(rng, layer, phi, z))
+                    edges.append((event, hits[-1] & 0xFFFF_FFFF, window))
+                    for label in edge_labels(window, dphi, dz, phi):
+                        coverage.setdefault((layer, label), set()).add(phi >> 13)
+        rng.shuffle(hits)
+        case.add_event(event, [word for word, _, _ in placed], hits)
+        bounds.append((start, (len(case.tracks), len(case.hits))))
+    case.sync()
+    case.checkpoint((0, 0))
+    print(f"window_edge: {len(case.tracks)} tracks in {len(events)} events, {len(edges)} edge hits")
+
+    # Check that every layer has each edge in both banks
+    for layer in range(km.LAYERS):
+        for label in EDGE_LABELS:
+            banks = coverage.get((layer, label), set())
+            if banks != {0, 1}:
+                raise RuntimeError(f"window_edge: layer {layer} has {label} in banks {sorted(banks)} only")
+
+    # Check that each edge hit changes an output when its compare goes the other way
+    if len({(event, word) for event, word, _ in edges}) != len(edges):
+        raise RuntimeError("window_edge: a stored hit word repeats within an event")
+    wholes = [case.model(*start, *end) for start, end in bounds]
+    for event, word, window in edges:
+        wrong = flipped_model(case, bounds[event][0], bounds[event][1], word, window)
+        if (wrong.roi, wrong.refined) == (wholes[event].roi, wholes[event].refined):
+            raise RuntimeError(f"window_edge: hit {word:08x} of event {event} decides no output")
+    return case
+
+
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
-        axi, handover, realign, held_bins, queue_fill, queue_age]
+        axi, handover, realign, held_bins, queue_fill, queue_age, window_edge]
 
 
 # Expected outputs
