@@ -74,14 +74,15 @@ picture: def
 		DENSITY_IMAGE=$(PNR_DIR)/karst_roi_placed_density.png CONGESTION_IMAGE=$(PNR_DIR)/karst_roi_placed_congestion.png
 
 # Tree builder options
-# The tree builder spends skew on slack unless -max_skew bounds it. 0.35 ns is
-# under 3% of the clk period, the spread that sign-off allows registers on
-# port paths in a block with macros. A bound of 0.25 ns on the release 1.3
-# netlist built a tree of 21 levels with 0.8 ns more insertion delay and more
-# skew over all registers (0.65 against 0.58 ns at the slow corner), because
-# the builder balanced the gated branches with further levels. The make
-# variables in the options come from the flow settings.
-CTS_MAX_SKEW ?= 0.35
+# The bound covers the tree's own skew and the reserve that the builder keeps
+# for legalizing and routing, which it put at 0.51 ns for this netlist. With
+# 0.35 ns it balanced the gated branches with further levels: 21 levels, a
+# mean insertion delay of 6.13 ns and 0.66 ns of skew over all registers at
+# the slow corner after routing. At 0.25 ns it did the same on the release
+# 1.3 netlist. With 0.6 ns the routed tree came to 5.16 ns and 0.53 ns, under
+# the 0.58 ns of release 1.3. The make variables in the options come from the
+# flow settings.
+CTS_MAX_SKEW ?= 0.6
 CTS_TIMING ?=
 CTS_ARGS = -sink_clustering_enable -buf_list {$$(CTS_BUF_LIST)} \
 	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
