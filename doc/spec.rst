@@ -1401,21 +1401,28 @@ Run               Content and pass condition
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
 
-A second testbench, ``tb/karst_roi_queue_tb.sv``, runs two cases of its own
+A second testbench, ``tb/karst_roi_queue_tb.sv``, runs three cases of its own
 with the ROI link stalled until the hit stream stops. The twelve runs leave
-most queue entries unused, so mutants in them would survive.
+most queue entries unused, and each writes at most one set of layer radii, so
+mutants in the queue entries and in the radius digits would survive.
 
-================  ===========================================================
-Run               Content
-================  ===========================================================
-``queue_fill``    fills every entry of every write queue three times behind
-                  held bins, with odd and even bins in each entry
-``queue_age``     with ``+roi_pace=6``, fills every queue behind bins of four
-                  tracks whose pass twos end one after another, then refills
-                  entry 0 while entry 4 waits and entry 4 while entry 0 waits,
-                  so that both wake in one cycle and entry 0 must be written
-                  first
-================  ===========================================================
+=================  ===========================================================
+Run                Content
+=================  ===========================================================
+``queue_fill``     fills every entry of every write queue three times behind
+                   held bins, with odd and even bins in each entry
+``queue_age``      with ``+roi_pace=6``, fills every queue behind bins of four
+                   tracks whose pass twos end one after another, then refills
+                   entry 0 while entry 4 waits and entry 4 while entry 0 waits,
+                   so that both wake in one cycle and entry 0 must be written
+                   first
+``radius_digits``  writes new radii before each of eight events, so that every
+                   layer's radius takes all eight radix-4 triplets at digits 1
+                   to 5 and all four possible ones at digit 0. Each event has
+                   four tracks with curvatures of 4096 or more, whose ROI
+                   records and refined tracks both change when any single digit
+                   is wrong, in the projector or in the window update
+=================  ===========================================================
 
 In each round, once the hits have stopped, the testbench lets exactly two ROI
 records leave the stalled link, so that the next track's four records fill the
@@ -1425,9 +1432,20 @@ for each refined track that has left less the ROI records taken. The link then
 takes a record on one cycle in ``roi_pace`` (1 when it is not given). At 6 the
 holds of ``queue_age`` end at least 24 cycles apart, which leaves every queue
 time to refill its entry before the next hold ends. The testbench drives no
-core reset and no AXI access, and it checks every ROI record and refined track
-and the counters at the end. Sign-off runs both cases with the coverage and
-mutant checks, and ``make sim-queue`` runs them in the four-state simulator.
+core reset. Bits 47:44 of each entry of a case's configuration give the sync
+point before which it is written, when every earlier output has left, so each
+track uses one set of values. The testbench checks every ROI record and
+refined track and the counters at the end.
+
+It also holds both output streams to the rule of the interface specification,
+section Output order, that the data output changes only at an edge at which a
+record or track is loaded. A load is an edge after which valid is high, and
+before which valid was low or a transfer took place. In every other cycle
+``roi_data`` and ``ref_data`` must keep their value, so they hold while valid
+is low and after a transfer that nothing follows.
+
+Sign-off runs the three cases with the coverage and mutant checks, and ``make
+sim-queue`` runs them in the four-state simulator.
 
 Metal-only revision
 -------------------

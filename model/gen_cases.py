@@ -53,6 +53,7 @@ class Case:
     segments: List[Tuple[int, int]] = field(default_factory=lambda: [(0, 0)])
     checkpoints: List[Tuple[int, int, int, int]] = field(default_factory=list)
     schedule: Optional[Callable[[int], km.Config]] = None
+    staged_writes: List[Tuple[int, int, int]] = field(default_factory=list)
 
     def add_event(self, event: int, track_words: Sequence[int], hit_words: Sequence[int],
                   track_gap: int = TRACK_GAP, hit_gap: int = HIT_GAP):
@@ -860,8 +861,150 @@ def queue_age() -> Case:
     return case
 
 
+# Radius digits
+# Stage s sets radius bits from the three bits of s. For digits 1 to 5 the odd bit, the even
+# bit and the odd bit of the digit below come from three different bits of s, so the eight
+# stages give every triplet there, and digit 0 gets all four that its zero low bit allows.
+DIGIT_BITS = ((0, 1), (1, 2), (2, 0), (0, 1), (1, 2), (2, 0))
+DIGIT_STAGES = 8
+DIGIT_TRACKS = 4
+DIGIT_VALUES = (-2, -1, 0, 1, 2)
+
+
+def stage_radius(stage: int, reset_value: int) -> int:
+    radius = reset_value
+    for digit, (odd, even) in enumerate(DIGIT_BITS):
+        radius ^= (stage >> odd & 1) << (2 * digit + 1) | (stage >> even & 1) << (2 * digit)
+    return radius
+
+
+def radius_triplets(radius: int) -> List[int]:
+    return [(radius << 1) >> (2 * digit) & 7 for digit in range(6)]
+
+
+def radix4_digits(radius: int) -> List[int]:
+    digits = [-2 * (triplet >> 2) + (triplet >> 1 & 1) + (triplet & 1) for triplet in radius_triplets(radius)]
+    return digits + [radius >> 11 & 1]
+
+
+def pass_two_outputs(result: km.TrackResult, filing, radius: Sequence[int]) -> Tuple[List[int], int]:
+    # Pass two of the model again, with the window update's own radii
+    m2 = 0
+    r2 = [0] * km.LAYERS
+    roi = []
+    for layer, window in enumerate(result.windows):
+        centre = km.project_phi(result.phi0_new, result.curv_new, radius[layer])
+        width = window.width >> 2
+        low, high = km.window_bins(centre, width)
+        bins = [(position, bin6) for position, bin6 in window.read_set if bin6 in (low, high)]
+        found = km.window_match(km.candidates_of(filing, layer, bins), centre, width, window.z, window.z_width)
+        if found.matched:
+            m2 |= 1 << layer
+            r2[layer] = found.residual
+        roi.append(km.roi_record(result.event, layer, centre, width, window.z, window.z_width))
+    refined = km.refined_track(result.event, result.m1, result.track, result.phi0_new, result.curv_new, m2, r2)
+    return roi, refined
+
+
+def digit_outputs(event: int, words: Sequence[int], filing, config: km.Config,
+                  projector_radius: Sequence[int], update_radius: Sequence[int]) -> Tuple[List[int], List[int]]:
+    projector_config = km.Config(**dict(vars(config), radius=tuple(projector_radius)))
+    roi, refined = [], []
+    for word in words:
+        result = km.process_track(event, word, filing, projector_config)
+        track_roi, track_refined = pass_two_outputs(result, filing, update_radius)
+        roi += track_roi
+        refined.append(track_refined)
+    return roi, refined
+
+
+def digit_misses(event: int, words: Sequence[int], filing, config: km.Config) -> List[str]:
+    # Force each digit of each radius to every other value, in the projector and in the window
+    # update in turn, and list the changes that leave the ROI records or the refined tracks alone
+    radius = list(config.radius)
+    roi, refined = digit_outputs(event, words, filing, config, radius, radius)
+    misses = []
+    for layer in range(km.LAYERS):
+        for digit, value in enumerate(radix4_digits(radius[layer])):
+            for wrong in (0, 1) if digit == 6 else DIGIT_VALUES:
+                if wrong == value:
+                    continue
+                changed = list(radius)
+                changed[layer] += (wrong - value) * 4 ** digit
+                for unit, (projector_radius, update_radius) in (("projector", (changed, radius)),
+                                                                ("window update", (radius, changed))):
+                    wrong_roi, wrong_refined = digit_outputs(event, words, filing, config, projector_radius,
+                                                             update_radius)
+                    for name, same in (("ROI records", wrong_roi == roi), ("refined tracks", wrong_refined == refined)):
+                        if same:
+                            misses.append(f"{unit} layer {layer} digit {digit} {value} as {wrong}: same {name}")
+    return misses
+
+
+def digit_stage(rng: random.Random, event: int, config: km.Config) -> Tuple[List[int], List[int]]:
+    # Draw steep tracks with one close hit a layer until every wrong digit shows in both outputs
+    # A curvature of at least 4096 moves the phase by a whole unit for the smallest digit error.
+    for _ in range(200):
+        words = []
+        hits = []
+        for _ in range(DIGIT_TRACKS):
+            curv = rng.choice((-1, 1)) * rng.randint(4600, 7800)
+            word = random_track(rng, curv=curv, z0=rng.randint(-600, 600), cot=rng.randint(-300, 300))
+            words.append(word)
+            for layer in range(km.LAYERS):
+                window = km.project(km.Track.from_word(word), config, layer)
+                reach = window.width // 8
+                hits.append(make_hit(rng, layer, window.phi + rng.randint(-reach, reach),
+                                     window.z + rng.randint(-20, 20)))
+        rng.shuffle(hits)
+        filing = km.file_hits([km.Transfer(event, word, 0) for word in hits])[0].filing
+        results = [km.process_track(event, word, filing, config) for word in words]
+        if any(result.m1 != 15 or result.m2 != 15 or abs(result.curv_new) < 4096 for result in results):
+            continue
+        outputs = digit_outputs(event, words, filing, config, config.radius, config.radius)
+        if outputs != (sum((result.roi for result in results), []), [result.refined for result in results]):
+            raise RuntimeError("radius_digits: the pass-two copy differs from the model")
+        if not digit_misses(event, words, filing, config):
+            return words, hits
+    raise RuntimeError(f"radius_digits: no tracks of event {event} show every wrong digit")
+
+
+def radius_digits() -> Case:
+    rng = random.Random(1016)
+    case = Case("radius_digits")
+
+    # One event a stage, its radii written before the sources run to its sync point
+    configs = []
+    for stage in range(DIGIT_STAGES):
+        radius = tuple(stage_radius(stage, reset_value) for reset_value in km.Config().radius)
+        config = km.Config(radius=radius)
+        sync = len(case.syncs)
+        case.staged_writes += [(sync, address, data) for address, data in config.register_writes()
+                               if 0x010 <= address < 0x020]
+        words, hits = digit_stage(rng, stage, config)
+        case.add_event(stage, words, hits)
+        configs += [config] * (len(case.tracks) - len(configs))
+        case.sync()
+    case.schedule = lambda index: configs[index]
+    case.checkpoint((0, 0))
+
+    # Check that every layer's radius takes every triplet at every digit
+    for layer in range(km.LAYERS):
+        seen = [set() for _ in range(6)]
+        for config in configs:
+            for digit, triplet in enumerate(radius_triplets(config.radius[layer])):
+                seen[digit].add(triplet)
+        if seen[0] != {0, 2, 4, 6} or any(triplets != set(range(8)) for triplets in seen[1:]):
+            raise RuntimeError(f"radius_digits: layer {layer} misses triplets {seen}")
+        for config in configs:
+            if sum(digit * 4 ** position for position, digit in enumerate(radix4_digits(config.radius[layer]))) \
+                    != config.radius[layer]:
+                raise RuntimeError(f"radius_digits: digits of {config.radius[layer]} do not add up")
+    return case
+
+
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
-        axi, handover, realign, held_bins, queue_fill, queue_age]
+        axi, handover, realign, held_bins, queue_fill, queue_age, radius_digits]
 
 
 # Expected outputs
@@ -903,7 +1046,9 @@ def write_case(case: Case, folder: str):
     roi, refined, sync_counts, counters = expected(case)
     os.makedirs(folder, exist_ok=True)
     writes = case.config.register_writes() if case.config != km.Config() else []
-    write_memory(os.path.join(folder, "config.hex"), 12, [address << 32 | data for address, data in writes])
+    entries = [address << 32 | data for address, data in writes]
+    entries += [sync << 44 | address << 32 | data for sync, address, data in case.staged_writes]
+    write_memory(os.path.join(folder, "config.hex"), 12, entries)
     write_memory(os.path.join(folder, "tracks.hex"), 22,
                  [gap << 72 | last << 68 | event << 64 | word
                   for (event, word, last), gap in zip(case.tracks.transfers, case.tracks.gaps)])

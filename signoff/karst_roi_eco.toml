@@ -87,9 +87,11 @@ reason = "registers are 32-bit words, so byte-address bits 1:0 select nothing, a
 # so mutants in those entries survive. This bench fills every entry of every
 # queue behind held bins while the ROI link is stalled. Its second run refills
 # entries 0 and 4 of every queue while the other waits, so that the two wake
-# together and their age order decides which is written first.
+# together and their age order decides which is written first. The design's
+# bench writes one set of layer radii a run, so its third run writes eight sets
+# that give every radius every radix-4 triplet at every digit.
 [[extra_bench]]
 top = "karst_roi_queue_tb"
 files = ["tb/karst_roi_queue_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=queue_fill", "+test=queue_age +roi_pace=6"]
+plusargs = ["+test=queue_fill", "+test=queue_age +roi_pace=6", "+test=radius_digits"]

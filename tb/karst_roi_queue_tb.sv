@@ -189,6 +189,10 @@ module karst_roi_queue_tb;
     for (int index = 1; index <= refined_total; index++)
       if (refined_memory[index][111:104] != 8'd0)
         fail($sformatf("refined track %0d lies after a core reset", index - 1));
+    for (int index = 1; index <= write_total; index++)
+      if (int'(config_memory[index][47:44]) >= sync_total)
+        fail($sformatf("configuration write %0d is due before sync point %0d, after the last", index - 1,
+                       config_memory[index][47:44]));
     $display("case %s: %0d tracks, %0d hits, %0d ROI records, %0d refined tracks, %0d sync points",
              test_name, track_total, hit_total, roi_total, refined_total, sync_total);
   endtask
@@ -208,13 +212,27 @@ module karst_roi_queue_tb;
   logic        ref_valid_seen = 1'b0;
   logic [95:0] ref_data_seen = '0;
 
+  logic        roi_ready_seen = 1'b0;
+  logic        ref_ready_seen = 1'b0;
+
   always @(negedge clk) begin
+    // Check that data changes only at an edge that loads a record or track, one after which
+    // valid is high and before which valid was low or a transfer took place
+    if (armed && roi_data !== roi_data_seen && !(roi_valid && (!roi_valid_seen || roi_ready_seen)))
+      fail($sformatf("roi_data changed from %h to %h at an edge that loads no record (roi_valid %b to %b, roi_ready %b)",
+                     roi_data_seen, roi_data, roi_valid_seen, roi_valid, roi_ready_seen));
+    if (armed && ref_data !== ref_data_seen && !(ref_valid && (!ref_valid_seen || ref_ready_seen)))
+      fail($sformatf("ref_data changed from %h to %h at an edge that loads no track (ref_valid %b to %b, ref_ready %b)",
+                     ref_data_seen, ref_data, ref_valid_seen, ref_valid, ref_ready_seen));
+
     trk_ready_seen <= trk_ready;
     hit_ready_seen <= hit_ready;
     roi_valid_seen <= roi_valid;
     roi_data_seen <= roi_data;
+    roi_ready_seen <= roi_ready;
     ref_valid_seen <= ref_valid;
     ref_data_seen <= ref_data;
+    ref_ready_seen <= ref_ready;
     if (armed && $isunknown({trk_ready, hit_ready, roi_valid, ref_valid}))
       fail("unknown value on trk_ready, hit_ready, roi_valid or ref_valid");
     if (armed && roi_valid === 1'b1 && $isunknown(roi_data))
@@ -388,6 +406,20 @@ module karst_roi_queue_tb;
   endtask
 
   // Sequence steps
+  // Bits 47:44 of a configuration entry give the sync point before which it is written. All
+  // outputs before it have left by then, so every track uses one set of values.
+  task automatic write_configuration(int index);
+    int written = 0;
+    for (int entry = 1; entry <= write_total; entry++) begin
+      if (int'(config_memory[entry][47:44]) == index) begin
+        axi_write(config_memory[entry][43:32], config_memory[entry][31:0]);
+        written++;
+      end
+    end
+    if (written > 0)
+      $display("cycle %0d: %0d configuration writes before sync point %0d", cycle, written, index);
+  endtask
+
   task automatic release_sources(int index);
     @(negedge clk);
     track_stop = sync_field(index, 0);
@@ -489,15 +521,12 @@ module karst_roi_queue_tb;
     $display("cycle %0d: resets released, clk period %.3f ns", cycle, period_ns);
     repeat (8) @(posedge clk);
 
-    // Write the case's configuration
-    for (int index = 1; index <= write_total; index++)
-      axi_write(config_memory[index][43:32], config_memory[index][31:0]);
-
-    // Stall the ROI link in each round until the hit stream goes quiet, fill the ROI buffer,
-    // then drain to the sync point
+    // Write the configuration of each round, then stall the ROI link until the hit stream goes
+    // quiet, fill the ROI buffer and drain to the sync point
     for (int index = 0; index < sync_total; index++) begin
       int roi_start;
       int refined_start;
+      write_configuration(index);
       @(negedge clk);
       roi_stalled = 1'b1;
       roi_start = roi_taken;
