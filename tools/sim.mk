@@ -72,7 +72,7 @@ sim-verilator: $(VERILATOR_DIR)/karst_roi_tb
 # Its file list is the design bench's with the other top, so that each top is built alone.
 # The queue_age run paces the ROI link after its stall, as the sign-off configuration does.
 SIM_QUEUE_FILES := $(SIM_DIR)/files_queue.f
-SIM_QUEUE_RUNS ?= queue_fill queue_age
+SIM_QUEUE_RUNS ?= queue_fill queue_age radius_digits
 
 sim-queue: $(SIM_FILES)
 	@sed 's|^tb/karst_roi_tb\.sv$$|tb/karst_roi_queue_tb.sv|' $(SIM_FILES) > $(SIM_QUEUE_FILES)
