@@ -1432,27 +1432,34 @@ Run               Content and pass condition
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
 
-A second testbench, ``tb/karst_roi_queue_tb.sv``, runs three cases of its own
+A second testbench, ``tb/karst_roi_queue_tb.sv``, runs four cases of its own
 with the ROI link stalled until the hit stream stops. The twelve runs leave
-most queue entries unused, so mutants in them would survive. They also place no
-hit, inside the phi window, exactly 256 below a z centre, which the window
-compare must exclude (section `Window compare`_), and only the ``overflow`` run
-places one 128 below a phi centre.
+most queue entries unused, and each writes at most one set of layer radii, so
+mutants in the queue entries and in the radius digits would survive. They also
+place no hit, inside the phi window, exactly 256 below a z centre, which the
+window compare must exclude (section `Window compare`_), and only the
+``overflow`` run places one 128 below a phi centre.
 
-================  ===========================================================
-Run               Content
-================  ===========================================================
-``queue_fill``    fills every entry of every write queue three times behind
-                  held bins, with odd and even bins in each entry
-``queue_age``     with ``+roi_pace=6``, fills every queue behind bins of four
-                  tracks whose pass twos end one after another, then refills
-                  entry 0 while entry 4 waits and entry 4 while entry 0 waits,
-                  so that both wake in one cycle and entry 0 must be written
-                  first
-``window_edge``   48 tracks in 5 events whose hits lie on the edges of the
-                  window compare in every layer and both banks, with a
-                  configuration of its own
-================  ===========================================================
+=================  ===========================================================
+Run                Content
+=================  ===========================================================
+``queue_fill``     fills every entry of every write queue three times behind
+                   held bins, with odd and even bins in each entry
+``queue_age``      with ``+roi_pace=6``, fills every queue behind bins of four
+                   tracks whose pass twos end one after another, then refills
+                   entry 0 while entry 4 waits and entry 4 while entry 0 waits,
+                   so that both wake in one cycle and entry 0 must be written
+                   first
+``window_edge``    48 tracks in 5 events whose hits lie on the edges of the
+                   window compare in every layer and both banks, with a
+                   configuration of its own
+``radius_digits``  writes new radii before each of eight events, so that every
+                   layer's radius takes all eight radix-4 triplets at digits 1
+                   to 5 and all four possible ones at digit 0. Each event has
+                   four tracks with curvatures of 4096 or more, whose ROI
+                   records and refined tracks both change when any single digit
+                   is wrong, in the projector or in the window update
+=================  ===========================================================
 
 The ``window_edge`` configuration gives half-widths of 0 to 127 and z windows
 of 96, 160 and 255, and its radii are multiples of 128, so that a track's
@@ -1480,11 +1487,20 @@ for each refined track that has left less the ROI records taken. The link then
 takes a record on one cycle in ``roi_pace`` (1 when it is not given). At 6 the
 holds of ``queue_age`` end at least 24 cycles apart, which leaves every queue
 time to refill its entry before the next hold ends. The testbench drives no
-core reset and no AXI access other than the case's configuration, which it
-writes before the first transfer, and it checks every ROI record and refined
-track and the counters at the end. Sign-off runs all three cases with the
-coverage and mutant checks, and ``make sim-queue`` runs them in the four-state
-simulator.
+core reset. Bits 47:44 of each entry of a case's configuration give the sync
+point before which it is written, when every earlier output has left, so each
+track uses one set of values. The testbench checks every ROI record and
+refined track and the counters at the end.
+
+It also holds both output streams to the rule of the interface specification,
+section Output order, that the data output changes only at an edge at which a
+record or track is loaded. A load is an edge after which valid is high, and
+before which valid was low or a transfer took place. In every other cycle
+``roi_data`` and ``ref_data`` must keep their value, so they hold while valid
+is low and after a transfer that nothing follows.
+
+Sign-off runs the four cases with the coverage and mutant checks, and ``make
+sim-queue`` runs them in the four-state simulator.
 
 Metal-only revision
 -------------------

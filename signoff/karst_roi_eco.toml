@@ -92,8 +92,10 @@ reason = "registers are 32-bit words, so byte-address bits 1:0 select nothing, a
 # entries 0 and 4 of every queue while the other waits, so that the two wake
 # together and their age order decides which is written first. Its third run
 # puts hits on the edges of the window matcher's split compare in every layer.
+# The design's bench writes one set of layer radii a run, so the fourth run
+# writes eight sets that give every radius every radix-4 triplet at every digit.
 [[extra_bench]]
 top = "karst_roi_queue_tb"
 files = ["tb/karst_roi_queue_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=queue_fill", "+test=queue_age +roi_pace=6", "+test=window_edge"]
+plusargs = ["+test=queue_fill", "+test=queue_age +roi_pace=6", "+test=window_edge", "+test=radius_digits"]
