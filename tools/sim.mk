@@ -73,7 +73,7 @@ sim-verilator: $(VERILATOR_DIR)/karst_roi_tb
 # The queue_age run paces the ROI link after its stall, as the sign-off configuration does.
 # The window_edge run drives the window matcher's edges through the same bench.
 SIM_QUEUE_FILES := $(SIM_DIR)/files_queue.f
-SIM_QUEUE_RUNS ?= queue_fill queue_age window_edge
+SIM_QUEUE_RUNS ?= queue_fill queue_age window_edge radius_digits
 
 sim-queue: $(SIM_FILES)
 	@sed 's|^tb/karst_roi_tb\.sv$$|tb/karst_roi_queue_tb.sv|' $(SIM_FILES) > $(SIM_QUEUE_FILES)
