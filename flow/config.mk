@@ -140,12 +140,6 @@ export CLOCK_NET_MAX_SLEW = 1.0
 # the layout's 1.0 ns limit. The ECO then finds little to repair there.
 export SLEW_MARGIN = 30
 
-# Capacitance repair
-# Antenna repair adds diodes after the last repair, and the SRAM read-data
-# pins allow only 28 fF. A diode and a repeater on one of them reached 30 fF
-# in the first fast-grade layout, so repair leaves a tenth of each limit.
-export CAP_MARGIN = 10
-
 # Timing repair
 # The hold margin covers the gap between placement estimates and extracted
 # wires at the fast corner. The setup margin is kept for the ECO revision: in
