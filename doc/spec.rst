@@ -537,37 +537,42 @@ The planned size is the measured one: about 46,500 cells at 12 context
 entries. The release 1.2 RTL synthesizes to 46,546 cells and eight macros, with
 594,842 um\ :sup:`2` of cells, and the clock-gated RTL of release 1.3 to
 45,585 cells with 531,579 um\ :sup:`2`, because plain flip-flops replace the
-enable flip-flops behind the 207 gates. The 38,000-cell figure of the requirements is
+enable flip-flops behind the 207 gates. Release 1.4 synthesizes to 48,906
+cells with 559,057 um\ :sup:`2` against the fast grade's constraints (run 20):
+the configuration copies, the registered enable terms of the hit writer, the
+carry-save stages of the projector and window update and the ungated ROI output
+register add about 2,500 cells to the 46,369 that the release 1.3 RTL gives
+against the same constraints. The 38,000-cell figure of the requirements is
 an estimate, so the design is neither padded nor cut to meet it. The spare
 cells of section `Spare cells`_ are added in the layout, after synthesis, and
 are not part of these counts.
 
 The share of each unit comes from a synthesis of the frozen RTL with every
 unit kept whole (``make unit-counts``). Because no logic is shared across the
-unit borders there, its total of 45,815 cells, macros included, is about 1.6%
+unit borders there, its total of 47,855 cells, macros included, is about 2.1%
 below the flat netlist's.
 
 =========================  ======  ======  ======
 Unit                       Copies  Cells   Share
 =========================  ======  ======  ======
-``karst_hit_writer``       1       18,761  40.9%
-``karst_projector``        1       5,925   12.9%
-``karst_context_table``    1       5,189   11.3%
-``karst_pass_scheduler``   1       4,901   10.7%
-``karst_window_update``    1       2,304   5.0%
-``karst_window_matcher``   4       1,923   4.2%
-``karst_refit``            1       1,836   4.0%
-``karst_axi_regs``         1       1,676   3.7%
-``karst_track_out``        1       1,323   2.9%
-``karst_roi_out``          1       964     2.1%
-``karst_hit_bank``         8       632     1.4%
-``karst_track_in``         1       354     0.8%
-top-level glue             1       27      0.1%
+``karst_hit_writer``       1       19,167  40.1%
+``karst_projector``        1       6,667   13.9%
+``karst_context_table``    1       5,193   10.9%
+``karst_pass_scheduler``   1       5,021   10.5%
+``karst_window_update``    1       2,725   5.7%
+``karst_window_matcher``   4       2,251   4.7%
+``karst_refit``            1       1,836   3.8%
+``karst_axi_regs``         1       1,722   3.6%
+``karst_roi_out``          1       1,144   2.4%
+``karst_track_out``        1       1,066   2.2%
+``karst_hit_bank``         8       664     1.4%
+``karst_track_in``         1       352     0.7%
+top-level glue             1       47      0.1%
 =========================  ======  ======  ======
 
-The hit writer and the context table hold 23,950 cells between them, over half
-of the design. The other units come to 21,865 cells, so the estimate would
-leave the two about 16,100 cells. The hit writer is large because its state
+The hit writer and the context table hold 24,360 cells between them, about
+half of the design. The other units come to 23,495 cells, so the estimate would
+leave the two about 14,500 cells. The hit writer is large because its state
 must be read and written in the same cycle at one hit per cycle. Its 512
 occupancy counters (8 macros, 2 halves, 32 bins, 3 bits each) are 1,536
 flip-flops with the multiplexers that give the scheduler any bin's count in
@@ -611,10 +616,13 @@ adds goes to the margins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0337723``, the clock gating of release 1.3.
-Its reason is the workload power report of run 14, which found 9,022
-registers clocked on every cycle that load on few of them, and the 115 mW
-power target. Releases 1.0 to 1.2 were frozen at commit ``f9fac7f``, and a
+The RTL is frozen at commit ``d8a42b9``, the fast grade of release 1.4. Its
+reason is run 19, which timed the release 1.3 layout in ``func_fast`` and
+found 271 failing endpoints at the slow corner, worst -0.807 ns, in the groups
+that the changes of sections `Configuration copies`_, `Projector`_,
+`Output credits`_, `Window compare`_, `Refit stages`_ and `Clock gates`_ cut. Release 1.3 was frozen at commit
+``0337723``, the clock gating, with the workload power report of run 14 as its
+reason. Releases 1.0 to 1.2 were frozen at commit ``f9fac7f``, and a
 later change there gated the assertions on their domain's reset, in code that
 synthesis skips, without changing the netlist. After freeze every RTL change
 needs a reason from a report, a review or a failing test. The outline then follows from the standard-cell area measured on the
@@ -919,10 +927,26 @@ registers and 189 new gates form the ungated tree, so about 9 branch levels
 reach a gate after the pin and trunk buffers, and the gate with the one to
 three levels of its group follows. Run 17 built 16 levels with 4,617 cells.
 
+The target for the skew over all ``clk`` registers is 0.55 ns at the slow
+corner, under the 0.58 ns of release 1.3. In the fast grade a register pair
+that launches late and captures early loses that skew from its period: in
+release 1.3 the failing paths of run 19 lost 0.38 to 0.68 ns that way. The
+tree builder's bound of 0.6 ns covers its own skew and the reserve that it
+keeps for legalizing and routing, 0.51 ns for this netlist. A tighter bound
+made it balance the gated branches with further levels, and the skew over
+all registers came out larger, not smaller (runs 19 and 20). Run 20 built 20
+levels with 5,286 cells. Its skew over all registers is 0.532 ns at the slow
+corner, 0.264 ns at the typical and 0.173 ns at the fast corner, the mean
+insertion delay 5.155, 2.792 and 1.836 ns.
+
+No skew is spent on purpose. The fast grade closed on the balanced tree, so
+no report names a path group that needs useful skew, and no hold margin is
+given up for it.
+
 Every clock net, gated ones included, must stay at or under 1.0 ns of
 transition at the slow corner in the base, because the ECO revision may not
 touch the tree and is held to 1.0 ns. The flow's clock report fails above
-that limit. In run 17 the worst clock net reads 0.359 ns.
+that limit. In run 20 the worst clock net reads 0.335 ns.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. There are
@@ -1243,7 +1267,7 @@ The ECO is the stage ``eco/eco.tcl``, which ``make eco`` runs on the routed
 base database. It times the base with extracted parasitics at the slow and
 fast corners against the ECO constraints, lists what misses, and then, with
 every clock net, macro, pin and spare cell fixed, repairs slew and
-capacitance, setup back to the base's worst slack, and hold. Only new and
+capacitance, setup back to its floor, and hold. Only new and
 resized cells are legalized, within 20 um, the base's fill and decap cells
 return where they stood, and only the nets whose pins changed or moved are
 rerouted.
@@ -1266,8 +1290,15 @@ where the floor was the base's worst slack alone, sign-off read the ECO's
 worst hold slack 6 ps under the base's, on a path that the router had read
 11 ps more optimistic. On the SRAM address pins the router read slew up to
 17% lower than sign-off, so slew is repaired to 20% under the limit, 0.8 ns.
-Setup may fall no lower than the base's worst slack and never under the
-layout flow's 50 ps margin.
+Setup may fall to the layout flow's 50 ps margin and no lower, in the ECO
+constraints, which are those of the fast grade and so cover both functional
+modes. The base keeps 0.2 ns of setup margin on every endpoint for this
+stage: in release 1.3 its hold buffers on the SRAM capture registers and scan
+hops and its transition repair took 0.20 ns off the worst setup path. Up to
+release 1.3 the floor was the base's worst slack, which would refuse the hold
+buffers that the margin is kept for. The stage's record gives the worst setup
+slack of each start and end unit before and after, in both grades
+(``make eco-all`` writes them to ``build/eco/grade``).
 
 The disturbance limits count standard cells and macros as instances. Fill,
 decap and tap cells are left out, because the stage removes and refills them
@@ -1611,47 +1642,49 @@ cannot return within 32 cycles of the edge that accepts the event's last hit.
 Mutants
 -------
 
-The two testbenches catch all 30 mutants that sign-off draws over all modules
-when the draw proves mutant 6 equivalent (below), and all 20 of those in
-control logic. The design's testbench alone catches 27 of the 30, which is the
-figure at a release, because the second testbench does not count there. The
-three that only the second one catches stop the clock of one write-queue entry,
-hold a bin bit of another at 0, or write one bit of an age matrix into the
-wrong row (mutant 32, below). The runs of section `Release timing`_ catch the
-two that move a drop earlier or a release later, which change only the timing
-of the outputs. A mutant that holds a clock gate open loads its group on every
-cycle, which no port shows. The draw replaces such a mutant when its proof
-finishes, and the gate activity check of section `Clock gates`_ covers each
-gate instead.
+On the RTL of release 1.4 the two testbenches catch all 30 mutants that
+sign-off draws over all modules and all 20 of those in control logic. The
+design's testbench alone catches 25 of the 30 (83.3%), which is the figure at
+a release, because the second testbench does not count there, and the bar
+there is 26. Five mutants are caught by the second testbench only:
 
-Mutant 6 changes no output. It forces bit 4 of the partial z sum in
-``karst_projector`` to 1. The draw reads ``height_scaled`` as
-``(z0 * 2048 + rise_low) + rise_high * 64``, shifted right by 11, and the
-mutant acts on the first sum. It is equivalent for every register value:
+======  ==================================================  ====================
+Mutant  Change                                              Caught by
+======  ==================================================  ====================
+1       one free flag of write queue 3 inverted             ``queue_age``
+3       radius digit 4 of layer 3 reads triplet 111 as 011  ``radius_digits``
+10      the clock of one write-queue entry stopped          ``queue_age``
+25      ``roi_data`` bit 45 flips while no record loads     ``queue_age``
+28      one bin bit of a write-queue entry held at 0        ``queue_age``
+======  ==================================================  ====================
 
-* ``rise_high * 64`` has bits 5:0 at zero. Adding it to a value keeps that
-  value's bits 5:0 and carries nothing out of bit 5.
-* Bits 6 and up of the total therefore depend only on ``rise_high`` and on bits
-  6 and up of the partial sum, which the mutant leaves alone.
-* The mutant can change only bit 4 of the total, which the shift by 11
-  discards, so ``height_scaled`` and every output keep their values.
+Mutants 3 and 25 come with the release 1.4 RTL. Mutant 3 needs a layer 3
+radius whose bits 9:7 are all 1. The design's testbench writes one set of
+radii a run, and its cases use (400, 700, 1000, 1300) and (450, 800, 1100,
+1500), so no run can show it. Mutant 25 changes ``roi_data`` only while
+``roi_valid`` is low, which the interface specification rules out and the
+design's testbench does not check. The design's testbench and its twelve
+cases are fixed, and its run list is full, so neither can be caught there.
+The release's mutant check therefore misses its bar by one. It needs a case
+with such a radius or a check that the data outputs hold while nothing
+loads, in the design's testbench.
 
-The draw's own proof of mutant 6 ends close to its time limit. When it
-finishes, mutant 6 is counted as equivalent and mutant 32 is drawn in its
-place. When it does not, mutant 6 stays a survivor and mutant 32 is not drawn,
-so the two testbenches catch 29 of 30. Two runs of the mutant check alone on
-the same sources gave one outcome each.
+The runs of section `Release timing`_ catch the two mutants that move a drop
+earlier or a release later, which change only the timing of the outputs. A
+mutant that holds a clock gate open loads its group on every cycle, which no
+port shows. The draw replaces such a mutant when its proof finishes, and the
+gate activity check of section `Clock gates`_ covers each gate instead.
 
-Mutant 32 inverts bit 0 of the row address of one write to the age matrix
-``older`` of write queue 0 in ``karst_hit_writer``. That write clears entry 0's
-mark of entry 4 as older when a hit enters entry 4. The mutant clears the mark
-in row 1 instead, which the design clears anyway, so entry 0 keeps the mark
-that it took when it was filled while entry 4 waited. Nothing shows until entry
-4 is refilled while entry 0 still waits. Each entry then marks the other as
-older, and once both are eligible in the same cycle, neither is selected. The
-queue stops with its write port enabled at address 0, its half is never handed
-over and the track stream stops. The ``queue_age`` run of the second testbench
-drives that order in every queue. With mutant 32 on, it stops at its watchdog
-(``watchdog: 23 of 27 tracks and 211 of 211 hits taken``), and without a mutant
-it passes. The mutant check run that drew mutant 32 judged it caught by that
-run (``test=queue_age,roi_pace=6``).
+Mutant 32 of release 1.3 inverted bit 0 of the row address of one write to the
+age matrix ``older`` of write queue 0 in ``karst_hit_writer``. That write
+clears entry 0's mark of entry 4 as older when a hit enters entry 4. The
+mutant clears the mark in row 1 instead, which the design clears anyway, so
+entry 0 keeps the mark that it took when it was filled while entry 4 waited.
+Nothing shows until entry 4 is refilled while entry 0 still waits. Each entry
+then marks the other as older, and once both are eligible in the same cycle,
+neither is selected. The queue stops with its write port enabled at address
+0, its half is never handed over and the track stream stops. The
+``queue_age`` run of the second testbench drives that order in every queue.
+With the mutant on, it stops at its watchdog (``watchdog: 23 of 27 tracks and
+211 of 211 hits taken``), and without it it passes. The release 1.4 draw no
+longer lands on that write.

@@ -5,7 +5,7 @@ import json
 import re
 import sys
 
-MODES = ["func", "scan_shift"]
+MODES = ["func", "func_fast", "scan_shift"]
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 SLACK_PATTERN = re.compile(r"^(-?[\d.]+(?:e-?\d+)?) ns \(at least 0\)")
 SLEW_PATTERN = re.compile(r"worst \S+ (-?[\d.]+) ns \(at most ([\d.]+)\)")
