@@ -590,3 +590,121 @@ has not been made or has not passed yet.
        is written against that module as it stands.
      - metal-only revision's bench runs and sign-off of run 17
      - fixed, passed
+
+Release 1.4 review
+==================
+
+The plan of release 1.4, the fast speed grade, was reviewed before the RTL
+changed, by a reviewer who read the requirements, the plan and the locked
+limits. That review gave cases 39 to 42. Once the RTL cuts stood, a second
+reviewer read only the requirements and the plan and gave cases 43 to 47.
+Figures are from runs 19 and 20 in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - 39
+     - The release 1.3 ECO took 0.20 ns off the worst setup path. A base
+       repaired to just above 0 ns in ``func_fast`` leaves the same hold
+       fixes at about -0.15 ns, or the hold repair is refused and 60 ps is
+       missed. A floor at the base's worst slack would have failed release
+       1.3's own ECO.
+     - high
+     - The base's repair keeps 0.2 ns of setup margin on every endpoint,
+       which covers the SRAM capture registers, scan hops and rebuffered
+       nets. The ECO's setup floor is the 50 ps margin of the flow in the
+       fast grade's constraints, which cover both functional modes.
+     - ECO sign-off of run 20 in ``func_fast`` and ``func``, and the ECO's
+       setup by unit before and after (``build/eco/grade``)
+     - fixed, passed
+   * - 40
+     - The plan moved the window update's carry-propagate add across its
+       register before any measurement, although the first cycle as built
+       already ends with that add.
+     - high
+     - The cut was chosen from run 19. The first cycle failed only through
+       the configuration path (-0.807 ns, 1.9 ns of it the ``axi_clk``
+       launch and the wire from the register file), so the radius takes a
+       ``clk`` copy beside the multiply. The add was also moved into the
+       second cycle in carry-save form, which adds one select level there.
+     - run 19; run 20: first cycle +0.732, second cycle +0.664 ns in
+       ``func_fast`` at the slow corner
+     - fixed, passed
+   * - 41
+     - The IR drop is judged only at 80.16 MHz, while the switching power
+       rises by 1.15 at 92.18 MHz.
+     - medium
+     - ``make ir-fast`` runs sign-off's power and IR checks with the power
+       mode ``func_fast`` and the workload at 10.848 ns in a folder of
+       their own, against the same 3% limit.
+     - run 20, ``make ir-fast``
+     - fixed, passed
+   * - 42
+     - With 8.1 ns outside, ``roi_ready`` has 2.38 ns in the block, against
+       the 2.98 ns that its gate enable used in release 1.3, and an enable
+       from an input cannot move a stage earlier.
+     - medium
+     - ``roi_ready`` drives only the load select of the ungated output
+       register and a copy of its valid. The buffer, the credits and the
+       entry gates take the registered transfer a cycle later, and the
+       buffer holds 10 records, one for each credit.
+     - sign-off's ``func_fast`` port paths on ``roi_*`` in run 20 (+0.242
+       ns), and the runs ``roi_stall``, ``latency`` and ``workload`` on the
+       RTL and every netlist
+     - fixed, passed
+   * - 43
+     - The SRAM capture budget rests on the macro's typical view. A
+       characterized view with a read of about 3.1 ns would leave the
+       capture at the fast clock short if the slow corner were over 1.57
+       times slower than typical.
+     - high
+     - None in the design. The kit gives the macro a typical view only, so
+       figures that involve it are estimates, and sign-off times it with a
+       10% derate. The capture registers keep +2.57 ns at the slow corner in
+       ``func_fast``, so a read up to about 2.5 ns later than the view's
+       still meets them. The integration notes say so.
+     - run 20, named group ``SRAM capture registers``
+     - unchanged, open
+   * - 44
+     - The ECO reserve is sized from the change of the worst slack. An
+       endpoint that lost more in the release 1.3 ECO than the worst path
+       did would go negative.
+     - medium
+     - The 0.2 ns margin holds on every endpoint, and the ECO's floor of
+       50 ps holds on every path, so an ECO fix that would take a path
+       lower is refused and shows as a miss in the stage's own checks.
+     - ECO sign-off of run 20 in ``func_fast``
+     - fixed, passed
+   * - 45
+     - Useful skew or a rebalanced tree can take hold margin at the fast
+       corner that the ECO, which may not touch the tree, then has to win
+       back with buffers.
+     - medium
+     - No skew is spent on purpose (specification, section Clock tree
+       plan). The tree is bounded at 0.6 ns, and hold is judged at 60 ps in
+       every mode in the ECO and metal-only sign-off.
+     - run 20: ECO hold at 60 ps in every mode, hold buffers 3.18% of cell
+       area
+     - fixed, passed
+   * - 46
+     - The fast grade's IR drop is recorded but not held to any limit.
+     - medium
+     - The fast-grade run is sign-off's own IR check, which holds each rail
+       to 3%, and ``make signoff`` fails when it fails.
+     - ``make ir-fast`` in ``make signoff``
+     - fixed, passed
+   * - 47
+     - The plan's risk figures were off: the ``roi_ready`` enable loses the
+       whole 1.627 ns of the period, and the window update needed at most
+       0.81 ns, not 1.6 ns.
+     - low
+     - The specification gives the measured figures of run 19 instead.
+     - run 19
+     - fixed, passed

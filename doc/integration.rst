@@ -7,17 +7,32 @@ is the hard block ``karst_roi``, hardened flat in sky130hd with eight SRAM
 macros, and delivered as GDS, LEF, Liberty, netlist, SPEF and SDC views
 (section Views). The base, ECO and metal-only revisions share the macros, pins,
 power grid and clock tree, so you can exchange one for another at the pins.
+The block runs at 80.16 MHz, or at 92.18 MHz in its fast speed grade (section
+Clocks).
 
 Clocks
 ======
 
-``clk`` runs at 80.16 MHz (12.475 ns). ``axi_clk`` runs at 40.08 MHz and must be
-``clk`` divided by two in the chip's clock unit, so each rising edge of
-``axi_clk`` follows a rising edge of ``clk``. The block accepts ``axi_clk`` at
-its pin between 0.27 ns and 0.81 ns behind the ``clk`` edge that it follows, at
-both corners. This is the clock-to-output delay of a ``dfxtp`` divider, and the
-block's constraints give ``axi_clk`` this range as source latency. A divider
-whose delay falls outside the range needs the block to be timed again.
+The block is signed off in two speed grades, each in a mode of its own:
+``func`` and the fast grade ``func_fast``. The two modes differ only in the
+clock periods and the port budgets (section Port budgets). ``func`` is the
+main mode, and power and IR drop are judged in it at 80.16 MHz (sections
+Supply and Power).
+
+===========  ======================  ======================
+Clock        ``func``                ``func_fast``
+===========  ======================  ======================
+``clk``      12.475 ns (80.16 MHz)   10.848 ns (92.18 MHz)
+``axi_clk``  24.95 ns (40.08 MHz)    21.696 ns (46.09 MHz)
+===========  ======================  ======================
+
+In both grades ``axi_clk`` must be ``clk`` divided by two in the chip's clock
+unit, so each rising edge of ``axi_clk`` follows a rising edge of ``clk``. The
+block accepts ``axi_clk`` at its pin between 0.27 ns and 0.81 ns behind the
+``clk`` edge that it follows, at both corners and in both grades. This is the
+clock-to-output delay of a ``dfxtp`` divider, and the block's constraints give
+``axi_clk`` this range as source latency. A divider whose delay falls outside
+the range needs the block to be timed again.
 
 The two clocks are related, and the block times all paths between them. It
 has no asynchronous clock and no synchronizer between its clocks.
@@ -41,28 +56,33 @@ block's clock pin, so the source latency of ``axi_clk`` is not in it. It is
 taken midway between the early and the late arrival, so it holds no on-chip
 variation derate. The skew is the largest arrival less the smallest. The
 external delays in section Port budgets count from the mean of all registers
-of the clock. The registers of ``clk`` include the 134 spare flip-flops
+of the clock. The registers of ``clk`` include the 138 spare flip-flops
 (section Port registers and spare cells), which are sinks of the ungated tree.
+The macros have a typical Liberty view only, so the arrivals at their clock
+pins are estimates (specification, section Margins).
 
-The figures are from the base layout of run 17 in the ``func`` mode, with the
-parasitics extracted at each corner. ``make insertion-report`` measures them
-again from the base revision's views and writes the same tables to
-``build/pnr/karst_roi_insertion.rpt``. The report fails if a group of sinks is
-empty or an arrival can't be read.
+The figures are from the base layout of run 20, timed in the ``func`` mode
+with the parasitics extracted at each corner. They hold for ``func_fast`` as
+well, because the insertion delay does not depend on the clock period.
+``make insertion-report`` measures them again from the base revision's views.
+It writes each corner's table to a file of its own
+(``build/pnr/karst_roi_insertion_slow.rpt``, ``_typ.rpt`` and ``_fast.rpt``)
+and all three to ``build/pnr/karst_roi_insertion.rpt``. The report fails if a
+group of sinks is empty or an arrival can't be read.
 
 Slow corner (ss_100C_1v60), in ns:
 
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    4.630    4.831    4.972    0.342
-``clk``      ``trk_`` port registers         85    4.846    4.886    4.914    0.068
-``clk``      ``hit_`` port registers         47    4.900    4.910    4.916    0.017
-``clk``      ``roi_`` port registers         51    4.696    4.866    4.881    0.185
-``clk``      ``ref_`` port registers         99    4.787    4.794    4.873    0.086
-``clk``      all registers                14485    4.563    4.903    5.146    0.583
-``axi_clk``  ``s_axi_`` port registers      284    4.219    4.289    4.353    0.134
-``axi_clk``  all registers                  287    4.219    4.289    4.353    0.134
+``clk``      SRAM clock pins                 16    4.961    5.079    5.207    0.246
+``clk``      ``trk_`` port registers         85    4.931    5.073    5.108    0.177
+``clk``      ``hit_`` port registers         47    4.997    5.073    5.098    0.101
+``clk``      ``roi_`` port registers         51    5.019    5.030    5.042    0.023
+``clk``      ``ref_`` port registers         99    5.060    5.137    5.142    0.082
+``clk``      all registers                14834    4.857    5.155    5.390    0.532
+``axi_clk``  ``s_axi_`` port registers      284    4.479    4.549    4.644    0.164
+``axi_clk``  all registers                  287    4.479    4.549    4.644    0.164
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -70,14 +90,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.530    2.627    2.719    0.189
-``clk``      ``trk_`` port registers         85    2.645    2.663    2.676    0.031
-``clk``      ``hit_`` port registers         47    2.675    2.681    2.684    0.010
-``clk``      ``roi_`` port registers         51    2.549    2.629    2.638    0.088
-``clk``      ``ref_`` port registers         99    2.586    2.591    2.642    0.056
-``clk``      all registers                14485    2.493    2.657    2.772    0.280
-``axi_clk``  ``s_axi_`` port registers      284    2.243    2.291    2.316    0.073
-``axi_clk``  all registers                  287    2.243    2.291    2.316    0.073
+``clk``      SRAM clock pins                 16    2.703    2.753    2.815    0.112
+``clk``      ``trk_`` port registers         85    2.688    2.749    2.766    0.078
+``clk``      ``hit_`` port registers         47    2.712    2.754    2.770    0.058
+``clk``      ``roi_`` port registers         51    2.731    2.739    2.747    0.016
+``clk``      ``ref_`` port registers         99    2.748    2.783    2.786    0.038
+``clk``      all registers                14834    2.643    2.792    2.907    0.264
+``axi_clk``  ``s_axi_`` port registers      284    2.402    2.427    2.483    0.081
+``axi_clk``  all registers                  287    2.402    2.427    2.483    0.081
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -85,59 +105,60 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    1.674    1.731    1.801    0.127
-``clk``      ``trk_`` port registers         85    1.750    1.764    1.772    0.022
-``clk``      ``hit_`` port registers         47    1.766    1.770    1.773    0.007
-``clk``      ``roi_`` port registers         51    1.679    1.730    1.736    0.057
-``clk``      ``ref_`` port registers         99    1.704    1.708    1.740    0.036
-``clk``      all registers                14485    1.654    1.749    1.821    0.167
-``axi_clk``  ``s_axi_`` port registers      284    1.467    1.503    1.521    0.054
-``axi_clk``  all registers                  287    1.467    1.503    1.521    0.054
+``clk``      SRAM clock pins                 16    1.781    1.811    1.847    0.066
+``clk``      ``trk_`` port registers         85    1.773    1.808    1.819    0.047
+``clk``      ``hit_`` port registers         47    1.787    1.816    1.828    0.041
+``clk``      ``roi_`` port registers         51    1.808    1.815    1.821    0.012
+``clk``      ``ref_`` port registers         99    1.811    1.837    1.840    0.029
+``clk``      all registers                14834    1.733    1.836    1.906    0.173
+``axi_clk``  ``s_axi_`` port registers      284    1.569    1.591    1.622    0.054
+``axi_clk``  all registers                  287    1.569    1.591    1.622    0.054
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
 
 The ``clk`` tree is deep rather than long. Measured on the routed base layout
-of run 17 (``make clock-levels-report``), it holds 4,617 cells on 16 levels
-below the pin and 610 mm of routed wire, and reaches 14,501 sinks on levels
-13 to 16. 207 of its cells are the design's clock gates (``sdlclkp_1``,
-``sdlclkp_2`` and ``sdlclkp_4``) on levels 9 to 14. The cells below a gate
-form the gate's own branch, which the tree builder built from the gate down
-(specification, section Clock gates). These cells and their wire, with the
-clock pins that they drive, make up the clock network's power in section
-Power.
+of run 20 (``make clock-levels-report``), it holds 5,286 cells and 680 mm of
+routed wire, and it is 20 levels deep. Its cells stand on levels 1 to 19
+below the pin, and those of levels 14 to 19 drive its 14,850 sinks. 191 of
+its cells are clock gates (``sdlclkp_1``, ``sdlclkp_2`` and ``sdlclkp_4``) on
+levels 8 to 17. The cells below a gate form the gate's own branch, which the
+tree builder built from the gate down (specification, section Clock gates).
+These cells and their wire, with the clock pins that they drive, make up the
+clock network's power in section Power.
 
 The ``clk`` pin lies in the middle of the south edge, at x = 1,365 um. Its
-only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which
+only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_8``), which
 is placed about 23 um above the pin and acts as its input buffer. The root
-buffer drives 720 um of wire north to a second ``clkbuf_16`` near (1,271,
-635) um, a third of the way up the die, and the 564 um net of that cell is
-the first to branch. The route from the pin to the loads of this net holds
-1,311 um of wire and two cells. The edge reaches them 0.790 ns after the pin
-at the slow corner, 0.440 ns at the typical and 0.296 ns at the fast corner,
-which is 16 to 17% of the mean insertion delay at every corner.
+buffer drives 711 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
+third of the way up the die, and the 575 um net of that cell is the first to
+branch. The route from the pin to the loads of this net holds 1,313 um of
+wire and two cells. The edge reaches them 0.924 ns after the pin at the slow
+corner, 0.501 ns at the typical and 0.333 ns at the fast corner, which is
+about 18% of the mean insertion delay at every corner.
 
-From the first branch point, 10 to 12 branch levels spread the edge over the
+From the first branch point, 11 to 14 branch levels spread the edge over the
 outline and through the clock gates, and a leaf buffer drives each cluster of
-clock pins. On the traced paths at the slow corner, up to 3 of the levels
-drive less than 50 um of wire each. The earliest register at the slow corner
-is a spare flip-flop (``spare_02_01_flop``) near the south edge at (517,
-169) um, which has a leaf of its own. The latest is
-``u_hit_writer.g_occupancy_half[1].g_occupancy[5].count[25][1]``, an
+clock pins. Many of these levels are short. On the path to the latest
+register at the slow corner, 8 of the 17 levels drive less than 50 um of wire
+each. The earliest register at the slow corner is a spare flip-flop
+(``spare_04_00_flop``) near the south edge, which its own leaf buffer at
+(901, 161) um drives alone. The latest is
+``u_hit_writer.g_occupancy_half[1].g_occupancy[7].count[19][0]``, an
 occupancy counter register. Its gate (``u_counter_gate`` of that counter, a
-``sdlclkp_2``) stands at level 11 near (729, 1,065) um, and the four levels of
+``sdlclkp_1``) stands at level 13 near (1,078, 887) um, and the four levels of
 the gate's branch below it carry the edge to the register's leaf buffer near
-(728, 934) um. The slowest stage on the traced paths is a ``clkbuf_4`` of
-that branch, which drives 220 um and three loads in 0.488 ns.
+(1,220, 945) um. The slowest stage on the traced paths is the ``clkbuf_16`` at
+the first branch point, which drives 575 um and two loads in 0.446 ns.
 
-The delay is nearly all cell delay. The wire takes 0.105 ns of the latest
-register's 5.146 ns (2.0%) at the slow corner, and 2.6% and 3.0% of the
+The delay is nearly all cell delay. The wire takes 0.090 ns of the latest
+register's 5.390 ns (1.7%) at the slow corner, and 2.1% and 2.4% of the
 latest register's delay at the typical and fast corners. A level costs about
-0.21 to 0.30 ns at the slow corner for a clock buffer or clock gate on a net
-under 50 um, and up to 0.39 ns for a ``clkbuf_16`` that drives about 600 um.
+0.20 to 0.31 ns at the slow corner for a clock buffer or clock gate on a net
+under 50 um, and up to 0.45 ns for a ``clkbuf_16`` that drives about 600 um.
 The wire acts mainly through its capacitance, which is counted in the delay
-of the cell that drives it. The 0.047 ns from the pin to the root buffer is
+of the cell that drives it. The 0.034 ns from the pin to the root buffer is
 almost all the ``buf_4`` that the block's constraints put on each input
 (section Port budgets). Your own driver takes its place.
 
@@ -147,18 +168,20 @@ counts the wire of the nets that its cells drive.
 ===================  =====  =========  ==========  ==========  =====
 Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
 ===================  =====  =========  ==========  ==========  =====
-Pin to root buffer       0         27       0.000       0.047   0.9%
-Root buffer              1        720       0.333       0.013   6.7%
-Trunk                    1        564       0.390       0.007   7.7%
-Branch levels           12      2,465       3.919       0.037  76.9%
-Leaf                     1        104       0.399       0.001   7.8%
-Total                   15      3,880       5.041       0.105   100%
+Pin to root buffer       0         27       0.000       0.034   0.6%
+Root buffer              1        711       0.420       0.013   8.0%
+Trunk                    1        575       0.446       0.011   8.5%
+Branch levels           14      1,930       4.053       0.031  75.8%
+Leaf                     1         94       0.380       0.001   7.1%
+Total                   17      3,337       5.299       0.090   100%
 ===================  =====  =========  ==========  ==========  =====
 
 ``make clock-levels-report`` measures these figures again at each corner, from
 the base revision's views. It traces the SRAM clock pin and the ``trk_`` and
 ``roi_`` port registers nearest their group's mean, and the earliest and the
-latest register. It writes their stages and the tree's cells by level to
+latest register. It writes their stages and the tree's cells by level to a
+file for each corner (``build/pnr/karst_roi_clock_levels_slow.rpt``,
+``_typ.rpt`` and ``_fast.rpt``) and all three to
 ``build/pnr/karst_roi_clock_levels.rpt``. The report fails if a group of sinks
 is empty, a path leaves the tree, or the tree reaches a pin that is neither a
 tree cell nor a clock pin. Its arrivals are taken midway between the early and
@@ -167,7 +190,7 @@ the late arrival, as in the tables above.
 Balancing the chip's clock tree
 -------------------------------
 
-The registers of each engine receive the ``clk`` edge a mean 4.903 ns after
+The registers of each engine receive the ``clk`` edge a mean 5.155 ns after
 the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
 balance this delay for both engines against its other sinks. Either give
 those sinks about the same insertion delay, or drive each engine's ``clk`` pin
@@ -175,13 +198,14 @@ that much earlier than them. Aim at the mean of all registers, because the
 external delays in section Port budgets count from it, and reach the two
 engines' pins at the same time.
 
-Balance at each corner. The mean falls to 2.657 ns at the typical and
-1.749 ns at the fast corner, so the slow and fast corners differ by 3.154 ns.
-The block's delay is about 97% cell delay in ``sky130_fd_sc_hd`` clock
-buffers and clock gates, so a balancing delay made of the same clock buffers follows it across
-the corners, while one made of long wire or other cells does not. The
-registers of one engine arrive within 0.583, 0.280 and 0.167 ns of each other
-at the slow, typical and fast corner. What your tree leaves unbalanced at a
+Balance at each corner. The mean falls to 2.792 ns at the typical and
+1.836 ns at the fast corner, so the slow and fast corners differ by 3.319 ns.
+The block's delay is about 98% cell delay in ``sky130_fd_sc_hd`` clock
+buffers and clock gates, so a balancing delay made of the same clock buffers
+follows it across the corners, while one made of long wire or other cells
+does not. The delays are the same in both speed grades. The registers of one
+engine arrive within 0.532, 0.264 and 0.173 ns of each other at the slow,
+typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
 
@@ -206,7 +230,7 @@ A reset of one domain alone is allowed at any time. What it does is given in
 the interface specification, section Resets.
 
 Inside the block the wire from each reset pin to its synchronizer is bounded to
-half a period of its clock in the ``func`` mode. In the ``scan_shift`` mode
+half a period of its clock in each functional mode. In the ``scan_shift`` mode
 ``test_mode`` bypasses the synchronizers, and the tester must hold both resets
 inactive while shifting.
 
@@ -216,23 +240,38 @@ Port budgets
 The external delay of an interface is the time that the chip takes outside the
 block, counted from the mean clock arrival at the block's registers. It applies
 to inputs and outputs alike. Hold is closed inside the block with an external
-minimum delay of 0 ns.
+minimum delay of 0 ns. In ``func_fast`` the interfaces to the neighbouring
+blocks keep their share of the period, because those blocks move to the
+faster clock too.
 
-=====================================================  ==============  ===========  ==============
-Ports                                                  Mode            Clock        External delay
-=====================================================  ==============  ===========  ==============
-``trk_``                                               ``func``        ``clk``      5.0 ns
-``hit_``                                               ``func``        ``clk``      5.6 ns
-``roi_``                                               ``func``        ``clk``      8.1 ns
-``ref_``                                               ``func``        ``clk``      5.6 ns
-``s_axi_``                                             ``func``        ``axi_clk``  12.5 ns
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  ``func``        ``clk``      6.24 ns
-all but the resets                                     ``scan_shift``  both         20 ns
-=====================================================  ==============  ===========  ==============
+=====================================================  ===========  ==========  =============
+Ports                                                  Clock        ``func``    ``func_fast``
+=====================================================  ===========  ==========  =============
+``trk_``                                               ``clk``      5.0 ns      4.351 ns
+``hit_``                                               ``clk``      5.6 ns      4.871 ns
+``roi_``                                               ``clk``      8.1 ns      8.1 ns
+``ref_``                                               ``clk``      5.6 ns      4.871 ns
+``s_axi_``                                             ``axi_clk``  12.5 ns     10.870 ns
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  ``clk``      6.24 ns     5.424 ns
+=====================================================  ===========  ==========  =============
+
+In the ``scan_shift`` mode every port but the resets has an external delay of
+20 ns, on both clocks.
 
 The ``roi_`` budget is large because the feedback link's framer sits across the
-die and samples late. The block keeps 4.0 ns of the period for ``roi_ready``,
-as derived in the specification, section Margins.
+die and samples late. It stays 8.1 ns in ``func_fast``, because the link's
+flight time does not shrink with the clock. The block therefore keeps 4.0 ns
+of the period for ``roi_ready`` in ``func`` and 2.38 ns in ``func_fast``, as
+derived in the specification, section ROI ready.
+
+The ROI ports behave as in release 1.3, in both grades. ``roi_valid`` stays
+high until the edge at which the transfer takes place, and ``roi_data``
+changes only at an edge at which a new record is loaded (interface
+specification, section Output order). Inside the block ``roi_ready`` now
+reaches only the output register beside the east pins, where it selects
+between the next record and the present one, and a transfer register beside
+it. The rest of the engine sees the transfer one cycle later. The link
+therefore needs no change at the chip level.
 
 The block is timed with each input driven by a ``sky130_fd_sc_hd__buf_4`` and
 each output driving 20 fF. These two figures are the plan's, since the
@@ -247,7 +286,7 @@ shapes along their edge, measured from the lower left corner of the outline.
 Every pin stands where release 1.2 placed it (run 11): the flow places each
 one from a list taken from that layout (``flow/pin_placement.tcl``), and
 stops if a pin is missing from the list or lies off its edge or span. The
-base layout of run 17 has all 394 signal pins at those places, and the ECO
+base layout of run 20 has all 394 signal pins at those places, and the ECO
 and metal-only revisions keep them.
 
 ============================================  =====  =====  ====================
@@ -301,15 +340,15 @@ they are the feed points of the block's IR-drop analysis.
 The specification allows 3% of static drop on each rail. The chip's drop up
 to the block's pins adds to the block's own drop from its pins to its cells,
 so the chip grid gets what the block leaves of the 3%. The base sign-off of
-run 17 measured the block's drop at the typical corner (1.80 V) with the power
-of the workload (section Power):
+run 20 measured the block's drop at the typical corner (1.80 V) in the
+``func`` mode, with the power of the workload at 80.16 MHz (section Power):
 
-====  ================  ======================
-Rail  Block's drop      Left for the chip grid
-====  ================  ======================
-VDD   0.198% (3.57 mV)  2.802% (50.43 mV)
-VSS   0.179% (3.22 mV)  2.821% (50.78 mV)
-====  ================  ======================
+====  =================  =======================
+Rail  Block's drop       Left for the chip grid
+====  =================  =======================
+VDD   0.199% (3.585 mV)  2.801% (50.415 mV)
+VSS   0.180% (3.244 mV)  2.820% (50.756 mV)
+====  =================  =======================
 
 The block's drop is an estimate that errs high, because it counts 7.1 mW for
 each SRAM macro (section Power).
@@ -317,36 +356,33 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated 82.6 mW on the testbench's ``workload``
-run, in which the sources offer one track every 16 cycles and one hit every
-cycle for 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz.
-The figure is sign-off's, from run 17, at the typical corner in the ``func``
-mode, with the switching activity of the routed netlist and the extracted
-parasitics. Glitches are not counted. Release 1.2 drew 135.2 mW, and the
-clock gating of release 1.3 takes most of the registers' clock power and the
-leaf levels of the tree below the gates. The project's own power report
-(``make power-report``) splits the run 17 layout as follows:
+The block draws an estimated 84.96 mW on the testbench's ``workload`` run, in
+which the sources offer one track every 16 cycles and one hit every cycle for
+41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz. The figure is
+sign-off's, from the base layout of run 20, at the typical corner in the
+``func`` mode, with the switching activity of the routed netlist and the
+extracted parasitics. Glitches are not counted. Sign-off splits it as
+follows:
 
-===================================  ==============  ==============
-Part                                 Release 1.2 mW  Release 1.3 mW
-===================================  ==============  ==============
-Clock tree                           24.66           10.99
-Register clock pins                  42.98           5.49
-Register data                        2.84            1.58
-Combinational logic                  8.95            8.09
-SRAM macros (Liberty)                24.69           24.69
-SRAM allowance (8 x 4 mW)            32.00           32.00
-Total                                136.12          82.89
-===================================  ==============  ==============
+=================================  =====
+Part                               mW
+=================================  =====
+Clock network                      12.31
+Registers                          7.54
+Combinational logic                8.42
+SRAM macros (Liberty)              24.69
+SRAM allowance (8 x 4 mW)          32.00
+Total                              84.96
+=================================  =====
 
-The release 1.2 column is run 14. The clock tree row of release 1.3 sums the
-report's rows by level, each rounded, so the parts add to 82.84 mW. The
-project's report reads about 0.3% more than sign-off on the same layout.
-Leakage is 0.08 mW of the total. The SRAM figure, and with it the total, is
-an estimate. Each of the eight macros counts 3.1 mW from its typical Liberty
-view and the 4 mW that the specification, section Power grid and IR drop,
-adds for each macro, 7.1 mW in all. The ECO revision draws 82.60 mW as well,
-and so does the metal-only revision (run 17).
+The cells and the macros' Liberty views give 52.96 mW of the total, which is
+39.15 mW of internal power, 13.73 mW of switching power and 0.077 mW of
+leakage. The SRAM figure, and with it the total, is an estimate. Each of the
+eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that
+the specification, section Power grid and IR drop, adds for each macro,
+7.1 mW in all. ``make power-report`` splits the clock network further, by tree level.
+Release 1.3 drew 82.60 mW on the same run (run 17), and so did its ECO and
+metal-only revisions.
 
 Scan
 ====
@@ -364,19 +400,19 @@ are open while ``scan_en`` is 1. The chain order is set by placement and comes
 with the layout, as ``build/pnr/scan_chains.txt`` for the base and ECO
 revisions and ``build/meco/scan_chains.txt`` for the metal-only revision.
 
-=======  ===========  ===================  =========================
-Chain    Clock        Base and ECO cells   Metal-only revision cells
-=======  ===========  ===================  =========================
-0 to 4   ``clk``      2,050 each           2,050 each
-5        ``clk``      2,050                2,051
-6        ``clk``      2,051                2,051
-7        ``axi_clk``  287                  287
-=======  ===========  ===================  =========================
+==========  ===========  ===================
+Chains      Clock        Base and ECO cells
+==========  ===========  ===================
+0, 1, 3, 5  ``clk``      2,099 each
+2, 4, 6     ``clk``      2,100 each
+7           ``axi_clk``  287
+==========  ===========  ===================
 
-In the metal-only revision the ``hit_drop_seen`` register is cell 1,177 of
-chain 5, between ``u_axi_regs.hit_count_q[8]`` and
-``u_axi_regs.track_count_q[13]``, so a pattern for that chain needs one more
-shift. The figures are from run 17.
+The figures are from the base layout of run 20. The metal-only revision
+stitches the ``hit_drop_seen`` register into a ``clk`` chain, so a pattern
+for that chain needs one more shift. In the metal-only revision of run 17 the
+register is cell 1,177 of chain 5, between ``u_axi_regs.hit_count_q[8]`` and
+``u_axi_regs.track_count_q[13]``.
 
 Hierarchy
 =========
@@ -409,6 +445,7 @@ File                             Content                                    Corn
 ``karst_roi_tt_025C_1v80.spef``  parasitics from the kit's nominal rules    typical
 ``karst_roi_ff_n40C_1v95.spef``  parasitics from the kit's min rules        fast
 ``karst_roi_func.sdc``           constraints                                ``func``
+``karst_roi_func_fast.sdc``      constraints                                ``func_fast``
 ``karst_roi_scan_shift.sdc``     constraints                                ``scan_shift``
 ===============================  =========================================  ==========================
 
@@ -421,6 +458,24 @@ Each Liberty view is written with only its own corner loaded, from
 ``karst_roi_func.sdc`` without the port drivers and with no source latency on
 ``axi_clk``. Add the chip's own drivers and divider latency when you time the
 block from these views.
+
+Speed grade
+-----------
+
+Each revision's views folder holds ``karst_roi_func_fast.sdc`` beside
+``karst_roi_func.sdc`` and ``karst_roi_scan_shift.sdc``. To take the block in
+the fast grade, time it with ``karst_roi_func_fast.sdc`` in place of
+``karst_roi_func.sdc``. The two differ only
+in the clock periods and the budgets at the ports (section Port budgets), and
+the ROI link keeps its 8.1 ns in both. The other views serve both grades. The
+Liberty arcs do not depend on the clock period, so set your own clocks to the
+grade's periods when you time the block from them.
+
+The capture of the macros' read data is an estimate, like the arrivals at
+their clock pins, because the macros have a typical Liberty view only. In
+``func_fast`` the read-data capture registers keep +2.57 ns of setup slack at
+the slow corner in the base sign-off of run 20, so a read that comes up to
+about 2.5 ns later than the typical view gives still meets them.
 
 Revisions
 =========
