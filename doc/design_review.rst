@@ -634,7 +634,7 @@ Figures are from runs 19 and 20 in runs/.
        launch and the wire from the register file), so the radius takes a
        ``clk`` copy beside the multiply. The add was also moved into the
        second cycle in carry-save form, which adds one select level there.
-     - run 19; run 20: first cycle +0.732, second cycle +0.664 ns in
+     - run 19; run 20: first cycle +0.312, second cycle +0.675 ns in
        ``func_fast`` at the slow corner
      - fixed, passed
    * - 41

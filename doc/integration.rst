@@ -350,6 +350,10 @@ VDD   0.199% (3.585 mV)  2.801% (50.415 mV)
 VSS   0.180% (3.244 mV)  2.820% (50.756 mV)
 ====  =================  =======================
 
+In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 20),
+the block draws 92.89 mW and its drop is 0.213% (3.84 mV) on VDD and 0.193%
+(3.48 mV) on VSS, which leaves 2.787% and 2.807% for the chip grid.
+
 The block's drop is an estimate that errs high, because it counts 7.1 mW for
 each SRAM macro (section Power).
 

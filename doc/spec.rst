@@ -778,6 +778,14 @@ therefore computed for about 7 mW a macro and errs high, which only makes the
 check stricter. The SRAM share of the reported power is an estimate for the
 same reason. The switching activity comes from the ``workload`` run.
 
+Sign-off judges power and the drop in ``func``, at 80.16 MHz. ``make
+ir-fast`` runs sign-off's power and IR checks alone with the power mode set
+to ``func_fast`` and the ``workload`` run at 10.848 ns, in
+``build/signoff_ir_fast``, against the same 3%. In run 20 the block draws
+92.89 mW there against 84.96 mW in ``func``, and the drop is 0.213% on VDD
+and 0.193% on VSS against 0.199% and 0.180%. The SRAM allowance does not
+scale with the clock, so the power rises by 9%, not 15%.
+
 Clock tree and scan
 ===================
 
