@@ -526,10 +526,17 @@ Pins                        Setup, slow        Setup, fast        Hold, slow    
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
 by at most 0.011 ns at the slow corner and under 5 ps at the fast corner.
-The term passes four spare buffers that keep it from reaching the read data
-register before hold allows (specification, section Metal-only stage), so
-the setup times of ``s_axi_araddr[9:2]`` grow, by up to 1.25 ns at the slow
-corner, and stay inside the port budgets that sign-off checks. The chain of
+On that layout no delay cell lies between the fire mux and the read data
+register, so the term passes four spare buffers that keep it from reaching
+the register before hold allows (specification, section Metal-only stage),
+and the setup times of ``s_axi_araddr[9:2]`` grow, by up to 1.25 ns at the
+slow corner, and stay inside the port budgets that sign-off checks.
+
+From release 1.4 the term joins the read data behind the fire mux and takes
+the read fire, so ``s_axi_arvalid`` moves as well. On the release 1.4 layout,
+whose read path has a delay cell and so no spare buffer, the setup times of
+``s_axi_araddr[11:2]`` grow by 0.60 to 1.10 ns and that of ``s_axi_arvalid``
+by 0.59 ns at the slow corner, and by at most 0.28 ns at the fast corner. The chain of
 ``scan_in[5]`` gained a cell, and its boundary timing is unchanged.
 
 Time the chip's paths to the block again with the metal-only views, or flat

@@ -1291,17 +1291,18 @@ again, and its netlist is the reference of the revision's equivalence check.
 
 ``make meco`` runs the stage on the ECO revision's final layout. The mapping
 script ``eco/meco_map.py`` reads the ECO revision's DEF and finds the register
-file's registers by name. It finds the old read data of ``s_axi_rdata[1]`` by
-tracing back from that register through its hold buffers to the fire mux,
-and every other net that the patch taps by its logic function, simulated over
-random patterns from the registers and ports, taking the nearest of the nets
-that carry it. It also picks the clusters and the scan hop, and writes the
-mapping and the new chain list. The stage ``eco/meco.tcl`` connects the spares, and
+file's registers by name. It finds the fire mux of ``s_axi_rdata[1]`` by
+tracing back from that register through its hold buffers, and checks on
+random patterns that the mux passes the read data in a read fire and the
+register's own output otherwise. It finds every net that the patch taps by
+its logic function, simulated over random patterns from the registers and
+ports. It also picks the clusters and the scan hop, and writes the mapping and
+the new chain list. The stage ``eco/meco.tcl`` connects the spares, and
 ``eco/meco_splice.py`` puts the new wires into the ECO revision's layout.
 
-The flag uses three cells of the spare cluster nearest the read cluster, the
-read term uses five cells of the cluster nearest the fire mux of
-``s_axi_rdata[1]``, and four spare buffers delay the term:
+The flag uses three cells of the spare cluster nearest the read cluster, and
+the read term uses five cells of the cluster whose ``a21oi_2`` is nearest the
+fire mux:
 
 ============================  ===================================================
 Spare                         Function
@@ -1313,32 +1314,54 @@ flag cluster ``a21oi_2``      not (drop strobe or flag), from the hit writer's
 flag cluster ``nor2_2``       next state, 0 while the counters clear (``rst_n``
                               or a counter clear)
 read cluster ``nor2_2``       read group 0 with address bit 2 low
-read cluster ``inv_2``        its inverse
 read cluster ``nand2_2``      not (address bit 3 and flag)
-read cluster ``a21oi_2``      the ``STATUS[1]`` term (both ``A`` inputs on the
-                              group net)
-read cluster ``mux2_2``       the term where it is 1, else the old read data of
-                              bit 1
-four ``buf_2``                the term, delayed for hold: the buffers of the
-                              read and flag clusters and of the two clusters
-                              nearest the read cluster, chained ahead of the
-                              mux in the order whose longest hop is shortest
+read cluster ``mux2_2``       the ``STATUS[1]`` term, the group decode where the
+                              ``nand2_2`` output is low and the tied-low ``A1``
+                              elsewhere
+read cluster ``a21oi_2``      not (read fire and term, or the fire mux output)
+read cluster ``inv_2``        the new read data, into the first hold buffer of
+                              ``s_axi_rdata[1]``
 ============================  ===================================================
 
-The read data of bit 1 is 0 at ``STATUS``, so the mux output equals the new
-read data at every address. It replaces the old read data ahead of the fire
-mux. The old read data reaches the fire mux through the read path's own hold
-buffers, but the term does not, and where the fire mux drives
-``s_axi_rdata[1]`` directly the address bits and the flag would reach the
-register too soon: on the first layout of run 17 the ``STATUS`` read missed
-hold at the fast corner by 0.161 ns, and the path from the flag by 0.056 ns.
-The four buffers put that delay back, and the read has over 2 ns of setup
-slack to pay for it. The stage times the new paths in both modes at both
-corners and stops on any negative slack, failing hold endpoint or pin over a
-limit. The flag's
-reset is synchronous, from the same clear term as the counters, so a drop in
-the cycle of a counter clear leaves the flag at 0, as it leaves
-``HIT_DROPS``.
+The read data of bit 1 is 0 at ``STATUS``, so in a read fire the register
+takes the old read data or the term, and otherwise its own output through
+the fire mux. The OR therefore sits behind the fire mux. The old read data
+keeps its own wire to the fire mux, and only the fire mux output is rerouted,
+to the read cluster and back to the first hold buffer. The read fire is
+tapped from the net at the fire mux's enable pin or another net of the same
+function.
+
+A tapped net gets a branch to the read or flag cluster, which lie on a grid
+of about 191 um, so a weak driver can pass the ECO revision's transition
+limit.
+On the release 1.4 layout the old read data came from a ``nand4_1``, and a
+tap ahead of the fire mux, 120 um from the read cluster, read 1.13 ns at the
+slow corner. The mapping therefore estimates each tap's transition at the
+slow corner from the driver's table, the pins and 0.3 fF per um of wire
+(half the perimeter of the net's cells, plus the branch from its nearest
+cell). It takes the nearest net of each function whose estimate is under
+0.8 ns, and stops if the fire mux output would pass that. The estimate came
+within a quarter of the timed transition on the taps of release 1.4, and the
+timing step below is the judge.
+
+The term reaches the register through the read path's own hold buffers,
+because it joins the read data ahead of them. Where a delay cell
+(``dlygate``, ``clkdlybuf`` or ``dlymetal``) is among them, as on the release
+1.4 layout, no spare buffer is used, and the ``STATUS`` read from
+``s_axi_araddr[2]`` keeps 0.247 ns of hold slack at the fast corner. Where
+the fire mux drives the register with no delay cell between, as on the first
+layout of run 17, the address bits reached the register 0.161 ns too soon and
+the flag 0.056 ns too soon. There the term passes four spare ``buf_2``
+between the ``mux2_2`` and the ``a21oi_2``: the buffers of the read and flag
+clusters and of the two clusters nearest the read cluster, chained in the
+order whose longest hop is shortest, about 0.3 ns at the fast corner.
+
+The stage times the new paths in each mode (``func``, ``func_fast`` and
+``scan_shift``) at both corners, reports the worst transition on every
+touched net, and stops on any negative slack, failing hold endpoint or pin
+over a limit. The flag's reset is synchronous, from the same clear term as
+the counters, so a drop in the cycle of a counter clear leaves the flag at
+0, as it leaves ``HIT_DROPS``.
 
 The flag joins the ``clk`` scan chain between the two neighbours where it adds
 the least wire. Its ``SCD`` takes the first neighbour's output, its ``SCE``
@@ -1352,7 +1375,7 @@ that can size or insert a cell runs. Each touched net is one of three kinds:
 
 * A new net has no wire yet.
 * A net that only gains a pin keeps its wires and gets a branch.
-* A net that loses a pin (a tie net, the old read data, the scan net of the
+* A net that loses a pin (a tie net, the fire mux output, the scan net of the
   hop) is unwired and routed again, and must have no wire on ``met4`` and
   above.
 
@@ -1362,8 +1385,11 @@ window is one box around every cell of every touched net and every wire that
 a touched net keeps, widened by 40 um.
 In the copy every other net is special, its wires in the window stand as
 obstructions, the cells and wires outside are left out, and the area beyond
-the window is fenced on every layer. The touched nets keep all their wires. The new and rerouted nets are
-held to ``met1`` to ``met3``. The router cures antennas with metal alone,
+the window is fenced on every layer. The touched nets keep all their wires.
+The new and rerouted nets, and the branched nets with no wire above
+``met3``, are held to ``met1`` to ``met3``, since on the release 1.4 layout
+the branch of the read fire net otherwise climbed to ``met4``. The router
+cures antennas with metal alone,
 because the spares have no diode and a diode would be a new cell, and the
 stage fails on any routing or antenna violation and on any change of the cell
 count. The splice then takes the touched nets' wiring from the scratch copy
@@ -1379,7 +1405,7 @@ keeps its check.
 It removes the metal fill shapes within 3 um of the new wires, the fill
 rules' distance from other shapes, and keeps the rest. The final database is
 read back from the spliced DEF, its antennas are checked over the whole
-layout, and the new paths are timed at both corners in both modes.
+layout, and the new paths are timed as above.
 
 So the base layers, ``met4``, ``via3``, ``met5`` and ``via4`` are unchanged,
 and the masks of ``met1`` to ``met3`` and the contacts and vias below

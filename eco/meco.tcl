@@ -106,27 +106,26 @@ wire_pin [dict get $meco_scan_hop before] SCD $flag_net
 
 # Read the flag at STATUS[1]
 # The term is group 0, address bits 3:2 at 2 and the flag. The read data of
-# bit 1 is 0 at STATUS, so the mux passes the term there and the old read
-# data everywhere else, ahead of the fire mux and its hold buffer.
+# bit 1 is 0 at STATUS, so in a read fire the register takes the fire mux
+# output or the term, and otherwise its own output through the fire mux. The
+# OR sits behind the fire mux, so the old read data keeps its own driver, and
+# ahead of the hold buffers, which delay the term as they delay the read data.
 set group_net [new_net meco_status_group]
-set group_n_net [new_net meco_status_group_n]
 set word_flag_n_net [new_net meco_status_word_flag_n]
 set status_net [new_net meco_status_flag]
+set read_n_net [new_net meco_read_data_1_n]
 set read_net [new_net meco_read_data_1]
 wire_pin [dict get $meco_spares read_nor2] A [find_net [dict get $meco_nets address_2]]
 wire_pin [dict get $meco_spares read_nor2] B [find_net [dict get $meco_nets group_not_zero]]
 wire_pin [dict get $meco_spares read_nor2] Y $group_net
-wire_pin [dict get $meco_spares read_inv] A $group_net
-wire_pin [dict get $meco_spares read_inv] Y $group_n_net
 wire_pin [dict get $meco_spares read_nand2] A [find_net [dict get $meco_nets address_3]]
 wire_pin [dict get $meco_spares read_nand2] B $flag_net
 wire_pin [dict get $meco_spares read_nand2] Y $word_flag_n_net
-wire_pin [dict get $meco_spares read_aoi21] A1 $group_n_net
-wire_pin [dict get $meco_spares read_aoi21] A2 $group_n_net
-wire_pin [dict get $meco_spares read_aoi21] B1 $word_flag_n_net
-wire_pin [dict get $meco_spares read_aoi21] Y $status_net
-# The term passes the delay buffers on its way to the read multiplexer, so
-# that it reaches the read data register no sooner than hold allows.
+# The mux's A1 stays on the cluster's tie, so it passes the group decode
+# while address bit 3 and the flag are both high, and 0 otherwise.
+wire_pin [dict get $meco_spares read_mux2] S $word_flag_n_net
+wire_pin [dict get $meco_spares read_mux2] A0 $group_net
+wire_pin [dict get $meco_spares read_mux2] X $status_net
 set delayed_net $status_net
 set number 1
 while {[dict exists $meco_spares delay_$number]} {
@@ -136,14 +135,13 @@ while {[dict exists $meco_spares delay_$number]} {
   set delayed_net $next_net
   incr number
 }
-if {$number == 1} {
-  error "meco: the mapping gives no delay buffer for the STATUS term"
-}
-wire_pin [dict get $meco_spares read_mux2] A0 [find_net [dict get $meco_nets read_data]]
-wire_pin [dict get $meco_spares read_mux2] A1 $delayed_net
-wire_pin [dict get $meco_spares read_mux2] S $delayed_net
-wire_pin [dict get $meco_spares read_mux2] X $read_net
-wire_pin $meco_fire_mux $meco_fire_mux_pin $read_net
+wire_pin [dict get $meco_spares read_aoi21] A1 [find_net [dict get $meco_nets fire]]
+wire_pin [dict get $meco_spares read_aoi21] A2 $delayed_net
+wire_pin [dict get $meco_spares read_aoi21] B1 [find_net [dict get $meco_nets fire_output]]
+wire_pin [dict get $meco_spares read_aoi21] Y $read_n_net
+wire_pin [dict get $meco_spares read_inv] A $read_n_net
+wire_pin [dict get $meco_spares read_inv] Y $read_net
+wire_pin $meco_read_load $meco_read_load_pin $read_net
 
 # Keep the used spares and the ties again
 foreach inst $used_spares {
@@ -154,28 +152,37 @@ foreach net $tie_nets {
 }
 note "\nUsed spares: [join [lmap inst $used_spares {$inst getName}] {, }]"
 
+# Return the first held layer that a wire uses, or nothing
+set shape [odb::dbShape]
+proc held_layer {wire} {
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $::shape]} {
+    if {[$::shape isVia]} {
+      set layer [[[$::shape getTechVia] getTopLayer] getName]
+    } else {
+      set layer [[$::shape getTechLayer] getName]
+    }
+    if {$layer in {met4 met5}} {
+      return $layer
+    }
+  }
+  return ""
+}
+
 # Unwire the nets that lost a pin
 # A net that only gains pins keeps its wires and gets a branch. A net that
 # lost a pin is routed again from scratch, because its old wire still reaches
 # that pin, so it must keep off the held layers. New nets have no wires yet.
-set shape [odb::dbShape]
 set rerouted 0
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire eq "NULL" || ![dict exists $lost_pin [$net getName]]} {
     continue
   }
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set layer [[[$shape getTechVia] getTopLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    if {$layer in {met4 met5}} {
-      error "meco: net [$net getName] lost a pin and has wire on $layer"
-    }
+  set layer [held_layer $wire]
+  if {$layer ne ""} {
+    error "meco: net [$net getName] lost a pin and has wire on $layer"
   }
   odb::dbWire_destroy $wire
   incr rerouted
@@ -191,7 +198,9 @@ foreach name [lsort [dict keys $touched]] {
   } else {
     set kind branched
   }
-  if {$kind ne "branched"} {
+  # Hold a branched net to met1 to met3 too when none of its wire lies above,
+  # because the router otherwise may climb to met4 for the branch.
+  if {$kind ne "branched" || [held_layer [[dict get $touched $name] getWire]] eq ""} {
     lappend lower_nets $name
   }
   note [format "  %-40s %s" $name $kind]
@@ -318,10 +327,11 @@ note "Scratch design: $obstructions kept shapes as obstructions, $far_cells cell
 set scratch_cells [llength [$block getInsts]]
 
 # Route the touched nets on met1 to met3
-# The guides and the new and rerouted nets' own layer range keep their wires
-# on met1 to met3. The detailed router keeps its top layer, because it would
-# route a branched net with wire above the top layer anew. Antennas are cured by metal alone, because a diode or a
-# repeater would be a new cell.
+# The guides and the own layer range of the new and rerouted nets, and of the
+# branched nets with no wire above met3, keep their wires on met1 to met3. The
+# detailed router keeps its top layer, because it would route a branched net
+# with wire above the top layer anew. Antennas are cured by metal alone,
+# because a diode or a repeater would be a new cell.
 set_routing_layers -signal met1-met3
 set_net_routing -layers met1-met3 [get_nets $lower_nets]
 global_route -guide_file $out_dir/karst_roi_meco.guide -verbose

@@ -2,6 +2,7 @@
 """Metal-only patch mapping"""
 
 import argparse
+import bisect
 import itertools
 import json
 import math
@@ -12,11 +13,21 @@ import sys
 
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 LIBERTY = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+SLOW_LIBERTY = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
 HELD_LAYERS = {"met4", "met5", "via3", "via4"}
 DELAY_BUFFERS = 4
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+
+# Slew estimate of a tapped net at the slow corner
+# The router's patch wires on met1 to met3 extracted to 0.25 to 0.37 fF per um
+# of Manhattan distance at the slow corner. With 0.3 fF/um and a 0.3 ns input
+# transition the estimate came within a quarter of the timed slew on the nets
+# of the release 1.4 patch, so a tap is taken only below 0.8 of the 1.0 ns limit.
+WIRE_CAP = 0.3e-3
+INPUT_SLEW = 0.3
+SLEW_BUDGET = 0.8
 
 
 class MappingError(Exception):
@@ -43,6 +54,45 @@ def read_liberty(path):
                 inputs.add(pin.group(1))
         cells[match.group(1)] = (functions, inputs)
     return cells
+
+
+def read_drive(path):
+    """Return each cell's input capacitances and output transition tables"""
+    cells = {}
+    text = open(path).read()
+    for match in re.finditer(r'\n    cell \("(\w+)"\) \{(.*?)(?=\n    cell \(|\Z)', text, re.S):
+        capacitances = {}
+        tables = {}
+        for pin in re.finditer(r'\n        pin \("(\w+)"\) \{(.*?)\n        \}', match.group(2), re.S):
+            direction = re.search(r'direction : "(\w+)"', pin.group(2))
+            if not direction:
+                continue
+            if direction.group(1) == "input":
+                capacitances[pin.group(1)] = float(re.search(r"capacitance : ([0-9.eE+-]+);", pin.group(2)).group(1))
+                continue
+            found = re.findall(r'(?:rise|fall)_transition \("\w+"\) \{\s*index_1\("([^"]*)"\);\s*'
+                               r'index_2\("([^"]*)"\);\s*values\((.*?)\);', pin.group(2), re.S)
+            tables[pin.group(1)] = [([float(value) for value in slews.split(",")],
+                                     [float(value) for value in loads.split(",")],
+                                     [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', rows)])
+                                    for slews, loads, rows in found]
+        cells[match.group(1)] = (capacitances, tables)
+    return cells
+
+
+def lookup(table, slew, load):
+    """Interpolate a liberty table, straight on past its last index"""
+    slews, loads, values = table
+
+    def between(points, value):
+        index = min(max(bisect.bisect_left(points, value), 1), len(points) - 1)
+        return index - 1, (value - points[index - 1]) / (points[index] - points[index - 1])
+
+    row, row_part = between(slews, slew)
+    column, column_part = between(loads, load)
+    low, high = [values[index][column] + (values[index][column + 1] - values[index][column]) * column_part
+                 for index in (row, row + 1)]
+    return low + (high - low) * row_part
 
 
 def read_def(path):
@@ -88,10 +138,11 @@ def read_def(path):
 
 
 class Netlist:
-    def __init__(self, components, nets, liberty):
+    def __init__(self, components, nets, liberty, drive):
         self.components = components
         self.nets = nets
         self.liberty = liberty
+        self.drive = drive
         self.driver = {}
         self.pin_net = {}
         for name, net in nets.items():
@@ -162,6 +213,29 @@ class Netlist:
     def nets_with(self, value):
         return [net for net, known in self.values.items() if known == value]
 
+    def tap_slew(self, net, gained, lost=()):
+        """Estimate a net's slow-corner transition once it gains and loses pins
+
+        The net's own wire is taken as the half perimeter of its cells, and
+        each gained pin adds a branch from the nearest of them.
+        """
+        instance, output = self.driver[net]
+        pins = [pin for pin in self.nets[net]["pins"] if pin[0] != "PIN" and pin not in lost]
+        places = [self.place(name) for name, _ in pins]
+        length = (max(x for x, _ in places) - min(x for x, _ in places)
+                  + max(y for _, y in places) - min(y for _, y in places))
+        load = 0.0
+        for name, pin in pins + list(gained):
+            load += self.drive.get(self.master(name), ({}, {}))[0].get(pin, 0.0)
+        for name, _ in gained:
+            x, y = self.place(name)
+            length += min(abs(x - other_x) + abs(y - other_y) for other_x, other_y in places)
+        load += WIRE_CAP * length
+        tables = self.drive.get(self.master(instance), ({}, {}))[1].get(output)
+        if not tables:
+            raise MappingError(f"no transition table for {self.master(instance)} {output}")
+        return max(lookup(table, INPUT_SLEW, load) for table in tables)
+
 
 def find_instance(netlist, pattern):
     found = [name for name in netlist.components if re.fullmatch(pattern, name)]
@@ -180,12 +254,14 @@ def net_reach(netlist, net, point):
     return min(distance(place, point) for place in places)
 
 
-def pick_net(netlist, label, value, point):
-    """Take the nearest net of a function
+def pick_net(netlist, label, value, sink):
+    """Take the nearest net of a function that can drive one more pin
 
     A tapped net keeps its wires and only gains a branch, so its layers do
-    not matter here.
+    not matter here. A net whose driver would pass the slew budget with the
+    branch is skipped, so a weak driver is never stretched to a cluster.
     """
+    point = netlist.place(sink[0])
     candidates = []
     for net in netlist.nets_with(value):
         if net not in netlist.nets or net not in netlist.driver:
@@ -194,11 +270,21 @@ def pick_net(netlist, label, value, point):
     if not candidates:
         raise MappingError(f"no net carries {label}")
     candidates.sort()
-    reach, net = candidates[0]
-    instance, _ = netlist.driver[net]
-    note(f"{label}: {net}, driven by {netlist.master(instance)}, {reach:.0f} um from the spares, "
-         f"{len(candidates)} nets carry it")
-    return net
+    for reach, net in candidates:
+        instance, _ = netlist.driver[net]
+        try:
+            slew = netlist.tap_slew(net, [sink])
+        except MappingError as error:
+            note(f"{label}: skipping {net}, {error}")
+            continue
+        if slew > SLEW_BUDGET:
+            note(f"{label}: skipping {net}, its {netlist.master(instance)} would reach about {slew:.2f} ns "
+                 f"over {reach:.0f} um")
+            continue
+        note(f"{label}: {net}, driven by {netlist.master(instance)}, {reach:.0f} um from the spares, "
+             f"about {slew:.2f} ns, {len(candidates)} nets carry it")
+        return net
+    raise MappingError(f"every net that carries {label} would pass {SLEW_BUDGET} ns of slew at {sink[0]}")
 
 
 def read_chains(path):
@@ -226,7 +312,7 @@ def main():
 
     note(f"reading {arguments.def_file}")
     components, nets = read_def(arguments.def_file)
-    netlist = Netlist(components, nets, read_liberty(LIBERTY))
+    netlist = Netlist(components, nets, read_liberty(LIBERTY), read_drive(SLOW_LIBERTY))
     note(f"{len(components)} cells, {len(nets)} nets")
 
     # Simulate every net on random patterns
@@ -246,9 +332,10 @@ def main():
     seen_register = find_instance(netlist, r"u_axi_regs\.phase_seen_q\$\S+")
     reset_register = find_instance(netlist, r"u_core_reset_sync\.stage2_q\$\S+")
 
-    # Find the read data ahead of the read register's hold buffers
+    # Find the fire mux behind the read register's hold buffers
     # The first logic cell is the fire mux (A1 & A2) | (B1 & B2), one pair
-    # with the register's own output.
+    # with the register's own output and the other with the read fire and
+    # the read data.
     net = netlist.net_of(read_register, "D")
     hold_buffers = []
     while True:
@@ -274,7 +361,15 @@ def main():
     if data_pin is None:
         raise MappingError(f"no read data pin on {fire_mux}")
     read_data = netlist.net_of(fire_mux, data_pin)
-    note(f"read data of STATUS[1]: {read_data} at {fire_mux}/{data_pin}, ahead of {len(hold_buffers)} hold buffers")
+    fire_output = netlist.net_of(fire_mux, "X")
+    if netlist.value(fire_output) != (fire & netlist.value(read_data)) | (~fire & netlist.value(read_output) & MASK):
+        raise MappingError(f"{fire_mux} is not the fire mux of {read_register}")
+    read_loads = [pin for pin in netlist.nets[fire_output]["pins"] if pin != (fire_mux, "X")]
+    if len(read_loads) != 1:
+        raise MappingError(f"fire mux output {fire_output} drives {len(read_loads)} pins, not one")
+    read_load = read_loads[0]
+    note(f"fire mux of STATUS[1]: {fire_mux}, read data {read_data} at {data_pin}, output {fire_output} into "
+         f"{read_load[0]}/{read_load[1]}, {len(hold_buffers)} hold buffers ahead of the register")
 
     # Simulate the read decode and the counters' clear
     address = [netlist.values[f"s_axi_araddr[{bit}]"] for bit in range(12)]
@@ -299,39 +394,47 @@ def main():
     # The flag's drive-1 output feeds the STATUS term and the next scan
     # register, while the drop strobe and the clear come from strong drivers
     # that can carry a long wire.
-    read_cluster = min(clusters, key=lambda cluster: distance(netlist.place(clusters[cluster]["mux2"]), mux_place))
-    read_point = netlist.place(clusters[read_cluster]["mux2"])
+    read_cluster = min(clusters, key=lambda cluster: distance(netlist.place(clusters[cluster]["aoi21"]), mux_place))
+    read_point = netlist.place(clusters[read_cluster]["aoi21"])
     flop_cluster = min((cluster for cluster in clusters if cluster != read_cluster),
                        key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), read_point))
     # Pick the hold delay of the STATUS term
-    # The term reaches the fire mux behind the read path's hold buffers, so
-    # the address bits and the flag reach the read data register sooner than
-    # the old read data did: on the layout of run 17 the STATUS read missed
-    # hold at the fast corner by 0.161 ns. The term therefore passes the
-    # buffers of the read and flag clusters and of the two clusters nearest
-    # the read cluster, about 0.3 ns at the fast corner, ahead of the read
-    # multiplexer. The STATUS read has over 2 ns of setup slack to give.
-    delay_clusters = [read_cluster, flop_cluster] + sorted(
-        (cluster for cluster in clusters if cluster not in (read_cluster, flop_cluster) and "buf" in clusters[cluster]),
-        key=lambda cluster: distance(netlist.place(clusters[cluster]["buf"]), read_point))[:DELAY_BUFFERS - 2]
-    if len(delay_clusters) != DELAY_BUFFERS:
-        raise MappingError(f"only {len(delay_clusters)} spare buffers for the STATUS delay")
-    # Chain the buffers in the order whose longest hop is shortest, from the
-    # read cluster's term and back to its mux, since a drive-2 buffer reached
-    # 0.98 ns of slew at the slow corner over a hop of 380 um.
-    def hops(order):
-        points = [netlist.place(clusters[cluster]["buf"]) for cluster in order] + [read_point]
-        lengths = [distance(first, second) for first, second in zip(points, points[1:])]
-        return max(lengths), sum(lengths)
-    delay_clusters = [read_cluster] + list(min(itertools.permutations(delay_clusters[1:]),
-                                               key=lambda rest: hops([read_cluster] + list(rest))))
-    note(f"STATUS delay hops: longest {hops(delay_clusters)[0]:.0f} um, {hops(delay_clusters)[1]:.0f} um in all")
-    for cluster in delay_clusters[2:]:
-        spare = clusters[cluster]["buf"]
-        for pin in netlist.liberty.get(netlist.master(spare), ({}, set()))[0]:
-            if netlist.net_of(spare, pin):
-                raise MappingError(f"spare {spare} drives {netlist.net_of(spare, pin)}")
-    note("STATUS delay: " + ", ".join(clusters[cluster]["buf"] for cluster in delay_clusters))
+    # The term joins the read data ahead of the read path's hold buffers, so a
+    # delay cell among them delays the term as well. On the release 1.4 layout
+    # the STATUS read keeps 0.247 ns of hold slack at the fast corner behind a
+    # dlygate4sd3_1 with no spare buffer. Where no delay cell lies between the
+    # fire mux and the register, as on the layout of run 17, s_axi_araddr[3]
+    # reached the register 0.161 ns too soon, so there the term passes the
+    # buffers of the read and flag clusters and of the two clusters nearest the
+    # read cluster, about 0.3 ns at the fast corner.
+    delay_cells = [buffer for buffer in hold_buffers
+                   if re.match(r"sky130_fd_sc_hd__(clkdlybuf|dlygate|dlymetal)", netlist.master(buffer))]
+    delay_clusters = []
+    if not delay_cells:
+        delay_clusters = [read_cluster, flop_cluster] + sorted(
+            (cluster for cluster in clusters if cluster not in (read_cluster, flop_cluster) and "buf" in clusters[cluster]),
+            key=lambda cluster: distance(netlist.place(clusters[cluster]["buf"]), read_point))[:DELAY_BUFFERS - 2]
+        if len(delay_clusters) != DELAY_BUFFERS:
+            raise MappingError(f"only {len(delay_clusters)} spare buffers for the STATUS delay")
+
+        # Chain the buffers in the order whose longest hop is shortest, from the
+        # read cluster's term and back to its OR gate, since a drive-2 buffer
+        # reached 0.98 ns of slew at the slow corner over a hop of 380 um.
+        def hops(order):
+            points = [netlist.place(clusters[cluster]["buf"]) for cluster in order] + [read_point]
+            lengths = [distance(first, second) for first, second in zip(points, points[1:])]
+            return max(lengths), sum(lengths)
+        delay_clusters = [read_cluster] + list(min(itertools.permutations(delay_clusters[1:]),
+                                                   key=lambda rest: hops([read_cluster] + list(rest))))
+        note(f"STATUS delay hops: longest {hops(delay_clusters)[0]:.0f} um, {hops(delay_clusters)[1]:.0f} um in all")
+        for cluster in delay_clusters[2:]:
+            spare = clusters[cluster]["buf"]
+            for pin in netlist.liberty.get(netlist.master(spare), ({}, set()))[0]:
+                if netlist.net_of(spare, pin):
+                    raise MappingError(f"spare {spare} drives {netlist.net_of(spare, pin)}")
+        note("STATUS delay: " + ", ".join(clusters[cluster]["buf"] for cluster in delay_clusters))
+    else:
+        note(f"STATUS delay: the hold buffer {delay_cells[0]} ({netlist.master(delay_cells[0])}), no spare buffer")
     for cluster in (flop_cluster, read_cluster):
         for kind, spare in clusters[cluster].items():
             if kind == "tie":
@@ -340,22 +443,38 @@ def main():
                 if netlist.net_of(spare, pin):
                     raise MappingError(f"spare {spare} drives {netlist.net_of(spare, pin)}")
     note(f"flag cluster {flop_cluster} ({distance(netlist.place(clusters[flop_cluster]['flop']), counter_place):.0f} um from {counter_register})")
-    note(f"read cluster {read_cluster} ({distance(netlist.place(clusters[read_cluster]['mux2']), mux_place):.0f} um from {fire_mux})")
-    flag_point = netlist.place(clusters[flop_cluster]["flop"])
-    read_point = netlist.place(clusters[read_cluster]["mux2"])
+    note(f"read cluster {read_cluster} ({distance(read_point, mux_place):.0f} um from {fire_mux})")
 
     # Find the nets that the patch taps
     # The drop strobe is the product of the hit writer's entry_valid and
     # entry_count[2], and the counters clear on reset or a clear strobe.
     valid = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_valid\$\S+"), "Q"))
     count = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_count\\\[2\\\]\$\S+"), "Q"))
-    if netlist.nets[read_data]["layers"] & HELD_LAYERS:
-        raise MappingError(f"read data net {read_data} has wire on the held layers")
-    valid_net = pick_net(netlist, "entry valid", valid, flag_point)
-    count_net = pick_net(netlist, "entry count bit 2", count, flag_point)
-    clear_net = pick_net(netlist, "counters cleared (reset or clear)", ~keep & MASK, flag_point)
-    group_net = pick_net(netlist, "read group not 0", ~group_zero & MASK, read_point)
-    address_nets = [pick_net(netlist, f"read address bit {bit}", address[bit], read_point) for bit in (2, 3)]
+    flag_spares = clusters[flop_cluster]
+    read_spares = clusters[read_cluster]
+    valid_net = pick_net(netlist, "entry valid", valid, (flag_spares["aoi21"], "A1"))
+    count_net = pick_net(netlist, "entry count bit 2", count, (flag_spares["aoi21"], "A2"))
+    clear_net = pick_net(netlist, "counters cleared (reset or clear)", ~keep & MASK, (flag_spares["nor2"], "A"))
+    group_net = pick_net(netlist, "read group not 0", ~group_zero & MASK, (read_spares["nor2"], "B"))
+    address_nets = [pick_net(netlist, f"read address bit {bit}", address[bit], (read_spares[kind], "A"))
+                    for bit, kind in ((2, "nor2"), (3, "nand2"))]
+    fire_net = pick_net(netlist, "read fire", fire, (read_spares["aoi21"], "A1"))
+
+    # Check that the fire mux can drive the read cluster
+    # Its output loses the first hold buffer to the term's OR gate in the read
+    # cluster, so it is rerouted and must keep off the held layers.
+    if netlist.nets[fire_output]["layers"] & HELD_LAYERS:
+        raise MappingError(f"fire mux output {fire_output} has wire on the held layers")
+    slew = netlist.tap_slew(fire_output, [(read_spares["aoi21"], "B1")], [read_load])
+    if slew > SLEW_BUDGET:
+        raise MappingError(f"the fire mux {fire_mux} ({netlist.master(fire_mux)}) would reach about {slew:.2f} ns "
+                           f"at {read_spares['aoi21']}, over the {SLEW_BUDGET} ns budget")
+    note(f"fire mux output: {fire_output}, driven by {netlist.master(fire_mux)}, about {slew:.2f} ns at "
+         f"{read_spares['aoi21']}")
+
+    # Check that the term's multiplexer has its A1 input tied low
+    if netlist.net_of(read_spares["mux2"], "A1") != netlist.net_of(read_spares["tie"], "LO"):
+        raise MappingError(f"{read_spares['mux2']} A1 is not on the tie of {read_cluster}")
 
     # Pick the scan hop
     # The flag joins the clk chain between two neighbours where it adds the
@@ -364,7 +483,8 @@ def main():
     # flag's own clock leaf, so that the new hop from the flag has no clock
     # skew to stand against, and the first hop keeps any hold buffer of the
     # old one, because the flag's SCD takes the old hop's scan net.
-    flag_clock = netlist.net_of(clusters[flop_cluster]["flop"], "CLK")
+    flag_point = netlist.place(flag_spares["flop"])
+    flag_clock = netlist.net_of(flag_spares["flop"], "CLK")
     hops = []
     for chain in read_chains(arguments.chains):
         if chain["clock"] != "clk":
@@ -405,12 +525,14 @@ def main():
             "group_not_zero": group_net,
             "address_2": address_nets[0],
             "address_3": address_nets[1],
-            "read_data": read_data,
+            "fire": fire_net,
+            "fire_output": fire_output,
             "scan_in": scan_net,
             "scan_enable": enable_net,
         },
         "fire_mux": fire_mux,
-        "fire_mux_pin": data_pin,
+        "read_load": read_load[0],
+        "read_load_pin": read_load[1],
         "read_register": read_register,
         "counter_register": counter_register,
         "scan_hop": {"chain": chain_index, "after": first, "before": second, "position": position + 1},
@@ -426,7 +548,7 @@ def main():
         for key in ("spares", "ties", "nets", "scan_hop"):
             pairs = " ".join(f"{name} {{{value}}}" for name, value in sorted(mapping[key].items()))
             output.write(f"set meco_{key} [dict create {pairs}]\n")
-        for key in ("fire_mux", "fire_mux_pin", "read_register", "counter_register"):
+        for key in ("read_load", "read_load_pin", "read_register", "counter_register"):
             output.write(f"set meco_{key} {{{mapping[key]}}}\n")
     note(f"wrote {arguments.tcl}")
 

@@ -44,12 +44,18 @@ proc worst_slew {corner nets} {
 # Name the new paths by the nets they cross
 set flag_nets {u_axi_regs.hit_drop_seen_q}
 set next_nets {meco_hit_drop_seen_hold_n meco_hit_drop_seen_next}
-set read_nets {meco_status_group meco_status_group_n meco_status_word_flag_n meco_status_flag
-  meco_status_delay_1 meco_status_delay_2 meco_status_delay_3 meco_status_delay_4 meco_read_data_1}
+set delay_nets [lsort -dictionary [lmap net [get_nets -quiet meco_status_delay_*] {get_full_name $net}]]
+set read_nets [concat {meco_status_group meco_status_word_flag_n meco_status_flag} $delay_nets \
+  {meco_read_data_1_n meco_read_data_1}]
 set new_nets [concat $flag_nets $next_nets $read_nets]
 
-# Stop on a new net that the patch did not make
-foreach name $new_nets {
+# Read the nets that the stage touched
+set channel [open $out_dir/karst_roi_meco_touched.txt]
+set touched_nets [lmap line [split [string trim [read $channel]] \n] {lindex $line 0}]
+close $channel
+
+# Stop on a net of the patch that the layout lacks
+foreach name [concat $new_nets $touched_nets] {
   if {[llength [get_nets -quiet $name]] != 1} {
     error "meco timing: no net $name in the patched layout"
   }
@@ -68,7 +74,7 @@ foreach corner {slow fast} {
     "hold, STATUS read" $corner [worst_through $corner min $read_nets] \
     "setup, from the flag" $corner [worst_through $corner max $flag_nets] \
     "hold, from the flag" $corner [worst_through $corner min $flag_nets] \
-    "worst slew, new nets" $corner [worst_slew $corner $new_nets] \
+    "worst slew, touched nets" $corner [worst_slew $corner $touched_nets] \
     "pins over the slew limit" $corner [llength [rule_pins max_slew $corner 0.0]] \
     "pins over the capacitance limit" $corner [llength [rule_pins max_capacitance $corner 0.0]]
 }
