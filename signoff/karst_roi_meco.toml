@@ -14,9 +14,10 @@ related_clocks = [["clk", "axi_clk"]]
 # The fast grade's drop is measured by running the power and IR checks alone
 # with power_mode set to func_fast and the workload at its period, in an
 # output folder of their own.
+# The revision's bench runs carry +revision=meco, so the workload names that run.
 [vars]
 power_mode = "func"
-power_workload = "test=workload"
+power_workload = "test=workload,revision=meco"
 
 [power]
 mode = "$power_mode"
@@ -49,6 +50,17 @@ sdc = ["eco/karst_roi_eco_func_fast.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["eco/karst_roi_eco_scan_shift.sdc"]
+
+# The twelve runs of the design's bench leave most write-queue entries unused
+# and write one set of layer radii a run, so the revision takes the base's
+# second bench as well (see signoff/karst_roi.toml): filled queues behind
+# held bins, the age order of two waking entries, the edges of the window
+# matcher's split compare, and every radix-4 triplet of every radius digit.
+[[extra_bench]]
+top = "karst_roi_queue_tb"
+files = ["tb/karst_roi_queue_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=queue_fill", "+test=queue_age +roi_pace=6", "+test=window_edge", "+test=radius_digits"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
