@@ -497,8 +497,9 @@ The ECO added or resized cells on the paths behind some ports, so the
 boundary timing of those ports moves. The tables give the change from the
 base to the ECO view, in ns, of the first entry of each Liberty table (the
 smallest input slew and load), as ``scripts/compare_liberty.py`` prints it
-for the views of run 17. A positive hold change means that the input must be
-held longer after the clock edge at the block's pin.
+for the views of release 1.4 (run 20's layout, built again in run 21). A
+positive hold change means that the input must be held longer after the
+clock edge at the block's pin.
 
 Slow corner (ss_100C_1v60), in ns:
 
@@ -507,11 +508,11 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  -0.008 to +0.006    -0.005 to +0.007    +0.011
-``scan_``   -0.371              +0.338              +0.011
-``roi_``    no change           no change           no change
-``ref_``    no change           no change           -0.169 to +0.022
-``rst_n``   +0.238              no change           n/a
+``s_axi_``  -0.011              +0.006              -0.020
+``scan_``   -0.023              +0.025              +0.008
+``roi_``    +0.103              -0.090              no change
+``ref_``    no change           no change           no change
+``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -521,22 +522,23 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  no change           no change           no change
-``scan_``   -0.112              +0.103              no change
-``roi_``    no change           no change           no change
-``ref_``    no change           no change           -0.055 to +0.008
-``rst_n``   +0.072              no change           n/a
+``s_axi_``  -0.005              no change           -0.008
+``scan_``   -0.006              +0.007              no change
+``roi_``    no change           -0.040              no change
+``ref_``    no change           no change           no change
+``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
 
-Each figure is the range of the change over the interface's pins, from the
-largest decrease to the largest increase, and a single figure is given where
-the change in the other direction stays under 5 ps. Changes under 5 ps in
-both directions are given as no change. The ``scan_`` changes are those of
-``scan_in[6]`` and ``scan_out[6]`` (``scan_in[4]`` moves by under 0.03 ns),
-the ``rst_n`` row is its setup arc, and ``axi_rst_n`` and ``test_mode``
+Each figure is the largest change over the interface's pins, and a range is
+given where both directions reach 5 ps. Changes under 5 ps are given as no
+change. The ``roi_`` row is ``roi_ready``; the ``scan_`` changes are those
+of ``scan_in[4]``, ``scan_in[5]`` and ``scan_out[4]``, the ``s_axi_`` setup
+changes those of ``s_axi_awaddr`` and ``s_axi_wdata``, and the clock to
+output change that of ``s_axi_rdata[27]``. ``axi_rst_n`` and ``test_mode``
 change by less than 5 ps at both corners. Both revisions meet the port
-budgets of section Port budgets with an external minimum delay of 0 ns, so a
-chip level that keeps those budgets can take either revision.
+budgets of section Port budgets in ``func`` and ``func_fast`` with an
+external minimum delay of 0 ns, so a chip level that keeps those budgets can
+take either revision.
 
 To replace the base by the ECO revision, take every view from
 ``build/views/eco`` in place of ``build/views/base``: GDS, LEF, netlist,
@@ -557,9 +559,10 @@ a set of views from ``build/views/meco``.
 The base layers are those of the ECO revision: no cell is added, removed,
 moved or resized, and fill and decap cells stand as they were. Six masks
 change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
-metal fill of ``met1`` and ``met2``. Every other layer of the GDS, ``li1``,
+metal fill of ``met2`` and ``met3`` (release 1.3 changed that of ``met1`` and
+``met2``). Every other layer of the GDS, ``li1``,
 ``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
-(``make meco-masks``, run 17). The LEF abstract keeps the outline, pins and
+(``make meco-masks``, run 21). The LEF abstract keeps the outline, pins and
 blockages. The
 revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
@@ -569,34 +572,31 @@ The flag is read through the ``STATUS`` read path, so the new logic taps
 ``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
 The boundary timing of those inputs moves. The table gives, pin by pin, the
 largest change from the ECO to the metal-only view of the first entry of each
-Liberty table, on the views of run 17, read as ``scripts/compare_liberty.py``
-reads them:
+Liberty table, on the views of release 1.4 (run 21), read as
+``scripts/compare_liberty.py`` reads them:
 
-==========================  =================  =================  ================  ================
-Pins                        Setup, slow        Setup, fast        Hold, slow        Hold, fast
-==========================  =================  =================  ================  ================
-``s_axi_araddr[2]``         +0.695             no change          no change         no change
-``s_axi_araddr[3]``         +0.638             +0.053             -0.177            -0.054
-``s_axi_araddr[5:4]``       +0.761             +0.204             -0.165 (bit 5)    -0.020 (bit 5)
-``s_axi_araddr[9:6]``       +1.081 to +1.254   +0.243 to +0.286   no change         no change
-``s_axi_araddr[11:10]``     no change          no change          no change         no change
-``scan_in[5]``              no change          no change          no change         no change
-==========================  =================  =================  ================  ================
+==========================  =================  =================  =================  =================
+Pins                        Setup, slow        Setup, fast        Hold, slow         Hold, fast
+==========================  =================  =================  =================  =================
+``s_axi_araddr[2]``         +0.868             +0.251             -0.381 to +0.467   -0.089 to +0.083
+``s_axi_araddr[3]``         +0.827             +0.246             +0.042             -0.060
+``s_axi_araddr[5:4]``       +0.398             +0.114             -0.029 (bit 5)     -0.006 (bit 5)
+``s_axi_araddr[7:6]``       +0.518             +0.123             no change          no change
+``s_axi_araddr[11:8]``      +0.401             +0.114             -0.006             no change
+``s_axi_arvalid``           +0.183             no change          no change          no change
+``scan_in[5]``              no change          no change          no change          no change
+==========================  =================  =================  =================  =================
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
-by at most 0.011 ns at the slow corner and under 5 ps at the fast corner.
-On that layout no delay cell lies between the fire mux and the read data
-register, so the term passes four spare buffers that keep it from reaching
-the register before hold allows (specification, section Metal-only stage),
-and the setup times of ``s_axi_araddr[9:2]`` grow, by up to 1.25 ns at the
-slow corner, and stay inside the port budgets that sign-off checks.
-
-From release 1.4 the term joins the read data behind the fire mux and takes
-the read fire, so ``s_axi_arvalid`` moves as well. On the release 1.4 layout,
-whose read path has a delay cell and so no spare buffer, the setup times of
-``s_axi_araddr[11:2]`` grow by 0.60 to 1.10 ns and that of ``s_axi_arvalid``
-by 0.59 ns at the slow corner, and by at most 0.28 ns at the fast corner. The chain of
-``scan_in[5]`` gained a cell, and its boundary timing is unchanged.
+by at most 0.020 ns at the slow corner (``s_axi_wdata[13]``) and 0.007 ns at
+the fast corner. The term joins the read data behind the fire mux and takes
+the read fire, so ``s_axi_arvalid`` moves as well as the address. On this
+layout a delay cell lies between the fire mux and the read data register, so
+the term passes no spare buffer (specification, section Metal-only stage).
+The chain of ``scan_in[5]`` gained a cell, and its boundary timing is
+unchanged. In release 1.3 the term joined ahead of the fire mux through four
+spare buffers, and the setup times of ``s_axi_araddr[9:2]`` grew by up to
+1.25 ns at the slow corner.
 
 Time the chip's paths to the block again with the metal-only views, or flat
 with its netlist and SPEF. The chain length changes as section Scan gives.

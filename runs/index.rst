@@ -29,6 +29,9 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 17    pins of release 1.2, 45,960 cells      sign-off, three  +0.821    0       +0.070  18 edges  0      789,151
 18    clean checkout, release 1.3            sign-off, three  +0.821    0       +0.070  18 edges  0      789,151
 19    run 18 layout in ``func_fast``         timing           -0.807    -96.5   n/a     n/a       n/a    789,151
+20    fast-grade RTL, 48,906 cells           sign-off, two    +0.267    0       +0.044  25 edges  0      836,689
+21    metal-only on the run 20 ECO           meco, checks     +0.138    0       +0.058  n/a       n/a    n/a
+22    clean checkout, release 1.4            sign-off, three  +0.267    0       +0.044  25 edges  0      836,689
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -52,3 +55,6 @@ Records:
 * `Run 17: the pins of release 1.2, spares judged on the legal placement, the metal-only hold delay <r17_release_1_2_pins.rst>`_
 * `Run 18: release 1.3, three revisions from a clean checkout <r18_release.rst>`_
 * `Run 19: release 1.3 timed in the fast grade <r19_fast_grade_measure.rst>`_
+* `Run 20: the fast grade laid out and signed off <r20_fast_grade_layout.rst>`_
+* `Run 21: the metal-only stage on the release 1.4 layout, the STATUS term behind the fire mux <r21_metal_only_fire_mux.rst>`_
+* `Run 22: release 1.4, three revisions from a clean checkout <r22_release.rst>`_

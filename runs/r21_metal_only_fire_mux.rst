@@ -6,6 +6,12 @@ This run built the metal-only revision on the ECO revision of the release
 on the commit before this change and then with it. The stage ran at its
 pinned four threads and takes about 2 minutes.
 
+The sections up to `New checks seen to fail`_ were measured on the layout
+of the same RTL with a 10% capacitance margin in repair (run 20, fourth row
+of its table of layouts), on which the change was made. Section `On the run
+20 layout`_ gives the stage's figures on the layout that release 1.4
+ships, built again from a clean build folder.
+
 Slew miss
 ---------
 
@@ -143,11 +149,51 @@ With ``hold21082`` made a ``clkbuf_1``, the mapping chose the four spare
 buffers again. The timing step stopped with ``no net net_not_in_layout in
 the patched layout`` when that name was added to the touched list.
 
+On the run 20 layout
+--------------------
+
+``make layout-all eco-all meco-all meco-checks`` in an empty build folder
+rebuilt the run 20 base (``func_fast`` +0.242 ns and hold +0.048 ns on the
+router's extraction, as in run 20's table), its ECO revision (ECO PASS, 27
+added and 8 resized, hold buffers 3.18%) and the metal-only stage on it. The
+mapping found the same fire mux ``_039110_`` with the old read data
+``_003666_`` on ``A1`` and its output ``_003667_`` into the hold buffer
+``hold21386`` (``dlygate4sd3_1``), so the term again passes no spare buffer.
+The splice passed with 20 touched nets (8 new, 8 branched, 4 rerouted) on 8
+spares, and the timing step passed in all three modes. Its figures, in ns,
+with hold at 60 ps of uncertainty:
+
+==============================  ==========  ==========  ==========  ==========
+Path and mode                   Setup slow  Setup fast  Hold slow   Hold fast
+==============================  ==========  ==========  ==========  ==========
+all paths, ``func``             +1.434      +3.300      +0.324      +0.058
+all paths, ``func_fast``        +0.138      +1.673      +0.324      +0.058
+all paths, ``scan_shift``       +9.793      +16.320     +0.324      +0.058
+flag next state, ``func``       +7.350      +10.218     +1.539      +0.411
+flag next state, ``func_fast``  +5.723      +8.591      +1.539      +0.411
+STATUS read, ``func``           +2.889      +9.023      +1.814      +0.168
+STATUS read, ``func_fast``      +1.265      +7.399      +1.814      +0.168
+STATUS read, ``scan_shift``     +10.439     +16.573     +1.814      +0.168
+from the flag, ``func``         +6.665      +10.558     +1.289      +0.273
+from the flag, ``func_fast``    +5.038      +8.931      +1.289      +0.273
+from the flag, ``scan_shift``   +34.190     +38.083     +1.289      +0.273
+==============================  ==========  ==========  ==========  ==========
+
+The worst slew over the touched nets is 0.717 ns, and no pin is over the
+slew or capacitance limit at either corner in any mode. ``make meco-checks``
+passed: SCAN SHIFT PASS, NETLIST RESET PASS, and BENCH PASS in the
+``overflow``, ``core_reset``, ``axi_reset`` and ``axi`` runs on the metal-only
+netlist. ``make meco-masks`` lists ``mcon``, ``met1``, ``via``, ``met2``,
+``via2`` and ``met3``, and the ``met2`` and ``met3`` fill (41/28 and 34/28), as
+changed, and no other layer. The boundary timing against the ECO revision's
+views is in the integration notes, section Metal-only revision. The
+sign-off of this revision is that of run 22.
+
 Not checked
 -----------
 
-The whole sign-off of the metal-only revision was not run. The guard on the fire mux
+On the layout with the capacitance margin, the whole sign-off of the
+metal-only revision was not run; run 22 ran it on the run 20 layout. The guard on the fire mux
 output cannot fail on this layout, because an ``a22o_1`` is estimated at
 0.73 ns even 144 um away, the farthest that a point lies from a cluster, so
 the slew guard was seen failing only through the address tap above.
-The integration notes' boundary table is still that of run 17.

@@ -39,17 +39,17 @@ karst_roi_meco,bench_held_hit_interval,1
 karst_roi_meco,bench_hit_interval,1
 karst_roi_meco,bench_roi_latency,32
 karst_roi_meco,bench_track_interval,15.994
-karst_roi_meco,cell_area_um2,789081
+karst_roi_meco,cell_area_um2,836861
 karst_roi_meco,core_area_um2,5.13356e+06
 karst_roi_meco,core_aspect_ratio,1.40003
 karst_roi_meco,die_area_um2,5.32951e+06
-karst_roi_meco,excepted_endpoints,5292
+karst_roi_meco,excepted_endpoints,5368
 karst_roi_meco,exceptions,10
-karst_roi_meco,hold_slack_ns,0.056018
-karst_roi_meco,max_delays_ns,38.7125
+karst_roi_meco,hold_slack_ns,0.056835
+karst_roi_meco,max_delays_ns,54.9845
 karst_roi_meco,period_ns,12.475
-karst_roi_meco,power_mw,82.5999
-karst_roi_meco,setup_slack_ns,0.617018
-karst_roi_meco,synth_cells,45817
-karst_roi_meco,timed_endpoints,66004
-karst_roi_meco,wire_length_um,4.72161e+06
+karst_roi_meco,power_mw,84.9656
+karst_roi_meco,setup_slack_ns,0.153602
+karst_roi_meco,synth_cells,48931
+karst_roi_meco,timed_endpoints,101157
+karst_roi_meco,wire_length_um,5.05856e+06
