@@ -93,3 +93,47 @@ against 3%::
     figures: power_mw=92.895
 
 
+Frozen check
+------------
+
+Sign-off's frozen check of the metal-only revision counted 21 rerouted nets
+against the stage's 20 touched nets (``nets_rerouted`` in the report's
+figures; the ECO revision's check counted 284). A net-by-net comparison of
+the NETS sections of the two DEFs that the check reads
+(``build/eco/karst_roi_eco.def``, 76,399 nets, and
+``build/meco/karst_roi_meco.def``, 76,407) found exactly the stage's 20 nets
+changed or new and no other, and equal SPECIALNETS. The FILLS section
+changed, from 866,416 to 866,373 shapes. As in run 20, the extra item goes
+with the fill, and the check's report names no net, so it stays open and not
+confirmed.
+
+Earlier releases
+----------------
+
+A clean clone of release 1.3 (``2c3b3f0``) ran ``make synth`` on this
+machine and gave 45,960 cells with 207 clock gates, as its records give. Its layout was not rebuilt in this run, and releases
+1.0 to 1.2 were not rebuilt.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``3b92c0d`` with an empty HOME passed
+22 of its 22 steps in about 17 minutes, beside the release run below.
+
+Release bars
+------------
+
+``signoff run signoff/karst_roi.toml --release`` in the same clone, at commit
+``3b92c0d``, passed every check but one, and the record check found every
+figure equal to ``runs/signoff.csv``::
+
+    FAIL  mutants      1 of 2 items passed, 788 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL karst_roi (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+At a release only the design's testbench counts, and its survivors are
+mutants 1, 3, 10, 25 and 28 (specification, section Mutants). Mutants 3 and
+25 came with the release 1.4 RTL and need a radius or a data-hold check that
+the fixed testbench does not have, so the bar is missed by one. The ECO and
+metal-only configurations were not run with ``--release`` in this session.
