@@ -136,4 +136,4 @@ At a release only the design's testbench counts, and its survivors are
 mutants 1, 3, 10, 25 and 28 (specification, section Mutants). Mutants 3 and
 25 came with the release 1.4 RTL and need a radius or a data-hold check that
 the fixed testbench does not have, so the bar is missed by one. The ECO and
-metal-only configurations were not run with ``--release`` in this session.
+metal-only configurations were not run with ``--release``.
