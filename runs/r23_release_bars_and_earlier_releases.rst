@@ -90,3 +90,9 @@ picture, and each equals the picture committed at its release byte for byte. The
 stages made the changes that runs 08, 10, 12 and 18 record, and every
 ``eco-checks`` and ``meco-checks`` passed. Sign-off was not run in full on
 the earlier releases.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``da65557`` with an empty HOME passed
+22 of its 22 steps.
