@@ -799,9 +799,9 @@ AGE_SECOND = (0, 63)
 AGE_LAST = ((15, 16), (47, 48))
 
 
-def queue_age() -> Case:
+def queue_age(first: int = 0, name: str = "queue_age") -> Case:
     rng = random.Random(1015)
-    case = Case("queue_age")
+    case = Case(name)
 
     # Two fillers take the ROI credits, then four holders whose holds end one after another
     holders = [straight_track(rng, centre) for centre in AGE_HOLDERS]
@@ -814,11 +814,11 @@ def queue_age() -> Case:
     hits = [make_hit(rng, layer, bin6 * 256 + rng.randrange(256), FAR)
             for layer in range(km.LAYERS) for bins in held for bin6 in sorted(bins) for _ in range(4)]
     rng.shuffle(hits)
-    case.add_event(0, tracks, hits)
+    case.add_event(first, tracks, hits)
 
     # Next event in the other half
     word = straight_track(rng, 60)
-    case.add_event(1, [word], hits_near(rng, word, case.config, 3, 2, reach=0.8))
+    case.add_event(first + 1, [word], hits_near(rng, word, case.config, 3, 2, reach=0.8))
 
     # Fill every queue, then refill entry 0 while entry 4 waits and entry 4 while entry 0 waits
     # Entry 0 takes a hit of the first holder, entries 1 to 3 of the last and entries 4 to 7 of
@@ -847,7 +847,7 @@ def queue_age() -> Case:
         for bin6, slot in sorted(positions[bank]):
             phi = bin6 * 256 + SLOT_PHI[slot] + rng.randint(-4, 4)
             probes.append(random_track(rng, phi0=phi * 4, curv=0, z0=0, cot=0))
-    case.add_event(2, probes, hits)
+    case.add_event(first + 2, probes, hits)
     case.sync()
     case.checkpoint((0, 0))
 
@@ -857,7 +857,7 @@ def queue_age() -> Case:
         hits = case.hits.transfers[:index] + case.hits.transfers[index + 1:]
         lost = km.run(case.tracks.transfers, hits, case.config)
         if (lost.roi, lost.refined) == (whole.roi, whole.refined):
-            raise RuntimeError(f"queue_age: hit {index} changes no output when it is lost")
+            raise RuntimeError(f"{name}: hit {index} changes no output when it is lost")
     return case
 
 
@@ -1154,9 +1154,9 @@ def digit_stage(rng: random.Random, event: int, config: km.Config) -> Tuple[List
     raise RuntimeError(f"radius_digits: no tracks of event {event} show every wrong digit")
 
 
-def radius_digits() -> Case:
+def radius_digits(first: int = 0, name: str = "radius_digits") -> Case:
     rng = random.Random(1016)
-    case = Case("radius_digits")
+    case = Case(name)
 
     # One event a stage, its radii written before the sources run to its sync point
     configs = []
@@ -1166,8 +1166,9 @@ def radius_digits() -> Case:
         sync = len(case.syncs)
         case.staged_writes += [(sync, address, data) for address, data in config.register_writes()
                                if 0x010 <= address < 0x020]
-        words, hits = digit_stage(rng, stage, config)
-        case.add_event(stage, words, hits)
+        event = (first + stage) & 0xF
+        words, hits = digit_stage(rng, event, config)
+        case.add_event(event, words, hits)
         configs += [config] * (len(case.tracks) - len(configs))
         case.sync()
     case.schedule = lambda index: configs[index]
@@ -1188,8 +1189,48 @@ def radius_digits() -> Case:
     return case
 
 
+# Phases that a run of the design's bench adds after its own case has drained
+
+def next_event(parent: Case) -> int:
+    last = parent.tracks.transfers[-1].event
+    if parent.hits.transfers[-1].event != last:
+        raise RuntimeError(f"{parent.name}: the two streams end in different events")
+    return (last + 1) & 0xF
+
+
+def check_phase(parent: Case, phase: Case):
+    # The phase must give the same outputs after the parent's last segment as on its own
+    start = parent.segments[-1]
+    count = len(parent.tracks) - start[0]
+    tracks = parent.tracks.transfers[start[0]:] + phase.tracks.transfers
+    hits = parent.hits.transfers[start[1]:] + phase.hits.transfers
+    joined = km.run(tracks, hits, schedule=lambda index: parent.config_at(start[0] + index) if index < count
+                    else phase.config_at(index - count))
+    before = parent.model(start[0], start[1], len(parent.tracks), len(parent.hits))
+    alone = phase.model(0, 0, len(phase.tracks), len(phase.hits))
+    if (joined.roi, joined.refined) != (before.roi + alone.roi, before.refined + alone.refined):
+        raise RuntimeError(f"{phase.name}: outputs differ when it follows {parent.name}")
+
+
+def axi_radii() -> Case:
+    # The radii of every stage of radius_digits, after the axi run
+    parent = axi()
+    phase = radius_digits(next_event(parent), "axi_radii")
+    check_phase(parent, phase)
+    return phase
+
+
+def handover_age() -> Case:
+    # The write-queue order of queue_age, after the handover run
+    parent = handover()
+    phase = queue_age(next_event(parent), "handover_age")
+    check_phase(parent, phase)
+    return phase
+
+
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
-        axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits]
+        axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
+        axi_radii, handover_age]
 
 
 # Expected outputs
