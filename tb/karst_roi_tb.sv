@@ -47,6 +47,7 @@ module karst_roi_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_TOGGLE = 3;
+  localparam int READY_PACED = 4;
 
   // Clocks and resets
 
@@ -424,6 +425,27 @@ module karst_roi_tb;
     if (started && off_edge(axi_edge_time))
       fail("an AXI ready or valid output changed between axi_clk edges");
 
+  // Data outputs change only at loads
+
+  // A load is an edge after which valid is high, and before which valid was low or a transfer
+  // took place. The check rests while rst_n is low, because a core reset clears the output
+  // registers.
+  logic roi_ready_s = 1'b0;
+  logic ref_ready_s = 1'b0;
+  bit data_judged = 1'b0;
+
+  always @(negedge clk) begin
+    if (data_judged && rst_n && roi_data !== roi_data_s && !(roi_valid && (!roi_valid_s || roi_ready_s)))
+      fail($sformatf("roi_data changed from %h to %h at an edge that loads no record (roi_valid %b to %b, roi_ready %b)",
+                     roi_data_s, roi_data, roi_valid_s, roi_valid, roi_ready_s));
+    if (data_judged && rst_n && ref_data !== ref_data_s && !(ref_valid && (!ref_valid_s || ref_ready_s)))
+      fail($sformatf("ref_data changed from %h to %h at an edge that loads no track (ref_valid %b to %b, ref_ready %b)",
+                     ref_data_s, ref_data, ref_valid_s, ref_valid, ref_ready_s));
+    roi_ready_s <= roi_ready;
+    ref_ready_s <= ref_ready;
+    data_judged <= outputs_armed && rst_n;
+  end
+
   // Reset monitors
 
   always @(posedge clk) begin
@@ -638,6 +660,7 @@ module karst_roi_tb;
   // Output sinks
 
   int roi_mode = READY_HIGH;
+  int roi_pace = 1;
   int refined_mode = READY_HIGH;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -653,6 +676,7 @@ module karst_roi_tb;
       READY_LOW: return 1'b0;
       READY_RANDOM: return next_random();
       READY_TOGGLE: return ~current;
+      READY_PACED: return cycle % roi_pace == 0;
       default: return 1'b1;
     endcase
   endfunction
@@ -1125,6 +1149,7 @@ module karst_roi_tb;
     expect_idle(checkpoint);
     $display("ROI records %0d, refined tracks %0d, %0d ROI and %0d refined mismatches",
              roi_seen, refined_seen, roi_errors, refined_errors);
+    run_added_phase();
     finish_run_now();
   endtask
 
@@ -1799,6 +1824,119 @@ module karst_roi_tb;
     wait_sources(1);
     wait_outputs(1);
     finish_run(0, zero);
+  endtask
+
+  // Added phases
+
+  // The axi and handover runs go on with a case of their own once theirs has drained. Its events
+  // follow the run's last one, and bits 47:44 of each configuration entry give the sync point
+  // before which the entry is written, when every earlier output has left.
+  localparam int QUIET_CYCLES = 300;
+  localparam int ROI_BUFFER = 10;
+  localparam int AGE_PACE = 6;
+
+  task automatic start_phase(string name);
+    $display("cycle %0d: run %s goes on with case %s", cycle, test_name, name);
+    expect_write(ADDR_COUNTER_CLEAR, 32'h1, 4'hF, OKAY);
+    wait_cycles(10);
+
+    // Load the case of the phase and start its sources and scoreboard from the first entry
+    test_name = name;
+    load_case();
+    track_next = 0;
+    track_limit = 0;
+    hit_next = 0;
+    hit_limit = 0;
+    roi_position = 0;
+    refined_position = 0;
+    segment = 0;
+  endtask
+
+  task automatic write_staged(int index);
+    int written;
+    written = 0;
+    for (int entry = 1; entry <= write_total; entry++) begin
+      if (int'(config_memory[entry][47:44]) == index) begin
+        expect_write(config_memory[entry][43:32], config_memory[entry][31:0], 4'hF, OKAY);
+        written++;
+      end
+    end
+    if (written > 0)
+      $display("cycle %0d: %0d configuration writes before sync point %0d", cycle, written, index);
+  endtask
+
+  task automatic end_phase();
+    wait_outputs(sync_total - 1);
+    wait_cycles(200);
+    check(roi_position == roi_total,
+          $sformatf("scoreboard at ROI record %0d of %0d in case %s", roi_position, roi_total, test_name));
+    check(refined_position == refined_total,
+          $sformatf("scoreboard at refined track %0d of %0d in case %s", refined_position, refined_total,
+                    test_name));
+    expect_counters(0, zero);
+    expect_idle(0);
+    $display("case %s: %0d ROI records and %0d refined tracks compared", test_name, roi_position, refined_position);
+  endtask
+
+  // Radii whose digits take every triplet, among them bits 9:7 at 111 in every layer
+  task automatic radii_phase();
+    start_phase("axi_radii");
+    for (int index = 0; index < sync_total; index++) begin
+      write_staged(index);
+      run_phase(index);
+    end
+    end_phase();
+  endtask
+
+  // Write-queue entries refilled while an older entry waits, in every queue. With the ROI link
+  // stalled until the hit stream goes quiet, pass two stops at 8 held records, two credits short
+  // of the next track. Two records are let out, and the next track's four fill the buffer. The
+  // link then takes one record in AGE_PACE cycles, so the holds end at least 24 cycles apart and
+  // every queue refills its entry before the next hold ends.
+  task automatic queue_age_phase();
+    int quiet;
+    int taken;
+    start_phase("handover_age");
+    write_staged(0);
+    roi_mode = READY_LOW;
+    release_to(0);
+    quiet = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge clk);
+      quiet = hit_valid && hit_ready_s ? 0 : quiet + 1;
+    end
+    check(4 * refined_position - roi_position == ROI_BUFFER - 2,
+          $sformatf("%0d ROI records held at the stalled link, expected %0d", 4 * refined_position - roi_position,
+                    ROI_BUFFER - 2));
+
+    // Let two records out
+    @(negedge clk);
+    taken = roi_position;
+    roi_mode = READY_HIGH;
+    while (roi_position < taken + 1)
+      @(negedge clk);
+    roi_mode = READY_LOW;
+    repeat (100)
+      @(negedge clk);
+    check(roi_position == taken + 2 && 4 * refined_position - roi_position == ROI_BUFFER,
+          $sformatf("%0d ROI records taken and %0d held, expected 2 and %0d", roi_position - taken,
+                    4 * refined_position - roi_position, ROI_BUFFER));
+    $display("cycle %0d: %0d of %0d hits taken, roi_ready high on one cycle in %0d", cycle, hit_next,
+             sync_hit(0), AGE_PACE);
+    roi_pace = AGE_PACE;
+    roi_mode = READY_PACED;
+    wait_sources(0);
+    wait_outputs(0);
+    roi_mode = READY_HIGH;
+    end_phase();
+  endtask
+
+  task automatic run_added_phase();
+    case (test_name)
+      "axi": radii_phase();
+      "handover": queue_age_phase();
+      default: ;
+    endcase
   endtask
 
   initial begin
