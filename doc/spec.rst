@@ -1486,9 +1486,11 @@ Run               Content and pass condition
                   address, a write and a read of one register in one cycle, a
                   read during a core reset, a counter clear, and dropped
                   hits against a counter clear (section `Metal-only
-                  revision`_)
+                  revision`_), then the case ``axi_radii``, with new layer
+                  radii before each of its eight events
 ``handover``      a bin held by a stalled pass two while the next-but-one
-                  event writes the same bin
+                  event writes the same bin, then the case ``handover_age``,
+                  with every write queue refilled while an older entry waits
 ``realign``       ``rst_n`` alone with the track stream ahead, tracks up to
                   six events ahead of the event being written, and an event
                   that the hit source skips behind four full read sets
@@ -1497,13 +1499,50 @@ Run               Content and pass condition
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
 
+Every run holds both output streams to the rule of the interface
+specification, section Output order, that the data output changes only at an
+edge at which a record or track is loaded. A load is an edge after which valid
+is high, and before which valid was low or a transfer took place. In every
+other cycle ``roi_data`` and ``ref_data`` must keep their value, also while
+valid is low. The check rests while ``rst_n`` is low, because a core reset
+clears the output registers. The interface specification gives no such rule
+for ``s_axi_rdata`` while ``s_axi_rvalid`` is low, so the testbench leaves it
+free there.
+
+The ``axi`` and ``handover`` runs go on with a case of their own once their
+first case has drained. The testbench clears the counters, loads the second
+case and starts its sources and scoreboard from its first entry. Each phase
+ends as a run does, with every output compared, the counters of its case and
+``STATUS`` of the idle engine. The case generator numbers the events of each
+phase on from the last event of the run's first case, and checks with the
+reference model that the phase gives the same outputs after that case as on
+its own. Bits 47:44 of each entry of a phase's configuration give the sync
+point before which it is written, when every earlier output has left, so
+each track uses one set of values.
+
+==================  ==========================================================
+Case                Content
+==================  ==========================================================
+``axi_radii``       the tracks, hits and radii of ``radius_digits`` (below):
+                    new radii before each of eight events, so that every
+                    layer's radius takes all eight triplets at digits 1 to 5,
+                    bits 9:7 = 111 among them
+``handover_age``    the stimulus of ``queue_age`` (below) with its ROI link
+                    control: stalled until the hit stream has been quiet for
+                    300 cycles, two records let out, with the count of held
+                    records checked before and after, and then one
+                    ``roi_ready`` cycle in six
+==================  ==========================================================
+
 A second testbench, ``tb/karst_roi_queue_tb.sv``, runs four cases of its own
-with the ROI link stalled until the hit stream stops. The twelve runs leave
-most queue entries unused, and each writes at most one set of layer radii, so
-mutants in the queue entries and in the radius digits would survive. They also
-place no hit, inside the phi window, exactly 256 below a z centre, which the
-window compare must exclude (section `Window compare`_), and only the
-``overflow`` run places one 128 below a phi centre.
+with the ROI link stalled until the hit stream stops. Up to release 1.4 the
+twelve runs left most queue entries unused and wrote at most one set of layer
+radii each, so mutants in the queue entries and in the radius digits
+survived them. The two phases above now carry the stimulus of ``queue_age``
+and ``radius_digits`` into the design's testbench. The twelve runs of release
+1.4 placed no hit, inside the phi window, exactly 256 below a z centre, which
+the window compare must exclude (section `Window compare`_), and only the
+``overflow`` run placed one 128 below a phi centre.
 
 =================  ===========================================================
 Run                Content
@@ -1542,7 +1581,8 @@ windows across phi 0 from both ends, and z centres of -2048 and 2047 with a hit
 at the other end of the z range. The generator checks that every layer has
 each of these in both banks, and that each hit changes a ROI record or a
 refined track when its compare alone gives the other answer. A matcher that
-takes the hit 256 below the z centre passes the twelve runs and fails this one.
+takes the hit 256 below the z centre passed the twelve runs of release 1.4 and
+fails this one.
 
 In each round, once the hits have stopped, the testbench lets exactly two ROI
 records leave the stalled link, so that the next track's four records fill the
