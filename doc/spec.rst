@@ -1716,32 +1716,29 @@ cannot return within 32 cycles of the edge that accepts the event's last hit.
 Mutants
 -------
 
-On the RTL of release 1.4 the two testbenches catch all 30 mutants that
-sign-off draws over all modules and all 20 of those in control logic. The
-design's testbench alone catches 25 of the 30 (83.3%), which is the figure at
-a release, because the second testbench does not count there, and the bar
-there is 26. Five mutants are caught by the second testbench only:
+With the testbench of release 1.4.1 the design's testbench alone catches all
+30 mutants that sign-off draws over all modules and all 20 of those in control
+logic (run 24). That is the figure at a release, where the second testbench
+does not count, and its bar is 26 and 14. In release 1.4 the design's
+testbench caught 25 of the 30 and missed the release bar, and these five were
+caught by the second testbench only. The runs that catch them now are:
 
-======  ==================================================  ====================
-Mutant  Change                                              Caught by
-======  ==================================================  ====================
-1       one free flag of write queue 3 inverted             ``queue_age``
-3       radius digit 4 of layer 3 reads triplet 111 as 011  ``radius_digits``
-10      the clock of one write-queue entry stopped          ``queue_age``
-25      ``roi_data`` bit 45 flips while no record loads     ``queue_age``
-28      one bin bit of a write-queue entry held at 0        ``queue_age``
-======  ==================================================  ====================
+======  ==================================================  ===============  =====================
+Mutant  Change                                              Caught by        First failing check
+======  ==================================================  ===============  =====================
+1       one free flag of write queue 3 inverted             ``handover``     refined track compare
+3       radius digit 4 of layer 3 reads triplet 111 as 011  ``axi``          ROI record compare
+10      the clock of one write-queue entry stopped          ``handover``     refined track compare
+25      ``roi_data`` bit 45 flips while no record loads     ``roi_stall``    data hold check
+28      one bin bit of a write-queue entry held at 0        ``handover``     refined track compare
+======  ==================================================  ===============  =====================
 
-Mutants 3 and 25 come with the release 1.4 RTL. Mutant 3 needs a layer 3
-radius whose bits 9:7 are all 1. The design's testbench writes one set of
-radii a run, and its cases use (400, 700, 1000, 1300) and (450, 800, 1100,
-1500), so no run can show it. Mutant 25 changes ``roi_data`` only while
-``roi_valid`` is low, which the interface specification rules out and the
-design's testbench does not check. The design's testbench and its twelve
-cases are fixed, and its run list is full, so neither can be caught there.
-The release's mutant check therefore misses its bar by one. It needs a case
-with such a radius or a check that the data outputs hold while nothing
-loads, in the design's testbench.
+Mutant 3 shows only with a layer 3 radius whose bits 9:7 are all 1, which the
+``axi_radii`` case writes, and mutants 1, 10 and 28 only when a queue entry is
+refilled while an older entry waits, which ``handover_age`` drives. Mutant 25
+changes ``roi_data`` only while ``roi_valid`` is low, which the data hold
+check catches at cycle 10, just after the reset. The run named is the one
+that sign-off's mutant check reports.
 
 The runs of section `Release timing`_ catch the two mutants that move a drop
 earlier or a release later, which change only the timing of the outputs. A
