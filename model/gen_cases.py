@@ -1189,7 +1189,7 @@ def radius_digits(first: int = 0, name: str = "radius_digits") -> Case:
     return case
 
 
-# Phases that a run of the design's bench adds after its own case has drained
+# Phases of the design bench's runs
 
 def next_event(parent: Case) -> int:
     last = parent.tracks.transfers[-1].event
@@ -1199,7 +1199,7 @@ def next_event(parent: Case) -> int:
 
 
 def check_phase(parent: Case, phase: Case):
-    # The phase must give the same outputs after the parent's last segment as on its own
+    # Same outputs after the parent as alone
     start = parent.segments[-1]
     count = len(parent.tracks) - start[0]
     tracks = parent.tracks.transfers[start[0]:] + phase.tracks.transfers
@@ -1213,7 +1213,7 @@ def check_phase(parent: Case, phase: Case):
 
 
 def axi_radii() -> Case:
-    # The radii of every stage of radius_digits, after the axi run
+    # radius_digits after the axi run
     parent = axi()
     phase = radius_digits(next_event(parent), "axi_radii")
     check_phase(parent, phase)
@@ -1221,7 +1221,7 @@ def axi_radii() -> Case:
 
 
 def handover_age() -> Case:
-    # The write-queue order of queue_age, after the handover run
+    # queue_age after the handover run
     parent = handover()
     phase = queue_age(next_event(parent), "handover_age")
     check_phase(parent, phase)

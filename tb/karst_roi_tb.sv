@@ -425,25 +425,34 @@ module karst_roi_tb;
     if (started && off_edge(axi_edge_time))
       fail("an AXI ready or valid output changed between axi_clk edges");
 
+  always @(roi_data or ref_data)
+    if (started && off_edge(clk_rise_time))
+      fail("roi_data or ref_data changed between clk edges");
+
   // Data outputs change only at loads
 
   // A load is an edge after which valid is high, and before which valid was low or a transfer
-  // took place. The check rests while rst_n is low, because a core reset clears the output
-  // registers.
+  // took place. A core reset returns the output buffers to their reset state, which may act up
+  // to the third clk edge after rst_n falls, so an edge is judged only when rst_n was high at it
+  // and at the two edges before.
   logic roi_ready_s = 1'b0;
   logic ref_ready_s = 1'b0;
-  bit data_judged = 1'b0;
+  logic [2:0] core_pin_edges = '0;
+
+  always @(posedge clk)
+    core_pin_edges <= {core_pin_edges[1:0], rst_n};
 
   always @(negedge clk) begin
-    if (data_judged && rst_n && roi_data !== roi_data_s && !(roi_valid && (!roi_valid_s || roi_ready_s)))
+    if (outputs_armed && &core_pin_edges && roi_data !== roi_data_s
+        && !(roi_valid && (!roi_valid_s || roi_ready_s)))
       fail($sformatf("roi_data changed from %h to %h at an edge that loads no record (roi_valid %b to %b, roi_ready %b)",
                      roi_data_s, roi_data, roi_valid_s, roi_valid, roi_ready_s));
-    if (data_judged && rst_n && ref_data !== ref_data_s && !(ref_valid && (!ref_valid_s || ref_ready_s)))
+    if (outputs_armed && &core_pin_edges && ref_data !== ref_data_s
+        && !(ref_valid && (!ref_valid_s || ref_ready_s)))
       fail($sformatf("ref_data changed from %h to %h at an edge that loads no track (ref_valid %b to %b, ref_ready %b)",
                      ref_data_s, ref_data, ref_valid_s, ref_valid, ref_ready_s));
     roi_ready_s <= roi_ready;
     ref_ready_s <= ref_ready;
-    data_judged <= outputs_armed && rst_n;
   end
 
   // Reset monitors
@@ -1828,9 +1837,8 @@ module karst_roi_tb;
 
   // Added phases
 
-  // The axi and handover runs go on with a case of their own once theirs has drained. Its events
-  // follow the run's last one, and bits 47:44 of each configuration entry give the sync point
-  // before which the entry is written, when every earlier output has left.
+  // A phase's events follow the run's last event, so the engine sees one stream. Bits 47:44 of a
+  // configuration entry give the sync point before which it is written.
   localparam int QUIET_CYCLES = 300;
   localparam int ROI_BUFFER = 10;
   localparam int AGE_PACE = 6;
@@ -1840,7 +1848,7 @@ module karst_roi_tb;
     expect_write(ADDR_COUNTER_CLEAR, 32'h1, 4'hF, OKAY);
     wait_cycles(10);
 
-    // Load the case of the phase and start its sources and scoreboard from the first entry
+    // Load the phase's case
     test_name = name;
     load_case();
     track_next = 0;
@@ -1875,10 +1883,11 @@ module karst_roi_tb;
                     test_name));
     expect_counters(0, zero);
     expect_idle(0);
-    $display("case %s: %0d ROI records and %0d refined tracks compared", test_name, roi_position, refined_position);
+    $display("case %s: %0d ROI records and %0d refined tracks compared, %0d ROI and %0d refined mismatches in the run",
+             test_name, roi_position, refined_position, roi_errors, refined_errors);
   endtask
 
-  // Radii whose digits take every triplet, among them bits 9:7 at 111 in every layer
+  // Radii with every digit triplet
   task automatic radii_phase();
     start_phase("axi_radii");
     for (int index = 0; index < sync_total; index++) begin
@@ -1888,16 +1897,17 @@ module karst_roi_tb;
     end_phase();
   endtask
 
-  // Write-queue entries refilled while an older entry waits, in every queue. With the ROI link
-  // stalled until the hit stream goes quiet, pass two stops at 8 held records, two credits short
-  // of the next track. Two records are let out, and the next track's four fill the buffer. The
-  // link then takes one record in AGE_PACE cycles, so the holds end at least 24 cycles apart and
-  // every queue refills its entry before the next hold ends.
+  // Queue entries refilled behind older ones
+  // Pass two stops at 8 held records, two credits short of the next track, so two records are
+  // let out for that track to fill the buffer. At one record in six cycles the holds then end at
+  // least 24 cycles apart, and every queue refills its entry before the next hold ends.
   task automatic queue_age_phase();
     int quiet;
     int taken;
     start_phase("handover_age");
     write_staged(0);
+
+    // Stall until the hits stop
     roi_mode = READY_LOW;
     release_to(0);
     quiet = 0;
@@ -1921,6 +1931,8 @@ module karst_roi_tb;
     check(roi_position == taken + 2 && 4 * refined_position - roi_position == ROI_BUFFER,
           $sformatf("%0d ROI records taken and %0d held, expected 2 and %0d", roi_position - taken,
                     4 * refined_position - roi_position, ROI_BUFFER));
+
+    // Paced release
     $display("cycle %0d: %0d of %0d hits taken, roi_ready high on one cycle in %0d", cycle, hit_next,
              sync_hit(0), AGE_PACE);
     roi_pace = AGE_PACE;
