@@ -1504,9 +1504,12 @@ specification, section Output order, that the data output changes only at an
 edge at which a record or track is loaded. A load is an edge after which valid
 is high, and before which valid was low or a transfer took place. In every
 other cycle ``roi_data`` and ``ref_data`` must keep their value, also while
-valid is low. The check rests while ``rst_n`` is low, because a core reset
-clears the output registers. The interface specification gives no such rule
-for ``s_axi_rdata`` while ``s_axi_rvalid`` is low, so the testbench leaves it
+valid is low, and they may change only just after a rising edge of ``clk``.
+A core reset returns the output buffers to their reset state, which can act
+up to the third edge after ``rst_n`` falls (interface specification, section
+Resets), so an edge is not judged when ``rst_n`` was low at it or at one of
+the two edges before. The interface specification gives no such rule for
+``s_axi_rdata`` while ``s_axi_rvalid`` is low, so the testbench leaves it
 free there.
 
 The ``axi`` and ``handover`` runs go on with a case of their own once their
@@ -1523,15 +1526,15 @@ each track uses one set of values.
 ==================  ==========================================================
 Case                Content
 ==================  ==========================================================
-``axi_radii``       the tracks, hits and radii of ``radius_digits`` (below):
-                    new radii before each of eight events, so that every
+``axi_radii``       the tracks, hits and radii of ``radius_digits`` (below),
+                    with new radii before each of eight events, so that every
                     layer's radius takes all eight triplets at digits 1 to 5,
                     bits 9:7 = 111 among them
 ``handover_age``    the stimulus of ``queue_age`` (below) with its ROI link
-                    control: stalled until the hit stream has been quiet for
-                    300 cycles, two records let out, with the count of held
-                    records checked before and after, and then one
-                    ``roi_ready`` cycle in six
+                    control. The link stays stalled until the hit stream has
+                    been quiet for 300 cycles, two records are let out, with
+                    the count of held records checked before and after, and
+                    the link then takes one record in six cycles
 ==================  ==========================================================
 
 A second testbench, ``tb/karst_roi_queue_tb.sv``, runs four cases of its own
