@@ -1732,7 +1732,7 @@ Mutant  Change                                              Caught by        Fir
 1       one free flag of write queue 3 inverted             ``handover``     refined track compare
 3       radius digit 4 of layer 3 reads triplet 111 as 011  ``axi``          ROI record compare
 10      the clock of one write-queue entry stopped          ``handover``     refined track compare
-25      ``roi_data`` bit 45 flips while no record loads     ``roi_stall``    data hold check
+25      ``roi_data`` bit 45 flips while no record loads     ``core_reset``   data hold check
 28      one bin bit of a write-queue entry held at 0        ``handover``     refined track compare
 ======  ==================================================  ===============  =====================
 
@@ -1740,7 +1740,7 @@ Mutant 3 shows only with a layer 3 radius whose bits 9:7 are all 1, which the
 ``axi_radii`` case writes, and mutants 1, 10 and 28 only when a queue entry is
 refilled while an older entry waits, which ``handover_age`` drives. Mutant 25
 changes ``roi_data`` only while ``roi_valid`` is low, which the data hold
-check catches at cycle 10, just after the reset. The run named is the one
+check catches at cycle 12, the first edge that it judges after the reset. The run named is the one
 that sign-off's mutant check reports.
 
 The runs of section `Release timing`_ catch the two mutants that move a drop
