@@ -33,6 +33,7 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 21    metal-only on the run 20 ECO           meco, checks     +0.138    0       +0.058  n/a       n/a    n/a
 22    clean checkout, release 1.4            sign-off, three  +0.267    0       +0.044  25 edges  0      836,689
 23    release 1.4, ECO and metal-only        release bars     +0.154    0       +0.057  n/a       0      836,861
+24    clean checkout, release 1.4.1          release, three   +0.267    0       +0.044  25 edges  0      836,689
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -60,3 +61,4 @@ Records:
 * `Run 21: the metal-only stage on the release 1.4 layout, the STATUS term behind the fire mux <r21_metal_only_fire_mux.rst>`_
 * `Run 22: release 1.4, three revisions from a clean checkout <r22_release.rst>`_
 * `Run 23: release bars of the ECO and metal-only revisions, earlier releases rebuilt <r23_release_bars_and_earlier_releases.rst>`_
+* `Run 24: release 1.4.1, the design testbench at the release mutant bar <r24_release_1_4_1_testbench.rst>`_

@@ -2,7 +2,7 @@ Timing summary of the revisions
 ===============================
 
 Worst setup and hold slack, in ns, and the worst slew against its limit,
-from the sign-off reports of run 22 for the three revisions of release 1.4.
+from the sign-off reports of run 24 for the three revisions of release 1.4.1.
 ``func_fast`` is the speed grade at 10.848 ns (92.18 MHz). Each slack is the worst of the register
 and port paths of its mode and corner. The base revision has 40 ps of hold
 uncertainty and a 1.5 ns transition limit, the ECO and metal-only revisions
