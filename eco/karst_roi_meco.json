@@ -4,6 +4,7 @@
     "build/meco/rtl/karst_clock_gate.sv",
     "build/meco/rtl/karst_reset_sync.sv",
     "build/meco/rtl/karst_axi_regs.sv",
+    "build/meco/rtl/karst_event_order.sv",
     "build/meco/rtl/karst_track_in.sv",
     "build/meco/rtl/karst_projector.sv",
     "build/meco/rtl/karst_context_table.sv",

@@ -9,7 +9,9 @@ module karst_hit_writer #(
     input  logic                    scan_en,
     input  logic                    hit_valid,
     input  logic [39:0]             hit_data,
-    input  logic [3:0]              hit_event,
+    input  logic [5:0]              hit_number,
+    input  logic                    hit_stall,
+    output logic                    hit_accept,
     input  logic                    hit_last,
     output logic                    hit_ready,
     input  logic                    release_valid,
@@ -27,8 +29,8 @@ module karst_hit_writer #(
     output logic [255:0]            wr_data,
     output logic                    handover_valid,
     output logic                    handover_half,
-    output logic [3:0]              handover_tag,
-    output logic [3:0]              writer_event,
+    output logic [5:0]              handover_tag,
+    output logic [5:0]              writer_event,
     output logic                    writer_event_valid,
     output logic [11:0]             occ_lo_count,
     output logic [11:0]             occ_hi_count,
@@ -51,18 +53,18 @@ module karst_hit_writer #(
     logic        accept;
     logic        input_valid;
     logic [39:0] input_hit;
-    logic [3:0]  input_event;
+    logic [5:0]  input_event;
     logic        input_last;
     logic        input_valid_next;
 
     // Entry skid, whose head is the entry decision stage
     logic        head_valid;
     logic [39:0] head_hit;
-    logic [3:0]  head_event;
+    logic [5:0]  head_event;
     logic        head_last;
     logic        spare_valid;
     logic [39:0] spare_hit;
-    logic [3:0]  spare_event;
+    logic [5:0]  spare_event;
     logic        spare_last;
     logic        skid_room;
     logic        input_move;
@@ -134,13 +136,13 @@ module karst_hit_writer #(
 
     // Half ownership
     half_state_t half_state [2];
-    logic [3:0]  half_tag [2];
+    logic [5:0]  half_tag [2];
     logic        current_valid;
     logic        current_half;
-    logic [3:0]  current_event;
-    logic [3:0]  last_event;
+    logic [5:0]  current_event;
+    logic [5:0]  last_event;
     logic        event_started;
-    logic [3:0]  oldest_event;
+    logic [5:0]  oldest_event;
     logic        first_closed;
     logic [1:0]  half_free;
     logic [1:0]  half_closed;
@@ -151,6 +153,7 @@ module karst_hit_writer #(
 
     // Port handshake
     assign accept = hit_valid && hit_ready;
+    assign hit_accept = accept;
 
     // Input register
     assign input_valid_next = accept || (input_valid && !skid_room);
@@ -166,7 +169,7 @@ module karst_hit_writer #(
     always_ff @(posedge clk) begin
         if (accept) begin
             input_hit <= hit_data;
-            input_event <= hit_event;
+            input_event <= hit_number;
             input_last <= hit_last;
         end
     end
@@ -185,7 +188,7 @@ module karst_hit_writer #(
         end else begin
             head_valid <= head_valid_next;
             spare_valid <= spare_valid_next;
-            hit_ready <= !(input_valid_next && head_valid_next && spare_valid_next);
+            hit_ready <= !(input_valid_next && head_valid_next && spare_valid_next) && !hit_stall;
         end
     end
 
@@ -221,7 +224,7 @@ module karst_hit_writer #(
     end
 
     // Check the spare against its old load wherever the spare is read later
-    logic [44:0] spare_old_next;
+    logic [46:0] spare_old_next;
 
     assign spare_old_next = (head_valid && input_move) ? {input_hit, input_event, input_last} : {spare_hit, spare_event, spare_last};
 
@@ -734,7 +737,7 @@ module karst_hit_writer #(
         if (!rst_n) begin
             handover_valid <= 1'b0;
             handover_half <= 1'b0;
-            handover_tag <= 4'd0;
+            handover_tag <= 6'd0;
         end else begin
             handover_valid <= handover_ready != 2'b00;
             if (handover_ready[1]) begin
@@ -752,8 +755,8 @@ module karst_hit_writer #(
         if (!rst_n) begin
             half_state[0] <= HALF_FREE;
             half_state[1] <= HALF_FREE;
-            half_tag[0] <= 4'd0;
-            half_tag[1] <= 4'd0;
+            half_tag[0] <= 6'd0;
+            half_tag[1] <= 6'd0;
         end else begin
             for (int h = 0; h < 2; h++) begin
                 if (release_valid && (release_half == 1'(h))) begin
@@ -778,8 +781,8 @@ module karst_hit_writer #(
         if (!rst_n) begin
             current_valid <= 1'b0;
             current_half <= 1'b0;
-            current_event <= 4'd0;
-            last_event <= 4'd0;
+            current_event <= 6'd0;
+            last_event <= 6'd0;
             event_started <= 1'b0;
         end else begin
             if (close_current) begin
@@ -821,7 +824,7 @@ module karst_hit_writer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            writer_event <= 4'd0;
+            writer_event <= 6'd0;
             writer_event_valid <= 1'b0;
         end else begin
             writer_event <= oldest_event;

@@ -145,11 +145,38 @@ module karst_roi #(
     logic        track_valid;
     logic        track_ready;
     logic [63:0] track_data;
-    logic [3:0]  track_event;
+    logic [5:0]  track_event;
     logic        track_last;
     logic        track_marker;
-    logic [3:0]  writer_event;
+    logic [5:0]  writer_event;
     logic        writer_event_valid;
+    logic        trk_accept;
+    logic        hit_accept;
+    logic [5:0]  trk_number;
+    logic [5:0]  hit_number;
+    logic        track_stall;
+    logic        hit_stall;
+    logic        stream_clear;
+
+    // Event numbers of both streams
+    // Only a reset of both domains clears the stream positions. The AXI reset is taken as
+    // the synchronizer gives it, on a path from axi_clk that is timed like the others.
+    assign stream_clear = !core_rst_n && !axi_core_rst_n;
+
+    karst_event_order u_event_order (
+        .clk                (clk),
+        .stream_clear       (stream_clear),
+        .trk_accept         (trk_accept),
+        .trk_event          (trk_event),
+        .hit_accept         (hit_accept),
+        .hit_event          (hit_event),
+        .writer_event       (writer_event),
+        .writer_event_valid (writer_event_valid),
+        .trk_number         (trk_number),
+        .hit_number         (hit_number),
+        .track_stall        (track_stall),
+        .hit_stall          (hit_stall)
+    );
 
     karst_track_in u_track_in (
         .clk                (clk),
@@ -157,7 +184,7 @@ module karst_roi #(
         .scan_en            (scan_en),
         .trk_valid          (trk_valid),
         .trk_data           (trk_data),
-        .trk_event          (trk_event),
+        .trk_number         (trk_number),
         .trk_last           (trk_last),
         .trk_ready          (trk_ready),
         .out_ready          (track_ready),
@@ -166,8 +193,8 @@ module karst_roi #(
         .out_event          (track_event),
         .out_last           (track_last),
         .out_marker         (track_marker),
-        .writer_event       (writer_event),
-        .writer_event_valid (writer_event_valid),
+        .track_stall        (track_stall),
+        .trk_accept         (trk_accept),
         .inc_track          (inc_track)
     );
 
@@ -202,7 +229,7 @@ module karst_roi #(
     // Track contexts
     logic        context_valid;
     logic [63:0] context_track;
-    logic [3:0]  context_event;
+    logic [5:0]  context_event;
     logic        context_last;
     logic        context_marker;
     logic [55:0] context_phi;
@@ -263,7 +290,7 @@ module karst_roi #(
     logic [255:0]            wr_data;
     logic                    handover_valid;
     logic                    handover_half;
-    logic [3:0]              handover_tag;
+    logic [5:0]              handover_tag;
     logic                    writer_idle;
 
     karst_hit_writer #(
@@ -275,7 +302,9 @@ module karst_roi #(
         .scan_en            (scan_en),
         .hit_valid          (hit_valid),
         .hit_data           (hit_data),
-        .hit_event          (hit_event),
+        .hit_number         (hit_number),
+        .hit_stall          (hit_stall),
+        .hit_accept         (hit_accept),
         .hit_last           (hit_last),
         .hit_ready          (hit_ready),
         .release_valid      (release_valid),

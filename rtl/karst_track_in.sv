@@ -6,31 +6,31 @@ module karst_track_in (
     input  logic        scan_en,
     input  logic        trk_valid,
     input  logic [63:0] trk_data,
-    input  logic [3:0]  trk_event,
+    input  logic [5:0]  trk_number,
     input  logic        trk_last,
     output logic        trk_ready,
     input  logic        out_ready,
     output logic        out_valid,
     output logic [63:0] out_data,
-    output logic [3:0]  out_event,
+    output logic [5:0]  out_event,
     output logic        out_last,
     output logic        out_marker,
-    input  logic [3:0]  writer_event,
-    input  logic        writer_event_valid,
+    input  logic        track_stall,
+    output logic        trk_accept,
     output logic        inc_track
 );
 
     logic        accept;
     logic        input_valid;
     logic [63:0] input_data;
-    logic [3:0]  input_event;
+    logic [5:0]  input_event;
     logic        input_last;
     logic        input_marker;
     logic        input_valid_next;
 
     logic        spare_valid;
     logic [63:0] spare_data;
-    logic [3:0]  spare_event;
+    logic [5:0]  spare_event;
     logic        spare_last;
     logic        spare_marker;
     logic        skid_room;
@@ -39,18 +39,9 @@ module karst_track_in (
     logic        out_valid_next;
     logic        spare_valid_next;
 
-    logic        newest_valid;
-    logic [3:0]  newest_event;
-    logic        first_valid;
-    logic [3:0]  first_event;
-    logic        advance_valid;
-    logic [3:0]  advance_event;
-    logic [3:0]  advance_reference;
-    logic [3:0]  advance;
-    logic        advance_stall;
-
     // Port handshake
     assign accept = trk_valid && trk_ready;
+    assign trk_accept = accept;
 
     // Input register
     assign input_valid_next = accept || (input_valid && !skid_room);
@@ -79,7 +70,7 @@ module karst_track_in (
 
     always_ff @(posedge input_clock) begin
         input_data <= trk_data;
-        input_event <= trk_event;
+        input_event <= trk_number;
         input_last <= trk_last;
         input_marker <= trk_data[63:56] == 8'd0;
     end
@@ -148,66 +139,29 @@ module karst_track_in (
         spare_marker <= input_marker;
     end
 
-    // Newest accepted event
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            newest_valid <= 1'b0;
-            newest_event <= 4'd0;
-            first_valid <= 1'b0;
-            first_event <= 4'd0;
-        end else begin
-            if (accept) begin
-                newest_valid <= 1'b1;
-                newest_event <= trk_event;
-            end
-            if (accept && !first_valid) begin
-                first_valid <= 1'b1;
-                first_event <= trk_event;
-            end
-        end
-    end
-
-    // Advance limit against the event being written
-    // The transfer of this cycle is included, since trk_ready is registered and would otherwise let one more track past the bound.
-    assign advance_valid = accept || newest_valid;
-    assign advance_event = accept ? trk_event : newest_event;
-
-    always_comb begin
-        if (writer_event_valid) begin
-            advance_reference = writer_event;
-        end else if (first_valid) begin
-            advance_reference = first_event;
-        end else begin
-            advance_reference = trk_event;
-        end
-    end
-
-    assign advance = advance_event - advance_reference;
-    assign advance_stall = advance_valid && ((advance == 4'd6) || (advance == 4'd7));
-
     // Ready for the next cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             trk_ready <= 1'b0;
         end else begin
-            trk_ready <= !(input_valid_next && out_valid_next && spare_valid_next) && !advance_stall;
+            trk_ready <= !(input_valid_next && out_valid_next && spare_valid_next) && !track_stall;
         end
     end
 
     // Check the gates against the loads
     // Each load next value is the register's load written with a hold and no gate. Its gate
     // must be open in every cycle in which that value differs from the register.
-    logic [69:0] input_word;
-    logic [69:0] head_word;
-    logic [69:0] spare_word;
-    logic [69:0] input_load_next;
-    logic [69:0] head_load_next;
-    logic [69:0] spare_load_next;
+    logic [71:0] input_word;
+    logic [71:0] head_word;
+    logic [71:0] spare_word;
+    logic [71:0] input_load_next;
+    logic [71:0] head_load_next;
+    logic [71:0] spare_load_next;
 
     assign input_word = {input_marker, input_last, input_event, input_data};
     assign head_word = {out_marker, out_last, out_event, out_data};
     assign spare_word = {spare_marker, spare_last, spare_event, spare_data};
-    assign input_load_next = accept ? {trk_data[63:56] == 8'd0, trk_last, trk_event, trk_data} : input_word;
+    assign input_load_next = accept ? {trk_data[63:56] == 8'd0, trk_last, trk_number, trk_data} : input_word;
     assign head_load_next = (leave && spare_valid) ? spare_word : ((leave || !out_valid) && input_move) ? input_word : head_word;
     assign spare_load_next = (out_valid && input_move) ? input_word : spare_word;
 

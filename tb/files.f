@@ -6,6 +6,7 @@ tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 rtl/karst_clock_gate.sv
 rtl/karst_reset_sync.sv
 rtl/karst_axi_regs.sv
+rtl/karst_event_order.sv
 rtl/karst_track_in.sv
 rtl/karst_projector.sv
 rtl/karst_context_table.sv
