@@ -35,7 +35,7 @@ set_thread_count 4
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set units {karst_track_in karst_projector karst_context_table karst_hit_writer karst_hit_bank
+set units {karst_event_order karst_track_in karst_projector karst_context_table karst_hit_writer karst_hit_bank
     karst_pass_scheduler karst_window_matcher karst_refit karst_window_update karst_roi_out
     karst_track_out karst_axi_regs}
 set_keep_hierarchy {*}$units
