@@ -9,7 +9,7 @@ module karst_context_table #(
 
     input  logic        accept_valid,
     input  logic [63:0] accept_track,
-    input  logic [5:0]  accept_event,
+    input  logic [6:0]  accept_event,
     input  logic        accept_last,
     input  logic        accept_marker,
     output logic        accept_ready,
@@ -24,7 +24,7 @@ module karst_context_table #(
     input  logic        head_pop,
     output logic        head_valid,
     output logic [63:0] head_track,
-    output logic [5:0]  head_event,
+    output logic [6:0]  head_event,
     output logic        head_last,
     output logic        head_marker,
     output logic [55:0] head_phi,
@@ -37,7 +37,7 @@ module karst_context_table #(
 );
 
     localparam int PROJECTOR_LATENCY = 4;
-    localparam int TAG_WIDTH = 72;
+    localparam int TAG_WIDTH = 73;
     localparam int ENTRY_WIDTH = TAG_WIDTH + 180;
     localparam int INDEX_BITS = $clog2(CONTEXT_ENTRIES);
     localparam int COUNT_BITS = $clog2(CONTEXT_ENTRIES + 1);
@@ -163,14 +163,14 @@ module karst_context_table #(
         end
     end
     assign head_track = head_entry[63:0];
-    assign head_event = head_entry[69:64];
-    assign head_last = head_entry[70];
-    assign head_marker = head_entry[71];
-    assign head_phi = head_entry[127:72];
-    assign head_zc = head_entry[175:128];
-    assign head_w = head_entry[203:176];
-    assign head_lo1 = head_entry[227:204];
-    assign head_hi1 = head_entry[251:228];
+    assign head_event = head_entry[70:64];
+    assign head_last = head_entry[71];
+    assign head_marker = head_entry[72];
+    assign head_phi = head_entry[128:73];
+    assign head_zc = head_entry[176:129];
+    assign head_w = head_entry[204:177];
+    assign head_lo1 = head_entry[228:205];
+    assign head_hi1 = head_entry[252:229];
 
 `ifndef SYNTHESIS
     // Arm the checks at the first reset

@@ -2,81 +2,116 @@
 
 module karst_event_order (
     input  logic       clk,
-    input  logic       stream_clear,
+    input  logic       core_rst_n,
+    input  logic       axi_rst_n,
     input  logic       trk_accept,
     input  logic [3:0] trk_event,
-    input  logic       hit_accept,
+    input  logic       hit_move,
     input  logic [3:0] hit_event,
-    input  logic [5:0] writer_event,
+    input  logic [6:0] writer_event,
     input  logic       writer_event_valid,
-    output logic [5:0] trk_number,
-    output logic [5:0] hit_number,
+    output logic [6:0] trk_number,
+    output logic [6:0] hit_number,
+    output logic [6:0] order_reference,
+    output logic       order_reference_valid,
     output logic       track_stall,
     output logic       hit_stall
 );
 
-    localparam logic signed [5:0] TRACK_LEAD_LIMIT = 6'sd6;
-    localparam logic signed [5:0] HIT_LEAD_LIMIT = 6'sd11;
+    localparam logic signed [6:0] TRACK_LEAD_LIMIT = 7'sd6;
+    localparam logic signed [6:0] HIT_LEAD_LIMIT = 7'sd11;
+
+    // Register the reset of both domains
+    // Only a reset of both domains clears the stream positions. The AXI reset is taken as
+    // its synchronizer gives it, on a path from axi_clk that is timed like the others, and
+    // the register keeps the reset pins' test-mode paths short.
+    logic stream_clear;
+
+    always_ff @(posedge clk) begin
+        stream_clear <= !core_rst_n && !axi_rst_n;
+    end
 
     // Positions of both streams
     // These registers have no core reset, so that the numbering goes on across a core reset
-    // alone. Only a reset of both domains clears them.
+    // alone. Until a stream has its first transfer after a clear, its position holds the
+    // other stream's first number. A hit is numbered as it leaves the hit writer's input
+    // register, off the port's path.
     logic       track_known;
     logic       hit_known;
-    logic [5:0] track_position;
-    logic [5:0] hit_position;
+    logic [6:0] track_position;
+    logic [6:0] hit_position;
 
-    logic [3:0] track_step;
-    logic [3:0] hit_step;
-    logic [3:0] hit_from_track;
-
-    // Number the track of this cycle
-    assign track_step = trk_event - track_position[3:0];
-
-    always_comb begin
-        if (track_known) begin
-            trk_number = track_position + {2'b00, track_step};
-        end else if (hit_known) begin
-            trk_number = track_position + {{2{track_step[3]}}, track_step};
+    // Number an event from a position
+    // The low bits are the port's event, so only the top three bits are worked out. A stream
+    // with a position steps 0 to 15 events forward, and a stream's first transfer takes the
+    // number nearest the other stream's first number, within -8 to 7 of it.
+    function automatic logic [6:0] number_at(input logic [3:0] port_event, input logic [6:0] position,
+                                             input logic forward);
+        logic signed [4:0] offset;
+        logic [2:0]        upper;
+        offset = $signed({1'b0, port_event}) - $signed({1'b0, position[3:0]});
+        if (forward) begin
+            upper = position[6:4] + {2'b00, offset < 0};
+        end else if (offset > 5'sd7) begin
+            upper = position[6:4] - 3'd1;
+        end else if (offset < -5'sd8) begin
+            upper = position[6:4] + 3'd1;
         end else begin
-            trk_number = {2'b00, trk_event};
+            upper = position[6:4];
+        end
+        return {upper, port_event};
+    endfunction
+
+    // Reference of both limits and of the head rule
+    assign order_reference = writer_event_valid ? writer_event : hit_position;
+    assign order_reference_valid = writer_event_valid || track_known || hit_known;
+
+    // Number a hit
+    always_comb begin
+        if (hit_known || track_known) begin
+            hit_number = number_at(hit_event, hit_position, hit_known);
+        end else begin
+            hit_number = {3'd0, hit_event};
         end
     end
 
-    // Number the hit of this cycle
-    // A first hit that meets the first track takes its number from that track.
-    assign hit_step = hit_event - hit_position[3:0];
-    assign hit_from_track = hit_event - trk_event;
+    // Tables for every track event
+    // The port's event only selects from values made from registers, because it arrives
+    // late in the cycle. A first track that meets the first hit takes its number from it.
+    logic [6:0]  track_numbers [16];
+    logic [15:0] track_stalls;
 
     always_comb begin
-        if (hit_known) begin
-            hit_number = hit_position + {2'b00, hit_step};
-        end else if (track_known) begin
-            hit_number = hit_position + {{2{hit_step[3]}}, hit_step};
-        end else if (trk_accept) begin
-            hit_number = trk_number + {{2{hit_from_track[3]}}, hit_from_track};
-        end else begin
-            hit_number = {2'b00, hit_event};
+        for (int port_event = 0; port_event < 16; port_event++) begin
+            if (track_known || hit_known) begin
+                track_numbers[port_event] = number_at(4'(port_event), track_position, track_known);
+            end else if (hit_move) begin
+                track_numbers[port_event] = number_at(4'(port_event), {3'd0, hit_event}, 1'b0);
+            end else begin
+                track_numbers[port_event] = {3'd0, 4'(port_event)};
+            end
+            track_stalls[port_event] = order_reference_valid
+                && ($signed(track_numbers[port_event] - order_reference) >= TRACK_LEAD_LIMIT);
         end
     end
+
+    assign trk_number = track_numbers[trk_event];
 
     // Keep the positions
-    // A stream without a position takes the other stream's first number, so that each
-    // limit has a reference from the first transfer on.
     always_ff @(posedge clk) begin
         if (stream_clear) begin
             track_known <= 1'b0;
             hit_known <= 1'b0;
-            track_position <= 6'd0;
-            hit_position <= 6'd0;
+            track_position <= 7'd0;
+            hit_position <= 7'd0;
         end else begin
             if (trk_accept) begin
                 track_known <= 1'b1;
                 track_position <= trk_number;
-            end else if (hit_accept && !track_known && !hit_known) begin
+            end else if (hit_move && !track_known && !hit_known) begin
                 track_position <= hit_number;
             end
-            if (hit_accept) begin
+            if (hit_move) begin
                 hit_known <= 1'b1;
                 hit_position <= hit_number;
             end else if (trk_accept && !track_known && !hit_known) begin
@@ -85,39 +120,14 @@ module karst_event_order (
         end
     end
 
-    // Track advance limit against the event being written
-    // The transfer of this cycle is counted, since both readies are registered.
-    logic       track_seen;
-    logic [5:0] track_newest;
-    logic [5:0] track_reference;
-    logic [5:0] track_lead;
+    // Advance limits
+    // The track transfer of this cycle is counted, since trk_ready is registered. The hit
+    // limit works from the numbered hits alone, so up to two more hits can enter before
+    // hit_ready falls.
+    logic track_held;
 
-    assign track_seen = trk_accept || track_known;
-    assign track_newest = trk_accept ? trk_number : track_position;
-
-    always_comb begin
-        if (writer_event_valid) begin
-            track_reference = writer_event;
-        end else if (track_known || hit_known) begin
-            track_reference = hit_position;
-        end else begin
-            track_reference = trk_number;
-        end
-    end
-
-    assign track_lead = track_newest - track_reference;
-    assign track_stall = track_seen && ($signed(track_lead) >= TRACK_LEAD_LIMIT);
-
-    // Hit advance limit against the newest track
-    logic       hit_seen;
-    logic [5:0] hit_newest;
-    logic [5:0] hit_reference;
-    logic [5:0] hit_lead;
-
-    assign hit_seen = hit_accept || hit_known;
-    assign hit_newest = hit_accept ? hit_number : hit_position;
-    assign hit_reference = (track_known || hit_known) ? track_position : hit_number;
-    assign hit_lead = hit_newest - hit_reference;
-    assign hit_stall = hit_seen && ($signed(hit_lead) >= HIT_LEAD_LIMIT);
+    assign track_held = track_known && ($signed(track_position - order_reference) >= TRACK_LEAD_LIMIT);
+    assign track_stall = trk_accept ? track_stalls[trk_event] : track_held;
+    assign hit_stall = hit_known && ($signed(hit_position - track_position) >= HIT_LEAD_LIMIT);
 
 endmodule

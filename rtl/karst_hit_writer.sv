@@ -9,9 +9,11 @@ module karst_hit_writer #(
     input  logic                    scan_en,
     input  logic                    hit_valid,
     input  logic [39:0]             hit_data,
-    input  logic [5:0]              hit_number,
+    input  logic [3:0]              hit_event,
     input  logic                    hit_stall,
-    output logic                    hit_accept,
+    output logic                    input_move,
+    output logic [3:0]              input_event,
+    input  logic [6:0]              input_number,
     input  logic                    hit_last,
     output logic                    hit_ready,
     input  logic                    release_valid,
@@ -29,8 +31,8 @@ module karst_hit_writer #(
     output logic [255:0]            wr_data,
     output logic                    handover_valid,
     output logic                    handover_half,
-    output logic [5:0]              handover_tag,
-    output logic [5:0]              writer_event,
+    output logic [6:0]              handover_tag,
+    output logic [6:0]              writer_event,
     output logic                    writer_event_valid,
     output logic [11:0]             occ_lo_count,
     output logic [11:0]             occ_hi_count,
@@ -53,21 +55,19 @@ module karst_hit_writer #(
     logic        accept;
     logic        input_valid;
     logic [39:0] input_hit;
-    logic [5:0]  input_event;
     logic        input_last;
     logic        input_valid_next;
 
     // Entry skid, whose head is the entry decision stage
     logic        head_valid;
     logic [39:0] head_hit;
-    logic [5:0]  head_event;
+    logic [6:0]  head_event;
     logic        head_last;
     logic        spare_valid;
     logic [39:0] spare_hit;
-    logic [5:0]  spare_event;
+    logic [6:0]  spare_event;
     logic        spare_last;
     logic        skid_room;
-    logic        input_move;
     logic        head_valid_next;
     logic        spare_valid_next;
 
@@ -136,13 +136,13 @@ module karst_hit_writer #(
 
     // Half ownership
     half_state_t half_state [2];
-    logic [5:0]  half_tag [2];
+    logic [6:0]  half_tag [2];
     logic        current_valid;
     logic        current_half;
-    logic [5:0]  current_event;
-    logic [5:0]  last_event;
+    logic [6:0]  current_event;
+    logic [6:0]  last_event;
     logic        event_started;
-    logic [5:0]  oldest_event;
+    logic [6:0]  oldest_event;
     logic        first_closed;
     logic [1:0]  half_free;
     logic [1:0]  half_closed;
@@ -153,7 +153,6 @@ module karst_hit_writer #(
 
     // Port handshake
     assign accept = hit_valid && hit_ready;
-    assign hit_accept = accept;
 
     // Input register
     assign input_valid_next = accept || (input_valid && !skid_room);
@@ -169,7 +168,7 @@ module karst_hit_writer #(
     always_ff @(posedge clk) begin
         if (accept) begin
             input_hit <= hit_data;
-            input_event <= hit_number;
+            input_event <= hit_event;
             input_last <= hit_last;
         end
     end
@@ -199,7 +198,7 @@ module karst_hit_writer #(
             head_last <= spare_last;
         end else if ((advance || !head_valid) && input_move) begin
             head_hit <= input_hit;
-            head_event <= input_event;
+            head_event <= input_number;
             head_last <= input_last;
         end
     end
@@ -219,14 +218,14 @@ module karst_hit_writer #(
 
     always_ff @(posedge spare_clock) begin
         spare_hit <= input_hit;
-        spare_event <= input_event;
+        spare_event <= input_number;
         spare_last <= input_last;
     end
 
     // Check the spare against its old load wherever the spare is read later
-    logic [46:0] spare_old_next;
+    logic [47:0] spare_old_next;
 
-    assign spare_old_next = (head_valid && input_move) ? {input_hit, input_event, input_last} : {spare_hit, spare_event, spare_last};
+    assign spare_old_next = (head_valid && input_move) ? {input_hit, input_number, input_last} : {spare_hit, spare_event, spare_last};
 
     a_spare_enable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (spare_valid_next && (spare_old_next !== {spare_hit, spare_event, spare_last})) |-> spare_enable);
 
@@ -737,7 +736,7 @@ module karst_hit_writer #(
         if (!rst_n) begin
             handover_valid <= 1'b0;
             handover_half <= 1'b0;
-            handover_tag <= 6'd0;
+            handover_tag <= 7'd0;
         end else begin
             handover_valid <= handover_ready != 2'b00;
             if (handover_ready[1]) begin
@@ -755,8 +754,8 @@ module karst_hit_writer #(
         if (!rst_n) begin
             half_state[0] <= HALF_FREE;
             half_state[1] <= HALF_FREE;
-            half_tag[0] <= 6'd0;
-            half_tag[1] <= 6'd0;
+            half_tag[0] <= 7'd0;
+            half_tag[1] <= 7'd0;
         end else begin
             for (int h = 0; h < 2; h++) begin
                 if (release_valid && (release_half == 1'(h))) begin
@@ -781,8 +780,8 @@ module karst_hit_writer #(
         if (!rst_n) begin
             current_valid <= 1'b0;
             current_half <= 1'b0;
-            current_event <= 6'd0;
-            last_event <= 6'd0;
+            current_event <= 7'd0;
+            last_event <= 7'd0;
             event_started <= 1'b0;
         end else begin
             if (close_current) begin
@@ -824,7 +823,7 @@ module karst_hit_writer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            writer_event <= 6'd0;
+            writer_event <= 7'd0;
             writer_event_valid <= 1'b0;
         end else begin
             writer_event <= oldest_event;

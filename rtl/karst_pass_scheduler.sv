@@ -12,7 +12,7 @@ module karst_pass_scheduler #(
     // Context table head
     input  logic                    context_valid,
     input  logic [63:0]             context_track,
-    input  logic [5:0]              context_event,
+    input  logic [6:0]              context_event,
     input  logic                    context_last,
     input  logic                    context_marker,
     input  logic [55:0]             context_phi,
@@ -28,9 +28,9 @@ module karst_pass_scheduler #(
     // Hit writer
     input  logic                    handover_valid,
     input  logic                    handover_half,
-    input  logic [5:0]              handover_tag,
-    input  logic [5:0]              writer_event,
-    input  logic                    writer_event_valid,
+    input  logic [6:0]              handover_tag,
+    input  logic [6:0]              order_reference,
+    input  logic                    order_reference_valid,
     input  logic                    writer_idle,
     output logic                    release_valid,
     output logic                    release_half,
@@ -108,7 +108,7 @@ module karst_pass_scheduler #(
     localparam int ROI_RECORDS = 4;
 
     // Event order, modulo 16
-    function automatic logic signed [5:0] event_distance(input logic [5:0] event_a, input logic [5:0] event_b);
+    function automatic logic signed [6:0] event_distance(input logic [6:0] event_a, input logic [6:0] event_b);
         return event_a - event_b;
     endfunction
 
@@ -139,7 +139,7 @@ module karst_pass_scheduler #(
     // Head register
     logic        head_valid;
     logic [63:0] head_track;
-    logic [5:0]  head_event;
+    logic [6:0]  head_event;
     logic        head_last;
     logic        head_marker;
     logic [55:0] head_phi;
@@ -187,8 +187,8 @@ module karst_pass_scheduler #(
     end
 
     // Check the gate against the former load
-    logic [251:0] head_fields;
-    logic [251:0] head_former_next;
+    logic [252:0] head_fields;
+    logic [252:0] head_former_next;
 
     assign head_fields = {head_track, head_event, head_last, head_marker, head_phi, head_zc, head_w, head_lo1, head_hi1};
     assign head_former_next = context_pop ? {context_track, context_event, context_last, context_marker, context_phi, context_zc, context_w, context_lo1, context_hi1} : head_fields;
@@ -198,13 +198,13 @@ module karst_pass_scheduler #(
     // Event halves
     logic [1:0] half_owned;
     logic [1:0] half_closed;
-    logic [5:0] half_tag [2];
+    logic [6:0] half_tag [2];
 
     // Head rule
     logic [1:0] head_match;
     logic [1:0] head_newer;
     logic [1:0] head_older_half;
-    logic       head_older_writer;
+    logic       head_older_reference;
     logic       reference_valid;
     logic       head_issue;
     logic       head_skip;
@@ -216,15 +216,15 @@ module karst_pass_scheduler #(
 
     for (genvar half = 0; half < 2; half++) begin : g_head_compare
         assign head_match[half] = head_valid & half_owned[half] & !half_closed[half] & (half_tag[half] == head_event);
-        assign head_newer[half] = head_valid & half_owned[half] & !half_closed[half] & (event_distance(head_event, half_tag[half]) > 6'sd0);
-        assign head_older_half[half] = !half_owned[half] | (event_distance(head_event, half_tag[half]) < 6'sd0);
+        assign head_newer[half] = head_valid & half_owned[half] & !half_closed[half] & (event_distance(head_event, half_tag[half]) > 7'sd0);
+        assign head_older_half[half] = !half_owned[half] | (event_distance(head_event, half_tag[half]) < 7'sd0);
     end
 
-    assign head_older_writer = !writer_event_valid | (event_distance(head_event, writer_event) < 6'sd0);
-    assign reference_valid = (|half_owned) | writer_event_valid;
+    assign head_older_reference = !order_reference_valid | (event_distance(head_event, order_reference) < 7'sd0);
+    assign reference_valid = (|half_owned) | order_reference_valid;
     assign head_issue = !head_marker & head_match[occupancy_half] & slot_available;
     assign head_skip = head_marker & (|head_match);
-    assign head_drop = head_valid & ~(|head_match) & reference_valid & (&head_older_half) & head_older_writer;
+    assign head_drop = head_valid & ~(|head_match) & reference_valid & (&head_older_half) & head_older_reference;
     assign head_done = head_issue | head_skip | head_drop;
     assign consumed_half = head_issue ? occupancy_half : head_match[1];
 
@@ -645,8 +645,8 @@ module karst_pass_scheduler #(
         if (!rst_n) begin
             half_owned <= 2'b00;
             half_closed <= 2'b00;
-            half_tag[0] <= 6'd0;
-            half_tag[1] <= 6'd0;
+            half_tag[0] <= 7'd0;
+            half_tag[1] <= 7'd0;
         end else begin
             for (int half = 0; half < 2; half++) begin
                 if (handover_valid && handover_half == 1'(half)) begin

@@ -145,37 +145,38 @@ module karst_roi #(
     logic        track_valid;
     logic        track_ready;
     logic [63:0] track_data;
-    logic [5:0]  track_event;
+    logic [6:0]  track_event;
     logic        track_last;
     logic        track_marker;
-    logic [5:0]  writer_event;
+    logic [6:0]  writer_event;
     logic        writer_event_valid;
     logic        trk_accept;
-    logic        hit_accept;
-    logic [5:0]  trk_number;
-    logic [5:0]  hit_number;
+    logic        hit_move;
+    logic [3:0]  hit_raw_event;
+    logic [6:0]  trk_number;
+    logic [6:0]  hit_number;
+    logic [6:0]  order_reference;
+    logic        order_reference_valid;
     logic        track_stall;
     logic        hit_stall;
-    logic        stream_clear;
 
     // Event numbers of both streams
-    // Only a reset of both domains clears the stream positions. The AXI reset is taken as
-    // the synchronizer gives it, on a path from axi_clk that is timed like the others.
-    assign stream_clear = !core_rst_n && !axi_core_rst_n;
-
     karst_event_order u_event_order (
-        .clk                (clk),
-        .stream_clear       (stream_clear),
-        .trk_accept         (trk_accept),
-        .trk_event          (trk_event),
-        .hit_accept         (hit_accept),
-        .hit_event          (hit_event),
-        .writer_event       (writer_event),
-        .writer_event_valid (writer_event_valid),
-        .trk_number         (trk_number),
-        .hit_number         (hit_number),
-        .track_stall        (track_stall),
-        .hit_stall          (hit_stall)
+        .clk                   (clk),
+        .core_rst_n            (core_rst_n),
+        .axi_rst_n             (axi_core_rst_n),
+        .trk_accept            (trk_accept),
+        .trk_event             (trk_event),
+        .hit_move              (hit_move),
+        .hit_event             (hit_raw_event),
+        .writer_event          (writer_event),
+        .writer_event_valid    (writer_event_valid),
+        .trk_number            (trk_number),
+        .hit_number            (hit_number),
+        .order_reference       (order_reference),
+        .order_reference_valid (order_reference_valid),
+        .track_stall           (track_stall),
+        .hit_stall             (hit_stall)
     );
 
     karst_track_in u_track_in (
@@ -229,7 +230,7 @@ module karst_roi #(
     // Track contexts
     logic        context_valid;
     logic [63:0] context_track;
-    logic [5:0]  context_event;
+    logic [6:0]  context_event;
     logic        context_last;
     logic        context_marker;
     logic [55:0] context_phi;
@@ -290,7 +291,7 @@ module karst_roi #(
     logic [255:0]            wr_data;
     logic                    handover_valid;
     logic                    handover_half;
-    logic [5:0]              handover_tag;
+    logic [6:0]              handover_tag;
     logic                    writer_idle;
 
     karst_hit_writer #(
@@ -302,9 +303,11 @@ module karst_roi #(
         .scan_en            (scan_en),
         .hit_valid          (hit_valid),
         .hit_data           (hit_data),
-        .hit_number         (hit_number),
+        .hit_event          (hit_event),
         .hit_stall          (hit_stall),
-        .hit_accept         (hit_accept),
+        .input_move         (hit_move),
+        .input_event        (hit_raw_event),
+        .input_number       (hit_number),
         .hit_last           (hit_last),
         .hit_ready          (hit_ready),
         .release_valid      (release_valid),
@@ -498,8 +501,8 @@ module karst_roi #(
         .handover_valid     (handover_valid),
         .handover_half      (handover_half),
         .handover_tag       (handover_tag),
-        .writer_event       (writer_event),
-        .writer_event_valid (writer_event_valid),
+        .order_reference    (order_reference),
+        .order_reference_valid (order_reference_valid),
         .writer_idle        (writer_idle),
         .release_valid      (release_valid),
         .release_half       (release_half),

@@ -6,13 +6,13 @@ module karst_track_in (
     input  logic        scan_en,
     input  logic        trk_valid,
     input  logic [63:0] trk_data,
-    input  logic [5:0]  trk_number,
+    input  logic [6:0]  trk_number,
     input  logic        trk_last,
     output logic        trk_ready,
     input  logic        out_ready,
     output logic        out_valid,
     output logic [63:0] out_data,
-    output logic [5:0]  out_event,
+    output logic [6:0]  out_event,
     output logic        out_last,
     output logic        out_marker,
     input  logic        track_stall,
@@ -23,14 +23,14 @@ module karst_track_in (
     logic        accept;
     logic        input_valid;
     logic [63:0] input_data;
-    logic [5:0]  input_event;
+    logic [6:0]  input_event;
     logic        input_last;
     logic        input_marker;
     logic        input_valid_next;
 
     logic        spare_valid;
     logic [63:0] spare_data;
-    logic [5:0]  spare_event;
+    logic [6:0]  spare_event;
     logic        spare_last;
     logic        spare_marker;
     logic        skid_room;
@@ -151,12 +151,12 @@ module karst_track_in (
     // Check the gates against the loads
     // Each load next value is the register's load written with a hold and no gate. Its gate
     // must be open in every cycle in which that value differs from the register.
-    logic [71:0] input_word;
-    logic [71:0] head_word;
-    logic [71:0] spare_word;
-    logic [71:0] input_load_next;
-    logic [71:0] head_load_next;
-    logic [71:0] spare_load_next;
+    logic [72:0] input_word;
+    logic [72:0] head_word;
+    logic [72:0] spare_word;
+    logic [72:0] input_load_next;
+    logic [72:0] head_load_next;
+    logic [72:0] spare_load_next;
 
     assign input_word = {input_marker, input_last, input_event, input_data};
     assign head_word = {out_marker, out_last, out_event, out_data};
