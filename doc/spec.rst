@@ -75,14 +75,18 @@ A reset of one domain alone has these effects:
 
 * ``rst_n`` alone empties the engine. Context entries, occupancy counters, half
   ownership and tags, write queues, the in-flight table, output buffers and the
-  status counters return to their reset state. The configuration is kept. After
-  release both halves belong to the hit writer, and the event rules of section
-  `Events and halves`_ realign the two streams from whatever events the sources
-  send next.
+  status counters return to their reset state. The configuration and the
+  positions of both streams (section `Event order`_) are kept. After release
+  both halves belong to the hit writer, and the event rules of section `Events
+  and halves`_ realign the two streams from whatever events the sources send
+  next.
 * ``axi_rst_n`` alone returns the configuration registers and the AXI slave to
   their reset values on an ``axi_clk`` edge and ends any AXI transfer in
   progress. The engine keeps running and uses the reset values from that edge
   on. The status counters are not affected.
+
+A reset of both domains also clears the stream positions, which have no other
+reset (section `Event order`_).
 
 The port behaviour during each reset, with the edge at which it starts and
 ends, is given in the interface specification, section Resets.
@@ -114,8 +118,10 @@ Units
 =============================  ==================================================
 Unit                           Function
 =============================  ==================================================
+``karst_event_order``          six-bit event numbers and positions of both
+                               streams, both advance limits
 ``karst_track_in``             input register and skid, field unpack, marker
-                               flag, advance limit
+                               flag
 ``karst_projector``            phi and z at the four layer radii, phi and z
                                windows, pass-one bins
 ``karst_context_table``        FIFO of ``CONTEXT_ENTRIES`` entries, one for each
@@ -222,7 +228,7 @@ handled by the first of these rules that applies:
 2. E is newer than the tag of a handed-over half. That half is closed, and the
    entry stays at the head.
 3. E is older than every half's event, counting the tags of handed-over halves
-   and the event being written. The entry is dropped. A dropped real track is
+   and W of section `Event order`_. The entry is dropped. A dropped real track is
    counted in ``TRACK_DROPS``, and a dropped marker is not counted.
 4. Otherwise the head waits.
 
@@ -238,31 +244,58 @@ pass-two read still holds stay unwritable until that read has issued.
 Event order
 -----------
 
-Event numbers are four bits wide, so they are compared modulo 16. Event a is
-compared with event b through ``d = signed4((a - b) mod 16)``:
+Event numbers are four bits wide at the ports and seven bits wide inside the
+engine. ``karst_event_order`` keeps a position for each stream, the seven-bit
+number of its last accepted transfer, and numbers each accepted transfer as the
+position plus ``(event - position) mod 16``. A step is therefore 0 to 15 events
+forward. Event a is compared with event b through ``d = signed7((a - b) mod
+128)``:
 
-* a is newer than b when 1 <= d <= 7,
-* a is older than b when -8 <= d <= -1,
+* a is newer than b when 1 <= d <= 63,
+* a is older than b when -64 <= d <= -1,
 * a and b are the same event when d = 0.
 
-This comparison gives the true order only while the two events are less than
-eight apart. Two bounds keep them so. The hit writer cannot run more than two
-events ahead of the oldest open half, because it needs a released half for each
-new event. The track stream is held by an advance limit. Let W be the event being
-written, or, after a core reset and before the first hit, the event of the first
-track accepted. ``karst_track_in`` holds ``trk_ready`` low while the newest
-accepted track or marker has an event T with ``signed4(T - W) >= 6``.
+The comparison gives the true order while the two events are less than 64
+apart. Let N be the number of the newest accepted track or marker, P that of
+the newest accepted hit or marker, and W the event being written: the oldest
+event that the hit writer has started and not handed over, or the last event
+that it started once it has handed over every event, or, before the writer's
+first event after a reset, the hit position. Two advance limits act on the
+registered readies:
 
-When both sources number their events one after another, each half is closed
-by its own ``trk_last`` before the head moves on to a later event. The head
-then meets only halves of its own event or of the next two, and tracks at most
-six events ahead of W, so the differences that it forms lie within -8 to 7.
+* ``trk_ready`` is low while ``signed7(N - W) >= 6``, counting the track of
+  the present cycle.
+* ``hit_ready`` is low while ``signed7(P - N) >= 11``, counting the hit of the
+  present cycle against the tracks accepted before it. A hit stream that skips
+  twice by five events must reach its third event while the track stream waits
+  at the first, which takes a lead of 10.
 
-A source that skips events, for example across its own reset, leaves a half
-that rule 2 must close, and that half can be two events behind W. The first
-track after such a skip must therefore be at most five events ahead of W. The
-first hit after a skip must be at most five events ahead of the last hit before
-it.
+A track enters at most six events ahead of W, and W never moves back. A half
+is released only once the head has passed its event, so the writer's events
+lie at most 10 events ahead of the newest track that the head has reached, and
+the hit limit keeps P within 15 events of N. Every pair that the engine
+compares (the head against the half tags and W, N against W, P against N)
+therefore lies within 31 events, half the range of the comparison.
+
+Both positions are kept through a core reset alone, so the numbering goes on
+across the reset and both limits hold against the streams before it. A source
+that pauses while the other one runs cannot fall behind by more than the
+limits allow, however many core resets come.
+
+A reset of both domains, with both synchronized resets asserted at one ``clk``
+edge, clears the positions, and the numbering starts again from the first
+track. Until that track has been accepted ``hit_ready`` stays low. The first
+track is numbered by its four-bit event, and the hit position takes the same
+number, so W is the first track's event until the first hit. The first hit is
+numbered within -8 to 7 of the first track's number. The two sources must
+therefore restart within seven events of each other after a reset of both
+domains, and two resets of one domain each that overlap at a ``clk`` edge
+count as such a reset.
+
+A source may skip events within two limits. The first track after a skip must
+be at most five events after the last track before it, and the first hit after
+a skip at most five events after the last hit before it. A skipped event
+leaves a half that rule 2 must close, or tracks that rule 3 drops.
 
 Write queues
 ------------
@@ -273,8 +306,10 @@ enters its queue, so at most one hit is dropped in a cycle.
 
 An entry whose bin is free may be written ahead of older entries that wait for
 held bins. The oldest eligible entry is written first, so the hits of one bin
-keep their order. ``hit_ready`` is registered and falls only when a queue is
-nearly full.
+keep their order. ``hit_ready`` is registered. It falls when the input
+register, the entry decision stage and the spare behind it are all full, which
+happens only while the head hit waits for a free half or for room in its
+queue, and under the hit limit of section `Event order`_.
 
 Read slots and pass scheduling
 ------------------------------
