@@ -265,17 +265,18 @@ registered readies:
 
 * ``trk_ready`` is low while ``signed7(N - W) >= 6``, counting the track of
   the present cycle.
-* ``hit_ready`` is low while ``signed7(P - N) >= 11``, counting the hit of the
-  present cycle against the tracks accepted before it. A hit stream that skips
-  twice by five events must reach its third event while the track stream waits
-  at the first, which takes a lead of 10.
+* ``hit_ready`` is low while ``signed7(P - N) >= 11``. A hit is numbered, and
+  counted in P, when it leaves the hit writer's input register, a cycle after
+  its transfer, so up to two more hits can be accepted before ``hit_ready``
+  falls. A hit stream that skips twice by five events must reach its third
+  event while the track stream waits at the first, which takes a lead of 10.
 
-A track enters at most six events ahead of W, and W never moves back. A half
-is released only once the head has passed its event, so the writer's events
-lie at most 10 events ahead of the newest track that the head has reached, and
-the hit limit keeps P within 15 events of N. Every pair that the engine
-compares (the head against the half tags and W, N against W, P against N)
-therefore lies within 31 events, half the range of the comparison.
+A track enters at most six events ahead of W, and W never moves back. The hit
+limit keeps P at most 25 events ahead of N. A half is released only once the
+head has passed its event, so the writer's events lie at most 10 events ahead
+of the head. Every pair that the engine compares (the head against the half
+tags and W, N against W, P against N) therefore lies within 31 events, half
+the range of the comparison.
 
 Both positions are kept through a core reset alone, so the numbering goes on
 across the reset and both limits hold against the streams before it. A source
@@ -283,14 +284,14 @@ that pauses while the other one runs cannot fall behind by more than the
 limits allow, however many core resets come.
 
 A reset of both domains, with both synchronized resets asserted at one ``clk``
-edge, clears the positions, and the numbering starts again from the first
-track. Until that track has been accepted ``hit_ready`` stays low. The first
-track is numbered by its four-bit event, and the hit position takes the same
-number, so W is the first track's event until the first hit. The first hit is
-numbered within -8 to 7 of the first track's number. The two sources must
-therefore restart within seven events of each other after a reset of both
-domains, and two resets of one domain each that overlap at a ``clk`` edge
-count as such a reset.
+edge, clears the positions. The first track or hit after it is numbered by its
+four-bit event, and the other stream's position takes the same number, so W
+is the first track's event until the first hit. The other stream's first
+transfer is numbered within -8 to 7 of that number, and a first track that is
+accepted while the first hit is being numbered takes its number from that hit.
+The two sources must therefore restart within seven events of each other after
+a reset of both domains, and two resets of one domain each that overlap at a
+``clk`` edge count as such a reset.
 
 A source may skip events within two limits. The first track after a skip must
 be at most five events after the last track before it, and the first hit after
