@@ -224,6 +224,14 @@ reset that the bus master shares, so that a transfer ended by the reset leaves
 no master waiting. Hold each pin asserted as the interface specification,
 section Resets, requires.
 
+The reset synchronizers have no asynchronous clear, and the port registers take
+their reset from them. From power-up until each clock has given two rising
+edges with its reset pin asserted, the ports are undefined, and ``roi_valid``,
+``ref_valid``, ``trk_ready``, ``hit_ready``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` can
+be 1. After power-up both clocks must give at least three rising edges with
+both resets asserted before any neighbour or the AXI master leaves reset.
+
 You can release ``axi_rst_n`` first and configure the engine while ``rst_n``
 still holds the core in reset, because configuration writes are accepted then.
 A reset of one domain alone is allowed at any time. What it does is given in

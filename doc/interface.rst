@@ -410,6 +410,9 @@ Reset              Ports held low
                    ``s_axi_arready``, ``s_axi_rvalid``
 =================  =========================================================================
 
+``roi_data`` and ``ref_data`` can change at edge 2 after assertion, where their
+valid is cleared.
+
 ``s_axi_arready`` is low during a core reset because reads reach core status.
 It follows the core reset state as sampled on ``axi_clk``, so it falls and
 rises up to one ``axi_clk`` cycle later than the core ports. Writes are
@@ -439,7 +442,10 @@ first cycle after ``axi_rst_n`` is released returns ``hit_drop_seen`` as it was
 before the reset, or 1 if a drop has been counted since.
 
 While ``test_mode`` is 1 the synchronizers are bypassed, and each pin resets its
-domain directly. Registers with an asynchronous reset clear at once. The four
+domain directly. Registers with an asynchronous reset clear at once. The
+registers behind the ports held low have an asynchronous clear, so those ports
+fall as soon as their pin is asserted. The exception is ``s_axi_arready`` in a
+core reset, which falls at the next rising edge of ``axi_clk``. The four
 counters and ``hit_drop_seen`` reset synchronously, so they clear at each
 rising edge of ``clk`` while ``rst_n`` is low.
 
@@ -474,8 +480,8 @@ bits wide, and bits outside the listed fields read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0x0000_0001
-     - [0] ``idle``, 1 when no track is held, no pass is in progress, no hit
-       is queued and both output buffers are empty
+     - [0] ``idle``, 1 when no track or marker is held, no pass is in
+       progress, no hit is queued and both output buffers are empty
 
        [1] ``hit_drop_seen``, 1 once a hit has been dropped since the last
        ``rst_n`` or counter clear (metal-only revision, else 0)
@@ -542,8 +548,12 @@ of ``clk`` after the ``axi_clk`` edge that accepts the write. A hit is counted
 in ``HIT_COUNT``, and in ``HIT_DROPS`` when it is dropped, at the third rising
 edge of ``clk`` after the edge that transfers it, if ``STATUS.idle`` is 1 before
 the transfer and the engine has already taken a hit of the same event. Under
-load a hit can be counted later. A clear meets an increment when both fall on
-the same edge.
+load a hit is counted later, at the edge after the one at which it leaves the
+hit writer's input stage. Hits and markers leave that stage in order, and the
+oldest leaves once its event has a half and its write queue has room, or has
+nothing to write while the hit's bin is free. A real track is counted in
+``TRACK_COUNT`` at the first rising edge of ``clk`` after the edge that
+transfers it. A clear meets an increment when both fall on the same edge.
 
 Drop flag
 ---------
@@ -582,17 +592,22 @@ The slave takes one write and one read at a time, and the two proceed
 independently.
 
 A write is accepted when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high.
-Either may rise first, and the slave waits for the other. It then raises
-``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and the write is
-accepted at the end of that cycle. ``s_axi_bvalid`` rises in the next cycle and
-stays high until ``s_axi_bready`` is seen. The new value is in the register by
-the time ``s_axi_bvalid`` rises, and no further write is accepted until the
-response has been taken.
+Either may rise first, and the slave waits for the other. It raises
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle, after the first
+``axi_clk`` edge at which both valids are high and ``s_axi_bvalid`` is low, and
+the write is accepted at the end of that cycle. ``s_axi_bvalid`` rises in the
+next cycle and stays high until ``s_axi_bready`` is seen. The new value is in
+the register by the time ``s_axi_bvalid`` rises, and no further write is
+accepted until the response has been taken.
 
 ``s_axi_arready`` is high while no read is pending and the core is out of
 reset. The read data is the register's value just before the edge that accepts
-the read. ``s_axi_rvalid`` rises in the next cycle with the data and stays high
-until ``s_axi_rready`` is seen.
+the read. For a ``clk`` register (a counter or ``STATUS``), that edge is the
+``clk`` edge that the accepting ``axi_clk`` edge follows, because the block
+closes hold on the paths between the two clocks. A simulation without delays,
+with ``axi_clk`` behind ``clk`` as the testbench drives it, takes the value just
+after that ``clk`` edge instead. ``s_axi_rvalid`` rises in the next cycle with
+the data and stays high until ``s_axi_rready`` is seen.
 
 Requests that meet
 ==================
@@ -665,11 +680,11 @@ end.
 You can see this on the hit stream. Let the event without tracks follow the
 four-track event above, with the engine idle before the four-track event, every
 track and marker of the two events accepted before the last hit of the
-four-track event, and ``roi_ready`` and ``ref_ready`` high. Let the event after
-the one without tracks have eight or more hits, and let the hits after the
-four-track event be offered one in every cycle, the first no later than the
-third edge after the one that accepts the last hit of the four-track event. The
-eighth hit of the later event is then accepted within 32 cycles of the edge that
-accepts the last hit of the four-track event. The input stage holds three hits,
-so that hit needs a half that the writer owns, and only the half of the event
-without tracks can have returned by then.
+four-track event, and ``roi_ready`` and ``ref_ready`` high. Let the event without
+tracks have at most 12 hits and the event after it eight or more, and let the
+hits after the four-track event be offered one in every cycle, the first no
+later than the third edge after the one that accepts the last hit of the
+four-track event. The eighth hit of the later event is then accepted within 32
+cycles of the edge that accepts the last hit of the four-track event. The input
+stage holds three hits, so that hit needs a half that the writer owns, and only
+the half of the event without tracks can have returned by then.

@@ -513,14 +513,14 @@ bin are dropped and counted in ``HIT_DROPS``. Markers are not filed.
 Sizing
 ======
 
-The context entry count moves the size most. ``CONTEXT_ENTRIES`` defaults to
-16, and the requirements accept 8 to 32. Below 12 entries the throughput falls
-to one track every 24 cycles, so 12 is the floor in use. At the first synthesis
-you count the cells and set ``CONTEXT_ENTRIES`` within 12 to 32 to come nearest
-38,000 placed cells. The entries serve the function at every value, and the
-``workload`` run must show one track every 16 cycles at the value chosen.
-Synthesis keeps all registers from the first run, so the count does not shift
-when the outline is frozen.
+The context entry count moves the size most. The requirements plan 16 entries
+and accept 8 to 32. Below 12 entries the throughput falls to one track every 24
+cycles, so 12 is the floor in use. At the first synthesis you count the cells
+and set ``CONTEXT_ENTRIES`` within 12 to 32 to come nearest 38,000 placed cells.
+The entries serve the function at every value, and the ``workload`` run must
+show one track every 16 cycles at the value chosen. Synthesis keeps all
+registers from the first run, so the count does not shift when the outline is
+frozen.
 
 First synthesis
 ---------------
