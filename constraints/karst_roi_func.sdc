@@ -45,8 +45,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros come with a typical view only, so their delays carry twice the
-# derate of the standard cells to cover the slow and fast corners.
+# The SRAM macros come with a typical view only, which every corner reads. Their
+# delays carry twice the derate of the standard cells as a margin on that view.
+# The derate does not bound the read at the slow corner, which no view gives.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 

@@ -484,10 +484,9 @@ Liberty arcs do not depend on the clock period, so set your own clocks to the
 grade's periods when you time the block from them.
 
 The capture of the macros' read data is an estimate, like the arrivals at
-their clock pins, because the macros have a typical Liberty view only. In
-``func_fast`` the read-data capture registers keep +2.57 ns of setup slack at
-the slow corner in the base sign-off of run 20, so a read that comes up to
-about 2.5 ns later than the typical view gives still meets them.
+their clock pins, because the macros have a typical Liberty view only. The read
+at the slow corner is not bounded, and the specification, section Read
+capture, gives the margin that the capture keeps in ``func_fast``.
 
 Revisions
 =========

@@ -1139,10 +1139,18 @@ Read capture
 ------------
 
 The capture register samples ``dout1`` at the rising edge that follows the
-macro's falling clock edge. The path has half a period, 6.24 ns, less the
-macro's clock-to-output. The typical Liberty gives about 0.5 ns for this and the
-simulation model 3 ns. Both are estimates, so the capture register has no logic
-in front of it and is placed against the pins.
+macro's falling clock edge. The path has half a period, 6.24 ns (5.42 ns in
+``func_fast``), less the macro's clock-to-output. The typical Liberty gives
+about 0.5 ns for this and the simulation model 3 ns. Both are estimates, so the
+capture register has no logic in front of it and is placed against the pins.
+
+Every corner times the macro from its typical view, because the kit gives no
+other. The derate on its delays is a margin on that view, not a bound of the
+slow corner, and the read from ``clk1`` to ``dout1`` at ss, 1.60 V, 100 C is
+therefore not bounded. It stands as an open item in ``signoff/pending``. In run
+20 the capture registers kept +2.628 ns of setup slack in ``func_fast`` at the
+slow corner, timed on the router's extracted wires. A slow-corner read that
+comes up to about 2.6 ns later than the derated typical view still meets them.
 
 Read slots
 ----------
