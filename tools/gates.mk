@@ -37,12 +37,13 @@ ifeq ($(GATES_NETLIST),$(GATES_DB_NETLIST))
 endif
 	@test -f "$(GATES_NETLIST)" || { echo "gates: FAIL, netlist $(GATES_NETLIST) is missing"; exit 1; }
 
-# Shift a pattern through every chain
-# The include with the chain lengths and cell order is written anew on each
-# run, because GATES_CHAINS may name another list than the last run's.
+# Shift a pattern through every chain and reset each domain through the bypass
+# The include with the chain lengths, cell order and reset paths is written
+# anew on each run, because GATES_CHAINS and GATES_NETLIST may name other
+# files than the last run's.
 scan-shift: gates-netlist
 	@echo "scan-shift: $(GATES_NETLIST) with $(GATES_CHAINS), log in $(GATES_DIR)/scan_shift.log"
-	@python3 scripts/scan_chain_include.py $(GATES_CHAINS) $(GATES_DIR)/scan_chains.svh
+	@python3 scripts/scan_chain_include.py $(GATES_CHAINS) $(GATES_DIR)/scan_chains.svh --netlist $(GATES_NETLIST)
 	@start=$$SECONDS; \
 	poppy sim $(GATES_OPTIONS) +incdir+$(GATES_DIR) $(GATES_MODELS) $(GATES_NETLIST) tb/scan_shift_tb.sv \
 	  --top scan_shift_tb 2>&1 | tee $(GATES_DIR)/scan_shift.log | $(GATES_QUIET); \
