@@ -94,7 +94,7 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the r
 [[coverage.exclude]]
 module = "karst_reset_sync"
 text = ["test_mode ? rst_pin_n"]
-reason = "the functional bench holds test_mode at 0, as functional mode requires. The scan bypass is run by the scan-shift simulation of the stitched netlist"
+reason = "the RTL benches hold test_mode at 0, as functional mode requires. The bypass is run on the stitched netlist by make scan-shift, which resets each domain alone and both together with test_mode at 1, pulses both clocks once, shifts every chain out and compares every register with a reset against a reference run through the synchronizers at test_mode 0"
 
 [[allow]]
 what = "unread_input"
