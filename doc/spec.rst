@@ -1610,6 +1610,32 @@ is low and after a transfer that nothing follows.
 Sign-off runs the four cases with the coverage and mutant checks, and ``make
 sim-queue`` runs them in the four-state simulator.
 
+Scan shift
+----------
+
+``make scan-shift`` runs the stitched netlist in the simulator. It shifts a
+pattern through every chain and compares each cell with the chain list. It
+then resets each domain through the test bypass: ``rst_n`` alone,
+``axi_rst_n`` alone and both together, each from two preloads, the second the
+complement of the first. With ``test_mode`` at 1 the pins are held low over
+one capture edge of both clocks with ``scan_en`` at 0, so that the registers
+with a synchronous reset (the status counters, the configuration registers
+and ``hit_drop_seen``) act as well, and every chain is shifted out.
+
+The expected values come from a reference run of the same netlist at
+``test_mode`` 0, in which the preload puts the synchronizer stages of the
+reset domains at 0 and the capture edge is the same. In the bypass runs those
+stages hold 1, so a bypass that still takes the synchronizer output fails. A
+flip-flop has a reset when the netlist connects a reset pin to its data,
+enable, clear or set input. In a case whose reset reaches it, and in which both
+preloads leave it at the same value in the reference, it must read that value.
+In a case that leaves it unchanged in the reference, such as the
+configuration under ``rst_n`` alone, it must keep its preloaded value.
+Flip-flops without a reset, including those that only load in reset because
+the reset opens their clock gate, are not checked, and the testbench prints
+how many there are. The SRAM outputs are held unknown over each capture edge,
+because the macro contents depend on earlier shifts.
+
 Metal-only revision
 -------------------
 
