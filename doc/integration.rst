@@ -230,7 +230,17 @@ edges with its reset pin asserted, the ports are undefined, and ``roi_valid``,
 ``ref_valid``, ``trk_ready``, ``hit_ready``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` can
 be 1. After power-up both clocks must give at least three rising edges with
-both resets asserted before any neighbour or the AXI master leaves reset.
+both resets asserted before any neighbour or the AXI master leaves reset. That
+reset of both domains also clears the engine's event numbers, which no other
+reset clears.
+
+A core reset alone keeps the event numbers of both streams, so the two
+sources can go on from wherever they are. When both resets are asserted at
+once, by a chip reset or by two resets of one domain each that overlap, the
+engine numbers the streams afresh, and the track source and the hit source
+must then start within seven events of each other. Reset both sources with
+such a reset, or keep the bus reset from overlapping a core reset while the
+sources run.
 
 You can release ``axi_rst_n`` first and configure the engine while ``rst_n``
 still holds the core in reset, because configuration writes are accepted then.

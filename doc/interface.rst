@@ -341,16 +341,25 @@ Each transfer carries the low four bits of its event number on ``trk_event`` or
   events only within the limits of the specification, section Event order.
 
 Tracks of an event may arrive before, during or after its hits. The engine
-holds a track until its event's hits have been written, and holds
-``trk_ready`` low while the track stream is six or more events ahead of the
-event being written (specification, section Event order). Within an event the
-hits may come in any order. The first four hits of a bin are kept, and later
-ones are dropped and counted in ``HIT_DROPS`` (specification, section Hit
-filing).
+holds a track until its event's hits have been written. It holds ``trk_ready``
+low while the track stream is six or more events ahead of the event being
+written, and ``hit_ready`` low while the hit stream is 11 or more events ahead
+of the newest track (specification, section Event order). Both limits hold
+across a core reset alone, because the engine keeps the event numbers of both
+streams through it. ``trk_ready`` is also low while the context table and the
+track input stages are full. Within an event the hits may come in any order.
+The first four hits of a bin are kept, and later ones are dropped and counted
+in ``HIT_DROPS`` (specification, section Hit filing).
 
 A track is dropped, and counted in ``TRACK_DROPS``, when its event is older than
-every event that the engine holds hits for or is writing. This happens after a
-reset of one side, and it realigns the streams.
+every event that the engine holds hits for or is writing, or, after a core
+reset and before the first hit is written, older than the last hit accepted.
+This happens after a reset of one side, and it realigns the streams.
+
+After a reset of both domains the engine numbers the streams afresh from their
+first transfers, so the two sources must then start within seven events of
+each other. Two resets of one domain each count as a reset of both domains
+when they overlap (integration notes, section Resets).
 
 Output order
 ============
@@ -425,8 +434,8 @@ A reset of one domain alone has these results:
 Reset            Returns to reset state                     Kept
 ===============  =========================================  =========================
 ``rst_n``        tracks and hits in flight, event halves,   configuration registers,
-                 output buffers, the four counters,         ``SCRATCH``
-                 ``STATUS``, including ``hit_drop_seen``
+                 output buffers, the four counters,         ``SCRATCH``, the event
+                 ``STATUS``, including ``hit_drop_seen``    numbers of both streams
 ``axi_rst_n``    configuration registers, ``SCRATCH``,      tracks and hits in flight,
                  the AXI slave and any transfer in          the four counters,
                  progress, which ends without a response    ``hit_drop_seen``
@@ -434,6 +443,10 @@ Reset            Returns to reset state                     Kept
 
 After ``axi_rst_n`` alone the engine keeps running and uses the reset values of
 the configuration from the edge at which they return.
+
+A reset of both domains, in which both domain resets are asserted at one
+rising edge of ``clk``, returns everything in both rows to its reset state and
+also clears the event numbers of both streams (section Event framing).
 
 In the metal-only revision, a read of ``STATUS`` offered in the first cycle
 after ``rst_n`` is released returns ``hit_drop_seen`` as 0, because no hit can
