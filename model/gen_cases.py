@@ -173,10 +173,11 @@ def workload() -> Case:
     return case
 
 
-def full_window_hits(rng: random.Random, word: int, config: km.Config, inside: int) -> List[int]:
+def full_window_hits(rng: random.Random, word: int, config: km.Config, inside: int,
+                     layers: Sequence[int] = range(km.LAYERS)) -> List[int]:
     """Four hits in every bin of every read set, inside of them near the centre."""
     hits = []
-    for layer in range(km.LAYERS):
+    for layer in layers:
         window = km.project(km.Track.from_word(word), config, layer)
         for _, bin6 in window.read_set:
             for slot in range(4):
@@ -1228,9 +1229,60 @@ def handover_age() -> Case:
     return phase
 
 
+# Sustained rates with full windows in one bank
+# Each track reads two full bins in two layers of bank 0, so that every pass-one burst
+# lasts 8 beats, and its 16 hits take its 16 cycles of the hit stream. Each track of an
+# event takes its own bin pair, so that no hit waits behind a hold of the event two before.
+# Sync point 0 releases the hits alone, and the bench releases the tracks behind them.
+BANK_RATE_SIZES = [1] * 24 + [2] * 12
+BANK_RATE_LAYERS = ((0, 1), (2, 3), (1, 2), (3, 0))
+
+
+def bank_rates(first: int, name: str) -> Case:
+    rng = random.Random(1017)
+    case = Case(name, config=CONFIG_B)
+    reads = []
+    for offset, size in enumerate(BANK_RATE_SIZES):
+        words = []
+        hits = []
+        for _ in range(size):
+            layers = BANK_RATE_LAYERS[len(reads) % 4]
+            word = straight_track(rng, len(reads) % 16 * 2 + 0.5)
+            hits += full_window_hits(rng, word, case.config, 2, layers)
+            words.append(word)
+            reads.append((offset, word, layers))
+        rng.shuffle(hits)
+        case.tracks.add(first + offset, words, TRACK_GAP)
+        case.hits.add(first + offset, hits, HIT_GAP)
+    # The bench takes the first track at the second edge after the release, so the second
+    # track waits one cycle more to keep every track 16 cycles behind the one before
+    case.tracks.gaps[1] += 1
+    case.syncs.append((0, len(case.hits)))
+    case.sync()
+    case.checkpoint((0, 0))
+
+    # Check that every pass-one burst reads 8 stored hits on a port of bank 0
+    events = km.file_hits(case.hits.transfers)
+    for offset, word, layers in reads:
+        for layer in layers:
+            window = km.project(km.Track.from_word(word), case.config, layer)
+            stored = sum(len(events[offset].filing.get((layer, bin6), [])) for _, bin6 in window.read_set)
+            if stored != 8 or window.high >= 32 or events[offset].drops:
+                raise RuntimeError(f"{name}: track {word:016x} reads {stored} hits in layer {layer}, not 8 in bank 0")
+    return case
+
+
+def full_windows() -> Case:
+    # bank_rates after the held_bins run
+    parent = held_bins()
+    phase = bank_rates(next_event(parent), "full_windows")
+    check_phase(parent, phase)
+    return phase
+
+
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
-        axi_radii, handover_age]
+        axi_radii, handover_age, full_windows]
 
 
 # Expected outputs

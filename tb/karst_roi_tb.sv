@@ -549,6 +549,7 @@ module karst_roi_tb;
   longint track_first_edge = -1;
   longint track_last_edge = -1;
   int tracks_measured = 0;
+  longint track_edges [0:MAX_TRACKS];
   bit latency_armed = 1'b0;
   bit latency_pending = 1'b0;
   longint latency_start = 0;
@@ -589,6 +590,7 @@ module karst_roi_tb;
         track_first_edge = cycle;
       track_last_edge = cycle;
       tracks_measured++;
+      track_edges[track_next] = cycle;
       if (latency_armed && !latency_pending && entry[63:56] != 8'd0) begin
         latency_pending = 1'b1;
         latency_start = cycle;
@@ -1943,10 +1945,76 @@ module karst_roi_tb;
     end_phase();
   endtask
 
+  // Sustained rates with full windows in one bank
+  // Sync point 0 lets the hits run alone, and the tracks start behind them, so that the track
+  // of each one-track event is taken TRACK_LAG cycles after the edge that takes the event's
+  // last hit, and the first track of each two-track event 16 cycles earlier. +track_lag=N
+  // sets another lag. The rates run from the first to the last transfer of each stream.
+  // Cycles per hit must be below 1.0005 and cycles per track below 16.05, the values that
+  // print as 1.000 and 16.0. The sums are compared as integers, so no rounding of reals decides.
+  localparam int TRACK_LAG = 0;
+
+  task automatic bank_rate_phase();
+    int lag;
+    int first_last;
+    int event_index;
+    int last_hits [$];
+    longint lag_worst;
+    real hit_rate;
+    real track_rate;
+    if (!$value$plusargs("track_lag=%d", lag))
+      lag = TRACK_LAG;
+    start_phase("full_windows");
+    write_staged(0);
+    for (int index = 0; index < hit_total; index++)
+      if (hit_entry(index)[44])
+        last_hits.push_back(index);
+    first_last = last_hits[0];
+    track_first_edge = -1;
+    tracks_measured = 0;
+    hit_first_edge = -1;
+    hits_measured = 0;
+
+    // Start the tracks behind the hits, which come one in every cycle
+    release_to(0);
+    while (hit_next == 0)
+      @(posedge clk);
+    while (cycle + 2 < hit_edges[0] + first_last + lag)
+      @(posedge clk);
+    release_to(1);
+    wait_sources(1);
+
+    // Lag of each event's first track behind the event's last hit
+    lag_worst = -1000;
+    event_index = 0;
+    for (int index = 0; index < track_total; index++) begin
+      if (index == 0 || track_entry(index - 1)[68]) begin
+        if (track_edges[index] - hit_edges[last_hits[event_index]] > lag_worst)
+          lag_worst = track_edges[index] - hit_edges[last_hits[event_index]];
+        event_index++;
+      end
+    end
+    check(track_edges[0] - hit_edges[first_last] == lag,
+          $sformatf("first track taken %0d cycles after its event's last hit, the phase aims at %0d",
+                    track_edges[0] - hit_edges[first_last], lag));
+    hit_rate = real'(hit_last_edge - hit_first_edge) / real'(hits_measured - 1);
+    track_rate = real'(track_last_edge - track_first_edge) / real'(tracks_measured - 1);
+    $display("case %s: first tracks taken up to %0d cycles after their event's last hit", test_name, lag_worst);
+    $display("case %s: %.3f cycles per hit over %0d hits, %.1f cycles per track over %0d tracks", test_name,
+             hit_rate, hits_measured, track_rate, tracks_measured);
+    check(2000 * (hit_last_edge - hit_first_edge) < 2001 * longint'(hits_measured - 1),
+          $sformatf("%.4f cycles per hit with full windows in one bank, 1.000 required", hit_rate));
+    check(20 * (track_last_edge - track_first_edge) < 321 * longint'(tracks_measured - 1),
+          $sformatf("%.3f cycles per track with full windows in one bank, 16.0 required", track_rate));
+    wait_outputs(1);
+    end_phase();
+  endtask
+
   task automatic run_added_phase();
     case (test_name)
       "axi": radii_phase();
       "handover": queue_age_phase();
+      "held_bins": bank_rate_phase();
       default: ;
     endcase
   endtask
