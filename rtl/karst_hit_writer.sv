@@ -145,7 +145,6 @@ module karst_hit_writer #(
     logic [1:0]  half_free;
     logic [1:0]  half_closed;
     logic [1:0]  half_queued;
-    logic [1:0]  half_held;
     logic [1:0]  handover_ready;
     logic [1:0]  closed_after_handover;
 
@@ -718,14 +717,17 @@ module karst_hit_writer #(
                     half_queued[h] = 1'b1;
                 end
             end
-            half_held[h] = (hold_valid & ~(hold_half ^ {IN_FLIGHT{1'(h)}})) != '0;
         end
     end
 
     // Hand over closed halves in event order
+    // A pass-two hold of an older event on the half does not delay the handover.
+    // Every hit of the event has been written by then, a hit for a held bin
+    // having waited in its queue, and the hold still keeps the writer off its bins
+    // once the half returns.
     always_comb begin
         for (int h = 0; h < 2; h++) begin
-            handover_ready[h] = half_closed[h] && (first_closed == 1'(h)) && !half_queued[h] && !half_held[h];
+            handover_ready[h] = half_closed[h] && (first_closed == 1'(h)) && !half_queued[h];
         end
         closed_after_handover = half_closed & ~handover_ready;
     end
@@ -880,7 +882,7 @@ module karst_hit_writer #(
     for (genvar h = 0; h < 2; h++) begin : g_half_check
         assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(release_valid && (release_half == 1'(h))) || (half_state[h] == HALF_HANDED));
         assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(entry_valid && (entry_half == 1'(h))) || (half_state[h] != HALF_HANDED));
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !handover_ready[h] || (!half_held[h] && !half_queued[h]));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !handover_ready[h] || !half_queued[h]);
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !handover_valid || !half_queued[handover_half]);
