@@ -707,11 +707,14 @@ module karst_hit_writer #(
     end
 
     // Half status
+    // An entry that is written past its queue in this cycle no longer counts as
+    // queued, so the handover register rises at the edge of that write. The first
+    // read of the half reaches the macros four edges after the write.
     always_comb begin
         for (int h = 0; h < 2; h++) begin
             half_free[h] = half_state[h] == HALF_FREE;
             half_closed[h] = half_state[h] == HALF_CLOSED;
-            half_queued[h] = entry_valid && (entry_half == 1'(h));
+            half_queued[h] = entry_push && (entry_half == 1'(h));
             for (int m = 0; m < MACROS; m++) begin
                 if ((queue_valid[m] & ~(queue_half[m] ^ {QUEUE_DEPTH{1'(h)}})) != '0) begin
                     half_queued[h] = 1'b1;
