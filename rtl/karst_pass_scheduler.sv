@@ -233,21 +233,28 @@ module karst_pass_scheduler #(
     end
 
     // Look up the occupancy of the half that the next head will use.
-    // The lookup is registered, so a head whose half was handed over in
-    // the last cycle waits one more cycle before it issues.
+    // The lookup is registered, so it also takes a handover of half 1 from the
+    // writer's handover register. A head whose half is handed over in this cycle
+    // then issues in the next one on either half.
     logic half_one_open;
     logic context_in_half_one;
     logic head_in_half_one;
+    logic handover_one;
+    logic context_handed_one;
+    logic head_handed_one;
 
     assign half_one_open = half_owned[1] & !half_closed[1];
     assign context_in_half_one = half_one_open & (half_tag[1] == context_event);
     assign head_in_half_one = half_one_open & (half_tag[1] == head_event);
+    assign handover_one = handover_valid & handover_half;
+    assign context_handed_one = handover_one & (handover_tag == context_event);
+    assign head_handed_one = handover_one & (handover_tag == head_event);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             occupancy_half <= 1'b0;
         end else begin
-            occupancy_half <= context_pop ? context_in_half_one : head_in_half_one;
+            occupancy_half <= context_pop ? (context_in_half_one | context_handed_one) : (head_in_half_one | head_handed_one);
         end
     end
 
