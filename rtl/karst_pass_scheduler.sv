@@ -623,14 +623,19 @@ module karst_pass_scheduler #(
     end
 
     // Release closed halves
+    // The slot whose last pass-one beat issues in this cycle no longer counts, so
+    // the release register rises at the edge that takes the half's last read.
     logic [1:0] pass_one_pending;
     logic [1:0] release_ready;
     logic [1:0] release_now;
+    logic       pass_one_ends;
+
+    assign pass_one_ends = burst_ends & !burst_pass_two;
 
     always_comb begin
         pass_one_pending = 2'b00;
         for (int slot = 0; slot < IN_FLIGHT; slot++) begin
-            if (slot_pass_one_wait[slot]) begin
+            if (slot_pass_one_wait[slot] && !(pass_one_ends && burst_slot == SLOT_BITS'(slot))) begin
                 pass_one_pending[slot_half[slot]] = 1'b1;
             end
         end
