@@ -1496,7 +1496,9 @@ Run               Content and pass condition
                   that the hit source skips behind four full read sets
                   (section `Release timing`_)
 ``held_bins``     hits sorted by macro against held bins. Prints
-                  ``held_hit_interval`` (at most 1.0)
+                  ``held_hit_interval`` (at most 1.0). Then the case
+                  ``full_windows``, with full windows in one bank at the
+                  sustained rates
 ================  ===========================================================
 
 Every run holds both output streams to the rule of the interface
@@ -1512,16 +1514,16 @@ the two edges before. The interface specification gives no such rule for
 ``s_axi_rdata`` while ``s_axi_rvalid`` is low, so the testbench leaves it
 free there.
 
-The ``axi`` and ``handover`` runs go on with a case of their own once their
-first case has drained. The testbench clears the counters, loads the second
-case and starts its sources and scoreboard from its first entry. Each phase
-ends as a run does, with every output compared, the counters of its case and
-``STATUS`` of the idle engine. The case generator numbers the events of each
-phase on from the last event of the run's first case, and checks with the
-reference model that the phase gives the same outputs after that case as on
-its own. Bits 47:44 of each entry of a phase's configuration give the sync
-point before which it is written, when every earlier output has left, so
-each track uses one set of values.
+The ``axi``, ``handover`` and ``held_bins`` runs go on with a case of their
+own once their first case has drained. The testbench clears the counters,
+loads the second case and starts its sources and scoreboard from its first
+entry. Each phase ends as a run does, with every output compared, the counters
+of its case and ``STATUS`` of the idle engine. The case generator numbers the
+events of each phase on from the last event of the run's first case, and
+checks with the reference model that the phase gives the same outputs after
+that case as on its own. Bits 47:44 of each entry of a phase's configuration
+give the sync point before which it is written, when every earlier output has
+left, so each track uses one set of values.
 
 ==================  ==========================================================
 Case                Content
@@ -1535,13 +1537,23 @@ Case                Content
                     been quiet for 300 cycles, two records are let out, with
                     the count of held records checked before and after, and
                     the link then takes one record in six cycles
+``full_windows``    24 events of one track, then 12 of two tracks, with every
+                    configuration field away from its reset value. Each track
+                    reads two full bins in two layers of bank 0, so every
+                    pass-one burst lasts 8 beats. The hits come one in every
+                    cycle, and the tracks one in 16 cycles behind them, so
+                    that the track of each one-track event is taken at the
+                    edge that takes the event's last hit. Taken from the first
+                    to the last transfer of each stream, cycles per hit must
+                    be below 1.0005 and cycles per track below 16.05, the
+                    values that print as 1.000 and 16.0
 ==================  ==========================================================
 
 A second testbench, ``tb/karst_roi_queue_tb.sv``, runs four cases of its own
 with the ROI link stalled until the hit stream stops. Up to release 1.4 the
 twelve runs left most queue entries unused and wrote at most one set of layer
 radii each, so mutants in the queue entries and in the radius digits
-survived them. The two phases above now carry the stimulus of ``queue_age``
+survived them. The first two phases now carry the stimulus of ``queue_age``
 and ``radius_digits`` into the design's testbench. The twelve runs of release
 1.4 placed no hit, inside the phi window, exactly 256 below a z centre, which
 the window compare must exclude (section `Window compare`_), and only the
