@@ -526,21 +526,24 @@ module karst_pass_scheduler #(
     assign roi_serializer_free = !roi_active | (roi_layer == 2'd3);
 
     // Choose the next burst
-    // A waiting pass one goes ahead of a ready pass two, because the half of its
-    // event returns to the writer only after its last pass-one read. A pass two
+    // A waiting pass one on a closed half goes ahead of a ready pass two, because
+    // the half returns to the writer only after that read. Other pass ones wait
+    // for a ready pass two, which keeps the in-flight entries short. A pass two
     // also waits for the record serializer, because the previous track's four ROI
     // records go out one per cycle from its first beat.
     logic choose_enable;
     logic pass_one_candidate;
+    logic pass_one_releases;
     logic pass_two_candidate;
     logic choose_pass_one;
     logic choose_pass_two;
 
     assign choose_enable = !burst_active | burst_final;
     assign pass_one_candidate = pass_one_pointer != allocate_pointer;
+    assign pass_one_releases = pass_one_candidate & half_closed[slot_half[pass_one_slot]];
     assign pass_two_candidate = slot_pass_two_ready[pass_two_slot];
-    assign choose_pass_one = choose_enable & pass_one_candidate;
-    assign choose_pass_two = choose_enable & !pass_one_candidate & pass_two_candidate & credits_ready & roi_serializer_free;
+    assign choose_pass_two = choose_enable & !pass_one_releases & pass_two_candidate & credits_ready & roi_serializer_free;
+    assign choose_pass_one = choose_enable & !choose_pass_two & pass_one_candidate;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
