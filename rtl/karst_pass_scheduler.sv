@@ -233,21 +233,28 @@ module karst_pass_scheduler #(
     end
 
     // Look up the occupancy of the half that the next head will use.
-    // The lookup is registered, so a head whose half was handed over in
-    // the last cycle waits one more cycle before it issues.
+    // The lookup is registered, so it also takes a handover of half 1 from the
+    // writer's handover register. A head whose half is handed over in this cycle
+    // then issues in the next one on either half.
     logic half_one_open;
     logic context_in_half_one;
     logic head_in_half_one;
+    logic handover_one;
+    logic context_handed_one;
+    logic head_handed_one;
 
     assign half_one_open = half_owned[1] & !half_closed[1];
     assign context_in_half_one = half_one_open & (half_tag[1] == context_event);
     assign head_in_half_one = half_one_open & (half_tag[1] == head_event);
+    assign handover_one = handover_valid & handover_half;
+    assign context_handed_one = handover_one & (handover_tag == context_event);
+    assign head_handed_one = handover_one & (handover_tag == head_event);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             occupancy_half <= 1'b0;
         end else begin
-            occupancy_half <= context_pop ? context_in_half_one : head_in_half_one;
+            occupancy_half <= context_pop ? (context_in_half_one | context_handed_one) : (head_in_half_one | head_handed_one);
         end
     end
 
@@ -519,18 +526,23 @@ module karst_pass_scheduler #(
     assign roi_serializer_free = !roi_active | (roi_layer == 2'd3);
 
     // Choose the next burst
-    // A pass two also waits for the record serializer, because the previous
-    // track's four ROI records go out one per cycle from its first beat.
+    // A waiting pass one on a closed half goes ahead of a ready pass two, because
+    // the half returns to the writer only after that read. Other pass ones wait
+    // for a ready pass two, which keeps the in-flight entries short. A pass two
+    // also waits for the record serializer, because the previous track's four ROI
+    // records go out one per cycle from its first beat.
     logic choose_enable;
     logic pass_one_candidate;
+    logic pass_one_releases;
     logic pass_two_candidate;
     logic choose_pass_one;
     logic choose_pass_two;
 
     assign choose_enable = !burst_active | burst_final;
     assign pass_one_candidate = pass_one_pointer != allocate_pointer;
+    assign pass_one_releases = pass_one_candidate & half_closed[slot_half[pass_one_slot]];
     assign pass_two_candidate = slot_pass_two_ready[pass_two_slot];
-    assign choose_pass_two = choose_enable & pass_two_candidate & credits_ready & roi_serializer_free;
+    assign choose_pass_two = choose_enable & !pass_one_releases & pass_two_candidate & credits_ready & roi_serializer_free;
     assign choose_pass_one = choose_enable & !choose_pass_two & pass_one_candidate;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -614,14 +626,19 @@ module karst_pass_scheduler #(
     end
 
     // Release closed halves
+    // The slot whose last pass-one beat issues in this cycle no longer counts, so
+    // the release register rises at the edge that takes the half's last read.
     logic [1:0] pass_one_pending;
     logic [1:0] release_ready;
     logic [1:0] release_now;
+    logic       pass_one_ends;
+
+    assign pass_one_ends = burst_ends & !burst_pass_two;
 
     always_comb begin
         pass_one_pending = 2'b00;
         for (int slot = 0; slot < IN_FLIGHT; slot++) begin
-            if (slot_pass_one_wait[slot]) begin
+            if (slot_pass_one_wait[slot] && !(pass_one_ends && burst_slot == SLOT_BITS'(slot))) begin
                 pass_one_pending[slot_half[slot]] = 1'b1;
             end
         end
