@@ -54,18 +54,19 @@ class Case:
     checkpoints: List[Tuple[int, int, int, int]] = field(default_factory=list)
     schedule: Optional[Callable[[int], km.Config]] = None
     staged_writes: List[Tuple[int, int, int]] = field(default_factory=list)
+    lead: int = 0
 
     def add_event(self, event: int, track_words: Sequence[int], hit_words: Sequence[int],
                   track_gap: int = TRACK_GAP, hit_gap: int = HIT_GAP):
         self.tracks.add(event, track_words, track_gap)
         self.hits.add(event, hit_words, hit_gap)
 
-    def sync(self) -> int:
-        self.syncs.append((len(self.tracks), len(self.hits)))
+    def sync(self, at: Optional[Tuple[int, int]] = None) -> int:
+        self.syncs.append(at or (len(self.tracks), len(self.hits)))
         return len(self.syncs) - 1
 
-    def core_reset(self):
-        self.segments.append((len(self.tracks), len(self.hits)))
+    def core_reset(self, at: Optional[Tuple[int, int]] = None):
+        self.segments.append(at or (len(self.tracks), len(self.hits)))
 
     def checkpoint(self, start: Tuple[int, int], end: Optional[Tuple[int, int]] = None) -> int:
         end = end or (len(self.tracks), len(self.hits))
@@ -75,10 +76,17 @@ class Case:
     def config_at(self, index: int) -> km.Config:
         return self.schedule(index) if self.schedule else self.config
 
+    def numbers(self) -> Tuple[List[int], List[int]]:
+        # Positions are kept through every core reset, so both streams are numbered whole
+        track_numbers, hit_numbers, _ = km.unwrap(self.tracks.transfers, self.hits.transfers, lead=self.lead)
+        return track_numbers, hit_numbers
+
     def model(self, track_start, hit_start, track_end, hit_end) -> km.ModelResult:
+        track_numbers, hit_numbers = self.numbers()
         return km.run(self.tracks.transfers[track_start:track_end],
                       self.hits.transfers[hit_start:hit_end],
-                      schedule=lambda index: self.config_at(track_start + index))
+                      schedule=lambda index: self.config_at(track_start + index),
+                      numbers=(track_numbers[track_start:track_end], hit_numbers[hit_start:hit_end]))
 
 
 # Track and hit words
@@ -1199,17 +1207,36 @@ def next_event(parent: Case) -> int:
 
 
 def check_phase(parent: Case, phase: Case):
-    # Same outputs after the parent as alone
-    start = parent.segments[-1]
-    count = len(parent.tracks) - start[0]
-    tracks = parent.tracks.transfers[start[0]:] + phase.tracks.transfers
-    hits = parent.hits.transfers[start[1]:] + phase.hits.transfers
-    joined = km.run(tracks, hits, schedule=lambda index: parent.config_at(start[0] + index) if index < count
-                    else phase.config_at(index - count))
-    before = parent.model(start[0], start[1], len(parent.tracks), len(parent.hits))
-    alone = phase.model(0, 0, len(phase.tracks), len(phase.hits))
-    if (joined.roi, joined.refined) != (before.roi + alone.roi, before.refined + alone.refined):
-        raise RuntimeError(f"{phase.name}: outputs differ when it follows {parent.name}")
+    # Same outputs and counters after the parent as alone, in every segment of the phase
+    tracks = parent.tracks.transfers + phase.tracks.transfers
+    hits = parent.hits.transfers + phase.hits.transfers
+    track_numbers, hit_numbers, _ = km.unwrap(tracks, hits, lead=parent.lead)
+    offset = (len(parent.tracks), len(parent.hits))
+    joined_bounds = ([parent.segments[-1]] + [(offset[0] + track, offset[1] + hit) for track, hit in phase.segments[1:]]
+                     + [(len(tracks), len(hits))])
+    phase_bounds = phase.segments + [(len(phase.tracks), len(phase.hits))]
+
+    def config_at(index: int) -> km.Config:
+        return parent.config_at(index) if index < offset[0] else phase.config_at(index - offset[0])
+
+    before = parent.model(*parent.segments[-1], *offset)
+    for segment in range(len(phase.segments)):
+        (track_start, hit_start), (track_end, hit_end) = joined_bounds[segment], joined_bounds[segment + 1]
+        joined = km.run(tracks[track_start:track_end], hits[hit_start:hit_end],
+                        schedule=lambda index, start=track_start: config_at(start + index),
+                        numbers=(track_numbers[track_start:track_end], hit_numbers[hit_start:hit_end]))
+        alone = phase.model(*phase_bounds[segment], *phase_bounds[segment + 1])
+        outputs = (alone.roi, alone.refined)
+        counters = alone.counters.words()
+        joined_counters = joined.counters.words()
+        if segment == 0:
+            outputs = (before.roi + alone.roi, before.refined + alone.refined)
+            joined_counters = [value - earlier for value, earlier in zip(joined_counters, before.counters.words())]
+        if (joined.roi, joined.refined) != outputs:
+            raise RuntimeError(f"{phase.name}: outputs of segment {segment} differ when it follows {parent.name}")
+        if joined_counters != counters:
+            raise RuntimeError(f"{phase.name}: counters of segment {segment} are {joined_counters} after "
+                               f"{parent.name} and {counters} alone")
 
 
 def axi_radii() -> Case:

@@ -34,18 +34,6 @@ def saturate(value: int, bits: int) -> int:
     return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
 
 
-def event_distance(a: int, b: int) -> int:
-    return signed(a - b, 4)
-
-
-def is_newer(a: int, b: int) -> bool:
-    return 1 <= event_distance(a, b) <= 7
-
-
-def is_older(a: int, b: int) -> bool:
-    return event_distance(a, b) <= -1
-
-
 # Configuration registers
 
 @dataclass
@@ -290,6 +278,91 @@ def process_track(event: int, word: int, filing: Dict[Tuple[int, int], List[int]
                        phi2, w2, m2, r2, roi, refined)
 
 
+# Event numbers
+# The ports carry 4-bit event numbers, which the engine extends to 6 bits at each stream's
+# input register. The model numbers events with unbounded integers, which order them exactly
+# where the engine's 6-bit compares do, that is for events less than 32 apart.
+TRACK_LEAD_LIMIT = 6
+HIT_LEAD_LIMIT = 11
+HIT_SKIP_LIMIT = 5
+COMPARE_REACH = 32
+
+
+@dataclass
+class Positions:
+    """Number of the last accepted transfer of each stream, kept through a core reset."""
+    track: Optional[int] = None
+    hit: Optional[int] = None
+
+
+def step_number(position: int, event: int) -> int:
+    return position + ((event - position) & 0xF)
+
+
+def first_number(reference: int, event: int, stream: str) -> int:
+    offset = signed(event - reference, 4)
+    if offset == -8:
+        raise UndeterminedStream(f"first {stream} of event {event} is eight events from the other "
+                                 f"stream's {reference & 0xF}, so its order is not known")
+    return reference + offset
+
+
+def unwrap(tracks: Sequence[Transfer], hits: Sequence[Transfer], start: Optional[Positions] = None,
+           lead: int = 0) -> Tuple[List[int], List[int], Positions]:
+    """Number the transfers of both streams from the positions at the start.
+
+    A stream without a position numbers its first transfer from the other stream's position.
+    lead is the count of transfers of one stream that come before the other's first one:
+    tracks when positive, hits when negative. At 0 the first transfers of both come at one
+    edge, where the hit is numbered from the track.
+    """
+    positions = Positions(start.track, start.hit) if start else Positions()
+    track_numbers: List[int] = []
+    hit_numbers: List[int] = []
+
+    def number_tracks(count: int):
+        for transfer in tracks[len(track_numbers):count]:
+            if positions.track is not None:
+                number = step_number(positions.track, transfer.event)
+            elif positions.hit is not None:
+                number = first_number(positions.hit, transfer.event, "track")
+            else:
+                number = transfer.event
+            positions.track = number
+            track_numbers.append(number)
+
+    def number_hits(count: int):
+        for transfer in hits[len(hit_numbers):count]:
+            if positions.hit is not None:
+                number = step_number(positions.hit, transfer.event)
+                if number - positions.hit > HIT_SKIP_LIMIT:
+                    raise UndeterminedStream(f"hit {len(hit_numbers)} of event {transfer.event} skips "
+                                             f"{number - positions.hit - 1} events, beyond the skip limit")
+            elif positions.track is not None:
+                number = first_number(positions.track, transfer.event, "hit")
+            else:
+                number = transfer.event
+            positions.hit = number
+            hit_numbers.append(number)
+
+    # Take the leading transfers first, then each stream on its own
+    if lead > 0 or (lead == 0 and positions.track is None and positions.hit is None):
+        number_tracks(max(lead, 1))
+    elif lead < 0:
+        number_hits(-lead)
+    if positions.hit is None:
+        number_hits(len(hits))
+    number_tracks(len(tracks))
+    number_hits(len(hits))
+    return track_numbers, hit_numbers, positions
+
+
+def order_check(track_number: int, hit_number: int):
+    if abs(track_number - hit_number) >= COMPARE_REACH:
+        raise UndeterminedStream(f"track event {track_number} and hit event {hit_number} are "
+                                 f"{COMPARE_REACH} or more apart, beyond the reach of the compare")
+
+
 # Events on the two streams
 
 @dataclass
@@ -309,14 +382,15 @@ class TrackEvent:
     closed: bool = False
 
 
-def file_hits(hits: Sequence[Transfer]) -> List[HitEvent]:
+def file_hits(hits: Sequence[Transfer], numbers: Optional[Sequence[int]] = None) -> List[HitEvent]:
+    numbers = numbers if numbers is not None else [transfer.event for transfer in hits]
     events: List[HitEvent] = []
     current: Optional[HitEvent] = None
-    for transfer in hits:
-        if current is None or current.closed or transfer.event != current.number:
+    for transfer, number in zip(hits, numbers):
+        if current is None or current.closed or number != current.number:
             if current is not None:
                 current.closed = True
-            current = HitEvent(transfer.event)
+            current = HitEvent(number)
             events.append(current)
         hit = Hit.from_word(transfer.word)
         if not hit.is_marker:
@@ -331,14 +405,15 @@ def file_hits(hits: Sequence[Transfer]) -> List[HitEvent]:
     return events
 
 
-def group_tracks(tracks: Sequence[Transfer]) -> List[TrackEvent]:
+def group_tracks(tracks: Sequence[Transfer], numbers: Optional[Sequence[int]] = None) -> List[TrackEvent]:
+    numbers = numbers if numbers is not None else [transfer.event for transfer in tracks]
     events: List[TrackEvent] = []
     current: Optional[TrackEvent] = None
-    for index, transfer in enumerate(tracks):
-        if current is None or current.closed or transfer.event != current.number:
+    for index, (transfer, number) in enumerate(zip(tracks, numbers)):
+        if current is None or current.closed or number != current.number:
             if current is not None:
                 current.closed = True
-            current = TrackEvent(transfer.event, index)
+            current = TrackEvent(number, index)
             events.append(current)
         current.transfers.append(transfer)
         if transfer.last:
@@ -389,17 +464,22 @@ ConfigSchedule = Callable[[int], Config]
 
 def run(tracks: Sequence[Transfer], hits: Sequence[Transfer],
         config: Optional[Config] = None,
-        schedule: Optional[ConfigSchedule] = None) -> ModelResult:
+        schedule: Optional[ConfigSchedule] = None,
+        numbers: Optional[Tuple[Sequence[int], Sequence[int]]] = None) -> ModelResult:
     """Give the outputs and counters for complete track and hit streams.
 
     schedule maps a track's index in the track stream to the configuration
-    it sees; by default every track sees config.
+    it sees; by default every track sees config. numbers gives the event
+    number of every track and hit (from unwrap), by default those of streams
+    that start after a full reset.
     """
     if schedule is None:
         fixed = config or Config()
         schedule = lambda index: fixed
+    if numbers is None:
+        numbers = unwrap(tracks, hits)[:2]
     result = ModelResult()
-    hit_events = file_hits(hits)
+    hit_events = file_hits(hits, numbers[1])
     result.counters.hit_count = sum(event.hits for event in hit_events)
     result.counters.hit_drops = sum(event.drops for event in hit_events)
     result.counters.track_count = sum(1 for transfer in tracks
@@ -407,7 +487,7 @@ def run(tracks: Sequence[Transfer], hits: Sequence[Transfer],
 
     pointer = 0
     waiting = False
-    for track_event in group_tracks(tracks):
+    for track_event in group_tracks(tracks, numbers[0]):
         real = [(track_event.start + offset, transfer)
                 for offset, transfer in enumerate(track_event.transfers)
                 if not Track.from_word(transfer.word).is_marker]
@@ -416,20 +496,18 @@ def run(tracks: Sequence[Transfer], hits: Sequence[Transfer],
             continue
 
         # Close hit events that the track stream has passed
-        while pointer < len(hit_events) and is_newer(track_event.number, hit_events[pointer].number):
+        while pointer < len(hit_events) and track_event.number > hit_events[pointer].number:
+            order_check(track_event.number, hit_events[pointer].number)
             result.skipped_hit_events.append(pointer)
             pointer += 1
 
         if pointer == len(hit_events):
-            if hit_events and is_older(track_event.number, hit_events[-1].number):
-                raise UndeterminedStream(
-                    f"track event {track_event.number} at transfer {track_event.start} "
-                    f"is older than every hit event, but no half may be left to compare with")
             waiting = True
             result.waiting_tracks += len(real)
             continue
 
         current = hit_events[pointer]
+        order_check(track_event.number, current.number)
         if current.number == track_event.number:
             if not current.closed:
                 waiting = True

@@ -206,11 +206,94 @@ class Alignment(unittest.TestCase):
         self.assertEqual(len(result.tracks), 1)
         self.assertEqual(result.waiting_tracks, 1)
 
-    def test_comparison(self):
-        self.assertTrue(km.is_newer(0, 9))
-        self.assertTrue(km.is_older(9, 0))
-        self.assertTrue(km.is_newer(6, 0))
-        self.assertFalse(km.is_newer(8, 0))
+    def test_hits_ten_events_ahead(self):
+        # Hits of events 0, 5 and 10 with a track for every event: only those three are answered
+        tracks, hits = self.stream(range(11))
+        result = km.run(tracks, [hits[0], hits[5], hits[10]])
+        self.assertEqual([r.event for r in result.tracks], [0, 5, 10])
+        self.assertEqual(result.counters.track_drops, 8)
+
+
+def transfers(events, word=hit_word(0, 5000, 0)):
+    return [km.Transfer(event & 0xF, word, 1) for event in events]
+
+
+class EventNumbers(unittest.TestCase):
+    def test_steps_forward(self):
+        # Each step is 0 to 15 events forward from the stream's position
+        tracks, hits, positions = km.unwrap(transfers([14, 15, 15, 0, 3]), transfers([14, 15, 0, 2, 7]))
+        self.assertEqual(tracks, [14, 15, 15, 16, 19])
+        self.assertEqual(hits, [14, 15, 16, 18, 23])
+        self.assertEqual((positions.track, positions.hit), (19, 23))
+
+    def test_first_transfers_at_one_edge(self):
+        # The hit takes its number from the track's by the signed 4-bit difference
+        self.assertEqual(km.unwrap(transfers([9]), transfers([7]))[:2], ([9], [7]))
+        self.assertEqual(km.unwrap(transfers([2]), transfers([12]))[:2], ([2], [-4]))
+        self.assertEqual(km.unwrap(transfers([12]), transfers([2]))[:2], ([12], [18]))
+
+    def test_first_hit_after_leading_tracks(self):
+        # Tracks of events 13 to 15 come first, so the hit of event 1 is numbered from 15
+        _, hits, _ = km.unwrap(transfers([13, 14, 15]), transfers([1]), lead=3)
+        self.assertEqual(hits, [17])
+        # From track 13 a hit of event 6 is seven events back, from track 15 seven events on
+        self.assertEqual(km.unwrap(transfers([13, 14, 15]), transfers([6]), lead=1)[1], [6])
+        self.assertEqual(km.unwrap(transfers([13, 14, 15]), transfers([6]), lead=3)[1], [22])
+
+    def test_first_track_after_leading_hits(self):
+        tracks, _, _ = km.unwrap(transfers([0, 1]), transfers([14, 15, 15]), lead=-3)
+        self.assertEqual(tracks, [16, 17])
+
+    def test_eight_events_apart_is_undetermined(self):
+        with self.assertRaises(km.UndeterminedStream):
+            km.unwrap(transfers([0]), transfers([8]))
+        with self.assertRaises(km.UndeterminedStream):
+            km.unwrap(transfers([11]), transfers([3]), lead=-1)
+
+    def test_hit_skip_limit(self):
+        self.assertEqual(km.unwrap([], transfers([0, 5, 10]))[1], [0, 5, 10])
+        with self.assertRaises(km.UndeterminedStream):
+            km.unwrap([], transfers([0, 6]))
+
+    def test_compare_reach(self):
+        tracks, hits = transfers([8]), transfers([0])
+        with self.assertRaises(km.UndeterminedStream):
+            km.run(tracks, hits, numbers=([40], [8]))
+
+
+class PositionsThroughCoreReset(unittest.TestCase):
+    """Track events 0 to 5 and hit events 0 to 16 before a core reset, then both go on."""
+
+    def setUp(self):
+        track = track_word(20000, 0, 0, 0)
+        self.before = (transfers(range(6), track), transfers(range(17)))
+        self.after = (transfers(range(6, 20), track), transfers(range(17, 20)))
+
+    def test_carry_equals_whole_streams(self):
+        whole_tracks, whole_hits, _ = km.unwrap(self.before[0] + self.after[0], self.before[1] + self.after[1])
+        _, _, kept = km.unwrap(*self.before)
+        self.assertEqual((kept.track, kept.hit), (5, 16))
+        tracks, hits, end = km.unwrap(*self.after, start=kept)
+        self.assertEqual(tracks, whole_tracks[6:])
+        self.assertEqual(hits, whole_hits[17:])
+        self.assertEqual(hits, [17, 18, 19])
+        self.assertEqual((end.track, end.hit), (19, 19))
+
+    def test_tracks_of_lost_hits_dropped(self):
+        # With the kept positions, tracks 6 to 16 are older than every hit event after the reset
+        _, _, kept = km.unwrap(*self.before)
+        numbers = km.unwrap(*self.after, start=kept)[:2]
+        result = km.run(*self.after, numbers=numbers)
+        self.assertEqual(result.counters.track_drops, 11)
+        self.assertEqual([r.event for r in result.tracks], [1, 2, 3])
+
+    def test_cleared_positions_pair_other_events(self):
+        # Numbered afresh, hit event 17 would read as event 1, five events behind track event 6,
+        # so every track would wait for hits that never come
+        result = km.run(*self.after)
+        self.assertEqual(km.unwrap(*self.after)[1], [1, 2, 3])
+        self.assertEqual(result.counters.track_drops, 0)
+        self.assertEqual(result.waiting_tracks, 14)
 
 
 class Arithmetic(unittest.TestCase):
