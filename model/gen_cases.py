@@ -54,7 +54,6 @@ class Case:
     checkpoints: List[Tuple[int, int, int, int]] = field(default_factory=list)
     schedule: Optional[Callable[[int], km.Config]] = None
     staged_writes: List[Tuple[int, int, int]] = field(default_factory=list)
-    lead: int = 0
 
     def add_event(self, event: int, track_words: Sequence[int], hit_words: Sequence[int],
                   track_gap: int = TRACK_GAP, hit_gap: int = HIT_GAP):
@@ -78,7 +77,7 @@ class Case:
 
     def numbers(self) -> Tuple[List[int], List[int]]:
         # Positions are kept through every core reset, so both streams are numbered whole
-        track_numbers, hit_numbers, _ = km.unwrap(self.tracks.transfers, self.hits.transfers, lead=self.lead)
+        track_numbers, hit_numbers, _ = km.unwrap(self.tracks.transfers, self.hits.transfers)
         return track_numbers, hit_numbers
 
     def model(self, track_start, hit_start, track_end, hit_end) -> km.ModelResult:
@@ -1207,10 +1206,14 @@ def next_event(parent: Case) -> int:
 
 
 def check_phase(parent: Case, phase: Case):
+    # The bench writes no configuration between the two, except a phase's staged writes
+    if phase.config != parent.config_at(len(parent.tracks) - 1):
+        raise RuntimeError(f"{phase.name}: starts with another configuration than {parent.name} ends with")
+
     # Same outputs and counters after the parent as alone, in every segment of the phase
     tracks = parent.tracks.transfers + phase.tracks.transfers
     hits = parent.hits.transfers + phase.hits.transfers
-    track_numbers, hit_numbers, _ = km.unwrap(tracks, hits, lead=parent.lead)
+    track_numbers, hit_numbers, _ = km.unwrap(tracks, hits)
     offset = (len(parent.tracks), len(parent.hits))
     joined_bounds = ([parent.segments[-1]] + [(offset[0] + track, offset[1] + hit) for track, hit in phase.segments[1:]]
                      + [(len(tracks), len(hits))])

@@ -290,9 +290,14 @@ COMPARE_REACH = 32
 
 @dataclass
 class Positions:
-    """Number of the last accepted transfer of each stream, kept through a core reset."""
+    """Number of the last accepted transfer of each stream, kept through a core reset.
+
+    A stream that has had no transfer yet holds the number of the other stream's first one.
+    """
     track: Optional[int] = None
     hit: Optional[int] = None
+    track_known: bool = False
+    hit_known: bool = False
 
 
 def step_number(position: int, event: int) -> int:
@@ -303,57 +308,48 @@ def first_number(reference: int, event: int, stream: str) -> int:
     offset = signed(event - reference, 4)
     if offset == -8:
         raise UndeterminedStream(f"first {stream} of event {event} is eight events from the other "
-                                 f"stream's {reference & 0xF}, so its order is not known")
+                                 f"stream's first, event {reference & 0xF}, so its order is not known")
     return reference + offset
 
 
-def unwrap(tracks: Sequence[Transfer], hits: Sequence[Transfer], start: Optional[Positions] = None,
-           lead: int = 0) -> Tuple[List[int], List[int], Positions]:
+def unwrap(tracks: Sequence[Transfer], hits: Sequence[Transfer],
+           start: Optional[Positions] = None) -> Tuple[List[int], List[int], Positions]:
     """Number the transfers of both streams from the positions at the start.
 
-    A stream without a position numbers its first transfer from the other stream's position.
-    lead is the count of transfers of one stream that come before the other's first one:
-    tracks when positive, hits when negative. At 0 the first transfers of both come at one
-    edge, where the hit is numbered from the track.
+    The first transfer of a stream is numbered from the other stream's first by the signed
+    4-bit difference. Which of the two comes first changes no difference between numbers.
     """
-    positions = Positions(start.track, start.hit) if start else Positions()
+    positions = Positions(**vars(start)) if start else Positions()
     track_numbers: List[int] = []
-    hit_numbers: List[int] = []
-
-    def number_tracks(count: int):
-        for transfer in tracks[len(track_numbers):count]:
-            if positions.track is not None:
-                number = step_number(positions.track, transfer.event)
-            elif positions.hit is not None:
-                number = first_number(positions.hit, transfer.event, "track")
-            else:
-                number = transfer.event
-            positions.track = number
-            track_numbers.append(number)
-
-    def number_hits(count: int):
-        for transfer in hits[len(hit_numbers):count]:
-            if positions.hit is not None:
-                number = step_number(positions.hit, transfer.event)
-                if number - positions.hit > HIT_SKIP_LIMIT:
-                    raise UndeterminedStream(f"hit {len(hit_numbers)} of event {transfer.event} skips "
-                                             f"{number - positions.hit - 1} events, beyond the skip limit")
-            elif positions.track is not None:
-                number = first_number(positions.track, transfer.event, "hit")
-            else:
-                number = transfer.event
+    for transfer in tracks:
+        if positions.track_known:
+            number = step_number(positions.track, transfer.event)
+        elif positions.track is not None:
+            number = first_number(positions.track, transfer.event, "track")
+        else:
+            number = transfer.event
+        positions.track = number
+        positions.track_known = True
+        if positions.hit is None:
             positions.hit = number
-            hit_numbers.append(number)
+        track_numbers.append(number)
 
-    # Take the leading transfers first, then each stream on its own
-    if lead > 0 or (lead == 0 and positions.track is None and positions.hit is None):
-        number_tracks(max(lead, 1))
-    elif lead < 0:
-        number_hits(-lead)
-    if positions.hit is None:
-        number_hits(len(hits))
-    number_tracks(len(tracks))
-    number_hits(len(hits))
+    hit_numbers: List[int] = []
+    for transfer in hits:
+        if positions.hit_known:
+            number = step_number(positions.hit, transfer.event)
+            if number - positions.hit > HIT_SKIP_LIMIT:
+                raise UndeterminedStream(f"hit {len(hit_numbers)} of event {transfer.event} skips "
+                                         f"{number - positions.hit - 1} events, beyond the skip limit")
+        elif positions.hit is not None:
+            number = first_number(positions.hit, transfer.event, "hit")
+        else:
+            number = transfer.event
+        positions.hit = number
+        positions.hit_known = True
+        if positions.track is None:
+            positions.track = number
+        hit_numbers.append(number)
     return track_numbers, hit_numbers, positions
 
 

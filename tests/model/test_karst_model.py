@@ -226,29 +226,27 @@ class EventNumbers(unittest.TestCase):
         self.assertEqual(hits, [14, 15, 16, 18, 23])
         self.assertEqual((positions.track, positions.hit), (19, 23))
 
-    def test_first_transfers_at_one_edge(self):
-        # The hit takes its number from the track's by the signed 4-bit difference
+    def test_first_hit_from_first_track(self):
+        # The hit takes its number from the first track's by the signed 4-bit difference
         self.assertEqual(km.unwrap(transfers([9]), transfers([7]))[:2], ([9], [7]))
         self.assertEqual(km.unwrap(transfers([2]), transfers([12]))[:2], ([2], [-4]))
         self.assertEqual(km.unwrap(transfers([12]), transfers([2]))[:2], ([12], [18]))
 
-    def test_first_hit_after_leading_tracks(self):
-        # Tracks of events 13 to 15 come first, so the hit of event 1 is numbered from 15
-        _, hits, _ = km.unwrap(transfers([13, 14, 15]), transfers([1]), lead=3)
-        self.assertEqual(hits, [17])
-        # From track 13 a hit of event 6 is seven events back, from track 15 seven events on
-        self.assertEqual(km.unwrap(transfers([13, 14, 15]), transfers([6]), lead=1)[1], [6])
-        self.assertEqual(km.unwrap(transfers([13, 14, 15]), transfers([6]), lead=3)[1], [22])
+    def test_first_hit_after_later_tracks(self):
+        # Tracks of events 13 to 15: a hit of event 6 is seven events before the first of them,
+        # whichever of the tracks came before it
+        self.assertEqual(km.unwrap(transfers([13, 14, 15]), transfers([6]))[:2], ([13, 14, 15], [6]))
 
-    def test_first_track_after_leading_hits(self):
-        tracks, _, _ = km.unwrap(transfers([0, 1]), transfers([14, 15, 15]), lead=-3)
-        self.assertEqual(tracks, [16, 17])
+    def test_first_track_after_hits(self):
+        tracks, hits, _ = km.unwrap(transfers([0, 1]), transfers([14, 15, 15]))
+        self.assertEqual(hits[0] - tracks[0], -2)
+        self.assertEqual(km.unwrap([], transfers([14, 15]))[2], km.Positions(14, 15, False, True))
 
     def test_eight_events_apart_is_undetermined(self):
         with self.assertRaises(km.UndeterminedStream):
             km.unwrap(transfers([0]), transfers([8]))
         with self.assertRaises(km.UndeterminedStream):
-            km.unwrap(transfers([11]), transfers([3]), lead=-1)
+            km.unwrap(transfers([11]), transfers([3]))
 
     def test_hit_skip_limit(self):
         self.assertEqual(km.unwrap([], transfers([0, 5, 10]))[1], [0, 5, 10])
