@@ -1258,9 +1258,195 @@ def handover_age() -> Case:
     return phase
 
 
+# Event order phases
+# The engine numbers events with 6 bits and holds its ports by two advance limits, which keep
+# the streams within -6 to +15 events of each other, also across core resets. These phases
+# follow the core_reset and realign runs. Where a limit stops a source, the sync point before
+# the stop gives the transfers that the limit lets through, and the next one those offered.
+PAUSE_RESETS = 6
+
+
+def limit_taken(numbers: Sequence[int], taken: int, offered: int, position: int, reference: int,
+                limit: int) -> int:
+    """Transfers that a port takes of those offered before its advance limit stops it.
+
+    The stream's ready is registered and counts the transfer of its own cycle, so it falls
+    after the first transfer that is limit or more events ahead of the reference.
+    """
+    while taken < offered and position - reference < limit:
+        position = numbers[taken]
+        taken += 1
+    return taken
+
+
+def near_hits(rng: random.Random, word: int, config: km.Config, count: int) -> List[int]:
+    # One hit in each of the first count layers, inside the track's windows
+    return sum((hits_near(rng, word, config, layer, 1, reach=0.8) for layer in range(count)), [])
+
+
+def reset_lead(first: int, config: km.Config) -> Case:
+    rng = random.Random(1017)
+    case = Case("order_reset_lead", config=config)
+    tracks = {offset: [random_track(rng) for _ in range(rng.randint(1, 2))] for offset in range(7, 11)}
+
+    # One hit of the first event, without hit_last, taken before any track
+    case.hits.add(first, [noise_hit(rng)], HIT_GAP, last=False)
+    case.sync()
+
+    # Markers of seven events and the first real track, offered back to back
+    for offset in range(7):
+        case.tracks.add(first + offset, [], 2)
+    case.tracks.add(first + 7, tracks[7], 2)
+
+    # Track advance limit: with W at the first event the limit takes markers up to six
+    # events ahead, and the real track waits through the core reset
+    track_numbers, hit_numbers = case.numbers()
+    taken = limit_taken(track_numbers, 0, 7 + len(tracks[7]), hit_numbers[0], hit_numbers[0], km.TRACK_LEAD_LIMIT)
+    case.sync((taken, len(case.hits)))
+    case.core_reset((taken, len(case.hits)))
+    case.sync((taken + 1, len(case.hits)))
+
+    # Hits of the first event alone after the reset, which keep W at the first event
+    case.hits.add(first, [noise_hit(rng) for _ in range(3)], HIT_GAP, last=False)
+    track_numbers, hit_numbers = case.numbers()
+    held = limit_taken(track_numbers, taken, taken + 1, track_numbers[taken - 1], hit_numbers[-1],
+                       km.TRACK_LEAD_LIMIT)
+    case.sync((held, len(case.hits)))
+    case.sync((held + 1, len(case.hits)))
+
+    # Close the first event, then events without tracks, then events with them
+    case.hits.add(first, [noise_hit(rng)], HIT_GAP)
+    for offset in range(1, 7):
+        case.hits.add(first + offset, [noise_hit(rng) for _ in range(rng.randint(1, 3))], HIT_GAP)
+    case.hits.add(first + 7, event_hits(rng, tracks[7], case.config, 8 * len(tracks[7])), HIT_GAP)
+    for offset in range(8, 11):
+        case.add_event(first + offset, tracks[offset], event_hits(rng, tracks[offset], case.config,
+                                                                  8 * len(tracks[offset])), track_gap=4)
+    case.sync()
+    case.checkpoint(case.segments[-1])
+
+    # Check that every real track is answered from its own event
+    result = case.model(*case.segments[-1], len(case.tracks), len(case.hits))
+    answered = [outcome.event for outcome in result.tracks]
+    if (taken, held) != (7, 7) or answered != [(first + offset) & 0xF for offset in range(7, 11)
+                                               for _ in tracks[offset]]:
+        raise RuntimeError(f"{case.name}: {taken} and {held} markers taken, tracks of events {answered} answered")
+    return case
+
+
+def reset_pause(first: int, config: km.Config) -> Case:
+    rng = random.Random(1018)
+    case = Case("order_reset_pause", config=config)
+
+    # Four events on both streams, after which the track source pauses
+    for offset in range(4):
+        spread_event(case, rng, first + offset, rng.randint(1, 2), hits_per_track=8, track_gap=8)
+    case.sync()
+    pause = first + 3
+
+    # Core resets while the hit source sends one hit for each event, three for the eleventh
+    later = {offset: [random_track(rng)] for offset in range(1, 25)}
+    for _ in range(PAUSE_RESETS):
+        case.core_reset()
+    hit_start = len(case.hits)
+    for offset in range(1, 22):
+        if offset < 11:
+            hits = [noise_hit(rng)]
+        else:
+            hits = near_hits(rng, later[offset][0], case.config, 3 if offset == 11 else 1)
+        case.hits.add(pause + offset, hits, HIT_GAP)
+
+    # Hit advance limit: the port takes hits until the newest is eleven events ahead of the
+    # last track, and then none, however many core resets come
+    track_numbers, hit_numbers = case.numbers()
+    taken = limit_taken(hit_numbers, hit_start, len(case.hits), hit_numbers[hit_start - 1], track_numbers[-1],
+                        km.HIT_LEAD_LIMIT)
+    case.sync((len(case.tracks), taken))
+    case.core_reset((len(case.tracks), taken))
+    case.sync()
+
+    # Tracks come back one event after the pause, with hits for the last three events
+    for offset in range(1, 22):
+        case.tracks.add(pause + offset, later[offset], 4)
+    for offset in range(22, 25):
+        case.add_event(pause + offset, later[offset], event_hits(rng, later[offset], case.config, 8), track_gap=4)
+    case.sync()
+    case.checkpoint(case.segments[-1])
+
+    # Check that the tracks of the lost hits are dropped and the rest answered
+    result = case.model(*case.segments[-1], len(case.tracks), len(case.hits))
+    answered = [outcome.event for outcome in result.tracks]
+    if (taken - hit_start != 11 or result.counters.track_drops != 10
+            or answered != [(pause + offset) & 0xF for offset in range(11, 25)]):
+        raise RuntimeError(f"{case.name}: {taken - hit_start} hits taken in the pause, "
+                           f"{result.counters.track_drops} tracks dropped, events {answered} answered")
+    return case
+
+
+def skips(first: int) -> Case:
+    rng = random.Random(1019)
+    case = Case("order_skips")
+    tracks = [[random_track(rng)] for _ in range(12)]
+
+    # Hits of the first event and of five events later, and the first track
+    case.hits.add(first, near_hits(rng, tracks[0][0], case.config, 3), HIT_GAP)
+    case.hits.add(first + 5, near_hits(rng, tracks[5][0], case.config, 3), HIT_GAP)
+    case.tracks.add(first, tracks[0], TRACK_GAP)
+    case.sync()
+
+    # Hits ten events after the first, written into the half that the first event leaves
+    # Hit advance limit: with the first track taken, all three are ten events ahead of it
+    hit_start = len(case.hits)
+    case.hits.add(first + 10, near_hits(rng, tracks[10][0], case.config, 3), HIT_GAP)
+    track_numbers, hit_numbers = case.numbers()
+    taken = limit_taken(hit_numbers, hit_start, len(case.hits), hit_numbers[hit_start - 1], track_numbers[-1],
+                        km.HIT_LEAD_LIMIT)
+    case.sync((len(case.tracks), taken))
+
+    # Tracks of every event up to eleven after the first, with hits of the eleventh
+    for offset in range(1, 12):
+        case.tracks.add(first + offset, tracks[offset], 2)
+    case.hits.add(first + 11, near_hits(rng, tracks[11][0], case.config, 3), HIT_GAP)
+    case.sync()
+    case.checkpoint((0, 0))
+
+    # Check that the engine takes every hit before the tracks that follow them
+    result = case.model(0, 0, len(case.tracks), len(case.hits))
+    answered = [outcome.event for outcome in result.tracks]
+    if taken != hit_start + 3 or result.counters.track_drops != 8 or answered != [(first + offset) & 0xF
+                                                                                  for offset in (0, 5, 10, 11)]:
+        raise RuntimeError(f"{case.name}: {taken - hit_start} hits taken, {result.counters.track_drops} tracks "
+                           f"dropped, events {answered} answered")
+    return case
+
+
+def order_reset_lead() -> Case:
+    # After the core_reset run
+    parent = core_reset()
+    phase = reset_lead(next_event(parent), parent.config)
+    check_phase(parent, phase)
+    return phase
+
+
+def order_reset_pause() -> Case:
+    # After order_reset_lead in the core_reset run
+    parent = order_reset_lead()
+    phase = reset_pause(next_event(parent), parent.config)
+    check_phase(parent, phase)
+    return phase
+
+
+def order_skips() -> Case:
+    # After the realign run
+    parent = realign()
+    phase = skips(next_event(parent))
+    check_phase(parent, phase)
+    return phase
+
+
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
-        axi_radii, handover_age]
+        axi_radii, handover_age, order_reset_lead, order_reset_pause, order_skips]
 
 
 # Expected outputs
