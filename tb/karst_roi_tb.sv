@@ -579,10 +579,6 @@ module karst_roi_tb;
       entry = track_entry(track_next);
       if (!rst_n && core_reset_edges >= CORE_SETTLE)
         fail("track accepted while the core is in reset");
-      // The event of the last hit taken stands for the event being written, which is never newer
-      if (writer_known && event_distance(entry[67:64], writer_event) > 6)
-        fail($sformatf("track of event %0d accepted while hits of event %0d are written",
-                       entry[67:64], writer_event));
       if (entry[63:56] != 8'd0)
         tracks_since_reset++;
       if (track_first_edge < 0)
@@ -664,6 +660,112 @@ module karst_roi_tb;
       offer_hit(hit_next);
     else if (accepted)
       hit_valid <= 1'b0;
+  end
+
+  // Event order monitor
+
+  // The engine extends the 4-bit event numbers of each stream to 6 bits at its input register,
+  // and keeps the number of each stream's last transfer through a core reset. The monitor numbers
+  // the transfers alike, as integers, and clears the positions only while both reset pins are
+  // low. A stream without a transfer of its own holds the other stream's first number. Each
+  // ready is registered from the positions after the edge before, so a transfer is judged by
+  // those. W is never newer than the hit position, so a track taken while the track stream is
+  // six or more events ahead of the hits passed the track advance limit.
+  localparam int TRACK_LEAD_LIMIT = 6;
+  localparam int HIT_LEAD_LIMIT = 11;
+
+  int track_position = 0;
+  int hit_position = 0;
+  bit track_placed = 1'b0;
+  bit hit_placed = 1'b0;
+  bit track_known = 1'b0;
+  bit hit_known = 1'b0;
+  int track_limit_errors = 0;
+  int hit_limit_errors = 0;
+
+  function automatic int step_number(int position, logic [3:0] value);
+    logic [3:0] step;
+    step = value - position[3:0];
+    return position + int'(step);
+  endfunction
+
+  function automatic int first_number(int reference, logic [3:0] value);
+    logic [3:0] offset;
+    offset = value - reference[3:0];
+    return reference + int'($signed(offset));
+  endfunction
+
+  always @(posedge clk) begin
+    bit track_taken;
+    bit hit_taken;
+    int track_number;
+    int hit_number;
+    track_taken = trk_valid && trk_ready_s;
+    hit_taken = hit_valid && hit_ready_s;
+    if (!rst_n && !axi_rst_n) begin
+      track_placed = 1'b0;
+      hit_placed = 1'b0;
+      track_known = 1'b0;
+      hit_known = 1'b0;
+    end else begin
+      // Judge the transfers against the limits, reporting the first few of each
+      if (track_taken && track_placed && hit_placed && track_position - hit_position >= TRACK_LEAD_LIMIT) begin
+        track_limit_errors++;
+        if (track_limit_errors <= REPORT_LIMIT / 4)
+          fail($sformatf("track of event %0d accepted while hits of event %0d are written, the track stream %0d events ahead",
+                         trk_event, hit_position[3:0], track_position - hit_position));
+        else
+          errors++;
+      end
+      if (hit_taken && track_placed && hit_placed && hit_position - track_position >= HIT_LEAD_LIMIT) begin
+        hit_limit_errors++;
+        if (hit_limit_errors <= REPORT_LIMIT / 4)
+          fail($sformatf("hit of event %0d accepted while the newest track is of event %0d, the hit stream %0d events ahead",
+                         hit_event, track_position[3:0], hit_position - track_position));
+        else
+          errors++;
+      end
+
+      // Number them, a first transfer from the other stream's first
+      if (track_taken) begin
+        if (track_known)
+          track_number = step_number(track_position, trk_event);
+        else if (track_placed)
+          track_number = first_number(track_position, trk_event);
+        else
+          track_number = int'(trk_event);
+      end
+      if (hit_taken) begin
+        if (hit_known)
+          hit_number = step_number(hit_position, hit_event);
+        else if (hit_placed)
+          hit_number = first_number(hit_position, hit_event);
+        else if (track_taken)
+          hit_number = first_number(track_number, hit_event);
+        else
+          hit_number = int'(hit_event);
+      end
+
+      // Move the positions, and give a stream without one the other's first number
+      if (track_taken) begin
+        track_position = track_number;
+        track_placed = 1'b1;
+        track_known = 1'b1;
+        if (!hit_placed) begin
+          hit_position = track_number;
+          hit_placed = 1'b1;
+        end
+      end
+      if (hit_taken) begin
+        hit_position = hit_number;
+        hit_placed = 1'b1;
+        hit_known = 1'b1;
+        if (!track_placed) begin
+          track_position = hit_number;
+          track_placed = 1'b1;
+        end
+      end
+    end
   end
 
   // Output sinks
@@ -1943,10 +2045,108 @@ module karst_roi_tb;
     end_phase();
   endtask
 
+  // Event order across core resets and skips
+  // A sync point before a limit stop gives the transfers that the limit lets through, and the
+  // next one those offered. The sources run to the second while the first must hold.
+  localparam int HOLD_CYCLES = 200;
+  localparam int RESET_CYCLES = 8;
+  localparam int PAUSE_RESETS = 6;
+  localparam int PAUSE_GAP = 60;
+  localparam int SKIP_WAIT = 200;
+
+  // Check that the sources stop at a sync point while more is offered
+  task automatic expect_held(int index, string limit);
+    int waited;
+    wait_sources(index);
+    waited = 0;
+    while (waited < HOLD_CYCLES && track_next == sync_track(index) && hit_next == sync_hit(index)) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(track_next == sync_track(index) && hit_next == sync_hit(index),
+          $sformatf("%0d tracks and %0d hits taken %0d cycles into the hold at sync point %0d, the %s lets %0d and %0d through",
+                    track_next, hit_next, waited, index, limit, sync_track(index), sync_hit(index)));
+    check((trk_valid && track_next < track_limit) || (hit_valid && hit_next < hit_limit),
+          $sformatf("no transfer offered in the hold at sync point %0d", index));
+    $display("cycle %0d: %s held the sources at track %0d and hit %0d for %0d cycles (trk_valid %b trk_ready %b hit_valid %b hit_ready %b)",
+             cycle, limit, track_next, hit_next, waited, trk_valid, trk_ready_s, hit_valid, hit_ready_s);
+  endtask
+
+  task automatic reset_cycle();
+    core_reset_begin();
+    wait_cycles(RESET_CYCLES);
+    core_reset_end();
+  endtask
+
+  // Track stream six events ahead of the hits through a core reset
+  task automatic reset_lead_phase();
+    start_phase("order_reset_lead");
+    run_phase(0);
+
+    // Let the writer start the hit's event, so that W is that event when the markers come
+    wait_cycles(20);
+    release_to(2);
+    expect_held(1, "track advance limit");
+    reset_cycle();
+
+    // Hits of the same event alone leave the track stream held
+    release_to(4);
+    expect_held(3, "track advance limit");
+    run_phase(5);
+    end_phase();
+  endtask
+
+  // Track source paused through repeated core resets
+  task automatic reset_pause_phase();
+    start_phase("order_reset_pause");
+    run_phase(0);
+    release_to(2);
+    for (int round = 0; round < PAUSE_RESETS; round++) begin
+      wait_cycles(PAUSE_GAP);
+      reset_cycle();
+    end
+    expect_held(1, "hit advance limit");
+
+    // The limit holds through one more reset, which loses every hit taken so far
+    reset_cycle();
+    check(roi_position < roi_total && entry_segment_roi(roi_position) == segment,
+          $sformatf("case %s expects its next output after other than %0d core resets", test_name, segment));
+    expect_held(1, "hit advance limit");
+    run_phase(3);
+    end_phase();
+  endtask
+
+  // Hits five and ten events ahead of the only track
+  task automatic skips_phase();
+    int waited;
+    start_phase("order_skips");
+    run_phase(0);
+    run_phase(1);
+    release_to(2);
+    waited = 0;
+    while (track_next == sync_track(1) && waited < SKIP_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (track_next == sync_track(1)) begin
+      fail($sformatf("track of event %0d not taken in %0d cycles with hits up to event %0d taken, trk_ready %b",
+                     track_entry(track_next)[67:64], SKIP_WAIT, hit_entry(hit_next - 1)[43:40], trk_ready_s));
+      abort_run();
+    end
+    wait_sources(2);
+    wait_outputs(2);
+    end_phase();
+  endtask
+
   task automatic run_added_phase();
     case (test_name)
       "axi": radii_phase();
       "handover": queue_age_phase();
+      "core_reset": begin
+        reset_lead_phase();
+        reset_pause_phase();
+      end
+      "realign": skips_phase();
       default: ;
     endcase
   endtask
