@@ -1472,7 +1472,8 @@ Run               Content and pass condition
                   ``roi_ready`` high. Prints ``roi_latency``, within the limit
                   of section `Latency`_
 ``core_reset``    ``rst_n`` alone in mid-traffic with the hit stream one event
-                  ahead, and an access in the first cycle after release
+                  ahead, and an access in the first cycle after release, then
+                  the cases ``order_reset_lead`` and ``order_reset_pause``
 ``axi_reset``     ``axi_rst_n`` alone in mid-traffic, and an access in the
                   first cycle after release
 ``overflow``      full bins, back-to-back drops and a full half
@@ -1494,7 +1495,7 @@ Run               Content and pass condition
 ``realign``       ``rst_n`` alone with the track stream ahead, tracks up to
                   six events ahead of the event being written, and an event
                   that the hit source skips behind four full read sets
-                  (section `Release timing`_)
+                  (section `Release timing`_), then the case ``order_skips``
 ``held_bins``     hits sorted by macro against held bins. Prints
                   ``held_hit_interval`` (at most 1.0)
 ================  ===========================================================
@@ -1512,30 +1513,68 @@ the two edges before. The interface specification gives no such rule for
 ``s_axi_rdata`` while ``s_axi_rvalid`` is low, so the testbench leaves it
 free there.
 
-The ``axi`` and ``handover`` runs go on with a case of their own once their
-first case has drained. The testbench clears the counters, loads the second
-case and starts its sources and scoreboard from its first entry. Each phase
-ends as a run does, with every output compared, the counters of its case and
-``STATUS`` of the idle engine. The case generator numbers the events of each
-phase on from the last event of the run's first case, and checks with the
-reference model that the phase gives the same outputs after that case as on
-its own. Bits 47:44 of each entry of a phase's configuration give the sync
-point before which it is written, when every earlier output has left, so
-each track uses one set of values.
+The ``axi``, ``handover``, ``core_reset`` and ``realign`` runs go on with
+cases of their own once their first case has drained. The testbench clears the
+counters, loads the next case and starts its sources and scoreboard from its
+first entry. Each phase ends as a run does, with every output compared, the
+counters of its case and ``STATUS`` of the idle engine. The case generator
+numbers the events of each phase on from the last event of the case before it,
+and checks with the reference model that the phase gives the same outputs and
+counters after that case as on its own. Bits 47:44 of each entry of a phase's
+configuration give the sync point before which it is written, when every
+earlier output has left, so each track uses one set of values.
 
-==================  ==========================================================
-Case                Content
-==================  ==========================================================
-``axi_radii``       the tracks, hits and radii of ``radius_digits`` (below),
-                    with new radii before each of eight events, so that every
-                    layer's radius takes all eight triplets at digits 1 to 5,
-                    bits 9:7 = 111 among them
-``handover_age``    the stimulus of ``queue_age`` (below) with its ROI link
-                    control. The link stays stalled until the hit stream has
-                    been quiet for 300 cycles, two records are let out, with
-                    the count of held records checked before and after, and
-                    the link then takes one record in six cycles
-==================  ==========================================================
+======================  ==========================================================
+Case                    Content
+======================  ==========================================================
+``axi_radii``           the tracks, hits and radii of ``radius_digits`` (below),
+                        with new radii before each of eight events, so that every
+                        layer's radius takes all eight triplets at digits 1 to 5,
+                        bits 9:7 = 111 among them
+``handover_age``        the stimulus of ``queue_age`` (below) with its ROI link
+                        control. The link stays stalled until the hit stream has
+                        been quiet for 300 cycles, two records are let out, with
+                        the count of held records checked before and after, and
+                        the link then takes one record in six cycles
+``order_reset_lead``    one hit of the first event e without ``hit_last``, then
+                        markers of e to e+6 and a track of e+7. The track must
+                        wait 200 cycles, then through a core reset, and 200
+                        cycles more while three more hits of e come. Tracks e+7
+                        to e+10 are then answered from their own hits, after
+                        hits of e to e+6 without tracks
+``order_reset_pause``   four events on both streams, then one hit for each event
+                        from e+1 on, with the track source paused after event e,
+                        and six core resets 60 cycles apart. The hit port must
+                        stop at the first hit of e+11 and take nothing for 200
+                        cycles, before and after one more core reset. Tracks e+1
+                        to e+10 are then dropped and counted in ``TRACK_DROPS``,
+                        and tracks e+11 to e+24 are answered
+``order_skips``         hits of e, e+5 and e+10, three each, and one track for
+                        each event from e to e+11. The track of e+1 must be taken
+                        within 200 cycles of being offered, while the hits of
+                        e+10 are written. Tracks e+1 to e+4 and e+6 to e+9 are
+                        dropped, and those of e, e+5, e+10 and e+11 answered
+======================  ==========================================================
+
+These three cases check the event numbering and the two advance limits of
+section `Event order`_ across core resets and skips. Where a limit must stop a
+source, the case has two sync points: the first gives the transfers that the
+limit lets through, which the generator works out from the limit, and the
+second those offered. The testbench releases the sources to the second and
+checks that they stay at the first, with a transfer offered, for the stated
+cycles. The cases after ``core_reset`` keep its configuration, because no
+configuration is written between them. In ``order_skips`` a track that is not
+taken within its 200 cycles ends the run with an error, so a hang there is
+reported and does not wait for the watchdog.
+
+Every run also numbers the accepted transfers of both streams as the engine
+does, with the positions kept through a core reset and cleared only while both
+reset pins are low. It fails a hit taken while the hit stream was 11 or more
+events ahead of the newest track, and a track taken while the track stream was
+6 or more events ahead of the last hit. The readies are registered, so each
+transfer is judged by the positions after the edge before it. The event being
+written is never newer than the last hit, so the track check can only miss a
+transfer that the limit stops, never fail one that it allows.
 
 A second testbench, ``tb/karst_roi_queue_tb.sv``, runs four cases of its own
 with the ROI link stalled until the hit stream stops. Up to release 1.4 the
