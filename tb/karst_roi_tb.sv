@@ -1991,12 +1991,10 @@ module karst_roi_tb;
 
   // Radii with every digit triplet
   task automatic radii_phase();
-    start_phase("axi_radii");
     for (int index = 0; index < sync_total; index++) begin
       write_staged(index);
       run_phase(index);
     end
-    end_phase();
   endtask
 
   // Queue entries refilled behind older ones
@@ -2006,7 +2004,6 @@ module karst_roi_tb;
   task automatic queue_age_phase();
     int quiet;
     int taken;
-    start_phase("handover_age");
     write_staged(0);
 
     // Stall until the hits stop
@@ -2042,7 +2039,6 @@ module karst_roi_tb;
     wait_sources(0);
     wait_outputs(0);
     roi_mode = READY_HIGH;
-    end_phase();
   endtask
 
   // Event order across core resets and skips
@@ -2050,9 +2046,21 @@ module karst_roi_tb;
   // next one those offered. The sources run to the second while the first must hold.
   localparam int HOLD_CYCLES = 200;
   localparam int RESET_CYCLES = 8;
+  localparam int SETTLE_CYCLES = 20;
   localparam int PAUSE_RESETS = 6;
   localparam int PAUSE_GAP = 60;
   localparam int SKIP_WAIT = 200;
+
+  // Steps of the event-order phases, one for each sync point
+  // Each task is inlined at every call, so the phases share one loop to keep the bench's
+  // compiled size down.
+  localparam int STEP_RUN = 0;
+  localparam int STEP_SETTLE = 1;
+  localparam int STEP_HOLD = 2;
+  localparam int STEP_RESET_HOLD = 3;
+  localparam int STEP_PAUSE_HOLD = 4;
+  localparam int STEP_OFFERED = 5;
+  localparam int STEP_ENTER = 6;
 
   // Check that the sources stop at a sync point while more is offered
   task automatic expect_held(int index, string limit);
@@ -2078,77 +2086,96 @@ module karst_roi_tb;
     core_reset_end();
   endtask
 
-  // Track stream six events ahead of the hits through a core reset
-  task automatic reset_lead_phase();
-    start_phase("order_reset_lead");
-    run_phase(0);
-
-    // Let the writer start the hit's event, so that W is that event when the markers come
-    wait_cycles(20);
-    release_to(2);
-    expect_held(1, "track advance limit");
-    reset_cycle();
-
-    // Hits of the same event alone leave the track stream held
-    release_to(4);
-    expect_held(3, "track advance limit");
-    run_phase(5);
-    end_phase();
-  endtask
-
-  // Track source paused through repeated core resets
-  task automatic reset_pause_phase();
-    start_phase("order_reset_pause");
-    run_phase(0);
-    release_to(2);
-    for (int round = 0; round < PAUSE_RESETS; round++) begin
-      wait_cycles(PAUSE_GAP);
-      reset_cycle();
-    end
-    expect_held(1, "hit advance limit");
-
-    // The limit holds through one more reset, which loses every hit taken so far
-    reset_cycle();
-    check(roi_position < roi_total && entry_segment_roi(roi_position) == segment,
-          $sformatf("case %s expects its next output after other than %0d core resets", test_name, segment));
-    expect_held(1, "hit advance limit");
-    run_phase(3);
-    end_phase();
-  endtask
-
-  // Hits five and ten events ahead of the only track
-  task automatic skips_phase();
+  task automatic order_phase(string name);
+    int steps [$];
     int waited;
-    start_phase("order_skips");
-    run_phase(0);
-    run_phase(1);
-    release_to(2);
-    waited = 0;
-    while (track_next == sync_track(1) && waited < SKIP_WAIT) begin
-      @(posedge clk);
-      waited++;
+    string limit;
+    case (name)
+      // Track stream six events ahead of the hits through a core reset, then hits of one event alone
+      "order_reset_lead": steps = '{STEP_SETTLE, STEP_HOLD, STEP_OFFERED, STEP_RESET_HOLD, STEP_OFFERED, STEP_RUN};
+      // Track source paused through repeated core resets
+      "order_reset_pause": steps = '{STEP_RUN, STEP_PAUSE_HOLD, STEP_OFFERED, STEP_RUN};
+      // Hits five and ten events ahead of the only track
+      "order_skips": steps = '{STEP_RUN, STEP_RUN, STEP_ENTER};
+      default: ;
+    endcase
+    check(steps.size() == sync_total, $sformatf("case %s has %0d sync points for %0d steps", name, sync_total,
+                                                steps.size()));
+    foreach (steps[index]) begin
+      case (steps[index])
+        STEP_OFFERED: ;
+
+        // Offer the next point's transfers and check that a limit holds the sources here
+        STEP_HOLD, STEP_RESET_HOLD, STEP_PAUSE_HOLD: begin
+          if (steps[index] == STEP_RESET_HOLD)
+            reset_cycle();
+          release_to(index + 1);
+          limit = "track advance limit";
+          if (steps[index] == STEP_PAUSE_HOLD) begin
+            limit = "hit advance limit";
+            for (int round = 0; round < PAUSE_RESETS; round++) begin
+              wait_cycles(PAUSE_GAP);
+              reset_cycle();
+            end
+            wait_cycles(PAUSE_GAP);
+            check(hit_next == sync_hit(index),
+                  $sformatf("%0d hits taken in the pause, the hit advance limit lets %0d through", hit_next,
+                            sync_hit(index)));
+
+            // The limit holds through one more reset, which loses every hit taken so far
+            reset_cycle();
+            check(roi_position < roi_total && entry_segment_roi(roi_position) == segment,
+                  $sformatf("case %s expects its next output after other than %0d core resets", name, segment));
+          end
+          expect_held(index, limit);
+        end
+
+        // Run the sources to the point and wait for its outputs
+        default: begin
+          release_to(index);
+
+          // The first track must enter although the hits are ten events ahead of it
+          if (steps[index] == STEP_ENTER) begin
+            waited = 0;
+            while (track_next == sync_track(index - 1) && waited < SKIP_WAIT) begin
+              @(posedge clk);
+              waited++;
+            end
+            if (track_next == sync_track(index - 1)) begin
+              fail($sformatf("track of event %0d not taken in %0d cycles with hits up to event %0d taken, trk_ready %b",
+                             track_entry(track_next)[67:64], SKIP_WAIT, hit_entry(hit_next - 1)[43:40], trk_ready_s));
+              abort_run();
+            end
+          end
+          wait_sources(index);
+          wait_outputs(index);
+
+          // Let the writer start the hit's event, so that W is that event when the markers come
+          if (steps[index] == STEP_SETTLE)
+            wait_cycles(SETTLE_CYCLES);
+        end
+      endcase
     end
-    if (track_next == sync_track(1)) begin
-      fail($sformatf("track of event %0d not taken in %0d cycles with hits up to event %0d taken, trk_ready %b",
-                     track_entry(track_next)[67:64], SKIP_WAIT, hit_entry(hit_next - 1)[43:40], trk_ready_s));
-      abort_run();
-    end
-    wait_sources(2);
-    wait_outputs(2);
-    end_phase();
   endtask
 
   task automatic run_added_phase();
+    string phases [$];
     case (test_name)
-      "axi": radii_phase();
-      "handover": queue_age_phase();
-      "core_reset": begin
-        reset_lead_phase();
-        reset_pause_phase();
-      end
-      "realign": skips_phase();
+      "axi": phases = '{"axi_radii"};
+      "handover": phases = '{"handover_age"};
+      "core_reset": phases = '{"order_reset_lead", "order_reset_pause"};
+      "realign": phases = '{"order_skips"};
       default: ;
     endcase
+    foreach (phases[index]) begin
+      start_phase(phases[index]);
+      case (phases[index])
+        "axi_radii": radii_phase();
+        "handover_age": queue_age_phase();
+        default: order_phase(phases[index]);
+      endcase
+      end_phase();
+    end
   endtask
 
   initial begin
