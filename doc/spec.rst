@@ -1544,11 +1544,12 @@ Case                    Content
                         hits of e to e+6 without tracks
 ``order_reset_pause``   four events on both streams, then one hit for each event
                         from e+1 on, with the track source paused after event e,
-                        and six core resets 60 cycles apart. The hit port must
-                        stop at the first hit of e+11 and take nothing for 200
-                        cycles, before and after one more core reset. Tracks e+1
-                        to e+10 are then dropped and counted in ``TRACK_DROPS``,
-                        and tracks e+11 to e+24 are answered
+                        and six core resets 60 cycles apart. 60 cycles after the
+                        last, the hit port must have stopped at the first hit of
+                        e+11, and after one more core reset it must take nothing
+                        for 200 cycles. Tracks e+1 to e+10 are then dropped and
+                        counted in ``TRACK_DROPS``, and tracks e+11 to e+24 are
+                        answered
 ``order_skips``         hits of e, e+5 and e+10, three each, and one track for
                         each event from e to e+11. The track of e+1 must be taken
                         within 200 cycles of being offered, while the hits of
