@@ -60,12 +60,12 @@ class Case:
         self.tracks.add(event, track_words, track_gap)
         self.hits.add(event, hit_words, hit_gap)
 
-    def sync(self) -> int:
-        self.syncs.append((len(self.tracks), len(self.hits)))
+    def sync(self, at: Optional[Tuple[int, int]] = None) -> int:
+        self.syncs.append(at or (len(self.tracks), len(self.hits)))
         return len(self.syncs) - 1
 
-    def core_reset(self):
-        self.segments.append((len(self.tracks), len(self.hits)))
+    def core_reset(self, at: Optional[Tuple[int, int]] = None):
+        self.segments.append(at or (len(self.tracks), len(self.hits)))
 
     def checkpoint(self, start: Tuple[int, int], end: Optional[Tuple[int, int]] = None) -> int:
         end = end or (len(self.tracks), len(self.hits))
@@ -75,10 +75,17 @@ class Case:
     def config_at(self, index: int) -> km.Config:
         return self.schedule(index) if self.schedule else self.config
 
+    def numbers(self) -> Tuple[List[int], List[int]]:
+        # Positions are kept through every core reset, so both streams are numbered whole
+        track_numbers, hit_numbers, _ = km.unwrap(self.tracks.transfers, self.hits.transfers)
+        return track_numbers, hit_numbers
+
     def model(self, track_start, hit_start, track_end, hit_end) -> km.ModelResult:
+        track_numbers, hit_numbers = self.numbers()
         return km.run(self.tracks.transfers[track_start:track_end],
                       self.hits.transfers[hit_start:hit_end],
-                      schedule=lambda index: self.config_at(track_start + index))
+                      schedule=lambda index: self.config_at(track_start + index),
+                      numbers=(track_numbers[track_start:track_end], hit_numbers[hit_start:hit_end]))
 
 
 # Track and hit words
@@ -1199,18 +1206,42 @@ def next_event(parent: Case) -> int:
     return (last + 1) & 0xF
 
 
-def check_phase(parent: Case, phase: Case):
-    # Same outputs after the parent as alone
-    start = parent.segments[-1]
-    count = len(parent.tracks) - start[0]
-    tracks = parent.tracks.transfers[start[0]:] + phase.tracks.transfers
-    hits = parent.hits.transfers[start[1]:] + phase.hits.transfers
-    joined = km.run(tracks, hits, schedule=lambda index: parent.config_at(start[0] + index) if index < count
-                    else phase.config_at(index - count))
-    before = parent.model(start[0], start[1], len(parent.tracks), len(parent.hits))
-    alone = phase.model(0, 0, len(phase.tracks), len(phase.hits))
-    if (joined.roi, joined.refined) != (before.roi + alone.roi, before.refined + alone.refined):
-        raise RuntimeError(f"{phase.name}: outputs differ when it follows {parent.name}")
+def check_phase(parent: Case, phase: Case, writes_config: bool = False):
+    # The bench writes no configuration between the two, except a phase's staged writes and
+    # the configuration of a phase that writes its own before its first sync point
+    if not writes_config and phase.config != parent.config_at(len(parent.tracks) - 1):
+        raise RuntimeError(f"{phase.name}: starts with another configuration than {parent.name} ends with")
+
+    # Same outputs and counters after the parent as alone, in every segment of the phase
+    tracks = parent.tracks.transfers + phase.tracks.transfers
+    hits = parent.hits.transfers + phase.hits.transfers
+    track_numbers, hit_numbers, _ = km.unwrap(tracks, hits)
+    offset = (len(parent.tracks), len(parent.hits))
+    joined_bounds = ([parent.segments[-1]] + [(offset[0] + track, offset[1] + hit) for track, hit in phase.segments[1:]]
+                     + [(len(tracks), len(hits))])
+    phase_bounds = phase.segments + [(len(phase.tracks), len(phase.hits))]
+
+    def config_at(index: int) -> km.Config:
+        return parent.config_at(index) if index < offset[0] else phase.config_at(index - offset[0])
+
+    before = parent.model(*parent.segments[-1], *offset)
+    for segment in range(len(phase.segments)):
+        (track_start, hit_start), (track_end, hit_end) = joined_bounds[segment], joined_bounds[segment + 1]
+        joined = km.run(tracks[track_start:track_end], hits[hit_start:hit_end],
+                        schedule=lambda index, start=track_start: config_at(start + index),
+                        numbers=(track_numbers[track_start:track_end], hit_numbers[hit_start:hit_end]))
+        alone = phase.model(*phase_bounds[segment], *phase_bounds[segment + 1])
+        outputs = (alone.roi, alone.refined)
+        counters = alone.counters.words()
+        joined_counters = joined.counters.words()
+        if segment == 0:
+            outputs = (before.roi + alone.roi, before.refined + alone.refined)
+            joined_counters = [value - earlier for value, earlier in zip(joined_counters, before.counters.words())]
+        if (joined.roi, joined.refined) != outputs:
+            raise RuntimeError(f"{phase.name}: outputs of segment {segment} differ when it follows {parent.name}")
+        if joined_counters != counters:
+            raise RuntimeError(f"{phase.name}: counters of segment {segment} are {joined_counters} after "
+                               f"{parent.name} and {counters} alone")
 
 
 def axi_radii() -> Case:
@@ -1276,13 +1307,199 @@ def full_windows() -> Case:
     # bank_rates after the held_bins run
     parent = held_bins()
     phase = bank_rates(next_event(parent), "full_windows")
+    check_phase(parent, phase, writes_config=True)
+    return phase
+
+
+# Event order phases
+# The engine numbers events with 6 bits and holds its ports by two advance limits, which keep
+# the streams within -6 to +15 events of each other, also across core resets. These phases
+# follow the core_reset and realign runs. Where a limit stops a source, the sync point before
+# the stop gives the transfers that the limit lets through, and the next one those offered.
+PAUSE_RESETS = 6
+
+
+def limit_taken(numbers: Sequence[int], taken: int, offered: int, position: int, reference: int,
+                limit: int) -> int:
+    """Transfers that a port takes of those offered before its advance limit stops it.
+
+    The stream's ready is registered and counts the transfer of its own cycle, so it falls
+    after the first transfer that is limit or more events ahead of the reference.
+    """
+    while taken < offered and position - reference < limit:
+        position = numbers[taken]
+        taken += 1
+    return taken
+
+
+def near_hits(rng: random.Random, word: int, config: km.Config, count: int) -> List[int]:
+    # One hit in each of the first count layers, inside the track's windows
+    return sum((hits_near(rng, word, config, layer, 1, reach=0.8) for layer in range(count)), [])
+
+
+def reset_lead(first: int, config: km.Config) -> Case:
+    rng = random.Random(1017)
+    case = Case("order_reset_lead", config=config)
+    tracks = {offset: [random_track(rng) for _ in range(rng.randint(1, 2))] for offset in range(7, 11)}
+
+    # One hit of the first event, without hit_last, taken before any track
+    case.hits.add(first, [noise_hit(rng)], HIT_GAP, last=False)
+    case.sync()
+
+    # Markers of seven events and the first real track, offered back to back
+    for offset in range(7):
+        case.tracks.add(first + offset, [], 2)
+    case.tracks.add(first + 7, tracks[7], 2)
+
+    # Track advance limit: with W at the first event the limit takes markers up to six
+    # events ahead, and the real track waits through the core reset
+    track_numbers, hit_numbers = case.numbers()
+    taken = limit_taken(track_numbers, 0, 7 + len(tracks[7]), hit_numbers[0], hit_numbers[0], km.TRACK_LEAD_LIMIT)
+    case.sync((taken, len(case.hits)))
+    case.core_reset((taken, len(case.hits)))
+    case.sync((taken + 1, len(case.hits)))
+
+    # Hits of the first event alone after the reset, which keep W at the first event
+    case.hits.add(first, [noise_hit(rng) for _ in range(3)], HIT_GAP, last=False)
+    track_numbers, hit_numbers = case.numbers()
+    held = limit_taken(track_numbers, taken, taken + 1, track_numbers[taken - 1], hit_numbers[-1],
+                       km.TRACK_LEAD_LIMIT)
+    case.sync((held, len(case.hits)))
+    case.sync((held + 1, len(case.hits)))
+
+    # Close the first event, then events without tracks, then events with them
+    case.hits.add(first, [noise_hit(rng)], HIT_GAP)
+    for offset in range(1, 7):
+        case.hits.add(first + offset, [noise_hit(rng) for _ in range(rng.randint(1, 3))], HIT_GAP)
+    case.hits.add(first + 7, event_hits(rng, tracks[7], case.config, 8 * len(tracks[7])), HIT_GAP)
+    for offset in range(8, 11):
+        case.add_event(first + offset, tracks[offset], event_hits(rng, tracks[offset], case.config,
+                                                                  8 * len(tracks[offset])), track_gap=4)
+    case.sync()
+    case.checkpoint(case.segments[-1])
+
+    # Check that every real track is answered from its own event
+    result = case.model(*case.segments[-1], len(case.tracks), len(case.hits))
+    answered = [outcome.event for outcome in result.tracks]
+    if (taken, held) != (7, 7) or answered != [(first + offset) & 0xF for offset in range(7, 11)
+                                               for _ in tracks[offset]]:
+        raise RuntimeError(f"{case.name}: {taken} and {held} markers taken, tracks of events {answered} answered")
+    return case
+
+
+def reset_pause(first: int, config: km.Config) -> Case:
+    rng = random.Random(1018)
+    case = Case("order_reset_pause", config=config)
+
+    # Four events on both streams, after which the track source pauses
+    for offset in range(4):
+        spread_event(case, rng, first + offset, rng.randint(1, 2), hits_per_track=8, track_gap=8)
+    case.sync()
+    pause = first + 3
+
+    # Core resets while the hit source sends one hit for each event, three for the eleventh
+    later = {offset: [random_track(rng)] for offset in range(1, 25)}
+    for _ in range(PAUSE_RESETS):
+        case.core_reset()
+    hit_start = len(case.hits)
+    for offset in range(1, 22):
+        if offset < 11:
+            hits = [noise_hit(rng)]
+        else:
+            hits = near_hits(rng, later[offset][0], case.config, 3 if offset == 11 else 1)
+        case.hits.add(pause + offset, hits, HIT_GAP)
+
+    # Hit advance limit: the port takes hits until the newest is eleven events ahead of the
+    # last track, and then none, however many core resets come
+    track_numbers, hit_numbers = case.numbers()
+    taken = limit_taken(hit_numbers, hit_start, len(case.hits), hit_numbers[hit_start - 1], track_numbers[-1],
+                        km.HIT_LEAD_LIMIT)
+    case.sync((len(case.tracks), taken))
+    case.core_reset((len(case.tracks), taken))
+    case.sync()
+
+    # Tracks come back one event after the pause, with hits for the last three events
+    for offset in range(1, 22):
+        case.tracks.add(pause + offset, later[offset], 4)
+    for offset in range(22, 25):
+        case.add_event(pause + offset, later[offset], event_hits(rng, later[offset], case.config, 8), track_gap=4)
+    case.sync()
+    case.checkpoint(case.segments[-1])
+
+    # Check that the tracks of the lost hits are dropped and the rest answered
+    result = case.model(*case.segments[-1], len(case.tracks), len(case.hits))
+    answered = [outcome.event for outcome in result.tracks]
+    if (taken - hit_start != 11 or result.counters.track_drops != 10
+            or answered != [(pause + offset) & 0xF for offset in range(11, 25)]):
+        raise RuntimeError(f"{case.name}: {taken - hit_start} hits taken in the pause, "
+                           f"{result.counters.track_drops} tracks dropped, events {answered} answered")
+    return case
+
+
+def skips(first: int) -> Case:
+    rng = random.Random(1019)
+    case = Case("order_skips")
+    tracks = [[random_track(rng)] for _ in range(12)]
+
+    # Hits of the first event and of five events later, and the first track
+    case.hits.add(first, near_hits(rng, tracks[0][0], case.config, 3), HIT_GAP)
+    case.hits.add(first + 5, near_hits(rng, tracks[5][0], case.config, 3), HIT_GAP)
+    case.tracks.add(first, tracks[0], TRACK_GAP)
+    case.sync()
+
+    # Hits ten events after the first, written into the half that the first event leaves
+    # Hit advance limit: with the first track taken, all three are ten events ahead of it
+    hit_start = len(case.hits)
+    case.hits.add(first + 10, near_hits(rng, tracks[10][0], case.config, 3), HIT_GAP)
+    track_numbers, hit_numbers = case.numbers()
+    taken = limit_taken(hit_numbers, hit_start, len(case.hits), hit_numbers[hit_start - 1], track_numbers[-1],
+                        km.HIT_LEAD_LIMIT)
+    case.sync((len(case.tracks), taken))
+
+    # Tracks of every event up to eleven after the first, with hits of the eleventh
+    for offset in range(1, 12):
+        case.tracks.add(first + offset, tracks[offset], 2)
+    case.hits.add(first + 11, near_hits(rng, tracks[11][0], case.config, 3), HIT_GAP)
+    case.sync()
+    case.checkpoint((0, 0))
+
+    # Check that the engine takes every hit before the tracks that follow them
+    result = case.model(0, 0, len(case.tracks), len(case.hits))
+    answered = [outcome.event for outcome in result.tracks]
+    if taken != hit_start + 3 or result.counters.track_drops != 8 or answered != [(first + offset) & 0xF
+                                                                                  for offset in (0, 5, 10, 11)]:
+        raise RuntimeError(f"{case.name}: {taken - hit_start} hits taken, {result.counters.track_drops} tracks "
+                           f"dropped, events {answered} answered")
+    return case
+
+
+def order_reset_lead() -> Case:
+    # After the core_reset run
+    parent = core_reset()
+    phase = reset_lead(next_event(parent), parent.config)
+    check_phase(parent, phase)
+    return phase
+
+
+def order_reset_pause() -> Case:
+    # After order_reset_lead in the core_reset run
+    parent = order_reset_lead()
+    phase = reset_pause(next_event(parent), parent.config)
+    check_phase(parent, phase)
+    return phase
+
+
+def order_skips() -> Case:
+    # After the realign run
+    parent = realign()
+    phase = skips(next_event(parent))
     check_phase(parent, phase)
     return phase
 
 
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
-        axi_radii, handover_age, full_windows]
+        axi_radii, handover_age, full_windows, order_reset_lead, order_reset_pause, order_skips]
 
 
 # Expected outputs
