@@ -56,18 +56,19 @@ Design review
        and 0.71 hits per cycle for single-track events.
      - high
      - Bins return one by one, pass-two windows are clamped to their pass-one
-       bins and each macro has a write queue, so the last pass-one read issues
-       16T - 9 cycles after the handover.
-     - ``workload``
+       bins and each macro has a write queue. A pass one on a closed half goes
+       ahead of a ready pass two, so the half returns in time for the writer
+       (specification, section Read slots).
+     - ``workload``, ``full_windows``
      - fixed, passed
    * - 4
      - After ``rst_n`` alone in mid-traffic with the hit stream one event
        ahead, every later event's tracks were matched with the next event's
        hits.
      - high
-     - Both streams carry four bits of the event number, tracks wait for the
-       half of their event, and a track older than both halves is dropped and
-       counted.
+     - Both streams carry four bits of the event number, which the engine
+       numbers on in seven bits, tracks wait for the half of their event, and
+       a track older than both halves is dropped and counted.
      - ``core_reset``
      - fixed, passed
    * - 5

@@ -216,8 +216,11 @@ with e, when all of the following are true:
 * e is complete, because its ``hit_last`` transfer (a marker included) has
   been accepted, or because a hit or marker of another event has been accepted,
   which closes e as if ``hit_last`` had come,
-* all hits of e have left the write queues of the eight macros,
-* no bin of that half is still held by a pass-two read of an older event.
+* all hits of e have left the write queues of the eight macros.
+
+The handover does not wait for a pass-two read of an older event that still
+holds bins of the half. A hit of e for such a bin waits in its queue until the
+hold ends, so the second condition keeps the handover back while it matters.
 
 **Head rule.** The context table is a FIFO, so tracks are handled in the order
 they were accepted. Markers take an entry too. The head entry, of event E, is
@@ -325,6 +328,10 @@ Each read port offers 16 slots in a track interval. A pass-one window covers at
 most two bins (8 slots), and pass two reads at most the same two bins. Pass two
 of track k takes the slots that pass one of track k+1 leaves free, so one port
 sustains one track every 16 cycles even when every track falls in one bank.
+
+A pass one on a closed half goes ahead of a ready pass two, because the half
+returns to the writer only after that read. Any other pass one waits for a
+ready pass two, which keeps the in-flight entries short.
 
 The in-flight table holds up to 4 tracks (``IN_FLIGHT``) between pass one and
 pass two. Pass one stalls while the table is full. The table drives the hold
@@ -1191,12 +1198,22 @@ comes up to about 2.6 ns later than the derated typical view still meets them.
 Read slots
 ----------
 
-Take the handover of a half as cycle 0, and let T tracks of the event fall in
-one bank. Pass one of track k (k = 1 to T) starts at cycle 16(k-1) and takes
-at most 8 slots, so the last pass-one read issues at most 16(T-1) + 7 =
-16T - 9 cycles after the handover. At the sustained rates the writer needs the
-half for event e+2 at 16T, so the half is released 9 cycles early. This holds
-for events of a single track as well.
+Let L be the edge that takes the last hit of event e, and let the first track
+of e be taken no later than L, with the T tracks of e in one bank. The half is
+handed over at L+4, and the first track issues pass one at L+8 and reads at
+L+10 to L+17. Each later track of e comes 16 cycles after the one before, so
+the last pass-one read is at L+16T+1 at most, and no pass two delays it
+(section `Read slots and pass scheduling`_). The half is released at the next
+edge, and the writer starts event e+2 one edge later, at L+16T+3. At one hit
+per cycle, with 16 hits for each track, the first hit of e+2 reaches the head
+of the writer's input at that same edge, so the writer does not wait for the
+half, for events of a single track too.
+
+A first track taken after L delays the release by as many cycles. The
+sustained rates therefore hold while the first track of each event is taken no
+later than the edge that takes the event's last hit. When event e+1 brings
+fewer than 16 hits for each track of event e, its hits end before the reads of
+e do, and the writer waits for the half.
 
 Held bins
 ---------
