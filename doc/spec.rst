@@ -1000,8 +1000,12 @@ touch the tree and is held to 1.0 ns. The flow's clock report fails above
 that limit. In run 20 the worst clock net reads 0.335 ns.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
-chains are stitched by placement after a first global placement. There are
-eight chains:
+chains are stitched by placement after a first global placement. Each chain
+takes a strip of its domain's cells from west to east and snakes through the
+south band, the central channel and the north band in turn, so that it crosses
+each row of macros once. A link across a row must go round a macro or through
+a gap between two, where the south row's write path and the read addresses
+already crowd. There are eight chains:
 
 =======  ===========  =================  ==================
 Chains   Domain       Inputs             Outputs

@@ -62,25 +62,58 @@ foreach inst [$block getInsts] {
   dict lappend domains $domain [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Order one chain's cells as a snake
-# The cells are cut into an even number of columns, up one and down the
-# next, so that every chain starts and ends on the south edge near its ports.
-proc snake_order {cells} {
+# Find the midlines of the macro rows
+# A link that crosses a row of macros must go round a macro or through a gap
+# between two, where the write path and the read addresses already crowd, so
+# the chains cross each row only once.
+proc macro_rows {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set known 0
+    foreach row $rows {
+      if {abs($row - $middle) < 10.0} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      lappend rows $middle
+    }
+  }
+  return [lsort -real $rows]
+}
+
+# Order the cells of one band as a snake
+# The cells are cut into an odd number of columns, up one and down the next,
+# so that the band is left at its top, where the next band begins. Odd bands
+# run east to west.
+proc snake_band {cells reverse} {
   set cells [lsort -real -index 1 $cells]
+  if {$reverse} {
+    set cells [lreverse $cells]
+  }
   set count [llength $cells]
-  set left [lindex $cells 0 1]
-  set right [lindex $cells end 1]
+  set xs [lsort -real [lmap cell $cells {lindex $cell 1}]]
   set ys [lsort -real [lmap cell $cells {lindex $cell 2}]]
-  set width [expr {max($right - $left, 1.0)}]
+  set left [lindex $xs 0]
+  set width [expr {max([lindex $xs end] - $left, 1.0)}]
   set height [expr {max([lindex $ys end] - [lindex $ys 0], 1.0)}]
   set spacing [expr {sqrt($width * $height / $count)}]
-  set columns [expr {2 * max(1, round($width / (2.0 * $spacing)))}]
+  set columns [expr {2 * max(0, round(($width / $spacing - 1.0) / 2.0)) + 1}]
   set column_width [expr {$width / $columns}]
   set ordered {}
   for {set column 0} {$column < $columns} {incr column} {
     set members {}
     foreach cell $cells {
       set index [expr {min($columns - 1, int(([lindex $cell 1] - $left) / $column_width))}]
+      if {$reverse} {
+        set index [expr {$columns - 1 - $index}]
+      }
       if {$index == $column} {
         lappend members $cell
       }
@@ -90,6 +123,32 @@ proc snake_order {cells} {
     } else {
       lappend ordered {*}[lsort -real -decreasing -index 2 $members]
     }
+  }
+  return $ordered
+}
+
+# Order one chain's cells band by band
+# The bands lie between the macro rows. The chain starts in the south band near
+# its ports, snakes through each band in turn and crosses each row once.
+proc snake_order {cells rows} {
+  set bands [lrepeat [expr {[llength $rows] + 1}] {}]
+  foreach cell $cells {
+    set band 0
+    foreach row $rows {
+      if {[lindex $cell 2] > $row} {
+        incr band
+      }
+    }
+    lset bands $band [concat [lindex $bands $band] [list $cell]]
+  }
+  set ordered {}
+  set reverse 0
+  foreach band $bands {
+    if {[llength $band] == 0} {
+      continue
+    }
+    lappend ordered {*}[snake_band $band $reverse]
+    set reverse [expr {!$reverse}]
   }
   return [lmap cell $ordered {lindex $cell 0}]
 }
@@ -106,6 +165,7 @@ proc can_end_chain {inst} {
 }
 
 # Cut each domain into balanced chains, west to east
+set rows [macro_rows]
 set chains {}
 dict for {domain cells} $domains {
   set total [llength $cells]
@@ -118,7 +178,7 @@ dict for {domain cells} $domains {
   set orders {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set end [expr {($chain + 1) * $total / $count}]
-    lappend orders [snake_order [lrange $cells $start [expr {$end - 1}]]]
+    lappend orders [snake_order [lrange $cells $start [expr {$end - 1}]] $rows]
     set start $end
   }
 
