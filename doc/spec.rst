@@ -1398,7 +1398,10 @@ script ``eco/meco_map.py`` reads the ECO revision's DEF and finds the register
 file's registers by name. It finds the fire mux of ``s_axi_rdata[1]`` by
 tracing back from that register through its hold buffers, and checks on
 random patterns that the mux passes the read data in a read fire and the
-register's own output otherwise. It finds every net that the patch taps by
+register's own output otherwise. Synthesis builds that mux as one ``a22o``
+or in NAND form, where a ``nand2`` joins an ``o21ai`` of the read data and the
+read fire with a ``nand2`` of the register's output and the hold term, and the
+script takes either. It finds every net that the patch taps by
 its logic function, simulated over random patterns from the registers and
 ports. It also picks the clusters and the scan hop, and writes the mapping and
 the new chain list. The stage ``eco/meco.tcl`` connects the spares, and

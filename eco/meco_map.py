@@ -333,9 +333,9 @@ def main():
     reset_register = find_instance(netlist, r"u_core_reset_sync\.stage2_q\$\S+")
 
     # Find the fire mux behind the read register's hold buffers
-    # The first logic cell is the fire mux (A1 & A2) | (B1 & B2), one pair
-    # with the register's own output and the other with the read fire and
-    # the read data.
+    # The first logic cell is the fire mux. As an a22o it is (A1 & A2) | (B1 & B2),
+    # one pair with the register's own output and the other with the read fire
+    # and the read data.
     net = netlist.net_of(read_register, "D")
     hold_buffers = []
     while True:
@@ -345,30 +345,56 @@ def main():
         hold_buffers.append(instance)
         net = netlist.net_of(instance, "A")
     fire_mux = instance
-    if netlist.master(fire_mux) not in ("sky130_fd_sc_hd__a22o_1", "sky130_fd_sc_hd__a22o_2"):
-        raise MappingError(f"{read_register} D comes from {netlist.master(fire_mux)}, not the fire mux")
     read_output = netlist.net_of(read_register, "Q")
     fire = netlist.value(netlist.net_of(ready_register, "Q")) & netlist.value("s_axi_arvalid")
-    pairs = {"A": ("A1", "A2"), "B": ("B1", "B2")}
-    data_pin = None
-    for side, pins in pairs.items():
-        pin_nets = [netlist.net_of(fire_mux, pin) for pin in pins]
-        if read_output in pin_nets:
-            continue
-        for pin, pin_net in zip(pins, pin_nets):
-            if netlist.value(pin_net) != fire:
-                data_pin = pin
-    if data_pin is None:
-        raise MappingError(f"no read data pin on {fire_mux}")
-    read_data = netlist.net_of(fire_mux, data_pin)
-    fire_output = netlist.net_of(fire_mux, "X")
-    if netlist.value(fire_output) != (fire & netlist.value(read_data)) | (~fire & netlist.value(read_output) & MASK):
+    if netlist.master(fire_mux) in ("sky130_fd_sc_hd__a22o_1", "sky130_fd_sc_hd__a22o_2"):
+        pairs = {"A": ("A1", "A2"), "B": ("B1", "B2")}
+        data_pin = None
+        for side, pins in pairs.items():
+            pin_nets = [netlist.net_of(fire_mux, pin) for pin in pins]
+            if read_output in pin_nets:
+                continue
+            for pin, pin_net in zip(pins, pin_nets):
+                if netlist.value(pin_net) != fire:
+                    data_pin = pin
+        if data_pin is None:
+            raise MappingError(f"no read data pin on {fire_mux}")
+        read_data = netlist.value(netlist.net_of(fire_mux, data_pin))
+        data_source = f"{netlist.net_of(fire_mux, data_pin)} at {data_pin}"
+        fire_output = netlist.net_of(fire_mux, "X")
+        output_pin = "X"
+
+    # Take the NAND form of the fire mux as well
+    # Synthesis can build the mux as nand2(o21ai(A1, A2, fire), nand2(Q, hold)), where
+    # A1 | A2 is the read data. Its output has the same function as the a22o's.
+    elif re.match(r"sky130_fd_sc_hd__nand2_\d$", netlist.master(fire_mux)):
+        data_cell = None
+        hold_cell = None
+        for pin in ("A", "B"):
+            driver, _ = netlist.driver.get(netlist.net_of(fire_mux, pin), (None, None))
+            if driver is None:
+                continue
+            master = netlist.master(driver)
+            if re.match(r"sky130_fd_sc_hd__o21ai_\d$", master) and netlist.value(netlist.net_of(driver, "B1")) == fire:
+                data_cell = driver
+            elif re.match(r"sky130_fd_sc_hd__nand2_\d$", master) and read_output in (
+                    netlist.net_of(driver, "A"), netlist.net_of(driver, "B")):
+                hold_cell = driver
+        if data_cell is None or hold_cell is None:
+            raise MappingError(f"{read_register} D comes from {fire_mux}, a nand2 that is not the fire mux")
+        read_data = netlist.value(netlist.net_of(data_cell, "A1")) | netlist.value(netlist.net_of(data_cell, "A2"))
+        data_source = f"A1 | A2 of {data_cell}"
+        fire_output = netlist.net_of(fire_mux, "Y")
+        output_pin = "Y"
+    else:
+        raise MappingError(f"{read_register} D comes from {netlist.master(fire_mux)}, not the fire mux")
+    if netlist.value(fire_output) != (fire & read_data) | (~fire & netlist.value(read_output) & MASK):
         raise MappingError(f"{fire_mux} is not the fire mux of {read_register}")
-    read_loads = [pin for pin in netlist.nets[fire_output]["pins"] if pin != (fire_mux, "X")]
+    read_loads = [pin for pin in netlist.nets[fire_output]["pins"] if pin != (fire_mux, output_pin)]
     if len(read_loads) != 1:
         raise MappingError(f"fire mux output {fire_output} drives {len(read_loads)} pins, not one")
     read_load = read_loads[0]
-    note(f"fire mux of STATUS[1]: {fire_mux}, read data {read_data} at {data_pin}, output {fire_output} into "
+    note(f"fire mux of STATUS[1]: {fire_mux}, read data {data_source}, output {fire_output} into "
          f"{read_load[0]}/{read_load[1]}, {len(hold_buffers)} hold buffers ahead of the register")
 
     # Simulate the read decode and the counters' clear
