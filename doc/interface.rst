@@ -458,9 +458,11 @@ While ``test_mode`` is 1 the synchronizers are bypassed, and each pin resets its
 domain directly. Registers with an asynchronous reset clear at once. The
 registers behind the ports held low have an asynchronous clear, so those ports
 fall as soon as their pin is asserted. The exception is ``s_axi_arready`` in a
-core reset, which falls at the next rising edge of ``axi_clk``. The four
-counters and ``hit_drop_seen`` reset synchronously, so they clear at each
-rising edge of ``clk`` while ``rst_n`` is low.
+core reset, which falls at the next rising edge of ``axi_clk``. The other
+registers reset synchronously and clear at each rising edge of their clock
+while their pin is low. Among them are the four counters and
+``hit_drop_seen`` on ``clk``, and the configuration registers and ``SCRATCH``
+on ``axi_clk``.
 
 Register map
 ============
