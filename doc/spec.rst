@@ -1417,7 +1417,8 @@ Spare                         Function
 flag cluster ``sdfrtp_1``     ``hit_drop_seen``, on the ungated ``clk`` tree
                               already, reset input left tied high
 flag cluster ``a21oi_2``      not (drop strobe or flag), from the hit writer's
-                              ``entry_valid`` and ``entry_count[2]``
+                              ``entry_valid`` and ``entry_count[2]``, or
+                              ``entry_valid`` and a net of the strobe itself
 flag cluster ``nor2_2``       next state, 0 while the counters clear (``rst_n``
                               or a counter clear)
 read cluster ``nor2_2``       read group 0 with address bit 2 low

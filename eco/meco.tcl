@@ -82,8 +82,9 @@ foreach name [dict values $meco_ties] {
 }
 
 # Build the flag from the drop strobe
-# The strobe is entry_valid and entry_count[2] of the hit writer, and the
-# flag's next state is (strobe or flag) unless the counters clear.
+# The strobe is entry_valid and entry_count[2] of the hit writer, or
+# entry_valid and the strobe itself, and the flag's next state is (strobe or
+# flag) unless the counters clear.
 note "\nConnections"
 set flag [dict get $meco_spares flop]
 set flag_net [new_net u_axi_regs.hit_drop_seen_q]

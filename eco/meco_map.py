@@ -17,6 +17,7 @@ SLOW_LIBERTY = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
 HELD_LAYERS = {"met4", "met5", "via3", "via4"}
 DELAY_BUFFERS = 4
+READ_CHOICES = 3
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
@@ -254,7 +255,7 @@ def net_reach(netlist, net, point):
     return min(distance(place, point) for place in places)
 
 
-def pick_net(netlist, label, value, sink):
+def pick_net(netlist, label, value, sink, quiet=False):
     """Take the nearest net of a function that can drive one more pin
 
     A tapped net keeps its wires and only gains a branch, so its layers do
@@ -262,8 +263,9 @@ def pick_net(netlist, label, value, sink):
     branch is skipped, so a weak driver is never stretched to a cluster.
     """
     point = netlist.place(sink[0])
+    values = value if isinstance(value, tuple) else (value,)
     candidates = []
-    for net in netlist.nets_with(value):
+    for net in (net for known in values for net in netlist.nets_with(known)):
         if net not in netlist.nets or net not in netlist.driver:
             continue
         candidates.append((net_reach(netlist, net, point), net))
@@ -275,16 +277,55 @@ def pick_net(netlist, label, value, sink):
         try:
             slew = netlist.tap_slew(net, [sink])
         except MappingError as error:
-            note(f"{label}: skipping {net}, {error}")
+            if not quiet:
+                note(f"{label}: skipping {net}, {error}")
             continue
         if slew > SLEW_BUDGET:
+            if quiet:
+                continue
             note(f"{label}: skipping {net}, its {netlist.master(instance)} would reach about {slew:.2f} ns "
                  f"over {reach:.0f} um")
             continue
+        if quiet:
+            return net
         note(f"{label}: {net}, driven by {netlist.master(instance)}, {reach:.0f} um from the spares, "
              f"about {slew:.2f} ns, {len(candidates)} nets carry it")
         return net
     raise MappingError(f"every net that carries {label} would pass {SLEW_BUDGET} ns of slew at {sink[0]}")
+
+
+def cluster_box(netlist, cluster):
+    # Box round a cluster's logic cells, 3 um out, in um
+    points = [netlist.place(spare) for kind, spare in cluster.items() if kind not in ("flop", "tie", "buf")]
+    return (min(x for x, _ in points) - 3.0, min(y for _, y in points) - 3.0,
+            max(x for x, _ in points) + 6.0, max(y for _, y in points) + 6.0)
+
+
+def kept_wiring(path, boxes):
+    """Pieces of met1 and met2 wire that touch each box, per um2 of the box"""
+    unit = None
+    counts = dict.fromkeys(boxes, 0)
+    in_nets = False
+    piece = re.compile(r"(?:ROUTED|NEW) (met1|met2) (?:\d+ )?\( (\d+) (\d+) (?:\d+ )?\)(?: \( (\*|\d+) (\*|\d+) (?:\d+ )?\))?")
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                unit = float(line.split()[3])
+            elif line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                for found in piece.finditer(line):
+                    x1, y1 = int(found.group(2)) / unit, int(found.group(3)) / unit
+                    x2 = x1 if found.group(4) in (None, "*") else int(found.group(4)) / unit
+                    y2 = y1 if found.group(5) in (None, "*") else int(found.group(5)) / unit
+                    for name, (x0, y0, x3, y3) in boxes.items():
+                        if max(x1, x2) >= x0 and min(x1, x2) <= x3 and max(y1, y2) >= y0 and min(y1, y2) <= y3:
+                            counts[name] += 1
+    if unit is None:
+        raise MappingError(f"no units in {path}")
+    return {name: counts[name] / ((x3 - x0) * (y3 - y0)) for name, (x0, y0, x3, y3) in boxes.items()}
 
 
 def read_chains(path):
@@ -420,7 +461,33 @@ def main():
     # The flag's drive-1 output feeds the STATUS term and the next scan
     # register, while the drop strobe and the clear come from strong drivers
     # that can carry a long wire.
-    read_cluster = min(clusters, key=lambda cluster: distance(netlist.place(clusters[cluster]["aoi21"]), mux_place))
+    # Take the least crowded of the clusters nearest the fire mux
+    # The read cluster's pins take five new or tapped nets, and the stage's
+    # router found no clean way into them where kept wires crowd the cluster.
+    nearest = sorted(clusters, key=lambda cluster: distance(netlist.place(clusters[cluster]["aoi21"]), mux_place))
+    crowding = kept_wiring(arguments.def_file, {cluster: cluster_box(netlist, clusters[cluster])
+                                                for cluster in nearest[:READ_CHOICES]})
+    # A cluster that a read tap could not reach within the slew budget is no choice.
+    choices = []
+    for cluster in nearest[:READ_CHOICES]:
+        spares = clusters[cluster]
+        taps = [("read group not 0", ~group_zero & MASK, (spares["nor2"], "B")),
+                ("read address bit 2", address[2], (spares["nor2"], "A")),
+                ("read address bit 3", address[3], (spares["nand2"], "A")),
+                ("read fire", fire, (spares["aoi21"], "A1"))]
+        try:
+            for label, value, sink in taps:
+                pick_net(netlist, label, value, sink, quiet=True)
+            reachable = True
+            choices.append(cluster)
+        except MappingError:
+            reachable = False
+        note(f"read cluster choice {cluster}: {distance(netlist.place(spares['aoi21']), mux_place):.0f} um "
+             f"from the fire mux, {crowding[cluster]:.2f} kept met1 and met2 pieces per um2, "
+             f"{'every tap' if reachable else 'not every tap'} within the slew budget")
+    if not choices:
+        raise MappingError("no cluster near the fire mux has every read tap within the slew budget")
+    read_cluster = min(choices, key=lambda cluster: crowding[cluster])
     read_point = netlist.place(clusters[read_cluster]["aoi21"])
     flop_cluster = min((cluster for cluster in clusters if cluster != read_cluster),
                        key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), read_point))
@@ -473,13 +540,16 @@ def main():
 
     # Find the nets that the patch taps
     # The drop strobe is the product of the hit writer's entry_valid and
-    # entry_count[2], and the counters clear on reset or a clear strobe.
+    # entry_count[2], and the counters clear on reset or a clear strobe. With
+    # entry_valid at A1, a net of the strobe itself serves at A2 as well, which
+    # spares a branch across a macro row where entry_count[2] lies far off.
     valid = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_valid\$\S+"), "Q"))
     count = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_count\\\[2\\\]\$\S+"), "Q"))
     flag_spares = clusters[flop_cluster]
     read_spares = clusters[read_cluster]
     valid_net = pick_net(netlist, "entry valid", valid, (flag_spares["aoi21"], "A1"))
-    count_net = pick_net(netlist, "entry count bit 2", count, (flag_spares["aoi21"], "A2"))
+    count_net = pick_net(netlist, "drop strobe or entry count bit 2", (valid & count, count),
+                         (flag_spares["aoi21"], "A2"))
     clear_net = pick_net(netlist, "counters cleared (reset or clear)", ~keep & MASK, (flag_spares["nor2"], "A"))
     group_net = pick_net(netlist, "read group not 0", ~group_zero & MASK, (read_spares["nor2"], "B"))
     address_nets = [pick_net(netlist, f"read address bit {bit}", address[bit], (read_spares[kind], "A"))
