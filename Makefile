@@ -303,7 +303,8 @@ meco-checks:
 # routed database and the metal-only revision on the ECO's, then each
 # sign-off configuration runs in full. A failing
 # own check stops nothing, so that every verdict is always seen, and the
-# target fails at the end if any step failed. SIGNOFF_ARGS can add --record.
+# target fails at the end if any step failed. A metal-only revision that
+# cannot be built stops only its own checks and sign-off. SIGNOFF_ARGS can add --record.
 FINAL_DB = $(PNR_RESULTS)/6_final.odb
 ECO_SIGNOFF_CONFIG := signoff/karst_roi_eco.toml
 SIGNOFF_ARGS ?=
@@ -318,12 +319,17 @@ signoff:
 	$(MAKE) eco-all || exit 1; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) gates GATES_DB=$(ECO_DB) || failed="$$failed gates-eco"; \
-	$(MAKE) meco-all || exit 1; \
-	$(MAKE) meco-checks || failed="$$failed meco-checks"; \
+	meco_built=1; \
+	$(MAKE) meco-all || { meco_built=0; failed="$$failed meco-all"; }; \
+	if [ $$meco_built = 1 ]; then $(MAKE) meco-checks || failed="$$failed meco-checks"; fi; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff || failed="$$failed signoff"; \
 	$(MAKE) ir-fast || failed="$$failed ir-fast"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_eco || failed="$$failed signoff-eco"; \
-	signoff run $(MECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_meco || failed="$$failed signoff-meco"; \
+	if [ $$meco_built = 1 ]; then \
+		signoff run $(MECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_meco || failed="$$failed signoff-meco"; \
+	else \
+		echo "signoff: the metal-only revision was not built, so its sign-off did not run"; failed="$$failed signoff-meco"; \
+	fi; \
 	python3 scripts/timing_summary.py build/timing_summary.rst base=build/signoff/report.json eco=build/signoff_eco/report.json \
 		meco=build/signoff_meco/report.json || failed="$$failed timing-summary"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
