@@ -279,13 +279,19 @@ def process_track(event: int, word: int, filing: Dict[Tuple[int, int], List[int]
 
 
 # Event numbers
-# The ports carry 4-bit event numbers, which the engine extends to 6 bits at each stream's
-# input register. The model numbers events with unbounded integers, which order them exactly
-# where the engine's 6-bit compares do, that is for events less than 32 apart.
+# The ports carry 4-bit event numbers, which the engine extends to 7 bits as it numbers each
+# stream's transfers. The model numbers events with unbounded integers, which order them exactly
+# where the engine's 7-bit compares do, that is for events less than 64 apart.
 TRACK_LEAD_LIMIT = 6
 HIT_LEAD_LIMIT = 11
 HIT_SKIP_LIMIT = 5
-COMPARE_REACH = 32
+COMPARE_REACH = 64
+
+# Edges from a transfer to the first transfer that its position can stop
+# trk_ready counts the track of its own cycle. A hit is numbered at the edge after its
+# transfer, and hit_ready is registered from that number, so a hit counts from the third edge.
+TRACK_LIMIT_LAG = 1
+HIT_LIMIT_LAG = 3
 
 
 @dataclass
@@ -351,6 +357,30 @@ def unwrap(tracks: Sequence[Transfer], hits: Sequence[Transfer],
             positions.track = number
         hit_numbers.append(number)
     return track_numbers, hit_numbers, positions
+
+
+def limit_taken(numbers: Sequence[int], gaps: Sequence[int], taken: int, offered: int, position: int,
+                reference: int, limit: int, lag: int) -> int:
+    """Transfers that a port takes of those offered before its advance limit stops it.
+
+    The source offers transfer i gaps[i] edges after it has offered transfer i - 1, and the port
+    takes each at once until the limit holds. The transfer at edge t is judged by the number of
+    the last transfer taken at an edge up to t - lag, or by position before the first of them,
+    against a reference that stays put.
+    """
+    start = taken
+    edges: List[int] = []
+    edge = 0
+    while taken < offered:
+        if taken > start:
+            edge += gaps[taken]
+        counted = [number for number, at in zip(numbers[start:taken], edges) if at <= edge - lag]
+        judged = counted[-1] if counted else position
+        if judged - reference >= limit:
+            break
+        edges.append(edge)
+        taken += 1
+    return taken
 
 
 def order_check(track_number: int, hit_number: int):

@@ -254,9 +254,36 @@ class EventNumbers(unittest.TestCase):
             km.unwrap([], transfers([0, 6]))
 
     def test_compare_reach(self):
+        # Seven-bit numbers order events up to 63 apart
         tracks, hits = transfers([8]), transfers([0])
+        self.assertEqual(km.run(tracks, hits, numbers=([71], [8])).skipped_hit_events, [0])
         with self.assertRaises(km.UndeterminedStream):
-            km.run(tracks, hits, numbers=([40], [8]))
+            km.run(tracks, hits, numbers=([72], [8]))
+
+
+class AdvanceLimits(unittest.TestCase):
+    def test_track_limit_counts_its_own_transfer(self):
+        # Markers of events 0 to 7 back to back against W at event 0: the track of event 6 is
+        # the last taken
+        numbers = list(range(8))
+        self.assertEqual(km.limit_taken(numbers, [2] * 8, 0, 8, 0, 0, km.TRACK_LEAD_LIMIT,
+                                        km.TRACK_LIMIT_LAG), 7)
+
+    def test_two_hits_after_the_hit_that_reaches_the_limit(self):
+        # One hit an event from event 1 with the newest track at event 0
+        numbers = list(range(1, 16))
+        taken = km.limit_taken(numbers, [1] * 15, 0, 15, 0, 0, km.HIT_LEAD_LIMIT, km.HIT_LIMIT_LAG)
+        self.assertEqual(numbers[taken - 1], 13)
+
+    def test_spaced_hits_leave_one_extra(self):
+        # Hits two edges apart: only the hit after the one that reaches the limit enters
+        numbers = list(range(1, 16))
+        taken = km.limit_taken(numbers, [2] * 15, 0, 15, 0, 0, km.HIT_LEAD_LIMIT, km.HIT_LIMIT_LAG)
+        self.assertEqual(numbers[taken - 1], 12)
+
+    def test_limit_from_a_kept_position(self):
+        # A hit position already eleven ahead stops the first hit
+        self.assertEqual(km.limit_taken([11, 11], [1, 1], 0, 2, 11, 0, km.HIT_LEAD_LIMIT, km.HIT_LIMIT_LAG), 0)
 
 
 class PositionsThroughCoreReset(unittest.TestCase):
