@@ -1312,24 +1312,12 @@ def full_windows() -> Case:
 
 
 # Event order phases
-# The engine numbers events with 6 bits and holds its ports by two advance limits, which keep
-# the streams within -6 to +15 events of each other, also across core resets. These phases
-# follow the core_reset and realign runs. Where a limit stops a source, the sync point before
-# the stop gives the transfers that the limit lets through, and the next one those offered.
+# The engine numbers events with 7 bits and holds its ports by two advance limits, which keep
+# the track stream at most six events ahead of the event being written and the hit stream at
+# most 25 events ahead of the newest track, also across core resets. These phases follow the
+# core_reset and realign runs. Where a limit stops a source, the sync point before the stop
+# gives the transfers that the limit lets through, and the next one those offered.
 PAUSE_RESETS = 6
-
-
-def limit_taken(numbers: Sequence[int], taken: int, offered: int, position: int, reference: int,
-                limit: int) -> int:
-    """Transfers that a port takes of those offered before its advance limit stops it.
-
-    The stream's ready is registered and counts the transfer of its own cycle, so it falls
-    after the first transfer that is limit or more events ahead of the reference.
-    """
-    while taken < offered and position - reference < limit:
-        position = numbers[taken]
-        taken += 1
-    return taken
 
 
 def near_hits(rng: random.Random, word: int, config: km.Config, count: int) -> List[int]:
@@ -1354,7 +1342,8 @@ def reset_lead(first: int, config: km.Config) -> Case:
     # Track advance limit: with W at the first event the limit takes markers up to six
     # events ahead, and the real track waits through the core reset
     track_numbers, hit_numbers = case.numbers()
-    taken = limit_taken(track_numbers, 0, 7 + len(tracks[7]), hit_numbers[0], hit_numbers[0], km.TRACK_LEAD_LIMIT)
+    taken = km.limit_taken(track_numbers, case.tracks.gaps, 0, 7 + len(tracks[7]), hit_numbers[0], hit_numbers[0],
+                           km.TRACK_LEAD_LIMIT, km.TRACK_LIMIT_LAG)
     case.sync((taken, len(case.hits)))
     case.core_reset((taken, len(case.hits)))
     case.sync((taken + 1, len(case.hits)))
@@ -1362,8 +1351,8 @@ def reset_lead(first: int, config: km.Config) -> Case:
     # Hits of the first event alone after the reset, which keep W at the first event
     case.hits.add(first, [noise_hit(rng) for _ in range(3)], HIT_GAP, last=False)
     track_numbers, hit_numbers = case.numbers()
-    held = limit_taken(track_numbers, taken, taken + 1, track_numbers[taken - 1], hit_numbers[-1],
-                       km.TRACK_LEAD_LIMIT)
+    held = km.limit_taken(track_numbers, case.tracks.gaps, taken, taken + 1, track_numbers[taken - 1],
+                          hit_numbers[-1], km.TRACK_LEAD_LIMIT, km.TRACK_LIMIT_LAG)
     case.sync((held, len(case.hits)))
     case.sync((held + 1, len(case.hits)))
 
@@ -1397,7 +1386,7 @@ def reset_pause(first: int, config: km.Config) -> Case:
     case.sync()
     pause = first + 3
 
-    # Core resets while the hit source sends one hit for each event, three for the eleventh
+    # Core resets while the hit source sends one hit for each event, four for the eleventh
     later = {offset: [random_track(rng)] for offset in range(1, 25)}
     for _ in range(PAUSE_RESETS):
         case.core_reset()
@@ -1406,14 +1395,14 @@ def reset_pause(first: int, config: km.Config) -> Case:
         if offset < 11:
             hits = [noise_hit(rng)]
         else:
-            hits = near_hits(rng, later[offset][0], case.config, 3 if offset == 11 else 1)
+            hits = near_hits(rng, later[offset][0], case.config, 4 if offset == 11 else 1)
         case.hits.add(pause + offset, hits, HIT_GAP)
 
-    # Hit advance limit: the port takes hits until the newest is eleven events ahead of the
-    # last track, and then none, however many core resets come
+    # Hit advance limit: the port takes the first hit that is eleven events ahead of the last
+    # track and the two behind it, and then none, however many core resets come
     track_numbers, hit_numbers = case.numbers()
-    taken = limit_taken(hit_numbers, hit_start, len(case.hits), hit_numbers[hit_start - 1], track_numbers[-1],
-                        km.HIT_LEAD_LIMIT)
+    taken = km.limit_taken(hit_numbers, case.hits.gaps, hit_start, len(case.hits), hit_numbers[hit_start - 1],
+                           track_numbers[-1], km.HIT_LEAD_LIMIT, km.HIT_LIMIT_LAG)
     case.sync((len(case.tracks), taken))
     case.core_reset((len(case.tracks), taken))
     case.sync()
@@ -1429,7 +1418,7 @@ def reset_pause(first: int, config: km.Config) -> Case:
     # Check that the tracks of the lost hits are dropped and the rest answered
     result = case.model(*case.segments[-1], len(case.tracks), len(case.hits))
     answered = [outcome.event for outcome in result.tracks]
-    if (taken - hit_start != 11 or result.counters.track_drops != 10
+    if (taken - hit_start != 13 or result.counters.track_drops != 10
             or answered != [(pause + offset) & 0xF for offset in range(11, 25)]):
         raise RuntimeError(f"{case.name}: {taken - hit_start} hits taken in the pause, "
                            f"{result.counters.track_drops} tracks dropped, events {answered} answered")
@@ -1452,8 +1441,8 @@ def skips(first: int) -> Case:
     hit_start = len(case.hits)
     case.hits.add(first + 10, near_hits(rng, tracks[10][0], case.config, 3), HIT_GAP)
     track_numbers, hit_numbers = case.numbers()
-    taken = limit_taken(hit_numbers, hit_start, len(case.hits), hit_numbers[hit_start - 1], track_numbers[-1],
-                        km.HIT_LEAD_LIMIT)
+    taken = km.limit_taken(hit_numbers, case.hits.gaps, hit_start, len(case.hits), hit_numbers[hit_start - 1],
+                           track_numbers[-1], km.HIT_LEAD_LIMIT, km.HIT_LIMIT_LAG)
     case.sync((len(case.tracks), taken))
 
     # Tracks of every event up to eleven after the first, with hits of the eleventh
