@@ -666,13 +666,15 @@ module karst_roi_tb;
 
   // Event order monitor
 
-  // The engine extends the 4-bit event numbers of each stream to 6 bits at its input register,
-  // and keeps the number of each stream's last transfer through a core reset. The monitor numbers
-  // the transfers alike, as integers, and clears the positions only while both reset pins are
-  // low. A stream without a transfer of its own holds the other stream's first number. Each
-  // ready is registered from the positions after the edge before, so a transfer is judged by
-  // those. W is never newer than the hit position, so a track taken while the track stream is
-  // six or more events ahead of the hits passed the track advance limit.
+  // The engine extends the 4-bit event numbers of each stream to 7 bits, and keeps the number
+  // of each stream's last transfer through a core reset. The monitor numbers the transfers
+  // alike, as integers, and clears the positions only while both reset pins are low. A stream
+  // without a transfer of its own holds the other stream's first number. trk_ready is
+  // registered from the positions after the edge before, so a track is judged by those. W is
+  // never newer than the hit position, so a track taken while the track stream is six or more
+  // events ahead of the hits passed the track advance limit. A hit is numbered at the edge
+  // after its transfer and hit_ready is registered from that number, so a hit taken at edge t
+  // is judged by the hits taken up to edge t-3 and the tracks taken up to edge t-2.
   localparam int TRACK_LEAD_LIMIT = 6;
   localparam int HIT_LEAD_LIMIT = 11;
 
@@ -684,6 +686,14 @@ module karst_roi_tb;
   bit hit_known = 1'b0;
   int track_limit_errors = 0;
   int hit_limit_errors = 0;
+
+  // Positions as they stood one and two edges earlier
+  int track_position_1 = 0;
+  bit track_placed_1 = 1'b0;
+  int hit_position_1 = 0;
+  int hit_position_2 = 0;
+  bit hit_known_1 = 1'b0;
+  bit hit_known_2 = 1'b0;
 
   function automatic int step_number(int position, logic [3:0] value);
     logic [3:0] step;
@@ -709,6 +719,9 @@ module karst_roi_tb;
       hit_placed = 1'b0;
       track_known = 1'b0;
       hit_known = 1'b0;
+      track_placed_1 = 1'b0;
+      hit_known_1 = 1'b0;
+      hit_known_2 = 1'b0;
     end else begin
       // Judge the transfers against the limits, reporting the first few of each
       if (track_taken && track_placed && hit_placed && track_position - hit_position >= TRACK_LEAD_LIMIT) begin
@@ -719,14 +732,22 @@ module karst_roi_tb;
         else
           errors++;
       end
-      if (hit_taken && track_placed && hit_placed && hit_position - track_position >= HIT_LEAD_LIMIT) begin
+      if (hit_taken && track_placed_1 && hit_known_2 && hit_position_2 - track_position_1 >= HIT_LEAD_LIMIT) begin
         hit_limit_errors++;
         if (hit_limit_errors <= REPORT_LIMIT / 4)
-          fail($sformatf("hit of event %0d accepted while the newest track is of event %0d, the hit stream %0d events ahead",
-                         hit_event, track_position[3:0], hit_position - track_position));
+          fail($sformatf("hit of event %0d accepted with the hits of three edges before %0d events ahead of the track of two edges before, of event %0d",
+                         hit_event, hit_position_2 - track_position_1, track_position_1[3:0]));
         else
           errors++;
       end
+
+      // Step the delayed positions
+      hit_position_2 = hit_position_1;
+      hit_known_2 = hit_known_1;
+      hit_position_1 = hit_position;
+      hit_known_1 = hit_known;
+      track_position_1 = track_position;
+      track_placed_1 = track_placed;
 
       // Number them, a first transfer from the other stream's first
       if (track_taken) begin
