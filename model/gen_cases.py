@@ -1425,6 +1425,51 @@ def reset_pause(first: int, config: km.Config) -> Case:
     return case
 
 
+def reset_held(first: int, config: km.Config) -> Case:
+    rng = random.Random(1020)
+    case = Case("order_reset_held", config=config)
+    newer = {offset: [random_track(rng) for _ in range(size)] for offset, size in ((16, 2), (17, 2), (18, 1))}
+
+    # One event on both streams, after which the track source pauses
+    spread_event(case, rng, first, 2, hits_per_track=8, track_gap=8)
+    case.sync()
+
+    # Single hits of e+1, e+6 and e+11, which take both halves and leave e+11 waiting for one,
+    # then the hits of e+16
+    hit_start = len(case.hits)
+    for offset in (1, 6, 11):
+        case.hits.add(first + offset, [noise_hit(rng)], HIT_GAP)
+    case.hits.add(first + 16, sum((near_hits(rng, word, case.config, 4) for word in newer[16]), []), HIT_GAP)
+
+    # Hit advance limit: the hit of e+11 stops the port after two hits of e+16
+    track_numbers, hit_numbers = case.numbers()
+    taken = km.limit_taken(hit_numbers, case.hits.gaps, hit_start, len(case.hits), hit_numbers[hit_start - 1],
+                           track_numbers[-1], km.HIT_LEAD_LIMIT, km.HIT_LIMIT_LAG)
+    case.sync((len(case.tracks), taken))
+    case.core_reset((len(case.tracks), taken))
+    case.sync()
+
+    # Four tracks for each event older than the kept hit position, more than the context table
+    # holds before the hit limit lets go, then events with tracks from e+16 on
+    for offset in range(1, 16):
+        case.tracks.add(first + offset, [random_track(rng) for _ in range(4)], 2)
+    case.tracks.add(first + 16, newer[16], 4)
+    for offset in (17, 18):
+        words = newer[offset]
+        case.add_event(first + offset, words, event_hits(rng, words, case.config, 8 * len(words)), track_gap=4)
+    case.sync()
+    case.checkpoint(case.segments[-1])
+
+    # Check that the older tracks are dropped and the rest answered from the hits after the reset
+    result = case.model(*case.segments[-1], len(case.tracks), len(case.hits))
+    answered = [outcome.event for outcome in result.tracks]
+    if (taken - hit_start != 5 or result.counters.track_drops != 60
+            or answered != [(first + offset) & 0xF for offset in (16, 17, 18) for _ in newer[offset]]):
+        raise RuntimeError(f"{case.name}: {taken - hit_start} hits taken before the reset, "
+                           f"{result.counters.track_drops} tracks dropped, events {answered} answered")
+    return case
+
+
 def skips(first: int) -> Case:
     rng = random.Random(1019)
     case = Case("order_skips")
@@ -1478,6 +1523,14 @@ def order_reset_pause() -> Case:
     return phase
 
 
+def order_reset_held() -> Case:
+    # After order_reset_pause in the core_reset run
+    parent = order_reset_pause()
+    phase = reset_held(next_event(parent), parent.config)
+    check_phase(parent, phase)
+    return phase
+
+
 def order_skips() -> Case:
     # After the realign run
     parent = realign()
@@ -1488,7 +1541,8 @@ def order_skips() -> Case:
 
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
-        axi_radii, handover_age, full_windows, order_reset_lead, order_reset_pause, order_skips]
+        axi_radii, handover_age, full_windows, order_reset_lead, order_reset_pause, order_reset_held,
+        order_skips]
 
 
 # Expected outputs

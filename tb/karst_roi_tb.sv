@@ -2084,6 +2084,7 @@ module karst_roi_tb;
   localparam int STEP_PAUSE_HOLD = 4;
   localparam int STEP_OFFERED = 5;
   localparam int STEP_ENTER = 6;
+  localparam int STEP_LIMIT_RESET = 7;
 
   // Check that the sources stop at a sync point while more is offered
   task automatic expect_held(int index, string limit);
@@ -2118,6 +2119,8 @@ module karst_roi_tb;
       "order_reset_lead": steps = '{STEP_SETTLE, STEP_HOLD, STEP_OFFERED, STEP_RESET_HOLD, STEP_OFFERED, STEP_RUN};
       // Track source paused through repeated core resets
       "order_reset_pause": steps = '{STEP_RUN, STEP_PAUSE_HOLD, STEP_OFFERED, STEP_RUN};
+      // Hit stream held by its limit through a core reset of two edges, then more old tracks than the context table holds
+      "order_reset_held": steps = '{STEP_RUN, STEP_LIMIT_RESET, STEP_OFFERED, STEP_RUN};
       // Hits five and ten events ahead of the only track
       "order_skips": steps = '{STEP_RUN, STEP_RUN, STEP_ENTER};
       default: ;
@@ -2129,13 +2132,14 @@ module karst_roi_tb;
         STEP_OFFERED: ;
 
         // Offer the next point's transfers and check that a limit holds the sources here
-        STEP_HOLD, STEP_RESET_HOLD, STEP_PAUSE_HOLD: begin
+        STEP_HOLD, STEP_RESET_HOLD, STEP_PAUSE_HOLD, STEP_LIMIT_RESET: begin
           if (steps[index] == STEP_RESET_HOLD)
             reset_cycle();
           release_to(index + 1);
           limit = "track advance limit";
-          if (steps[index] == STEP_PAUSE_HOLD) begin
+          if (steps[index] == STEP_PAUSE_HOLD || steps[index] == STEP_LIMIT_RESET)
             limit = "hit advance limit";
+          if (steps[index] == STEP_PAUSE_HOLD) begin
             for (int round = 0; round < PAUSE_RESETS; round++) begin
               wait_cycles(PAUSE_GAP);
               reset_cycle();
@@ -2147,9 +2151,18 @@ module karst_roi_tb;
 
             // The limit holds through one more reset, which loses every hit taken so far
             reset_cycle();
+          end
+
+          // Hold rst_n low across two clk edges once the limit holds, which loses every hit taken
+          if (steps[index] == STEP_LIMIT_RESET) begin
+            expect_held(index, limit);
+            core_reset_begin();
+            @(posedge clk);
+            core_reset_end();
+          end
+          if (steps[index] == STEP_PAUSE_HOLD || steps[index] == STEP_LIMIT_RESET)
             check(roi_position < roi_total && entry_segment_roi(roi_position) == segment,
                   $sformatf("case %s expects its next output after other than %0d core resets", name, segment));
-          end
           expect_held(index, limit);
         end
 
@@ -2250,7 +2263,7 @@ module karst_roi_tb;
       "axi": phases = '{"axi_radii"};
       "handover": phases = '{"handover_age"};
       "held_bins": phases = '{"full_windows"};
-      "core_reset": phases = '{"order_reset_lead", "order_reset_pause"};
+      "core_reset": phases = '{"order_reset_lead", "order_reset_pause", "order_reset_held"};
       "realign": phases = '{"order_skips"};
       default: ;
     endcase
