@@ -1534,7 +1534,8 @@ Run               Content and pass condition
                   of section `Latency`_
 ``core_reset``    ``rst_n`` alone in mid-traffic with the hit stream one event
                   ahead, and an access in the first cycle after release, then
-                  the cases ``order_reset_lead`` and ``order_reset_pause``
+                  the cases ``order_reset_lead``, ``order_reset_pause`` and
+                  ``order_reset_held``
 ``axi_reset``     ``axi_rst_n`` alone in mid-traffic, and an access in the
                   first cycle after release
 ``overflow``      full bins, back-to-back drops and a full half
@@ -1616,13 +1617,26 @@ Case                    Content
                         to e+10 are then answered from their own hits, after
                         hits of e to e+6 without tracks
 ``order_reset_pause``   four events on both streams, then one hit for each event
-                        from e+1 on, with the track source paused after event e,
-                        and six core resets 60 cycles apart. 60 cycles after the
-                        last, the hit port must have stopped at the first hit of
-                        e+11, and after one more core reset it must take nothing
-                        for 200 cycles. Tracks e+1 to e+10 are then dropped and
-                        counted in ``TRACK_DROPS``, and tracks e+11 to e+24 are
-                        answered
+                        from e+1 on and four for e+11, with the track source
+                        paused after event e, and six core resets 60 cycles
+                        apart. 60 cycles after the last, the hit port must have
+                        stopped at the third hit of e+11, and after one more core
+                        reset it must take nothing for 200 cycles. Tracks e+1 to
+                        e+10 are then dropped and counted in ``TRACK_DROPS``, and
+                        tracks e+11 to e+24 are answered, e+11 from its fourth
+                        hit
+``order_reset_held``    one event e on both streams, then with the track source
+                        paused one hit each of e+1, e+6 and e+11 and eight hits
+                        of e+16. The hit port must stop at the second hit of e+16
+                        for 200 cycles, then ``rst_n`` is held low across two
+                        ``clk`` edges, and the port must take nothing for 200
+                        cycles more. Four tracks each of e+1 to e+15 are then
+                        dropped against the kept hit position and counted in
+                        ``TRACK_DROPS``. The 20 tracks of e+1 to e+5 must be
+                        dropped before the hit limit lets go, more than the 12
+                        entries of the context table hold. The hit port then
+                        goes on, and the tracks of e+16 to e+18 are answered
+                        from the hits after the reset
 ``order_skips``         hits of e, e+5 and e+10, three each, and one track for
                         each event from e to e+11. The track of e+1 must be taken
                         within 200 cycles of being offered, while the hits of
@@ -1630,7 +1644,7 @@ Case                    Content
                         dropped, and those of e, e+5, e+10 and e+11 answered
 ======================  ==========================================================
 
-These three cases check the event numbering and the two advance limits of
+These four cases check the event numbering and the two advance limits of
 section `Event order`_ across core resets and skips. Where a limit must stop a
 source, the case has two sync points: the first gives the transfers that the
 limit lets through, which the generator works out from the limit, and the
@@ -1643,12 +1657,17 @@ reported and does not wait for the watchdog.
 
 Every run also numbers the accepted transfers of both streams as the engine
 does, with the positions kept through a core reset and cleared only while both
-reset pins are low. It fails a hit taken while the hit stream was 11 or more
-events ahead of the newest track, and a track taken while the track stream was
-6 or more events ahead of the last hit. The readies are registered, so each
-transfer is judged by the positions after the edge before it. The event being
-written is never newer than the last hit, so the track check can only miss a
-transfer that the limit stops, never fail one that it allows.
+reset pins are low. It fails a track taken while the track stream was 6 or
+more events ahead of the last hit, judged by the positions after the edge
+before it, because ``trk_ready`` is registered. The event being written is
+never newer than the last hit, so the track check can only miss a transfer
+that the limit stops, never fail one that it allows. A hit is counted in P at
+the edge after its transfer and ``hit_ready`` is registered from P, so the
+testbench fails a hit taken at edge t while the hits taken up to edge t-3 were
+11 or more events ahead of the tracks taken up to edge t-2. A hit that waits in
+the hit writer's input register is counted later than that, and one lost
+there in a core reset is never counted, so in those two cases the check
+can fail a hit that the limit allows.
 
 A second testbench, ``tb/karst_roi_queue_tb.sv``, runs four cases of its own
 with the ROI link stalled until the hit stream stops. Up to release 1.4 the
