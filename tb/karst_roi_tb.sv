@@ -666,13 +666,15 @@ module karst_roi_tb;
 
   // Event order monitor
 
-  // The engine extends the 4-bit event numbers of each stream to 6 bits at its input register,
-  // and keeps the number of each stream's last transfer through a core reset. The monitor numbers
-  // the transfers alike, as integers, and clears the positions only while both reset pins are
-  // low. A stream without a transfer of its own holds the other stream's first number. Each
-  // ready is registered from the positions after the edge before, so a transfer is judged by
-  // those. W is never newer than the hit position, so a track taken while the track stream is
-  // six or more events ahead of the hits passed the track advance limit.
+  // The engine extends the 4-bit event numbers of each stream to 7 bits, and keeps the number
+  // of each stream's last transfer through a core reset. The monitor numbers the transfers
+  // alike, as integers, and clears the positions only while both reset pins are low. A stream
+  // without a transfer of its own holds the other stream's first number. trk_ready is
+  // registered from the positions after the edge before, so a track is judged by those. W is
+  // never newer than the hit position, so a track taken while the track stream is six or more
+  // events ahead of the hits passed the track advance limit. A hit is numbered at the edge
+  // after its transfer and hit_ready is registered from that number, so a hit taken at edge t
+  // is judged by the hits taken up to edge t-3 and the tracks taken up to edge t-2.
   localparam int TRACK_LEAD_LIMIT = 6;
   localparam int HIT_LEAD_LIMIT = 11;
 
@@ -684,6 +686,14 @@ module karst_roi_tb;
   bit hit_known = 1'b0;
   int track_limit_errors = 0;
   int hit_limit_errors = 0;
+
+  // Positions as they stood one and two edges earlier
+  int track_position_1 = 0;
+  bit track_placed_1 = 1'b0;
+  int hit_position_1 = 0;
+  int hit_position_2 = 0;
+  bit hit_known_1 = 1'b0;
+  bit hit_known_2 = 1'b0;
 
   function automatic int step_number(int position, logic [3:0] value);
     logic [3:0] step;
@@ -709,6 +719,9 @@ module karst_roi_tb;
       hit_placed = 1'b0;
       track_known = 1'b0;
       hit_known = 1'b0;
+      track_placed_1 = 1'b0;
+      hit_known_1 = 1'b0;
+      hit_known_2 = 1'b0;
     end else begin
       // Judge the transfers against the limits, reporting the first few of each
       if (track_taken && track_placed && hit_placed && track_position - hit_position >= TRACK_LEAD_LIMIT) begin
@@ -719,14 +732,22 @@ module karst_roi_tb;
         else
           errors++;
       end
-      if (hit_taken && track_placed && hit_placed && hit_position - track_position >= HIT_LEAD_LIMIT) begin
+      if (hit_taken && track_placed_1 && hit_known_2 && hit_position_2 - track_position_1 >= HIT_LEAD_LIMIT) begin
         hit_limit_errors++;
         if (hit_limit_errors <= REPORT_LIMIT / 4)
-          fail($sformatf("hit of event %0d accepted while the newest track is of event %0d, the hit stream %0d events ahead",
-                         hit_event, track_position[3:0], hit_position - track_position));
+          fail($sformatf("hit of event %0d accepted with the hits of three edges before %0d events ahead of the track of two edges before, of event %0d",
+                         hit_event, hit_position_2 - track_position_1, track_position_1[3:0]));
         else
           errors++;
       end
+
+      // Step the delayed positions
+      hit_position_2 = hit_position_1;
+      hit_known_2 = hit_known_1;
+      hit_position_1 = hit_position;
+      hit_known_1 = hit_known;
+      track_position_1 = track_position;
+      track_placed_1 = track_placed;
 
       // Number them, a first transfer from the other stream's first
       if (track_taken) begin
@@ -2063,6 +2084,7 @@ module karst_roi_tb;
   localparam int STEP_PAUSE_HOLD = 4;
   localparam int STEP_OFFERED = 5;
   localparam int STEP_ENTER = 6;
+  localparam int STEP_LIMIT_RESET = 7;
 
   // Check that the sources stop at a sync point while more is offered
   task automatic expect_held(int index, string limit);
@@ -2097,6 +2119,8 @@ module karst_roi_tb;
       "order_reset_lead": steps = '{STEP_SETTLE, STEP_HOLD, STEP_OFFERED, STEP_RESET_HOLD, STEP_OFFERED, STEP_RUN};
       // Track source paused through repeated core resets
       "order_reset_pause": steps = '{STEP_RUN, STEP_PAUSE_HOLD, STEP_OFFERED, STEP_RUN};
+      // Hit stream held by its limit through a core reset of two edges, then more old tracks than the context table holds
+      "order_reset_held": steps = '{STEP_RUN, STEP_LIMIT_RESET, STEP_OFFERED, STEP_RUN};
       // Hits five and ten events ahead of the only track
       "order_skips": steps = '{STEP_RUN, STEP_RUN, STEP_ENTER};
       default: ;
@@ -2108,13 +2132,14 @@ module karst_roi_tb;
         STEP_OFFERED: ;
 
         // Offer the next point's transfers and check that a limit holds the sources here
-        STEP_HOLD, STEP_RESET_HOLD, STEP_PAUSE_HOLD: begin
+        STEP_HOLD, STEP_RESET_HOLD, STEP_PAUSE_HOLD, STEP_LIMIT_RESET: begin
           if (steps[index] == STEP_RESET_HOLD)
             reset_cycle();
           release_to(index + 1);
           limit = "track advance limit";
-          if (steps[index] == STEP_PAUSE_HOLD) begin
+          if (steps[index] == STEP_PAUSE_HOLD || steps[index] == STEP_LIMIT_RESET)
             limit = "hit advance limit";
+          if (steps[index] == STEP_PAUSE_HOLD) begin
             for (int round = 0; round < PAUSE_RESETS; round++) begin
               wait_cycles(PAUSE_GAP);
               reset_cycle();
@@ -2126,9 +2151,18 @@ module karst_roi_tb;
 
             // The limit holds through one more reset, which loses every hit taken so far
             reset_cycle();
+          end
+
+          // Hold rst_n low across two clk edges once the limit holds, which loses every hit taken
+          if (steps[index] == STEP_LIMIT_RESET) begin
+            expect_held(index, limit);
+            core_reset_begin();
+            @(posedge clk);
+            core_reset_end();
+          end
+          if (steps[index] == STEP_PAUSE_HOLD || steps[index] == STEP_LIMIT_RESET)
             check(roi_position < roi_total && entry_segment_roi(roi_position) == segment,
                   $sformatf("case %s expects its next output after other than %0d core resets", name, segment));
-          end
           expect_held(index, limit);
         end
 
@@ -2229,7 +2263,7 @@ module karst_roi_tb;
       "axi": phases = '{"axi_radii"};
       "handover": phases = '{"handover_age"};
       "held_bins": phases = '{"full_windows"};
-      "core_reset": phases = '{"order_reset_lead", "order_reset_pause"};
+      "core_reset": phases = '{"order_reset_lead", "order_reset_pause", "order_reset_held"};
       "realign": phases = '{"order_skips"};
       default: ;
     endcase
