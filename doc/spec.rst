@@ -1407,9 +1407,16 @@ ports. It also picks the clusters and the scan hop, and writes the mapping and
 the new chain list. The stage ``eco/meco.tcl`` connects the spares, and
 ``eco/meco_splice.py`` puts the new wires into the ECO revision's layout.
 
-The flag uses three cells of the spare cluster nearest the read cluster, and
-the read term uses five cells of the cluster whose ``a21oi_2`` is nearest the
-fire mux:
+The read term uses five cells of the read cluster. Of the three clusters whose
+``a21oi_2`` lies nearest the fire mux, it is the one with the fewest kept met1
+and met2 wire pieces over its cells among those that every read tap and the
+fire mux output can reach within the slew budget, because the stage's router
+cannot move a kept wire that covers a spare's pin. The flag uses three cells
+of the spare cluster nearest the read cluster. A spare named in
+``eco/meco_exclude.txt`` is never used, and its role goes to a free spare of
+the same kind in the nearest cluster that has one. In release 1.5 the term's
+``mux2_2`` comes from the flag cluster in this way, because the read cluster's
+output pin lies under five kept met1 wires.
 
 ============================  ===================================================
 Spare                         Function

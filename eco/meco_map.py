@@ -328,6 +328,19 @@ def kept_wiring(path, boxes):
     return {name: counts[name] / ((x3 - x0) * (y3 - y0)) for name, (x0, y0, x3, y3) in boxes.items()}
 
 
+def read_exclusions(path):
+    # Spare names, one a line, with # comments
+    if path is None:
+        return set()
+    names = set()
+    with open(path) as lines:
+        for line in lines:
+            words = line.split("#")[0].split()
+            if words:
+                names.add(words[0])
+    return names
+
+
 def read_chains(path):
     chains = []
     for line in open(path):
@@ -348,6 +361,7 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--exclude", help="spare cells that the stage may not use, one name a line")
     arguments = parser.parse_args()
     random.seed(1)
 
@@ -467,7 +481,7 @@ def main():
     nearest = sorted(clusters, key=lambda cluster: distance(netlist.place(clusters[cluster]["aoi21"]), mux_place))
     crowding = kept_wiring(arguments.def_file, {cluster: cluster_box(netlist, clusters[cluster])
                                                 for cluster in nearest[:READ_CHOICES]})
-    # A cluster that a read tap could not reach within the slew budget is no choice.
+    # A cluster that a read tap or the fire mux could not reach within the slew budget is no choice.
     choices = []
     for cluster in nearest[:READ_CHOICES]:
         spares = clusters[cluster]
@@ -478,10 +492,11 @@ def main():
         try:
             for label, value, sink in taps:
                 pick_net(netlist, label, value, sink, quiet=True)
-            reachable = True
-            choices.append(cluster)
+            reachable = netlist.tap_slew(fire_output, [(spares["aoi21"], "B1")], [read_load]) <= SLEW_BUDGET
         except MappingError:
             reachable = False
+        if reachable:
+            choices.append(cluster)
         note(f"read cluster choice {cluster}: {distance(netlist.place(spares['aoi21']), mux_place):.0f} um "
              f"from the fire mux, {crowding[cluster]:.2f} kept met1 and met2 pieces per um2, "
              f"{'every tap' if reachable else 'not every tap'} within the slew budget")
@@ -535,6 +550,27 @@ def main():
             for pin in netlist.liberty.get(netlist.master(spare), ({}, set()))[0]:
                 if netlist.net_of(spare, pin):
                     raise MappingError(f"spare {spare} drives {netlist.net_of(spare, pin)}")
+    # Take an excluded spare from the nearest cluster that has one free
+    # A spare whose pins lie under kept wires cannot be reached by the stage's
+    # router, which is seen only once the stage has routed the layout.
+    excluded = read_exclusions(arguments.exclude)
+    roles = {kind: (flop_cluster, kind) for kind in ("flop", "aoi21", "nor2")}
+    roles.update({f"read_{kind}": (read_cluster, kind) for kind in ("nor2", "inv", "nand2", "aoi21", "mux2")})
+    for role, (cluster, kind) in list(roles.items()):
+        if clusters[cluster][kind] not in excluded:
+            continue
+        taken = {clusters[used][used_kind] for used, used_kind in roles.values()}
+        others = [other for other in clusters if kind in clusters[other] and clusters[other][kind] not in excluded
+                  and clusters[other][kind] not in taken
+                  and not any(netlist.net_of(clusters[other][kind], pin)
+                              for pin in netlist.liberty.get(netlist.master(clusters[other][kind]), ({}, set()))[0])]
+        if not others:
+            raise MappingError(f"no free {kind} for {role} in place of {clusters[cluster][kind]}")
+        other = min(others, key=lambda other: distance(netlist.place(clusters[other][kind]),
+                                                       netlist.place(clusters[cluster][kind])))
+        note(f"{role}: {clusters[cluster][kind]} is excluded, {clusters[other][kind]} instead, "
+             f"{distance(netlist.place(clusters[other][kind]), netlist.place(clusters[cluster][kind])):.0f} um away")
+        roles[role] = (other, kind)
     note(f"flag cluster {flop_cluster} ({distance(netlist.place(clusters[flop_cluster]['flop']), counter_place):.0f} um from {counter_register})")
     note(f"read cluster {read_cluster} ({distance(read_point, mux_place):.0f} um from {fire_mux})")
 
@@ -545,8 +581,8 @@ def main():
     # spares a branch across a macro row where entry_count[2] lies far off.
     valid = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_valid\$\S+"), "Q"))
     count = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_count\\\[2\\\]\$\S+"), "Q"))
-    flag_spares = clusters[flop_cluster]
-    read_spares = clusters[read_cluster]
+    flag_spares = {kind: clusters[cluster][kind] for role, (cluster, kind) in roles.items() if not role.startswith("read_")}
+    read_spares = {kind: clusters[cluster][kind] for role, (cluster, kind) in roles.items() if role.startswith("read_")}
     valid_net = pick_net(netlist, "entry valid", valid, (flag_spares["aoi21"], "A1"))
     count_net = pick_net(netlist, "drop strobe or entry count bit 2", (valid & count, count),
                          (flag_spares["aoi21"], "A2"))
@@ -569,8 +605,9 @@ def main():
          f"{read_spares['aoi21']}")
 
     # Check that the term's multiplexer has its A1 input tied low
-    if netlist.net_of(read_spares["mux2"], "A1") != netlist.net_of(read_spares["tie"], "LO"):
-        raise MappingError(f"{read_spares['mux2']} A1 is not on the tie of {read_cluster}")
+    term_cluster = roles["read_mux2"][0]
+    if netlist.net_of(clusters[term_cluster]["mux2"], "A1") != netlist.net_of(clusters[term_cluster]["tie"], "LO"):
+        raise MappingError(f"{clusters[term_cluster]['mux2']} A1 is not on the tie of {term_cluster}")
 
     # Pick the scan hop
     # The flag joins the clk chain between two neighbours where it adds the
@@ -602,11 +639,12 @@ def main():
          f"{added:.0f} um more wire, second neighbour on {flag_clock}")
 
     # Write the mapping
-    spares = {kind: clusters[flop_cluster][kind] for kind in ("flop", "aoi21", "nor2")}
-    spares.update({f"read_{kind}": clusters[read_cluster][kind] for kind in ("nor2", "inv", "nand2", "aoi21", "mux2")})
+    spares = {role: clusters[cluster][kind] for role, (cluster, kind) in roles.items()}
     spares.update({f"delay_{number}": clusters[cluster]["buf"] for number, cluster in enumerate(delay_clusters, 1)})
     ties = {"flag": clusters[flop_cluster]["tie"], "read": clusters[read_cluster]["tie"]}
     ties.update({f"delay_{number}": clusters[cluster]["tie"] for number, cluster in enumerate(delay_clusters, 1)
+                 if cluster not in (flop_cluster, read_cluster)})
+    ties.update({role: clusters[cluster]["tie"] for role, (cluster, _) in roles.items()
                  if cluster not in (flop_cluster, read_cluster)})
     mapping = {
         "flag_cluster": flop_cluster,
