@@ -353,8 +353,10 @@ in ``HIT_DROPS`` (specification, section Hit filing).
 
 A track is dropped, and counted in ``TRACK_DROPS``, when its event is older than
 every event that the engine holds hits for or is writing, or, after a core
-reset and before the first hit is written, older than the last hit accepted.
-This happens after a reset of one side, and it realigns the streams.
+reset and before the first hit is written, older than the last hit that has
+left the hit writer's input stage. This happens after a reset of one side, and
+it realigns the streams. A hit that the core reset finds in the input stage
+does not count.
 
 After a reset of both domains the engine numbers the streams afresh from their
 first transfers, so the two sources must then start within seven events of
