@@ -659,11 +659,17 @@ adds goes to the margins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d8a42b9``, the fast grade of release 1.4. Its
-reason is run 19, which timed the release 1.3 layout in ``func_fast`` and
-found 271 failing endpoints at the slow corner, worst -0.807 ns, in the groups
-that the changes of sections `Configuration copies`_, `Projector`_,
-`Output credits`_, `Window compare`_, `Refit stages`_ and `Clock gates`_ cut. Release 1.3 was frozen at commit
+The RTL is frozen at commit ``98ebd2c``, release 1.5. Its reasons are the
+failing cases 48 to 52 of the design review: the event order broke after core
+resets and hit-stream skips, and events of one or two tracks with full
+windows in one bank missed one hit per cycle. The changes are those of
+sections `Events and halves`_, `Event order`_, `Read slots and pass
+scheduling`_ and `Read slots`_. Release 1.4 was frozen at commit ``d8a42b9``,
+the fast grade, with run 19 as its reason, which timed the release 1.3 layout
+in ``func_fast`` and found 271 failing endpoints at the slow corner, worst
+-0.807 ns, in the groups that the changes of sections `Configuration
+copies`_, `Projector`_, `Output credits`_, `Window compare`_, `Refit
+stages`_ and `Clock gates`_ cut. Release 1.3 was frozen at commit
 ``0337723``, the clock gating, with the workload power report of run 14 as its
 reason. Releases 1.0 to 1.2 were frozen at commit ``f9fac7f``, and a
 later change there gated the assertions on their domain's reset, in code that
@@ -1195,9 +1201,9 @@ Every corner times the macro from its typical view, because the kit gives no
 other. The derate on its delays is a margin on that view, not a bound of the
 slow corner, and the read from ``clk1`` to ``dout1`` at ss, 1.60 V, 100 C is
 therefore not bounded. It stands as an open item in ``signoff/pending``. In run
-20 the capture registers kept +2.628 ns of setup slack in ``func_fast`` at the
+25 the capture registers kept +2.892 ns of setup slack in ``func_fast`` at the
 slow corner, timed on the router's extracted wires. A slow-corner read that
-comes up to about 2.6 ns later than the derated typical view still meets them.
+comes up to about 2.8 ns later than the derated typical view still meets them.
 
 Read slots
 ----------
