@@ -668,10 +668,10 @@ Figures are from runs 19 and 20 in runs/.
      - high
      - None in the design. The kit gives the macro a typical view only, so
        figures that involve it are estimates, and sign-off times it with a
-       10% derate. The capture registers keep +2.57 ns at the slow corner in
-       ``func_fast``, so a read up to about 2.5 ns later than the view's
+       10% derate. The capture registers keep +2.892 ns at the slow corner in
+       ``func_fast`` (run 25), so a read up to about 2.8 ns later than the view's
        still meets them. The integration notes say so.
-     - run 20, named group ``SRAM capture registers``
+     - run 25, named group ``SRAM capture registers``
      - unchanged, open
    * - 44
      - The ECO reserve is sized from the change of the worst slack. An
@@ -709,3 +709,134 @@ Figures are from runs 19 and 20 in runs/.
      - The specification gives the measured figures of run 19 instead.
      - run 19
      - fixed, passed
+
+Release 1.5 review
+==================
+
+Release 1.5 mends faults of release 1.4.1 that were seen at the ports with
+``CONTEXT_ENTRIES`` at 12 and at 32, cases 48 to 51. Once the mended RTL
+stood, a reviewer who read only the requirements, the specification and the
+interface specification worked cases through it and gave cases 52 to 58.
+Figures are from run 25 in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - 48
+     - A core reset while the track stream led by six events let the
+       four-bit compare wrap. ``trk_ready`` rose again with the hit stream
+       at event 0, tracks up to event 22 entered, and the track of event 23
+       was answered from the hits of event 7.
+     - high
+     - Events are numbered in seven bits inside the engine, and both stream
+       positions are kept through a core reset alone, so the track limit
+       holds against the streams before the reset (specification, section
+       Event order).
+     - ``core_reset``, phase ``order_reset_lead``
+     - fixed, passed
+   * - 49
+     - Five core resets while the track source paused let the hit writer
+       gain two events per reset. The track of event 22 was then read as
+       newer than the half of event 34 and was answered from the hits of
+       event 38.
+     - high
+     - The hit limit holds ``hit_ready`` low while the newest hit is 11 or
+       more events ahead of the newest track, also across core resets, and
+       a track older than the kept hit position is dropped and counted.
+     - ``core_reset``, phase ``order_reset_pause``
+     - fixed, passed
+   * - 50
+     - Two hit-stream skips of five events in a row put the event being
+       written ten events ahead of the oldest track. Both readies stayed low
+       for good.
+     - high
+     - The limits count events, not halves, and the hit limit leaves room
+       for a lead of 10, so the track stream can reach the third event.
+     - ``realign``, phase ``order_skips``
+     - fixed, passed
+   * - 51
+     - Events of one or two tracks with every window full in one bank gave
+       1.078 cycles per hit at two tracks per event, because a ready pass
+       two went ahead of the waiting pass one and the half came back after
+       the writer needed it.
+     - high
+     - A pass one on a closed half goes ahead of a ready pass two, the
+       handover no longer waits for an older pass two's held bins, and the
+       handover and release each act one edge earlier (specification,
+       section Read slots).
+     - ``held_bins``, phase ``full_windows``
+     - fixed, passed
+   * - 52
+     - A core reset while the hit limit held ``hit_ready`` low hung the
+       engine. No half held an event, so rule 3 waited for the writer's
+       first event, and the writer waited for hits that the limit kept out.
+     - high
+     - Rule 3 compares with W of section Event order, which is the kept hit
+       position until the writer starts its first event after the reset.
+     - ``core_reset``, phase ``order_reset_held``
+     - fixed, passed
+   * - 53
+     - Two resets of one domain each that overlap at a ``clk`` edge clear
+       both stream positions, as a reset of both domains does. Sources that
+       then restart more than seven events apart are misnumbered.
+     - medium
+     - None in the design. The integration notes require the sources to
+       restart within seven events of each other after any reset of both
+       domains, and count overlapping resets as one.
+     - none
+     - unchanged, open
+   * - 54
+     - After a reset of both domains the hits can run ahead of the first
+       track. In six bits such a lead could reach the edge of the compare's
+       range.
+     - medium
+     - Seven bits give a range of 63 events, and every compared pair lies
+       within 31 (specification, section Event order).
+     - the bounds in section Event order, which no run drives to its edge
+     - fixed, open
+   * - 55
+     - The rule that numbers the first transfer after a reset of both
+       domains, and the definition of W, did not match the RTL, and the
+       stated bounds between compared events were false.
+     - medium
+     - The specification states the numbering of the first transfers, W
+       and the bounds as the RTL has them.
+     - ``core_reset`` and ``realign`` with their phases
+     - fixed, passed
+   * - 56
+     - The table-full ``trk_ready``, the track skip limit against W, the hit
+       limit's count and the write queues' ``hit_ready`` were stated in
+       terms that no port shows.
+     - low
+     - The interface specification states each in terms of transfers at
+       the ports (section Event framing).
+     - ``core_reset``, ``realign``, ``overflow``
+     - fixed, passed
+   * - 57
+     - ``s_axi_arready`` follows the core reset as sampled on ``axi_clk``,
+       so a read offered in the first ``axi_clk`` cycle of a core reset can
+       be accepted and return core status from the reset.
+     - low
+     - None in the design. The interface specification states that
+       ``s_axi_arready`` falls up to one ``axi_clk`` cycle later than the
+       core ports (section Resets).
+     - none
+     - unchanged, open
+   * - 58
+     - A counter read accepted at the ``clk`` edge where the counter
+       increments returns the count from before the increment in the timed
+       block, and from after it in a zero-delay RTL simulation.
+     - low
+     - None in the design. The interface specification states the timed
+       behaviour (section AXI4-Lite transfers). The ``axi`` run's reads under
+       traffic accept any count between the transfers taken before and
+       after the read, so no run checks which side of the edge is returned.
+     - ``axi``
+     - unchanged, open
