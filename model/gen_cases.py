@@ -1315,9 +1315,10 @@ def full_windows() -> Case:
 # The engine numbers events with 7 bits and holds its ports by two advance limits, which keep
 # the track stream at most six events ahead of the event being written and the hit stream at
 # most 25 events ahead of the newest track, also across core resets. These phases follow the
-# core_reset and realign runs. Where a limit stops a source, the sync point before the stop
+# core_reset, realign and axi_reset runs. Where a limit stops a source, the sync point before the stop
 # gives the transfers that the limit lets through, and the next one those offered.
 PAUSE_RESETS = 6
+BOTH_RESET_TRACKS = 4
 
 
 def near_hits(rng: random.Random, word: int, config: km.Config, count: int) -> List[int]:
@@ -1507,6 +1508,28 @@ def skips(first: int) -> Case:
     return case
 
 
+def reset_both(first: int) -> Case:
+    rng = random.Random(1021)
+    case = Case("order_reset_both", config=CONFIG_B)
+    tracks = [random_track(rng, curv=rng.randint(-1500, 1500)) for _ in range(BOTH_RESET_TRACKS)]
+
+    # Reset of both domains before any transfer, which clears both positions
+    case.core_reset((0, 0))
+
+    # Hits of the first event, and its tracks back to back from the edge that numbers the first hit
+    case.add_event(first, tracks, event_hits(rng, tracks, case.config, 8 * len(tracks)), track_gap=1)
+    case.sync()
+    case.checkpoint(case.segments[-1])
+
+    # Check that every track is answered from the hits of its own event
+    result = case.model(*case.segments[-1], len(case.tracks), len(case.hits))
+    answered = [outcome.event for outcome in result.tracks]
+    if answered != [first & 0xF] * len(tracks) or result.counters.track_drops != 0:
+        raise RuntimeError(f"{case.name}: tracks of events {answered} answered, "
+                           f"{result.counters.track_drops} dropped")
+    return case
+
+
 def order_reset_lead() -> Case:
     # After the core_reset run
     parent = core_reset()
@@ -1531,6 +1554,14 @@ def order_reset_held() -> Case:
     return phase
 
 
+def order_reset_both() -> Case:
+    # After the axi_reset run, which ends with the reset configuration
+    parent = axi_reset()
+    phase = reset_both(next_event(parent))
+    check_phase(parent, phase, writes_config=True)
+    return phase
+
+
 def order_skips() -> Case:
     # After the realign run
     parent = realign()
@@ -1542,7 +1573,7 @@ def order_skips() -> Case:
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
         axi_radii, handover_age, full_windows, order_reset_lead, order_reset_pause, order_reset_held,
-        order_skips]
+        order_skips, order_reset_both]
 
 
 # Expected outputs
