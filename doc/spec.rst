@@ -1552,7 +1552,8 @@ Run               Content and pass condition
                   the cases ``order_reset_lead``, ``order_reset_pause`` and
                   ``order_reset_held``
 ``axi_reset``     ``axi_rst_n`` alone in mid-traffic, and an access in the
-                  first cycle after release
+                  first cycle after release, then the case
+                  ``order_reset_both``
 ``overflow``      full bins, back-to-back drops and a full half
 ``empty``         events with no tracks, no hits or neither, a last track in
                   the other bank, all-ones words as data, and an event
@@ -1592,16 +1593,17 @@ the two edges before. The interface specification gives no such rule for
 ``s_axi_rdata`` while ``s_axi_rvalid`` is low, so the testbench leaves it
 free there.
 
-The ``axi``, ``handover``, ``held_bins``, ``core_reset`` and ``realign`` runs
-go on with cases of their own once their first case has drained. The testbench clears the
-counters, loads the next case and starts its sources and scoreboard from its
-first entry. Each phase ends as a run does, with every output compared, the
-counters of its case and ``STATUS`` of the idle engine. The case generator
-numbers the events of each phase on from the last event of the case before it,
-and checks with the reference model that the phase gives the same outputs and
-counters after that case as on its own. Bits 47:44 of each entry of a phase's
-configuration give the sync point before which it is written, when every
-earlier output has left, so each track uses one set of values.
+The ``axi``, ``axi_reset``, ``handover``, ``held_bins``, ``core_reset`` and
+``realign`` runs go on with cases of their own once their first case has
+drained. The testbench clears the counters, loads the next case and starts its
+sources and scoreboard from its first entry. Each phase ends as a run does,
+with every output compared, the counters of its case and ``STATUS`` of the idle
+engine. The case generator numbers the events of each phase on from the last
+event of the case before it, and checks with the reference model that the phase
+gives the same outputs and counters after that case as on its own. Bits 47:44
+of each entry of a phase's configuration give the sync point before which it is
+written, when every earlier output has left, so each track uses one set of
+values.
 
 ======================  ==========================================================
 Case                    Content
@@ -1657,18 +1659,30 @@ Case                    Content
                         within 200 cycles of being offered, while the hits of
                         e+10 are written. Tracks e+1 to e+4 and e+6 to e+9 are
                         dropped, and those of e, e+5, e+10 and e+11 answered
+``order_reset_both``    ``rst_n`` and ``axi_rst_n`` low together for 8 cycles,
+                        the configuration written again, then four tracks and
+                        32 hits of one event. The hits are released one edge
+                        before the tracks, so the first track must be taken at
+                        the edge at which the first hit leaves the hit writer's
+                        input register, and it takes its number from that hit.
+                        With ``trk_valid`` held high, the four tracks must be
+                        taken at four consecutive edges, because the track
+                        advance limit does not hold them and the context table
+                        is empty. All four are answered from their own event
 ======================  ==========================================================
 
-These four cases check the event numbering and the two advance limits of
-section `Event order`_ across core resets and skips. Where a limit must stop a
-source, the case has two sync points: the first gives the transfers that the
-limit lets through, which the generator works out from the limit, and the
-second those offered. The testbench releases the sources to the second and
-checks that they stay at the first, with a transfer offered, for the stated
-cycles. The cases after ``core_reset`` keep its configuration, because no
-configuration is written between them. In ``order_skips`` a track that is not
-taken within its 200 cycles ends the run with an error, so a hang there is
-reported and does not wait for the watchdog.
+These five cases check the event numbering and the two advance limits of
+section `Event order`_ across core resets, resets of both domains and skips.
+Where a limit must stop a source, the case has two sync points: the first gives
+the transfers that the limit lets through, which the generator works out from
+the limit, and the second those offered. The testbench releases the sources to
+the second and checks that they stay at the first, with a transfer offered, for
+the stated cycles. The cases after ``core_reset`` keep its configuration,
+because no configuration is written between them. ``order_reset_both`` starts
+from a reset of both domains, which clears both positions and the
+configuration. In ``order_skips`` a track that is not taken within its 200
+cycles ends the run with an error, so a hang there is reported and does not
+wait for the watchdog.
 
 Every run also numbers the accepted transfers of both streams as the engine
 does, with the positions kept through a core reset and cleared only while both
