@@ -1511,22 +1511,27 @@ def skips(first: int) -> Case:
 def reset_both(first: int) -> Case:
     rng = random.Random(1021)
     case = Case("order_reset_both", config=CONFIG_B)
-    tracks = [random_track(rng, curv=rng.randint(-1500, 1500)) for _ in range(BOTH_RESET_TRACKS)]
 
-    # Reset of both domains before any transfer, which clears both positions
-    case.core_reset((0, 0))
-
-    # Hits of the first event, and its tracks back to back from the edge that numbers the first hit
-    case.add_event(first, tracks, event_hits(rng, tracks, case.config, 8 * len(tracks)), track_gap=1)
-    case.sync()
+    # One round for each port event, each after a reset of both domains
+    # The engine works out a first track's number from the first hit in a separate path for
+    # every port event, so each event gets its own round. The model numbers the rounds on
+    # without a clear, which changes no difference between numbers inside a round.
+    for round_index in range(16):
+        case.core_reset()
+        tracks = [random_track(rng, curv=rng.randint(-1500, 1500)) for _ in range(BOTH_RESET_TRACKS)]
+        case.add_event(first + round_index, tracks, event_hits(rng, tracks, case.config, 8 * len(tracks)),
+                       track_gap=1)
+        case.sync()
     case.checkpoint(case.segments[-1])
 
     # Check that every track is answered from the hits of its own event
-    result = case.model(*case.segments[-1], len(case.tracks), len(case.hits))
-    answered = [outcome.event for outcome in result.tracks]
-    if answered != [first & 0xF] * len(tracks) or result.counters.track_drops != 0:
-        raise RuntimeError(f"{case.name}: tracks of events {answered} answered, "
-                           f"{result.counters.track_drops} dropped")
+    bounds = case.segments[1:] + [(len(case.tracks), len(case.hits))]
+    for round_index in range(16):
+        result = case.model(*bounds[round_index], *bounds[round_index + 1])
+        answered = [outcome.event for outcome in result.tracks]
+        if answered != [(first + round_index) & 0xF] * BOTH_RESET_TRACKS or result.counters.track_drops != 0:
+            raise RuntimeError(f"{case.name}: tracks of events {answered} answered in round {round_index}, "
+                               f"{result.counters.track_drops} dropped")
     return case
 
 
