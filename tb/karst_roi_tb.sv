@@ -2195,60 +2195,68 @@ module karst_roi_tb;
   endtask
 
   // First tracks after a reset of both domains
-  // The hits are released one edge before the tracks, so that the first track is taken at the
-  // edge at which the first hit leaves the hit writer's input register, while neither stream
-  // has a position. That track must take its number from the hit. The tracks of the event
-  // being written then follow with trk_valid held high, and with the context table empty no
-  // limit may hold them, so each must be taken at the edge after the one before.
+  // Each round resets both domains and releases the hits one edge before the tracks, so that
+  // the first track is taken at the edge at which the first hit leaves the hit writer's input
+  // register, while neither stream has a position. That track must take its number from the
+  // hit. The rounds start at the 16 port events in turn. The tracks of the event being written
+  // then follow with trk_valid held high, and with the context table empty no limit may hold
+  // them, so each must be taken at the edge after the one before.
   localparam int BOTH_RESET_SETTLE = 8;
   localparam int BACK_TO_BACK_WAIT = 40;
 
   task automatic both_reset_phase();
     int waited;
+    int first_track;
+    int first_hit;
+    for (int index = 0; index < sync_total; index++) begin
+      first_track = track_next;
+      first_hit = hit_next;
 
-    // Reset both domains across the same clk edges
-    core_reset_begin();
-    axi_rst_n = 1'b0;
-    axi_in_reset = 1'b1;
-    $display("cycle %0d: axi_rst_n asserted with rst_n", cycle);
-    wait_cycles(RESET_CYCLES);
-    core_reset_end();
-    axi_rst_n = 1'b1;
-    axi_in_reset = 1'b0;
-    $display("cycle %0d: axi_rst_n released with rst_n", cycle);
-    wait_cycles(BOTH_RESET_SETTLE);
+      // Reset both domains across the same clk edges
+      core_reset_begin();
+      axi_rst_n = 1'b0;
+      axi_in_reset = 1'b1;
+      wait_cycles(RESET_CYCLES);
+      core_reset_end();
+      axi_rst_n = 1'b1;
+      axi_in_reset = 1'b0;
+      $display("cycle %0d: axi_rst_n released with rst_n", cycle);
+      wait_cycles(BOTH_RESET_SETTLE);
 
-    // Write the configuration again, since the AXI reset cleared it
-    write_staged(0);
+      // Write the configuration again, since the AXI reset cleared it
+      write_staged(0);
 
-    // Release the hits, then the tracks one edge later
-    @(posedge clk);
-    hit_limit = sync_hit(0);
-    @(posedge clk);
-    track_limit = sync_track(0);
-    $display("cycle %0d: hits released one edge before %0d tracks of one event", cycle, track_limit);
-
-    // Check the first track's edge and the edges of the rest
-    waited = 0;
-    while (track_next < track_total && waited < BACK_TO_BACK_WAIT) begin
+      // Release the hits, then the tracks one edge later
       @(posedge clk);
-      waited++;
+      hit_limit = sync_hit(index);
+      @(posedge clk);
+      track_limit = sync_track(index);
+      $display("cycle %0d: hits released one edge before %0d tracks of event %0d", cycle, track_limit - first_track,
+               track_entry(first_track)[67:64]);
+
+      // Check the first track's edge and the edges of the rest
+      waited = 0;
+      while (track_next < track_limit && waited < BACK_TO_BACK_WAIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(track_next > first_track && hit_next > first_hit && track_edges[first_track] == hit_edges[first_hit] + 1,
+            $sformatf("first track taken at cycle %0d and first hit at cycle %0d, the round needs the track one edge after the hit",
+                      track_next > first_track ? track_edges[first_track] : -1,
+                      hit_next > first_hit ? hit_edges[first_hit] : -1));
+      for (int track = first_track + 1; track < track_next; track++)
+        check(track_edges[track] == track_edges[track - 1] + 1,
+              $sformatf("track %0d taken %0d edges after track %0d with trk_valid held high, no limit or full table allows a gap",
+                        track, track_edges[track] - track_edges[track - 1], track - 1));
+      check(track_next == track_limit,
+            $sformatf("%0d of %0d tracks taken in %0d cycles with trk_valid held high", track_next - first_track,
+                      track_limit - first_track, BACK_TO_BACK_WAIT));
+      if (track_next > first_track)
+        $display("cycle %0d: %0d tracks taken from cycle %0d, the first hit at cycle %0d", cycle,
+                 track_next - first_track, track_edges[first_track], hit_edges[first_hit]);
+      wait_sources(index);
+      wait_outputs(index);
     end
-    check(track_next > 0 && hit_next > 0 && track_edges[0] == hit_edges[0] + 1,
-          $sformatf("first track taken at cycle %0d and first hit at cycle %0d, the phase needs the track one edge after the hit",
-                    track_next > 0 ? track_edges[0] : -1, hit_next > 0 ? hit_edges[0] : -1));
-    for (int index = 1; index < track_next; index++)
-      check(track_edges[index] == track_edges[index - 1] + 1,
-            $sformatf("track %0d taken %0d edges after track %0d with trk_valid held high, no limit or full table allows a gap",
-                      index, track_edges[index] - track_edges[index - 1], index - 1));
-    check(track_next == track_total,
-          $sformatf("%0d of %0d tracks taken in %0d cycles with trk_valid held high", track_next, track_total,
-                    BACK_TO_BACK_WAIT));
-    if (track_next > 0)
-      $display("cycle %0d: %0d tracks taken from cycle %0d, the first hit at cycle %0d", cycle, track_next,
-               track_edges[0], hit_edges[0]);
-    wait_sources(0);
-    wait_outputs(0);
   endtask
 
   // Sustained rates with full windows in one bank
