@@ -1659,16 +1659,18 @@ Case                    Content
                         within 200 cycles of being offered, while the hits of
                         e+10 are written. Tracks e+1 to e+4 and e+6 to e+9 are
                         dropped, and those of e, e+5, e+10 and e+11 answered
-``order_reset_both``    ``rst_n`` and ``axi_rst_n`` low together for 8 cycles,
-                        the configuration written again, then four tracks and
-                        32 hits of one event. The hits are released one edge
-                        before the tracks, so the first track must be taken at
-                        the edge at which the first hit leaves the hit writer's
-                        input register, and it takes its number from that hit.
-                        With ``trk_valid`` held high, the four tracks must be
-                        taken at four consecutive edges, because the track
-                        advance limit does not hold them and the context table
-                        is empty. All four are answered from their own event
+``order_reset_both``    16 rounds, one for each port event. Each round holds
+                        ``rst_n`` and ``axi_rst_n`` low together for 8 cycles,
+                        writes the configuration again and sends four tracks
+                        and 32 hits of one event. The hits are released one
+                        edge before the tracks, so the first track must be
+                        taken at the edge at which the first hit leaves the
+                        hit writer's input register, and it takes its number
+                        from that hit. With ``trk_valid`` held high, the four
+                        tracks must be taken at four consecutive edges,
+                        because the track advance limit does not hold them
+                        and the context table is empty. All four are answered
+                        from their own event
 ======================  ==========================================================
 
 These five cases check the event numbering and the two advance limits of
