@@ -56,12 +56,12 @@ block's clock pin, so the source latency of ``axi_clk`` is not in it. It is
 taken midway between the early and the late arrival, so it holds no on-chip
 variation derate. The skew is the largest arrival less the smallest. The
 external delays in section Port budgets count from the mean of all registers
-of the clock. The registers of ``clk`` include the 138 spare flip-flops
+of the clock. The registers of ``clk`` include the 135 spare flip-flops
 (section Port registers and spare cells), which are sinks of the ungated tree.
 The macros have a typical Liberty view only, so the arrivals at their clock
 pins are estimates (specification, section Margins).
 
-The figures are from the base layout of run 20, timed in the ``func`` mode
+The figures are from the base layout of run 25, timed in the ``func`` mode
 with the parasitics extracted at each corner. They hold for ``func_fast`` as
 well, because the insertion delay does not depend on the clock period.
 ``make insertion-report`` measures them again from the base revision's views.
@@ -75,14 +75,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    4.961    5.079    5.207    0.246
-``clk``      ``trk_`` port registers         85    4.931    5.073    5.108    0.177
-``clk``      ``hit_`` port registers         47    4.997    5.073    5.098    0.101
-``clk``      ``roi_`` port registers         51    5.019    5.030    5.042    0.023
-``clk``      ``ref_`` port registers         99    5.060    5.137    5.142    0.082
-``clk``      all registers                14834    4.857    5.155    5.390    0.532
-``axi_clk``  ``s_axi_`` port registers      284    4.479    4.549    4.644    0.164
-``axi_clk``  all registers                  287    4.479    4.549    4.644    0.164
+``clk``      SRAM clock pins                 16    5.372    5.581    5.703    0.331
+``clk``      ``trk_`` port registers         93    5.506    5.732    5.810    0.305
+``clk``      ``hit_`` port registers         47    5.519    5.525    5.533    0.013
+``clk``      ``roi_`` port registers         51    5.638    5.649    5.658    0.020
+``clk``      ``ref_`` port registers         99    5.534    5.630    5.643    0.108
+``clk``      all registers                14928    5.340    5.678    5.925    0.585
+``axi_clk``  ``s_axi_`` port registers      284    4.953    5.042    5.096    0.143
+``axi_clk``  all registers                  287    4.953    5.041    5.096    0.143
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -90,14 +90,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.703    2.753    2.815    0.112
-``clk``      ``trk_`` port registers         85    2.688    2.749    2.766    0.078
-``clk``      ``hit_`` port registers         47    2.712    2.754    2.770    0.058
-``clk``      ``roi_`` port registers         51    2.731    2.739    2.747    0.016
-``clk``      ``ref_`` port registers         99    2.748    2.783    2.786    0.038
-``clk``      all registers                14834    2.643    2.792    2.907    0.264
-``axi_clk``  ``s_axi_`` port registers      284    2.402    2.427    2.483    0.081
-``axi_clk``  all registers                  287    2.402    2.427    2.483    0.081
+``clk``      SRAM clock pins                 16    2.936    3.030    3.101    0.165
+``clk``      ``trk_`` port registers         93    2.986    3.099    3.137    0.151
+``clk``      ``hit_`` port registers         47    3.002    3.007    3.022    0.020
+``clk``      ``roi_`` port registers         51    3.079    3.086    3.090    0.011
+``clk``      ``ref_`` port registers         99    3.021    3.058    3.065    0.044
+``clk``      all registers                14928    2.913    3.083    3.198    0.285
+``axi_clk``  ``s_axi_`` port registers      284    2.643    2.692    2.719    0.076
+``axi_clk``  all registers                  287    2.643    2.692    2.719    0.076
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -105,60 +105,60 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    1.781    1.811    1.847    0.066
-``clk``      ``trk_`` port registers         85    1.773    1.808    1.819    0.047
-``clk``      ``hit_`` port registers         47    1.787    1.816    1.828    0.041
-``clk``      ``roi_`` port registers         51    1.808    1.815    1.821    0.012
-``clk``      ``ref_`` port registers         99    1.811    1.837    1.840    0.029
-``clk``      all registers                14834    1.733    1.836    1.906    0.173
-``axi_clk``  ``s_axi_`` port registers      284    1.569    1.591    1.622    0.054
-``axi_clk``  all registers                  287    1.569    1.591    1.622    0.054
+``clk``      SRAM clock pins                 16    1.941    1.997    2.044    0.104
+``clk``      ``trk_`` port registers         93    1.974    2.042    2.065    0.091
+``clk``      ``hit_`` port registers         47    1.986    1.990    2.002    0.016
+``clk``      ``roi_`` port registers         51    2.039    2.044    2.047    0.008
+``clk``      ``ref_`` port registers         99    2.002    2.024    2.028    0.026
+``clk``      all registers                14928    1.925    2.030    2.098    0.173
+``axi_clk``  ``s_axi_`` port registers      284    1.737    1.768    1.789    0.053
+``axi_clk``  all registers                  287    1.737    1.768    1.789    0.053
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
 
 The ``clk`` tree is deep rather than long. Measured on the routed base layout
-of run 20 (``make clock-levels-report``), it holds 5,286 cells and 680 mm of
+of run 25 (``make clock-levels-report``), it holds 5,197 cells and 666 mm of
 routed wire, and it is 20 levels deep. Its cells stand on levels 1 to 19
-below the pin, and those of levels 14 to 19 drive its 14,850 sinks. 191 of
+below the pin, and those of levels 16 to 19 drive its 14,944 sinks. 191 of
 its cells are clock gates (``sdlclkp_1``, ``sdlclkp_2`` and ``sdlclkp_4``) on
-levels 8 to 17. The cells below a gate form the gate's own branch, which the
+levels 10 to 17. The cells below a gate form the gate's own branch, which the
 tree builder built from the gate down (specification, section Clock gates).
 These cells and their wire, with the clock pins that they drive, make up the
 clock network's power in section Power.
 
 The ``clk`` pin lies in the middle of the south edge, at x = 1,365 um. Its
-only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_8``), which
+only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which
 is placed about 23 um above the pin and acts as its input buffer. The root
-buffer drives 711 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
-third of the way up the die, and the 575 um net of that cell is the first to
-branch. The route from the pin to the loads of this net holds 1,313 um of
-wire and two cells. The edge reaches them 0.924 ns after the pin at the slow
-corner, 0.501 ns at the typical and 0.333 ns at the fast corner, which is
-about 18% of the mean insertion delay at every corner.
+buffer drives 730 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
+third of the way up the die, and the 382 um net of that cell is the first to
+branch. The route from the pin to the loads of this net holds 1,138 um of
+wire and two cells. The edge reaches them 0.755 ns after the pin at the slow
+corner, 0.419 ns at the typical and 0.282 ns at the fast corner, which is
+13% to 14% of the mean insertion delay at every corner.
 
-From the first branch point, 11 to 14 branch levels spread the edge over the
+From the first branch point, 14 to 15 branch levels spread the edge over the
 outline and through the clock gates, and a leaf buffer drives each cluster of
-clock pins. Many of these levels are short. On the path to the latest
-register at the slow corner, 8 of the 17 levels drive less than 50 um of wire
+clock pins. Some of these levels are short. On the path to the latest
+register at the slow corner, 4 of the 18 levels drive less than 50 um of wire
 each. The earliest register at the slow corner is a spare flip-flop
-(``spare_04_00_flop``) near the south edge, which its own leaf buffer at
-(901, 161) um drives alone. The latest is
-``u_hit_writer.g_occupancy_half[1].g_occupancy[7].count[19][0]``, an
+(``spare_02_08_flop``) near the north edge, which its own leaf buffer at
+(516, 1,791) um drives alone. The latest is
+``u_hit_writer.g_occupancy_half[1].g_occupancy[3].count[11][0]``, an
 occupancy counter register. Its gate (``u_counter_gate`` of that counter, a
-``sdlclkp_1``) stands at level 13 near (1,078, 887) um, and the four levels of
+``sdlclkp_4``) stands at level 14 near (622, 852) um, and the four levels of
 the gate's branch below it carry the edge to the register's leaf buffer near
-(1,220, 945) um. The slowest stage on the traced paths is the ``clkbuf_16`` at
-the first branch point, which drives 575 um and two loads in 0.446 ns.
+(830, 1,015) um. The slowest stage on the traced paths is a ``clkbuf_4`` in
+that branch, which drives 187 um and three loads in 0.451 ns.
 
-The delay is nearly all cell delay. The wire takes 0.090 ns of the latest
-register's 5.390 ns (1.7%) at the slow corner, and 2.1% and 2.4% of the
+The delay is nearly all cell delay. The wire takes 0.096 ns of the latest
+register's 5.925 ns (1.6%) at the slow corner, and 2.3% and 2.6% of the
 latest register's delay at the typical and fast corners. A level costs about
-0.20 to 0.31 ns at the slow corner for a clock buffer or clock gate on a net
-under 50 um, and up to 0.45 ns for a ``clkbuf_16`` that drives about 600 um.
+0.20 to 0.36 ns at the slow corner for a clock buffer or clock gate on a net
+under 50 um, and up to 0.39 ns for a ``clkbuf_16`` that drives about 600 um.
 The wire acts mainly through its capacitance, which is counted in the delay
-of the cell that drives it. The 0.034 ns from the pin to the root buffer is
+of the cell that drives it. The 0.047 ns from the pin to the root buffer is
 almost all the ``buf_4`` that the block's constraints put on each input
 (section Port budgets). Your own driver takes its place.
 
@@ -168,12 +168,12 @@ counts the wire of the nets that its cells drive.
 ===================  =====  =========  ==========  ==========  =====
 Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
 ===================  =====  =========  ==========  ==========  =====
-Pin to root buffer       0         27       0.000       0.034   0.6%
-Root buffer              1        711       0.420       0.013   8.0%
-Trunk                    1        575       0.446       0.011   8.5%
-Branch levels           14      1,930       4.053       0.031  75.8%
-Leaf                     1         94       0.380       0.001   7.1%
-Total                   17      3,337       5.299       0.090   100%
+Pin to root buffer       0         27       0.000       0.047   0.8%
+Root buffer              1        730       0.331       0.013   5.8%
+Trunk                    1        382       0.358       0.006   6.1%
+Branch levels           15      3,042       4.747       0.029  80.6%
+Leaf                     1         91       0.393       0.001   6.7%
+Total                   18      4,272       5.829       0.096   100%
 ===================  =====  =========  ==========  ==========  =====
 
 ``make clock-levels-report`` measures these figures again at each corner, from
@@ -190,7 +190,7 @@ the late arrival, as in the tables above.
 Balancing the chip's clock tree
 -------------------------------
 
-The registers of each engine receive the ``clk`` edge a mean 5.155 ns after
+The registers of each engine receive the ``clk`` edge a mean 5.678 ns after
 the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
 balance this delay for both engines against its other sinks. Either give
 those sinks about the same insertion delay, or drive each engine's ``clk`` pin
@@ -198,13 +198,13 @@ that much earlier than them. Aim at the mean of all registers, because the
 external delays in section Port budgets count from it, and reach the two
 engines' pins at the same time.
 
-Balance at each corner. The mean falls to 2.792 ns at the typical and
-1.836 ns at the fast corner, so the slow and fast corners differ by 3.319 ns.
+Balance at each corner. The mean falls to 3.083 ns at the typical and
+2.030 ns at the fast corner, so the slow and fast corners differ by 3.648 ns.
 The block's delay is about 98% cell delay in ``sky130_fd_sc_hd`` clock
 buffers and clock gates, so a balancing delay made of the same clock buffers
 follows it across the corners, while one made of long wire or other cells
 does not. The delays are the same in both speed grades. The registers of one
-engine arrive within 0.532, 0.264 and 0.173 ns of each other at the slow,
+engine arrive within 0.585, 0.285 and 0.173 ns of each other at the slow,
 typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
