@@ -304,7 +304,7 @@ shapes along their edge, measured from the lower left corner of the outline.
 Every pin stands where release 1.2 placed it (run 11): the flow places each
 one from a list taken from that layout (``flow/pin_placement.tcl``), and
 stops if a pin is missing from the list or lies off its edge or span. The
-base layout of run 20 has all 394 signal pins at those places, and the ECO
+base layout of run 25 has all 394 signal pins at those places, and the ECO
 and metal-only revisions keep them.
 
 ============================================  =====  =====  ====================
@@ -327,7 +327,7 @@ Ports                                         Edge   Layer  Span (um)
 ``scan_out[7:0]``                             south  met2   x 1603.72 to 1667.34
 ============================================  =====  =====  ====================
 
-The pin shapes are 0.14 x 0.485 um on met2 and 0.3 x 0.8 um on met3, at the
+The pin shapes are 0.14 x 0.49 um on met2 and 0.3 x 0.8 um on met3, at the
 edge of the outline. The low two bits of each AXI address are not read,
 because the registers are 32-bit words. Their pins therefore stand apart at
 the west end of the AXI stretch, about 78 um west of the next ``s_axi_`` pin.
@@ -358,19 +358,19 @@ they are the feed points of the block's IR-drop analysis.
 The specification allows 3% of static drop on each rail. The chip's drop up
 to the block's pins adds to the block's own drop from its pins to its cells,
 so the chip grid gets what the block leaves of the 3%. The base sign-off of
-run 20 measured the block's drop at the typical corner (1.80 V) in the
+run 25 measured the block's drop at the typical corner (1.80 V) in the
 ``func`` mode, with the power of the workload at 80.16 MHz (section Power):
 
 ====  =================  =======================
 Rail  Block's drop       Left for the chip grid
 ====  =================  =======================
-VDD   0.199% (3.585 mV)  2.801% (50.415 mV)
-VSS   0.180% (3.244 mV)  2.820% (50.756 mV)
+VDD   0.198% (3.566 mV)  2.802% (50.434 mV)
+VSS   0.180% (3.238 mV)  2.820% (50.762 mV)
 ====  =================  =======================
 
-In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 20),
-the block draws 92.89 mW and its drop is 0.213% (3.84 mV) on VDD and 0.193%
-(3.48 mV) on VSS, which leaves 2.787% and 2.807% for the chip grid.
+In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 25),
+the block draws 91.80 mW and its drop is 0.212% (3.82 mV) on VDD and 0.193%
+(3.47 mV) on VSS, which leaves 2.788% and 2.807% for the chip grid.
 
 The block's drop is an estimate that errs high, because it counts 7.1 mW for
 each SRAM macro (section Power).
@@ -378,10 +378,10 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated 84.96 mW on the testbench's ``workload`` run, in
+The block draws an estimated 84.01 mW on the testbench's ``workload`` run, in
 which the sources offer one track every 16 cycles and one hit every cycle for
 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz. The figure is
-sign-off's, from the base layout of run 20, at the typical corner in the
+sign-off's, from the base layout of run 25, at the typical corner in the
 ``func`` mode, with the switching activity of the routed netlist and the
 extracted parasitics. Glitches are not counted. Sign-off splits it as
 follows:
@@ -389,16 +389,16 @@ follows:
 =================================  =====
 Part                               mW
 =================================  =====
-Clock network                      12.31
-Registers                          7.54
-Combinational logic                8.42
+Clock network                      11.83
+Registers                          7.69
+Combinational logic                7.81
 SRAM macros (Liberty)              24.69
 SRAM allowance (8 x 4 mW)          32.00
-Total                              84.96
+Total                              84.01
 =================================  =====
 
-The cells and the macros' Liberty views give 52.96 mW of the total, which is
-39.15 mW of internal power, 13.73 mW of switching power and 0.077 mW of
+The cells and the macros' Liberty views give 52.01 mW of the total, which is
+38.94 mW of internal power, 13.00 mW of switching power and 0.077 mW of
 leakage. The SRAM figure, and with it the total, is an estimate. Each of the
 eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that
 the specification, section Power grid and IR drop, adds for each macro,
