@@ -422,19 +422,19 @@ are open while ``scan_en`` is 1. The chain order is set by placement and comes
 with the layout, as ``build/pnr/scan_chains.txt`` for the base and ECO
 revisions and ``build/meco/scan_chains.txt`` for the metal-only revision.
 
-==========  ===========  ===================
-Chains      Clock        Base and ECO cells
-==========  ===========  ===================
-0, 1, 3, 5  ``clk``      2,099 each
-2, 4, 6     ``clk``      2,100 each
-7           ``axi_clk``  287
-==========  ===========  ===================
+=============  ===========  ===================
+Chains         Clock        Base and ECO cells
+=============  ===========  ===================
+0, 1, 2, 4, 5  ``clk``      2,113 each
+3, 6           ``clk``      2,114 each
+7              ``axi_clk``  287
+=============  ===========  ===================
 
-The figures are from the base layout of run 20. The metal-only revision
+The figures are from the base layout of run 25. The metal-only revision
 stitches the ``hit_drop_seen`` register into a ``clk`` chain, so a pattern
-for that chain needs one more shift. In the metal-only revision of run 17 the
-register is cell 1,177 of chain 5, between ``u_axi_regs.hit_count_q[8]`` and
-``u_axi_regs.track_count_q[13]``.
+for that chain needs one more shift. In the metal-only revision of run 25 the
+register is cell 39 of chain 5, between ``u_axi_regs.hit_drops_q[6]`` and
+``u_axi_regs.phase_seen_q``.
 
 Hierarchy
 =========

@@ -1020,10 +1020,10 @@ Chains   Domain       Inputs             Outputs
 1        ``axi_clk``  ``scan_in[7]``     ``scan_out[7]``
 =======  ===========  =================  ==================
 
-Chains 0 to 5 hold 2,050 cells each, chain 6 holds 2,051 and chain 7 holds
-287 (run 17). In the metal-only revision chain 5 holds 2,051 as well, because
-``hit_drop_seen`` joins it (section `Metal-only stage`_), so the ``clk``
-chains still differ by one cell at most. The
+Chains 0, 1, 2, 4 and 5 hold 2,113 cells each, chains 3 and 6 hold 2,114 and
+chain 7 holds 287 (run 25). In the metal-only revision chain 5 holds 2,114 as
+well, because ``hit_drop_seen`` joins it (section `Metal-only stage`_), so the
+``clk`` chains still differ by one cell at most. The
 chains of a domain are balanced within 10% of each other, and no chain
 mixes the two domains. No chain ends on the first stage of a reset
 synchronizer, because that stage samples an asynchronous pin. Every chain
