@@ -514,9 +514,8 @@ The ECO added or resized cells on the paths behind some ports, so the
 boundary timing of those ports moves. The tables give the change from the
 base to the ECO view, in ns, of the first entry of each Liberty table (the
 smallest input slew and load), as ``scripts/compare_liberty.py`` prints it
-for the views of release 1.4 (run 20's layout, built again in run 21). A
-positive hold change means that the input must be held longer after the
-clock edge at the block's pin.
+for the views of release 1.5 (run 25). A positive hold change means that the
+input must be held longer after the clock edge at the block's pin.
 
 Slow corner (ss_100C_1v60), in ns:
 
@@ -525,9 +524,9 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  -0.011              +0.006              -0.020
-``scan_``   -0.023              +0.025              +0.008
-``roi_``    +0.103              -0.090              no change
+``s_axi_``  no change           no change           no change
+``scan_``   no change           no change           +0.023
+``roi_``    +0.241              -0.218              no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
@@ -539,23 +538,21 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  -0.005              no change           -0.008
-``scan_``   -0.006              +0.007              no change
-``roi_``    no change           -0.040              no change
+``s_axi_``  no change           no change           no change
+``scan_``   no change           no change           +0.008
+``roi_``    +0.088              -0.079              no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
 
 Each figure is the largest change over the interface's pins, and a range is
 given where both directions reach 5 ps. Changes under 5 ps are given as no
-change. The ``roi_`` row is ``roi_ready``; the ``scan_`` changes are those
-of ``scan_in[4]``, ``scan_in[5]`` and ``scan_out[4]``, the ``s_axi_`` setup
-changes those of ``s_axi_awaddr`` and ``s_axi_wdata``, and the clock to
-output change that of ``s_axi_rdata[27]``. ``axi_rst_n`` and ``test_mode``
-change by less than 5 ps at both corners. Both revisions meet the port
-budgets of section Port budgets in ``func`` and ``func_fast`` with an
-external minimum delay of 0 ns, so a chip level that keeps those budgets can
-take either revision.
+change. The ``roi_`` row is ``roi_ready``, and the ``scan_`` change is that
+of ``scan_out[4]``. ``scan_out[5]`` also moves, by +0.010 ns at the slow
+corner. ``axi_rst_n`` and ``test_mode`` change by less than 5 ps at both
+corners. Both revisions meet the port budgets of section Port budgets in
+``func`` and ``func_fast`` with an external minimum delay of 0 ns, so a chip
+level that keeps those budgets can take either revision.
 
 To replace the base by the ECO revision, take every view from
 ``build/views/eco`` in place of ``build/views/base``: GDS, LEF, netlist,
@@ -579,7 +576,7 @@ change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
 metal fill of ``met2`` and ``met3`` (release 1.3 changed that of ``met1`` and
 ``met2``). Every other layer of the GDS, ``li1``,
 ``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
-(``make meco-masks``, run 21). The LEF abstract keeps the outline, pins and
+(``make meco-masks``, run 25). The LEF abstract keeps the outline, pins and
 blockages. The
 revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
@@ -589,23 +586,23 @@ The flag is read through the ``STATUS`` read path, so the new logic taps
 ``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
 The boundary timing of those inputs moves. The table gives, pin by pin, the
 largest change from the ECO to the metal-only view of the first entry of each
-Liberty table, on the views of release 1.4 (run 21), read as
+Liberty table, on the views of release 1.5 (run 25), read as
 ``scripts/compare_liberty.py`` reads them:
 
 ==========================  =================  =================  =================  =================
 Pins                        Setup, slow        Setup, fast        Hold, slow         Hold, fast
 ==========================  =================  =================  =================  =================
-``s_axi_araddr[2]``         +0.868             +0.251             -0.381 to +0.467   -0.089 to +0.083
-``s_axi_araddr[3]``         +0.827             +0.246             +0.042             -0.060
-``s_axi_araddr[5:4]``       +0.398             +0.114             -0.029 (bit 5)     -0.006 (bit 5)
-``s_axi_araddr[7:6]``       +0.518             +0.123             no change          no change
-``s_axi_araddr[11:8]``      +0.401             +0.114             -0.006             no change
-``s_axi_arvalid``           +0.183             no change          no change          no change
+``s_axi_araddr[2]``         +1.298             +0.207             -0.052             -0.020
+``s_axi_araddr[3]``         +1.191             +0.183             -0.033             -0.010
+``s_axi_araddr[5:4]``       +1.457 (bit 4)     +0.194             -0.005 (bit 5)     no change
+``s_axi_araddr[7:6]``       +1.230             +0.212 (bit 6)     -0.006 (bit 7)     no change
+``s_axi_araddr[11:8]``      +1.065             +0.194             no change          no change
+``s_axi_arvalid``           +1.344             +0.316             +0.174             +0.033
 ``scan_in[5]``              no change          no change          no change          no change
 ==========================  =================  =================  =================  =================
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
-by at most 0.020 ns at the slow corner (``s_axi_wdata[13]``) and 0.007 ns at
+by at most 0.017 ns at the slow corner (``s_axi_wdata[5]``) and 0.005 ns at
 the fast corner. The term joins the read data behind the fire mux and takes
 the read fire, so ``s_axi_arvalid`` moves as well as the address. On this
 layout a delay cell lies between the fire mux and the read data register, so
