@@ -608,9 +608,11 @@ the read fire, so ``s_axi_arvalid`` moves as well as the address. On this
 layout a delay cell lies between the fire mux and the read data register, so
 the term passes no spare buffer (specification, section Metal-only stage).
 The chain of ``scan_in[5]`` gained a cell, and its boundary timing is
-unchanged. In release 1.3 the term joined ahead of the fire mux through four
-spare buffers, and the setup times of ``s_axi_araddr[9:2]`` grew by up to
-1.25 ns at the slow corner.
+unchanged. The term's path from the address pins runs through the read
+cluster and then the ``mux2_2`` of the flag cluster, 93 um away, so the setup
+times of ``s_axi_araddr[11:2]`` grow by up to 1.457 ns at the slow corner. In
+release 1.3, where the term joined ahead of the fire mux through four spare
+buffers, they grew by up to 1.25 ns.
 
 Time the chip's paths to the block again with the metal-only views, or flat
 with its netlist and SPEF. The chain length changes as section Scan gives.
