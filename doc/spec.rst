@@ -585,7 +585,9 @@ cells with 559,057 um\ :sup:`2` against the fast grade's constraints (run 20):
 the configuration copies, the registered enable terms of the hit writer, the
 carry-save stages of the projector and window update and the ungated ROI output
 register add about 2,500 cells to the 46,369 that the release 1.3 RTL gives
-against the same constraints. The 38,000-cell figure of the requirements is
+against the same constraints. Release 1.5 adds the event-order unit and
+seven-bit event numbers and synthesizes to 49,565 cells with
+565,808 um\ :sup:`2` (run 25). The 38,000-cell figure of the requirements is
 an estimate, so the design is neither padded nor cut to meet it. The spare
 cells of section `Spare cells`_ are added in the layout, after synthesis, and
 are not part of these counts.
@@ -830,9 +832,9 @@ same reason. The switching activity comes from the ``workload`` run.
 Sign-off judges power and the drop in ``func``, at 80.16 MHz. ``make
 ir-fast`` runs sign-off's power and IR checks alone with the power mode set
 to ``func_fast`` and the ``workload`` run at 10.848 ns, in
-``build/signoff_ir_fast``, against the same 3%. In run 20 the block draws
-92.89 mW there against 84.96 mW in ``func``, and the drop is 0.213% on VDD
-and 0.193% on VSS against 0.199% and 0.180%. The SRAM allowance does not
+``build/signoff_ir_fast``, against the same 3%. In run 25 the block draws
+91.80 mW there against 84.01 mW in ``func``, and the drop is 0.212% on VDD
+and 0.193% on VSS against 0.198% and 0.180%. The SRAM allowance does not
 scale with the clock, so the power rises by 9%, not 15%.
 
 Clock tree and scan
@@ -1003,7 +1005,7 @@ given up for it.
 Every clock net, gated ones included, must stay at or under 1.0 ns of
 transition at the slow corner in the base, because the ECO revision may not
 touch the tree and is held to 1.0 ns. The flow's clock report fails above
-that limit. In run 20 the worst clock net reads 0.335 ns.
+that limit. In run 25 the worst clock net reads 0.279 ns.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. Each chain
@@ -1100,8 +1102,8 @@ utilization without the spares    46.12%
 The share is of the routed standard-cell area without taps, fill and decap
 (784,462 um\ :sup:`2`), and utilization counts cells, taps and macros over
 the core area, both from the routed layout of run 10. The base layout of
-run 17 holds 134 clusters of 140 grid points, 1,340 spare cells of
-13,581 um\ :sup:`2`. The spares are added
+run 25 holds 135 clusters of 140 grid points, 1,350 spare cells of
+13,682 um\ :sup:`2`. The spares are added
 after synthesis, so they count neither toward the synthesized size of
 section `Sizing`_ nor toward the design's cells. The hold and transition ECO
 keeps every spare in place and unchanged (section `ECO stage`_).
