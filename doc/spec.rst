@@ -1916,10 +1916,19 @@ cannot return within 32 cycles of the edge that accepts the event's last hit.
 Mutants
 -------
 
-With the testbench of release 1.4.1 the design's testbench alone catches all
-30 mutants that sign-off draws over all modules and all 20 of those in control
-logic (run 24). That is the figure at a release, where the second testbench
-does not count, and its bar is 26 and 14. In release 1.4 the design's
+The design's testbench alone catches all 30 mutants that sign-off draws from
+the release 1.5 RTL over all modules and all 20 of those in control logic
+(run 26). That is the figure at a release, where the second testbench does
+not count, and its bar is 26 and 14. Before the phase ``order_reset_both``,
+two mutants of that draw survived, both in ``karst_event_order``. Mutant 19
+flips bit 4 of the number that the first track takes from the first hit
+after a reset of both domains, for port event 8 only, and mutant 94 holds the
+track stall for one cycle after every accepted track. The phase catches
+mutant 19 in its round of port event 8, and mutant 94 by its check that four
+tracks offered back to back are taken at consecutive edges (run 25).
+
+With the testbench of release 1.4.1 the design's testbench alone caught all
+30 mutants of the release 1.4 draw (run 24). In release 1.4 the design's
 testbench caught 25 of the 30 and missed the release bar, and these five were
 caught by the second testbench only. The runs that catch them now are:
 
