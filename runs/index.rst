@@ -34,7 +34,8 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 22    clean checkout, release 1.4            sign-off, three  +0.267    0       +0.044  25 edges  0      836,689
 23    release 1.4, ECO and metal-only        release bars     +0.154    0       +0.057  n/a       0      836,861
 24    clean checkout, release 1.4.1          release, three   +0.267    0       +0.044  25 edges  0      836,689
-25    release 1.5 RTL, 49,565 cells          meco, checks     +0.293    0       +0.073  27 edges  0      842,430
+25    release 1.5 RTL, 49,565 cells          meco, checks     +0.293    0       +0.073  27 edges  0      842,432
+26    clean checkout, release 1.5            sign-off, three  +0.293    0       +0.073  27 edges  0      842,432
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -64,3 +65,4 @@ Records:
 * `Run 23: release bars of the ECO and metal-only revisions, earlier releases rebuilt <r23_release_bars_and_earlier_releases.rst>`_
 * `Run 24: release 1.4.1, the design testbench at the release mutant bar <r24_release_1_4_1_testbench.rst>`_
 * `Run 25: release 1.5, the mended event order and read slots laid out <r25_release_1_5_layout.rst>`_
+* `Run 26: release 1.5, three revisions from a clean checkout <r26_release_1_5.rst>`_

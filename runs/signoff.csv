@@ -3,53 +3,53 @@ karst_roi,bench_held_hit_interval,1
 karst_roi,bench_hit_interval,1
 karst_roi,bench_roi_latency,32
 karst_roi,bench_track_interval,15.994
-karst_roi,cell_area_um2,836689
+karst_roi,cell_area_um2,842432
 karst_roi,core_area_um2,5.13356e+06
 karst_roi,core_aspect_ratio,1.40003
 karst_roi,die_area_um2,5.32951e+06
-karst_roi,excepted_endpoints,5366
+karst_roi,excepted_endpoints,5400
 karst_roi,exceptions,10
-karst_roi,hold_slack_ns,0.043908
+karst_roi,hold_slack_ns,0.072997
 karst_roi,max_delays_ns,54.9845
 karst_roi,period_ns,12.475
-karst_roi,power_mw,84.9636
-karst_roi,setup_slack_ns,0.266998
-karst_roi,synth_cells,48906
-karst_roi,timed_endpoints,101151
-karst_roi,wire_length_um,5.06471e+06
+karst_roi,power_mw,84.015
+karst_roi,setup_slack_ns,0.293161
+karst_roi,synth_cells,49565
+karst_roi,timed_endpoints,101786
+karst_roi,wire_length_um,4.93128e+06
 karst_roi_eco,bench_held_hit_interval,1
 karst_roi_eco,bench_hit_interval,1
 karst_roi_eco,bench_roi_latency,32
 karst_roi_eco,bench_track_interval,15.994
-karst_roi_eco,cell_area_um2,836861
+karst_roi_eco,cell_area_um2,842602
 karst_roi_eco,core_area_um2,5.13356e+06
 karst_roi_eco,core_aspect_ratio,1.40003
 karst_roi_eco,die_area_um2,5.32951e+06
-karst_roi_eco,excepted_endpoints,5366
+karst_roi_eco,excepted_endpoints,5400
 karst_roi_eco,exceptions,10
-karst_roi_eco,hold_slack_ns,0.056835
+karst_roi_eco,hold_slack_ns,0.060992
 karst_roi_eco,max_delays_ns,54.9845
 karst_roi_eco,period_ns,12.475
-karst_roi_eco,power_mw,84.9647
-karst_roi_eco,setup_slack_ns,0.153651
-karst_roi_eco,synth_cells,48906
-karst_roi_eco,timed_endpoints,101151
-karst_roi_eco,wire_length_um,5.05756e+06
+karst_roi_eco,power_mw,84.0195
+karst_roi_eco,setup_slack_ns,0.088464
+karst_roi_eco,synth_cells,49565
+karst_roi_eco,timed_endpoints,101786
+karst_roi_eco,wire_length_um,4.9283e+06
 karst_roi_meco,bench_held_hit_interval,1
 karst_roi_meco,bench_hit_interval,1
 karst_roi_meco,bench_roi_latency,32
 karst_roi_meco,bench_track_interval,15.994
-karst_roi_meco,cell_area_um2,836861
+karst_roi_meco,cell_area_um2,842602
 karst_roi_meco,core_area_um2,5.13356e+06
 karst_roi_meco,core_aspect_ratio,1.40003
 karst_roi_meco,die_area_um2,5.32951e+06
-karst_roi_meco,excepted_endpoints,5368
+karst_roi_meco,excepted_endpoints,5402
 karst_roi_meco,exceptions,10
-karst_roi_meco,hold_slack_ns,0.056835
+karst_roi_meco,hold_slack_ns,0.060861
 karst_roi_meco,max_delays_ns,54.9845
 karst_roi_meco,period_ns,12.475
-karst_roi_meco,power_mw,84.9656
-karst_roi_meco,setup_slack_ns,0.153602
-karst_roi_meco,synth_cells,48931
-karst_roi_meco,timed_endpoints,101157
-karst_roi_meco,wire_length_um,5.05856e+06
+karst_roi_meco,power_mw,84.0202
+karst_roi_meco,setup_slack_ns,0.088418
+karst_roi_meco,synth_cells,49301
+karst_roi_meco,timed_endpoints,101792
+karst_roi_meco,wire_length_um,4.92941e+06
