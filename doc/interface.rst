@@ -639,15 +639,16 @@ Requests that meet
      - The order is free. Only the timing shows it, because each pass reads only
        bins of its own track's event and the results leave in acceptance order.
    * - A hit arrives for a half that is being handed over
-     - A half is handed over only after all hits of its event have been
-       written. A hit of the next event never goes into that half. It waits in
-       the hit writer's input stage, ahead of the write queues, until the
-       writer owns a half for its event. That stage holds three hits, and
-       ``hit_ready`` falls once it is full.
+     - A half is handed over once its event is complete, and a hit of the next
+       event never goes into that half. It waits in the hit writer's input
+       stage, ahead of the write queues, until the writer owns a half for its
+       event. That stage holds three hits, and ``hit_ready`` falls once it is
+       full.
    * - A hit arrives for a bin that a pending pass-two read still holds
      - The hit waits in its macro's write queue, and hits for other bins are
        written ahead of it. It is dropped at once only when it is the fifth hit
-       of its bin in its event.
+       of its bin in its event. Its event's reads find it in the queue if they
+       come first, so the wait shows only in the timing.
    * - A track arrives before its event's hits are written
      - The track waits in its context entry. The order of the two streams is
        free within the advance limit.

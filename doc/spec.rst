@@ -193,10 +193,14 @@ flip-flops in the hit writer, so the scheduler reads only occupied slots.
 ``karst_hit_bank`` registers each request next to its macro. The macro gives
 read data after the falling edge of its clock, and the capture register takes
 ``dout1`` at the next rising edge with no logic in between. Data requested in
-cycle k is therefore in the capture register in cycle k+3.
+cycle k is therefore in the capture register in cycle k+3. A read of a word
+whose hit still waits in its write queue is not sent to the macro, and the hit
+comes from the queue in the same cycle k+3 (section `Write queues`_).
 
-The rules of section `Events and halves`_ ensure that port 0 and port 1 of a
-macro never address the same word in one cycle.
+Port 0 and port 1 of a macro never address the same word in one cycle. A
+pending pass-two read keeps writes off its bins (section `Events and halves`_),
+and any other read of a word that is being written in that cycle finds the
+word still queued and is answered from the queue.
 
 Events and halves
 -----------------
@@ -211,16 +215,17 @@ and only then enters its write queue, where it takes its slot from that
 half's counts. A hit is written only when its bin is not held.
 
 **Handover.** The half that holds event e is handed to the matcher, tagged
-with e, when all of the following are true:
+with e, in the cycle after e is complete, and after every older event. Event e
+is complete when its ``hit_last`` transfer (a marker included) has been
+accepted, or when a hit or marker of another event has been accepted, which
+closes e as if ``hit_last`` had come.
 
-* e is complete, because its ``hit_last`` transfer (a marker included) has
-  been accepted, or because a hit or marker of another event has been accepted,
-  which closes e as if ``hit_last`` had come,
-* all hits of e have left the write queues of the eight macros.
-
-The handover does not wait for a pass-two read of an older event that still
-holds bins of the half. A hit of e for such a bin waits in its queue until the
-hold ends, so the second condition keeps the handover back while it matters.
+The handover does not wait for the write queues. A hit of e for a bin that the
+pass two of an older event still holds waits in its queue until that read has
+issued, and a read of its word before it is written takes the hit from the
+queue. The last hit of e can still be in the entry stage at the handover. It
+has reached its macro or its queue before the first read of the half, which
+comes four edges later.
 
 **Head rule.** The context table is a FIFO, so tracks are handled in the order
 they were accepted. Markers take an entry too. The head entry, of event E, is
@@ -242,7 +247,10 @@ one side.
 
 **Release.** A closed half returns to the writer once its last pass-one read
 has issued. Its occupancy counters read zero from then on. Bins that a pending
-pass-two read still holds stay unwritable until that read has issued.
+pass-two read still holds stay unwritable until that read has issued. Hits of
+the returned event that still wait in the queues keep their slots, so the next
+event in that half can queue a hit for the same word, and the two are written
+in the order in which they entered.
 
 Event order
 -----------
@@ -310,7 +318,24 @@ enters its queue, so at most one hit is dropped in a cycle.
 
 An entry whose bin is free may be written ahead of older entries that wait for
 held bins. The oldest eligible entry is written first, so the hits of one bin
-keep their order. ``hit_ready`` is registered. It falls when the input
+keep their order. Writes of one word keep their order too. An entry keeps the
+holds that named its bin when it entered, until each ends, and a hold that an
+older entry still waits for names the same bin of the same half for every
+later hit of that bin. A later entry of a word is therefore eligible no earlier
+than an older one, and no hit is written past the queue while an entry of its
+bin waits.
+
+A read request is compared with the entries of its macro's queue in the cycle
+in which it is made. When an entry holds the word, the macro read is dropped,
+the queue gives the hit, and the hit bank carries it in three registers beside
+the macro read, so that it reaches the matcher when the macro's data would
+have. Entries that the reading track's own hold keeps back do not match,
+because they belong to newer events in the same half. Of the entries that
+match, the youngest is taken, which is the hit of the reading track's event.
+An entry that is written in the cycle of the request still matches, so the
+written word is never read from the macro in that cycle.
+
+``hit_ready`` is registered. It falls when the input
 register, the entry decision stage and the spare behind it are all full, which
 happens only while the head hit waits for a free half or for room in its
 queue, and under the hit limit of section `Event order`_.
@@ -1220,6 +1245,14 @@ edge, and the writer starts event e+2 one edge later, at L+16T+3. At one hit
 per cycle, with 16 hits for each track, the first hit of e+2 reaches the head
 of the writer's input at that same edge, so the writer does not wait for the
 half, for events of a single track too.
+
+These times hold whatever bins the hits of e fall in. With one track per
+event, the pass two of e-2 reads from L+2 to L+9, between the pass ones of e-1
+and e, and hits of e for its bins wait in their queues until it has issued.
+They are written from about L+12, one per cycle on each macro, while the pass
+one of e reads, and every read that comes before its hit's write takes the hit
+from the queue (section `Write queues`_). Neither the handover nor the release
+waits for them.
 
 A first track taken after L delays the release by as many cycles. The
 sustained rates therefore hold while the first track of each event is taken no

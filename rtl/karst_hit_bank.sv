@@ -9,6 +9,8 @@ module karst_hit_bank (
     input  logic [31:0] wr_data,
     input  logic        rd_en,
     input  logic [7:0]  rd_addr,
+    input  logic        forward,
+    input  logic [31:0] forward_word,
     output logic [31:0] rd_data
 );
 
@@ -22,6 +24,9 @@ module karst_hit_bank (
     logic        write_clock;
     logic        capture_enable;
     logic        capture_clock;
+    logic [31:0] captured_word;
+    logic [2:0]  forward_stage;
+    logic [31:0] forward_hit [3];
 
     // Register the chip selects active low
     // The macro pins then take the flops' outputs directly, and reset deselects both ports.
@@ -31,7 +36,7 @@ module karst_hit_bank (
             read_select_n <= 1'b1;
         end else begin
             write_select_n <= !wr_en;
-            read_select_n <= !rd_en;
+            read_select_n <= !(rd_en && !forward);
         end
     end
 
@@ -101,7 +106,53 @@ module karst_hit_bank (
 
     // Capture read data straight from the macro
     always_ff @(posedge capture_clock) begin
-        rd_data <= read_word;
+        captured_word <= read_word;
     end
+
+    // Carry a forwarded hit beside the macro read
+    // A read of a hit that still waits in its write queue is not sent to the macro. The
+    // queue gives the hit instead, and it reaches the matcher in the cycle in which the
+    // macro would have returned it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forward_stage <= 3'b000;
+        end else begin
+            forward_stage <= {forward_stage[1:0], rd_en && forward};
+        end
+    end
+
+    logic [2:0]  forward_enable;
+    logic [31:0] forward_next [3];
+
+    assign forward_enable = {forward_stage[1:0], rd_en && forward};
+    assign forward_next[0] = forward_word;
+    assign forward_next[1] = forward_hit[0];
+    assign forward_next[2] = forward_hit[1];
+
+    for (genvar stage = 0; stage < 3; stage++) begin : g_forward
+        logic stage_clock;
+
+        karst_clock_gate u_forward_gate (
+            .clk     (clk),
+            .enable  (forward_enable[stage]),
+            .scan_en (scan_en),
+            .gclk    (stage_clock)
+        );
+
+        logic [31:0] hit;
+
+        always_ff @(posedge stage_clock) begin
+            hit <= forward_next[stage];
+        end
+
+        assign forward_hit[stage] = hit;
+    end
+
+    assign rd_data = forward_stage[2] ? forward_hit[2] : captured_word;
+
+`ifndef SYNTHESIS
+    // The two ports never address one word in the same cycle
+    a_port_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(!write_select_n && !read_select_n && (write_address == read_address)));
+`endif
 
 endmodule

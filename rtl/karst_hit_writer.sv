@@ -29,6 +29,11 @@ module karst_hit_writer #(
     output logic [7:0]              wr_en,
     output logic [63:0]             wr_addr,
     output logic [255:0]            wr_data,
+    input  logic [7:0]              rd_en,
+    input  logic [63:0]             rd_addr,
+    input  logic [$clog2(IN_FLIGHT)-1:0] read_slot,
+    output logic [7:0]              forward_valid,
+    output logic [255:0]            forward_word,
     output logic                    handover_valid,
     output logic                    handover_half,
     output logic [6:0]              handover_tag,
@@ -146,7 +151,6 @@ module karst_hit_writer #(
     logic        first_closed;
     logic [1:0]  half_free;
     logic [1:0]  half_closed;
-    logic [1:0]  half_queued;
     logic [1:0]  handover_ready;
     logic [1:0]  closed_after_handover;
 
@@ -515,6 +519,28 @@ module karst_hit_writer #(
             end
         end
 
+        // Forward a queued hit to a read of its word
+        // The hit has not reached the macro yet, so the read takes it from the entry and
+        // the macro read is dropped. A word can wait in several entries, for events that
+        // followed each other in one half, and they are written oldest first. Entries that
+        // the reading track's own hold keeps back belong to newer events and are skipped,
+        // and of the rest the youngest is the reading track's event.
+        logic [QUEUE_DEPTH-1:0] match;
+        logic [QUEUE_DEPTH-1:0] youngest;
+
+        always_comb begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                match[i] = queue_valid[m][i] && ({queue_half[m][i], bin[i], slot[i]} == rd_addr[m*8 +: 8]) && !holds[i][read_slot];
+            end
+            forward_word[m*32 +: 32] = 32'd0;
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                youngest[i] = match[i] && ((match & ~older[i] & ~(QUEUE_DEPTH'(1) << i)) == '0);
+                forward_word[m*32 +: 32] = forward_word[m*32 +: 32] | (word[i] & {32{youngest[i]}});
+            end
+        end
+
+        assign forward_valid[m] = rd_en[m] && (match != '0);
+
         // Append into the lowest free entry
         // The entry decision leaves one entry free at the start of the cycle in which its hit is pushed, unless it predicted a write past the queue.
         assign free = ~queue_valid[m];
@@ -709,30 +735,19 @@ module karst_hit_writer #(
     end
 
     // Half status
-    // An entry that is written past its queue in this cycle no longer counts as
-    // queued, so the handover register rises at the edge of that write. The first
-    // read of the half reaches the macros four edges after the write.
     always_comb begin
         for (int h = 0; h < 2; h++) begin
             half_free[h] = half_state[h] == HALF_FREE;
             half_closed[h] = half_state[h] == HALF_CLOSED;
-            half_queued[h] = entry_push && (entry_half == 1'(h));
-            for (int m = 0; m < MACROS; m++) begin
-                if ((queue_valid[m] & ~(queue_half[m] ^ {QUEUE_DEPTH{1'(h)}})) != '0) begin
-                    half_queued[h] = 1'b1;
-                end
-            end
         end
     end
 
     // Hand over closed halves in event order
-    // A pass-two hold of an older event on the half does not delay the handover.
-    // Every hit of the event has been written by then, a hit for a held bin
-    // having waited in its queue, and the hold still keeps the writer off its bins
-    // once the half returns.
+    // Hits of the event may still wait in the write queues, behind the hold of an older
+    // pass two, and a read of such a hit takes it from its queue.
     always_comb begin
         for (int h = 0; h < 2; h++) begin
-            handover_ready[h] = half_closed[h] && (first_closed == 1'(h)) && !half_queued[h];
+            handover_ready[h] = half_closed[h] && (first_closed == 1'(h));
         end
         closed_after_handover = half_closed & ~handover_ready;
     end
@@ -810,7 +825,7 @@ module karst_hit_writer #(
         end else begin
             if (closed_after_handover == 2'b00) begin
                 first_closed <= close_current ? current_half : chosen_half;
-            end else if (closed_after_handover != 2'b11) begin
+            end else begin
                 first_closed <= closed_after_handover[1];
             end
         end
@@ -887,10 +902,30 @@ module karst_hit_writer #(
     for (genvar h = 0; h < 2; h++) begin : g_half_check
         assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(release_valid && (release_half == 1'(h))) || (half_state[h] == HALF_HANDED));
         assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(entry_valid && (entry_half == 1'(h))) || (half_state[h] != HALF_HANDED));
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !handover_ready[h] || !half_queued[h]);
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !handover_valid || !half_queued[handover_half]);
+    // Writes of one word keep the order of their entries
+    for (genvar m = 0; m < MACROS; m++) begin : g_word_check
+        logic older_waiting;
+
+        always_comb begin
+            older_waiting = 1'b0;
+            for (int j = 0; j < QUEUE_DEPTH; j++) begin
+                if (queue_valid[m][j] && ({queue_half[m][j], g_queue[m].bin[j], g_queue[m].slot[j]} == wr_addr[m*8 +: 8])) begin
+                    if (!queue_busy[m]) begin
+                        older_waiting = 1'b1;
+                    end
+                    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                        if (queue_select[m][i] && g_queue[m].older[i][j]) begin
+                            older_waiting = 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+
+        a_word_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(wr_en[m] && older_waiting));
+    end
 
     // The registered hold compare matches the hold registers
     logic [IN_FLIGHT-1:0] named_now;
@@ -917,10 +952,46 @@ module karst_hit_writer #(
         assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(hold_valid[p] && hold_valid_q[p]) || ({hold_half[p], hold_lo[p*24 +: 24], hold_hi[p*24 +: 24], hold_hi_valid[p*4 +: 4]} == {hold_half_q[p], hold_lo_q[p*24 +: 24], hold_hi_q[p*24 +: 24], hold_hi_valid_q[p*4 +: 4]}));
     end
 
+    // Take the event of each hold when it starts
+    logic [6:0] hold_start_event [IN_FLIGHT];
+    logic [6:0] hold_event [IN_FLIGHT];
+
+    for (genvar p = 0; p < IN_FLIGHT; p++) begin : g_hold_event
+        always_ff @(posedge clk) begin
+            if (hold_valid[p] && !hold_valid_q[p]) begin
+                hold_start_event[p] <= half_tag[hold_half[p]];
+            end
+        end
+
+        assign hold_event[p] = hold_valid_q[p] ? hold_start_event[p] : half_tag[hold_half[p]];
+    end
+
     // Write checks against the hold bus
+    // A hit may land in a bin that a track of its own event or of a newer one holds,
+    // but never in a bin that an older event's pass two still needs.
     for (genvar m = 0; m < MACROS; m++) begin : g_write_check
         logic [5:0]           written_bin;
         logic [IN_FLIGHT-1:0] named;
+        logic [6:0]           entry_event [QUEUE_DEPTH];
+        logic [6:0]           written_event;
+        logic                 older_hold;
+
+        always_ff @(posedge clk) begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                if (g_queue[m].append[i]) begin
+                    entry_event[i] <= half_tag[entry_half];
+                end
+            end
+        end
+
+        always_comb begin
+            written_event = half_tag[entry_half];
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                if (queue_busy[m] && queue_select[m][i]) begin
+                    written_event = entry_event[i];
+                end
+            end
+        end
 
         assign written_bin = {1'(m % 2), wr_addr[m*8 + 2 +: 5]};
 
@@ -928,8 +999,17 @@ module karst_hit_writer #(
             assign named[p] = hold_valid[p] && (hold_half[p] == wr_addr[m*8 + 7]) && ((hold_lo[p*24 + (m/2)*6 +: 6] == written_bin) || (hold_hi_valid[p*4 + m/2] && (hold_hi[p*24 + (m/2)*6 +: 6] == written_bin)));
         end
 
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !wr_en[m] || (named == '0));
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !wr_en[m] || (half_state[wr_addr[m*8 + 7]] != HALF_HANDED));
+        always_comb begin
+            older_hold = 1'b0;
+            for (int p = 0; p < IN_FLIGHT; p++) begin
+                if (named[p] && (signed'(7'(hold_event[p] - written_event)) < 0)) begin
+                    older_hold = 1'b1;
+                end
+            end
+        end
+
+        a_write_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(wr_en[m] && older_hold));
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(wr_en[m] && !queue_busy[m]) || (half_state[wr_addr[m*8 + 7]] != HALF_HANDED));
     end
 `endif
 

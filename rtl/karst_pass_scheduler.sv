@@ -48,6 +48,7 @@ module karst_pass_scheduler #(
     // Bank read ports, macro m = layer * 2 + bank
     output logic [7:0]              rd_en,
     output logic [63:0]             rd_addr,
+    output logic [$clog2(IN_FLIGHT)-1:0] read_slot,
 
     // Matcher lanes
     output logic                    beat_valid,
@@ -512,6 +513,7 @@ module karst_pass_scheduler #(
     end
 
     assign burst_final = &beat_done;
+    assign read_slot = burst_slot;
 
     // Credits and record serializer
     logic [ROI_CREDIT_BITS-1:0] roi_credit;

@@ -293,6 +293,11 @@ module karst_roi #(
     logic                    handover_half;
     logic [6:0]              handover_tag;
     logic                    writer_idle;
+    logic [7:0]              rd_en;
+    logic [63:0]             rd_addr;
+    logic [1:0]              read_slot;
+    logic [7:0]              forward;
+    logic [255:0]            forward_word;
 
     karst_hit_writer #(
         .QUEUE_DEPTH (QUEUE_DEPTH),
@@ -323,6 +328,11 @@ module karst_roi #(
         .wr_en              (wr_en),
         .wr_addr            (wr_addr),
         .wr_data            (wr_data),
+        .rd_en              (rd_en),
+        .rd_addr            (rd_addr),
+        .read_slot          (read_slot),
+        .forward_valid      (forward),
+        .forward_word       (forward_word),
         .handover_valid     (handover_valid),
         .handover_half      (handover_half),
         .handover_tag       (handover_tag),
@@ -336,104 +346,118 @@ module karst_roi #(
     );
 
     // Hit banks, macro m = layer * 2 + bank
-    logic [7:0]   rd_en;
-    logic [63:0]  rd_addr;
     logic [255:0] rd_data;
 
     karst_hit_bank u_bank_0 (
-        .clk     (clk),
-        .rst_n   (core_rst_n),
-        .scan_en (scan_en),
-        .wr_en   (wr_en[0]),
-        .wr_addr (wr_addr[7:0]),
-        .wr_data (wr_data[31:0]),
-        .rd_en   (rd_en[0]),
-        .rd_addr (rd_addr[7:0]),
-        .rd_data (rd_data[31:0])
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (wr_en[0]),
+        .wr_addr      (wr_addr[7:0]),
+        .wr_data      (wr_data[31:0]),
+        .rd_en        (rd_en[0]),
+        .rd_addr      (rd_addr[7:0]),
+        .forward      (forward[0]),
+        .forward_word (forward_word[31:0]),
+        .rd_data      (rd_data[31:0])
     );
 
     karst_hit_bank u_bank_1 (
-        .clk     (clk),
-        .rst_n   (core_rst_n),
-        .scan_en (scan_en),
-        .wr_en   (wr_en[1]),
-        .wr_addr (wr_addr[15:8]),
-        .wr_data (wr_data[63:32]),
-        .rd_en   (rd_en[1]),
-        .rd_addr (rd_addr[15:8]),
-        .rd_data (rd_data[63:32])
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (wr_en[1]),
+        .wr_addr      (wr_addr[15:8]),
+        .wr_data      (wr_data[63:32]),
+        .rd_en        (rd_en[1]),
+        .rd_addr      (rd_addr[15:8]),
+        .forward      (forward[1]),
+        .forward_word (forward_word[63:32]),
+        .rd_data      (rd_data[63:32])
     );
 
     karst_hit_bank u_bank_2 (
-        .clk     (clk),
-        .rst_n   (core_rst_n),
-        .scan_en (scan_en),
-        .wr_en   (wr_en[2]),
-        .wr_addr (wr_addr[23:16]),
-        .wr_data (wr_data[95:64]),
-        .rd_en   (rd_en[2]),
-        .rd_addr (rd_addr[23:16]),
-        .rd_data (rd_data[95:64])
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (wr_en[2]),
+        .wr_addr      (wr_addr[23:16]),
+        .wr_data      (wr_data[95:64]),
+        .rd_en        (rd_en[2]),
+        .rd_addr      (rd_addr[23:16]),
+        .forward      (forward[2]),
+        .forward_word (forward_word[95:64]),
+        .rd_data      (rd_data[95:64])
     );
 
     karst_hit_bank u_bank_3 (
-        .clk     (clk),
-        .rst_n   (core_rst_n),
-        .scan_en (scan_en),
-        .wr_en   (wr_en[3]),
-        .wr_addr (wr_addr[31:24]),
-        .wr_data (wr_data[127:96]),
-        .rd_en   (rd_en[3]),
-        .rd_addr (rd_addr[31:24]),
-        .rd_data (rd_data[127:96])
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (wr_en[3]),
+        .wr_addr      (wr_addr[31:24]),
+        .wr_data      (wr_data[127:96]),
+        .rd_en        (rd_en[3]),
+        .rd_addr      (rd_addr[31:24]),
+        .forward      (forward[3]),
+        .forward_word (forward_word[127:96]),
+        .rd_data      (rd_data[127:96])
     );
 
     karst_hit_bank u_bank_4 (
-        .clk     (clk),
-        .rst_n   (core_rst_n),
-        .scan_en (scan_en),
-        .wr_en   (wr_en[4]),
-        .wr_addr (wr_addr[39:32]),
-        .wr_data (wr_data[159:128]),
-        .rd_en   (rd_en[4]),
-        .rd_addr (rd_addr[39:32]),
-        .rd_data (rd_data[159:128])
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (wr_en[4]),
+        .wr_addr      (wr_addr[39:32]),
+        .wr_data      (wr_data[159:128]),
+        .rd_en        (rd_en[4]),
+        .rd_addr      (rd_addr[39:32]),
+        .forward      (forward[4]),
+        .forward_word (forward_word[159:128]),
+        .rd_data      (rd_data[159:128])
     );
 
     karst_hit_bank u_bank_5 (
-        .clk     (clk),
-        .rst_n   (core_rst_n),
-        .scan_en (scan_en),
-        .wr_en   (wr_en[5]),
-        .wr_addr (wr_addr[47:40]),
-        .wr_data (wr_data[191:160]),
-        .rd_en   (rd_en[5]),
-        .rd_addr (rd_addr[47:40]),
-        .rd_data (rd_data[191:160])
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (wr_en[5]),
+        .wr_addr      (wr_addr[47:40]),
+        .wr_data      (wr_data[191:160]),
+        .rd_en        (rd_en[5]),
+        .rd_addr      (rd_addr[47:40]),
+        .forward      (forward[5]),
+        .forward_word (forward_word[191:160]),
+        .rd_data      (rd_data[191:160])
     );
 
     karst_hit_bank u_bank_6 (
-        .clk     (clk),
-        .rst_n   (core_rst_n),
-        .scan_en (scan_en),
-        .wr_en   (wr_en[6]),
-        .wr_addr (wr_addr[55:48]),
-        .wr_data (wr_data[223:192]),
-        .rd_en   (rd_en[6]),
-        .rd_addr (rd_addr[55:48]),
-        .rd_data (rd_data[223:192])
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (wr_en[6]),
+        .wr_addr      (wr_addr[55:48]),
+        .wr_data      (wr_data[223:192]),
+        .rd_en        (rd_en[6]),
+        .rd_addr      (rd_addr[55:48]),
+        .forward      (forward[6]),
+        .forward_word (forward_word[223:192]),
+        .rd_data      (rd_data[223:192])
     );
 
     karst_hit_bank u_bank_7 (
-        .clk     (clk),
-        .rst_n   (core_rst_n),
-        .scan_en (scan_en),
-        .wr_en   (wr_en[7]),
-        .wr_addr (wr_addr[63:56]),
-        .wr_data (wr_data[255:224]),
-        .rd_en   (rd_en[7]),
-        .rd_addr (rd_addr[63:56]),
-        .rd_data (rd_data[255:224])
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (wr_en[7]),
+        .wr_addr      (wr_addr[63:56]),
+        .wr_data      (wr_data[255:224]),
+        .rd_en        (rd_en[7]),
+        .rd_addr      (rd_addr[63:56]),
+        .forward      (forward[7]),
+        .forward_word (forward_word[255:224]),
+        .rd_data      (rd_data[255:224])
     );
 
     // Pass scheduler
@@ -518,6 +542,7 @@ module karst_roi #(
         .occ_hi_count       (occ_hi_count),
         .rd_en              (rd_en),
         .rd_addr            (rd_addr),
+        .read_slot          (read_slot),
         .beat_valid         (beat_valid),
         .beat_first         (beat_first),
         .beat_last          (beat_last),
