@@ -1311,6 +1311,76 @@ def full_windows() -> Case:
     return phase
 
 
+# Sustained rates with hits for bins that the event two before still holds
+# Every track is straight across the boundary of bins b and b+1, and with the refit terms at 0
+# its pass two reads the same two bins. Even events use one pair in bank 0 and odd events one
+# pair in bank 1, so the layer-0 hits of event e go to the bins that the last pass two of e-2
+# holds in the same half. Each part has a sync point for its tracks and one for its hits, and
+# the bench starts the hits five cycles behind the first track, so that a one-track event's
+# track is taken 20 cycles before the event's last hit.
+REUSED_CONFIG = km.Config(phi_base=(40,) * 4, phi_scale=(0,) * 4, refit_a=(0,) * 4, refit_b=(0,) * 4)
+REUSED_PAIRS = (10, 45)
+REUSED_PARTS = ((1, 240), (2, 96))
+
+
+def reused_track(rng: random.Random, low_bin: int) -> int:
+    phi = (low_bin + 1) * 256 + rng.randint(-30, 30)
+    return random_track(rng, phi0=phi * 4, curv=0, z0=rng.randint(-600, 600), cot=rng.randint(-600, 600))
+
+
+def reused_bin_hits(rng: random.Random, words: Sequence[int], config: km.Config, low_bin: int) -> List[int]:
+    # Four hits in each bin of the pair in layer 0, near the first track in z
+    window = km.project(km.Track.from_word(words[0]), config, 0)
+    hits = [make_hit(rng, 0, bin6 * 256 + rng.randrange(256), window.z + rng.randint(-40, 40))
+            for bin6 in (low_bin, low_bin + 1) for _ in range(4)]
+    hits += [noise_hit(rng, rng.randint(1, 3)) for _ in range(16 * len(words) - len(hits))]
+    rng.shuffle(hits)
+    return hits
+
+
+def reused_bin_case(first: int, name: str) -> Case:
+    rng = random.Random(1018)
+    case = Case(name, config=REUSED_CONFIG)
+    reads = []
+    offset = 0
+    for size, count in REUSED_PARTS:
+        part_start = len(case.tracks)
+        for _ in range(count):
+            low_bin = REUSED_PAIRS[offset % 2]
+            words = [reused_track(rng, low_bin) for _ in range(size)]
+            case.tracks.add(first + offset, words, TRACK_GAP)
+            case.hits.add(first + offset, reused_bin_hits(rng, words, case.config, low_bin), HIT_GAP)
+            reads += [(offset, word, low_bin) for word in words]
+            offset += 1
+
+        # Keep the second track 16 cycles behind the first, as in bank_rates
+        case.tracks.gaps[part_start + 1] += 1
+        case.syncs.append((len(case.tracks), case.syncs[-1][1] if case.syncs else 0))
+        case.sync()
+    case.checkpoint((0, 0))
+
+    # Check that each layer-0 window reads the pair of its bank, with 8 stored hits and no drops
+    events = km.file_hits(case.hits.transfers)
+    for offset, word, low_bin in reads:
+        window = km.project(km.Track.from_word(word), case.config, 0)
+        bank = offset % 2
+        stored = sum(len(events[offset].filing.get((0, bin6), [])) for _, bin6 in window.read_set)
+        if ([bin6 for _, bin6 in window.read_set] != [low_bin, low_bin + 1] or low_bin >> 5 != bank
+                or (low_bin + 1) >> 5 != bank or stored != 8 or events[offset].drops):
+            raise RuntimeError(f"{name}: track {word:016x} of event {offset} reads bins {window.read_set} of layer 0 "
+                               f"with {stored} hits and {events[offset].drops} drops, not 8 in bins {low_bin} and "
+                               f"{low_bin + 1} of bank {bank}")
+    return case
+
+
+def reused_bins() -> Case:
+    # reused_bin_case after full_windows, at the end of the held_bins run
+    parent = full_windows()
+    phase = reused_bin_case(next_event(parent), "reused_bins")
+    check_phase(parent, phase, writes_config=True)
+    return phase
+
+
 # Event order phases
 # The engine numbers events with 7 bits and holds its ports by two advance limits, which keep
 # the track stream at most six events ahead of the event being written and the hit stream at
@@ -1577,8 +1647,8 @@ def order_skips() -> Case:
 
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
-        axi_radii, handover_age, full_windows, order_reset_lead, order_reset_pause, order_reset_held,
-        order_skips, order_reset_both]
+        axi_radii, handover_age, full_windows, reused_bins, order_reset_lead, order_reset_pause,
+        order_reset_held, order_skips, order_reset_both]
 
 
 # Expected outputs
