@@ -2322,12 +2322,100 @@ module karst_roi_tb;
     wait_outputs(1);
   endtask
 
+  // Sustained rates with hits for bins that the event two before still holds
+  // Each part has two sync points, its tracks and then its hits. The tracks run first, and the
+  // hits are released so that the first hit is taken REUSED_HIT_DELAY cycles after the first
+  // track. While the hits come one in every cycle, the track of a one-track event is then taken
+  // 20 cycles before the event's last hit. The rates and their limits are those of
+  // bank_rate_phase.
+  localparam int REUSED_HIT_DELAY = 5;
+  localparam int REUSED_PARTS = 2;
+
+  int hit_refusals = 0;
+  always @(posedge clk)
+    if (hit_valid && !hit_ready_s)
+      hit_refusals++;
+
+  task automatic reused_bin_phase();
+    int first_track;
+    int first_hit;
+    int last_hit;
+    int event_start;
+    int refusals;
+    longint lead;
+    longint lead_least;
+    longint lead_most;
+    real hit_rate;
+    real track_rate;
+    check(sync_total == 2 * REUSED_PARTS, $sformatf("case %s has %0d sync points, the phase takes %0d", test_name,
+                                                   sync_total, 2 * REUSED_PARTS));
+    write_staged(0);
+    for (int part = 0; part < REUSED_PARTS; part++) begin
+      first_track = track_next;
+      first_hit = hit_next;
+      track_first_edge = -1;
+      tracks_measured = 0;
+      hit_first_edge = -1;
+      hits_measured = 0;
+      refusals = hit_refusals;
+
+      // Start the hits behind the first track
+      release_to(2 * part);
+      while (track_next == first_track)
+        @(posedge clk);
+      while (cycle + 2 < track_edges[first_track] + REUSED_HIT_DELAY)
+        @(posedge clk);
+      release_to(2 * part + 1);
+      wait_sources(2 * part + 1);
+      refusals = hit_refusals - refusals;
+
+      // Lead of each event's first track on the event's last hit
+      lead_least = 1 << 30;
+      lead_most = -(1 << 30);
+      last_hit = first_hit;
+      event_start = first_track;
+      for (int index = first_track; index < track_next; index++) begin
+        if (!track_entry(index)[68])
+          continue;
+        while (!hit_entry(last_hit)[44])
+          last_hit++;
+        lead = hit_edges[last_hit] - track_edges[event_start];
+        if (lead < lead_least)
+          lead_least = lead;
+        if (lead > lead_most)
+          lead_most = lead;
+        last_hit++;
+        event_start = index + 1;
+      end
+      check(hit_edges[first_hit] - track_edges[first_track] == REUSED_HIT_DELAY,
+            $sformatf("part %0d: first hit taken %0d cycles after the first track, the phase aims at %0d", part + 1,
+                      hit_edges[first_hit] - track_edges[first_track], REUSED_HIT_DELAY));
+      check(lead_least >= 0, $sformatf("part %0d: a first track taken %0d cycles after its event's last hit",
+                                       part + 1, -lead_least));
+
+      // Rates of this part
+      hit_rate = real'(hit_last_edge - hit_first_edge) / real'(hits_measured - 1);
+      track_rate = real'(track_last_edge - track_first_edge) / real'(tracks_measured - 1);
+      $display("case %s part %0d: first tracks taken %0d to %0d cycles before their event's last hit", test_name,
+               part + 1, lead_least, lead_most);
+      $display("case %s part %0d: %.3f cycles per hit over %0d hits, %.1f cycles per track over %0d tracks",
+               test_name, part + 1, hit_rate, hits_measured, track_rate, tracks_measured);
+      $display("case %s part %0d: hit_ready low on %0d cycles of an offered hit", test_name, part + 1, refusals);
+      check(2000 * (hit_last_edge - hit_first_edge) < 2001 * longint'(hits_measured - 1),
+            $sformatf("part %0d: %.4f cycles per hit with hits for held bins, 1.000 required", part + 1, hit_rate));
+      check(20 * (track_last_edge - track_first_edge) < 321 * longint'(tracks_measured - 1),
+            $sformatf("part %0d: %.3f cycles per track with hits for held bins, 16.0 required", part + 1,
+                      track_rate));
+      wait_outputs(2 * part + 1);
+    end
+  endtask
+
   task automatic run_added_phase();
     string phases [$];
     case (test_name)
       "axi": phases = '{"axi_radii"};
       "handover": phases = '{"handover_age"};
-      "held_bins": phases = '{"full_windows"};
+      "held_bins": phases = '{"full_windows", "reused_bins"};
       "core_reset": phases = '{"order_reset_lead", "order_reset_pause", "order_reset_held"};
       "realign": phases = '{"order_skips"};
       "axi_reset": phases = '{"order_reset_both"};
@@ -2339,6 +2427,7 @@ module karst_roi_tb;
         "axi_radii": radii_phase();
         "handover_age": queue_age_phase();
         "full_windows": bank_rate_phase();
+        "reused_bins": reused_bin_phase();
         "order_reset_both": both_reset_phase();
         default: order_phase(phases[index]);
       endcase
