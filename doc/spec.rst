@@ -1585,7 +1585,8 @@ Run               Content and pass condition
 ``held_bins``     hits sorted by macro against held bins. Prints
                   ``held_hit_interval`` (at most 1.0). Then the case
                   ``full_windows``, with full windows in one bank at the
-                  sustained rates
+                  sustained rates, and the case ``reused_bins``, with hits
+                  for bins that the event two before holds
 ================  ===========================================================
 
 Every run holds both output streams to the rule of the interface
@@ -1635,6 +1636,22 @@ Case                    Content
                         to the last transfer of each stream, cycles per hit must
                         be below 1.0005 and cycles per track below 16.05, the
                         values that print as 1.000 and 16.0
+``reused_bins``         240 events of one track, then 96 of two tracks, with
+                        ``A_L`` and ``B_L`` at 0, ``PB_L`` at 40 and ``PS_L`` at
+                        0 and the other fields at their reset values. Every
+                        track is straight across bins 10 and 11 of bank 0 in
+                        even events and bins 45 and 46 of bank 1 in odd events.
+                        Each event has four hits in each of its two layer-0
+                        bins, which the pass two of the event two before holds
+                        in the same half, and its other hits, 16 for each track
+                        in all, lie in random bins of layers 1 to 3. The hits
+                        come one in every cycle and the tracks one in 16
+                        cycles, so that the track of a one-track event is taken
+                        20 cycles before the event's last hit and the tracks of
+                        a two-track event 36 and 20 cycles before it. Each part
+                        must meet the rates of ``full_windows``, with every
+                        first track taken no later than the last hit of its
+                        event
 ``order_reset_lead``    one hit of the first event e without ``hit_last``, then
                         markers of e to e+6 and a track of e+7. The track must
                         wait 200 cycles, then through a core reset, and 200
