@@ -215,17 +215,19 @@ and only then enters its write queue, where it takes its slot from that
 half's counts. A hit is written only when its bin is not held.
 
 **Handover.** The half that holds event e is handed to the matcher, tagged
-with e, in the cycle after e is complete, and after every older event. Event e
-is complete when its ``hit_last`` transfer (a marker included) has been
-accepted, or when a hit or marker of another event has been accepted, which
-closes e as if ``hit_last`` had come.
+with e, in the cycle after e closes, and after every older event. Event e
+closes when its ``hit_last`` transfer (a marker included) leaves the head of
+the writer's input, having taken its slot, or when a hit or marker of another
+event reaches that head, which closes e as if ``hit_last`` had come. Every hit
+of e has then taken its slot, and none waits ahead of the write queues for
+room.
 
 The handover does not wait for the write queues. A hit of e for a bin that the
 pass two of an older event still holds waits in its queue until that read has
 issued, and a read of its word before it is written takes the hit from the
 queue. The last hit of e can still be in the entry stage at the handover. It
-has reached its macro or its queue before the first read of the half, which
-comes four edges later.
+enters its queue, or its write request goes out, in that cycle, and the first
+read request of the half comes at least two cycles later.
 
 **Head rule.** The context table is a FIFO, so tracks are handled in the order
 they were accepted. Markers take an entry too. The head entry, of event E, is
@@ -318,7 +320,9 @@ enters its queue, so at most one hit is dropped in a cycle.
 
 An entry whose bin is free may be written ahead of older entries that wait for
 held bins. The oldest eligible entry is written first, so the hits of one bin
-keep their order. Writes of one word keep their order too. An entry keeps the
+keep their order. A hit for a free bin is written past its queue when the
+queue has no entry that can be written, so a queue full of hits for held bins
+does not stop it. Writes of one word keep their order too. An entry keeps the
 holds that named its bin when it entered, until each ends, and a hold that an
 older entry still waits for names the same bin of the same half for every
 later hit of that bin. A later entry of a word is therefore eligible no earlier

@@ -34,7 +34,7 @@ proc worst_to {corner side pins} {
 # The SRAM read-data capture registers take dout1 half a cycle after the
 # SRAM's falling edge, and the scan hops end on the SCD pins of the scan
 # flip-flops.
-set capture_pins [get_pins u_bank_*.rd_data*/D]
+set capture_pins [get_pins u_bank_*.captured_word*/D]
 set scan_pins [get_pins */SCD]
 set figures {}
 set classes {}

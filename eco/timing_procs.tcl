@@ -41,7 +41,7 @@ proc hold_ends {corner limit} {
 # Name the class of a hold endpoint
 proc hold_class {end} {
   lassign $end pin slack start launch capture
-  if {[string match u_bank_*.rd_data* $pin]} {
+  if {[string match u_bank_*.captured_word* $pin]} {
     return "SRAM read-data capture"
   }
   if {[string match */SCD $pin]} {

@@ -92,6 +92,31 @@ while {1} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $next_net
 }
+
+# Give the trunk a buffer where the tree branches at the pin buffer
+# The tree builder can join the two halves of the sinks right below the pin
+# buffer. A clkbuf_16 then goes between them, so that the edge still branches
+# in the gap, and every sink gains the same delay.
+if {[llength $trunk_cells] == 1} {
+  set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set inst [odb::dbInst_create $block $trunk_master clkbuf_trunk_clk]
+  set branch_net [odb::dbNet_create $block clknet_trunk_clk]
+  $branch_net setSigType CLOCK
+  foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+  }
+  [$inst findITerm A] connect $trunk_net
+  [$inst findITerm X] connect $branch_net
+  $inst setLocation {*}[[lindex $trunk_cells 0] getLocation]
+  $inst setPlacementStatus PLACED
+  global_connect
+  lappend trunk_cells $inst
+  set trunk_net $branch_net
+  puts "clock tree: trunk buffer [$inst getName] added"
+}
 if {[llength $trunk_cells] != 2} {
   utl::error FLW 964 "the clk tree branches before its trunk buffer"
 }

@@ -104,7 +104,7 @@ proc named_group {report label args} {
 # Collect the register groups that the plan names
 set window_first [get_cells -filter "is_sequential" u_window_update.*_1_q*]
 set window_second [get_cells {u_window_update.phi2* u_window_update.w2* u_window_update.read_lo* u_window_update.read_hi*}]
-set capture_registers [get_cells u_bank_*.rd_data*]
+set capture_registers [get_cells u_bank_*.captured_word*]
 set refit_registers [get_cells -filter "is_sequential" u_refit.*]
 set matcher_registers [get_cells -filter "is_sequential" u_lane_*]
 set gate_enables {}

@@ -33,7 +33,7 @@ proc worst_slack {report label corner side args} {
 }
 
 # Time the paths that the review named, and the track bus that crosses the die
-set capture_registers [get_cells u_bank_*.rd_data*]
+set capture_registers [get_cells u_bank_*.captured_word*]
 set window_registers [get_cells u_window_update.*]
 set track_out_registers [get_cells u_track_in.out_*]
 if {![llength $track_out_registers]} {

@@ -942,6 +942,11 @@ module karst_hit_writer #(
 
     a_head_named: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) head_valid |-> (head_named == named_now));
 
+    // A half is handed over with no hit of its event ahead of the queues
+    for (genvar h = 0; h < 2; h++) begin : g_handover_check
+        a_handover_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) !(handover_ready[h] && head_valid && (head_event == half_tag[h])));
+    end
+
     // Closed half order checks
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (half_closed == 2'b00) || half_closed[first_closed]);
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !$sampled(reset_seen)) (half_closed != 2'b11) || (signed'(4'(half_tag[first_closed] - half_tag[!first_closed])) <= 0));
