@@ -52,8 +52,46 @@ puts [format "clock tree: %d clock gates moved to their registers, by %.0f um on
 set leaf_slew 0.25
 set_max_transition -clock_path $leaf_slew [all_clocks]
 
+# Find the south macro row and its gaps
+set row_bottom ""
+set spans {}
+set row_top 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] || [$box yMin] > [[$block getDieArea] yMax] / 2} {
+    continue
+  }
+  set row_top [expr {max($row_top, [$box yMax])}]
+  if {$row_bottom eq "" || [$box yMin] < $row_bottom} {
+    set row_bottom [$box yMin]
+  }
+  lappend spans [list [$box xMin] [$box xMax]]
+}
+set spans [lsort -integer -index 0 $spans]
+
+# Keep the tree's cells out of the gap that the trunk climbs
+# The clk trunk climbs the gap between the south macros nearest the pin. The
+# tree builder can put the buffers that join its top branches into that gap,
+# and their nets then crowd it on the way north, so the gap is blocked while
+# the trees are built.
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set trunk_gap {}
+for {set i 1} {$i < [llength $spans]} {incr i} {
+  set left [lindex $spans $i-1 1]
+  set right [lindex $spans $i 0]
+  if {$trunk_gap eq "" || abs(($left + $right) / 2 - $pin_x) < abs([lindex $trunk_gap 2] - $pin_x)} {
+    set trunk_gap [list $left $right [expr {($left + $right) / 2}]]
+  }
+}
+if {$trunk_gap eq ""} {
+  utl::error FLW 968 "no gap between south macros found"
+}
+set gap_blockage [odb::dbBlockage_create $block [lindex $trunk_gap 0] $row_bottom [lindex $trunk_gap 1] $row_top]
+
 # Build the clk and axi_clk trees
 clock_tree_synthesis {*}$::env(CTS_ARGS)
+odb::dbBlockage_destroy $gap_blockage
 
 # Branch the clk tree at its trunk buffer
 # The tree builder puts a buffer beside the pin and a second one where the
@@ -168,29 +206,7 @@ proc place_on_row {block inst x y} {
 # buffer 13 um above the south row where the gap nearest the pin opens into
 # the channel.
 set dbu [$block getDbUnitsPerMicron]
-set pin_box [[$block findBTerm clk] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set spans {}
-set row_top 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![[$inst getMaster] isBlock] || [$box yMin] > [[$block getDieArea] yMax] / 2} {
-    continue
-  }
-  set row_top [expr {max($row_top, [$box yMax])}]
-  lappend spans [list [$box xMin] [$box xMax]]
-}
-set gap_x ""
-set spans [lsort -integer -index 0 $spans]
-for {set i 1} {$i < [llength $spans]} {incr i} {
-  set centre [expr {([lindex $spans $i-1 1] + [lindex $spans $i 0]) / 2}]
-  if {$gap_x eq "" || abs($centre - $pin_x) < abs($gap_x - $pin_x)} {
-    set gap_x $centre
-  }
-}
-if {$gap_x eq ""} {
-  utl::error FLW 968 "no gap between south macros found"
-}
+set gap_x [lindex $trunk_gap 2]
 lassign $trunk_cells pin_buffer trunk_buffer
 set width [[$trunk_buffer getMaster] getWidth]
 place_on_row $block $pin_buffer [expr {$pin_x - $width / 2}] [[$block getCoreArea] yMin]
