@@ -1381,6 +1381,118 @@ def reused_bins() -> Case:
     return phase
 
 
+# Hits of several events queued for one word
+# The bench stalls the ROI link, so the two fillers of the first event take 8 of the 10 ROI
+# credits and the pass two of the holder, the one track of the next event, cannot issue. It
+# holds bins 12 and 13 of every layer in its half. The events after it take the halves in
+# turn. In the holder's half, two events with a track marker alone and then the probe's event
+# each put one hit in slot 0 of both bins of layer 0, so that the probe's pass one reads
+# words that wait in the queue of macro 0 for three events. The next event fills that queue
+# and sends its last hit to a held bin, where it waits for room while its own track waits for
+# the half. The events in the other half have hits in layers 1 to 3 alone, enough for the
+# half of the event before them to return first.
+STACKED_BINS = (12, 13)
+QUEUE_DEPTH = 8
+
+
+def stacked_near_hit(rng: random.Random, word: int, config: km.Config, bin6: int) -> int:
+    # Inside the track's layer-0 window, with a z offset of 0 to 20
+    window = km.project(km.Track.from_word(word), config, 0)
+    low = max(bin6 * 256, window.phi - window.width)
+    high = min(bin6 * 256 + 255, window.phi + window.width)
+    return make_hit(rng, 0, rng.randint(low, high), window.z + rng.randint(0, 20))
+
+
+def stacked_hit_case(first: int, name: str) -> Case:
+    rng = random.Random(1019)
+    case = Case(name)
+    centre = STACKED_BINS[0] + 0.5
+
+    def far_hit(bin6: int) -> int:
+        return make_hit(rng, 0, bin6 * 256 + rng.randrange(256), FAR + rng.randint(-20, 20))
+
+    def other_half(event: int, count: int):
+        case.add_event(event, [], [noise_hit(rng, rng.randint(1, 3)) for _ in range(count)], track_gap=1)
+
+    # Fillers, then the holder
+    fillers = [straight_track(rng, bin6) for bin6 in (40, 52)]
+    case.add_event(first, fillers, sum((hits_near(rng, word, case.config, layer, 2)
+                                        for word in fillers for layer in range(km.LAYERS)), []), track_gap=1)
+    holder = straight_track(rng, centre)
+    case.add_event(first + 1, [holder], sum((hits_near(rng, holder, case.config, layer, 2)
+                                             for layer in range(km.LAYERS)), []), track_gap=1)
+    other_half(first + 2, 16)
+
+    # Two events of a marker alone, then the probe
+    for offset in (3, 5):
+        case.add_event(first + offset, [], [far_hit(bin6) for bin6 in STACKED_BINS], track_gap=1)
+        other_half(first + offset + 1, 8)
+    probe = straight_track(rng, centre)
+    case.add_event(first + 7, [probe], [stacked_near_hit(rng, probe, case.config, bin6) for bin6 in STACKED_BINS],
+                   track_gap=1)
+    other_half(first + 8, 16)
+
+    # Fill the queue, then a last hit for a held bin
+    reader = straight_track(rng, centre)
+    case.add_event(first + 9, [reader], [far_hit(bin6) for bin6 in STACKED_BINS]
+                   + [stacked_near_hit(rng, reader, case.config, STACKED_BINS[0])], track_gap=1)
+    other_half(first + 10, 8)
+    case.sync()
+    case.checkpoint((0, 0))
+
+    # Check the windows, the marker-only events and that no hit is dropped
+    for word in (holder, probe, reader):
+        for layer in range(km.LAYERS):
+            bins = tuple(bin6 for _, bin6 in km.project(km.Track.from_word(word), case.config, layer).read_set)
+            if bins != STACKED_BINS:
+                raise RuntimeError(f"{name}: track {word:016x} reads bins {bins} in layer {layer}, not {STACKED_BINS}")
+    events = km.file_hits(case.hits.transfers)
+    tracks = km.group_tracks(case.tracks.transfers)
+    if len(events) != 11 or len(tracks) != 11 or any(event.drops for event in events):
+        raise RuntimeError(f"{name}: {len(events)} hit events and {len(tracks)} track events, "
+                           f"{sum(event.drops for event in events)} drops")
+    for offset in (3, 5):
+        markers = [km.Track.from_word(transfer.word).is_marker for transfer in tracks[offset].transfers]
+        if markers != [True]:
+            raise RuntimeError(f"{name}: event {first + offset} carries {markers} on the track stream, not one marker")
+
+    # Check that macro 0 takes QUEUE_DEPTH held hits before the last, which ends its event
+    start = [index + 1 for index, transfer in enumerate(case.hits.transfers) if transfer.last][2]
+    queued = [(index, km.Hit.from_word(transfer.word)) for index, transfer in enumerate(case.hits.transfers)
+              if index >= start and km.Hit.from_word(transfer.word).layer == 0]
+    last_index = queued[-1][0]
+    if (len(queued) != QUEUE_DEPTH + 1 or any(hit.bin6 not in STACKED_BINS for _, hit in queued)
+            or not case.hits.transfers[last_index].last or case.hits.transfers[last_index].event != (first + 9) & 0xF):
+        raise RuntimeError(f"{name}: {len(queued)} layer-0 hits after the holder's event, in bins "
+                           f"{sorted({hit.bin6 for _, hit in queued})}, the last not ending event {first + 9}")
+
+    # Check that the probe gives another refined track from the slot-0 words of all three events merged
+    merged = {key: list(words) for key, words in events[7].filing.items()}
+    for bin6 in STACKED_BINS:
+        for offset in (3, 5):
+            merged[(0, bin6)][0] |= events[offset].filing[(0, bin6)][0]
+    kept = km.process_track(first + 7, probe, events[7].filing, case.config)
+    wrong = km.process_track(first + 7, probe, merged, case.config)
+    if kept.m1 & 1 == 0 or wrong.refined == kept.refined:
+        raise RuntimeError(f"{name}: the probe's refined track does not change when the queued words are merged")
+
+    # Check that the reader gives another refined track without the last hit
+    short = {key: list(words) for key, words in events[9].filing.items()}
+    short[(0, STACKED_BINS[0])].pop()
+    kept = km.process_track(first + 9, reader, events[9].filing, case.config)
+    if kept.m1 & 1 == 0 or km.process_track(first + 9, reader, short, case.config).refined == kept.refined:
+        raise RuntimeError(f"{name}: the reader's refined track does not change without the last hit")
+    return case
+
+
+def stacked_hits() -> Case:
+    # After the roi_stall run
+    parent = roi_stall()
+    phase = stacked_hit_case(next_event(parent), "stacked_hits")
+    check_phase(parent, phase)
+    return phase
+
+
 # Event order phases
 # The engine numbers events with 7 bits and holds its ports by two advance limits, which keep
 # the track stream at most six events ahead of the event being written and the hit stream at
@@ -1647,7 +1759,7 @@ def order_skips() -> Case:
 
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
-        axi_radii, handover_age, full_windows, reused_bins, order_reset_lead, order_reset_pause,
+        axi_radii, handover_age, full_windows, reused_bins, stacked_hits, order_reset_lead, order_reset_pause,
         order_reset_held, order_skips, order_reset_both]
 
 
