@@ -2410,10 +2410,43 @@ module karst_roi_tb;
     end
   endtask
 
+  // Hits of several events queued for one word
+  // The tracks of the first event take 8 of the 10 ROI credits while the link is stalled, so
+  // the pass two of the next track waits and keeps its bins held. The link stays stalled until
+  // the hit stream has been quiet for QUIET_CYCLES. The stream must stop before its end, because
+  // the last hit of the event that fills the write queue waits for room.
+  task automatic stacked_hit_phase();
+    int quiet;
+    int fillers;
+    fillers = 1;
+    while (!track_entry(fillers - 1)[68])
+      fillers++;
+    roi_mode = READY_LOW;
+    release_to(0);
+    quiet = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(posedge clk);
+      quiet = hit_valid && hit_ready_s ? 0 : quiet + 1;
+    end
+    $display("cycle %0d: hit stream held at hit %0d of %0d, %0d refined tracks out and %0d ROI records held",
+             cycle, hit_next, sync_hit(0), refined_position, 4 * refined_position - roi_position);
+    check(hit_next < sync_hit(0),
+          $sformatf("all %0d hits taken with the ROI link stalled, the full write queue must hold the stream", hit_next));
+    check(refined_position == fillers && 4 * refined_position - roi_position == ROI_BUFFER - 2,
+          $sformatf("%0d refined tracks out and %0d ROI records held at the stalled link, expected %0d and %0d",
+                    refined_position, 4 * refined_position - roi_position, fillers, ROI_BUFFER - 2));
+
+    // Let everything drain
+    roi_mode = READY_HIGH;
+    wait_sources(0);
+    wait_outputs(0);
+  endtask
+
   task automatic run_added_phase();
     string phases [$];
     case (test_name)
       "axi": phases = '{"axi_radii"};
+      "roi_stall": phases = '{"stacked_hits"};
       "handover": phases = '{"handover_age"};
       "held_bins": phases = '{"full_windows", "reused_bins"};
       "core_reset": phases = '{"order_reset_lead", "order_reset_pause", "order_reset_held"};
@@ -2428,6 +2461,7 @@ module karst_roi_tb;
         "handover_age": queue_age_phase();
         "full_windows": bank_rate_phase();
         "reused_bins": reused_bin_phase();
+        "stacked_hits": stacked_hit_phase();
         "order_reset_both": both_reset_phase();
         default: order_phase(phases[index]);
       endcase
