@@ -1604,7 +1604,9 @@ Run               Content and pass condition
                   the other bank, all-ones words as data, and an event
                   without tracks behind four full read sets (section
                   `Release timing`_)
-``roi_stall``     ``roi_ready`` random, then toggling every cycle
+``roi_stall``     ``roi_ready`` random, then toggling every cycle, then the
+                  case ``stacked_hits``, with hits of three events queued
+                  for one word
 ``ref_stall``     ``ref_ready`` low for 64 cycles, then released
 ``axi``           register access while tracks are in flight, an unmapped
                   address, a write and a read of one register in one cycle, a
@@ -1639,17 +1641,17 @@ the two edges before. The interface specification gives no such rule for
 ``s_axi_rdata`` while ``s_axi_rvalid`` is low, so the testbench leaves it
 free there.
 
-The ``axi``, ``axi_reset``, ``handover``, ``held_bins``, ``core_reset`` and
-``realign`` runs go on with cases of their own once their first case has
-drained. The testbench clears the counters, loads the next case and starts its
-sources and scoreboard from its first entry. Each phase ends as a run does,
-with every output compared, the counters of its case and ``STATUS`` of the idle
-engine. The case generator numbers the events of each phase on from the last
-event of the case before it, and checks with the reference model that the phase
-gives the same outputs and counters after that case as on its own. Bits 47:44
-of each entry of a phase's configuration give the sync point before which it is
-written, when every earlier output has left, so each track uses one set of
-values.
+The ``roi_stall``, ``axi``, ``axi_reset``, ``handover``, ``held_bins``,
+``core_reset`` and ``realign`` runs go on with cases of their own once their
+first case has drained. The testbench clears the counters, loads the next case
+and starts its sources and scoreboard from its first entry. Each phase ends as
+a run does, with every output compared, the counters of its case and ``STATUS``
+of the idle engine. The case generator numbers the events of each phase on from
+the last event of the case before it, and checks with the reference model that
+the phase gives the same outputs and counters after that case as on its own.
+Bits 47:44 of each entry of a phase's configuration give the sync point before
+which it is written, when every earlier output has left, so each track uses one
+set of values.
 
 ======================  ==========================================================
 Case                    Content
@@ -1689,7 +1691,21 @@ Case                    Content
                         must meet the rates of ``full_windows``, with every
                         first track taken no later than the last hit of its
                         event
-``order_reset_lead``    one hit of the first event e without ``hit_last``, then
+``stacked_hits``        eleven events with the ROI link stalled. Two tracks of the
+                        first event take 8 ROI credits, so the pass two of the
+                        one track of the second event cannot issue and holds bins
+                        12 and 13 of its half. The events then take the halves in
+                        turn. In that half, two events of a track marker alone and
+                        then an event of one track each have one hit in slot 0 of
+                        both layer-0 bins, so that the track's pass one must take
+                        the youngest of three queued hits for each word. The next
+                        event fills the queue of macro 0 to 8 entries and ends on
+                        a hit for bin 12, which waits for room with the event's
+                        track behind it. The other events have hits in layers 1 to
+                        3 alone. The link stays stalled until the hit stream has
+                        been quiet for 300 cycles. The stream must have stopped
+                        before its end, with only the first event's tracks out
+                        and 8 records held
                         markers of e to e+6 and a track of e+7. The track must
                         wait 200 cycles, then through a core reset, and 200
                         cycles more while three more hits of e come. Tracks e+7
