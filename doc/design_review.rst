@@ -840,3 +840,91 @@ Figures are from run 25 in runs/.
        after the read, so no run checks which side of the edge is returned.
      - ``axi``
      - unchanged, open
+
+Release 1.6 review
+==================
+
+Release 1.6 mends case 59, which was seen at the ports with
+``CONTEXT_ENTRIES`` at 12 and at 32. Once the mended plan stood, a reviewer
+who read only the requirements, the specification and the interface
+specification worked cases through it and gave cases 60 and 61. Cases 62 to
+64 are the hazards that the mend itself brings, each with the check that
+holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - 59
+     - Events of one track, one per 16 cycles, with full windows that
+       alternate between the banks, and every event's eight layer-0 hits in
+       the two bins that the event two before used. The hits waited in the
+       write queue for the pass two of that event, the handover waited for
+       them, and the engine took 1.251 cycles per hit and 19.6 cycles per
+       track. Events of two tracks took 1.0007 cycles per hit.
+     - high
+     - A half is handed over when its event closes. A read of a word whose
+       hit still waits in its queue takes the hit from the queue, and the
+       macro read is dropped (specification, sections Events and halves and
+       Write queues).
+     - ``held_bins``, phase ``reused_bins``
+     - fixed, passed
+   * - 60
+     - The plan said that an event is complete when its last hit is
+       accepted. With the handover no longer waiting for the queues, a last
+       hit that waits at the head of the writer's input for queue room would
+       be missed by the event's pass one, and the hit would be filed into
+       the next event of the half.
+     - high
+     - An event closes only when its last hit leaves the head with its slot
+       taken, as the RTL does. The specification states it, and an
+       assertion in the hit writer checks that no hit of a half's event is
+       at the head at its handover.
+     - ``roi_stall``, phase ``stacked_hits``
+     - fixed, passed
+   * - 61
+     - The handover and read times of section Read slots did not say what
+       they count from, and the plan did not say that a hit for a free bin
+       passes a queue that is full of hits for held bins.
+     - low
+     - Both are stated (specification, sections Events and halves and
+       Write queues).
+     - ``held_bins``
+     - fixed, passed
+   * - 62
+     - Under ROI back pressure, with the pass two of event e-2 stalled,
+       events e, e+2 and e+4 of one half can each queue a hit for the same
+       word. The pass one of e+4 must read its own hit, and the writes must
+       end with it.
+     - high
+     - A read takes the youngest matching entry, and writes of one word
+       keep the order of their entries, because a later entry of a word
+       inherits every hold that an older one still waits for. Assertions
+       check the write order and that no write lands in a bin that an older
+       event's pass two holds.
+     - ``roi_stall``, phase ``stacked_hits``
+     - fixed, passed
+   * - 63
+     - The pass two of e-2 reads words of its half while hits of e for
+       those words wait in the queue. Taking them would give e-2 the hits of
+       e.
+     - high
+     - Entries that the reading track's own hold keeps back do not match,
+       because they belong to newer events.
+     - ``held_bins``, phase ``reused_bins``
+     - fixed, passed
+   * - 64
+     - A queued hit can be written in the cycle in which its word is read,
+       which would address one word on both ports of the macro.
+     - medium
+     - A read that finds its word queued is not sent to the macro. An
+       assertion in the hit bank checks that the two ports never address
+       one word in one cycle.
+     - ``held_bins``, phase ``reused_bins``
+     - fixed, passed
