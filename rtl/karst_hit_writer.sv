@@ -909,17 +909,13 @@ module karst_hit_writer #(
         logic older_waiting;
 
         always_comb begin
+            logic same_word;
             older_waiting = 1'b0;
             for (int j = 0; j < QUEUE_DEPTH; j++) begin
-                if (queue_valid[m][j] && ({queue_half[m][j], g_queue[m].bin[j], g_queue[m].slot[j]} == wr_addr[m*8 +: 8])) begin
-                    if (!queue_busy[m]) begin
-                        older_waiting = 1'b1;
-                    end
-                    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-                        if (queue_select[m][i] && g_queue[m].older[i][j]) begin
-                            older_waiting = 1'b1;
-                        end
-                    end
+                same_word = queue_valid[m][j] && ({queue_half[m][j], g_queue[m].bin[j], g_queue[m].slot[j]} == wr_addr[m*8 +: 8]);
+                older_waiting = older_waiting || (same_word && !queue_busy[m]);
+                for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                    older_waiting = older_waiting || (same_word && queue_select[m][i] && g_queue[m].older[i][j]);
                 end
             end
         end
@@ -1007,9 +1003,7 @@ module karst_hit_writer #(
         always_comb begin
             older_hold = 1'b0;
             for (int p = 0; p < IN_FLIGHT; p++) begin
-                if (named[p] && (signed'(7'(hold_event[p] - written_event)) < 0)) begin
-                    older_hold = 1'b1;
-                end
+                older_hold = older_hold || (named[p] && (signed'(7'(hold_event[p] - written_event)) < 0));
             end
         end
 
