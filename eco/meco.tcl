@@ -83,15 +83,24 @@ foreach name [dict values $meco_ties] {
 
 # Build the flag from the drop strobe
 # The strobe is entry_valid and entry_count[2] of the hit writer, or
-# entry_valid and the strobe itself, and the flag's next state is (strobe or
-# flag) unless the counters clear.
+# entry_valid and the strobe itself, or the inverted strobe through the flag
+# cluster's inverter on both inputs of the AND. The flag's next state is
+# (strobe or flag) unless the counters clear.
 note "\nConnections"
 set flag [dict get $meco_spares flop]
 set flag_net [new_net u_axi_regs.hit_drop_seen_q]
 set hold_n_net [new_net meco_hit_drop_seen_hold_n]
 set flag_next_net [new_net meco_hit_drop_seen_next]
-wire_pin [dict get $meco_spares aoi21] A1 [find_net [dict get $meco_nets entry_valid]]
-wire_pin [dict get $meco_spares aoi21] A2 [find_net [dict get $meco_nets entry_count]]
+if {[dict exists $meco_nets strobe_n]} {
+  set strobe_net [new_net meco_drop_strobe]
+  wire_pin [dict get $meco_spares inv] A [find_net [dict get $meco_nets strobe_n]]
+  wire_pin [dict get $meco_spares inv] Y $strobe_net
+  wire_pin [dict get $meco_spares aoi21] A1 $strobe_net
+  wire_pin [dict get $meco_spares aoi21] A2 $strobe_net
+} else {
+  wire_pin [dict get $meco_spares aoi21] A1 [find_net [dict get $meco_nets entry_valid]]
+  wire_pin [dict get $meco_spares aoi21] A2 [find_net [dict get $meco_nets entry_count]]
+}
 wire_pin [dict get $meco_spares aoi21] B1 $flag_net
 wire_pin [dict get $meco_spares aoi21] Y $hold_n_net
 wire_pin [dict get $meco_spares nor2] A [find_net [dict get $meco_nets clear]]
@@ -107,10 +116,10 @@ wire_pin [dict get $meco_scan_hop before] SCD $flag_net
 
 # Read the flag at STATUS[1]
 # The term is group 0, address bits 3:2 at 2 and the flag. The read data of
-# bit 1 is 0 at STATUS, so in a read fire the register takes the fire mux
-# output or the term, and otherwise its own output through the fire mux. The
-# OR sits behind the fire mux, so the old read data keeps its own driver, and
-# ahead of the hold buffers, which delay the term as they delay the read data.
+# bit 1 is 0 at STATUS, so the term is ORed into the read data ahead of the
+# fire mux, which passes it in a read fire only. The OR takes the load pin of
+# the read data net that the mapping chose, so the net keeps its driver, and
+# the buffers behind that pin delay the term as they delay the read data.
 set group_net [new_net meco_status_group]
 set word_flag_n_net [new_net meco_status_word_flag_n]
 set status_net [new_net meco_status_flag]
@@ -136,9 +145,9 @@ while {[dict exists $meco_spares delay_$number]} {
   set delayed_net $next_net
   incr number
 }
-wire_pin [dict get $meco_spares read_aoi21] A1 [find_net [dict get $meco_nets fire]]
+wire_pin [dict get $meco_spares read_aoi21] A1 $delayed_net
 wire_pin [dict get $meco_spares read_aoi21] A2 $delayed_net
-wire_pin [dict get $meco_spares read_aoi21] B1 [find_net [dict get $meco_nets fire_output]]
+wire_pin [dict get $meco_spares read_aoi21] B1 [find_net [dict get $meco_nets read_data]]
 wire_pin [dict get $meco_spares read_aoi21] Y $read_n_net
 wire_pin [dict get $meco_spares read_inv] A $read_n_net
 wire_pin [dict get $meco_spares read_inv] Y $read_net

@@ -237,6 +237,20 @@ class Netlist:
             raise MappingError(f"no transition table for {self.master(instance)} {output}")
         return max(lookup(table, INPUT_SLEW, load) for table in tables)
 
+    def new_net_slew(self, driver, sinks):
+        """Estimate the slow-corner transition of a new net from a spare's output"""
+        instance, output = driver
+        x, y = self.place(instance)
+        load = 0.0
+        for name, pin in sinks:
+            sink_x, sink_y = self.place(name)
+            load += self.drive.get(self.master(name), ({}, {}))[0].get(pin, 0.0)
+            load += WIRE_CAP * (abs(sink_x - x) + abs(sink_y - y))
+        tables = self.drive.get(self.master(instance), ({}, {}))[1].get(output)
+        if not tables:
+            raise MappingError(f"no transition table for {self.master(instance)} {output}")
+        return max(lookup(table, INPUT_SLEW, load) for table in tables)
+
 
 def find_instance(netlist, pattern):
     found = [name for name in netlist.components if re.fullmatch(pattern, name)]
@@ -416,6 +430,7 @@ def main():
             raise MappingError(f"no read data pin on {fire_mux}")
         read_data = netlist.value(netlist.net_of(fire_mux, data_pin))
         data_source = f"{netlist.net_of(fire_mux, data_pin)} at {data_pin}"
+        data_load = (fire_mux, data_pin)
         fire_output = netlist.net_of(fire_mux, "X")
         output_pin = "X"
 
@@ -439,6 +454,7 @@ def main():
             raise MappingError(f"{read_register} D comes from {fire_mux}, a nand2 that is not the fire mux")
         read_data = netlist.value(netlist.net_of(data_cell, "A1")) | netlist.value(netlist.net_of(data_cell, "A2"))
         data_source = f"A1 | A2 of {data_cell}"
+        data_load = (data_cell, "A1")
         fire_output = netlist.net_of(fire_mux, "Y")
         output_pin = "Y"
     else:
@@ -451,6 +467,27 @@ def main():
     read_load = read_loads[0]
     note(f"fire mux of STATUS[1]: {fire_mux}, read data {data_source}, output {fire_output} into "
          f"{read_load[0]}/{read_load[1]}, {len(hold_buffers)} hold buffers ahead of the register")
+
+    # Find where the STATUS term joins the read data
+    # The term is ORed into the read data ahead of the fire mux, which passes
+    # it in a read fire only. The net that gives up its load pin is routed
+    # again, so where it has wire on the held layers the join moves up through
+    # the buffers ahead of it. On the release 1.6 layout both the fire mux's
+    # output and its read data input use met4 in the crowded corner by the
+    # AXI ports, and the join lies at the input of a hold delay cell.
+    data_buffers = []
+    data_net = netlist.net_of(*data_load)
+    while netlist.nets[data_net]["layers"] & HELD_LAYERS:
+        instance, _ = netlist.driver[data_net]
+        loads = [pin for pin in netlist.nets[data_net]["pins"] if pin[0] != instance]
+        if not re.match(r"sky130_fd_sc_hd__(clkdlybuf|dlygate|dlymetal|clkbuf|buf)", netlist.master(instance)) \
+                or len(loads) != 1:
+            raise MappingError(f"read data net {data_net} has wire on the held layers and no buffer ahead of it")
+        data_buffers.append(instance)
+        data_load = (instance, "A")
+        data_net = netlist.net_of(instance, "A")
+    note(f"STATUS term joins the read data {data_net} at {data_load[0]}/{data_load[1]}, "
+         f"behind {len(data_buffers)} buffers")
 
     # Simulate the read decode and the counters' clear
     address = [netlist.values[f"s_axi_araddr[{bit}]"] for bit in range(12)]
@@ -481,18 +518,18 @@ def main():
     nearest = sorted(clusters, key=lambda cluster: distance(netlist.place(clusters[cluster]["aoi21"]), mux_place))
     crowding = kept_wiring(arguments.def_file, {cluster: cluster_box(netlist, clusters[cluster])
                                                 for cluster in nearest[:READ_CHOICES]})
-    # A cluster that a read tap or the fire mux could not reach within the slew budget is no choice.
+    # A cluster that a read tap, the read data or the join could not reach within the slew budget is no choice.
     choices = []
     for cluster in nearest[:READ_CHOICES]:
         spares = clusters[cluster]
         taps = [("read group not 0", ~group_zero & MASK, (spares["nor2"], "B")),
                 ("read address bit 2", address[2], (spares["nor2"], "A")),
-                ("read address bit 3", address[3], (spares["nand2"], "A")),
-                ("read fire", fire, (spares["aoi21"], "A1"))]
+                ("read address bit 3", address[3], (spares["nand2"], "A"))]
         try:
             for label, value, sink in taps:
                 pick_net(netlist, label, value, sink, quiet=True)
-            reachable = netlist.tap_slew(fire_output, [(spares["aoi21"], "B1")], [read_load]) <= SLEW_BUDGET
+            reachable = (netlist.tap_slew(data_net, [(spares["aoi21"], "B1")], [data_load]) <= SLEW_BUDGET
+                         and netlist.new_net_slew((spares["inv"], "Y"), [data_load]) <= SLEW_BUDGET)
         except MappingError:
             reachable = False
         if reachable:
@@ -515,7 +552,7 @@ def main():
     # reached the register 0.161 ns too soon, so there the term passes the
     # buffers of the read and flag clusters and of the two clusters nearest the
     # read cluster, about 0.3 ns at the fast corner.
-    delay_cells = [buffer for buffer in hold_buffers
+    delay_cells = [buffer for buffer in hold_buffers + data_buffers
                    if re.match(r"sky130_fd_sc_hd__(clkdlybuf|dlygate|dlymetal)", netlist.master(buffer))]
     delay_clusters = []
     if not delay_cells:
@@ -583,26 +620,35 @@ def main():
     count = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_count\\\[2\\\]\$\S+"), "Q"))
     flag_spares = {kind: clusters[cluster][kind] for role, (cluster, kind) in roles.items() if not role.startswith("read_")}
     read_spares = {kind: clusters[cluster][kind] for role, (cluster, kind) in roles.items() if role.startswith("read_")}
-    valid_net = pick_net(netlist, "entry valid", valid, (flag_spares["aoi21"], "A1"))
-    count_net = pick_net(netlist, "drop strobe or entry count bit 2", (valid & count, count),
-                         (flag_spares["aoi21"], "A2"))
+    # Take the inverted strobe where no net of the strobe reaches the flag
+    # On the release 1.6 layout the nearest net of the strobe lies 729 um from
+    # the flag cluster, while the counter beside it takes the strobe inverted.
+    # The flag cluster's inverter then drives both inputs of the a21oi's AND.
+    strobe_nets = {}
+    try:
+        strobe_nets["entry_count"] = pick_net(netlist, "drop strobe or entry count bit 2", (valid & count, count),
+                                              (flag_spares["aoi21"], "A2"))
+        strobe_nets["entry_valid"] = pick_net(netlist, "entry valid", valid, (flag_spares["aoi21"], "A1"))
+    except MappingError as error:
+        note(f"{error}, so the flag takes the inverted strobe through {clusters[flop_cluster]['inv']}")
+        strobe_nets = {"strobe_n": pick_net(netlist, "inverted drop strobe", ~(valid & count) & MASK,
+                                            (clusters[flop_cluster]["inv"], "A"))}
+        if clusters[flop_cluster]["inv"] in excluded:
+            raise MappingError(f"the flag cluster's inverter {clusters[flop_cluster]['inv']} is excluded")
+        roles["inv"] = (flop_cluster, "inv")
     clear_net = pick_net(netlist, "counters cleared (reset or clear)", ~keep & MASK, (flag_spares["nor2"], "A"))
     group_net = pick_net(netlist, "read group not 0", ~group_zero & MASK, (read_spares["nor2"], "B"))
     address_nets = [pick_net(netlist, f"read address bit {bit}", address[bit], (read_spares[kind], "A"))
                     for bit, kind in ((2, "nor2"), (3, "nand2"))]
-    fire_net = pick_net(netlist, "read fire", fire, (read_spares["aoi21"], "A1"))
 
-    # Check that the fire mux can drive the read cluster
-    # Its output loses the first hold buffer to the term's OR gate in the read
-    # cluster, so it is rerouted and must keep off the held layers.
-    if netlist.nets[fire_output]["layers"] & HELD_LAYERS:
-        raise MappingError(f"fire mux output {fire_output} has wire on the held layers")
-    slew = netlist.tap_slew(fire_output, [(read_spares["aoi21"], "B1")], [read_load])
-    if slew > SLEW_BUDGET:
-        raise MappingError(f"the fire mux {fire_mux} ({netlist.master(fire_mux)}) would reach about {slew:.2f} ns "
-                           f"at {read_spares['aoi21']}, over the {SLEW_BUDGET} ns budget")
-    note(f"fire mux output: {fire_output}, driven by {netlist.master(fire_mux)}, about {slew:.2f} ns at "
-         f"{read_spares['aoi21']}")
+    # Check that the read data reaches the read cluster and the join its load
+    slew = netlist.tap_slew(data_net, [(read_spares["aoi21"], "B1")], [data_load])
+    join_slew = netlist.new_net_slew((read_spares["inv"], "Y"), [data_load])
+    if max(slew, join_slew) > SLEW_BUDGET:
+        raise MappingError(f"the read data {data_net} would reach about {slew:.2f} ns at {read_spares['aoi21']} "
+                           f"and the join {join_slew:.2f} ns at {data_load[0]}, over the {SLEW_BUDGET} ns budget")
+    note(f"read data: {data_net}, driven by {netlist.master(netlist.driver[data_net][0])}, about {slew:.2f} ns at "
+         f"{read_spares['aoi21']}, and {join_slew:.2f} ns from {read_spares['inv']} to {data_load[0]}")
 
     # Check that the term's multiplexer has its A1 input tied low
     term_cluster = roles["read_mux2"][0]
@@ -653,20 +699,18 @@ def main():
         "spares": spares,
         "ties": ties,
         "nets": {
-            "entry_valid": valid_net,
-            "entry_count": count_net,
+            **strobe_nets,
             "clear": clear_net,
             "group_not_zero": group_net,
             "address_2": address_nets[0],
             "address_3": address_nets[1],
-            "fire": fire_net,
-            "fire_output": fire_output,
+            "read_data": data_net,
             "scan_in": scan_net,
             "scan_enable": enable_net,
         },
         "fire_mux": fire_mux,
-        "read_load": read_load[0],
-        "read_load_pin": read_load[1],
+        "read_load": data_load[0],
+        "read_load_pin": data_load[1],
         "read_register": read_register,
         "counter_register": counter_register,
         "scan_hop": {"chain": chain_index, "after": first, "before": second, "position": position + 1},

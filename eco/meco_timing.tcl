@@ -43,7 +43,8 @@ proc worst_slew {corner nets} {
 
 # Name the new paths by the nets they cross
 set flag_nets {u_axi_regs.hit_drop_seen_q}
-set next_nets {meco_hit_drop_seen_hold_n meco_hit_drop_seen_next}
+set next_nets [concat {meco_hit_drop_seen_hold_n meco_hit_drop_seen_next} \
+  [lmap net [get_nets -quiet meco_drop_strobe] {get_full_name $net}]]
 set delay_nets [lsort -dictionary [lmap net [get_nets -quiet meco_status_delay_*] {get_full_name $net}]]
 set read_nets [concat {meco_status_group meco_status_word_flag_n meco_status_flag} $delay_nets \
   {meco_read_data_1_n meco_read_data_1}]
