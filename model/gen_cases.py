@@ -1381,6 +1381,167 @@ def reused_bins() -> Case:
     return phase
 
 
+# Hits for held bins in every layer, with every matched bit seen at the outputs
+# Each event's track is straight across the boundary of bins 15 and 16 in even events and of
+# bins 47 and 48 in odd events, in every layer and in both passes, so the hits of event e in
+# all four macros of its bank wait behind the pass two of e-2. The two bins of a pair differ
+# in every bin bit, so the key hits below take both values of phi bits 8 to 12.
+# One layer of each event has four hits in both bins, so that every pass-one burst lasts 8
+# beats and the pass two of e-2 issues only after the last hit of e, as in reused_bins. Of the
+# other layers, one has two hits in both bins and two have one. The full layer moves on every
+# second event, so each macro takes each of these counts. In every layer one key hit lies
+# inside the pass-two window and the others lie 64 or more from the centre in phi, so the key
+# hit alone decides the layer's match flags and residual. The key hits come last in their
+# event, so that each is written after the reads of its event's pass one and is answered from
+# its queue.
+# Each key hit is placed to take a value of a stored bit that no earlier key hit of its macro
+# took. Its z lies on the edge of the z window where that helps, so that forcing a low z bit
+# to the other value takes the hit out of the window.
+LAYER_PAIRS = (15, 47)
+LAYER_EVENTS = 40
+LAYER_CANDIDATES = 32
+MATCHED_BITS = 26
+
+
+def layer_track(rng: random.Random, low_bin: int) -> int:
+    phi = (low_bin + 1) * 256 + rng.randint(-9, 9)
+    return random_track(rng, phi0=phi * 4, curv=0, z0=rng.randint(-1500, 1500), cot=rng.randint(-400, 400))
+
+
+def forced(word: int, bit: int, value: int) -> int:
+    return word | 1 << bit if value else word & ~(1 << bit)
+
+
+def key_changes(phi: int, z: int, centre: int, half_width: int, zc: int, z_width: int) -> set:
+    # Stored bits and values that change the key hit's residual or take it out of the window
+    word = (z & 0xFFF) << 14 | phi
+    changes = set()
+    for bit in range(MATCHED_BITS):
+        value = 1 - (word >> bit & 1)
+        other = forced(word, bit, value)
+        dphi = km.signed((other & 0x3FFF) - centre, 14)
+        dz = km.signed(other >> 14, 12) - zc
+        if abs(dphi) > half_width or abs(dz) > z_width or dphi != phi - centre:
+            changes.add((bit, value))
+    return changes
+
+
+def layer_counts(offset: int) -> List[int]:
+    full = offset // 2 % km.LAYERS
+    return [4 if layer == full else 2 if layer == (full + 2) % km.LAYERS else 1 for layer in range(km.LAYERS)]
+
+
+def layer_hits(rng: random.Random, word: int, config: km.Config, layer: int, low_bin: int, count: int,
+               covered: set) -> Tuple[List[int], int]:
+    window = km.project(km.Track.from_word(word), config, layer)
+    width = window.width >> 2
+    boundary = (low_bin + 1) * 256
+
+    # Draw key hits, half of them on an edge of the z window, and keep the one with most new values
+    best = None
+    for _ in range(LAYER_CANDIDATES):
+        phi = window.phi + rng.randint(-width, width)
+        if rng.random() < 0.5:
+            dz = rng.choice((1, -1)) * (window.z_width - rng.randrange(window.z_width // 2))
+        else:
+            dz = rng.randint(-window.z_width, window.z_width)
+        z = window.z + dz
+        if not -2048 <= z <= 2047:
+            continue
+        fresh = len(key_changes(phi, z, window.phi, width, window.z, window.z_width) - covered)
+        if best is None or fresh > best[0]:
+            best = (fresh, phi, z)
+    _, key_phi, key_z = best
+    covered |= key_changes(key_phi, key_z, window.phi, width, window.z, window.z_width)
+
+    # Place the others so that each bin holds count hits
+    low_count = count - 1 if key_phi < boundary else count
+    phis = [rng.randint(boundary - 256, window.phi - 64) for _ in range(low_count)]
+    phis += [rng.randint(window.phi + 64, boundary + 255) for _ in range(2 * count - 1 - low_count)]
+    others = [make_hit(rng, layer, phi, rng.randint(-2048, 2047)) for phi in phis]
+    return others, make_hit(rng, layer, key_phi, key_z)
+
+
+def layer_outputs(case: Case, hits: Sequence[km.Transfer]) -> Tuple[List[int], List[int]]:
+    result = km.run(case.tracks.transfers, hits, config=case.config)
+    return result.roi, result.refined
+
+
+def reused_layer_case(first: int, name: str) -> Case:
+    rng = random.Random(1019)
+    case = Case(name, config=REUSED_CONFIG)
+    covered = {(layer, bank): set() for layer in range(km.LAYERS) for bank in range(2)}
+    reads = []
+    for offset in range(LAYER_EVENTS):
+        low_bin = LAYER_PAIRS[offset % 2]
+        word = layer_track(rng, low_bin)
+        others = []
+        keys = []
+        for layer, count in enumerate(layer_counts(offset)):
+            taken = covered[layer, offset % 2] if offset >= 2 else set()
+            layer_others, key = layer_hits(rng, word, case.config, layer, low_bin, count, taken)
+            others += layer_others
+            keys.append(key)
+        rng.shuffle(others)
+        rng.shuffle(keys)
+        case.tracks.add(first + offset, [word], TRACK_GAP)
+        case.hits.add(first + offset, others + keys, HIT_GAP)
+        reads.append((offset, word, low_bin))
+
+    # Keep the second track 16 cycles behind the first, as in bank_rates
+    case.tracks.gaps[1] += 1
+    case.syncs.append((len(case.tracks), 0))
+    case.sync()
+    case.checkpoint((0, 0))
+
+    # Check that both passes read the pair of the event's bank in every layer, with the planned hits in each bin
+    events = km.file_hits(case.hits.transfers)
+    for offset, word, low_bin in reads:
+        result = km.process_track(0, word, events[offset].filing, case.config)
+        for layer, window in enumerate(result.windows):
+            bins = [bin6 for _, bin6 in window.read_set]
+            second = km.window_bins(result.phi2[layer], result.w2[layer])
+            counts = [len(events[offset].filing.get((layer, bin6), [])) for bin6 in bins]
+            planned = [layer_counts(offset)[layer]] * 2
+            if (bins != [low_bin, low_bin + 1] or {bin6 >> 5 for bin6 in bins} != {offset % 2} or list(second) != bins
+                    or counts != planned or events[offset].drops):
+                raise RuntimeError(f"{name}: track {word:016x} of event {offset} reads bins {bins} and {second} "
+                                   f"of layer {layer} with {counts} hits, not {planned} in bins {low_bin} and "
+                                   f"{low_bin + 1} of bank {offset % 2}")
+            if not result.m2 >> layer & 1:
+                raise RuntimeError(f"{name}: track {word:016x} of event {offset} has no pass-two match in layer {layer}")
+
+    # Check that forcing any matched bit of one macro's queued hits changes an output
+    # The first two events follow bins of the case before, so their hits do not wait. Bit 13
+    # equals the bank bit in every hit that the interface allows, so that bit cannot differ in
+    # one direction.
+    plain = layer_outputs(case, case.hits.transfers)
+    first_waiting = 2 * 16
+    for layer in range(km.LAYERS):
+        for bank in range(2):
+            for bit in range(MATCHED_BITS):
+                for value in range(2):
+                    hits = list(case.hits.transfers[:first_waiting])
+                    for transfer in case.hits.transfers[first_waiting:]:
+                        hit = km.Hit.from_word(transfer.word)
+                        if hit.layer == layer and hit.bin6 >> 5 == bank:
+                            transfer = transfer._replace(word=forced(transfer.word, bit, value))
+                        hits.append(transfer)
+                    same = layer_outputs(case, hits) == plain
+                    if same != (bit == 13 and value == bank):
+                        raise RuntimeError(f"{name}: bit {bit} forced to {value} in macro {2 * layer + bank} "
+                                           f"{'leaves' if same else 'changes'} the outputs")
+    return case
+
+
+def reused_layers() -> Case:
+    # reused_layer_case after reused_bins, at the end of the held_bins run
+    parent = reused_bins()
+    phase = reused_layer_case(next_event(parent), "reused_layers")
+    check_phase(parent, phase)
+    return phase
+
+
 # Hits of several events queued for one word
 # The bench stalls the ROI link, so the two fillers of the first event take 8 of the 10 ROI
 # credits and the pass two of the holder, the one track of the next event, cannot issue. It
@@ -1759,7 +1920,7 @@ def order_skips() -> Case:
 
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
-        axi_radii, handover_age, full_windows, reused_bins, stacked_hits, order_reset_lead, order_reset_pause,
+        axi_radii, handover_age, full_windows, reused_bins, reused_layers, stacked_hits, order_reset_lead, order_reset_pause,
         order_reset_held, order_skips, order_reset_both]
 
 
