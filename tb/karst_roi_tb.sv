@@ -2329,14 +2329,13 @@ module karst_roi_tb;
   // 20 cycles before the event's last hit. The rates and their limits are those of
   // bank_rate_phase.
   localparam int REUSED_HIT_DELAY = 5;
-  localparam int REUSED_PARTS = 2;
 
   int hit_refusals = 0;
   always @(posedge clk)
     if (hit_valid && !hit_ready_s)
       hit_refusals++;
 
-  task automatic reused_bin_phase();
+  task automatic reused_bin_phase(int parts);
     int first_track;
     int first_hit;
     int last_hit;
@@ -2347,10 +2346,10 @@ module karst_roi_tb;
     longint lead_most;
     real hit_rate;
     real track_rate;
-    check(sync_total == 2 * REUSED_PARTS, $sformatf("case %s has %0d sync points, the phase takes %0d", test_name,
-                                                   sync_total, 2 * REUSED_PARTS));
+    check(sync_total == 2 * parts, $sformatf("case %s has %0d sync points, the phase takes %0d", test_name,
+                                            sync_total, 2 * parts));
     write_staged(0);
-    for (int part = 0; part < REUSED_PARTS; part++) begin
+    for (int part = 0; part < parts; part++) begin
       first_track = track_next;
       first_hit = hit_next;
       track_first_edge = -1;
@@ -2448,7 +2447,7 @@ module karst_roi_tb;
       "axi": phases = '{"axi_radii"};
       "roi_stall": phases = '{"stacked_hits"};
       "handover": phases = '{"handover_age"};
-      "held_bins": phases = '{"full_windows", "reused_bins"};
+      "held_bins": phases = '{"full_windows", "reused_bins", "reused_layers"};
       "core_reset": phases = '{"order_reset_lead", "order_reset_pause", "order_reset_held"};
       "realign": phases = '{"order_skips"};
       "axi_reset": phases = '{"order_reset_both"};
@@ -2460,7 +2459,8 @@ module karst_roi_tb;
         "axi_radii": radii_phase();
         "handover_age": queue_age_phase();
         "full_windows": bank_rate_phase();
-        "reused_bins": reused_bin_phase();
+        "reused_bins": reused_bin_phase(2);
+        "reused_layers": reused_bin_phase(1);
         "stacked_hits": stacked_hit_phase();
         "order_reset_both": both_reset_phase();
         default: order_phase(phases[index]);
