@@ -1624,8 +1624,9 @@ Run               Content and pass condition
 ``held_bins``     hits sorted by macro against held bins. Prints
                   ``held_hit_interval`` (at most 1.0). Then the case
                   ``full_windows``, with full windows in one bank at the
-                  sustained rates, and the case ``reused_bins``, with hits
-                  for bins that the event two before holds
+                  sustained rates, the case ``reused_bins``, with hits
+                  for bins that the event two before holds, and the case
+                  ``reused_layers``, with such hits in all eight macros
 ================  ===========================================================
 
 Every run holds both output streams to the rule of the interface
@@ -1691,6 +1692,25 @@ Case                    Content
                         must meet the rates of ``full_windows``, with every
                         first track taken no later than the last hit of its
                         event
+``reused_layers``       40 events of one track with the configuration of
+                        ``reused_bins``. Every track is straight across bins 15
+                        and 16 of bank 0 in even events and bins 47 and 48 of
+                        bank 1 in odd events, in every layer and both passes, so
+                        that the hits of each event in all four macros of its
+                        bank wait behind the pass two of the event two before.
+                        One layer has four hits in each bin, so that every
+                        pass-one burst lasts 8 beats, one layer has two and two
+                        layers have one, and the full layer moves on every
+                        second event. In each layer one hit lies inside the
+                        pass-two window and the others lie 64 or more from the
+                        centre in phi. The hits inside come last in their
+                        event, so they are read from the write queue. The
+                        generator checks that forcing any of bits 25:0 of the
+                        queued hits of one macro to either value changes an
+                        output, except bit 13 forced to the bank bit, which
+                        every hit already carries. The hits and tracks come as
+                        in ``reused_bins``, and the case must meet the rates of
+                        ``full_windows``
 ``stacked_hits``        eleven events with the ROI link stalled. Two tracks of the
                         first event take 8 ROI credits, so the pass two of the
                         one track of the second event cannot issue and holds bins
