@@ -1726,6 +1726,7 @@ Case                    Content
                         been quiet for 300 cycles. The stream must have stopped
                         before its end, with only the first event's tracks out
                         and 8 records held
+``order_reset_lead``    one hit of the first event e without ``hit_last``, then
                         markers of e to e+6 and a track of e+7. The track must
                         wait 200 cycles, then through a core reset, and 200
                         cycles more while three more hits of e come. Tracks e+7
