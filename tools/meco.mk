@@ -37,7 +37,7 @@ meco: $(ECO_FILL_LAYER_MAP)
 	@echo "meco: mapping the patch onto the spare cells of $(MECO_START_DEF)"
 	python3 eco/meco_map.py --def $(MECO_START_DEF) --chains $(MECO_CHAINS) \
 		--json $(MECO_DIR)/karst_roi_meco_map.json --tcl $(MECO_DIR)/karst_roi_meco_map.tcl \
-		--chains-out $(MECO_DIR)/scan_chains.txt --exclude eco/meco_exclude.txt
+		--chains-out $(MECO_DIR)/scan_chains.txt
 	@echo "meco: connecting the spares and routing the touched nets with $(MECO_THREADS) threads, log in $(MECO_WORK)/logs"
 	$(MECO_LAYOUT) run RUN_LOG_NAME_STEM=meco RUN_SCRIPT=$(CURDIR)/eco/meco.tcl \
 		MECO_BASE_DB=$(abspath $(MECO_START_DB)) MECO_MAP=$(abspath $(MECO_DIR))/karst_roi_meco_map.tcl \
