@@ -1454,21 +1454,25 @@ the new chain list. The stage ``eco/meco.tcl`` connects the spares, and
 
 The read term uses five cells of the read cluster. Of the three clusters whose
 ``a21oi_2`` lies nearest the fire mux, it is the one with the fewest kept met1
-and met2 wire pieces over its cells among those that every read tap and the
-fire mux output can reach within the slew budget, because the stage's router
-cannot move a kept wire that covers a spare's pin. The flag uses three cells
-of the spare cluster nearest the read cluster. A spare named in
-``eco/meco_exclude.txt`` is never used, and its role goes to a free spare of
-the same kind in the nearest cluster that has one. In release 1.5 the term's
-``mux2_2`` comes from the flag cluster in this way, because the read cluster's
-output pin lies under five kept met1 wires.
+and met2 wire pieces over its cells among those that every read tap, the old
+read data and the join can reach within the slew budget, because the stage's
+router cannot move a kept wire that covers a spare's pin. The flag uses three
+or four cells of the spare cluster nearest the read cluster. The mapping can
+take a list of spares that it must not use, and gives the role of such a spare
+to a free spare of the same kind in the nearest cluster that has one. The
+release 1.6 layout needs no such list, and ``eco/meco_exclude.txt`` holds the
+spare that the release 1.5 layout needed.
 
 ============================  ===================================================
 Spare                         Function
 ============================  ===================================================
 flag cluster ``sdfrtp_1``     ``hit_drop_seen``, on the ungated ``clk`` tree
                               already, reset input left tied high
-flag cluster ``a21oi_2``      not (drop strobe or flag), from the hit writer's
+flag cluster ``inv_2``        the drop strobe, from the inverted strobe that
+                              the ``HIT_DROPS`` counter takes, where no net of
+                              the strobe itself comes within reach
+flag cluster ``a21oi_2``      not (drop strobe or flag), from the ``inv_2`` on
+                              both inputs of its AND, or from the hit writer's
                               ``entry_valid`` and ``entry_count[2]``, or
                               ``entry_valid`` and a net of the strobe itself
 flag cluster ``nor2_2``       next state, 0 while the counters clear (``rst_n``
@@ -1478,18 +1482,24 @@ read cluster ``nand2_2``      not (address bit 3 and flag)
 read cluster ``mux2_2``       the ``STATUS[1]`` term, the group decode where the
                               ``nand2_2`` output is low and the tied-low ``A1``
                               elsewhere
-read cluster ``a21oi_2``      not (read fire and term, or the fire mux output)
-read cluster ``inv_2``        the new read data, into the first hold buffer of
-                              ``s_axi_rdata[1]``
+read cluster ``a21oi_2``      not (term, or the old read data of bit 1)
+read cluster ``inv_2``        the new read data, into the pin that the old read
+                              data fed ahead of the fire mux
 ============================  ===================================================
 
-The read data of bit 1 is 0 at ``STATUS``, so in a read fire the register
-takes the old read data or the term, and otherwise its own output through
-the fire mux. The OR therefore sits behind the fire mux. The old read data
-keeps its own wire to the fire mux, and only the fire mux output is rerouted,
-to the read cluster and back to the first hold buffer. The read fire is
-tapped from the net at the fire mux's enable pin or another net of the same
-function.
+The read data of bit 1 is 0 at ``STATUS``, so the term is ORed into the read
+data ahead of the fire mux, which passes it in a read fire only. The join takes
+the load pin of the read-data net at the fire mux, and that net is routed
+again, so where it has wire on ``met4`` the join moves up through the buffers
+ahead of it. On the release 1.6 layout the fire mux's read-data input and
+output both use ``met4`` in the crowded corner by the AXI ports, and the join
+lies at the input of the ``dlygate4sd3_1`` in front of the fire mux.
+
+The drop strobe is tapped where it is strong and near. On the release 1.6
+layout every net of the strobe lies 637 um or more from the flag cluster, and
+the nearest net that carries it inverted, 29 um off, feeds the ``HIT_DROPS``
+counter. The flag cluster's ``inv_2`` then takes that net and drives both
+inputs of the ``a21oi_2``'s AND.
 
 A tapped net gets a branch to the read or flag cluster, which lie on a grid
 of about 191 um, so a weak driver can pass the ECO revision's transition
@@ -1500,14 +1510,14 @@ slow corner. The mapping therefore estimates each tap's transition at the
 slow corner from the driver's table, the pins and 0.3 fF per um of wire
 (half the perimeter of the net's cells, plus the branch from its nearest
 cell). It takes the nearest net of each function whose estimate is under
-0.8 ns, and stops if the fire mux output would pass that. The estimate came
+0.8 ns, and stops if the old read data or the join would pass that. The estimate came
 within a quarter of the timed transition on the taps of release 1.4, and the
 timing step below is the judge.
 
-The term reaches the register through the read path's own hold buffers,
-because it joins the read data ahead of them. Where a delay cell
+The term reaches the register through the buffers between the join and the
+register, because it joins the read data ahead of them. Where a delay cell
 (``dlygate``, ``clkdlybuf`` or ``dlymetal``) is among them, as on the release
-1.4 layout, no spare buffer is used, and the ``STATUS`` read from
+1.4 and 1.6 layouts, no spare buffer is used, and the ``STATUS`` read from
 ``s_axi_araddr[2]`` keeps 0.247 ns of hold slack at the fast corner. Where
 the fire mux drives the register with no delay cell between, as on the first
 layout of run 17, the address bits reached the register 0.161 ns too soon and
@@ -1535,9 +1545,9 @@ that can size or insert a cell runs. Each touched net is one of three kinds:
 
 * A new net has no wire yet.
 * A net that only gains a pin keeps its wires and gets a branch.
-* A net that loses a pin (a tie net, the fire mux output, the scan net of the
-  hop) is unwired and routed again, and must have no wire on ``met4`` and
-  above.
+* A net that loses a pin (a tie net, the read data at the join, the scan net
+  of the hop) is unwired and routed again, and must have no wire on ``met4``
+  and above.
 
 The router would move or rip up neighbouring wires and clock trunks to make
 room. The stage therefore routes in a scratch copy of the design. The patch
@@ -1548,7 +1558,7 @@ obstructions, the cells and wires outside are left out, and the area beyond
 the window is fenced on every layer. The touched nets keep all their wires.
 The new and rerouted nets, and the branched nets with no wire above
 ``met3``, are held to ``met1`` to ``met3``, since on the release 1.4 layout
-the branch of the read fire net otherwise climbed to ``met4``. The router
+the branch of a tapped net otherwise climbed to ``met4``. The router
 cures antennas with metal alone,
 because the spares have no diode and a diode would be a new cell, and the
 stage fails on any routing or antenna violation and on any change of the cell
