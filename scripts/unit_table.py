@@ -24,14 +24,19 @@ if not total_match:
 total = int(total_match.group(1))
 
 # Fold the variants of a unit together
+# Synthesis keeps one module for all copies of a unit, or one variant for each
+# copy once constants differ between them, so only a lone module stands for
+# every copy.
+variants = Counter(module.split("$")[0] for module, _ in found)
 cells = Counter()
 copies = Counter()
 for module, count in found:
     unit = module.split("$")[0]
     if unit == "design":
         continue
-    copies[unit] += INSTANCES.get(unit, 1)
-    cells[unit] += int(count) * INSTANCES.get(unit, 1)
+    instances = INSTANCES.get(unit, 1) if variants[unit] == 1 else 1
+    copies[unit] += instances
+    cells[unit] += int(count) * instances
 
 counted = sum(cells.values())
 if counted != total:
