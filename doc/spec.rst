@@ -616,46 +616,53 @@ carry-save stages of the projector and window update and the ungated ROI output
 register add about 2,500 cells to the 46,369 that the release 1.3 RTL gives
 against the same constraints. Release 1.5 adds the event-order unit and
 seven-bit event numbers and synthesizes to 49,565 cells with
-565,808 um\ :sup:`2` (run 25). The 38,000-cell figure of the requirements is
+565,808 um\ :sup:`2` (run 25). Release 1.6 answers reads of queued hits from
+the write queues and synthesizes to 52,537 cells with 599,137 um\ :sup:`2`
+(run 28). The compare and select beside each write queue and the three
+forwarding registers of each hit bank account for most of the 2,972 cells
+added. The 38,000-cell figure of the requirements is
 an estimate, so the design is neither padded nor cut to meet it. The spare
 cells of section `Spare cells`_ are added in the layout, after synthesis, and
 are not part of these counts.
 
 The share of each unit comes from a synthesis of the frozen RTL with every
 unit kept whole (``make unit-counts``). Because no logic is shared across the
-unit borders there, its total of 47,855 cells, macros included, is about 2.1%
-below the flat netlist's.
+unit borders there, its total of 52,224 cells, macros included, is about 0.6%
+below the flat netlist's. Each hit bank is synthesized on its own there,
+because the constant bits of its forwarded word differ, and the table counts
+the eight.
 
 =========================  ======  ======  ======
 Unit                       Copies  Cells   Share
 =========================  ======  ======  ======
-``karst_hit_writer``       1       19,167  40.1%
-``karst_projector``        1       6,667   13.9%
-``karst_context_table``    1       5,193   10.9%
-``karst_pass_scheduler``   1       5,021   10.5%
-``karst_window_update``    1       2,725   5.7%
-``karst_window_matcher``   4       2,251   4.7%
-``karst_refit``            1       1,836   3.8%
-``karst_axi_regs``         1       1,722   3.6%
-``karst_roi_out``          1       1,144   2.4%
-``karst_track_out``        1       1,066   2.2%
-``karst_hit_bank``         8       664     1.4%
-``karst_track_in``         1       352     0.7%
-top-level glue             1       47      0.1%
+``karst_hit_writer``       1       21,912  42.0%
+``karst_projector``        1       6,455   12.4%
+``karst_context_table``    1       5,276   10.1%
+``karst_pass_scheduler``   1       5,231   10.0%
+``karst_window_update``    1       2,761   5.3%
+``karst_window_matcher``   4       2,266   4.3%
+``karst_refit``            1       1,829   3.5%
+``karst_axi_regs``         1       1,687   3.2%
+``karst_hit_bank``         8       1,584   3.0%
+``karst_roi_out``          1       1,151   2.2%
+``karst_track_out``        1       1,127   2.2%
+``karst_event_order``      1       587     1.1%
+``karst_track_in``         1       321     0.6%
+top-level glue             1       37      0.1%
 =========================  ======  ======  ======
 
-The hit writer and the context table hold 24,360 cells between them, about
-half of the design. The other units come to 23,495 cells, so the estimate would
-leave the two about 14,500 cells. The hit writer is large because its state
+The hit writer and the context table hold 27,188 cells between them, about
+half of the design. The other units come to 25,036 cells, so the estimate would
+leave the two about 13,000 cells. The hit writer is large because its state
 must be read and written in the same cycle at one hit per cycle. Its 512
 occupancy counters (8 macros, 2 halves, 32 bins, 3 bits each) are 1,536
 flip-flops with the multiplexers that give the scheduler any bin's count in
 one cycle, and each of the eight write queues keeps fixed slots with an age
-matrix so that a macro's write port takes the oldest hit without a search. The
-context table keeps the whole context of each track in flight in flip-flops,
-about 250 bits an entry, from its arrival until its refined track leaves, and
-costs about 430 cells an entry. Its entry count is already at the throughput
-floor.
+matrix so that a macro's write port takes the oldest hit without a search, and
+compares every entry with its macro's read address. The context table keeps
+the whole context of each track in flight in flip-flops, about 250 bits an
+entry, from its arrival until its refined track leaves, and costs about 430
+cells an entry. Its entry count is already at the throughput floor.
 
 Floorplan
 =========
@@ -690,12 +697,15 @@ adds goes to the margins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``98ebd2c``, release 1.5. Its reasons are the
-failing cases 48 to 52 of the design review: the event order broke after core
-resets and hit-stream skips, and events of one or two tracks with full
-windows in one bank missed one hit per cycle. The changes are those of
-sections `Events and halves`_, `Event order`_, `Read slots and pass
-scheduling`_ and `Read slots`_. Release 1.4 was frozen at commit ``d8a42b9``,
+The RTL is frozen at commit ``cd1149b``, release 1.6. Its reason is the
+failing case 59 of the design review: events of one or two tracks with full
+windows in one bank missed one hit per cycle when their hits fell in the bins
+that the pass two of the event two before still held. The changes are those
+of sections `Hit storage`_, `Events and halves`_ and `Write queues`_.
+Release 1.5 was frozen at commit ``98ebd2c``, with the failing cases 48 to 52
+as its reason, the event order and the read-slot loop, and the changes of
+sections `Event order`_, `Read slots and pass scheduling`_ and `Read
+slots`_. Release 1.4 was frozen at commit ``d8a42b9``,
 the fast grade, with run 19 as its reason, which timed the release 1.3 layout
 in ``func_fast`` and found 271 failing endpoints at the slow corner, worst
 -0.807 ns, in the groups that the changes of sections `Configuration
@@ -2017,16 +2027,27 @@ cannot return within 32 cycles of the edge that accepts the event's last hit.
 Mutants
 -------
 
-The design's testbench alone catches all 30 mutants that sign-off draws from
-the release 1.5 RTL over all modules and all 20 of those in control logic
-(run 26). That is the figure at a release, where the second testbench does
-not count, and its bar is 26 and 14. Before the phase ``order_reset_both``,
-two mutants of that draw survived, both in ``karst_event_order``. Mutant 19
-flips bit 4 of the number that the first track takes from the first hit
-after a reset of both domains, for port event 8 only, and mutant 94 holds the
-track stall for one cycle after every accepted track. The phase catches
-mutant 19 in its round of port event 8, and mutant 94 by its check that four
-tracks offered back to back are taken at consecutive edges (run 25).
+The design's testbench alone catches 29 of the 30 mutants that sign-off draws
+from the release 1.6 RTL over all modules and all 20 of those in control
+logic (run 28). That is the figure at a release, where the second testbench
+does not count, and its bar is 26 and 14. The mutant that survives, mutant 9,
+holds bit 13 of the first forwarding register of ``u_bank_3`` at 1. That bank
+holds layer 1, bank 1, and bit 13 of a stored word is the top bit of phi,
+which the source must send equal to the bank (interface specification,
+section Hit word). Every hit of bank 1 carries it at 1, so no input that the
+interface allows shows the mutant. The generator of ``reused_layers`` checks with the
+reference model that forcing any other used bit of a forwarded hit, on any
+macro, changes an output. Before that phase, mutant 22 survived as well: it
+keeps macro 6 from answering reads from its queue, and the phase catches it
+by its refined-track compare (run 27).
+
+The release 1.5 draw was caught in full once the phase ``order_reset_both``
+was added. Its mutant 19 flips bit 4 of the number that the first track takes
+from the first hit after a reset of both domains, for port event 8 only, and
+its mutant 94 holds the track stall for one cycle after every accepted track.
+The phase catches mutant 19 in its round of port event 8, and mutant 94 by its
+check that four tracks offered back to back are taken at consecutive edges
+(run 25).
 
 With the testbench of release 1.4.1 the design's testbench alone caught all
 30 mutants of the release 1.4 draw (run 24). In release 1.4 the design's
