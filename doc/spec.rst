@@ -1283,7 +1283,10 @@ layer until its reads issue. With T = 10 the last pass-one read issues at cycle
 same port, reads in cycles 168 to 175. Hits of event e+2 start at 160. A held
 bin can take only four useful hits, so each macro has at most 8 useful hits
 waiting for held bins, which its 8-entry queue holds while hits for free bins
-pass them. The hit stream therefore keeps one hit per cycle. Under output back
+pass them. With one track per event, the hits of an event that wait for the
+pass two of the event two before are written by the time the hits of the next
+event in the same half arrive (section `Read slots`_), so they do not add to
+these 8. The hit stream therefore keeps one hit per cycle. Under output back
 pressure more tracks can hold bins, and ``hit_ready`` may fall.
 
 Projector
