@@ -965,6 +965,8 @@ Gate                                                                  Gates  Reg
 ``u_hit_writer.u_spare_gate``                                         1      45         the head stalls while a hit moves in      0.00
 ``u_bank_*.u_write_gate``                                             8      40         a write request                           10.06 to 10.96
 ``u_bank_*.u_capture_gate``                                           8      32         read data returns from the macro          16.45 to 18.86
+``u_bank_*.g_forward[*].u_forward_gate``                              24     26         a read answered from the write queue      0.00
+                                                                                        (stage 0), or the stage before valid
 ``u_scheduler.u_head_gate``                                           1      250        a context entry is popped                 5.48
 ``u_scheduler.g_slot[*].u_allocation_gate``                           4      163        pass one allocates the slot               1.36 to 1.39
 ``u_scheduler.g_slot[*].u_track_gate``                                4      30         allocation, or a refit result for the     2.71 to 2.77
@@ -998,11 +1000,12 @@ Gate                                                                  Gates  Reg
 ``u_axi_regs.g_layer[*].u_refit_gate``                                4      16         ``REFIT`` word written or reset           0.12
 ====================================================================  =====  =========  ========================================  ==============
 
-There are 209 gates over 13,892 registers. The queue entries, the
-refined-track buffer and the spare registers of the track input, the hit
-writer and the refined-track output stay shut in the ``workload`` run, because
-no hit waits for a held bin and neither output stalls there, and they open in
-the ``held_bins``, ``roi_stall`` and ``ref_stall`` runs. Every ROI record is
+There are 233 gates over 14,519 registers. The forwarding registers of the
+hit banks keep the 26 bits of a hit that the matcher reads. They, the queue
+entries, the refined-track buffer and the spare registers of the track input,
+the hit writer and the refined-track output stay shut in the ``workload`` run,
+because no hit waits for a held bin and neither output stalls there, and they
+open in the ``held_bins``, ``roi_stall`` and ``ref_stall`` runs. Every ROI record is
 written to an entry of the ROI buffer (section `Output credits`_), so each of
 the 10 entries opens on a tenth of the record share of 21.93%.
 The configuration copies open only in the two edges in which the synchronized
