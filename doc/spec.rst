@@ -1245,9 +1245,9 @@ Every corner times the macro from its typical view, because the kit gives no
 other. The derate on its delays is a margin on that view, not a bound of the
 slow corner, and the read from ``clk1`` to ``dout1`` at ss, 1.60 V, 100 C is
 therefore not bounded. It stands as an open item in ``signoff/pending``. In run
-25 the capture registers kept +2.892 ns of setup slack in ``func_fast`` at the
+28 the capture registers kept +2.964 ns of setup slack in ``func_fast`` at the
 slow corner, timed on the router's extracted wires. A slow-corner read that
-comes up to about 2.8 ns later than the derated typical view still meets them.
+comes up to about 2.9 ns later than the derated typical view still meets them.
 
 Read slots
 ----------
