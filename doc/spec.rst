@@ -617,10 +617,10 @@ register add about 2,500 cells to the 46,369 that the release 1.3 RTL gives
 against the same constraints. Release 1.5 adds the event-order unit and
 seven-bit event numbers and synthesizes to 49,565 cells with
 565,808 um\ :sup:`2` (run 25). Release 1.6 answers reads of queued hits from
-the write queues and synthesizes to 52,537 cells with 599,137 um\ :sup:`2`
-(run 28). The compare and select beside each write queue and the three
-forwarding registers of each hit bank account for most of the 2,972 cells
-added. The 38,000-cell figure of the requirements is
+the write queues and synthesizes to 52,529 cells and the eight macros, with
+599,137 um\ :sup:`2` (run 28). The compare and select beside each write queue
+and the three forwarding registers of each hit bank account for most of the
+2,964 cells added. The 38,000-cell figure of the requirements is
 an estimate, so the design is neither padded nor cut to meet it. The spare
 cells of section `Spare cells`_ are added in the layout, after synthesis, and
 are not part of these counts.
@@ -628,7 +628,7 @@ are not part of these counts.
 The share of each unit comes from a synthesis of the frozen RTL with every
 unit kept whole (``make unit-counts``). Because no logic is shared across the
 unit borders there, its total of 52,224 cells, macros included, is about 0.6%
-below the flat netlist's. Each hit bank is synthesized on its own there,
+below the flat netlist's 52,537. Each hit bank is synthesized on its own there,
 because the constant bits of its forwarded word differ, and the table counts
 the eight.
 

@@ -88,7 +88,7 @@ before. ``flow/cts.tcl`` does that now.
 Placement and congestion
 ------------------------
 
-The new netlist is 2,972 cells larger (52,537 against 49,565) and places
+The new netlist is 2,964 cells larger (52,529 against 49,565) and places
 differently. The occupancy counters moved from about (728, 885) um to the
 north-east corner at (2,503, 1,335) um, and the context table from (1,872,
 1,037) to (1,106, 754) um. The projector moved west, so the configuration
