@@ -56,12 +56,12 @@ block's clock pin, so the source latency of ``axi_clk`` is not in it. It is
 taken midway between the early and the late arrival, so it holds no on-chip
 variation derate. The skew is the largest arrival less the smallest. The
 external delays in section Port budgets count from the mean of all registers
-of the clock. The registers of ``clk`` include the 135 spare flip-flops
+of the clock. The registers of ``clk`` include the 139 spare flip-flops
 (section Port registers and spare cells), which are sinks of the ungated tree.
 The macros have a typical Liberty view only, so the arrivals at their clock
 pins are estimates (specification, section Margins).
 
-The figures are from the base layout of run 25, timed in the ``func`` mode
+The figures are from the base layout of run 28, timed in the ``func`` mode
 with the parasitics extracted at each corner. They hold for ``func_fast`` as
 well, because the insertion delay does not depend on the clock period.
 ``make insertion-report`` measures them again from the base revision's views.
@@ -75,14 +75,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    5.372    5.581    5.703    0.331
-``clk``      ``trk_`` port registers         93    5.506    5.732    5.810    0.305
-``clk``      ``hit_`` port registers         47    5.519    5.525    5.533    0.013
-``clk``      ``roi_`` port registers         51    5.638    5.649    5.658    0.020
-``clk``      ``ref_`` port registers         99    5.534    5.630    5.643    0.108
-``clk``      all registers                14928    5.340    5.678    5.925    0.585
-``axi_clk``  ``s_axi_`` port registers      284    4.953    5.042    5.096    0.143
-``axi_clk``  all registers                  287    4.953    5.041    5.096    0.143
+``clk``      SRAM clock pins                 16    5.788    5.996    6.241    0.453
+``clk``      ``trk_`` port registers         93    5.957    6.018    6.040    0.084
+``clk``      ``hit_`` port registers         47    5.968    6.031    6.058    0.089
+``clk``      ``roi_`` port registers         51    6.002    6.007    6.012    0.010
+``clk``      ``ref_`` port registers         99    5.957    6.017    6.024    0.066
+``clk``      all registers                15580    5.775    6.110    6.350    0.575
+``axi_clk``  ``s_axi_`` port registers      284    5.576    5.622    5.676    0.100
+``axi_clk``  all registers                  287    5.576    5.622    5.676    0.100
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -90,14 +90,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.936    3.030    3.101    0.165
-``clk``      ``trk_`` port registers         93    2.986    3.099    3.137    0.151
-``clk``      ``hit_`` port registers         47    3.002    3.007    3.022    0.020
-``clk``      ``roi_`` port registers         51    3.079    3.086    3.090    0.011
-``clk``      ``ref_`` port registers         99    3.021    3.058    3.065    0.044
-``clk``      all registers                14928    2.913    3.083    3.198    0.285
-``axi_clk``  ``s_axi_`` port registers      284    2.643    2.692    2.719    0.076
-``axi_clk``  all registers                  287    2.643    2.692    2.719    0.076
+``clk``      SRAM clock pins                 16    3.120    3.235    3.352    0.232
+``clk``      ``trk_`` port registers         93    3.261    3.280    3.291    0.030
+``clk``      ``hit_`` port registers         47    3.180    3.217    3.232    0.053
+``clk``      ``roi_`` port registers         51    3.243    3.246    3.249    0.007
+``clk``      ``ref_`` port registers         99    3.229    3.247    3.251    0.022
+``clk``      all registers                15580    3.110    3.300    3.420    0.310
+``axi_clk``  ``s_axi_`` port registers      284    2.975    3.001    3.051    0.076
+``axi_clk``  all registers                  287    2.975    3.001    3.051    0.076
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -105,25 +105,25 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    1.941    1.997    2.044    0.104
-``clk``      ``trk_`` port registers         93    1.974    2.042    2.065    0.091
-``clk``      ``hit_`` port registers         47    1.986    1.990    2.002    0.016
-``clk``      ``roi_`` port registers         51    2.039    2.044    2.047    0.008
-``clk``      ``ref_`` port registers         99    2.002    2.024    2.028    0.026
-``clk``      all registers                14928    1.925    2.030    2.098    0.173
-``axi_clk``  ``s_axi_`` port registers      284    1.737    1.768    1.789    0.053
-``axi_clk``  all registers                  287    1.737    1.768    1.789    0.053
+``clk``      SRAM clock pins                 16    2.045    2.125    2.193    0.149
+``clk``      ``trk_`` port registers         93    2.164    2.172    2.179    0.016
+``clk``      ``hit_`` port registers         47    2.082    2.109    2.120    0.038
+``clk``      ``roi_`` port registers         51    2.132    2.135    2.138    0.006
+``clk``      ``ref_`` port registers         99    2.121    2.132    2.134    0.013
+``clk``      all registers                15580    2.042    2.168    2.251    0.208
+``axi_clk``  ``s_axi_`` port registers      284    1.942    1.966    2.004    0.062
+``axi_clk``  all registers                  287    1.942    1.966    2.004    0.062
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
 
 The ``clk`` tree is deep rather than long. Measured on the routed base layout
-of run 25 (``make clock-levels-report``), it holds 5,197 cells and 666 mm of
+of run 28 (``make clock-levels-report``), it holds 5,117 cells and 700 mm of
 routed wire, and it is 20 levels deep. Its cells stand on levels 1 to 19
-below the pin, and those of levels 16 to 19 drive its 14,944 sinks. 191 of
+below the pin, and those of levels 16 to 19 drive its 15,596 sinks. 215 of
 its cells are clock gates (``sdlclkp_1``, ``sdlclkp_2`` and ``sdlclkp_4``) on
-levels 10 to 17. The cells below a gate form the gate's own branch, which the
+levels 8 to 18. The cells below a gate form the gate's own branch, which the
 tree builder built from the gate down (specification, section Clock gates).
 These cells and their wire, with the clock pins that they drive, make up the
 clock network's power in section Power.
@@ -131,32 +131,34 @@ clock network's power in section Power.
 The ``clk`` pin lies in the middle of the south edge, at x = 1,365 um. Its
 only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which
 is placed about 23 um above the pin and acts as its input buffer. The root
-buffer drives 730 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
-third of the way up the die, and the 382 um net of that cell is the first to
-branch. The route from the pin to the loads of this net holds 1,138 um of
-wire and two cells. The edge reaches them 0.755 ns after the pin at the slow
-corner, 0.419 ns at the typical and 0.282 ns at the fast corner, which is
-13% to 14% of the mean insertion delay at every corner.
+buffer drives 713 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
+third of the way up the die, and the 1,068 um net of that cell is the first to
+branch. The route from the pin to the loads of this net holds 1,808 um of
+wire and two cells. The edge reaches them 0.925 ns after the pin at the slow
+corner, 0.513 ns at the typical and 0.346 ns at the fast corner, which is
+15% to 16% of the mean insertion delay at every corner.
 
-From the first branch point, 14 to 15 branch levels spread the edge over the
+From the first branch point, 14 to 16 branch levels spread the edge over the
 outline and through the clock gates, and a leaf buffer drives each cluster of
 clock pins. Some of these levels are short. On the path to the latest
-register at the slow corner, 4 of the 18 levels drive less than 50 um of wire
+register at the slow corner, 6 of the 19 levels drive less than 50 um of wire
 each. The earliest register at the slow corner is a spare flip-flop
-(``spare_02_08_flop``) near the north edge, which its own leaf buffer at
-(516, 1,791) um drives alone. The latest is
-``u_hit_writer.g_occupancy_half[1].g_occupancy[3].count[11][0]``, an
+(``spare_02_01_flop``) near the south edge, which its own leaf buffer at
+(515, 167) um drives alone. The latest is
+``u_hit_writer.g_occupancy_half[0].g_occupancy[6].count[17][0]``, an
 occupancy counter register. Its gate (``u_counter_gate`` of that counter, a
-``sdlclkp_4``) stands at level 14 near (622, 852) um, and the four levels of
-the gate's branch below it carry the edge to the register's leaf buffer near
-(830, 1,015) um. The slowest stage on the traced paths is a ``clkbuf_4`` in
-that branch, which drives 187 um and three loads in 0.451 ns.
+``sdlclkp_1``) stands at level 15 near (2,425, 1,511) um, and the four levels
+of the gate's branch below it carry the edge to the register's leaf buffer
+near (2,435, 1,418) um. The slowest stage on the traced paths is the trunk's
+``clkbuf_16``, which drives 1,068 um and three loads in 0.497 ns. The slowest
+in the gate's branch is a ``clkbuf_4`` that drives 194 um and three loads in
+0.419 ns.
 
-The delay is nearly all cell delay. The wire takes 0.096 ns of the latest
-register's 5.925 ns (1.6%) at the slow corner, and 2.3% and 2.6% of the
+The delay is nearly all cell delay. The wire takes 0.116 ns of the latest
+register's 6.350 ns (1.8%) at the slow corner, and 2.4% and 2.8% of the
 latest register's delay at the typical and fast corners. A level costs about
-0.20 to 0.36 ns at the slow corner for a clock buffer or clock gate on a net
-under 50 um, and up to 0.39 ns for a ``clkbuf_16`` that drives about 600 um.
+0.19 to 0.33 ns at the slow corner for a clock buffer or clock gate on a net
+under 50 um, and up to 0.37 ns for a ``clkbuf_16`` that drives about 700 um.
 The wire acts mainly through its capacitance, which is counted in the delay
 of the cell that drives it. The 0.047 ns from the pin to the root buffer is
 almost all the ``buf_4`` that the block's constraints put on each input
@@ -168,12 +170,12 @@ counts the wire of the nets that its cells drive.
 ===================  =====  =========  ==========  ==========  =====
 Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
 ===================  =====  =========  ==========  ==========  =====
-Pin to root buffer       0         27       0.000       0.047   0.8%
-Root buffer              1        730       0.331       0.013   5.8%
-Trunk                    1        382       0.358       0.006   6.1%
-Branch levels           15      3,042       4.747       0.029  80.6%
-Leaf                     1         91       0.393       0.001   6.7%
-Total                   18      4,272       5.829       0.096   100%
+Pin to root buffer       0         27       0.000       0.047   0.7%
+Root buffer              1        713       0.344       0.014   5.6%
+Trunk                    1      1,068       0.497       0.023   8.2%
+Branch levels           16      2,658       4.978       0.031  78.9%
+Leaf                     1        123       0.415       0.001   6.6%
+Total                   19      4,589       6.234       0.116   100%
 ===================  =====  =========  ==========  ==========  =====
 
 ``make clock-levels-report`` measures these figures again at each corner, from
@@ -190,7 +192,7 @@ the late arrival, as in the tables above.
 Balancing the chip's clock tree
 -------------------------------
 
-The registers of each engine receive the ``clk`` edge a mean 5.678 ns after
+The registers of each engine receive the ``clk`` edge a mean 6.110 ns after
 the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
 balance this delay for both engines against its other sinks. Either give
 those sinks about the same insertion delay, or drive each engine's ``clk`` pin
@@ -198,13 +200,14 @@ that much earlier than them. Aim at the mean of all registers, because the
 external delays in section Port budgets count from it, and reach the two
 engines' pins at the same time.
 
-Balance at each corner. The mean falls to 3.083 ns at the typical and
-2.030 ns at the fast corner, so the slow and fast corners differ by 3.648 ns.
-The block's delay is about 98% cell delay in ``sky130_fd_sc_hd`` clock
+Balance at each corner. The mean falls to 3.300 ns at the typical and
+2.168 ns at the fast corner, so the slow and fast corners differ by 3.942 ns.
+The block's delay is 97% to 98% cell delay in ``sky130_fd_sc_hd`` clock
 buffers and clock gates, so a balancing delay made of the same clock buffers
 follows it across the corners, while one made of long wire or other cells
 does not. The delays are the same in both speed grades. The registers of one
-engine arrive within 0.585, 0.285 and 0.173 ns of each other at the slow,
+engine arrive within 0.575, 0.310 and 0.208 ns of each other at the slow,
+
 typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
@@ -304,7 +307,7 @@ shapes along their edge, measured from the lower left corner of the outline.
 Every pin stands where release 1.2 placed it (run 11): the flow places each
 one from a list taken from that layout (``flow/pin_placement.tcl``), and
 stops if a pin is missing from the list or lies off its edge or span. The
-base layout of run 25 has all 394 signal pins at those places, and the ECO
+base layout of run 28 has all 394 signal pins at those places, and the ECO
 and metal-only revisions keep them.
 
 ============================================  =====  =====  ====================
@@ -425,16 +428,17 @@ revisions and ``build/meco/scan_chains.txt`` for the metal-only revision.
 =============  ===========  ===================
 Chains         Clock        Base and ECO cells
 =============  ===========  ===================
-0, 1, 2, 4, 5  ``clk``      2,113 each
-3, 6           ``clk``      2,114 each
+0              ``clk``      2,205
+1 to 6         ``clk``      2,206 each
 7              ``axi_clk``  287
 =============  ===========  ===================
 
-The figures are from the base layout of run 25. The metal-only revision
+The figures are from the base layout of run 28. The metal-only revision
 stitches the ``hit_drop_seen`` register into a ``clk`` chain, so a pattern
-for that chain needs one more shift. In the metal-only revision of run 25 the
-register is cell 39 of chain 5, between ``u_axi_regs.hit_drops_q[6]`` and
-``u_axi_regs.phase_seen_q``.
+for that chain needs one more shift. In the metal-only revision of run 28 the
+register is cell 17 of chain 5, between ``u_projector.phi_base_copy_q[2]``
+and ``u_axi_regs.hit_drops_q[6]``.
+
 
 Hierarchy
 =========
@@ -503,18 +507,19 @@ Revisions
 
 The ECO revision is the base revision's routed layout with a hold and
 transition repair on top. It keeps the ports, pins, pin order, outline, macros,
-power grid, clock tree and spare cells of the base, so its LEF abstract differs
-from the base's only in the antenna figures of the pins whose nets were
+power grid, clock tree and spare cells of the base, so its LEF abstract can
+differ from the base's only in the antenna figures of the pins whose nets were
 rerouted, and the insertion delays of section Clock insertion delay hold for
-both. It is signed off with a hold uncertainty of 60 ps, against 40 ps in the
-base, and a transition limit of 1.0 ns, against 1.5 ns. Its netlist is
-equivalent to the base's and to the frozen RTL.
+both. In run 28 the two abstracts are the same. It is signed off with a hold
+uncertainty of 60 ps, against 40 ps in the base, and a transition limit of
+1.0 ns, against 1.5 ns. Its netlist is equivalent to the base's and to the
+frozen RTL.
 
 The ECO added or resized cells on the paths behind some ports, so the
 boundary timing of those ports moves. The tables give the change from the
 base to the ECO view, in ns, of the first entry of each Liberty table (the
 smallest input slew and load), as ``scripts/compare_liberty.py`` prints it
-for the views of release 1.5 (run 25). A positive hold change means that the
+for the views of release 1.6 (run 28). A positive hold change means that the
 input must be held longer after the clock edge at the block's pin.
 
 Slow corner (ss_100C_1v60), in ns:
@@ -524,9 +529,9 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  no change           no change           no change
-``scan_``   no change           no change           +0.023
-``roi_``    +0.241              -0.218              no change
+``s_axi_``  +0.006              no change           -0.553 to +0.006
+``scan_``   +0.253              -0.227              no change
+``roi_``    no change           no change           no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
@@ -538,21 +543,22 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  no change           no change           no change
-``scan_``   no change           no change           +0.008
-``roi_``    +0.088              -0.079              no change
+``s_axi_``  no change           no change           -0.163
+``scan_``   +0.088              -0.079              no change
+``roi_``    no change           no change           no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
 
 Each figure is the largest change over the interface's pins, and a range is
 given where both directions reach 5 ps. Changes under 5 ps are given as no
-change. The ``roi_`` row is ``roi_ready``, and the ``scan_`` change is that
-of ``scan_out[4]``. ``scan_out[5]`` also moves, by +0.010 ns at the slow
-corner. ``axi_rst_n`` and ``test_mode`` change by less than 5 ps at both
-corners. Both revisions meet the port budgets of section Port budgets in
-``func`` and ``func_fast`` with an external minimum delay of 0 ns, so a chip
-level that keeps those budgets can take either revision.
+change. The ``scan_`` changes are those of ``scan_in[1]``. The ``s_axi_``
+setup change is that of ``s_axi_awaddr[3]``, and the clock-to-output changes
+are those of ``s_axi_rdata[14]`` (faster) and ``s_axi_rdata[25]`` (slower).
+``axi_rst_n`` and ``test_mode`` change by less than 5 ps at both corners.
+Both revisions meet the port budgets of section Port budgets in ``func`` and
+``func_fast`` with an external minimum delay of 0 ns, so a chip level that
+keeps those budgets can take either revision.
 
 To replace the base by the ECO revision, take every view from
 ``build/views/eco`` in place of ``build/views/base``: GDS, LEF, netlist,
@@ -586,33 +592,33 @@ The flag is read through the ``STATUS`` read path, so the new logic taps
 ``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
 The boundary timing of those inputs moves. The table gives, pin by pin, the
 largest change from the ECO to the metal-only view of the first entry of each
-Liberty table, on the views of release 1.5 (run 25), read as
+Liberty table, on the views of release 1.6 (run 28), read as
 ``scripts/compare_liberty.py`` reads them:
 
 ==========================  =================  =================  =================  =================
 Pins                        Setup, slow        Setup, fast        Hold, slow         Hold, fast
 ==========================  =================  =================  =================  =================
-``s_axi_araddr[2]``         +1.298             +0.207             -0.052             -0.020
-``s_axi_araddr[3]``         +1.191             +0.183             -0.033             -0.010
-``s_axi_araddr[5:4]``       +1.457 (bit 4)     +0.194             -0.005 (bit 5)     no change
-``s_axi_araddr[7:6]``       +1.230             +0.212 (bit 6)     -0.006 (bit 7)     no change
-``s_axi_araddr[11:8]``      +1.065             +0.194             no change          no change
-``s_axi_arvalid``           +1.344             +0.316             +0.174             +0.033
+``s_axi_araddr[2]``         +0.744             +0.192             no change          no change
+``s_axi_araddr[3]``         +0.665             +0.159             -0.131             -0.039
+``s_axi_araddr[5:4]``       +0.845 (bit 5)     +0.073             -0.150 (bit 5)     -0.013 (bit 5)
+``s_axi_araddr[7:6]``       +1.119 (bit 6)     +0.128 (bit 6)     no change          no change
+``s_axi_araddr[11:8]``      +1.080             +0.190             no change          no change
+``s_axi_arvalid``           no change          no change          no change          no change
 ``scan_in[5]``              no change          no change          no change          no change
 ==========================  =================  =================  =================  =================
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
-by at most 0.017 ns at the slow corner (``s_axi_wdata[5]``) and 0.005 ns at
-the fast corner. The term joins the read data behind the fire mux and takes
-the read fire, so ``s_axi_arvalid`` moves as well as the address. On this
-layout a delay cell lies between the fire mux and the read data register, so
-the term passes no spare buffer (specification, section Metal-only stage).
-The chain of ``scan_in[5]`` gained a cell, and its boundary timing is
+by at most 0.017 ns at the slow corner (``s_axi_wdata[13]``) and 0.005 ns at
+the fast corner. The term joins the read data ahead of the fire mux, at the
+input of the delay cell in front of it, so the fire mux passes it in a read
+fire only and ``s_axi_arvalid`` keeps its timing. The delay cell delays the
+term, so the term passes no spare buffer (specification, section Metal-only
+stage). The chain of ``scan_in[5]`` gained a cell, and its boundary timing is
 unchanged. The term's path from the address pins runs through the read
-cluster and then the ``mux2_2`` of the flag cluster, 93 um away, so the setup
-times of ``s_axi_araddr[11:2]`` grow by up to 1.457 ns at the slow corner. In
-release 1.3, where the term joined ahead of the fire mux through four spare
-buffers, they grew by up to 1.25 ns.
+cluster and then that delay cell, so the setup times of
+``s_axi_araddr[11:2]`` grow by up to 1.119 ns at the slow corner. In release
+1.3, where the term joined ahead of the fire mux through four spare buffers,
+they grew by up to 1.25 ns.
 
 Time the chip's paths to the block again with the metal-only views, or flat
 with its netlist and SPEF. The chain length changes as section Scan gives.
