@@ -1044,7 +1044,7 @@ given up for it.
 Every clock net, gated ones included, must stay at or under 1.0 ns of
 transition at the slow corner in the base, because the ECO revision may not
 touch the tree and is held to 1.0 ns. The flow's clock report fails above
-that limit. In run 25 the worst clock net reads 0.279 ns.
+that limit. In run 28 the worst clock net reads 0.342 ns.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. Each chain
@@ -1061,10 +1061,10 @@ Chains   Domain       Inputs             Outputs
 1        ``axi_clk``  ``scan_in[7]``     ``scan_out[7]``
 =======  ===========  =================  ==================
 
-Chains 0, 1, 2, 4 and 5 hold 2,113 cells each, chains 3 and 6 hold 2,114 and
-chain 7 holds 287 (run 25). In the metal-only revision chain 5 holds 2,114 as
-well, because ``hit_drop_seen`` joins it (section `Metal-only stage`_), so the
-``clk`` chains still differ by one cell at most. The
+Chain 0 holds 2,205 cells, chains 1 to 6 hold 2,206 each and chain 7 holds
+287 (run 28). In the metal-only revision chain 5 holds 2,207, because
+``hit_drop_seen`` joins it (section `Metal-only stage`_), so the ``clk``
+chains differ by two cells at most. The
 chains of a domain are balanced within 10% of each other, and no chain
 mixes the two domains. No chain ends on the first stage of a reset
 synchronizer, because that stage samples an asynchronous pin. Every chain
@@ -1141,8 +1141,9 @@ utilization without the spares    46.12%
 The share is of the routed standard-cell area without taps, fill and decap
 (784,462 um\ :sup:`2`), and utilization counts cells, taps and macros over
 the core area, both from the routed layout of run 10. The base layout of
-run 25 holds 135 clusters of 140 grid points, 1,350 spare cells of
-13,682 um\ :sup:`2`. The spares are added
+run 28 holds 139 clusters of 140 grid points, 1,390 spare cells of
+14,087 um\ :sup:`2`. The spares are added
+
 after synthesis, so they count neither toward the synthesized size of
 section `Sizing`_ nor toward the design's cells. The hold and transition ECO
 keeps every spare in place and unchanged (section `ECO stage`_).
