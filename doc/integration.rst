@@ -579,10 +579,11 @@ a set of views from ``build/views/meco``.
 The base layers are those of the ECO revision: no cell is added, removed,
 moved or resized, and fill and decap cells stand as they were. Six masks
 change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
-metal fill of ``met2`` and ``met3`` (release 1.3 changed that of ``met1`` and
+metal fill of ``met2`` (release 1.3 changed that of ``met1`` and
 ``met2``). Every other layer of the GDS, ``li1``,
 ``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
-(``make meco-masks``, run 25). The LEF abstract keeps the outline, pins and
+(``make meco-masks``, run 28). The LEF abstract keeps the outline, pins and
+
 blockages. The
 revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
