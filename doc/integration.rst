@@ -361,14 +361,14 @@ they are the feed points of the block's IR-drop analysis.
 The specification allows 3% of static drop on each rail. The chip's drop up
 to the block's pins adds to the block's own drop from its pins to its cells,
 so the chip grid gets what the block leaves of the 3%. The base sign-off of
-run 25 measured the block's drop at the typical corner (1.80 V) in the
+run 28 measured the block's drop at the typical corner (1.80 V) in the
 ``func`` mode, with the power of the workload at 80.16 MHz (section Power):
 
 ====  =================  =======================
 Rail  Block's drop       Left for the chip grid
 ====  =================  =======================
-VDD   0.198% (3.566 mV)  2.802% (50.434 mV)
-VSS   0.180% (3.238 mV)  2.820% (50.762 mV)
+VDD   0.197% (3.554 mV)  2.803% (50.446 mV)
+VSS   0.180% (3.245 mV)  2.820% (50.755 mV)
 ====  =================  =======================
 
 In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 25),
@@ -381,10 +381,10 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated 84.01 mW on the testbench's ``workload`` run, in
+The block draws an estimated 85.02 mW on the testbench's ``workload`` run, in
 which the sources offer one track every 16 cycles and one hit every cycle for
 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz. The figure is
-sign-off's, from the base layout of run 25, at the typical corner in the
+sign-off's, from the base layout of run 28, at the typical corner in the
 ``func`` mode, with the switching activity of the routed netlist and the
 extracted parasitics. Glitches are not counted. Sign-off splits it as
 follows:
@@ -392,16 +392,17 @@ follows:
 =================================  =====
 Part                               mW
 =================================  =====
-Clock network                      11.83
-Registers                          7.69
-Combinational logic                7.81
-SRAM macros (Liberty)              24.69
+Clock network                      12.22
+Registers                          7.78
+Combinational logic                8.33
+SRAM macros (Liberty)              24.68
 SRAM allowance (8 x 4 mW)          32.00
-Total                              84.01
+Total                              85.02
 =================================  =====
 
-The cells and the macros' Liberty views give 52.01 mW of the total, which is
-38.94 mW of internal power, 13.00 mW of switching power and 0.077 mW of
+The cells and the macros' Liberty views give 53.02 mW of the total, which is
+39.12 mW of internal power, 13.83 mW of switching power and 0.077 mW of
+
 leakage. The SRAM figure, and with it the total, is an estimate. Each of the
 eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that
 the specification, section Power grid and IR drop, adds for each macro,
