@@ -371,9 +371,10 @@ VDD   0.197% (3.554 mV)  2.803% (50.446 mV)
 VSS   0.180% (3.245 mV)  2.820% (50.755 mV)
 ====  =================  =======================
 
-In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 25),
-the block draws 91.80 mW and its drop is 0.212% (3.82 mV) on VDD and 0.193%
-(3.47 mV) on VSS, which leaves 2.788% and 2.807% for the chip grid.
+In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 28),
+the block draws 92.97 mW and its drop is 0.211% (3.80 mV) on VDD and 0.193%
+(3.48 mV) on VSS, which leaves 2.789% and 2.807% for the chip grid.
+
 
 The block's drop is an estimate that errs high, because it counts 7.1 mW for
 each SRAM macro (section Power).
