@@ -871,9 +871,10 @@ same reason. The switching activity comes from the ``workload`` run.
 Sign-off judges power and the drop in ``func``, at 80.16 MHz. ``make
 ir-fast`` runs sign-off's power and IR checks alone with the power mode set
 to ``func_fast`` and the ``workload`` run at 10.848 ns, in
-``build/signoff_ir_fast``, against the same 3%. In run 25 the block draws
-91.80 mW there against 84.01 mW in ``func``, and the drop is 0.212% on VDD
-and 0.193% on VSS against 0.198% and 0.180%. The SRAM allowance does not
+``build/signoff_ir_fast``, against the same 3%. In run 28 the block draws
+92.97 mW there against 85.02 mW in ``func``, and the drop is 0.211% on VDD
+and 0.193% on VSS against 0.197% and 0.180%. The SRAM allowance does not
+
 scale with the clock, so the power rises by 9%, not 15%.
 
 Clock tree and scan
