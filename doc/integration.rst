@@ -408,8 +408,8 @@ leakage. The SRAM figure, and with it the total, is an estimate. Each of the
 eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that
 the specification, section Power grid and IR drop, adds for each macro,
 7.1 mW in all. ``make power-report`` splits the clock network further, by tree level.
-Release 1.3 drew 82.60 mW on the same run (run 17), and so did its ECO and
-metal-only revisions.
+The ECO and metal-only revisions of run 28 draw 85.03 mW each on the same run.
+
 
 Scan
 ====
