@@ -207,7 +207,6 @@ buffers and clock gates, so a balancing delay made of the same clock buffers
 follows it across the corners, while one made of long wire or other cells
 does not. The delays are the same in both speed grades. The registers of one
 engine arrive within 0.575, 0.310 and 0.208 ns of each other at the slow,
-
 typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
@@ -375,7 +374,6 @@ In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 28),
 the block draws 92.97 mW and its drop is 0.211% (3.80 mV) on VDD and 0.193%
 (3.48 mV) on VSS, which leaves 2.789% and 2.807% for the chip grid.
 
-
 The block's drop is an estimate that errs high, because it counts 7.1 mW for
 each SRAM macro (section Power).
 
@@ -403,13 +401,11 @@ Total                              85.02
 
 The cells and the macros' Liberty views give 53.02 mW of the total, which is
 39.12 mW of internal power, 13.83 mW of switching power and 0.077 mW of
-
 leakage. The SRAM figure, and with it the total, is an estimate. Each of the
 eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that
 the specification, section Power grid and IR drop, adds for each macro,
 7.1 mW in all. ``make power-report`` splits the clock network further, by tree level.
 The ECO and metal-only revisions of run 28 draw 85.03 mW each on the same run.
-
 
 Scan
 ====
@@ -440,7 +436,6 @@ stitches the ``hit_drop_seen`` register into a ``clk`` chain, so a pattern
 for that chain needs one more shift. In the metal-only revision of run 28 the
 register is cell 17 of chain 5, between ``u_projector.phi_base_copy_q[2]``
 and ``u_axi_regs.hit_drops_q[6]``.
-
 
 Hierarchy
 =========
@@ -585,7 +580,6 @@ metal fill of ``met2`` (release 1.3 changed that of ``met1`` and
 ``met2``). Every other layer of the GDS, ``li1``,
 ``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
 (``make meco-masks``, run 28). The LEF abstract keeps the outline, pins and
-
 blockages. The
 revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to

@@ -874,7 +874,6 @@ to ``func_fast`` and the ``workload`` run at 10.848 ns, in
 ``build/signoff_ir_fast``, against the same 3%. In run 28 the block draws
 92.97 mW there against 85.02 mW in ``func``, and the drop is 0.211% on VDD
 and 0.193% on VSS against 0.197% and 0.180%. The SRAM allowance does not
-
 scale with the clock, so the power rises by 9%, not 15%.
 
 Clock tree and scan
@@ -1144,7 +1143,6 @@ The share is of the routed standard-cell area without taps, fill and decap
 the core area, both from the routed layout of run 10. The base layout of
 run 28 holds 139 clusters of 140 grid points, 1,390 spare cells of
 14,087 um\ :sup:`2`. The spares are added
-
 after synthesis, so they count neither toward the synthesized size of
 section `Sizing`_ nor toward the design's cells. The hold and transition ECO
 keeps every spare in place and unchanged (section `ECO stage`_).
