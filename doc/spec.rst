@@ -1029,7 +1029,9 @@ reach a gate after the pin and trunk buffers, and the gate with the one to
 three levels of its group follows. Run 17 built 16 levels with 4,617 cells.
 
 The target for the skew over all ``clk`` registers is 0.55 ns at the slow
-corner, under the 0.58 ns of release 1.3. In the fast grade a register pair
+corner, under the 0.58 ns of release 1.3. The release 1.6 tree misses it with
+0.575 ns (run 28), as the release 1.5 tree did with 0.585 ns, and every mode
+meets its timing with it. In the fast grade a register pair
 that launches late and captures early loses that skew from its period: in
 release 1.3 the failing paths of run 19 lost 0.38 to 0.68 ns that way. The
 tree builder's bound of 0.6 ns covers its own skew and the reserve that it

@@ -36,6 +36,8 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 24    clean checkout, release 1.4.1          release, three   +0.267    0       +0.044  25 edges  0      836,689
 25    release 1.5 RTL, 49,565 cells          meco, checks     +0.293    0       +0.073  27 edges  0      842,432
 26    clean checkout, release 1.5            sign-off, three  +0.293    0       +0.073  27 edges  0      842,432
+27    release 1.6 RTL, 52,529 cells          meco, checks     +0.035    0       +0.052  57 edges  0      896,417
+28    clean checkout, release 1.6            sign-off, three  +0.049    0       +0.017  57 edges  0      896,417
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -66,3 +68,5 @@ Records:
 * `Run 24: release 1.4.1, the design testbench at the release mutant bar <r24_release_1_4_1_testbench.rst>`_
 * `Run 25: release 1.5, the mended event order and read slots laid out <r25_release_1_5_layout.rst>`_
 * `Run 26: release 1.5, three revisions from a clean checkout <r26_release_1_5.rst>`_
+* `Run 27: release 1.6, reads answered from the write queues laid out <r27_release_1_6_layout.rst>`_
+* `Run 28: release 1.6, three revisions from a clean checkout <r28_release_1_6.rst>`_
