@@ -867,7 +867,7 @@ holds it.
        the two bins that the event two before used. The hits waited in the
        write queue for the pass two of that event, the handover waited for
        them, and the engine took 1.251 cycles per hit and 19.6 cycles per
-       track. Events of two tracks took 1.0007 cycles per hit.
+       track. Events of two tracks took 1.0007 cycles per hit (run 27).
      - high
      - A half is handed over when its event closes. A read of a word whose
        hit still waits in its queue takes the hit from the queue, and the
