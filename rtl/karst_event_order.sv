@@ -62,8 +62,38 @@ module karst_event_order (
         return {upper, port_event};
     endfunction
 
+    // Keep the number of the first hit after a core reset
+    // Until the writer reports its first event, W holds at this number. The hit position
+    // moves on as later hits leave the input register, while the first event can still wait
+    // at the writer's head, so a track of that event would look older than W and be dropped.
+    logic       first_hit_seen;
+    logic [6:0] first_hit_number;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            first_hit_seen <= 1'b0;
+        end else if (hit_move) begin
+            first_hit_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (hit_move && !first_hit_seen) begin
+            first_hit_number <= hit_number;
+        end
+    end
+
     // Reference of both limits and of the head rule
-    assign order_reference = writer_event_valid ? writer_event : hit_position;
+    always_comb begin
+        if (writer_event_valid) begin
+            order_reference = writer_event;
+        end else if (first_hit_seen) begin
+            order_reference = first_hit_number;
+        end else begin
+            order_reference = hit_position;
+        end
+    end
+
     assign order_reference_valid = writer_event_valid || track_known || hit_known;
 
     // Number a hit
@@ -129,5 +159,27 @@ module karst_event_order (
     assign track_held = track_known && ($signed(track_position - order_reference) >= TRACK_LEAD_LIMIT);
     assign track_stall = trk_accept ? track_stalls[trk_event] : track_held;
     assign hit_stall = hit_known && ($signed(hit_position - track_position) >= HIT_LEAD_LIMIT);
+
+`ifndef SYNTHESIS
+    // Check that W never moves back
+    // The check starts once the hit position is known. The first hit after a reset of both
+    // domains can be numbered below the first track, which W held until then.
+    logic       reset_seen = 1'b0;
+    logic [6:0] reference_before;
+    logic       reference_armed;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        reference_before <= order_reference;
+        reference_armed <= hit_known && !stream_clear;
+    end
+
+    a_reference_forward: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !$sampled(reset_seen)) (reference_armed && hit_known) |-> ($signed(order_reference - reference_before) >= 0));
+`endif
 
 endmodule

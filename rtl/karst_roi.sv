@@ -768,6 +768,26 @@ module karst_roi #(
     assign roi_records_due = u_scheduler.roi_active ? 4 - int'(u_scheduler.roi_layer) : 0;
 
     a_roi_credits_held: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !$sampled(reset_seen)) int'(u_scheduler.roi_credit) + roi_records_due + int'(roi_in_valid) + int'(u_roi_out.fifo_count) == ROI_DEPTH);
+
+    // Check that W is never newer than a hit that the writer still holds
+    // The head rule drops a track older than W, so W must not pass the head hit, the spare
+    // hit, the open event or a closed half that has not been handed over.
+    function automatic logic reference_newer(input logic [6:0] held_event);
+        return signed'(7'(held_event - order_reference)) < 0;
+    endfunction
+
+    logic [1:0] closed_passed;
+
+    always_comb begin
+        for (int h = 0; h < 2; h++) begin
+            closed_passed[h] = u_hit_writer.half_closed[h] && reference_newer(u_hit_writer.half_tag[h]);
+        end
+    end
+
+    a_reference_head: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !$sampled(reset_seen)) !(order_reference_valid && u_hit_writer.head_valid && reference_newer(u_hit_writer.head_event)));
+    a_reference_spare: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !$sampled(reset_seen)) !(order_reference_valid && u_hit_writer.spare_valid && reference_newer(u_hit_writer.spare_event)));
+    a_reference_open: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !$sampled(reset_seen)) !(order_reference_valid && u_hit_writer.current_valid && reference_newer(u_hit_writer.current_event)));
+    a_reference_closed: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !$sampled(reset_seen)) !(order_reference_valid && (closed_passed != 2'b00)));
 `endif
 
 endmodule
