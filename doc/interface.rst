@@ -351,12 +351,14 @@ track input stages are full. Within an event the hits may come in any order.
 The first four hits of a bin are kept, and later ones are dropped and counted
 in ``HIT_DROPS`` (specification, section Hit filing).
 
-A track is dropped, and counted in ``TRACK_DROPS``, when its event is older than
-every event that the engine holds hits for or is writing, or, after a core
-reset and before the first hit is written, older than the last hit that has
-left the hit writer's input stage. This happens after a reset of one side, and
-it realigns the streams. A hit that the core reset finds in the input stage
-does not count.
+A track is dropped, and counted in ``TRACK_DROPS``, when its event is older
+than every event that the engine holds hits for or is writing. After a core
+reset, until the first hit or marker after it has left the hit writer's input
+stage, the event of the last hit that left that stage before the reset counts
+as the event being written. A track of an event whose hits or marker the engine
+has accepted since the last core reset, and still holds, is never dropped.
+Drops happen after a reset of one side, and they realign the streams. A hit
+that the core reset finds in the input stage does not count.
 
 After a reset of both domains the engine numbers the streams afresh from their
 first transfers, so the two sources must then start within seven events of

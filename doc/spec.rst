@@ -245,7 +245,9 @@ handled by the first of these rules that applies:
 Rule 2 closes an event whose last track will not come, because it was lost in
 a core reset or skipped by the source. Rule 3 drops tracks of an event whose
 hits the engine no longer holds, which realigns the streams after a reset of
-one side.
+one side. Because W is never newer than an event whose hits the engine holds,
+rule 3 never drops a track of such an event, however short the first event
+after a reset is and however soon the next event follows it.
 
 **Release.** A closed half returns to the writer once its last pass-one read
 has issued. Its occupancy counters read zero from then on. Bins that a pending
@@ -272,9 +274,12 @@ The comparison gives the true order while the two events are less than 64
 apart. Let N be the number of the newest accepted track or marker, P that of
 the newest accepted hit or marker, and W the event being written: the oldest
 event that the hit writer has started and not handed over, or the last event
-that it started once it has handed over every event, or, before the writer's
-first event after a reset, the hit position. Two advance limits act on the
-registered readies:
+that it started once it has handed over every event. The writer reports W in
+a register, a cycle after the event starts or is handed over. After a core
+reset, and until the writer reports its first event, W is the number of the
+first hit or marker that has left the writer's input register since the
+reset, and before that hit the kept hit position. Two advance limits act on
+the registered readies:
 
 * ``trk_ready`` is low while ``signed7(N - W) >= 6``, counting the track of
   the present cycle.
@@ -284,7 +289,16 @@ registered readies:
   falls. A hit stream that skips twice by five events must reach its third
   event while the track stream waits at the first, which takes a lead of 10.
 
-A track enters at most six events ahead of W, and W never moves back. The hit
+W is never newer than an event whose hits or marker the engine has accepted
+and not handed over. Later hits can leave the input register while the first
+event after a reset still waits at the writer's head, which is why W holds at
+that event's number and does not follow the hit position. W never moves back,
+except at the first hit after a reset of both domains, which can be numbered
+up to eight events below the first track, whose number W held until then. No
+track older than the first track can be accepted, so rule 3 drops nothing
+then.
+
+A track enters at most six events ahead of W. The hit
 limit keeps P at most 25 events ahead of N. A half is released only once the
 head has passed its event, so the writer's events lie at most 10 events ahead
 of the head. Every pair that the engine compares (the head against the half
