@@ -16,10 +16,10 @@ two and a half minutes):
 * The soft blockage that kept the east corner of the layer-3 macros clear
   now stands at the channel-side corner east of every column. The mouths
   cleared, and routed setup slack rose from +0.653 to +0.883 ns.
-* The outline was fixed at RTL freeze (the specification's RTL freeze
-  section). The standard cells of that layout measured 775,466 um2 with
-  56,663 um2 of taps, which at 46% with the macros gives a core of
-  2,680.88 x 1,914.88 um and a die of 2,721.36 x 1,958.40 um.
+* The outline was fixed at RTL freeze, at commit ``f9fac7f`` (the
+  specification's RTL freeze section). The standard cells of that layout
+  measured 775,466 um2 with 56,663 um2 of taps, which at 46% with the macros
+  gives a core of 2,680.88 x 1,914.88 um and a die of 2,721.36 x 1,958.40 um.
 
 On the frozen outline the easternmost ``clk`` chain held only registers with
 synchronous resets, and the layout check failed::

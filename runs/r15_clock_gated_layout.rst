@@ -3,7 +3,11 @@ Run 15: the clock-gated base, its ECO revision and the metal-only stage
 
 Release 1.3 gates 13,693 registers behind 207 ``karst_clock_gate`` cells
 (specification, section Clock gates) and builds the clock tree from the gates
-down (section Clock tree plan). This run laid out the gated RTL with
+down (section Clock tree plan). The RTL was frozen at commit ``0337723`` for
+this change, with the workload power report of run 14 as its reason. The gated
+RTL synthesized to 45,585 cells with 531,579 um2, against 46,546 cells and
+594,842 um2 for release 1.2, because plain flip-flops replaced the enable
+flip-flops behind the 207 gates. This run laid out the gated RTL with
 ``make layout-all PNR_THREADS=10``, then ran ``make eco-all``,
 ``make eco-checks`` and ``make meco-all`` at four threads, on the commits up
 to ``3c26167`` with the layout settings of commit ``1f7fbd1``. Sign-off ran

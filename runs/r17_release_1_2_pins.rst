@@ -118,7 +118,10 @@ splice removed 13 ``met1`` and 223 ``met2`` fill shapes, and ``make
 meco-masks`` found changes on ``mcon``, ``met1``, ``via``, ``met2``,
 ``via2`` and ``met3`` and the fill of ``met1`` and ``met2`` alone. The
 metal-only checks (scan shift through the longer chain, netlist reset, the
-four ``STATUS`` bench runs on the netlist) passed.
+four ``STATUS`` bench runs on the netlist) passed. Against the ECO views,
+the setup times of ``s_axi_araddr[9:2]`` in the metal-only views grew by up
+to 1.25 ns at the slow corner, because the term passes the four spare
+buffers.
 
 Layout and ECO
 --------------

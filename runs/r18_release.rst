@@ -108,7 +108,7 @@ Open
 * Mutant 32, an address bit of one write port of write queue 0's age matrix,
   survived the ECO draw (the draw caught 27 of 30 on each revision by the
   design's own bench, as the release bar reads it, and 20 of 20 control
-  mutants). No test catches it yet (specification, section Mutants).
+  mutants). No test catches it yet (run 20 gives how it stops a queue).
 * The mutant check's launch race seen once in CI (section CI).
 * The frozen check's count of 26 nets rerouted against the stage's 25,
   traced as far as the check's own DEFs go (run 17).

@@ -5,7 +5,18 @@ This run lays out the release 1.4 RTL (frozen at commit ``d8a42b9``) with
 placement, repair and the clock tree driven by ``func_fast``, builds the ECO
 and metal-only revisions on it, and signs each revision off in ``func``,
 ``func_fast`` and ``scan_shift`` with ``--record``. The RTL cuts answer the
-failing groups of run 19 (specification, section RTL freeze).
+failing groups of run 19 (specification, sections Configuration copies,
+Projector, Output credits, Window compare, Refit stages and Clock gates).
+
+The release 1.4 RTL synthesized to 48,906 cells with 559,057 um2 against the
+fast grade's constraints. The configuration copies, the registered enable
+terms of the hit writer, the carry-save stages of the projector and window
+update and the ungated ROI output register added about 2,500 cells to the
+46,369 that the release 1.3 RTL gave against the same constraints. The ROI
+output no longer held the oldest record in a clock-gated head register with
+a spare behind it. Each record kept its entry of the buffer, which grew from
+8 to 10 entries, for one cycle more, and the output register held a copy, so
+the ports saw the same cycles as in release 1.3.
 
 Flow changes
 ------------
@@ -15,7 +26,10 @@ Flow changes
   meets both.
 * Repair keeps 0.2 ns of setup margin on every endpoint (50 ps before), for
   the ECO's hold and slew fixes. The ECO's setup floor is now the flow's
-  50 ps margin instead of the base's worst slack.
+  50 ps margin instead of the base's worst slack. In release 1.3 the ECO's
+  hold buffers on the SRAM capture registers and scan hops and its
+  transition repair took 0.20 ns off the worst setup path, and a floor at the
+  base's worst slack would refuse such buffers.
 * Synthesis maps to the fast grade's constraints.
 * The tree builder's skew bound went from 0.35 to 0.6 ns (below).
 
@@ -56,7 +70,9 @@ margin in repair cleared it but changed placement, and the tree came out at
 22 levels and 0.60 ns of skew. Without the margin and with the 0.6 ns bound
 the layout had no capacitance or slew miss, so the margin was dropped. A clean
 rebuild at ten threads reproduced the third row exactly, and that layout is
-run 20.
+run 20. Its tree has 20 levels and 5,286 cells. The skew over all registers
+is 0.532 ns at the slow corner, 0.264 ns at the typical and 0.173 ns at the
+fast corner, and the mean insertion delay 5.155, 2.792 and 1.836 ns.
 
 Sign-off
 --------
@@ -92,6 +108,17 @@ The own checks passed on the run 20 base and ECO: ``make check-layout``
 ``make equiv-placed``, ``make gates`` on both routed netlists (scan shift
 and netlist reset) and ``make eco-checks`` (35 instances added or resized,
 0.048%; 0 moved; hold buffers 3.179%; macros and power grid unchanged).
+
+Mutant 32 of the release 1.3 draw (runs 17 and 18) inverted bit 0 of the row
+address of one write to the age matrix of write queue 0, so entry 0 kept its
+mark of entry 4 as older. Once entry 4 was refilled while entry 0 waited, each
+entry marked the other as older, and when both became eligible in one cycle
+neither was written. The queue stopped with its write port enabled, its half
+was never handed over and the track stream stopped. The ``queue_age`` run of
+the second testbench, added after run 18, drives that order in every queue.
+With the mutant on it stopped at its watchdog (``watchdog: 23 of 27 tracks
+and 211 of 211 hits taken``), and without it it passed. The release 1.4 draw
+of this run does not land on that write.
 
 ECO revision
 ------------
@@ -140,4 +167,5 @@ Open
 * 25 global-route edges end one track over their reserved capacity, with
   free tracks and a clean detailed route (18 in release 1.3).
 * The design's testbench alone catches 25 of the 30 drawn mutants, one under
-  the release bar (specification, section Mutants).
+  the release bar (runs 22 to 24).
+

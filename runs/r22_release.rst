@@ -133,7 +133,7 @@ figure equal to ``runs/signoff.csv``::
     SIGNOFF FAIL karst_roi (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 At a release only the design's testbench counts, and its survivors are
-mutants 1, 3, 10, 25 and 28 (specification, section Mutants). Mutants 3 and
+mutants 1, 3, 10, 25 and 28 (run 24 gives what each needs). Mutants 3 and
 25 came with the release 1.4 RTL and need a radius or a data-hold check that
 the fixed testbench does not have, so the bar is missed by one. The ECO and
 metal-only configurations were not run with ``--release``.

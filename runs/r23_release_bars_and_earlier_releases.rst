@@ -26,7 +26,7 @@ check found every figure equal to ``runs/signoff.csv``::
     SIGNOFF FAIL karst_roi_meco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
 
 The survivors are mutants 1, 3, 10, 25 and 28 in all three configurations,
-the same as in the base's release run (specification, section Mutants). The
+the same as in the base's release run (run 22). The
 second testbench catches all five, but it does not count at a release. The
 design's testbench has no case with a layer 3 radius whose bits 9:7 are all
 1 (mutant 3) and does not check ``roi_data`` while ``roi_valid`` is low

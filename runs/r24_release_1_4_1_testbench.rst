@@ -172,9 +172,13 @@ Lines from the three reports::
     SIGNOFF PASS karst_roi_meco: 32 passed; not applicable: rebuilt, levels
 
 At a release the second testbench does not count, so the mutant figures are
-the design testbench's alone. The mutant check names the same runs as the
-specification's Mutants table (``handover`` for mutants 1, 10 and 28,
-``axi`` for mutant 3, ``core_reset`` for mutant 25). The twelve runs took
+the design testbench's alone. The mutant check names ``handover`` for
+mutants 1, 10 and 28, ``axi`` for mutant 3 and ``core_reset`` for mutant 25.
+Mutant 1 inverted one free flag of write queue 3, mutant 3 read triplet 111
+of radius digit 4 of layer 3 as 011, mutant 10 stopped the clock of one
+write-queue entry, mutant 25 flipped ``roi_data`` bit 45 while no record
+loaded, and mutant 28 held one bin bit of a write-queue entry at 0. The
+twelve runs took
 0.75, 0.96 and 1.16 s of simulation on the RTL in the three bench checks
 (``rtl_simulation_s``, base, ECO and metal-only), against the 40 s that the
 bench may take.

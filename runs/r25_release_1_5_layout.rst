@@ -151,9 +151,10 @@ event alone as its reference, as the first six-bit version of the new RTL
 did: ``sources stuck before sync point 3: track 18 of 67, hit 21 of 51``.
 
 Sign-off's mutant check on the new RTL (``--only mutants``) first left two
-survivors, both in ``karst_event_order``: mutant 19 flips a bit of the number
+survivors, both in ``karst_event_order``: mutant 19 flips bit 4 of the number
 that the first track takes from the first hit after a reset of both domains,
-and mutant 94 drops ``trk_ready`` for a cycle after every accepted track. The
+for port event 8 only, and mutant 94 drops ``trk_ready`` for a cycle after
+every accepted track. The
 phase ``order_reset_both`` after the ``axi_reset`` run catches both. It
 resets both domains 16 times, once for each port event, and releases the
 hits one edge before the tracks. On scratch copies with each mutant it

@@ -47,7 +47,16 @@ two ports of a macro never address one word in one cycle. The phases
 ``stacked_hits`` (``roi_stall`` run) and ``reused_layers`` (``held_bins`` run)
 were added for cases 60 and 62 and for two mutants that sign-off's check left
 alive, and each catches the change that it was written for (specification,
-section Mutants).
+section Mutants). Of the two mutants, mutant 22 kept macro 6 from answering
+reads from its queue, and ``reused_layers`` catches it by its refined-track
+compare. Mutant 9 survives (section Checks).
+
+Each hazard of the change has a phase or an assertion that was seen to fail
+on a changed copy of the RTL: hits of several events queued for one word, a
+pass two reading words for which a newer event's hits wait, a last hit that
+waits at the head for queue room, and a write and a read of one word in one
+cycle. The new phases came with new case files, and the locked cases were
+unchanged.
 
 Clock tree
 ----------
@@ -88,16 +97,17 @@ before. ``flow/cts.tcl`` does that now.
 Placement and congestion
 ------------------------
 
-The new netlist is 2,964 cells larger (52,529 against 49,565) and places
-differently. The occupancy counters moved from about (728, 885) um to the
-north-east corner at (2,503, 1,335) um, and the context table from (1,872,
-1,037) to (1,106, 754) um. The projector moved west, so the configuration
-wires from the register file at the south-east pins to its copies cross the
-south band. Of the 53 edges that the congestion report lists, 48 lie there,
-between x = 1,900 and 2,300 um below y = 300 um. Every edge is over by one or two
-tracks with free tracks, and detailed routing ends with no violation.
-Timing is met in both grades, so the placement was kept and the count is
-listed as open.
+The new netlist is 2,964 cells larger (52,529 against 49,565), most of them in
+the compare and select beside each write queue and the three forwarding
+registers of each hit bank, and it places differently. The occupancy counters
+moved from about (728, 885) um to the north-east corner at (2,503, 1,335) um,
+and the context table from (1,872, 1,037) to (1,106, 754) um. The projector
+moved west, so the configuration wires from the register file at the
+south-east pins to its copies cross the south band. Of the 53 edges that the
+congestion report lists, 48 lie there, between x = 1,900 and 2,300 um below
+y = 300 um. Every edge is over by one or two tracks with free tracks, and
+detailed routing ends with no violation. Timing is met in both grades, so
+the placement was kept and the count is listed as open.
 
 Metal-only stage
 ----------------
@@ -138,7 +148,9 @@ carries at that value (specification, section Mutants). One branch stays
 uncovered: the hit writer's pointer to the older closed half when both halves
 close in one cycle (``karst_hit_writer.sv``, line 826), which needs an event
 closed by the next event's hit while that next event is a single hit with
-``hit_last`` and the other half is free. No run drives that.
+``hit_last`` and the other half is free. No run drives that. The branch
+that release 1.5 left uncovered (``karst_hit_writer.sv``, line 813) went with
+the handover rule that it served.
 
 The layouts of this run were built in a working copy and are not the
 delivered ones. Run 28 rebuilds all three revisions from a clean checkout.

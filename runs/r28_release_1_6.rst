@@ -86,7 +86,10 @@ global-route edges over         27                57                n/a
 ==============================  ================  ================  ================
 
 The base's worst setup path in the fast grade runs from ``roi_ready`` to the
-ROI output register, and its worst hold path is the hop from ``scan_in[1]``
+ROI output register. Its slack fell from +0.293 ns in release 1.5 to
++0.049 ns. The mean ``clk`` insertion delay at the slow corner was 6.110 ns
+against 5.678 ns, and the 5% derate on the longer delay costs the port path
+more. The base's worst hold path is the hop from ``scan_in[1]``
 to the first cell of its chain at the fast corner, +0.017 ns after the 40 ps
 uncertainty. The ECO revision keeps the same setup paths and +0.029 ns of hold
 at 60 ps.
