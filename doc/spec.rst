@@ -416,20 +416,11 @@ credit, and never against a raw ready input. The ROI records of a track are
 written at pass-two issue, and its refined track follows when pass two ends,
 so neither output can overflow whatever its ready input does.
 
-In release 1.3 the output stage held the oldest record itself, in a
-clock-gated head register with a spare behind it, and freed its place at the
-edge at which the record left. Now the entry stays taken for one more cycle
-and the output register holds a copy, so the ROI output has one more record
-register than before (10 entries and the output register, against 8 entries,
-the spare and the head). The ports see the same cycles as before. Each record
-is offered at the same edge and each credit reaches the scheduler at the same
-edge, so the latency and the throughput do not change.
-
-The refined-track output keeps its two-entry output stage. Its head register
+The refined-track output has a two-entry output stage. Its head register
 is clock-gated, ``ref_ready`` selects between two gate enables that are
 prepared from registered state, and a registered pulse for each track that
 leaves returns a credit. ``ref_ready`` has 10.848 - 4.87 - 0.37 = 5.6 ns inside
-the block at the fast clock, so that stage needs no change.
+the block at the fast clock, which leaves the gate enables enough time.
 
 Latency
 -------
@@ -605,25 +596,12 @@ no count in the accepted range comes near 38,000 and ``CONTEXT_ENTRIES`` is
 Planned size
 ------------
 
-The planned size is the measured one: about 46,500 cells at 12 context
-entries. The release 1.2 RTL synthesizes to 46,546 cells and eight macros, with
-594,842 um\ :sup:`2` of cells, and the clock-gated RTL of release 1.3 to
-45,585 cells with 531,579 um\ :sup:`2`, because plain flip-flops replace the
-enable flip-flops behind the 207 gates. Release 1.4 synthesizes to 48,906
-cells with 559,057 um\ :sup:`2` against the fast grade's constraints (run 20):
-the configuration copies, the registered enable terms of the hit writer, the
-carry-save stages of the projector and window update and the ungated ROI output
-register add about 2,500 cells to the 46,369 that the release 1.3 RTL gives
-against the same constraints. Release 1.5 adds the event-order unit and
-seven-bit event numbers and synthesizes to 49,565 cells with
-565,808 um\ :sup:`2` (run 25). Release 1.6 answers reads of queued hits from
-the write queues and synthesizes to 52,529 cells and the eight macros, with
-599,137 um\ :sup:`2` (run 28). The compare and select beside each write queue
-and the three forwarding registers of each hit bank account for most of the
-2,964 cells added. The 38,000-cell figure of the requirements is
-an estimate, so the design is neither padded nor cut to meet it. The spare
-cells of section `Spare cells`_ are added in the layout, after synthesis, and
-are not part of these counts.
+The planned size is the measured one. At 12 context entries the RTL
+synthesizes to 52,529 cells and the eight macros, with 599,137 um\ :sup:`2`
+of cells (run 28). The 38,000-cell figure of the requirements is an
+estimate, so the design is neither padded nor cut to meet it. The spare cells
+of section `Spare cells`_ are added in the layout, after synthesis, and are
+not part of these counts.
 
 The share of each unit comes from a synthesis of the frozen RTL with every
 unit kept whole (``make unit-counts``). Because no logic is shared across the
@@ -697,28 +675,14 @@ adds goes to the margins.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``cd1149b``, release 1.6. Its reason is the
-failing case 59 of the design review: events of one or two tracks with full
-windows in one bank missed one hit per cycle when their hits fell in the bins
-that the pass two of the event two before still held. The changes are those
-of sections `Hit storage`_, `Events and halves`_ and `Write queues`_.
-Release 1.5 was frozen at commit ``98ebd2c``, with the failing cases 48 to 52
-as its reason, the event order and the read-slot loop, and the changes of
-sections `Event order`_, `Read slots and pass scheduling`_ and `Read
-slots`_. Release 1.4 was frozen at commit ``d8a42b9``,
-the fast grade, with run 19 as its reason, which timed the release 1.3 layout
-in ``func_fast`` and found 271 failing endpoints at the slow corner, worst
--0.807 ns, in the groups that the changes of sections `Configuration
-copies`_, `Projector`_, `Output credits`_, `Window compare`_, `Refit
-stages`_ and `Clock gates`_ cut. Release 1.3 was frozen at commit
-``0337723``, the clock gating, with the workload power report of run 14 as its
-reason. Releases 1.0 to 1.2 were frozen at commit ``f9fac7f``, and a
-later change there gated the assertions on their domain's reset, in code that
-synthesis skips, without changing the netlist. After freeze every RTL change
-needs a reason from a report, a review or a failing test. The outline then follows from the standard-cell area measured on the
-routed layout of the frozen RTL (run 06 in ``runs/``), with the clock tree,
-repair buffers, antenna diodes and taps counted and the fill and decap cells
-left out.
+The RTL is frozen at commit ``afb40e3``, release 1.7. Its reason is the
+failing case 65 of the design review, and the change is that of section
+`Event order`_. After freeze every RTL change needs a reason from a report, a
+review or a failing test.
+
+The outline follows from the standard-cell area that run 06 measured on its
+routed layout, with the clock tree, repair buffers, antenna diodes and taps
+counted and the fill and decap cells left out.
 
 =======================================  ==========================================
 Quantity                                 Value
@@ -803,8 +767,8 @@ SRAMs do not). The region runs along the placed pins, 20 um past each end,
 and is deep enough to hold its registers at 40% of its area. The pins were
 placed for release 1.2 next to the registers that the first global placement
 put near their stretch, so a pin that reaches registers over the whole region
-stands near its middle. From release 1.3 the pins stay where release 1.2
-placed them, so that the chip's routes to the block stay: the flow places
+stands near its middle. The pins stay where the release 1.2 layout placed
+them, so that the chip's routes to the block stay: the flow places
 each pin from a list taken from that layout (``flow/pin_placement.tcl``,
 written by ``scripts/pin_placement.py``) and stops if a pin is missing from
 the list or lies off its edge or outside its stretch. The track input unit
@@ -904,9 +868,9 @@ up to the rising edge at the gate's clock pin. That edge comes earlier than
 at the group's registers, by the gate's delay and the leaf buffers below it,
 so the enable has one period less that difference, the 0.37 ns setup
 uncertainty and the latch setup, about 10.5 ns at the slow corner. In
-``func_fast`` the period is 10.848 ns, and in the layout of release 1.3 the
-spare gate of the hit writer saw the edge 2.25 ns before the register that
-launched its enable, which leaves the enable about 7.9 ns. A late enable is
+``func_fast`` the period is 10.848 ns, and a gate that sees the edge 2.25 ns
+before the register that launches its enable, as the spare gate of the hit
+writer did in run 19, leaves the enable about 7.9 ns. A late enable is
 computed a cycle earlier and registered, as the queue pushes of the hit writer
 are. Where the enable follows a decision of its own cycle, the deep terms of
 that decision are registered instead. The spare gate of the hit writer
@@ -1026,21 +990,17 @@ span 110 um, which is some 350 um of wire and 125 fF, driven by a
 leaves the tree branches by two to four. About 110 leaves of ungated
 registers and 189 new gates form the ungated tree, so about 9 branch levels
 reach a gate after the pin and trunk buffers, and the gate with the one to
-three levels of its group follows. Run 17 built 16 levels with 4,617 cells.
+three levels of its group follows.
 
 The target for the skew over all ``clk`` registers is 0.55 ns at the slow
-corner, under the 0.58 ns of release 1.3. The release 1.6 tree misses it with
-0.575 ns (run 28), as the release 1.5 tree did with 0.585 ns, and every mode
-meets its timing with it. In the fast grade a register pair
-that launches late and captures early loses that skew from its period: in
-release 1.3 the failing paths of run 19 lost 0.38 to 0.68 ns that way. The
-tree builder's bound of 0.6 ns covers its own skew and the reserve that it
-keeps for legalizing and routing, 0.51 ns for this netlist. A tighter bound
-made it balance the gated branches with further levels, and the skew over
-all registers came out larger, not smaller (runs 19 and 20). Run 20 built 20
-levels with 5,286 cells. Its skew over all registers is 0.532 ns at the slow
-corner, 0.264 ns at the typical and 0.173 ns at the fast corner, the mean
-insertion delay 5.155, 2.792 and 1.836 ns.
+corner. The tree of run 28 misses it with 0.575 ns, and every mode meets its
+timing with it. In the fast grade a register pair that launches late and
+captures early loses that skew from its period. The tree builder's bound of
+0.6 ns covers its own skew and the reserve that it keeps for legalizing and
+routing, 0.47 to 0.51 ns in run 20. A tighter bound makes it balance the
+gated branches with further levels, and the skew over all registers comes out
+larger, not smaller. The integration notes give the levels, cells and insertion
+delays of the tree.
 
 No skew is spent on purpose. The fast grade closed on the balanced tree, so
 no report names a path group that needs useful skew, and no hold margin is
@@ -1173,10 +1133,8 @@ cycle later (section `Output credits`_).
 
 The output register is not clock-gated. A gate's clock pin sees the edge
 earlier than the registers, by the gate's delay and the leaf buffers below it,
-so an enable from ``roi_ready`` would have less time than a D pin. Timed in
-``func_fast``, the routed layout of release 1.3, whose head register was
-gated, failed by 0.585 ns on the path from ``roi_ready`` into ``roi_valid``
-and by 0.056 ns at the head gate's enable. The path from the output register
+so an enable from ``roi_ready`` would have less time than a D pin (run 19).
+The path from the output register
 to the ``roi_valid`` and ``roi_data`` pins has the same 2.38 ns, so
 ``roi_valid`` drives only its pin, and the logic inside reads a copy of it.
 The review path report gives the slack of the ``roi_ready``
@@ -1321,22 +1279,19 @@ a neighbour, chosen by the low 8 bits of the centre against ``w2_L``. The
 pass-one bins and their neighbours are formed at the start of the cycle, so the
 compare waits only for the add.
 
-In release 1.3 the first cycle ended with the whole carry-propagate add and was
-the worst path of the fast grade (-0.807 ns), with the second cycle at
-+0.805 ns. The second cycle now holds a 14-bit add with a carry input in place
-of the 14-bit window-edge add, and one select ahead of the compare.
+A whole carry-propagate add in the first cycle would miss the fast grade's
+clock (run 19). The second cycle therefore holds a 14-bit add with a carry
+input and one select ahead of the compare, and no window-edge add.
 
 Window compare
 --------------
 
-Timed with the fast grade's clock of 10.848 ns, the release 1.3 layout failed
-on the window compare of the matcher lanes by up to 0.73 ns. From the lane's
-window registers and from the capture registers, a 14-bit or 13-bit subtract,
-its negation and a compare with the half-width ran in series into
-``in_window_q``.
+A 14-bit or 13-bit subtract, its negation and a compare with the half-width
+in series from the lane's window registers and the capture registers into
+``in_window_q`` would miss the fast grade's clock (run 19).
 
 A hit inside the window lies within 127 of the centre in phi and within 255 in
-z, so the lane now subtracts only the low 7 bits of phi and the low 8 bits of
+z, so the lane subtracts only the low 7 bits of phi and the low 8 bits of
 z, in both directions. The bits above must equal the centre's, or the
 centre's less one for a hit below it, after the low borrow. The hit's high
 bits are compared with the centre's high bits, and with those plus and less
@@ -1348,17 +1303,15 @@ beat.
 
 The merge compares the running best with the keys of both banks at once and
 then picks the result of the chosen bank, so its longest path holds one
-compare where it held two. The lane still gives its result 2 cycles after the
-last beat.
+compare. The lane gives its result 2 cycles after the last beat.
 
 Refit stages
 ------------
 
-In the same timing the refit failed by up to 0.72 ns from the lanes'
-``best_offset_q``, which reached the multipliers through 1.4 ns of buffers
-ahead of the partial products, the compressor levels and a carry-propagate
-add, and by 0.63 ns on the add of phi0 and the phase sum. The refit keeps its
-4 cycles with new contents.
+The refit has 4 cycles. In one cycle, neither the multiply from the lanes'
+``best_offset_q``, which reaches the partial products through 1.4 ns of
+buffers, nor the add of phi0 and the phase sum meets the fast grade's clock
+(run 19). The cycles therefore hold:
 
 =====  ======================================================================
 Cycle  Contents
@@ -1421,17 +1374,14 @@ margins measured on the base of run 06. Over the endpoints that sign-off gave
 under 0.2 ns of hold slack at the fast corner, the router read hold at most
 26 ps more optimistic. Hold is therefore repaired to at least 30 ps and to no
 less than the base's own worst hold slack plus those 26 ps, so that sign-off's
-worst hold slack of the ECO is not below the base's at 60 ps. In release 1.0,
-where the floor was the base's worst slack alone, sign-off read the ECO's
-worst hold slack 6 ps under the base's, on a path that the router had read
-11 ps more optimistic. On the SRAM address pins the router read slew up to
-17% lower than sign-off, so slew is repaired to 20% under the limit, 0.8 ns.
-Setup may fall to the layout flow's 50 ps margin and no lower, in the ECO
-constraints, which are those of the fast grade and so cover both functional
-modes. The base keeps 0.2 ns of setup margin on every endpoint for this
-stage: in release 1.3 its hold buffers on the SRAM capture registers and scan
-hops and its transition repair took 0.20 ns off the worst setup path. Up to
-release 1.3 the floor was the base's worst slack, which would refuse the hold
+worst hold slack of the ECO is not below the base's at 60 ps. On the SRAM
+address pins the router read slew up to 17% lower than sign-off, so slew is
+repaired to 20% under the limit, 0.8 ns. Setup may fall to the layout flow's
+50 ps margin and no lower, in the ECO constraints, which are those of the fast
+grade and so cover both functional modes. The base keeps 0.2 ns of setup margin on every endpoint for this
+stage, because its hold buffers on the SRAM capture registers and scan hops
+and its transition repair take setup slack from the worst paths. The floor is
+the flow's margin and not the base's worst slack, which would refuse the hold
 buffers that the margin is kept for. The stage's record gives the worst setup
 slack of each start and end unit before and after, in both grades
 (``make eco-all`` writes them to ``build/eco/grade``).
@@ -1521,25 +1471,19 @@ inputs of the ``a21oi_2``'s AND.
 
 A tapped net gets a branch to the read or flag cluster, which lie on a grid
 of about 191 um, so a weak driver can pass the ECO revision's transition
-limit.
-On the release 1.4 layout the old read data came from a ``nand4_1``, and a
-tap ahead of the fire mux, 120 um from the read cluster, read 1.13 ns at the
-slow corner. The mapping therefore estimates each tap's transition at the
+limit. The mapping therefore estimates each tap's transition at the
 slow corner from the driver's table, the pins and 0.3 fF per um of wire
 (half the perimeter of the net's cells, plus the branch from its nearest
 cell). It takes the nearest net of each function whose estimate is under
-0.8 ns, and stops if the old read data or the join would pass that. The estimate came
-within a quarter of the timed transition on the taps of release 1.4, and the
-timing step below is the judge.
+0.8 ns, and stops if the old read data or the join would pass that. The
+estimate only chooses the taps, and the timing step below is the judge.
 
 The term reaches the register through the buffers between the join and the
 register, because it joins the read data ahead of them. Where a delay cell
 (``dlygate``, ``clkdlybuf`` or ``dlymetal``) is among them, as on the release
-1.4 and 1.6 layouts, no spare buffer is used, and the ``STATUS`` read from
-``s_axi_araddr[2]`` keeps 0.247 ns of hold slack at the fast corner. Where
-the fire mux drives the register with no delay cell between, as on the first
-layout of run 17, the address bits reached the register 0.161 ns too soon and
-the flag 0.056 ns too soon. There the term passes four spare ``buf_2``
+1.6 layout, no spare buffer is used. Where the fire mux drives the register
+with no delay cell between, the address bits and the flag reach the register
+too soon for hold (run 17). There the term passes four spare ``buf_2``
 between the ``mux2_2`` and the ``a21oi_2``: the buffers of the read and flag
 clusters and of the two clusters nearest the read cluster, chained in the
 order whose longest hop is shortest, about 0.3 ns at the fast corner.
@@ -1575,8 +1519,8 @@ In the copy every other net is special, its wires in the window stand as
 obstructions, the cells and wires outside are left out, and the area beyond
 the window is fenced on every layer. The touched nets keep all their wires.
 The new and rerouted nets, and the branched nets with no wire above
-``met3``, are held to ``met1`` to ``met3``, since on the release 1.4 layout
-the branch of a tapped net otherwise climbed to ``met4``. The router
+``met3``, are held to ``met1`` to ``met3``, because the router otherwise
+takes the branch of a tapped net to ``met4`` (run 21). The router
 cures antennas with metal alone,
 because the spares have no diode and a diode would be a new cell, and the
 stage fails on any routing or antenna violation and on any change of the cell
@@ -1585,11 +1529,9 @@ into the layout written before routing. It fails unless every other net, the
 cells, pins, blockages and power wires equal the ECO revision's, and unless
 the touched nets have on ``met4`` and above exactly the wires that they had.
 A kept wire that crossed the fence would no longer be sound, and the router
-would route its net anew below ``met4``. That is how the first layout of run
-17 lost all 63 ``met4`` pieces of ``entry_count``, whose wire ran 81 um past a
-window drawn round the cells alone, and why the window now holds the kept
-wires. The router may still move a sound wire to make way, so the splice
-keeps its check.
+would route its net anew below ``met4`` (run 17). The window therefore holds
+the kept wires. The router may still move a sound wire to make way, so the
+splice keeps its check.
 It removes the metal fill shapes within 3 um of the new wires, the fill
 rules' distance from other shapes, and keeps the rest. The final database is
 read back from the spliced DEF, its antennas are checked over the whole
@@ -2043,58 +1985,25 @@ holds bit 13 of the first forwarding register of ``u_bank_3`` at 1. That bank
 holds layer 1, bank 1, and bit 13 of a stored word is the top bit of phi,
 which the source must send equal to the bank (interface specification,
 section Hit word). Every hit of bank 1 carries it at 1, so no input that the
-interface allows shows the mutant. The generator of ``reused_layers`` checks with the
-reference model that forcing any other used bit of a forwarded hit, on any
-macro, changes an output. Before that phase, mutant 22 survived as well: it
-keeps macro 6 from answering reads from its queue, and the phase catches it
-by its refined-track compare (run 27).
+interface allows shows the mutant. The generator of ``reused_layers`` checks
+with the reference model that forcing any other used bit of a forwarded hit,
+on any macro, changes an output.
 
-The release 1.5 draw was caught in full once the phase ``order_reset_both``
-was added. Its mutant 19 flips bit 4 of the number that the first track takes
-from the first hit after a reset of both domains, for port event 8 only, and
-its mutant 94 holds the track stall for one cycle after every accepted track.
-The phase catches mutant 19 in its round of port event 8, and mutant 94 by its
-check that four tracks offered back to back are taken at consecutive edges
-(run 25).
+Some mutants show only under stimulus that a phase or check of the design's
+testbench provides:
 
-With the testbench of release 1.4.1 the design's testbench alone caught all
-30 mutants of the release 1.4 draw (run 24). In release 1.4 the design's
-testbench caught 25 of the 30 and missed the release bar, and these five were
-caught by the second testbench only. The runs that catch them now are:
-
-======  ==================================================  ===============  =====================
-Mutant  Change                                              Caught by        First failing check
-======  ==================================================  ===============  =====================
-1       one free flag of write queue 3 inverted             ``handover``     refined track compare
-3       radius digit 4 of layer 3 reads triplet 111 as 011  ``axi``          ROI record compare
-10      the clock of one write-queue entry stopped          ``handover``     refined track compare
-25      ``roi_data`` bit 45 flips while no record loads     ``core_reset``   data hold check
-28      one bin bit of a write-queue entry held at 0        ``handover``     refined track compare
-======  ==================================================  ===============  =====================
-
-Mutant 3 shows only with a layer 3 radius whose bits 9:7 are all 1, which the
-``axi_radii`` case writes, and mutants 1, 10 and 28 only when a queue entry is
-refilled while an older entry waits, which ``handover_age`` drives. Mutant 25
-changes ``roi_data`` only while ``roi_valid`` is low, which the data hold
-check catches at cycle 12, the first edge that it judges after the reset. The run named is the one
-that sign-off's mutant check reports.
+* a layer 3 radius whose bits 9:7 are all 1, in ``axi_radii``,
+* a write-queue entry refilled while an older entry waits, in
+  ``handover_age``,
+* a change of ``roi_data`` while ``roi_valid`` is low, in the data hold check
+  of every run,
+* the number that the first track takes from the first hit after a reset of
+  both domains, for each port event, and four tracks offered back to back, in
+  ``order_reset_both``,
+* a read answered from the write queue of each macro, in ``reused_layers``.
 
 The runs of section `Release timing`_ catch the two mutants that move a drop
 earlier or a release later, which change only the timing of the outputs. A
 mutant that holds a clock gate open loads its group on every cycle, which no
 port shows. The draw replaces such a mutant when its proof finishes, and the
 gate activity check of section `Clock gates`_ covers each gate instead.
-
-Mutant 32 of release 1.3 inverted bit 0 of the row address of one write to the
-age matrix ``older`` of write queue 0 in ``karst_hit_writer``. That write
-clears entry 0's mark of entry 4 as older when a hit enters entry 4. The
-mutant clears the mark in row 1 instead, which the design clears anyway, so
-entry 0 keeps the mark that it took when it was filled while entry 4 waited.
-Nothing shows until entry 4 is refilled while entry 0 still waits. Each entry
-then marks the other as older, and once both are eligible in the same cycle,
-neither is selected. The queue stops with its write port enabled at address
-0, its half is never handed over and the track stream stops. The
-``queue_age`` run of the second testbench drives that order in every queue.
-With the mutant on, it stops at its watchdog (``watchdog: 23 of 27 tracks and
-211 of 211 hits taken``), and without it it passes. The release 1.4 draw no
-longer lands on that write.
