@@ -284,14 +284,12 @@ flight time does not shrink with the clock. The block therefore keeps 4.0 ns
 of the period for ``roi_ready`` in ``func`` and 2.38 ns in ``func_fast``, as
 derived in the specification, section ROI ready.
 
-The ROI ports behave as in release 1.3, in both grades. ``roi_valid`` stays
-high until the edge at which the transfer takes place, and ``roi_data``
-changes only at an edge at which a new record is loaded (interface
-specification, section Output order). Inside the block ``roi_ready`` now
-reaches only the output register beside the east pins, where it selects
-between the next record and the present one, and a transfer register beside
-it. The rest of the engine sees the transfer one cycle later. The link
-therefore needs no change at the chip level.
+In both grades ``roi_valid`` stays high until the edge at which the transfer
+takes place, and ``roi_data`` changes only at an edge at which a new record is
+loaded (interface specification, section Output order). Inside the block
+``roi_ready`` reaches only the output register beside the east pins, where it
+selects between the next record and the present one, and a transfer register
+beside it. The rest of the engine sees the transfer one cycle later.
 
 The block is timed with each input driven by a ``sky130_fd_sc_hd__buf_4`` and
 each output driving 20 fF. These two figures are the plan's, since the
@@ -576,12 +574,10 @@ a set of views from ``build/views/meco``.
 The base layers are those of the ECO revision: no cell is added, removed,
 moved or resized, and fill and decap cells stand as they were. Six masks
 change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
-metal fill of ``met2`` (release 1.3 changed that of ``met1`` and
-``met2``). Every other layer of the GDS, ``li1``,
-``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
-(``make meco-masks``, run 28). The LEF abstract keeps the outline, pins and
-blockages. The
-revision is signed off with the ECO revision's limits, 60 ps of hold
+metal fill of ``met2``. Every other layer of the GDS, ``li1``, ``via3``,
+``met4``, ``via4`` and ``met5`` included, equals the ECO revision's (``make
+meco-masks``, run 28). The LEF abstract keeps the outline, pins and
+blockages. The revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
 the patched RTL.
 
@@ -613,9 +609,7 @@ term, so the term passes no spare buffer (specification, section Metal-only
 stage). The chain of ``scan_in[5]`` gained a cell, and its boundary timing is
 unchanged. The term's path from the address pins runs through the read
 cluster and then that delay cell, so the setup times of
-``s_axi_araddr[11:2]`` grow by up to 1.119 ns at the slow corner. In release
-1.3, where the term joined ahead of the fire mux through four spare buffers,
-they grew by up to 1.25 ns.
+``s_axi_araddr[11:2]`` grow by up to 1.119 ns at the slow corner.
 
 Time the chip's paths to the block again with the metal-only views, or flat
 with its netlist and SPEF. The chain length changes as section Scan gives.

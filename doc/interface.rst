@@ -13,18 +13,12 @@ The block has one parameter, ``CONTEXT_ENTRIES``, which does not change what is
 seen at the ports apart from the throughput limit given in the specification,
 section Sizing.
 
-From release 1.3 the registers that hold their value between loads are
-clock-gated inside the block (specification, section Clock gates). Nothing
-that this document specifies changes with that: every port keeps its values,
-its cycle timing and its order of transfers, and every run of the testbench
-passes unchanged on the gated RTL and its netlists. Registers that were
-loaded with values that no port shows now keep their old values instead.
-
-From release 1.4 ``roi_ready`` reaches only the ROI output register, and the
-rest of the engine sees a transfer one cycle later (specification, section
-Output credits). The ROI ports see exactly the same cycles as in release 1.3:
-each record is offered at the same edge, under the rules of section Output
-order.
+The registers that hold their value between loads are clock-gated inside the
+block (specification, section Clock gates), and ``roi_ready`` reaches only the
+ROI output register, while the rest of the engine sees a transfer one cycle
+later (specification, section Output credits). Neither is seen at the ports,
+whose values, cycle timing and order of transfers are those that this
+document specifies.
 
 Ports
 =====
@@ -575,8 +569,8 @@ transfers it. A clear meets an increment when both fall on the same edge.
 Drop flag
 ---------
 
-``STATUS[1]`` ``hit_drop_seen`` exists only in the metal-only revision, from
-release 1.2. The base and ECO revisions read 0 there.
+``STATUS[1]`` ``hit_drop_seen`` exists only in the metal-only revision. The
+base and ECO revisions read 0 there.
 
 The bit is a ``clk`` register. It is set at the edge at which a drop is counted
 in ``HIT_DROPS``, and it is cleared by ``rst_n`` and by a counter clear at the
