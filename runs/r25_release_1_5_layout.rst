@@ -6,7 +6,9 @@ are numbered in seven bits inside the engine, both stream positions are kept
 through a core reset alone, and two advance limits keep the streams within
 the comparison's range (specification, section Event order). A pass one on a
 closed half goes ahead of a ready pass two, and the handover and release each
-act one edge earlier (section Read slots). The RTL is frozen at ``98ebd2c``.
+act one edge earlier (section Read slots). The RTL is frozen at ``98ebd2c``,
+and with the event-order unit and seven-bit event numbers it synthesizes to
+49,565 cells with 565,808 um2.
 This run lays the three revisions out again from that RTL, with placement,
 repair and the clock tree driven by ``func_fast`` as in run 20, and checks
 them before the clean sign-off of run 26.
