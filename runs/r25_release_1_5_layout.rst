@@ -6,7 +6,9 @@ are numbered in seven bits inside the engine, both stream positions are kept
 through a core reset alone, and two advance limits keep the streams within
 the comparison's range (specification, section Event order). A pass one on a
 closed half goes ahead of a ready pass two, and the handover and release each
-act one edge earlier (section Read slots). The RTL is frozen at ``98ebd2c``.
+act one edge earlier (section Read slots). The RTL is frozen at ``98ebd2c``,
+and with the event-order unit and seven-bit event numbers it synthesizes to
+49,565 cells with 565,808 um2.
 This run lays the three revisions out again from that RTL, with placement,
 repair and the clock tree driven by ``func_fast`` as in run 20, and checks
 them before the clean sign-off of run 26.
@@ -151,9 +153,10 @@ event alone as its reference, as the first six-bit version of the new RTL
 did: ``sources stuck before sync point 3: track 18 of 67, hit 21 of 51``.
 
 Sign-off's mutant check on the new RTL (``--only mutants``) first left two
-survivors, both in ``karst_event_order``: mutant 19 flips a bit of the number
+survivors, both in ``karst_event_order``: mutant 19 flips bit 4 of the number
 that the first track takes from the first hit after a reset of both domains,
-and mutant 94 drops ``trk_ready`` for a cycle after every accepted track. The
+for port event 8 only, and mutant 94 drops ``trk_ready`` for a cycle after
+every accepted track. The
 phase ``order_reset_both`` after the ``axi_reset`` run catches both. It
 resets both domains 16 times, once for each port event, and releases the
 hits one edge before the tracks. On scratch copies with each mutant it
