@@ -928,3 +928,95 @@ holds it.
        one word in one cycle.
      - ``held_bins``, phase ``reused_bins``
      - fixed, passed
+
+Release 1.7 review
+==================
+
+Release 1.7 mends case 65, which was seen at the ports with
+``CONTEXT_ENTRIES`` at 12 and at 32. Once the mended plan stood, a reviewer
+who read only the requirements, the specification and the interface
+specification worked cases through it and gave cases 66 to 70.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - 65
+     - After a core reset, three tracks of event e wait in the context
+       table. Event e is sent as one hit marker with ``hit_last``, and the
+       first hit of e+1 follows at the next edge. W was the hit position
+       until the writer reported its first event, so it became e+1 for one
+       cycle while e still waited at the writer's head, and rule 3 dropped
+       the first track of e. The same happens with one real hit in place of
+       the marker and after a reset of both domains.
+     - high
+     - After a core reset W is the number of the first hit or marker that
+       leaves the writer's input register, until the writer reports its
+       first event, and before that hit the kept hit position
+       (specification, section Event order). Assertions check that W is
+       never newer than a hit at the writer's head or in its spare
+       register, than the open event or than a closed half, and that W
+       never moves back.
+     - ``core_reset``, phase ``first_event_reset``; ``axi_reset``, phase
+       ``first_event_both``
+     - fixed, passed
+   * - 66
+     - The interface specification took the event of the last hit that left
+       the hit writer's whole input stage, three places deep, while the
+       specification counts a hit once it leaves the first place. With hits
+       of a newer event at the head and in the spare at a core reset, one
+       document drops the older tracks that follow and the other holds
+       them.
+     - medium
+     - The interface specification states when a hit is numbered, which
+       event counts as written after a core reset, after a reset of both
+       domains and once every event is handed over, and that a hit that the
+       reset discards before it is numbered leaves the numbering as it was
+       (section Event framing).
+     - ``core_reset``, phase ``order_reset_held``
+     - fixed, passed
+   * - 67
+     - A hit accepted at the edge at which a core reset is asserted is
+       discarded in the writer's input register and never numbered. Three
+       such resets in a row, each catching one hit five events after the
+       last, leave the hit position 15 events behind the source, and the
+       next hit is numbered 16 events too low.
+     - medium
+     - None in this release, which changes only W. The specification
+       states the case (section Event order).
+     - none
+     - unchanged, open
+   * - 68
+     - The documents did not say whether the rule that numbers the first
+       transfer after a reset of both domains still applies after a core
+       reset alone that comes before the first hit.
+     - low
+     - The specification states that both positions and whether each
+       stream has had its first transfer are kept through a core reset
+       alone (section Event order).
+     - none
+     - fixed, open
+   * - 69
+     - The claim that W is never newer than an event whose hits the engine
+       holds was false for hits that a core reset discards and for the first
+       hit after a reset of both domains, and the bound of six events on a
+       track's lead over W left out a skip.
+     - low
+     - The claim is stated for hits numbered since the last core reset, and
+       a track enters at most ten events ahead of W after a skip (section
+       Event order). The bounds remain within the comparison's range.
+     - the assertions of case 65, and case 54 for the bounds
+     - fixed, passed
+   * - 70
+     - The documents did not say whether a marker without its last bit
+       starts its event in the hit writer.
+     - low
+     - It does, like a hit (specification, section Events and halves).
+     - none
+     - fixed, open

@@ -346,13 +346,17 @@ The first four hits of a bin are kept, and later ones are dropped and counted
 in ``HIT_DROPS`` (specification, section Hit filing).
 
 A track is dropped, and counted in ``TRACK_DROPS``, when its event is older
-than every event that the engine holds hits for or is writing. After a core
-reset, until the first hit or marker after it has left the hit writer's input
-stage, the event of the last hit that left that stage before the reset counts
-as the event being written. A track of an event whose hits or marker the engine
-has accepted since the last core reset, and still holds, is never dropped.
-Drops happen after a reset of one side, and they realign the streams. A hit
-that the core reset finds in the input stage does not count.
+than every event that the engine holds hits for or is writing. The engine
+numbers a hit or marker at the edge after its transfer, or later while the
+two places ahead of it in the hit writer's input stage are both full. After a
+core reset, until a hit or marker transferred after the reset is numbered,
+the last event numbered before the reset counts as the event being written,
+and after a reset of both domains the first track's event counts. Once every
+event has been handed over, the last event that the writer started counts. A
+track of an event whose hit or marker has been numbered since the last core
+reset, and whose hits the engine still holds, is never dropped. Drops happen
+after a reset of one side, and they realign the streams. A hit that the core
+reset discards before it is numbered leaves the numbering as it was.
 
 After a reset of both domains the engine numbers the streams afresh from their
 first transfers, so the two sources must then start within seven events of

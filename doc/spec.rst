@@ -209,10 +209,11 @@ The two halves of the macros take turns. The hit writer fills one half with
 event e+1 while the matcher reads the other half for event e. Both halves
 belong to the writer after a core reset.
 
-**Start.** A new event needs a half that the writer owns. The first hit of a
-new event waits at the head of the hit writer's input until a half is free,
-and only then enters its write queue, where it takes its slot from that
-half's counts. A hit is written only when its bin is not held.
+**Start.** A new event needs a half that the writer owns. The first hit or
+marker of a new event, with or without its last bit, starts the event. It waits
+at the head of the hit writer's input until a half is free, and a hit only then
+enters its write queue, where it takes its slot from that half's counts. A hit
+is written only when its bin is not held.
 
 **Handover.** The half that holds event e is handed to the matcher, tagged
 with e, in the cycle after e closes, and after every older event. Event e
@@ -289,8 +290,9 @@ the registered readies:
   falls. A hit stream that skips twice by five events must reach its third
   event while the track stream waits at the first, which takes a lead of 10.
 
-W is never newer than an event whose hits or marker the engine has accepted
-and not handed over. Later hits can leave the input register while the first
+W is never newer than the event of a hit or marker that has left the writer's
+input register since the last core reset and has not been handed over. Later
+hits can leave the input register while the first
 event after a reset still waits at the writer's head, which is why W holds at
 that event's number and does not follow the hit position. W never moves back,
 except at the first hit after a reset of both domains, which can be numbered
@@ -298,17 +300,24 @@ up to eight events below the first track, whose number W held until then. No
 track older than the first track can be accepted, so rule 3 drops nothing
 then.
 
-A track enters at most six events ahead of W. The hit
-limit keeps P at most 25 events ahead of N. A half is released only once the
-head has passed its event, so the writer's events lie at most 10 events ahead
-of the head. Every pair that the engine compares (the head against the half
+A track enters at most six events ahead of W, or ten when it follows a skip
+of five. The hit limit keeps P at most 25 events ahead of N. A half is
+released only once the head has passed its event, so the writer's events lie
+at most 10 events ahead of the head. After a core reset the context table is
+empty, and the writer's events lie at most 25 events ahead of the first track,
+as P does. Every pair that the engine compares (the head against the half
 tags and W, N against W, P against N) therefore lies within 31 events, half
 the range of the comparison.
 
-Both positions are kept through a core reset alone, so the numbering goes on
-across the reset and both limits hold against the streams before it. A source
-that pauses while the other one runs cannot fall behind by more than the
-limits allow, however many core resets come.
+Both positions, and whether each stream has had its first transfer since a
+reset of both domains, are kept through a core reset alone, so the numbering
+goes on across the reset and both limits hold against the streams before it.
+A source that pauses while the other one runs cannot fall behind by more than
+the limits allow, however many core resets come. A hit that a core reset
+discards in the writer's input register is never numbered, so the hit
+position does not move for it. A hit source that skips five events at each
+of three such hits in a row is therefore misnumbered by 16 events (design
+review, case 67).
 
 A reset of both domains, with both synchronized resets asserted at one ``clk``
 edge, clears the positions. The first track or hit after it is numbered by its
