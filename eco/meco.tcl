@@ -129,7 +129,15 @@ wire_pin [dict get $meco_spares read_nor2] A [find_net [dict get $meco_nets addr
 wire_pin [dict get $meco_spares read_nor2] B [find_net [dict get $meco_nets group_not_zero]]
 wire_pin [dict get $meco_spares read_nor2] Y $group_net
 wire_pin [dict get $meco_spares read_nand2] A [find_net [dict get $meco_nets address_3]]
-wire_pin [dict get $meco_spares read_nand2] B $flag_net
+# The flag passes its cluster's buffer where the read cluster lies too far for its own drive
+if {[dict exists $meco_spares flag_buf]} {
+  set flag_read_net [new_net meco_hit_drop_seen_read]
+  wire_pin [dict get $meco_spares flag_buf] A $flag_net
+  wire_pin [dict get $meco_spares flag_buf] X $flag_read_net
+  wire_pin [dict get $meco_spares read_nand2] B $flag_read_net
+} else {
+  wire_pin [dict get $meco_spares read_nand2] B $flag_net
+}
 wire_pin [dict get $meco_spares read_nand2] Y $word_flag_n_net
 # The mux's A1 stays on the cluster's tie, so it passes the group decode
 # while address bit 3 and the flag are both high, and 0 otherwise.

@@ -18,6 +18,7 @@ SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
 HELD_LAYERS = {"met4", "met5", "via3", "via4"}
 DELAY_BUFFERS = 4
 READ_CHOICES = 3
+FLAG_CHOICES = 6
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
@@ -157,6 +158,7 @@ class Netlist:
                 elif master not in liberty and pin.startswith("dout"):
                     self.driver[name] = (instance, pin)
         self.values = {}
+        self.wire_caps = {}
 
     def master(self, instance):
         return self.components[instance][0]
@@ -217,15 +219,20 @@ class Netlist:
     def tap_slew(self, net, gained, lost=()):
         """Estimate a net's slow-corner transition once it gains and loses pins
 
-        The net's own wire is taken as the half perimeter of its cells, and
-        each gained pin adds a branch from the nearest of them.
+        The net's own wire is taken from its extracted capacitance where the
+        revision's extraction holds the net, else as the half perimeter of its
+        cells, and each gained pin adds a branch from the nearest of them.
         """
         instance, output = self.driver[net]
         pins = [pin for pin in self.nets[net]["pins"] if pin[0] != "PIN" and pin not in lost]
         places = [self.place(name) for name, _ in pins]
-        length = (max(x for x, _ in places) - min(x for x, _ in places)
-                  + max(y for _, y in places) - min(y for _, y in places))
-        load = 0.0
+        length = 0.0
+        if net in self.wire_caps and not lost:
+            load = self.wire_caps[net]
+        else:
+            load = 0.0
+            length = (max(x for x, _ in places) - min(x for x, _ in places)
+                      + max(y for _, y in places) - min(y for _, y in places))
         for name, pin in pins + list(gained):
             load += self.drive.get(self.master(name), ({}, {}))[0].get(pin, 0.0)
         for name, _ in gained:
@@ -250,6 +257,29 @@ class Netlist:
         if not tables:
             raise MappingError(f"no transition table for {self.master(instance)} {output}")
         return max(lookup(table, INPUT_SLEW, load) for table in tables)
+
+
+def read_wire_caps(path):
+    # Wire capacitance of every net from a SPEF without pin capacitance, in pF
+    names = {}
+    caps = {}
+    wire_only = False
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("*DESIGN_FLOW"):
+                wire_only = "PIN_CAP NONE" in line
+            elif line.startswith("*D_NET "):
+                _, name, cap = line.split()
+                caps[names.get(name, name)] = float(cap)
+            elif line.startswith("*") and not caps:
+                words = line.split()
+                if len(words) == 2 and words[0][1:].isdigit():
+                    names[words[0]] = words[1]
+    if not wire_only:
+        raise MappingError(f"{path} does not state that its nets leave out pin capacitance")
+    if not caps:
+        raise MappingError(f"{path} holds no nets")
+    return caps
 
 
 def find_instance(netlist, pattern):
@@ -376,6 +406,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--exclude", help="spare cells that the stage may not use, one name a line")
+    parser.add_argument("--spef", help="the revision's extraction at the slow corner, for the wire of tapped nets")
     arguments = parser.parse_args()
     random.seed(1)
 
@@ -383,6 +414,10 @@ def main():
     components, nets = read_def(arguments.def_file)
     netlist = Netlist(components, nets, read_liberty(LIBERTY), read_drive(SLOW_LIBERTY))
     note(f"{len(components)} cells, {len(nets)} nets")
+    if arguments.spef:
+        netlist.wire_caps = read_wire_caps(arguments.spef)
+        known = sum(1 for net in nets if net in netlist.wire_caps)
+        note(f"read the wire capacitance of {known} of {len(nets)} nets from {arguments.spef}")
 
     # Simulate every net on random patterns
     # Address bits are mostly low, so that group 0 comes up often enough to
@@ -539,26 +574,82 @@ def main():
              f"{'every tap' if reachable else 'not every tap'} within the slew budget")
     if not choices:
         raise MappingError("no cluster near the fire mux has every read tap within the slew budget")
-    read_cluster = min(choices, key=lambda cluster: crowding[cluster])
+    # Take the flag cluster nearest the read cluster that the strobe reaches
+    # The drop strobe is the product of the hit writer's entry_valid and
+    # entry_count[2], or the counter's inverted strobe through the cluster's
+    # inverter on both inputs of the a21oi's AND. A net of the strobe can come
+    # from a weak driver beside the counters, which a tap from the cluster
+    # nearest the read cluster would stretch past the slew budget, so the flag
+    # takes the nearest cluster that the strobe and its own output both reach.
+    valid = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_valid\$\S+"), "Q"))
+    count = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_count\\\[2\\\]\$\S+"), "Q"))
+
+    def strobe_taps(spares, quiet):
+        try:
+            return {"entry_count": pick_net(netlist, "drop strobe or entry count bit 2", (valid & count, count),
+                                            (spares["aoi21"], "A2"), quiet),
+                    "entry_valid": pick_net(netlist, "entry valid", valid, (spares["aoi21"], "A1"), quiet)}
+        except MappingError as error:
+            if not quiet:
+                note(f"{error}, so the flag takes the inverted strobe through {spares['inv']}")
+            return {"strobe_n": pick_net(netlist, "inverted drop strobe", ~(valid & count) & MASK,
+                                         (spares["inv"], "A"), quiet)}
+
+    def flag_choice(read_cluster):
+        read_point = netlist.place(clusters[read_cluster]["aoi21"])
+        for cluster in sorted((cluster for cluster in clusters if cluster != read_cluster and "flop" in clusters[cluster]),
+                              key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), read_point))[:FLAG_CHOICES]:
+            spares = clusters[cluster]
+            buffered = False
+            try:
+                strobe_taps(spares, quiet=True)
+                flag_slew = netlist.new_net_slew((spares["flop"], "Q"),
+                                                 [(spares["aoi21"], "B1"), (clusters[read_cluster]["nand2"], "B")])
+                if flag_slew > SLEW_BUDGET and "buf" in spares:
+                    buffered = True
+                    flag_slew = max(netlist.new_net_slew((spares["flop"], "Q"), [(spares["aoi21"], "B1"), (spares["buf"], "A")]),
+                                    netlist.new_net_slew((spares["buf"], "X"), [(clusters[read_cluster]["nand2"], "B")]))
+            except MappingError as error:
+                note(f"flag cluster choice {cluster} for {read_cluster}: {error}")
+                continue
+            if flag_slew > SLEW_BUDGET:
+                note(f"flag cluster choice {cluster} for {read_cluster}: the flag would reach about {flag_slew:.2f} ns there")
+                continue
+            note(f"flag cluster choice {cluster} for {read_cluster}: "
+                 f"{distance(netlist.place(spares['flop']), read_point):.0f} um off, "
+                 f"the strobe within the slew budget, the flag about {flag_slew:.2f} ns there"
+                 f"{' through the cluster buffer' if buffered else ''}")
+            return cluster, buffered
+        return None, False
+
+    # Take the least crowded read cluster that a flag cluster serves
+    # The flag's drive-1 output passes its cluster's buffer to the read
+    # cluster where it would reach it too slowly.
+    flop_cluster = None
+    for read_cluster in sorted(choices, key=lambda cluster: crowding[cluster]):
+        flop_cluster, flag_buffered = flag_choice(read_cluster)
+        if flop_cluster is not None:
+            break
+    if flop_cluster is None:
+        raise MappingError(f"no read cluster has a flag cluster among its {FLAG_CHOICES} nearest that takes the strobe "
+                           f"and reaches it within the slew budget")
     read_point = netlist.place(clusters[read_cluster]["aoi21"])
-    flop_cluster = min((cluster for cluster in clusters if cluster != read_cluster),
-                       key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), read_point))
     # Pick the hold delay of the STATUS term
     # The term joins the read data ahead of the read path's hold buffers, so a
-    # delay cell among them delays the term as well. On the release 1.4 layout
-    # the STATUS read keeps 0.247 ns of hold slack at the fast corner behind a
-    # dlygate4sd3_1 with no spare buffer. Where no delay cell lies between the
-    # fire mux and the register, as on the layout of run 17, s_axi_araddr[3]
-    # reached the register 0.161 ns too soon, so there the term passes the
-    # buffers of the read and flag clusters and of the two clusters nearest the
-    # read cluster, about 0.3 ns at the fast corner.
+    # delay cell among them delays the term as well. Where no delay cell lies
+    # between the fire mux and the register, s_axi_araddr[3] can reach the
+    # register too soon at the fast corner, so there the term passes four
+    # spare buffers, about 0.3 ns at the fast corner: those of the read and
+    # flag clusters and of the clusters nearest the read cluster, or of the
+    # read cluster and three others where the flag takes its own buffer.
     delay_cells = [buffer for buffer in hold_buffers + data_buffers
                    if re.match(r"sky130_fd_sc_hd__(clkdlybuf|dlygate|dlymetal)", netlist.master(buffer))]
     delay_clusters = []
     if not delay_cells:
-        delay_clusters = [read_cluster, flop_cluster] + sorted(
+        first = [read_cluster] if flag_buffered else [read_cluster, flop_cluster]
+        delay_clusters = first + sorted(
             (cluster for cluster in clusters if cluster not in (read_cluster, flop_cluster) and "buf" in clusters[cluster]),
-            key=lambda cluster: distance(netlist.place(clusters[cluster]["buf"]), read_point))[:DELAY_BUFFERS - 2]
+            key=lambda cluster: distance(netlist.place(clusters[cluster]["buf"]), read_point))[:DELAY_BUFFERS - len(first)]
         if len(delay_clusters) != DELAY_BUFFERS:
             raise MappingError(f"only {len(delay_clusters)} spare buffers for the STATUS delay")
 
@@ -572,7 +663,7 @@ def main():
         delay_clusters = [read_cluster] + list(min(itertools.permutations(delay_clusters[1:]),
                                                    key=lambda rest: hops([read_cluster] + list(rest))))
         note(f"STATUS delay hops: longest {hops(delay_clusters)[0]:.0f} um, {hops(delay_clusters)[1]:.0f} um in all")
-        for cluster in delay_clusters[2:]:
+        for cluster in (cluster for cluster in delay_clusters if cluster not in (read_cluster, flop_cluster)):
             spare = clusters[cluster]["buf"]
             for pin in netlist.liberty.get(netlist.master(spare), ({}, set()))[0]:
                 if netlist.net_of(spare, pin):
@@ -592,6 +683,8 @@ def main():
     # router, which is seen only once the stage has routed the layout.
     excluded = read_exclusions(arguments.exclude)
     roles = {kind: (flop_cluster, kind) for kind in ("flop", "aoi21", "nor2")}
+    if flag_buffered:
+        roles["flag_buf"] = (flop_cluster, "buf")
     roles.update({f"read_{kind}": (read_cluster, kind) for kind in ("nor2", "inv", "nand2", "aoi21", "mux2")})
     for role, (cluster, kind) in list(roles.items()):
         if clusters[cluster][kind] not in excluded:
@@ -612,27 +705,13 @@ def main():
     note(f"read cluster {read_cluster} ({distance(read_point, mux_place):.0f} um from {fire_mux})")
 
     # Find the nets that the patch taps
-    # The drop strobe is the product of the hit writer's entry_valid and
-    # entry_count[2], and the counters clear on reset or a clear strobe. With
-    # entry_valid at A1, a net of the strobe itself serves at A2 as well, which
-    # spares a branch across a macro row where entry_count[2] lies far off.
-    valid = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_valid\$\S+"), "Q"))
-    count = netlist.value(netlist.net_of(find_instance(netlist, r"u_hit_writer\.entry_count\\\[2\\\]\$\S+"), "Q"))
+    # The counters clear on reset or a clear strobe. With entry_valid at A1, a
+    # net of the strobe itself serves at A2 as well, which spares a branch
+    # across a macro row where entry_count[2] lies far off.
     flag_spares = {kind: clusters[cluster][kind] for role, (cluster, kind) in roles.items() if not role.startswith("read_")}
     read_spares = {kind: clusters[cluster][kind] for role, (cluster, kind) in roles.items() if role.startswith("read_")}
-    # Take the inverted strobe where no net of the strobe reaches the flag
-    # On the release 1.6 layout the nearest net of the strobe lies 729 um from
-    # the flag cluster, while the counter beside it takes the strobe inverted.
-    # The flag cluster's inverter then drives both inputs of the a21oi's AND.
-    strobe_nets = {}
-    try:
-        strobe_nets["entry_count"] = pick_net(netlist, "drop strobe or entry count bit 2", (valid & count, count),
-                                              (flag_spares["aoi21"], "A2"))
-        strobe_nets["entry_valid"] = pick_net(netlist, "entry valid", valid, (flag_spares["aoi21"], "A1"))
-    except MappingError as error:
-        note(f"{error}, so the flag takes the inverted strobe through {clusters[flop_cluster]['inv']}")
-        strobe_nets = {"strobe_n": pick_net(netlist, "inverted drop strobe", ~(valid & count) & MASK,
-                                            (clusters[flop_cluster]["inv"], "A"))}
+    strobe_nets = strobe_taps({**clusters[flop_cluster], **flag_spares}, quiet=False)
+    if "strobe_n" in strobe_nets:
         if clusters[flop_cluster]["inv"] in excluded:
             raise MappingError(f"the flag cluster's inverter {clusters[flop_cluster]['inv']} is excluded")
         roles["inv"] = (flop_cluster, "inv")
