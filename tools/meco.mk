@@ -4,6 +4,7 @@ MECO_DIR ?= build/meco
 MECO_START_DB ?= $(ECO_DIR)/karst_roi_eco.odb
 MECO_START_DEF ?= $(ECO_DIR)/karst_roi_eco.def
 MECO_CHAINS ?= build/pnr/scan_chains.txt
+MECO_SPEF ?= $(ECO_VIEWS_DIR)/karst_roi_ss_100C_1v60.spef
 MECO_THREADS = 4
 MECO_WORK = $(abspath $(MECO_DIR))/pnr
 MECO_RESULTS = $(MECO_WORK)/results/sky130hd/karst_roi/meco
@@ -29,7 +30,7 @@ meco-timing:
 	done
 
 meco: $(ECO_FILL_LAYER_MAP)
-	@for file in $(MECO_START_DB) $(MECO_START_DEF) $(MECO_CHAINS); do \
+	@for file in $(MECO_START_DB) $(MECO_START_DEF) $(MECO_CHAINS) $(MECO_SPEF); do \
 	  test -f $$file || { echo "meco: FAIL, $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(MECO_DIR) $(MECO_RESULTS)
@@ -37,7 +38,7 @@ meco: $(ECO_FILL_LAYER_MAP)
 	@echo "meco: mapping the patch onto the spare cells of $(MECO_START_DEF)"
 	python3 eco/meco_map.py --def $(MECO_START_DEF) --chains $(MECO_CHAINS) \
 		--json $(MECO_DIR)/karst_roi_meco_map.json --tcl $(MECO_DIR)/karst_roi_meco_map.tcl \
-		--chains-out $(MECO_DIR)/scan_chains.txt
+		--chains-out $(MECO_DIR)/scan_chains.txt --spef $(MECO_SPEF)
 	@echo "meco: connecting the spares and routing the touched nets with $(MECO_THREADS) threads, log in $(MECO_WORK)/logs"
 	$(MECO_LAYOUT) run RUN_LOG_NAME_STEM=meco RUN_SCRIPT=$(CURDIR)/eco/meco.tcl \
 		MECO_BASE_DB=$(abspath $(MECO_START_DB)) MECO_MAP=$(abspath $(MECO_DIR))/karst_roi_meco_map.tcl \
