@@ -1448,11 +1448,13 @@ The read term uses five cells of the read cluster. Of the three clusters whose
 and met2 wire pieces over its cells among those that every read tap, the old
 read data and the join can reach within the slew budget, because the stage's
 router cannot move a kept wire that covers a spare's pin. The flag uses three
-or four cells of the spare cluster nearest the read cluster. The mapping can
-take a list of spares that it must not use, and gives the role of such a spare
-to a free spare of the same kind in the nearest cluster that has one. The
-release 1.6 layout needs no such list, and ``eco/meco_exclude.txt`` holds the
-spare that the release 1.5 layout needed.
+to five cells of the nearest of the six clusters around the read cluster that
+the drop strobe and the flag's own output reach within the slew budget. Where
+no cluster serves the least crowded read cluster, the next one is taken. The
+mapping can take a list of spares that it must not use, and gives the role of
+such a spare to a free spare of the same kind in the nearest cluster that has
+one. The release 1.7 layout needs no such list, and ``eco/meco_exclude.txt``
+holds the spare that the release 1.5 layout needed.
 
 ============================  ===================================================
 Spare                         Function
@@ -1468,6 +1470,8 @@ flag cluster ``a21oi_2``      not (drop strobe or flag), from the ``inv_2`` on
                               ``entry_valid`` and a net of the strobe itself
 flag cluster ``nor2_2``       next state, 0 while the counters clear (``rst_n``
                               or a counter clear)
+flag cluster ``buf_2``        the flag to the read cluster, where the flip-flop's
+                              own output would reach it too slowly
 read cluster ``nor2_2``       read group 0 with address bit 2 low
 read cluster ``nand2_2``      not (address bit 3 and flag)
 read cluster ``mux2_2``       the ``STATUS[1]`` term, the group decode where the
@@ -1482,34 +1486,39 @@ The read data of bit 1 is 0 at ``STATUS``, so the term is ORed into the read
 data ahead of the fire mux, which passes it in a read fire only. The join takes
 the load pin of the read-data net at the fire mux, and that net is routed
 again, so where it has wire on ``met4`` the join moves up through the buffers
-ahead of it. On the release 1.6 layout the fire mux's read-data input and
-output both use ``met4`` in the crowded corner by the AXI ports, and the join
-lies at the input of the ``dlygate4sd3_1`` in front of the fire mux.
+ahead of it. On the release 1.7 layout the join lies at the fire mux's own
+read-data input, which a ``clkdlybuf4s50_1`` drives on ``met1`` and ``met2``.
 
-The drop strobe is tapped where it is strong and near. On the release 1.6
-layout every net of the strobe lies 637 um or more from the flag cluster, and
-the nearest net that carries it inverted, 29 um off, feeds the ``HIT_DROPS``
-counter. The flag cluster's ``inv_2`` then takes that net and drives both
-inputs of the ``a21oi_2``'s AND.
+The drop strobe is tapped where it is strong and near. On the release 1.7
+layout ``entry_count[2]`` reaches the counters from an ``inv_1`` beside them,
+and ``entry_valid`` on a long net from an ``inv_6``. The cluster beside the
+least crowded read cluster could take neither within the budget, so the flag
+stands in the next cluster east, 72 um from both nets, and passes its
+cluster's ``buf_2`` to the read cluster 186 um off. Where only the inverted
+strobe comes within reach, the flag cluster's ``inv_2`` takes it and drives
+both inputs of the ``a21oi_2``'s AND.
 
 A tapped net gets a branch to the read or flag cluster, which lie on a grid
 of about 191 um, so a weak driver can pass the ECO revision's transition
 limit. The mapping therefore estimates each tap's transition at the
-slow corner from the driver's table, the pins and 0.3 fF per um of wire
-(half the perimeter of the net's cells, plus the branch from its nearest
-cell). It takes the nearest net of each function whose estimate is under
+slow corner from the driver's table, the pins and the wire. The net's own
+wire is its capacitance in the ECO revision's slow-corner extraction, or half
+the perimeter of its cells at 0.3 fF per um where the extraction does not
+name it, and the branch from the nearest cell adds 0.3 fF per um. It takes the nearest net of each function whose estimate is under
 0.8 ns, and stops if the old read data or the join would pass that. The
 estimate only chooses the taps, and the timing step below is the judge.
 
 The term reaches the register through the buffers between the join and the
 register, because it joins the read data ahead of them. Where a delay cell
-(``dlygate``, ``clkdlybuf`` or ``dlymetal``) is among them, as on the release
-1.6 layout, no spare buffer is used. Where the fire mux drives the register
+(``dlygate``, ``clkdlybuf`` or ``dlymetal``) is among them, no spare buffer
+is used. Where the fire mux drives the register
 with no delay cell between, the address bits and the flag reach the register
 too soon for hold (run 17). There the term passes four spare ``buf_2``
 between the ``mux2_2`` and the ``a21oi_2``: the buffers of the read and flag
-clusters and of the two clusters nearest the read cluster, chained in the
-order whose longest hop is shortest, about 0.3 ns at the fast corner.
+clusters and of the two clusters nearest the read cluster, or of three where
+the flag takes its own cluster's buffer, chained in the order whose longest
+hop is shortest, about 0.3 ns at the fast corner. The release 1.7 layout
+needs them.
 
 The stage times the new paths in each mode (``func``, ``func_fast`` and
 ``scan_shift``) at both corners, reports the worst transition on every
