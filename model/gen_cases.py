@@ -1878,6 +1878,68 @@ def reset_both(first: int) -> Case:
     return case
 
 
+# First events after a reset
+# Each round sends marker events on both streams up to event e-1 and then resets the core, or
+# both domains. The bench releases the tracks of e so that the first is taken at edge 28 after
+# rst_n rises and the others at the edges after it, and then the rest, so that event e, one
+# transfer with hit_last, is taken at edge 50 with the track of e+1, and the two hits of e+1 at
+# edges 51 and 52. The tracks of e then wait at the head of the context table while the hit
+# transfer of e waits in the hit writer and the first hit of e+1 is numbered. In the full form
+# 42 tracks of e fill the context table before any hit comes, e is a hit marker alone and e+1
+# is a marker on both streams.
+FIRST_EVENT_TRACKS = {"marker": 3, "hit": 3, "full": 42}
+
+
+def first_event_case(first: int, name: str, config: km.Config,
+                     rounds: Sequence[Tuple[str, Optional[int]]]) -> Case:
+    rng = random.Random(1022)
+    case = Case(name, config=config)
+    event = first
+    heads = []
+    for form, port_event in rounds:
+        # Marker events on both streams up to the event before, then the reset
+        case.add_event(event, [], [], track_gap=1)
+        event += 1
+        while port_event is not None and event & 0xF != port_event:
+            case.add_event(event, [], [], track_gap=1)
+            event += 1
+        case.sync()
+        case.core_reset()
+        start = case.segments[-1]
+
+        # Tracks of the first event
+        words = [random_track(rng) for _ in range(FIRST_EVENT_TRACKS[form])]
+        case.tracks.add(event, words, 1)
+        case.sync()
+
+        # One hit transfer of the first event, then the next event
+        case.hits.add(event, near_hits(rng, words[0], case.config, 1) if form == "hit" else [], HIT_GAP)
+        if form == "full":
+            case.add_event(event + 1, [], [], track_gap=1)
+        else:
+            word = random_track(rng)
+            case.add_event(event + 1, [word], near_hits(rng, word, case.config, 2), track_gap=1)
+        case.sync()
+        case.checkpoint(start)
+        heads.append((form, event, len(words)))
+        event += 2
+
+    # Check that every track of every round is answered in order and none dropped
+    for (form, event, count), (track_start, hit_start, track_end, hit_end) in zip(heads, case.checkpoints):
+        result = case.model(track_start, hit_start, track_end, hit_end)
+        answered = [outcome.event for outcome in result.tracks]
+        planned = [event & 0xF] * count + ([] if form == "full" else [(event + 1) & 0xF])
+        if answered != planned or result.counters.track_drops != 0:
+            raise RuntimeError(f"{name}: {form} round of event {event & 0xF} answers events {answered}, "
+                               f"{result.counters.track_drops} tracks dropped")
+        if form == "hit" and result.tracks[0].m1 & 1 == 0:
+            raise RuntimeError(f"{name}: the head track of event {event & 0xF} does not match its event's hit")
+
+    # Put the last round's checkpoint first, since the bench reads checkpoint 0 at the end
+    case.checkpoints.insert(0, case.checkpoints[-1])
+    return case
+
+
 def order_reset_lead() -> Case:
     # After the core_reset run
     parent = core_reset()
@@ -1918,10 +1980,29 @@ def order_skips() -> Case:
     return phase
 
 
+def first_event_reset() -> Case:
+    # After order_reset_held in the core_reset run, each round after a core reset alone
+    parent = order_reset_held()
+    phase = first_event_case(next_event(parent), "first_event_reset", parent.config,
+                             [("marker", None), ("hit", None)])
+    check_phase(parent, phase)
+    return phase
+
+
+def first_event_both() -> Case:
+    # After order_reset_both in the axi_reset run, each round after a reset of both domains,
+    # which returns the configuration to its reset values
+    parent = order_reset_both()
+    phase = first_event_case(next_event(parent), "first_event_both", km.Config(),
+                             [("marker", None), ("full", 0), ("hit", None)])
+    check_phase(parent, phase, writes_config=True)
+    return phase
+
+
 RUNS = [workload, latency, core_reset, axi_reset, overflow, empty, roi_stall, ref_stall,
         axi, handover, realign, held_bins, queue_fill, queue_age, window_edge, radius_digits,
         axi_radii, handover_age, full_windows, reused_bins, reused_layers, stacked_hits, order_reset_lead, order_reset_pause,
-        order_reset_held, order_skips, order_reset_both]
+        order_reset_held, order_skips, order_reset_both, first_event_reset, first_event_both]
 
 
 # Expected outputs
