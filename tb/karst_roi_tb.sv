@@ -2441,6 +2441,111 @@ module karst_roi_tb;
     wait_outputs(0);
   endtask
 
+  // First events after a reset
+  // Each round has three sync points: marker events up to the event before, the tracks of the
+  // first event, and the rest. Edge k is the kth clk edge after rst_n rises. The tracks are
+  // released so that the first is taken at edge FIRST_TRACK_EDGE, and the rest so that the
+  // first event's one hit transfer and the next event's first track are taken at edge
+  // FIRST_HIT_EDGE, with the next event's hits at the edges after it. A limit is raised between
+  // edges, two edges before its first transfer, since a source takes one edge to offer after a
+  // stop. A round that falls short of its outputs is reported and the phase goes on, because
+  // the next reset brings the scoreboard back to the next round.
+  localparam int FIRST_TRACK_EDGE = 28;
+  localparam int FIRST_HIT_EDGE = 50;
+  localparam int ROUND_WAIT = 2000;
+
+  task automatic first_event_phase(bit both_domains);
+    longint released;
+    int round;
+    int first_track;
+    int first_hit;
+    int early;
+    int waited;
+    int round_errors;
+    bit holding;
+    logic [31:0] status;
+    logic [1:0] response;
+    for (int index = 0; index + 2 < sync_total; index += 3) begin
+      round = index / 3;
+      round_errors = errors;
+
+      // Run the markers and check that the engine is idle
+      release_to(index);
+      wait_sources(index);
+      wait_cycles(SETTLE_CYCLES);
+      axi_read(ADDR_STATUS, status, response);
+      check(response === OKAY && status[0] === 1'b1,
+            $sformatf("round %0d: STATUS %h before the reset, the round starts from an idle engine", round, status));
+
+      // Reset the core alone for two edges, or both domains
+      if (both_domains) begin
+        core_reset_begin();
+        axi_rst_n = 1'b0;
+        axi_in_reset = 1'b1;
+        wait_cycles(RESET_CYCLES);
+        core_reset_end();
+        axi_rst_n = 1'b1;
+        axi_in_reset = 1'b0;
+        $display("cycle %0d: axi_rst_n released with rst_n", cycle);
+      end else begin
+        core_reset_begin();
+        @(posedge clk);
+        core_reset_end();
+      end
+      released = cycle;
+      first_track = track_next;
+      first_hit = hit_next;
+
+      // Release the first event's tracks
+      while (cycle < released + FIRST_TRACK_EDGE - 2)
+        @(negedge clk);
+      track_limit = sync_track(index + 1);
+      hit_limit = sync_hit(index + 1);
+
+      // Release the rest
+      while (cycle < released + FIRST_HIT_EDGE - 2)
+        @(negedge clk);
+      early = track_next;
+      holding = trk_valid && !trk_ready;
+      track_limit = sync_track(index + 2);
+      hit_limit = sync_hit(index + 2);
+      $display("cycle %0d: round %0d, %0d of %0d tracks of event %0d taken before the first hit, trk_ready %b",
+               cycle, round, early - first_track, sync_track(index + 1) - first_track,
+               track_entry(first_track)[67:64], trk_ready);
+      wait_sources(index + 2);
+
+      // Check the edges of the transfers
+      for (int track = first_track; track < early; track++)
+        check(track_edges[track] - released + 1 == FIRST_TRACK_EDGE + track - first_track,
+              $sformatf("round %0d: track %0d taken at edge %0d after the reset, the round needs edge %0d", round,
+                        track - first_track, track_edges[track] - released + 1, FIRST_TRACK_EDGE + track - first_track));
+      check(early == sync_track(index + 1) || holding,
+            $sformatf("round %0d: %0d of %0d tracks taken before the first hit with the port not holding", round,
+                      early - first_track, sync_track(index + 1) - first_track));
+      if (early == sync_track(index + 1))
+        check(track_edges[early] - released + 1 == FIRST_HIT_EDGE,
+              $sformatf("round %0d: first track of the next event taken at edge %0d, the round needs edge %0d", round,
+                        track_edges[early] - released + 1, FIRST_HIT_EDGE));
+      for (int hit = first_hit; hit < hit_next; hit++)
+        check(hit_edges[hit] - released + 1 == FIRST_HIT_EDGE + hit - first_hit,
+              $sformatf("round %0d: hit %0d taken at edge %0d after the reset, the round needs edge %0d", round,
+                        hit - first_hit, hit_edges[hit] - released + 1, FIRST_HIT_EDGE + hit - first_hit));
+
+      // Wait for every output of the round, then read the counters
+      waited = 0;
+      while ((roi_position < sync_roi(index + 2) || refined_position < sync_refined(index + 2)) && waited < ROUND_WAIT) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(roi_position == sync_roi(index + 2) && refined_position == sync_refined(index + 2),
+            $sformatf("round %0d: %0d of %0d ROI records and %0d of %0d refined tracks out after %0d cycles", round,
+                      roi_position, sync_roi(index + 2), refined_position, sync_refined(index + 2), waited));
+      expect_counters(round + 1, zero);
+      $display("cycle %0d: round %0d done, %0d ROI records and %0d refined tracks compared, %0d errors in the round",
+               cycle, round, roi_position, refined_position, errors - round_errors);
+    end
+  endtask
+
   task automatic run_added_phase();
     string phases [$];
     case (test_name)
@@ -2448,9 +2553,9 @@ module karst_roi_tb;
       "roi_stall": phases = '{"stacked_hits"};
       "handover": phases = '{"handover_age"};
       "held_bins": phases = '{"full_windows", "reused_bins", "reused_layers"};
-      "core_reset": phases = '{"order_reset_lead", "order_reset_pause", "order_reset_held"};
+      "core_reset": phases = '{"order_reset_lead", "order_reset_pause", "order_reset_held", "first_event_reset"};
       "realign": phases = '{"order_skips"};
-      "axi_reset": phases = '{"order_reset_both"};
+      "axi_reset": phases = '{"order_reset_both", "first_event_both"};
       default: ;
     endcase
     foreach (phases[index]) begin
@@ -2463,6 +2568,7 @@ module karst_roi_tb;
         "reused_layers": reused_bin_phase(1);
         "stacked_hits": stacked_hit_phase();
         "order_reset_both": both_reset_phase();
+        "first_event_reset", "first_event_both": first_event_phase(phases[index] == "first_event_both");
         default: order_phase(phases[index]);
       endcase
       end_phase();
