@@ -1622,11 +1622,11 @@ Run               Content and pass condition
                   of section `Latency`_
 ``core_reset``    ``rst_n`` alone in mid-traffic with the hit stream one event
                   ahead, and an access in the first cycle after release, then
-                  the cases ``order_reset_lead``, ``order_reset_pause`` and
-                  ``order_reset_held``
+                  the cases ``order_reset_lead``, ``order_reset_pause``,
+                  ``order_reset_held`` and ``first_event_reset``
 ``axi_reset``     ``axi_rst_n`` alone in mid-traffic, and an access in the
-                  first cycle after release, then the case
-                  ``order_reset_both``
+                  first cycle after release, then the cases
+                  ``order_reset_both`` and ``first_event_both``
 ``overflow``      full bins, back-to-back drops and a full half
 ``empty``         events with no tracks, no hits or neither, a last track in
                   the other bank, all-ones words as data, and an event
@@ -1798,9 +1798,28 @@ Case                    Content
                         because the track advance limit does not hold them
                         and the context table is empty. All four are answered
                         from their own event
+``first_event_reset``   two rounds, each from an idle engine whose last transfers
+                        were markers of event e-1 on both streams, and a core
+                        reset that holds ``rst_n`` low across two ``clk`` edges.
+                        Counting edge k as the kth ``clk`` edge after ``rst_n``
+                        rises, three tracks of e are taken at edges 28 to 30,
+                        one transfer of e with ``hit_last`` and the track of e+1
+                        at edge 50, and the two hits of e+1 at edges 51 and 52.
+                        That transfer is a hit marker in the first round and a
+                        hit inside the first track's layer-0 window in the
+                        second. All four tracks must be answered in order, with
+                        ``TRACK_DROPS`` at 0
+``first_event_both``    the two rounds of ``first_event_reset``, each after a
+                        reset of both domains that holds both pins low for 8
+                        cycles, with the configuration at its reset values. A
+                        round between them offers 42 tracks of port event 0 from
+                        edge 28, of which the engine has taken 16 when a hit marker
+                        of event 0 comes at edge 50 and a marker of event 1 at
+                        edge 51. All 42 must be answered, with ``TRACK_DROPS``
+                        at 0
 ======================  ==========================================================
 
-These five cases check the event numbering and the two advance limits of
+The five ``order_`` cases check the event numbering and the two advance limits of
 section `Event order`_ across core resets, resets of both domains and skips.
 Where a limit must stop a source, the case has two sync points: the first gives
 the transfers that the limit lets through, which the generator works out from
@@ -1812,6 +1831,20 @@ from a reset of both domains, which clears both positions and the
 configuration. In ``order_skips`` a track that is not taken within its 200
 cycles ends the run with an error, so a hang there is reported and does not
 wait for the watchdog.
+
+The two ``first_event`` cases check W of section `Event order`_ just after a
+reset, while the first event, sent as one transfer, still waits in the hit
+writer and the first hit of the next event is numbered. The fault needs those
+edges, so the testbench checks the edge of every transfer, that
+``STATUS.idle`` reads 1 before each reset, and in the round of 42 tracks that
+the track port holds when the first hit comes. It reads the four counters after
+each round. A round that falls short of its outputs is reported, and the phase
+goes on with the next round, whose reset brings the scoreboard to its first
+entry. Before W was held at the first hit's event after a core reset, every
+round dropped the first track of e, ``TRACK_DROPS`` read 1 and the first ROI
+record of the round was the second track's. With the first hit of e+1 taken one
+edge later, that RTL answered every track of the first round of
+``first_event_reset``.
 
 Every run also numbers the accepted transfers of both streams as the engine
 does, with the positions kept through a core reset and cleared only while both
