@@ -118,7 +118,7 @@ Units
 =============================  ==================================================
 Unit                           Function
 =============================  ==================================================
-``karst_event_order``          six-bit event numbers and positions of both
+``karst_event_order``          seven-bit event numbers and positions of both
                                streams, both advance limits
 ``karst_track_in``             input register and skid, field unpack, marker
                                flag
@@ -628,7 +628,7 @@ not part of these counts.
 
 The share of each unit comes from a synthesis of the frozen RTL with every
 unit kept whole (``make unit-counts``). Because no logic is shared across the
-unit borders there, its total of 52,224 cells, macros included, is about 0.6%
+unit borders there, its total of 52,282 cells, macros included, is about 0.6%
 below the flat netlist's 52,537. Each hit bank is synthesized on its own there,
 because the constant bits of its forwarded word differ, and the table counts
 the eight.
@@ -636,24 +636,24 @@ the eight.
 =========================  ======  ======  ======
 Unit                       Copies  Cells   Share
 =========================  ======  ======  ======
-``karst_hit_writer``       1       21,912  42.0%
-``karst_projector``        1       6,455   12.4%
-``karst_context_table``    1       5,276   10.1%
-``karst_pass_scheduler``   1       5,231   10.0%
-``karst_window_update``    1       2,761   5.3%
-``karst_window_matcher``   4       2,266   4.3%
-``karst_refit``            1       1,829   3.5%
-``karst_axi_regs``         1       1,687   3.2%
-``karst_hit_bank``         8       1,584   3.0%
-``karst_roi_out``          1       1,151   2.2%
+``karst_hit_writer``       1       22,034  42.1%
+``karst_projector``        1       6,486   12.4%
+``karst_context_table``    1       5,278   10.1%
+``karst_pass_scheduler``   1       5,158   9.9%
+``karst_window_update``    1       2,747   5.3%
+``karst_window_matcher``   4       2,274   4.3%
+``karst_refit``            1       1,832   3.5%
+``karst_axi_regs``         1       1,670   3.2%
+``karst_hit_bank``         8       1,567   3.0%
+``karst_roi_out``          1       1,148   2.2%
 ``karst_track_out``        1       1,127   2.2%
-``karst_event_order``      1       587     1.1%
+``karst_event_order``      1       608     1.2%
 ``karst_track_in``         1       321     0.6%
-top-level glue             1       37      0.1%
+top-level glue             1       32      0.1%
 =========================  ======  ======  ======
 
-The hit writer and the context table hold 27,188 cells between them, about
-half of the design. The other units come to 25,036 cells, so the estimate would
+The hit writer and the context table hold 27,312 cells between them, about
+half of the design. The other units come to 24,970 cells, so the estimate would
 leave the two about 13,000 cells. The hit writer is large because its state
 must be read and written in the same cycle at one hit per cycle. Its 512
 occupancy counters (8 macros, 2 halves, 32 bins, 3 bits each) are 1,536
