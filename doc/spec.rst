@@ -1814,11 +1814,9 @@ edges, so the testbench checks the edge of every transfer, that
 the track port holds when the first hit comes. It reads the four counters after
 each round. A round that falls short of its outputs is reported, and the phase
 goes on with the next round, whose reset brings the scoreboard to its first
-entry. Before W was held at the first hit's event after a core reset, every
-round dropped the first track of e, ``TRACK_DROPS`` read 1 and the first ROI
-record of the round was the second track's. With the first hit of e+1 taken one
-edge later, that RTL answered every track of the first round of
-``first_event_reset``.
+entry. A W that followed the hit position would show only at these edges,
+where the first hit of e+1 is numbered before the writer reports e, so the
+cases hold the fault's timing and no other.
 
 Every run also numbers the accepted transfers of both streams as the engine
 does, with the positions kept through a core reset and cleared only while both

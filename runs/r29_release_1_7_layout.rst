@@ -44,7 +44,10 @@ Lines from the ``core_reset`` run on the RTL before the change::
     ERROR ... cycle 6231: TRACK_DROPS 1, expected 0
 
 In every round the first ROI record seen is the second track's, and in the
-core-reset marker round it comes at edge 72. The same runs fail in the same
+core-reset marker round it comes at edge 72. With the first hit of e+1 taken
+one edge later, the RTL before the change answered every track of the first
+round of ``first_event_reset``, so the phases find the fault at its own
+edges only. The same runs fail in the same
 way with ``CONTEXT_ENTRIES`` at 32 in a scratch copy of the RTL. The locked
 part of both runs passes on both RTL versions, and every other run passes.
 
