@@ -340,7 +340,12 @@ if {$gap > 0.1} {
 }
 
 # Repair setup and hold at both corners
+# The reset ports' nets are kept out of the repair, because rebuffering rst_n
+# left the port on the test-mode reset multiplexer with no buffer between.
+set reset_port_nets [get_nets {rst_n axi_rst_n}]
+set_dont_touch $reset_port_nets
 repair_timing_helper
+unset_dont_touch $reset_port_nets
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
