@@ -595,10 +595,17 @@ def main():
             return {"strobe_n": pick_net(netlist, "inverted drop strobe", ~(valid & count) & MASK,
                                          (spares["inv"], "A"), quiet)}
 
+    # Take the least crowded of the flag clusters that serve, as for the read
+    # cluster, since the flag's new nets also need a way into the pins.
     def flag_choice(read_cluster):
         read_point = netlist.place(clusters[read_cluster]["aoi21"])
-        for cluster in sorted((cluster for cluster in clusters if cluster != read_cluster and "flop" in clusters[cluster]),
-                              key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), read_point))[:FLAG_CHOICES]:
+        candidates = sorted((cluster for cluster in clusters if cluster != read_cluster and "flop" in clusters[cluster]),
+                            key=lambda cluster: distance(netlist.place(clusters[cluster]["flop"]), read_point))[:FLAG_CHOICES]
+        unknown = {cluster: cluster_box(netlist, clusters[cluster]) for cluster in candidates if cluster not in crowding}
+        if unknown:
+            crowding.update(kept_wiring(arguments.def_file, unknown))
+        served = []
+        for cluster in candidates:
             spares = clusters[cluster]
             buffered = False
             try:
@@ -617,10 +624,14 @@ def main():
                 continue
             note(f"flag cluster choice {cluster} for {read_cluster}: "
                  f"{distance(netlist.place(spares['flop']), read_point):.0f} um off, "
+                 f"{crowding[cluster]:.2f} kept met1 and met2 pieces per um2, "
                  f"the strobe within the slew budget, the flag about {flag_slew:.2f} ns there"
                  f"{' through the cluster buffer' if buffered else ''}")
-            return cluster, buffered
-        return None, False
+            served.append((crowding[cluster], cluster, buffered))
+        if not served:
+            return None, False
+        _, cluster, buffered = min(served)
+        return cluster, buffered
 
     # Take the least crowded read cluster that a flag cluster serves
     # The flag's drive-1 output passes its cluster's buffer to the read
