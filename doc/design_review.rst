@@ -668,10 +668,10 @@ Figures are from runs 19 and 20 in runs/.
      - high
      - None in the design. The kit gives the macro a typical view only, so
        figures that involve it are estimates, and sign-off times it with a
-       10% derate. The capture registers keep +2.964 ns at the slow corner in
-       ``func_fast`` (run 28), so a read up to about 2.9 ns later than the view's
+       10% derate. The capture registers keep +3.321 ns at the slow corner in
+       ``func_fast`` (run 31), so a read up to about 3.3 ns later than the view's
        still meets them. The integration notes say so.
-     - run 28, named group ``SRAM capture registers``
+     - run 31, named group ``SRAM capture registers``
      - unchanged, open
    * - 44
      - The ECO reserve is sized from the change of the worst slack. An

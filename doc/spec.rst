@@ -620,16 +620,16 @@ Planned size
 ------------
 
 The planned size is the measured one. At 12 context entries the RTL
-synthesizes to 52,529 cells and the eight macros, with 599,137 um\ :sup:`2`
-of cells (run 28). The 38,000-cell figure of the requirements is an
+synthesizes to 52,764 cells and the eight macros, with 602,200 um\ :sup:`2`
+of cells (run 31). The 38,000-cell figure of the requirements is an
 estimate, so the design is neither padded nor cut to meet it. The spare cells
 of section `Spare cells`_ are added in the layout, after synthesis, and are
 not part of these counts.
 
 The share of each unit comes from a synthesis of the frozen RTL with every
 unit kept whole (``make unit-counts``). Because no logic is shared across the
-unit borders there, its total of 52,282 cells, macros included, is about 0.6%
-below the flat netlist's 52,537. Each hit bank is synthesized on its own there,
+unit borders there, its total of 52,282 cells, macros included, is about 0.9%
+below the flat netlist's 52,772. Each hit bank is synthesized on its own there,
 because the constant bits of its forwarded word differ, and the table counts
 the eight.
 
@@ -858,9 +858,9 @@ same reason. The switching activity comes from the ``workload`` run.
 Sign-off judges power and the drop in ``func``, at 80.16 MHz. ``make
 ir-fast`` runs sign-off's power and IR checks alone with the power mode set
 to ``func_fast`` and the ``workload`` run at 10.848 ns, in
-``build/signoff_ir_fast``, against the same 3%. In run 28 the block draws
-92.97 mW there against 85.02 mW in ``func``, and the drop is 0.211% on VDD
-and 0.193% on VSS against 0.197% and 0.180%. The SRAM allowance does not
+``build/signoff_ir_fast``, against the same 3%. In run 31 the block draws
+92.84 mW there against 84.92 mW in ``func``, and the drop is 0.211% on VDD
+and 0.194% on VSS against 0.198% and 0.181%. The SRAM allowance does not
 scale with the clock, so the power rises by 9%, not 15%.
 
 Clock tree and scan
@@ -1016,7 +1016,7 @@ reach a gate after the pin and trunk buffers, and the gate with the one to
 three levels of its group follows.
 
 The target for the skew over all ``clk`` registers is 0.55 ns at the slow
-corner. The tree of run 28 misses it with 0.575 ns, and every mode meets its
+corner. The tree of run 31 misses it with 0.554 ns, and every mode meets its
 timing with it. In the fast grade a register pair that launches late and
 captures early loses that skew from its period. The tree builder's bound of
 0.6 ns covers its own skew and the reserve that it keeps for legalizing and
@@ -1032,7 +1032,7 @@ given up for it.
 Every clock net, gated ones included, must stay at or under 1.0 ns of
 transition at the slow corner in the base, because the ECO revision may not
 touch the tree and is held to 1.0 ns. The flow's clock report fails above
-that limit. In run 28 the worst clock net reads 0.342 ns.
+that limit. In run 31 the worst clock net reads 0.327 ns.
 
 The flip-flops are replaced by their scan equivalents after the floorplan, and the
 chains are stitched by placement after a first global placement. Each chain
@@ -1049,10 +1049,10 @@ Chains   Domain       Inputs             Outputs
 1        ``axi_clk``  ``scan_in[7]``     ``scan_out[7]``
 =======  ===========  =================  ==================
 
-Chain 0 holds 2,205 cells, chains 1 to 6 hold 2,206 each and chain 7 holds
-287 (run 28). In the metal-only revision chain 5 holds 2,207, because
+Chains 0 to 6 hold 2,207 cells each and chain 7 holds 287 (run 31). In the
+metal-only revision chain 5 holds 2,208, because
 ``hit_drop_seen`` joins it (section `Metal-only stage`_), so the ``clk``
-chains differ by two cells at most. The
+chains differ by one cell at most. The
 chains of a domain are balanced within 10% of each other, and no chain
 mixes the two domains. No chain ends on the first stage of a reset
 synchronizer, because that stage samples an asynchronous pin. Every chain
@@ -1129,8 +1129,8 @@ utilization without the spares    46.12%
 The share is of the routed standard-cell area without taps, fill and decap
 (784,462 um\ :sup:`2`), and utilization counts cells, taps and macros over
 the core area, both from the routed layout of run 10. The base layout of
-run 28 holds 139 clusters of 140 grid points, 1,390 spare cells of
-14,087 um\ :sup:`2`. The spares are added
+run 31 holds 138 clusters of 140 grid points, 1,380 spare cells of
+13,986 um\ :sup:`2`. The spares are added
 after synthesis, so they count neither toward the synthesized size of
 section `Sizing`_ nor toward the design's cells. The hold and transition ECO
 keeps every spare in place and unchanged (section `ECO stage`_).
@@ -1228,9 +1228,9 @@ Every corner times the macro from its typical view, because the kit gives no
 other. The derate on its delays is a margin on that view, not a bound of the
 slow corner, and the read from ``clk1`` to ``dout1`` at ss, 1.60 V, 100 C is
 therefore not bounded. It stands as an open item in ``signoff/pending``. In run
-28 the capture registers kept +2.964 ns of setup slack in ``func_fast`` at the
+31 the capture registers keep +3.321 ns of setup slack in ``func_fast`` at the
 slow corner, timed on the router's extracted wires. A slow-corner read that
-comes up to about 2.9 ns later than the derated typical view still meets them.
+comes up to about 3.3 ns later than the derated typical view still meets them.
 
 Read slots
 ----------
@@ -2041,8 +2041,8 @@ Mutants
 -------
 
 The design's testbench alone catches 29 of the 30 mutants that sign-off draws
-from the release 1.6 RTL over all modules and all 20 of those in control
-logic (run 28). That is the figure at a release, where the second testbench
+from the release 1.7 RTL over all modules and all 20 of those in control
+logic (run 31). That is the figure at a release, where the second testbench
 does not count, and its bar is 26 and 14. The mutant that survives, mutant 9,
 holds bit 13 of the first forwarding register of ``u_bank_3`` at 1. That bank
 holds layer 1, bank 1, and bit 13 of a stored word is the top bit of phi,
