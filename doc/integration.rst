@@ -56,12 +56,12 @@ block's clock pin, so the source latency of ``axi_clk`` is not in it. It is
 taken midway between the early and the late arrival, so it holds no on-chip
 variation derate. The skew is the largest arrival less the smallest. The
 external delays in section Port budgets count from the mean of all registers
-of the clock. The registers of ``clk`` include the 139 spare flip-flops
+of the clock. The registers of ``clk`` include the 138 spare flip-flops
 (section Port registers and spare cells), which are sinks of the ungated tree.
 The macros have a typical Liberty view only, so the arrivals at their clock
 pins are estimates (specification, section Margins).
 
-The figures are from the base layout of run 28, timed in the ``func`` mode
+The figures are from the base layout of run 30, timed in the ``func`` mode
 with the parasitics extracted at each corner. They hold for ``func_fast`` as
 well, because the insertion delay does not depend on the clock period.
 ``make insertion-report`` measures them again from the base revision's views.
@@ -75,14 +75,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    5.788    5.996    6.241    0.453
-``clk``      ``trk_`` port registers         93    5.957    6.018    6.040    0.084
-``clk``      ``hit_`` port registers         47    5.968    6.031    6.058    0.089
-``clk``      ``roi_`` port registers         51    6.002    6.007    6.012    0.010
-``clk``      ``ref_`` port registers         99    5.957    6.017    6.024    0.066
-``clk``      all registers                15580    5.775    6.110    6.350    0.575
-``axi_clk``  ``s_axi_`` port registers      284    5.576    5.622    5.676    0.100
-``axi_clk``  all registers                  287    5.576    5.622    5.676    0.100
+``clk``      SRAM clock pins                 16    5.700    5.863    6.059    0.360
+``clk``      ``trk_`` port registers         93    5.798    5.994    6.048    0.250
+``clk``      ``hit_`` port registers         47    5.770    5.822    5.833    0.063
+``clk``      ``roi_`` port registers         51    5.869    5.888    5.906    0.036
+``clk``      ``ref_`` port registers         99    5.866    5.870    5.884    0.018
+``clk``      all registers                15587    5.658    6.004    6.219    0.561
+``axi_clk``  ``s_axi_`` port registers      284    5.349    5.403    5.436    0.087
+``axi_clk``  all registers                  287    5.349    5.403    5.436    0.087
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -90,14 +90,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    3.120    3.235    3.352    0.232
-``clk``      ``trk_`` port registers         93    3.261    3.280    3.291    0.030
-``clk``      ``hit_`` port registers         47    3.180    3.217    3.232    0.053
-``clk``      ``roi_`` port registers         51    3.243    3.246    3.249    0.007
-``clk``      ``ref_`` port registers         99    3.229    3.247    3.251    0.022
-``clk``      all registers                15580    3.110    3.300    3.420    0.310
-``axi_clk``  ``s_axi_`` port registers      284    2.975    3.001    3.051    0.076
-``axi_clk``  all registers                  287    2.975    3.001    3.051    0.076
+``clk``      SRAM clock pins                 16    3.078    3.177    3.296    0.218
+``clk``      ``trk_`` port registers         93    3.158    3.249    3.273    0.116
+``clk``      ``hit_`` port registers         47    3.120    3.155    3.161    0.042
+``clk``      ``roi_`` port registers         51    3.177    3.186    3.197    0.020
+``clk``      ``ref_`` port registers         99    3.147    3.150    3.171    0.024
+``clk``      all registers                15587    3.053    3.250    3.368    0.316
+``axi_clk``  ``s_axi_`` port registers      284    2.856    2.883    2.898    0.042
+``axi_clk``  all registers                  287    2.856    2.883    2.910    0.054
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -105,62 +105,61 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.045    2.125    2.193    0.149
-``clk``      ``trk_`` port registers         93    2.164    2.172    2.179    0.016
-``clk``      ``hit_`` port registers         47    2.082    2.109    2.120    0.038
-``clk``      ``roi_`` port registers         51    2.132    2.135    2.138    0.006
-``clk``      ``ref_`` port registers         99    2.121    2.132    2.134    0.013
-``clk``      all registers                15580    2.042    2.168    2.251    0.208
-``axi_clk``  ``s_axi_`` port registers      284    1.942    1.966    2.004    0.062
-``axi_clk``  all registers                  287    1.942    1.966    2.004    0.062
+``clk``      SRAM clock pins                 16    2.025    2.093    2.177    0.152
+``clk``      ``trk_`` port registers         93    2.086    2.142    2.156    0.071
+``clk``      ``hit_`` port registers         47    2.060    2.086    2.091    0.031
+``clk``      ``roi_`` port registers         51    2.098    2.104    2.111    0.014
+``clk``      ``ref_`` port registers         99    2.072    2.074    2.086    0.014
+``clk``      all registers                15587    2.009    2.138    2.211    0.202
+``axi_clk``  ``s_axi_`` port registers      284    1.864    1.887    1.907    0.044
+``axi_clk``  all registers                  287    1.864    1.887    1.909    0.045
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
 
 The ``clk`` tree is deep rather than long. Measured on the routed base layout
-of run 28 (``make clock-levels-report``), it holds 5,117 cells and 700 mm of
-routed wire, and it is 20 levels deep. Its cells stand on levels 1 to 19
-below the pin, and those of levels 16 to 19 drive its 15,596 sinks. 215 of
+of run 30 (``make clock-levels-report``), it holds 4,709 cells and 635 mm of
+routed wire, and it is 21 levels deep. Its cells stand on levels 1 to 20
+below the pin, and those of levels 16 to 20 drive its 15,603 sinks. 215 of
 its cells are clock gates (``sdlclkp_1``, ``sdlclkp_2`` and ``sdlclkp_4``) on
-levels 8 to 18. The cells below a gate form the gate's own branch, which the
+levels 11 to 17. The cells below a gate form the gate's own branch, which the
 tree builder built from the gate down (specification, section Clock gates).
 These cells and their wire, with the clock pins that they drive, make up the
 clock network's power in section Power.
 
 The ``clk`` pin lies in the middle of the south edge, at x = 1,365 um. Its
-only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which
+only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_8``), which
 is placed about 23 um above the pin and acts as its input buffer. The root
-buffer drives 713 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
-third of the way up the die, and the 1,068 um net of that cell is the first to
-branch. The route from the pin to the loads of this net holds 1,808 um of
-wire and two cells. The edge reaches them 0.925 ns after the pin at the slow
-corner, 0.513 ns at the typical and 0.346 ns at the fast corner, which is
-15% to 16% of the mean insertion delay at every corner.
+buffer drives 710 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
+third of the way up the die, and the 507 um net of that cell is the first to
+branch. The route from the pin to the loads of this net holds 1,243 um of
+wire and two cells. The edge reaches them 0.913 ns after the pin at the slow
+corner, 0.494 ns at the typical and 0.329 ns at the fast corner, which is
+15% of the mean insertion delay at every corner.
 
 From the first branch point, 14 to 16 branch levels spread the edge over the
 outline and through the clock gates, and a leaf buffer drives each cluster of
-clock pins. Some of these levels are short. On the path to the latest
-register at the slow corner, 6 of the 19 levels drive less than 50 um of wire
-each. The earliest register at the slow corner is a spare flip-flop
-(``spare_02_01_flop``) near the south edge, which its own leaf buffer at
-(515, 167) um drives alone. The latest is
-``u_hit_writer.g_occupancy_half[0].g_occupancy[6].count[17][0]``, an
-occupancy counter register. Its gate (``u_counter_gate`` of that counter, a
-``sdlclkp_1``) stands at level 15 near (2,425, 1,511) um, and the four levels
-of the gate's branch below it carry the edge to the register's leaf buffer
-near (2,435, 1,418) um. The slowest stage on the traced paths is the trunk's
-``clkbuf_16``, which drives 1,068 um and three loads in 0.497 ns. The slowest
-in the gate's branch is a ``clkbuf_4`` that drives 194 um and three loads in
-0.419 ns.
+clock pins. Some of these levels are short. On the path to the earliest
+register at the slow corner, 8 of the 19 levels drive less than 50 um of wire
+each, and on the path to the latest register 1 of the 17. The earliest
+register at the slow corner is a spare flip-flop (``spare_02_01_flop``) near
+the south edge, which its own leaf buffer at (516, 170) um drives alone. The
+latest is ``u_scheduler.head_phi[49]``, a bit of the pass scheduler's head
+register. Its gate (``u_head_gate`` of the scheduler, a ``sdlclkp_1``) stands
+at level 11 near (765, 809) um, and the six levels of the gate's branch below
+it carry the edge to the register's leaf buffer near (1,270, 738) um. The
+slowest stage on the traced paths is the trunk's ``clkbuf_16``, which drives
+507 um and two loads in 0.444 ns. The slowest in the gate's branch is a
+``clkbuf_8`` that drives 355 um and six loads in 0.430 ns.
 
-The delay is nearly all cell delay. The wire takes 0.116 ns of the latest
-register's 6.350 ns (1.8%) at the slow corner, and 2.4% and 2.8% of the
+The delay is nearly all cell delay. The wire takes 0.108 ns of the latest
+register's 6.219 ns (1.7%) at the slow corner, and 2.2% and 2.3% of the
 latest register's delay at the typical and fast corners. A level costs about
-0.19 to 0.33 ns at the slow corner for a clock buffer or clock gate on a net
-under 50 um, and up to 0.37 ns for a ``clkbuf_16`` that drives about 700 um.
+0.20 to 0.33 ns at the slow corner for a clock buffer or clock gate on a net
+under 50 um, and up to 0.35 ns for a ``clkbuf_16`` that drives about 700 um.
 The wire acts mainly through its capacitance, which is counted in the delay
-of the cell that drives it. The 0.047 ns from the pin to the root buffer is
+of the cell that drives it. The 0.034 ns from the pin to the root buffer is
 almost all the ``buf_4`` that the block's constraints put on each input
 (section Port budgets). Your own driver takes its place.
 
@@ -170,12 +169,12 @@ counts the wire of the nets that its cells drive.
 ===================  =====  =========  ==========  ==========  =====
 Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
 ===================  =====  =========  ==========  ==========  =====
-Pin to root buffer       0         27       0.000       0.047   0.7%
-Root buffer              1        713       0.344       0.014   5.6%
-Trunk                    1      1,068       0.497       0.023   8.2%
-Branch levels           16      2,658       4.978       0.031  78.9%
-Leaf                     1        123       0.415       0.001   6.6%
-Total                   19      4,589       6.234       0.116   100%
+Pin to root buffer       0         27       0.000       0.034   0.5%
+Root buffer              1        710       0.417       0.013   6.9%
+Trunk                    1        507       0.444       0.005   7.2%
+Branch levels           14      4,312       4.873       0.054  79.2%
+Leaf                     1         94       0.379       0.001   6.1%
+Total                   17      5,649       6.112       0.108   100%
 ===================  =====  =========  ==========  ==========  =====
 
 ``make clock-levels-report`` measures these figures again at each corner, from
@@ -192,7 +191,7 @@ the late arrival, as in the tables above.
 Balancing the chip's clock tree
 -------------------------------
 
-The registers of each engine receive the ``clk`` edge a mean 6.110 ns after
+The registers of each engine receive the ``clk`` edge a mean 6.004 ns after
 the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
 balance this delay for both engines against its other sinks. Either give
 those sinks about the same insertion delay, or drive each engine's ``clk`` pin
@@ -200,13 +199,13 @@ that much earlier than them. Aim at the mean of all registers, because the
 external delays in section Port budgets count from it, and reach the two
 engines' pins at the same time.
 
-Balance at each corner. The mean falls to 3.300 ns at the typical and
-2.168 ns at the fast corner, so the slow and fast corners differ by 3.942 ns.
-The block's delay is 97% to 98% cell delay in ``sky130_fd_sc_hd`` clock
+Balance at each corner. The mean falls to 3.250 ns at the typical and
+2.138 ns at the fast corner, so the slow and fast corners differ by 3.866 ns.
+The block's delay is about 98% cell delay in ``sky130_fd_sc_hd`` clock
 buffers and clock gates, so a balancing delay made of the same clock buffers
 follows it across the corners, while one made of long wire or other cells
 does not. The delays are the same in both speed grades. The registers of one
-engine arrive within 0.575, 0.310 and 0.208 ns of each other at the slow,
+engine arrive within 0.561, 0.316 and 0.202 ns of each other at the slow,
 typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
@@ -304,7 +303,7 @@ shapes along their edge, measured from the lower left corner of the outline.
 Every pin stands where release 1.2 placed it (run 11): the flow places each
 one from a list taken from that layout (``flow/pin_placement.tcl``), and
 stops if a pin is missing from the list or lies off its edge or span. The
-base layout of run 28 has all 394 signal pins at those places, and the ECO
+base layout of run 30 has all 394 signal pins at those places, and the ECO
 and metal-only revisions keep them.
 
 ============================================  =====  =====  ====================
@@ -424,16 +423,15 @@ revisions and ``build/meco/scan_chains.txt`` for the metal-only revision.
 =============  ===========  ===================
 Chains         Clock        Base and ECO cells
 =============  ===========  ===================
-0              ``clk``      2,205
-1 to 6         ``clk``      2,206 each
+0 to 6         ``clk``      2,207 each
 7              ``axi_clk``  287
 =============  ===========  ===================
 
-The figures are from the base layout of run 28. The metal-only revision
+The figures are from the base layout of run 30. The metal-only revision
 stitches the ``hit_drop_seen`` register into a ``clk`` chain, so a pattern
-for that chain needs one more shift. In the metal-only revision of run 28 the
-register is cell 17 of chain 5, between ``u_projector.phi_base_copy_q[2]``
-and ``u_axi_regs.hit_drops_q[6]``.
+for that chain needs one more shift. In the metal-only revision of run 30 the
+register is cell 86 of chain 5, between ``u_axi_regs.hit_drops_q[10]`` and
+``u_axi_regs.hit_count_q[11]``.
 
 Hierarchy
 =========
@@ -505,7 +503,7 @@ transition repair on top. It keeps the ports, pins, pin order, outline, macros,
 power grid, clock tree and spare cells of the base, so its LEF abstract can
 differ from the base's only in the antenna figures of the pins whose nets were
 rerouted, and the insertion delays of section Clock insertion delay hold for
-both. In run 28 the two abstracts are the same. It is signed off with a hold
+both. In run 30 the two abstracts are the same. It is signed off with a hold
 uncertainty of 60 ps, against 40 ps in the base, and a transition limit of
 1.0 ns, against 1.5 ns. Its netlist is equivalent to the base's and to the
 frozen RTL.
@@ -514,7 +512,7 @@ The ECO added or resized cells on the paths behind some ports, so the
 boundary timing of those ports moves. The tables give the change from the
 base to the ECO view, in ns, of the first entry of each Liberty table (the
 smallest input slew and load), as ``scripts/compare_liberty.py`` prints it
-for the views of release 1.6 (run 28). A positive hold change means that the
+for the views of release 1.7 (run 30). A positive hold change means that the
 input must be held longer after the clock edge at the block's pin.
 
 Slow corner (ss_100C_1v60), in ns:
@@ -524,9 +522,9 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  +0.006              no change           -0.553 to +0.006
-``scan_``   +0.253              -0.227              no change
-``roi_``    no change           no change           no change
+``s_axi_``  no change           no change           no change
+``scan_``   no change           no change           no change
+``roi_``    +0.141              -0.057              no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
@@ -538,19 +536,18 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  no change           no change           -0.163
-``scan_``   +0.088              -0.079              no change
-``roi_``    no change           no change           no change
+``s_axi_``  no change           no change           no change
+``scan_``   no change           no change           no change
+``roi_``    +0.024              -0.044 to +0.006    no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
 
 Each figure is the largest change over the interface's pins, and a range is
 given where both directions reach 5 ps. Changes under 5 ps are given as no
-change. The ``scan_`` changes are those of ``scan_in[1]``. The ``s_axi_``
-setup change is that of ``s_axi_awaddr[3]``, and the clock-to-output changes
-are those of ``s_axi_rdata[14]`` (faster) and ``s_axi_rdata[25]`` (slower).
-``axi_rst_n`` and ``test_mode`` change by less than 5 ps at both corners.
+change. The ``roi_`` changes are those of ``roi_ready``, and every other pin
+changes by less than 5 ps at both corners, ``axi_rst_n`` and ``test_mode``
+included.
 Both revisions meet the port budgets of section Port budgets in ``func`` and
 ``func_fast`` with an external minimum delay of 0 ns, so a chip level that
 keeps those budgets can take either revision.
