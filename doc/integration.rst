@@ -571,9 +571,9 @@ a set of views from ``build/views/meco``.
 The base layers are those of the ECO revision: no cell is added, removed,
 moved or resized, and fill and decap cells stand as they were. Six masks
 change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
-metal fill of ``met2``. Every other layer of the GDS, ``li1``, ``via3``,
-``met4``, ``via4`` and ``met5`` included, equals the ECO revision's (``make
-meco-masks``, run 28). The LEF abstract keeps the outline, pins and
+metal fill of ``met2`` and ``met3``. Every other layer of the GDS, ``li1``,
+``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
+(``make meco-masks``, run 30). The LEF abstract keeps the outline, pins and
 blockages. The revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
 the patched RTL.
@@ -582,31 +582,32 @@ The flag is read through the ``STATUS`` read path, so the new logic taps
 ``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
 The boundary timing of those inputs moves. The table gives, pin by pin, the
 largest change from the ECO to the metal-only view of the first entry of each
-Liberty table, on the views of release 1.6 (run 28), read as
+Liberty table, on the views of release 1.7 (run 30), read as
 ``scripts/compare_liberty.py`` reads them:
 
 ==========================  =================  =================  =================  =================
 Pins                        Setup, slow        Setup, fast        Hold, slow         Hold, fast
 ==========================  =================  =================  =================  =================
-``s_axi_araddr[2]``         +0.744             +0.192             no change          no change
-``s_axi_araddr[3]``         +0.665             +0.159             -0.131             -0.039
-``s_axi_araddr[5:4]``       +0.845 (bit 5)     +0.073             -0.150 (bit 5)     -0.013 (bit 5)
-``s_axi_araddr[7:6]``       +1.119 (bit 6)     +0.128 (bit 6)     no change          no change
-``s_axi_araddr[11:8]``      +1.080             +0.190             no change          no change
+``s_axi_araddr[2]``         +0.467             +0.143             -0.415             -0.123
+``s_axi_araddr[3]``         +0.505             +0.149             -0.416             -0.112
+``s_axi_araddr[5:4]``       +0.010             no change          -0.047             -0.023 (bit 5)
+``s_axi_araddr[7:6]``       +0.334 (bit 6)     +0.014             -0.044 (bit 6)     no change
+``s_axi_araddr[11:8]``      +0.135             +0.013             -0.044             no change
 ``s_axi_arvalid``           no change          no change          no change          no change
 ``scan_in[5]``              no change          no change          no change          no change
 ==========================  =================  =================  =================  =================
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
-by at most 0.017 ns at the slow corner (``s_axi_wdata[13]``) and 0.005 ns at
-the fast corner. The term joins the read data ahead of the fire mux, at the
-input of the delay cell in front of it, so the fire mux passes it in a read
-fire only and ``s_axi_arvalid`` keeps its timing. The delay cell delays the
-term, so the term passes no spare buffer (specification, section Metal-only
-stage). The chain of ``scan_in[5]`` gained a cell, and its boundary timing is
-unchanged. The term's path from the address pins runs through the read
-cluster and then that delay cell, so the setup times of
-``s_axi_araddr[11:2]`` grow by up to 1.119 ns at the slow corner.
+by at most 0.024 ns at the slow corner (``s_axi_wdata[13]``) and 0.006 ns at
+the fast corner. The term joins the read data at the fire mux's own read-data
+input, so the fire mux passes it in a read fire only and ``s_axi_arvalid``
+keeps its timing. No delay cell lies between the fire mux and the register,
+so the term passes four spare buffers, which delay it enough for hold at the
+register (specification, section Metal-only stage). The chain of
+``scan_in[5]`` gained a cell, and its boundary timing is unchanged. The term's
+path from the address pins runs through the read cluster and then those
+buffers, so the setup times of ``s_axi_araddr[11:2]`` grow by up to 0.505 ns
+at the slow corner.
 
 Time the chip's paths to the block again with the metal-only views, or flat
 with its netlist and SPEF. The chain length changes as section Scan gives.
