@@ -61,7 +61,7 @@ of the clock. The registers of ``clk`` include the 138 spare flip-flops
 The macros have a typical Liberty view only, so the arrivals at their clock
 pins are estimates (specification, section Margins).
 
-The figures are from the base layout of run 30, timed in the ``func`` mode
+The figures are from the base layout of run 31, timed in the ``func`` mode
 with the parasitics extracted at each corner. They hold for ``func_fast`` as
 well, because the insertion delay does not depend on the clock period.
 ``make insertion-report`` measures them again from the base revision's views.
@@ -75,14 +75,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    5.700    5.863    6.059    0.360
-``clk``      ``trk_`` port registers         93    5.798    5.994    6.048    0.250
-``clk``      ``hit_`` port registers         47    5.770    5.822    5.833    0.063
-``clk``      ``roi_`` port registers         51    5.869    5.888    5.906    0.036
-``clk``      ``ref_`` port registers         99    5.866    5.870    5.884    0.018
-``clk``      all registers                15587    5.658    6.004    6.219    0.561
-``axi_clk``  ``s_axi_`` port registers      284    5.349    5.403    5.436    0.087
-``axi_clk``  all registers                  287    5.349    5.403    5.436    0.087
+``clk``      SRAM clock pins                 16    5.698    5.866    6.056    0.358
+``clk``      ``trk_`` port registers         93    5.776    5.986    6.041    0.265
+``clk``      ``hit_`` port registers         47    5.793    5.844    5.858    0.065
+``clk``      ``roi_`` port registers         51    5.879    5.899    5.911    0.032
+``clk``      ``ref_`` port registers         99    5.883    5.887    5.903    0.020
+``clk``      all registers                15587    5.657    5.995    6.211    0.554
+``axi_clk``  ``s_axi_`` port registers      284    5.402    5.449    5.487    0.085
+``axi_clk``  all registers                  287    5.402    5.449    5.487    0.085
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -90,14 +90,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    3.078    3.177    3.296    0.218
-``clk``      ``trk_`` port registers         93    3.158    3.249    3.273    0.116
-``clk``      ``hit_`` port registers         47    3.120    3.155    3.161    0.042
-``clk``      ``roi_`` port registers         51    3.177    3.186    3.197    0.020
-``clk``      ``ref_`` port registers         99    3.147    3.150    3.171    0.024
-``clk``      all registers                15587    3.053    3.250    3.368    0.316
-``axi_clk``  ``s_axi_`` port registers      284    2.856    2.883    2.898    0.042
-``axi_clk``  all registers                  287    2.856    2.883    2.910    0.054
+``clk``      SRAM clock pins                 16    3.079    3.179    3.298    0.218
+``clk``      ``trk_`` port registers         93    3.144    3.243    3.269    0.125
+``clk``      ``hit_`` port registers         47    3.132    3.167    3.175    0.043
+``clk``      ``roi_`` port registers         51    3.182    3.193    3.200    0.018
+``clk``      ``ref_`` port registers         99    3.159    3.162    3.184    0.025
+``clk``      all registers                15587    3.054    3.246    3.365    0.310
+``axi_clk``  ``s_axi_`` port registers      284    2.881    2.904    2.920    0.039
+``axi_clk``  all registers                  287    2.881    2.904    2.925    0.044
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -105,21 +105,21 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.025    2.093    2.177    0.152
-``clk``      ``trk_`` port registers         93    2.086    2.142    2.156    0.071
-``clk``      ``hit_`` port registers         47    2.060    2.086    2.091    0.031
-``clk``      ``roi_`` port registers         51    2.098    2.104    2.111    0.014
-``clk``      ``ref_`` port registers         99    2.072    2.074    2.086    0.014
-``clk``      all registers                15587    2.009    2.138    2.211    0.202
-``axi_clk``  ``s_axi_`` port registers      284    1.864    1.887    1.907    0.044
-``axi_clk``  all registers                  287    1.864    1.887    1.909    0.045
+``clk``      SRAM clock pins                 16    2.026    2.095    2.179    0.152
+``clk``      ``trk_`` port registers         93    2.078    2.139    2.154    0.076
+``clk``      ``hit_`` port registers         47    2.067    2.094    2.099    0.032
+``clk``      ``roi_`` port registers         51    2.102    2.109    2.115    0.012
+``clk``      ``ref_`` port registers         99    2.077    2.080    2.092    0.015
+``clk``      all registers                15587    2.010    2.136    2.207    0.197
+``axi_clk``  ``s_axi_`` port registers      284    1.881    1.900    1.917    0.037
+``axi_clk``  all registers                  287    1.881    1.900    1.918    0.037
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
 
 The ``clk`` tree is deep rather than long. Measured on the routed base layout
-of run 30 (``make clock-levels-report``), it holds 4,709 cells and 635 mm of
+of run 31 (``make clock-levels-report``), it holds 4,709 cells and 634 mm of
 routed wire, and it is 21 levels deep. Its cells stand on levels 1 to 20
 below the pin, and those of levels 16 to 20 drive its 15,603 sinks. 215 of
 its cells are clock gates (``sdlclkp_1``, ``sdlclkp_2`` and ``sdlclkp_4``) on
@@ -132,10 +132,10 @@ The ``clk`` pin lies in the middle of the south edge, at x = 1,365 um. Its
 only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_8``), which
 is placed about 23 um above the pin and acts as its input buffer. The root
 buffer drives 710 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
-third of the way up the die, and the 507 um net of that cell is the first to
-branch. The route from the pin to the loads of this net holds 1,243 um of
-wire and two cells. The edge reaches them 0.913 ns after the pin at the slow
-corner, 0.494 ns at the typical and 0.329 ns at the fast corner, which is
+third of the way up the die, and the 518 um net of that cell is the first to
+branch. The route from the pin to the loads of this net holds 1,254 um of
+wire and two cells. The edge reaches them 0.912 ns after the pin at the slow
+corner, 0.495 ns at the typical and 0.330 ns at the fast corner, which is
 15% of the mean insertion delay at every corner.
 
 From the first branch point, 14 to 16 branch levels spread the edge over the
@@ -150,16 +150,16 @@ register. Its gate (``u_head_gate`` of the scheduler, a ``sdlclkp_1``) stands
 at level 11 near (765, 809) um, and the six levels of the gate's branch below
 it carry the edge to the register's leaf buffer near (1,270, 738) um. The
 slowest stage on the traced paths is the trunk's ``clkbuf_16``, which drives
-507 um and two loads in 0.444 ns. The slowest in the gate's branch is a
-``clkbuf_8`` that drives 355 um and six loads in 0.430 ns.
+518 um and two loads in 0.445 ns. The slowest in the gate's branch is a
+``clkbuf_8`` that drives 353 um and six loads in 0.434 ns.
 
-The delay is nearly all cell delay. The wire takes 0.108 ns of the latest
-register's 6.219 ns (1.7%) at the slow corner, and 2.2% and 2.3% of the
+The delay is nearly all cell delay. The wire takes 0.109 ns of the latest
+register's 6.211 ns (1.8%) at the slow corner, and 2.2% and 2.4% of the
 latest register's delay at the typical and fast corners. A level costs about
 0.20 to 0.33 ns at the slow corner for a clock buffer or clock gate on a net
 under 50 um, and up to 0.35 ns for a ``clkbuf_16`` that drives about 700 um.
 The wire acts mainly through its capacitance, which is counted in the delay
-of the cell that drives it. The 0.034 ns from the pin to the root buffer is
+of the cell that drives it. The 0.035 ns from the pin to the root buffer is
 almost all the ``buf_4`` that the block's constraints put on each input
 (section Port budgets). Your own driver takes its place.
 
@@ -169,12 +169,12 @@ counts the wire of the nets that its cells drive.
 ===================  =====  =========  ==========  ==========  =====
 Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
 ===================  =====  =========  ==========  ==========  =====
-Pin to root buffer       0         27       0.000       0.034   0.5%
-Root buffer              1        710       0.417       0.013   6.9%
-Trunk                    1        507       0.444       0.005   7.2%
-Branch levels           14      4,312       4.873       0.054  79.2%
-Leaf                     1         94       0.379       0.001   6.1%
-Total                   17      5,649       6.112       0.108   100%
+Pin to root buffer       0         27       0.000       0.035   0.6%
+Root buffer              1        710       0.415       0.013   6.9%
+Trunk                    1        518       0.445       0.006   7.3%
+Branch levels           14      4,276       4.863       0.055  79.2%
+Leaf                     1         95       0.379       0.001   6.1%
+Total                   17      5,626       6.102       0.109   100%
 ===================  =====  =========  ==========  ==========  =====
 
 ``make clock-levels-report`` measures these figures again at each corner, from
@@ -191,7 +191,7 @@ the late arrival, as in the tables above.
 Balancing the chip's clock tree
 -------------------------------
 
-The registers of each engine receive the ``clk`` edge a mean 6.004 ns after
+The registers of each engine receive the ``clk`` edge a mean 5.995 ns after
 the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
 balance this delay for both engines against its other sinks. Either give
 those sinks about the same insertion delay, or drive each engine's ``clk`` pin
@@ -199,13 +199,13 @@ that much earlier than them. Aim at the mean of all registers, because the
 external delays in section Port budgets count from it, and reach the two
 engines' pins at the same time.
 
-Balance at each corner. The mean falls to 3.250 ns at the typical and
-2.138 ns at the fast corner, so the slow and fast corners differ by 3.866 ns.
+Balance at each corner. The mean falls to 3.246 ns at the typical and
+2.136 ns at the fast corner, so the slow and fast corners differ by 3.859 ns.
 The block's delay is about 98% cell delay in ``sky130_fd_sc_hd`` clock
 buffers and clock gates, so a balancing delay made of the same clock buffers
 follows it across the corners, while one made of long wire or other cells
 does not. The delays are the same in both speed grades. The registers of one
-engine arrive within 0.561, 0.316 and 0.202 ns of each other at the slow,
+engine arrive within 0.554, 0.310 and 0.197 ns of each other at the slow,
 typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
@@ -303,7 +303,7 @@ shapes along their edge, measured from the lower left corner of the outline.
 Every pin stands where release 1.2 placed it (run 11): the flow places each
 one from a list taken from that layout (``flow/pin_placement.tcl``), and
 stops if a pin is missing from the list or lies off its edge or span. The
-base layout of run 30 has all 394 signal pins at those places, and the ECO
+base layout of run 31 has all 394 signal pins at those places, and the ECO
 and metal-only revisions keep them.
 
 ============================================  =====  =====  ====================
@@ -427,9 +427,9 @@ Chains         Clock        Base and ECO cells
 7              ``axi_clk``  287
 =============  ===========  ===================
 
-The figures are from the base layout of run 30. The metal-only revision
+The figures are from the base layout of run 31. The metal-only revision
 stitches the ``hit_drop_seen`` register into a ``clk`` chain, so a pattern
-for that chain needs one more shift. In the metal-only revision of run 30 the
+for that chain needs one more shift. In the metal-only revision of run 31 the
 register is cell 86 of chain 5, between ``u_axi_regs.hit_drops_q[10]`` and
 ``u_axi_regs.hit_count_q[11]``.
 
@@ -503,16 +503,16 @@ transition repair on top. It keeps the ports, pins, pin order, outline, macros,
 power grid, clock tree and spare cells of the base, so its LEF abstract can
 differ from the base's only in the antenna figures of the pins whose nets were
 rerouted, and the insertion delays of section Clock insertion delay hold for
-both. In run 30 the two abstracts are the same. It is signed off with a hold
-uncertainty of 60 ps, against 40 ps in the base, and a transition limit of
-1.0 ns, against 1.5 ns. Its netlist is equivalent to the base's and to the
-frozen RTL.
+both. In run 31 the two abstracts differ only in the antenna figures of
+``s_axi_wdata[5]``. It is signed off with a hold uncertainty of 60 ps, against
+40 ps in the base, and a transition limit of 1.0 ns, against 1.5 ns. Its
+netlist is equivalent to the base's and to the frozen RTL.
 
 The ECO added or resized cells on the paths behind some ports, so the
 boundary timing of those ports moves. The tables give the change from the
 base to the ECO view, in ns, of the first entry of each Liberty table (the
 smallest input slew and load), as ``scripts/compare_liberty.py`` prints it
-for the views of release 1.7 (run 30). A positive hold change means that the
+for the views of release 1.7 (run 31). A positive hold change means that the
 input must be held longer after the clock edge at the block's pin.
 
 Slow corner (ss_100C_1v60), in ns:
@@ -522,9 +522,9 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  no change           no change           no change
+``s_axi_``  +0.019              -0.358              no change
 ``scan_``   no change           no change           no change
-``roi_``    +0.141              -0.057              no change
+``roi_``    +0.068              -0.045              no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
@@ -536,18 +536,19 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  no change           no change           no change
+``s_axi_``  +0.008              -0.079              no change
 ``scan_``   no change           no change           no change
-``roi_``    +0.024              -0.044 to +0.006    no change
+``roi_``    no change           -0.031              no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
 
 Each figure is the largest change over the interface's pins, and a range is
 given where both directions reach 5 ps. Changes under 5 ps are given as no
-change. The ``roi_`` changes are those of ``roi_ready``, and every other pin
-changes by less than 5 ps at both corners, ``axi_rst_n`` and ``test_mode``
-included.
+change. The ``roi_`` changes are those of ``roi_ready``. The ``s_axi_`` setup
+change is that of ``s_axi_wdata[2]``, and the hold changes are those of
+``s_axi_araddr[11:3]``, the largest on bit 5. Every other pin changes by less
+than 5 ps at both corners, ``axi_rst_n`` and ``test_mode`` included.
 Both revisions meet the port budgets of section Port budgets in ``func`` and
 ``func_fast`` with an external minimum delay of 0 ns, so a chip level that
 keeps those budgets can take either revision.
@@ -573,7 +574,7 @@ moved or resized, and fill and decap cells stand as they were. Six masks
 change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
 metal fill of ``met2`` and ``met3``. Every other layer of the GDS, ``li1``,
 ``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
-(``make meco-masks``, run 30). The LEF abstract keeps the outline, pins and
+(``make meco-masks``, run 31). The LEF abstract keeps the outline, pins and
 blockages. The revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
 the patched RTL.
@@ -582,23 +583,23 @@ The flag is read through the ``STATUS`` read path, so the new logic taps
 ``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
 The boundary timing of those inputs moves. The table gives, pin by pin, the
 largest change from the ECO to the metal-only view of the first entry of each
-Liberty table, on the views of release 1.7 (run 30), read as
+Liberty table, on the views of release 1.7 (run 31), read as
 ``scripts/compare_liberty.py`` reads them:
 
 ==========================  =================  =================  =================  =================
 Pins                        Setup, slow        Setup, fast        Hold, slow         Hold, fast
 ==========================  =================  =================  =================  =================
-``s_axi_araddr[2]``         +0.467             +0.143             -0.415             -0.123
-``s_axi_araddr[3]``         +0.505             +0.149             -0.416             -0.112
-``s_axi_araddr[5:4]``       +0.010             no change          -0.047             -0.023 (bit 5)
-``s_axi_araddr[7:6]``       +0.334 (bit 6)     +0.014             -0.044 (bit 6)     no change
-``s_axi_araddr[11:8]``      +0.135             +0.013             -0.044             no change
+``s_axi_araddr[2]``         +0.823             +0.276             -0.420             -0.123
+``s_axi_araddr[3]``         +0.838             +0.277             -0.421             -0.108
+``s_axi_araddr[5:4]``       +0.580             +0.201             -0.050 (bit 4)     no change
+``s_axi_araddr[7:6]``       +0.746             +0.260 (bit 6)     -0.047             no change
+``s_axi_araddr[11:8]``      +0.745             +0.248             -0.047             no change
 ``s_axi_arvalid``           no change          no change          no change          no change
 ``scan_in[5]``              no change          no change          no change          no change
 ==========================  =================  =================  =================  =================
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
-by at most 0.024 ns at the slow corner (``s_axi_wdata[13]``) and 0.006 ns at
+by at most 0.010 ns at the slow corner (``s_axi_awaddr[11]``) and 0.003 ns at
 the fast corner. The term joins the read data at the fire mux's own read-data
 input, so the fire mux passes it in a read fire only and ``s_axi_arvalid``
 keeps its timing. No delay cell lies between the fire mux and the register,
@@ -606,7 +607,7 @@ so the term passes four spare buffers, which delay it enough for hold at the
 register (specification, section Metal-only stage). The chain of
 ``scan_in[5]`` gained a cell, and its boundary timing is unchanged. The term's
 path from the address pins runs through the read cluster and then those
-buffers, so the setup times of ``s_axi_araddr[11:2]`` grow by up to 0.505 ns
+buffers, so the setup times of ``s_axi_araddr[11:2]`` grow by up to 0.838 ns
 at the slow corner.
 
 Time the chip's paths to the block again with the metal-only views, or flat
