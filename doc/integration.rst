@@ -357,19 +357,19 @@ they are the feed points of the block's IR-drop analysis.
 The specification allows 3% of static drop on each rail. The chip's drop up
 to the block's pins adds to the block's own drop from its pins to its cells,
 so the chip grid gets what the block leaves of the 3%. The base sign-off of
-run 28 measured the block's drop at the typical corner (1.80 V) in the
+run 31 measured the block's drop at the typical corner (1.80 V) in the
 ``func`` mode, with the power of the workload at 80.16 MHz (section Power):
 
 ====  =================  =======================
 Rail  Block's drop       Left for the chip grid
 ====  =================  =======================
-VDD   0.197% (3.554 mV)  2.803% (50.446 mV)
-VSS   0.180% (3.245 mV)  2.820% (50.755 mV)
+VDD   0.198% (3.556 mV)  2.802% (50.444 mV)
+VSS   0.181% (3.251 mV)  2.819% (50.749 mV)
 ====  =================  =======================
 
-In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 28),
-the block draws 92.97 mW and its drop is 0.211% (3.80 mV) on VDD and 0.193%
-(3.48 mV) on VSS, which leaves 2.789% and 2.807% for the chip grid.
+In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 31),
+the block draws 92.84 mW and its drop is 0.211% (3.80 mV) on VDD and 0.194%
+(3.48 mV) on VSS, which leaves 2.789% and 2.806% for the chip grid.
 
 The block's drop is an estimate that errs high, because it counts 7.1 mW for
 each SRAM macro (section Power).
@@ -377,10 +377,10 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated 85.02 mW on the testbench's ``workload`` run, in
+The block draws an estimated 84.92 mW on the testbench's ``workload`` run, in
 which the sources offer one track every 16 cycles and one hit every cycle for
 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz. The figure is
-sign-off's, from the base layout of run 28, at the typical corner in the
+sign-off's, from the base layout of run 31, at the typical corner in the
 ``func`` mode, with the switching activity of the routed netlist and the
 extracted parasitics. Glitches are not counted. Sign-off splits it as
 follows:
@@ -388,21 +388,23 @@ follows:
 =================================  =====
 Part                               mW
 =================================  =====
-Clock network                      12.22
-Registers                          7.78
-Combinational logic                8.33
-SRAM macros (Liberty)              24.68
+Clock network                      11.97
+Registers                          7.79
+Combinational logic                8.47
+SRAM macros (Liberty)              24.69
 SRAM allowance (8 x 4 mW)          32.00
-Total                              85.02
+Total                              84.92
 =================================  =====
 
-The cells and the macros' Liberty views give 53.02 mW of the total, which is
-39.12 mW of internal power, 13.83 mW of switching power and 0.077 mW of
+The cells and the macros' Liberty views give 52.92 mW of the total, which is
+39.05 mW of internal power, 13.80 mW of switching power and 0.077 mW of
 leakage. The SRAM figure, and with it the total, is an estimate. Each of the
 eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that
 the specification, section Power grid and IR drop, adds for each macro,
 7.1 mW in all. ``make power-report`` splits the clock network further, by tree level.
-The ECO and metal-only revisions of run 28 draw 85.03 mW each on the same run.
+The ECO revision of run 31 draws 84.92 mW on the same run. The metal-only
+revision's sign-off of run 31 stopped before it wrote its report, so no
+figure is given for that revision.
 
 Scan
 ====
