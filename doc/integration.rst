@@ -56,12 +56,12 @@ block's clock pin, so the source latency of ``axi_clk`` is not in it. It is
 taken midway between the early and the late arrival, so it holds no on-chip
 variation derate. The skew is the largest arrival less the smallest. The
 external delays in section Port budgets count from the mean of all registers
-of the clock. The registers of ``clk`` include the 139 spare flip-flops
+of the clock. The registers of ``clk`` include the 138 spare flip-flops
 (section Port registers and spare cells), which are sinks of the ungated tree.
 The macros have a typical Liberty view only, so the arrivals at their clock
 pins are estimates (specification, section Margins).
 
-The figures are from the base layout of run 28, timed in the ``func`` mode
+The figures are from the base layout of run 31, timed in the ``func`` mode
 with the parasitics extracted at each corner. They hold for ``func_fast`` as
 well, because the insertion delay does not depend on the clock period.
 ``make insertion-report`` measures them again from the base revision's views.
@@ -75,14 +75,14 @@ Slow corner (ss_100C_1v60), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    5.788    5.996    6.241    0.453
-``clk``      ``trk_`` port registers         93    5.957    6.018    6.040    0.084
-``clk``      ``hit_`` port registers         47    5.968    6.031    6.058    0.089
-``clk``      ``roi_`` port registers         51    6.002    6.007    6.012    0.010
-``clk``      ``ref_`` port registers         99    5.957    6.017    6.024    0.066
-``clk``      all registers                15580    5.775    6.110    6.350    0.575
-``axi_clk``  ``s_axi_`` port registers      284    5.576    5.622    5.676    0.100
-``axi_clk``  all registers                  287    5.576    5.622    5.676    0.100
+``clk``      SRAM clock pins                 16    5.698    5.866    6.056    0.358
+``clk``      ``trk_`` port registers         93    5.776    5.986    6.041    0.265
+``clk``      ``hit_`` port registers         47    5.793    5.844    5.858    0.065
+``clk``      ``roi_`` port registers         51    5.879    5.899    5.911    0.032
+``clk``      ``ref_`` port registers         99    5.883    5.887    5.903    0.020
+``clk``      all registers                15587    5.657    5.995    6.211    0.554
+``axi_clk``  ``s_axi_`` port registers      284    5.402    5.449    5.487    0.085
+``axi_clk``  all registers                  287    5.402    5.449    5.487    0.085
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Typical corner (tt_025C_1v80), in ns:
@@ -90,14 +90,14 @@ Typical corner (tt_025C_1v80), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    3.120    3.235    3.352    0.232
-``clk``      ``trk_`` port registers         93    3.261    3.280    3.291    0.030
-``clk``      ``hit_`` port registers         47    3.180    3.217    3.232    0.053
-``clk``      ``roi_`` port registers         51    3.243    3.246    3.249    0.007
-``clk``      ``ref_`` port registers         99    3.229    3.247    3.251    0.022
-``clk``      all registers                15580    3.110    3.300    3.420    0.310
-``axi_clk``  ``s_axi_`` port registers      284    2.975    3.001    3.051    0.076
-``axi_clk``  all registers                  287    2.975    3.001    3.051    0.076
+``clk``      SRAM clock pins                 16    3.079    3.179    3.298    0.218
+``clk``      ``trk_`` port registers         93    3.144    3.243    3.269    0.125
+``clk``      ``hit_`` port registers         47    3.132    3.167    3.175    0.043
+``clk``      ``roi_`` port registers         51    3.182    3.193    3.200    0.018
+``clk``      ``ref_`` port registers         99    3.159    3.162    3.184    0.025
+``clk``      all registers                15587    3.054    3.246    3.365    0.310
+``axi_clk``  ``s_axi_`` port registers      284    2.881    2.904    2.920    0.039
+``axi_clk``  all registers                  287    2.881    2.904    2.925    0.044
 ===========  ==========================  ======  =======  =======  =======  =======
 
 Fast corner (ff_n40C_1v95), in ns:
@@ -105,62 +105,61 @@ Fast corner (ff_n40C_1v95), in ns:
 ===========  ==========================  ======  =======  =======  =======  =======
 Clock        Sinks                         Pins      Min     Mean      Max     Skew
 ===========  ==========================  ======  =======  =======  =======  =======
-``clk``      SRAM clock pins                 16    2.045    2.125    2.193    0.149
-``clk``      ``trk_`` port registers         93    2.164    2.172    2.179    0.016
-``clk``      ``hit_`` port registers         47    2.082    2.109    2.120    0.038
-``clk``      ``roi_`` port registers         51    2.132    2.135    2.138    0.006
-``clk``      ``ref_`` port registers         99    2.121    2.132    2.134    0.013
-``clk``      all registers                15580    2.042    2.168    2.251    0.208
-``axi_clk``  ``s_axi_`` port registers      284    1.942    1.966    2.004    0.062
-``axi_clk``  all registers                  287    1.942    1.966    2.004    0.062
+``clk``      SRAM clock pins                 16    2.026    2.095    2.179    0.152
+``clk``      ``trk_`` port registers         93    2.078    2.139    2.154    0.076
+``clk``      ``hit_`` port registers         47    2.067    2.094    2.099    0.032
+``clk``      ``roi_`` port registers         51    2.102    2.109    2.115    0.012
+``clk``      ``ref_`` port registers         99    2.077    2.080    2.092    0.015
+``clk``      all registers                15587    2.010    2.136    2.207    0.197
+``axi_clk``  ``s_axi_`` port registers      284    1.881    1.900    1.917    0.037
+``axi_clk``  all registers                  287    1.881    1.900    1.918    0.037
 ===========  ==========================  ======  =======  =======  =======  =======
 
 What sets the delay
 -------------------
 
 The ``clk`` tree is deep rather than long. Measured on the routed base layout
-of run 28 (``make clock-levels-report``), it holds 5,117 cells and 700 mm of
-routed wire, and it is 20 levels deep. Its cells stand on levels 1 to 19
-below the pin, and those of levels 16 to 19 drive its 15,596 sinks. 215 of
+of run 31 (``make clock-levels-report``), it holds 4,709 cells and 634 mm of
+routed wire, and it is 21 levels deep. Its cells stand on levels 1 to 20
+below the pin, and those of levels 16 to 20 drive its 15,603 sinks. 215 of
 its cells are clock gates (``sdlclkp_1``, ``sdlclkp_2`` and ``sdlclkp_4``) on
-levels 8 to 18. The cells below a gate form the gate's own branch, which the
+levels 11 to 17. The cells below a gate form the gate's own branch, which the
 tree builder built from the gate down (specification, section Clock gates).
 These cells and their wire, with the clock pins that they drive, make up the
 clock network's power in section Power.
 
 The ``clk`` pin lies in the middle of the south edge, at x = 1,365 um. Its
-only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_16``), which
+only load is the tree's root buffer (``clkbuf_0_clk``, a ``clkbuf_8``), which
 is placed about 23 um above the pin and acts as its input buffer. The root
-buffer drives 713 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
-third of the way up the die, and the 1,068 um net of that cell is the first to
-branch. The route from the pin to the loads of this net holds 1,808 um of
-wire and two cells. The edge reaches them 0.925 ns after the pin at the slow
-corner, 0.513 ns at the typical and 0.346 ns at the fast corner, which is
-15% to 16% of the mean insertion delay at every corner.
+buffer drives 710 um of wire north to a ``clkbuf_16`` near (1,271, 635) um, a
+third of the way up the die, and the 518 um net of that cell is the first to
+branch. The route from the pin to the loads of this net holds 1,254 um of
+wire and two cells. The edge reaches them 0.912 ns after the pin at the slow
+corner, 0.495 ns at the typical and 0.330 ns at the fast corner, which is
+15% of the mean insertion delay at every corner.
 
 From the first branch point, 14 to 16 branch levels spread the edge over the
 outline and through the clock gates, and a leaf buffer drives each cluster of
-clock pins. Some of these levels are short. On the path to the latest
-register at the slow corner, 6 of the 19 levels drive less than 50 um of wire
-each. The earliest register at the slow corner is a spare flip-flop
-(``spare_02_01_flop``) near the south edge, which its own leaf buffer at
-(515, 167) um drives alone. The latest is
-``u_hit_writer.g_occupancy_half[0].g_occupancy[6].count[17][0]``, an
-occupancy counter register. Its gate (``u_counter_gate`` of that counter, a
-``sdlclkp_1``) stands at level 15 near (2,425, 1,511) um, and the four levels
-of the gate's branch below it carry the edge to the register's leaf buffer
-near (2,435, 1,418) um. The slowest stage on the traced paths is the trunk's
-``clkbuf_16``, which drives 1,068 um and three loads in 0.497 ns. The slowest
-in the gate's branch is a ``clkbuf_4`` that drives 194 um and three loads in
-0.419 ns.
+clock pins. Some of these levels are short. On the path to the earliest
+register at the slow corner, 8 of the 19 levels drive less than 50 um of wire
+each, and on the path to the latest register 1 of the 17. The earliest
+register at the slow corner is a spare flip-flop (``spare_02_01_flop``) near
+the south edge, which its own leaf buffer at (516, 170) um drives alone. The
+latest is ``u_scheduler.head_phi[49]``, a bit of the pass scheduler's head
+register. Its gate (``u_head_gate`` of the scheduler, a ``sdlclkp_1``) stands
+at level 11 near (765, 809) um, and the six levels of the gate's branch below
+it carry the edge to the register's leaf buffer near (1,270, 738) um. The
+slowest stage on the traced paths is the trunk's ``clkbuf_16``, which drives
+518 um and two loads in 0.445 ns. The slowest in the gate's branch is a
+``clkbuf_8`` that drives 353 um and six loads in 0.434 ns.
 
-The delay is nearly all cell delay. The wire takes 0.116 ns of the latest
-register's 6.350 ns (1.8%) at the slow corner, and 2.4% and 2.8% of the
+The delay is nearly all cell delay. The wire takes 0.109 ns of the latest
+register's 6.211 ns (1.8%) at the slow corner, and 2.2% and 2.4% of the
 latest register's delay at the typical and fast corners. A level costs about
-0.19 to 0.33 ns at the slow corner for a clock buffer or clock gate on a net
-under 50 um, and up to 0.37 ns for a ``clkbuf_16`` that drives about 700 um.
+0.20 to 0.33 ns at the slow corner for a clock buffer or clock gate on a net
+under 50 um, and up to 0.35 ns for a ``clkbuf_16`` that drives about 700 um.
 The wire acts mainly through its capacitance, which is counted in the delay
-of the cell that drives it. The 0.047 ns from the pin to the root buffer is
+of the cell that drives it. The 0.035 ns from the pin to the root buffer is
 almost all the ``buf_4`` that the block's constraints put on each input
 (section Port budgets). Your own driver takes its place.
 
@@ -170,12 +169,12 @@ counts the wire of the nets that its cells drive.
 ===================  =====  =========  ==========  ==========  =====
 Part                 Cells  Wire (um)  Cell (ns)   Wire (ns)   Share
 ===================  =====  =========  ==========  ==========  =====
-Pin to root buffer       0         27       0.000       0.047   0.7%
-Root buffer              1        713       0.344       0.014   5.6%
-Trunk                    1      1,068       0.497       0.023   8.2%
-Branch levels           16      2,658       4.978       0.031  78.9%
-Leaf                     1        123       0.415       0.001   6.6%
-Total                   19      4,589       6.234       0.116   100%
+Pin to root buffer       0         27       0.000       0.035   0.6%
+Root buffer              1        710       0.415       0.013   6.9%
+Trunk                    1        518       0.445       0.006   7.3%
+Branch levels           14      4,276       4.863       0.055  79.2%
+Leaf                     1         95       0.379       0.001   6.1%
+Total                   17      5,626       6.102       0.109   100%
 ===================  =====  =========  ==========  ==========  =====
 
 ``make clock-levels-report`` measures these figures again at each corner, from
@@ -192,7 +191,7 @@ the late arrival, as in the tables above.
 Balancing the chip's clock tree
 -------------------------------
 
-The registers of each engine receive the ``clk`` edge a mean 6.110 ns after
+The registers of each engine receive the ``clk`` edge a mean 5.995 ns after
 the engine's ``clk`` pin at the slow corner. Your chip's clock tree must
 balance this delay for both engines against its other sinks. Either give
 those sinks about the same insertion delay, or drive each engine's ``clk`` pin
@@ -200,13 +199,13 @@ that much earlier than them. Aim at the mean of all registers, because the
 external delays in section Port budgets count from it, and reach the two
 engines' pins at the same time.
 
-Balance at each corner. The mean falls to 3.300 ns at the typical and
-2.168 ns at the fast corner, so the slow and fast corners differ by 3.942 ns.
-The block's delay is 97% to 98% cell delay in ``sky130_fd_sc_hd`` clock
+Balance at each corner. The mean falls to 3.246 ns at the typical and
+2.136 ns at the fast corner, so the slow and fast corners differ by 3.859 ns.
+The block's delay is about 98% cell delay in ``sky130_fd_sc_hd`` clock
 buffers and clock gates, so a balancing delay made of the same clock buffers
 follows it across the corners, while one made of long wire or other cells
 does not. The delays are the same in both speed grades. The registers of one
-engine arrive within 0.575, 0.310 and 0.208 ns of each other at the slow,
+engine arrive within 0.554, 0.310 and 0.197 ns of each other at the slow,
 typical and fast corner. What your tree leaves unbalanced at a
 corner, and the skew between the two engines' ``clk`` pins, add to this spread
 on every path between an engine and your registers.
@@ -304,7 +303,7 @@ shapes along their edge, measured from the lower left corner of the outline.
 Every pin stands where release 1.2 placed it (run 11): the flow places each
 one from a list taken from that layout (``flow/pin_placement.tcl``), and
 stops if a pin is missing from the list or lies off its edge or span. The
-base layout of run 28 has all 394 signal pins at those places, and the ECO
+base layout of run 31 has all 394 signal pins at those places, and the ECO
 and metal-only revisions keep them.
 
 ============================================  =====  =====  ====================
@@ -358,19 +357,19 @@ they are the feed points of the block's IR-drop analysis.
 The specification allows 3% of static drop on each rail. The chip's drop up
 to the block's pins adds to the block's own drop from its pins to its cells,
 so the chip grid gets what the block leaves of the 3%. The base sign-off of
-run 28 measured the block's drop at the typical corner (1.80 V) in the
+run 31 measured the block's drop at the typical corner (1.80 V) in the
 ``func`` mode, with the power of the workload at 80.16 MHz (section Power):
 
 ====  =================  =======================
 Rail  Block's drop       Left for the chip grid
 ====  =================  =======================
-VDD   0.197% (3.554 mV)  2.803% (50.446 mV)
-VSS   0.180% (3.245 mV)  2.820% (50.755 mV)
+VDD   0.198% (3.556 mV)  2.802% (50.444 mV)
+VSS   0.181% (3.251 mV)  2.819% (50.749 mV)
 ====  =================  =======================
 
-In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 28),
-the block draws 92.97 mW and its drop is 0.211% (3.80 mV) on VDD and 0.193%
-(3.48 mV) on VSS, which leaves 2.789% and 2.807% for the chip grid.
+In the fast grade, with the workload at 92.18 MHz (``make ir-fast``, run 31),
+the block draws 92.84 mW and its drop is 0.211% (3.80 mV) on VDD and 0.194%
+(3.48 mV) on VSS, which leaves 2.789% and 2.806% for the chip grid.
 
 The block's drop is an estimate that errs high, because it counts 7.1 mW for
 each SRAM macro (section Power).
@@ -378,10 +377,10 @@ each SRAM macro (section Power).
 Power
 =====
 
-The block draws an estimated 85.02 mW on the testbench's ``workload`` run, in
+The block draws an estimated 84.92 mW on the testbench's ``workload`` run, in
 which the sources offer one track every 16 cycles and one hit every cycle for
 41.5 us, with ``clk`` at 80.16 MHz and ``axi_clk`` at 40.08 MHz. The figure is
-sign-off's, from the base layout of run 28, at the typical corner in the
+sign-off's, from the base layout of run 31, at the typical corner in the
 ``func`` mode, with the switching activity of the routed netlist and the
 extracted parasitics. Glitches are not counted. Sign-off splits it as
 follows:
@@ -389,21 +388,23 @@ follows:
 =================================  =====
 Part                               mW
 =================================  =====
-Clock network                      12.22
-Registers                          7.78
-Combinational logic                8.33
-SRAM macros (Liberty)              24.68
+Clock network                      11.97
+Registers                          7.79
+Combinational logic                8.47
+SRAM macros (Liberty)              24.69
 SRAM allowance (8 x 4 mW)          32.00
-Total                              85.02
+Total                              84.92
 =================================  =====
 
-The cells and the macros' Liberty views give 53.02 mW of the total, which is
-39.12 mW of internal power, 13.83 mW of switching power and 0.077 mW of
+The cells and the macros' Liberty views give 52.92 mW of the total, which is
+39.05 mW of internal power, 13.80 mW of switching power and 0.077 mW of
 leakage. The SRAM figure, and with it the total, is an estimate. Each of the
 eight macros counts 3.1 mW from its typical Liberty view and the 4 mW that
 the specification, section Power grid and IR drop, adds for each macro,
 7.1 mW in all. ``make power-report`` splits the clock network further, by tree level.
-The ECO and metal-only revisions of run 28 draw 85.03 mW each on the same run.
+The ECO revision of run 31 draws 84.92 mW on the same run. The metal-only
+revision's sign-off of run 31 stopped before it wrote its report, so no
+figure is given for that revision.
 
 Scan
 ====
@@ -424,16 +425,15 @@ revisions and ``build/meco/scan_chains.txt`` for the metal-only revision.
 =============  ===========  ===================
 Chains         Clock        Base and ECO cells
 =============  ===========  ===================
-0              ``clk``      2,205
-1 to 6         ``clk``      2,206 each
+0 to 6         ``clk``      2,207 each
 7              ``axi_clk``  287
 =============  ===========  ===================
 
-The figures are from the base layout of run 28. The metal-only revision
+The figures are from the base layout of run 31. The metal-only revision
 stitches the ``hit_drop_seen`` register into a ``clk`` chain, so a pattern
-for that chain needs one more shift. In the metal-only revision of run 28 the
-register is cell 17 of chain 5, between ``u_projector.phi_base_copy_q[2]``
-and ``u_axi_regs.hit_drops_q[6]``.
+for that chain needs one more shift. In the metal-only revision of run 31 the
+register is cell 86 of chain 5, between ``u_axi_regs.hit_drops_q[10]`` and
+``u_axi_regs.hit_count_q[11]``.
 
 Hierarchy
 =========
@@ -505,16 +505,16 @@ transition repair on top. It keeps the ports, pins, pin order, outline, macros,
 power grid, clock tree and spare cells of the base, so its LEF abstract can
 differ from the base's only in the antenna figures of the pins whose nets were
 rerouted, and the insertion delays of section Clock insertion delay hold for
-both. In run 28 the two abstracts are the same. It is signed off with a hold
-uncertainty of 60 ps, against 40 ps in the base, and a transition limit of
-1.0 ns, against 1.5 ns. Its netlist is equivalent to the base's and to the
-frozen RTL.
+both. In run 31 the two abstracts differ only in the antenna figures of
+``s_axi_wdata[5]``. It is signed off with a hold uncertainty of 60 ps, against
+40 ps in the base, and a transition limit of 1.0 ns, against 1.5 ns. Its
+netlist is equivalent to the base's and to the frozen RTL.
 
 The ECO added or resized cells on the paths behind some ports, so the
 boundary timing of those ports moves. The tables give the change from the
 base to the ECO view, in ns, of the first entry of each Liberty table (the
 smallest input slew and load), as ``scripts/compare_liberty.py`` prints it
-for the views of release 1.6 (run 28). A positive hold change means that the
+for the views of release 1.7 (run 31). A positive hold change means that the
 input must be held longer after the clock edge at the block's pin.
 
 Slow corner (ss_100C_1v60), in ns:
@@ -524,9 +524,9 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  +0.006              no change           -0.553 to +0.006
-``scan_``   +0.253              -0.227              no change
-``roi_``    no change           no change           no change
+``s_axi_``  +0.019              -0.358              no change
+``scan_``   no change           no change           no change
+``roi_``    +0.068              -0.045              no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
@@ -538,19 +538,19 @@ Ports       Setup               Hold                Clock to output
 ==========  ==================  ==================  ==================
 ``trk_``    no change           no change           no change
 ``hit_``    no change           no change           no change
-``s_axi_``  no change           no change           -0.163
-``scan_``   +0.088              -0.079              no change
-``roi_``    no change           no change           no change
+``s_axi_``  +0.008              -0.079              no change
+``scan_``   no change           no change           no change
+``roi_``    no change           -0.031              no change
 ``ref_``    no change           no change           no change
 ``rst_n``   no change           no change           n/a
 ==========  ==================  ==================  ==================
 
 Each figure is the largest change over the interface's pins, and a range is
 given where both directions reach 5 ps. Changes under 5 ps are given as no
-change. The ``scan_`` changes are those of ``scan_in[1]``. The ``s_axi_``
-setup change is that of ``s_axi_awaddr[3]``, and the clock-to-output changes
-are those of ``s_axi_rdata[14]`` (faster) and ``s_axi_rdata[25]`` (slower).
-``axi_rst_n`` and ``test_mode`` change by less than 5 ps at both corners.
+change. The ``roi_`` changes are those of ``roi_ready``. The ``s_axi_`` setup
+change is that of ``s_axi_wdata[2]``, and the hold changes are those of
+``s_axi_araddr[11:3]``, the largest on bit 5. Every other pin changes by less
+than 5 ps at both corners, ``axi_rst_n`` and ``test_mode`` included.
 Both revisions meet the port budgets of section Port budgets in ``func`` and
 ``func_fast`` with an external minimum delay of 0 ns, so a chip level that
 keeps those budgets can take either revision.
@@ -574,9 +574,9 @@ a set of views from ``build/views/meco``.
 The base layers are those of the ECO revision: no cell is added, removed,
 moved or resized, and fill and decap cells stand as they were. Six masks
 change: ``mcon``, ``met1``, ``via``, ``met2``, ``via2`` and ``met3``, with the
-metal fill of ``met2``. Every other layer of the GDS, ``li1``, ``via3``,
-``met4``, ``via4`` and ``met5`` included, equals the ECO revision's (``make
-meco-masks``, run 28). The LEF abstract keeps the outline, pins and
+metal fill of ``met2`` and ``met3``. Every other layer of the GDS, ``li1``,
+``via3``, ``met4``, ``via4`` and ``met5`` included, equals the ECO revision's
+(``make meco-masks``, run 31). The LEF abstract keeps the outline, pins and
 blockages. The revision is signed off with the ECO revision's limits, 60 ps of hold
 uncertainty and a 1.0 ns transition limit, and its netlist is equivalent to
 the patched RTL.
@@ -585,31 +585,32 @@ The flag is read through the ``STATUS`` read path, so the new logic taps
 ``s_axi_araddr[3:2]`` and the read group decode of ``s_axi_araddr[11:4]``.
 The boundary timing of those inputs moves. The table gives, pin by pin, the
 largest change from the ECO to the metal-only view of the first entry of each
-Liberty table, on the views of release 1.6 (run 28), read as
+Liberty table, on the views of release 1.7 (run 31), read as
 ``scripts/compare_liberty.py`` reads them:
 
 ==========================  =================  =================  =================  =================
 Pins                        Setup, slow        Setup, fast        Hold, slow         Hold, fast
 ==========================  =================  =================  =================  =================
-``s_axi_araddr[2]``         +0.744             +0.192             no change          no change
-``s_axi_araddr[3]``         +0.665             +0.159             -0.131             -0.039
-``s_axi_araddr[5:4]``       +0.845 (bit 5)     +0.073             -0.150 (bit 5)     -0.013 (bit 5)
-``s_axi_araddr[7:6]``       +1.119 (bit 6)     +0.128 (bit 6)     no change          no change
-``s_axi_araddr[11:8]``      +1.080             +0.190             no change          no change
+``s_axi_araddr[2]``         +0.823             +0.276             -0.420             -0.123
+``s_axi_araddr[3]``         +0.838             +0.277             -0.421             -0.108
+``s_axi_araddr[5:4]``       +0.580             +0.201             -0.050 (bit 4)     no change
+``s_axi_araddr[7:6]``       +0.746             +0.260 (bit 6)     -0.047             no change
+``s_axi_araddr[11:8]``      +0.745             +0.248             -0.047             no change
 ``s_axi_arvalid``           no change          no change          no change          no change
 ``scan_in[5]``              no change          no change          no change          no change
 ==========================  =================  =================  =================  =================
 
 The figures are in ns. No change means under 5 ps. Every other pin changes
-by at most 0.017 ns at the slow corner (``s_axi_wdata[13]``) and 0.005 ns at
-the fast corner. The term joins the read data ahead of the fire mux, at the
-input of the delay cell in front of it, so the fire mux passes it in a read
-fire only and ``s_axi_arvalid`` keeps its timing. The delay cell delays the
-term, so the term passes no spare buffer (specification, section Metal-only
-stage). The chain of ``scan_in[5]`` gained a cell, and its boundary timing is
-unchanged. The term's path from the address pins runs through the read
-cluster and then that delay cell, so the setup times of
-``s_axi_araddr[11:2]`` grow by up to 1.119 ns at the slow corner.
+by at most 0.010 ns at the slow corner (``s_axi_awaddr[11]``) and 0.003 ns at
+the fast corner. The term joins the read data at the fire mux's own read-data
+input, so the fire mux passes it in a read fire only and ``s_axi_arvalid``
+keeps its timing. No delay cell lies between the fire mux and the register,
+so the term passes four spare buffers, which delay it enough for hold at the
+register (specification, section Metal-only stage). The chain of
+``scan_in[5]`` gained a cell, and its boundary timing is unchanged. The term's
+path from the address pins runs through the read cluster and then those
+buffers, so the setup times of ``s_axi_araddr[11:2]`` grow by up to 0.838 ns
+at the slow corner.
 
 Time the chip's paths to the block again with the metal-only views, or flat
 with its netlist and SPEF. The chain length changes as section Scan gives.
