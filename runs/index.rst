@@ -38,6 +38,9 @@ Run   Netlist                                Stage reached    WNS ns    TNS ns  
 26    clean checkout, release 1.5            sign-off, three  +0.293    0       +0.073  27 edges  0      842,432
 27    release 1.6 RTL, 52,529 cells          meco, checks     +0.035    0       +0.052  57 edges  0      896,417
 28    clean checkout, release 1.6            sign-off, three  +0.049    0       +0.017  57 edges  0      896,417
+29    release 1.7 RTL, 52,764 cells          meco, checks     +0.146    0       +0.055  34 edges  0      n/a
+30    clean checkout, release 1.7            base sign-off    +0.146    0       +0.055  34 edges  n/a    n/a
+31    clean checkout, release 1.7            sign-off, three  +0.195    0       +0.045  69 edges  0      889,866
 ====  =====================================  ===============  ========  ======  ======  ========  =====  ===========
 
 Records:
@@ -70,3 +73,6 @@ Records:
 * `Run 26: release 1.5, three revisions from a clean checkout <r26_release_1_5.rst>`_
 * `Run 27: release 1.6, reads answered from the write queues laid out <r27_release_1_6_layout.rst>`_
 * `Run 28: release 1.6, three revisions from a clean checkout <r28_release_1_6.rst>`_
+* `Run 29: release 1.7, the event being written after a reset laid out <r29_release_1_7_layout.rst>`_
+* `Run 30: release 1.7 from a clean checkout, stopped on the reset port <r30_release_1_7_reset_port.rst>`_
+* `Run 31: release 1.7, three revisions from a clean checkout <r31_release_1_7.rst>`_
