@@ -45,20 +45,29 @@ be written and ``make signoff`` ended with ``signoff: failed: signoff-meco
 timing-summary``. Sign-off of the metal-only configuration was run again
 alone in the same build folder with ``-j 8`` and ``--record``:
 
-The rerun's result is given below once it ends.
+    PASS  frozen       11 of 11 items passed, 440 s
+    PASS  faults       16 of 16 items passed, 308 s
+    PASS  drc          3 of 3 items passed, 2017 s
+    SIGNOFF PASS karst_roi_meco: 30 passed; not applicable: lock, rebuilt, levels, record
+
+The timing summary was then written from the three reports.
 
 =====================================  ===========  ===========  ===========
 Figure                                 Base         ECO          Metal-only
 =====================================  ===========  ===========  ===========
-``func`` setup, slow                   +1.494 ns    +1.495 ns    rerun
-``func_fast`` setup, slow              +0.195 ns    +0.133 ns    rerun
-``scan_shift`` setup, slow             +10.545 ns   +10.548 ns   rerun
-hold, worst                            +0.045 ns    +0.025 ns    rerun
-worst transition                       0.640 ns     0.640 ns     rerun
-power, ``workload``                    84.92 mW     84.92 mW     rerun
-static IR drop, VDD                    0.198%       0.198%       rerun
-sign-off cell count                    52,764       52,764       rerun
+``func`` setup, slow                   +1.494 ns    +1.495 ns    +1.494 ns
+``func_fast`` setup, slow              +0.195 ns    +0.133 ns    +0.133 ns
+``scan_shift`` setup, slow             +10.545 ns   +10.548 ns   +10.545 ns
+hold, worst                            +0.045 ns    +0.025 ns    +0.025 ns
+worst transition                       0.640 ns     0.640 ns     0.640 ns
+power, ``workload``                    84.92 mW     84.92 mW     84.92 mW
+static IR drop, VDD                    0.198%       0.198%       0.198%
+sign-off cell count                    52,764       52,764       52,432
 =====================================  ===========  ===========  ===========
+
+Sign-off's frozen check counts 14 rerouted nets in the ECO revision, where
+``scripts/def_net_changes.py`` finds 13 changed or new nets in the check's own
+DEFs, and 28 in the metal-only revision against the stage's 27 touched nets.
 
 The base revision's lines from sign-off::
 
